@@ -22,7 +22,6 @@ package srf_pkg;
   localparam logic [2:0] BC_ILOAD  = 3'd2;
   localparam logic [2:0] BC_IDRAIN = 3'd3;
   localparam logic [2:0] BC_CONFIG = 3'd4;
-  localparam logic [2:0] BC_ICLEAR = 3'd5;
 
   // Result kinds
   localparam logic [1:0] RES_NONE   = 2'd0;
