@@ -434,7 +434,8 @@ class Beat:
 
 
 def particle_word(position, index=0):
-    x, y, z = position
+    x, y, z = (int(value) for value in position)
+    index = int(index)
     return (x & MASK32) | (y & MASK32) << 32 | (z & MASK32) << 64 | (index & MASK32) << 96
 
 

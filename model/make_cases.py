@@ -1,0 +1,757 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py    Tile and top test vectors from the model
+# ============================================================================
+
+import argparse
+import math
+import pathlib
+
+import numpy as np
+
+import srf_model as model
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+CONSTANTS = model.package_constants()
+SLOTS = CONSTANTS["SLOTS"]
+PIPE_DEPTH = CONSTANTS["PIPE_DEPTH"]
+TILE_LATENCY = CONSTANTS["TILE_LATENCY"]
+GROUP = model.TILES * SLOTS
+LIST = model.LIST
+
+
+# ----------------------------------------------------------------------------
+# File writing
+# ----------------------------------------------------------------------------
+
+def write_hex(path, words, digits):
+    lines = [f"{len(words):x}"] + [f"{word:0{digits}x}" for word in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_mixed(path, lines):
+    path.write_text("\n".join([f"{len(lines):x}"] + lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Tile streams
+# ----------------------------------------------------------------------------
+
+class TileStream:
+    """Beat list that keeps the tile's timing rules of section 3."""
+
+    def __init__(self):
+        self.beats = []
+        self.last_jpart = -(10 ** 6)
+        self.last_drain = -(10 ** 6)
+        self.group_jparts = 0
+
+    @property
+    def cycle(self):
+        return len(self.beats)
+
+    def emit(self, beat):
+        if beat.kind == model.BC_JPART:
+            assert self.cycle >= self.last_jpart + SLOTS
+            self.last_jpart = self.cycle
+        elif beat.kind == model.BC_IDRAIN and beat.sel:
+            self.last_drain = self.cycle
+        self.beats.append(beat)
+
+    def idle_until(self, cycle):
+        while self.cycle < cycle:
+            self.beats.append(model.Beat())
+
+    def config(self, config):
+        # No pair may be in flight when a configuration word enters
+        self.idle_until(self.last_jpart + TILE_LATENCY)
+        for word, data in enumerate(config.words()):
+            self.emit(model.Beat(model.BC_CONFIG, slot=word, data=data))
+
+    def load(self, slot, position, index=0, sel=1):
+        self.emit(model.Beat(model.BC_ILOAD, sel=sel, slot=slot, data=model.particle_word(position, index)))
+
+    def jpart(self, position, first, last, noreact=0, index=0):
+        self.idle_until(self.last_jpart + SLOTS)
+        if last:
+            self.idle_until(self.last_drain + SLOTS + 1)
+        self.emit(model.Beat(model.BC_JPART, first=first, last=last, noreact=noreact,
+                             data=model.particle_word(position, index)))
+
+    def drain(self, slot, sel=1):
+        self.idle_until(self.last_jpart + 1)
+        self.emit(model.Beat(model.BC_IDRAIN, sel=sel, slot=slot))
+
+    def group(self, slots, jbeats, drains=None, config=None):
+        if config is not None:
+            self.config(config)
+        for slot, position in slots.items():
+            self.load(slot, position)
+        for number, (position, noreact) in enumerate(jbeats):
+            self.jpart(position, number == 0, number == len(jbeats) - 1, noreact)
+        for slot in (sorted(slots) if drains is None else drains):
+            self.drain(slot)
+
+    def finish(self):
+        self.idle_until(max(self.cycle, self.last_jpart, self.last_drain) + TILE_LATENCY + 1)
+
+
+def tile_results(stream):
+    tile = model.Tile(SLOTS)
+    return [model.result_word(*tile.beat(beat)) for beat in stream.beats]
+
+
+def write_tile_case(name, stream):
+    results = tile_results(stream)
+    write_hex(CASES / f"tile_{name}.beats", [beat.word() for beat in stream.beats], 36)
+    write_hex(CASES / f"tile_{name}.results", results, 32)
+    kinds = [beat.kind for beat in stream.beats]
+    reacts = sum(1 for word in results if (word >> 120) == model.RES_REACT)
+    forces = sum(1 for word in results if (word >> 120) == model.RES_IFORCE)
+    nonzero = sum(1 for word in results if word & ((1 << 120) - 1))
+    print(f"tile_{name}: {len(stream.beats)} cycles, {kinds.count(model.BC_JPART)} j beats,"
+          f" {reacts} reactions, {forces} drains, {nonzero} nonzero results")
+    return {"name": f"tile_{name}", "cycles": len(stream.beats), "jbeats": kinds.count(model.BC_JPART)}
+
+
+def offset(position, delta):
+    return tuple((a + b) % (1 << 32) for a, b in zip(position, delta))
+
+
+def random_position(rng):
+    return tuple(int(value) for value in rng.integers(0, 1 << 32, 3))
+
+
+# ----------------------------------------------------------------------------
+# Tile case: random groups with loads and drains interleaved
+# ----------------------------------------------------------------------------
+
+def tile_random():
+    rng = np.random.default_rng(101)
+    config = model.physical_config(64)
+    cell = (1 << 32) // 64
+    centre = random_position(rng)
+
+    # Groups of random slots against random j beats
+    groups = []
+    for _ in range(16):
+        slots = {}
+        for slot in range(SLOTS):
+            if rng.random() < 0.75:
+                slots[slot] = offset(centre, rng.integers(-cell * 2 // 5, cell * 2 // 5, 3))
+        jbeats = []
+        for _ in range(int(rng.integers(1, 60))):
+            choice = rng.random()
+            if choice < 0.05:
+                position = random_position(rng)
+            elif choice < 0.1 and slots:
+                position = slots[list(slots)[int(rng.integers(0, len(slots)))]]
+            else:
+                position = offset(centre, rng.integers(-cell * 7 // 10, cell * 7 // 10, 3))
+            jbeats.append((position, int(rng.random() < 0.2)))
+        groups.append((slots, jbeats))
+
+    stream = TileStream()
+    stream.config(config)
+    loads = []
+    drains = []
+    loaded = 0
+    running = 0
+    jnext = 0
+    previous_drains_done = True
+    first_issued = [False] * len(groups)
+
+    # Cycle by cycle, in the scheduler's priority with random holes
+    while running < len(groups) or drains:
+        if loaded < len(groups) and not loads and (loaded == 0 or first_issued[loaded - 1]):
+            loads = [(slot, position) for slot, position in groups[loaded][0].items()]
+            rng.shuffle(loads)
+            loaded += 1
+        jpart_ready = running < len(groups) and stream.cycle >= stream.last_jpart + SLOTS
+        if jpart_ready and jnext == 0:
+            jpart_ready = loaded > running and not (loads and loaded == running + 1)
+        if jpart_ready and jnext == len(groups[running][1]) - 1:
+            jpart_ready = previous_drains_done and stream.cycle >= stream.last_drain + SLOTS + 1
+        if jpart_ready and rng.random() < 0.9:
+            slots, jbeats = groups[running]
+            position, noreact = jbeats[jnext]
+            last = jnext == len(jbeats) - 1
+            stream.emit(model.Beat(model.BC_JPART, first=int(jnext == 0), last=int(last),
+                                   noreact=noreact, data=model.particle_word(position)))
+            first_issued[running] = True
+            jnext += 1
+            if last:
+                drains = sorted(slots)
+                previous_drains_done = not drains
+                running += 1
+                jnext = 0
+        elif drains and rng.random() < 0.8:
+            stream.emit(model.Beat(model.BC_IDRAIN, sel=1, slot=drains.pop(0)))
+            previous_drains_done = not drains
+        elif loads and rng.random() < 0.8:
+            slot, position = loads.pop(0)
+            stream.emit(model.Beat(model.BC_ILOAD, sel=1, slot=slot, data=model.particle_word(position)))
+        elif rng.random() < 0.15:
+            kind = model.BC_ILOAD if rng.random() < 0.5 else model.BC_IDRAIN
+            stream.emit(model.Beat(kind, sel=0, slot=int(rng.integers(0, SLOTS)),
+                                   data=model.particle_word(random_position(rng))))
+        else:
+            stream.emit(model.Beat())
+    stream.finish()
+    return write_tile_case("random", stream)
+
+
+# ----------------------------------------------------------------------------
+# Tile case: edges of the arithmetic and of the group rules
+# ----------------------------------------------------------------------------
+
+def sum_of_squares(target):
+    """Three non-negative integers whose squares add up to target."""
+    root = math.isqrt(target)
+    for a in range(root, -1, -1):
+        rest = target - a * a
+        for b in range(math.isqrt(rest), -1, -1):
+            c = math.isqrt(rest - b * b)
+            if c * c == rest - b * b:
+                return a, b, c
+    raise ValueError(target)
+
+
+def cancelling_distance(eps2):
+    """Narrowed distance whose softened term is a multiple of 16 (k = 0)."""
+    for distance in range(3000, 100000):
+        g, half = model.softened(distance * distance + eps2)
+        if g % 16 == 0:
+            return distance, g, half
+    raise ValueError("no cancelling distance")
+
+
+def tile_edges():
+    rng = np.random.default_rng(202)
+    stream = TileStream()
+    base = random_position(rng)
+    far = random_position(rng)
+
+    # Narrowing overflow at +-2^19 with k = 0
+    config = model.Config(rc2=(1 << 40) - 1, eps2=1 << 20, shift=0, ushift=24, pexp=63, fscale=60)
+    limit = 1 << 19
+    jbeats = []
+    for axis in range(3):
+        for value in (limit - 1, limit, -limit, -limit - 1):
+            delta = [0, 0, 0]
+            delta[axis] = value
+            jbeats.append((offset(base, delta), 0))
+    jbeats.append((offset(base, (limit - 1, limit - 1, -limit)), 0))
+    jbeats.append((offset(base, (limit - 1, limit - 1, -limit - 1)), 1))
+    stream.group({0: base}, jbeats, config=config)
+
+    # Rounding ties and the overflow by rounding with k = 12
+    config = model.Config(rc2=(1 << 40) - 1, eps2=1 << 10, shift=12, ushift=24, pexp=63, fscale=44)
+    ties = [1 << 11, 3 << 11, -(1 << 11), -(3 << 11), (5 << 11) + 1, -(5 << 11) - 1]
+    jbeats = [(offset(base, (value, 1 << 12, 0)), 0) for value in ties]
+    top = (1 << 31) - (1 << 11)
+    jbeats += [
+        (offset(base, (top, 0, 0)), 0),
+        (offset(base, (top - 1, 0, 0)), 0),
+        (offset(base, (1 << 31, 0, 0)), 0),
+        (offset(base, (-(1 << 31) + (1 << 11), 0, 0)), 0),
+        (offset(base, (0, -(1 << 31) + (1 << 11) - 1, 0)), 0),
+    ]
+    stream.group({0: base, 5: offset(base, (1 << 12, 0, 1 << 13))}, jbeats, config=config)
+
+    # Cutoff at RC2 - 1 and RC2 with k = 13
+    rc2 = 14_000_001
+    inner = sum_of_squares(rc2 - 1)
+    outer = sum_of_squares(rc2)
+    config = model.Config(rc2=rc2, eps2=5000, shift=13, ushift=8, pexp=40, fscale=50,
+                          coef=(4000, -3000, 2000, -1000, 500, -250))
+    jbeats = [
+        (offset(base, tuple(value << 13 for value in inner)), 0),
+        (offset(base, tuple(value << 13 for value in outer)), 0),
+        (offset(base, tuple(-(value << 13) for value in inner)), 1),
+        (offset(base, tuple(-(value << 13) for value in outer)), 0),
+        (offset(base, tuple((value << 13) + (1 << 12) for value in inner)), 0),
+    ]
+    stream.group({1: base, 6: far}, jbeats, drains=[1, 6, 3], config=config)
+
+    # eps2 = 0 with a self pair, and a single-beat group
+    config = model.Config(rc2=1 << 36, eps2=0, shift=4, ushift=20, pexp=63, fscale=40)
+    stream.group({2: base, 7: offset(base, (1 << 10, 0, 0))}, [(base, 0)], config=config)
+    stream.group({2: base}, [(base, 0), (offset(base, (1 << 12, 1 << 12, 1 << 12)), 0), (base, 1)])
+
+    # Kernel cancellation to zero (k = 0, ea = eb, G = COEF0 << 4)
+    distance, g, half = cancelling_distance(100)
+    config = model.Config(rc2=(1 << 40) - 1, eps2=100, shift=0, ushift=30, pexp=3 * half, fscale=40,
+                          coef=(g // 16, 0, 0, 0, 0, 0))
+    jbeats = [
+        (offset(base, (distance, 0, 0)), 0),
+        (offset(base, (0, -distance, 0)), 0),
+        (offset(base, (distance + 1, 0, 0)), 0),
+        (offset(base, (distance - 1, 0, 0)), 0),
+        (offset(base, (distance * 3, distance, 0)), 0),
+    ]
+    stream.group({0: base, 4: offset(base, (distance, distance, 0))}, jbeats, config=config)
+
+    # Correction larger than the softened term, and small differences
+    config = model.Config(rc2=(1 << 40) - 1, eps2=1 << 8, shift=0, ushift=24, pexp=0, fscale=30,
+                          coef=(1, 0, 0, 0, 0, 3))
+    jbeats = [(offset(base, (1 << 18, 1 << 18, 1 << 18)), 0), (offset(base, (-(1 << 18), 3, 1 << 17)), 0),
+              (offset(base, (5000, 0, 0)), 0)]
+    stream.group({0: base, 3: offset(base, (7, -9, 11))}, jbeats, config=config)
+
+    # Force saturation and sums that wrap
+    config = model.physical_config(1024)
+    config.fscale = 90
+    slots = {slot: offset(base, (slot * 4096, -slot * 2048, slot * 1024)) for slot in range(SLOTS)}
+    jbeats = [(offset(base, (value, value // 2, -value)), 0) for value in (3000, -5000, 70000, 9000, -40000)]
+    stream.group(slots, jbeats, config=config)
+
+    # Alignment that rounds or vanishes
+    config = model.physical_config(1024)
+    config.fscale = 28
+    jbeats = [(offset(base, (value, -value, value // 3)), value % 2) for value in (1000, 20001, 150000)]
+    stream.group(slots, jbeats, config=config)
+    config.fscale = -40
+    stream.group({0: base}, [(offset(base, (1000, 0, 0)), 0)], config=config)
+
+    # Partial group drained, with an empty slot and other tiles' beats
+    config = model.physical_config(256)
+    partial = {0: base, SLOTS - 1: offset(base, (1 << 20, 1 << 19, 0))}
+    stream.config(config)
+    for slot, position in partial.items():
+        stream.load(slot, position)
+    stream.load(3, far, sel=0)
+    jbeats = [offset(base, (value, 2 * value, -value)) for value in (1 << 18, -(1 << 19), 1 << 21, 3 << 19)]
+    for number, position in enumerate(jbeats):
+        stream.jpart(position, number == 0, number == len(jbeats) - 1, noreact=number % 2)
+    stream.drain(0, sel=0)
+    stream.drain(SLOTS - 1)
+    stream.drain(0)
+    stream.drain(3)
+
+    # Next group loaded during the drains of the previous one
+    following = {1: offset(base, (-(1 << 19), 0, 1 << 18)), 2: offset(base, (1 << 17, 1 << 17, 1 << 17))}
+    for slot, position in following.items():
+        stream.load(slot, position)
+    stream.jpart(offset(base, (1 << 18, 0, 0)), 1, 0)
+    stream.drain(0)
+    stream.jpart(offset(base, (0, 1 << 18, 0)), 0, 1, noreact=1)
+    stream.drain(1)
+    stream.drain(2)
+    stream.finish()
+    return write_tile_case("edges", stream)
+
+
+# ----------------------------------------------------------------------------
+# Tile case: latency of one pair in an idle pipeline
+# ----------------------------------------------------------------------------
+
+def tile_latency():
+    rng = np.random.default_rng(303)
+    config = model.physical_config(64)
+    base = random_position(rng)
+    stream = TileStream()
+    stream.config(config)
+    stream.load(0, base)
+    stream.idle_until(stream.cycle + 2 * TILE_LATENCY)
+    stream.jpart(offset(base, (1 << 23, -(1 << 22), 1 << 21)), 1, 1)
+    stream.idle_until(stream.cycle + 2 * TILE_LATENCY)
+    stream.drain(0)
+    stream.finish()
+    return write_tile_case("latency", stream)
+
+
+# ----------------------------------------------------------------------------
+# Top cases
+# ----------------------------------------------------------------------------
+
+class TopCase:
+    def __init__(self, name, cells_per_axis, seed):
+        self.name = name
+        self.mesh = model.Mesh(cells_per_axis, cells_per_axis, cells_per_axis)
+        self.config = model.physical_config(cells_per_axis)
+        self.rng = np.random.default_rng(seed)
+        self.memory = {}
+        self.used_indices = set()
+        self.start = (0, 0, 0)
+        self.count = 1
+
+    def width(self, axis=0):
+        return (1 << 32) / (self.mesh.nx, self.mesh.ny, self.mesh.nz)[axis]
+
+    def new_index(self):
+        while True:
+            index = int(self.rng.integers(0, 1 << 32))
+            if index not in self.used_indices:
+                self.used_indices.add(index)
+                return index
+
+    def add(self, position, cell=None):
+        position = tuple(int(value) % (1 << 32) for value in position)
+        if cell is None:
+            cell = tuple(int(position[axis] // self.width(axis)) for axis in range(3))
+        self.memory.setdefault(cell, []).append((position, self.new_index()))
+        return cell
+
+    def fill(self, cell, count):
+        for _ in range(count):
+            fraction = self.rng.random(3)
+            self.add([(cell[axis] + fraction[axis]) * self.width(axis) for axis in range(3)], cell)
+
+    def walk_row(self):
+        self.start = (0, 0, 0)
+        self.count = self.mesh.nx
+
+    def register_words(self):
+        writes = [
+            (0x08, self.mesh.register()),
+            (0x0C, self.start[0] | self.start[1] << 10 | self.start[2] << 20),
+            (0x10, self.count),
+        ]
+        writes += self.config.registers()
+        writes.append((0x00, 0x2))
+        return [address << 32 | (data & model.MASK32) for address, data in writes]
+
+    def write(self):
+        totals, records, plans = model.run_top(self.mesh, self.memory, self.start, self.count, self.config, GROUP)
+        order = sorted(self.memory, key=lambda cell: (cell[2], cell[1], cell[0]))
+        cell_lines = [f"{len(order):x}"]
+        cell_lines += [f"{cell[0] | cell[1] << 10 | cell[2] << 20 | len(self.memory[cell]) << 32:016x}" for cell in order]
+        particles = [particle for cell in order for particle in self.memory[cell]]
+        cell_lines += [f"{model.particle_word(position, index):032x}" for position, index in particles]
+        expect_lines = [f"{len(particles):x}", f"{records:x}"]
+        for _, index in particles:
+            fx, fy, fz = (int(value) for value in totals[index])
+            expect_lines.append(f"{index | fx << 32 | fy << 72 | fz << 112:038x}")
+        write_hex(CASES / f"top_{self.name}.regs", self.register_words(), 10)
+        write_mixed(CASES / f"top_{self.name}.cells", cell_lines)
+        write_mixed(CASES / f"top_{self.name}.expect", expect_lines)
+
+        active = [plan for plan in plans if plan.count]
+        passes = sum(plan.pass_entries for plan in active)
+        print(f"top_{self.name}: mesh {self.mesh.nx}, {len(order)} cells, {len(particles)} particles,"
+              f" {len(active)} i-cells of {self.count} walked, {records} records,"
+              f" {passes} j beats in passes ({passes * SLOTS} pass cycles)")
+        for plan in active:
+            kind = "resident" if plan.resident else f"{len(plan.lists)} lists per group"
+            print(f"    i-cell {plan.cell}: N {plan.count}, T {plan.total}, {plan.groups} groups, {kind},"
+                  f" {plan.records} records")
+        return {"name": f"top_{self.name}", "particles": len(particles), "records": records,
+                "plans": active, "totals": totals, "passes": passes}
+
+    def write_checked(self):
+        result = self.write()
+        worst = compare_with_reference(self)
+        print(f"    worst force error against double precision: {worst:.2e} of the pair scale")
+        assert worst < 2.0 ** -11, "fixed point strays from the double-precision reference"
+        return result
+
+
+def spread(case, cells, total):
+    """Put total particles into cells at random."""
+    weights = case.rng.random(len(cells)) + 0.2
+    counts = case.rng.multinomial(total, weights / weights.sum())
+    for cell, count in zip(cells, counts):
+        case.fill(cell, int(count))
+
+
+def row_neighbours(mesh, x):
+    """Neighbourhood cells of (x, 0, 0) outside the row y = 0, z = 0."""
+    cells = model.neighbourhood(mesh, (x, 0, 0))[1:]
+    return [cell for cell in cells if cell[1] != 0 or cell[2] != 0]
+
+
+def spaced_case(name, seed, cells):
+    """i-cells on the row y = 0, z = 0, three apart, given as (x, N, T)."""
+    case = TopCase(name, 3 * len(cells), seed)
+    for x, count, total in cells:
+        case.fill((x, 0, 0), count)
+        spread(case, row_neighbours(case.mesh, x), total - count)
+    case.walk_row()
+    return case
+
+
+def top_workload():
+    for seed in range(7, 1000):
+        case = TopCase("workload", 8, seed)
+        columns = case.rng.integers(30, 43, 8)
+        tail = int(case.rng.integers(30, 64))
+        totals = [128 + columns[(x - 1) % 8] + columns[x] + columns[x + 1] for x in range(5)]
+        totals.append(64 + tail + columns[4] + columns[5] + columns[6])
+        if all(224 <= value <= 256 for value in totals):
+            break
+    for x in range(6):
+        case.fill((x, 0, 0), GROUP)
+    case.fill((6, 0, 0), tail)
+    for column in range(8):
+        cells = [(column, 1, 0), (column, 7, 1), (column, 0, 1), (column, 1, 1)]
+        spread(case, cells, int(columns[column]))
+    case.start = (0, 0, 0)
+    case.count = 6
+    return case.write()
+
+
+def top_groups():
+    case = spaced_case("groups", 17, [
+        (0, GROUP + 1, GROUP + 121),
+        (3, 2 * GROUP + 1, 2 * GROUP + 101),
+        (6, 200, 300),
+        (9, 100, 600),
+    ])
+    return case.write()
+
+
+def top_mesh3():
+    case = TopCase("mesh3", 3, 31)
+    rc = case.width()
+    for cell in [(0, 0, 0), (2, 2, 2), (1, 0, 2), (0, 1, 1), (2, 0, 1), (1, 2, 0)]:
+        case.fill(cell, int(case.rng.integers(1, 5)))
+
+    # Pairs at 0.05 and 0.95 rc, some across the periodic boundary
+    for fraction in (0.05, 0.95, 0.05, 0.95):
+        direction = case.rng.normal(size=3)
+        direction /= np.linalg.norm(direction)
+        first = case.rng.random(3) * (1 << 32)
+        if case.rng.random() < 0.5:
+            first[0] = (1 << 32) - rc * 0.02
+        case.add(first)
+        case.add(first + fraction * rc * direction)
+    case.start = (0, 0, 0)
+    case.count = 27
+    return case.write_checked()
+
+
+def top_mesh1024():
+    case = TopCase("mesh1024", 1024, 41)
+    rc = case.width()
+    case.start = (1022, 1023, 1023)
+    case.count = 4
+    walked = model.walk(case.mesh, case.start, case.count)
+    near = set()
+    for cell in walked:
+        near.update(model.neighbourhood(case.mesh, cell))
+    for cell in sorted(near):
+        if cell in walked or case.rng.random() < 0.4:
+            case.fill(cell, int(case.rng.integers(1, 4)))
+
+    # Pairs at 0.05 and 0.95 rc across the periodic corner
+    corner = np.array([(1 << 32) - rc * 0.3] * 3)
+    direction = np.array([1.0, 0.6, 0.4]) / np.linalg.norm([1.0, 0.6, 0.4])
+    for fraction in (0.05, 0.95):
+        start = corner + case.rng.random(3) * rc * 0.1
+        case.add(start)
+        case.add(start + fraction * rc * direction)
+    return case.write_checked()
+
+
+def top_lists():
+    case = spaced_case("lists", 51, [
+        (0, 2, LIST + 1),
+        (3, 1, 2),
+        (6, 3, LIST + 2),
+        (9, 1, 4),
+        (12, 4, LIST + 4),
+        (15, 1, 1),
+        (18, 8, LIST),
+    ])
+    return case.write()
+
+
+def top_drain():
+    case = spaced_case("drain", 61, [
+        (0, GROUP, LIST),
+        (3, 4, 16),
+        (6, GROUP, 200),
+        (9, 1, 1),
+        (12, 3, 3),
+        (15, 1, 1),
+        (18, 3, LIST + 1),
+    ])
+    return case.write()
+
+
+def top_replay():
+    case = spaced_case("replay", 71, [
+        (0, GROUP + 1, GROUP + 2),
+        (3, 2 * GROUP + 1, 2 * GROUP + 3),
+        (6, GROUP + 1, LIST + 1),
+        (9, GROUP + 1, LIST + 2),
+        (12, 2 * GROUP, 2 * GROUP + 2),
+    ])
+    return case.write()
+
+
+def isolated(mesh, cell, occupied):
+    for other in occupied:
+        if all(min((a - b) % n, (b - a) % n) <= 1 for a, b, n in zip(cell, other, (mesh.nx, mesh.ny, mesh.nz))):
+            return False
+    return True
+
+
+def top_symmetry():
+    case = TopCase("symmetry", 8, 81)
+    rc = case.width()
+    occupied = []
+
+    # In-cell pairs and half-shell pairs, each far from every other
+    while len(occupied) < 16:
+        cell = (int(case.rng.integers(0, 8)), int(case.rng.integers(0, 8)), int(case.rng.integers(0, 2)))
+        cross = len(occupied) >= 10
+        partner = model.neighbourhood(case.mesh, cell)[int(case.rng.integers(1, 14))] if cross else cell
+        if not (isolated(case.mesh, cell, occupied) and isolated(case.mesh, partner, occupied)):
+            continue
+        centre = np.array([(cell[axis] + 0.5) * rc for axis in range(3)])
+        direction = case.rng.normal(size=3)
+        direction /= np.linalg.norm(direction)
+        if cross:
+            target = np.array([(partner[axis] + 0.5) * rc for axis in range(3)])
+            gap = np.array([model.difference(int(a), int(b)) for a, b in zip(centre, target)], dtype=float)
+            first = centre + gap * 0.35
+            case.add(first)
+            case.add(first + gap * 0.3)
+            occupied += [cell, partner]
+        else:
+            separation = (0.05 + 0.4 * case.rng.random()) * rc
+            case.add(centre - 0.5 * separation * direction)
+            case.add(centre + 0.5 * separation * direction)
+            occupied.append(cell)
+    case.start = (0, 0, 0)
+    case.count = 8 * 8 * 2
+    result = case.write()
+
+    # Every isolated pair's forces sum to zero
+    groups = {}
+    for cell in case.memory:
+        key = min(cell, *[other for other in case.memory if not isolated(case.mesh, cell, [other])])
+        groups.setdefault(key, []).extend(index for _, index in case.memory[cell])
+    for indices in groups.values():
+        assert len(indices) == 2
+        total = (result["totals"][indices[0]] + result["totals"][indices[1]]) & model.MASK40
+        assert not np.any(total), "isolated pair does not sum to zero"
+        assert np.any(result["totals"][indices[0]]), "isolated pair gives no force"
+    print(f"    {len(groups)} isolated pairs, each summing to zero")
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Reference comparison for the mesh cases
+# ----------------------------------------------------------------------------
+
+def signed40(value):
+    value = int(value) & model.MASK40
+    return value - (1 << 40) if value >> 39 else value
+
+
+def compare_with_reference(case):
+    """Worst force error of each particle, against the summed scale of its pairs."""
+    forces = {index: np.zeros(3) for particles in case.memory.values() for _, index in particles}
+    scales = {index: 0.0 for index in forces}
+    for cell in model.walk(case.mesh, case.start, case.count):
+        own = case.memory.get(cell, [])
+        if not own:
+            continue
+        for slot, neighbour in enumerate(model.neighbourhood(case.mesh, cell)):
+            for position_j, index_j in case.memory.get(neighbour, []):
+                for position_i, index_i in own:
+                    value, scale = model.reference_pair(position_i, position_j, case.config)
+                    forces[index_i] += value
+                    scales[index_i] += scale
+                    if slot:
+                        forces[index_j] -= value
+                        scales[index_j] += scale
+    totals, _, _ = model.run_top(case.mesh, case.memory, case.start, case.count, case.config, GROUP)
+    worst = 0.0
+    for index, reference in forces.items():
+        if scales[index] == 0:
+            continue
+        fixed = np.array([signed40(value) for value in totals[index]], dtype=float)
+        worst = max(worst, float(np.max(np.abs(fixed - reference))) / scales[index])
+    return worst
+
+
+# ----------------------------------------------------------------------------
+# Case list
+# ----------------------------------------------------------------------------
+
+def readme(tile_cases, top_cases, workload):
+    rows = [
+        ("tile_random", "random groups, interleaved loads and drains, empty slots"),
+        ("tile_edges", "cutoff, narrowing, ties, eps2 = 0, cancellation, saturation, partial groups"),
+        ("tile_latency", "one j beat against one slot in an idle pipeline"),
+        ("top_workload", "sustained full resident passes, pairs_per_cycle"),
+        ("top_groups", "i-cells of several groups, two groups against three lists"),
+        ("top_mesh3", "3 cells per axis, narrowing shift 13"),
+        ("top_mesh1024", "1024 cells per axis, sparse, walk across the periodic corner"),
+        ("top_lists", "lists of 1, 2, 4 and 256 entries back to back"),
+        ("top_drain", "drains after dense, void and one-particle cells"),
+        ("top_replay", "resident lists replayed by consecutive groups"),
+        ("top_symmetry", "isolated pairs whose forces sum to zero"),
+    ]
+    sizes = {case["name"]: f"{case['cycles']} beats" for case in tile_cases}
+    sizes.update({case["name"]: f"{case['particles']} particles, {case['records']} records" for case in top_cases})
+    lines = [
+        "=" * 78,
+        "README.rst    Generated test cases",
+        "=" * 78,
+        "",
+        "Every file in this folder is generated by ``model/make_cases.py`` from the",
+        "reference model with fixed seeds, so ``python3 model/make_cases.py`` rebuilds",
+        "them identically. The formats are those of the testbenches.",
+        "",
+        "Cases",
+        "=====",
+        "",
+        "The cases and what each covers are listed in the next table.",
+        "",
+    ]
+    name_width = max(len(name) for name, _ in rows)
+    use_width = max(len(use) for _, use in rows)
+    size_width = max(len(value) for value in sizes.values())
+    rule = f"{'=' * name_width}  {'=' * use_width}  {'=' * size_width}"
+    header = f"{'Case':<{name_width}}  {'Covers':<{use_width}}  Size"
+    lines += [rule, header, rule]
+    for name, use in rows:
+        lines.append(f"{name:<{name_width}}  {use:<{use_width}}  {sizes[name]:<{size_width}}".rstrip())
+    lines += [rule, ""]
+
+    lines += [
+        "Workload",
+        "========",
+        "",
+        f"``top_workload`` walks {len(workload['plans'])} i-cells of exactly {GROUP} particles."
+        " Each neighbourhood",
+        "total T lies between 224 and 256, so every pass is full and its list is",
+        f"resident. The passes hold {workload['passes'] * GROUP} pairs in {workload['passes']} j beats,"
+        f" which take {workload['passes'] * SLOTS}",
+        f"cycles at {model.TILES} pairs per cycle.",
+        "",
+        "The neighbourhood totals of the i-cells are given in the next table.",
+        "",
+        "=========  ===",
+        "i-cell     T",
+        "=========  ===",
+    ]
+    for plan in workload["plans"]:
+        label = f"{plan.cell[0]},{plan.cell[1]},{plan.cell[2]}"
+        lines.append(f"{label:<9}  {plan.total}")
+    lines += ["=========  ===", ""]
+    (CASES / "README.rst").write_text("\n".join(lines))
+
+
+def main(arguments=None):
+    global CASES
+    parser = argparse.ArgumentParser(description="Write the tile and top test vectors.")
+    parser.add_argument("--output", type=pathlib.Path, default=CASES, help="folder for the case files")
+    CASES = parser.parse_args(arguments).output
+    CASES.mkdir(parents=True, exist_ok=True)
+    print(f"SLOTS {SLOTS}, PIPE_DEPTH {PIPE_DEPTH}, TILE_LATENCY {TILE_LATENCY}")
+    tile_cases = [tile_random(), tile_edges(), tile_latency()]
+    top_cases = [top_workload(), top_groups(), top_mesh3(), top_mesh1024(), top_lists(),
+                 top_drain(), top_replay(), top_symmetry()]
+    readme(tile_cases, top_cases, top_cases[0])
+
+
+if __name__ == "__main__":
+    main()
