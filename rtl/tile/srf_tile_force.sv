@@ -1,0 +1,118 @@
+// ============================================================================
+// srf_tile_force.sv    Force products, scaling and sign
+// ============================================================================
+
+module srf_tile_force (
+  input  logic              clk,
+  input  logic              scan_en,
+  input  logic [18:17]      valid,
+
+  input  logic signed [7:0] fscale,
+
+  input  logic              kernel_zero,
+  input  logic              kernel_sign,
+  input  logic signed [7:0] kernel_exponent,
+  input  logic [14:0]       kernel_significand,
+
+  input  logic [19:0]       magnitude_x,
+  input  logic [19:0]       magnitude_y,
+  input  logic [19:0]       magnitude_z,
+  input  logic              negative_x,
+  input  logic              negative_y,
+  input  logic              negative_z,
+
+  output logic [38:0]       value_x,
+  output logic [38:0]       value_y,
+  output logic [38:0]       value_z,
+  output logic              flip_x,
+  output logic              flip_y,
+  output logic              flip_z
+);
+
+  logic              product_clock;
+  logic              value_clock;
+
+  logic signed [9:0] scale;
+  logic [9:0]        scale_negated;
+
+  logic [34:0]       product_x;
+  logic [34:0]       product_y;
+  logic [34:0]       product_z;
+  logic              left;
+  logic [5:0]        left_amount;
+  logic [5:0]        right_amount;
+  logic              zero;
+  logic              flip_x_18;
+  logic              flip_y_18;
+  logic              flip_z_18;
+
+  logic [38:0]       aligned_x;
+  logic [38:0]       aligned_y;
+  logic [38:0]       aligned_z;
+
+  // Products and scale, stage 17
+  assign scale = 10'(kernel_exponent) + 10'(fscale) - 10'sd38;
+  assign scale_negated = -scale;
+
+  srf_icg u_product_gate (
+    .clk         (clk),
+    .enable      (valid[17]),
+    .test_enable (scan_en),
+    .gclk        (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    product_x <= 35'(kernel_significand) * 35'(magnitude_x);
+    product_y <= 35'(kernel_significand) * 35'(magnitude_y);
+    product_z <= 35'(kernel_significand) * 35'(magnitude_z);
+    left <= ~scale[9];
+    left_amount <= (scale > 10'sd39) ? 6'd39 : scale[5:0];
+    right_amount <= (scale_negated > 10'd36) ? 6'd36 : scale_negated[5:0];
+    zero <= kernel_zero;
+    flip_x_18 <= ~kernel_zero & (kernel_sign ^ negative_x);
+    flip_y_18 <= ~kernel_zero & (kernel_sign ^ negative_y);
+    flip_z_18 <= ~kernel_zero & (kernel_sign ^ negative_z);
+  end
+
+  // Alignment, stage 18
+  srf_tile_align u_align_x (
+    .product      (product_x),
+    .left         (left),
+    .left_amount  (left_amount),
+    .right_amount (right_amount),
+    .value        (aligned_x)
+  );
+
+  srf_tile_align u_align_y (
+    .product      (product_y),
+    .left         (left),
+    .left_amount  (left_amount),
+    .right_amount (right_amount),
+    .value        (aligned_y)
+  );
+
+  srf_tile_align u_align_z (
+    .product      (product_z),
+    .left         (left),
+    .left_amount  (left_amount),
+    .right_amount (right_amount),
+    .value        (aligned_z)
+  );
+
+  srf_icg u_value_gate (
+    .clk         (clk),
+    .enable      (valid[18]),
+    .test_enable (scan_en),
+    .gclk        (value_clock)
+  );
+
+  always_ff @(posedge value_clock) begin
+    value_x <= zero ? 39'd0 : aligned_x;
+    value_y <= zero ? 39'd0 : aligned_y;
+    value_z <= zero ? 39'd0 : aligned_z;
+    flip_x <= flip_x_18;
+    flip_y <= flip_y_18;
+    flip_z <= flip_z_18;
+  end
+
+endmodule

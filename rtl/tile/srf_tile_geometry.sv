@@ -1,0 +1,144 @@
+// ============================================================================
+// srf_tile_geometry.sv    Narrowing, r-squared, cutoff and softened sum
+// ============================================================================
+
+module srf_tile_geometry (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic [5:2]  valid,
+
+  input  logic [3:0]  shift,
+  input  logic [5:0]  ushift,
+  input  logic [39:0] rc2,
+  input  logic [39:0] eps2,
+
+  input  logic [31:0] difference_x,
+  input  logic [31:0] difference_y,
+  input  logic [31:0] difference_z,
+  input  logic        difference_occupied,
+
+  output logic [19:0] magnitude_x,
+  output logic [19:0] magnitude_y,
+  output logic [19:0] magnitude_z,
+  output logic        negative_x,
+  output logic        negative_y,
+  output logic        negative_z,
+
+  output logic [40:0] softened_sum,
+  output logic        pair_in,
+  output logic [15:0] fraction_r2
+);
+
+  logic               narrow_clock;
+  logic               square_clock;
+  logic               radius_clock;
+  logic               sum_clock;
+
+  logic [19:0]        narrowed_x;
+  logic [19:0]        narrowed_y;
+  logic [19:0]        narrowed_z;
+  logic               overflow_x;
+  logic               overflow_y;
+  logic               overflow_z;
+
+  logic signed [19:0] pair_x;
+  logic signed [19:0] pair_y;
+  logic signed [19:0] pair_z;
+  logic               pair_ok;
+
+  logic [38:0]        square_x;
+  logic [38:0]        square_y;
+  logic [38:0]        square_z;
+  logic               square_ok;
+
+  logic [39:0]        r2;
+  logic               r2_ok;
+  logic [39:0]        r2_shifted;
+
+  // Narrowing, stage 2
+  srf_tile_narrow u_narrow_x (
+    .difference (difference_x),
+    .shift      (shift),
+    .narrowed   (narrowed_x),
+    .overflow   (overflow_x)
+  );
+
+  srf_tile_narrow u_narrow_y (
+    .difference (difference_y),
+    .shift      (shift),
+    .narrowed   (narrowed_y),
+    .overflow   (overflow_y)
+  );
+
+  srf_tile_narrow u_narrow_z (
+    .difference (difference_z),
+    .shift      (shift),
+    .narrowed   (narrowed_z),
+    .overflow   (overflow_z)
+  );
+
+  srf_icg u_narrow_gate (
+    .clk         (clk),
+    .enable      (valid[2]),
+    .test_enable (scan_en),
+    .gclk        (narrow_clock)
+  );
+
+  always_ff @(posedge narrow_clock) begin
+    pair_x <= narrowed_x;
+    pair_y <= narrowed_y;
+    pair_z <= narrowed_z;
+    pair_ok <= difference_occupied & ~(overflow_x | overflow_y | overflow_z);
+  end
+
+  // Squares and magnitudes, stage 3
+  srf_icg u_square_gate (
+    .clk         (clk),
+    .enable      (valid[3]),
+    .test_enable (scan_en),
+    .gclk        (square_clock)
+  );
+
+  always_ff @(posedge square_clock) begin
+    square_x <= 39'(pair_x * pair_x);
+    square_y <= 39'(pair_y * pair_y);
+    square_z <= 39'(pair_z * pair_z);
+    square_ok <= pair_ok;
+    magnitude_x <= pair_x[19] ? -pair_x : pair_x;
+    magnitude_y <= pair_y[19] ? -pair_y : pair_y;
+    magnitude_z <= pair_z[19] ? -pair_z : pair_z;
+    negative_x <= pair_x[19];
+    negative_y <= pair_y[19];
+    negative_z <= pair_z[19];
+  end
+
+  // Sum of squares, stage 4
+  srf_icg u_radius_gate (
+    .clk         (clk),
+    .enable      (valid[4]),
+    .test_enable (scan_en),
+    .gclk        (radius_clock)
+  );
+
+  always_ff @(posedge radius_clock) begin
+    r2 <= 40'(square_x) + 40'(square_y) + 40'(square_z);
+    r2_ok <= square_ok;
+  end
+
+  // Cutoff, softened sum and correction argument, stage 5
+  assign r2_shifted = r2 >> ushift;
+
+  srf_icg u_sum_gate (
+    .clk         (clk),
+    .enable      (valid[5]),
+    .test_enable (scan_en),
+    .gclk        (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    softened_sum <= 41'(r2) + 41'(eps2);
+    pair_in <= r2_ok & (r2 < rc2) & ((r2 != 40'd0) | (eps2 != 40'd0));
+    fraction_r2 <= (r2_shifted[39:16] != 24'd0) ? 16'hFFFF : r2_shifted[15:0];
+  end
+
+endmodule

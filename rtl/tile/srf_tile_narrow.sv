@@ -1,0 +1,33 @@
+// ============================================================================
+// srf_tile_narrow.sv    Narrowing of one difference with rounding
+// ============================================================================
+
+module srf_tile_narrow (
+  input  logic [31:0] difference,
+  input  logic [3:0]  shift,
+  output logic [19:0] narrowed,
+  output logic        overflow
+);
+
+  logic signed [31:0] quotient;
+  logic [31:0]        half;
+  logic               round;
+  logic               sticky;
+  logic               increment;
+  logic [31:0]        rounded;
+
+  // Floor shift
+  assign quotient = $signed(difference) >>> shift;
+
+  // Round half to even
+  assign half = (32'd1 << shift) >> 1;
+  assign round = |(difference & half);
+  assign sticky = |(difference & (half - 32'd1));
+  assign increment = round & (sticky | quotient[0]);
+  assign rounded = quotient + 32'(increment);
+
+  // Range of 20 bits
+  assign overflow = (rounded[31:19] != {13{rounded[19]}});
+  assign narrowed = rounded[19:0];
+
+endmodule
