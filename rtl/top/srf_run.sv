@@ -1,0 +1,68 @@
+// ============================================================================
+// srf_run.sv    Run state, end of run and cycle count
+// ============================================================================
+
+module srf_run (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        run_start,
+  input  logic        walk_done,
+  input  logic        pass_idle,
+  input  logic [1:0]  pair_free,
+  input  logic        readout_idle,
+  input  logic        intake_idle,
+  input  logic        output_empty,
+  input  logic        protocol_error,
+
+  output logic        run_busy,
+  output logic        run_done,
+  output logic [31:0] run_cycles,
+  output logic        proto_err
+);
+
+  logic finished;
+  logic start_now;
+
+  assign start_now = run_start && !run_busy;
+
+  // Every unit idle; it stays so until the next start
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      finished <= 1'b0;
+    else
+      finished <= !start_now && walk_done && pass_idle && (pair_free == 2'b11) && readout_idle && intake_idle && output_empty;
+  end
+
+  assign run_done = run_busy && finished;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      run_busy <= 1'b0;
+    else if (start_now)
+      run_busy <= 1'b1;
+    else if (run_done)
+      run_busy <= 1'b0;
+  end
+
+  // Cycles of the run, held after its end
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      run_cycles <= 32'd0;
+    else if (start_now)
+      run_cycles <= 32'd0;
+    else if (run_busy)
+      run_cycles <= run_cycles + 32'd1;
+  end
+
+  // Protocol error, sticky through the run
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      proto_err <= 1'b0;
+    else if (start_now)
+      proto_err <= 1'b0;
+    else if (protocol_error)
+      proto_err <= 1'b1;
+  end
+
+endmodule
