@@ -1,0 +1,133 @@
+# ============================================================================
+# Makefile    Synthesis, layout stages and checks by level
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+LEVEL   ?= srf_tile
+THREADS ?= 8
+
+BUILD_DIR ?= build/$(LEVEL)
+STAMPS    := $(BUILD_DIR)/stamps
+LOGS      := $(BUILD_DIR)/logs
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# RVT first, since the first library sets the units.
+VTS := RVT LVT SLVT
+
+# Liberty of one corner (SS or FF) in every flavour
+corner_libs = $(foreach vt,$(VTS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LEFS      := $(TECH_LEF) $(CELL_LEFS)
+
+# Weak cells that crowd the pins, flip-flops without a scan twin, latches,
+# scan flops (swapped in by the flow) and clock gates other than the wrapper's.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* \
+            ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+PACKAGE  := rtl/srf_pkg.sv
+LIB_RTL  := rtl/lib/srf_icg.sv rtl/lib/srf_sync2.sv
+
+srf_tile_SOURCES := $(PACKAGE) $(LIB_RTL) $(sort $(wildcard rtl/tile/*.sv))
+srf_tile_RESETS  := rst_n
+srf_tile_BOXES   :=
+
+srf_top_SOURCES  := $(srf_tile_SOURCES) rtl/lib/srf_sram_256x128.sv $(sort $(wildcard rtl/top/*.sv))
+srf_top_RESETS   := rst_n aresetn
+srf_top_BOXES    := srf_tile fakeram_256x128
+
+SOURCES  := $($(LEVEL)_SOURCES)
+FUNC_SDC := constraints/$(LEVEL).func.sdc
+SETTINGS := $(wildcard flow/$(LEVEL)/*.tcl)
+
+export LEVEL THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS LEFS DONT_USE
+export SDC := $(FUNC_SDC)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs when the digest of its inputs (files and command) differs from
+# the one stored at its last success; dates play no part.
+# $(1) stage, $(2) input files, $(3) command
+define stage
+	@mkdir -p $(STAMPS) $(LOGS)
+	@digest=$$( { echo '$(strip $(3))'; sha256sum $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$digest" ]; then \
+	    echo "$(LEVEL) $(1): inputs unchanged"; \
+	else \
+	    rm -f $(STAMPS)/$(1); \
+	    echo "$(LEVEL) $(1): running, log in $(LOGS)/$(1).log"; \
+	    start=$$(date +%s); \
+	    if $(3) > $(LOGS)/$(1).log 2>&1; then \
+	        echo "$(LEVEL) $(1): done in $$(( $$(date +%s) - start )) s"; \
+	        echo $$digest > $(STAMPS)/$(1); \
+	    else \
+	        tail -n 40 $(LOGS)/$(1).log; \
+	        echo "$(LEVEL) $(1): FAILED"; \
+	        exit 1; \
+	    fi; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan pdn scan gplace place pictures
+.PHONY: equiv early check-floorplan ci clean
+
+SYNTH_ENV = SYNTH_TOP=$(LEVEL) SYNTH_SOURCES="$(SOURCES)" SYNTH_SDC=$(FUNC_SDC) \
+    SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
+    SYNTH_DONT_USE="$(DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+    SYNTH_RESETS="$($(LEVEL)_RESETS)" SYNTH_BLACKBOXES="$($(LEVEL)_BOXES)" \
+    SYNTH_KEEP_MODULES="" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+    SYNTH_NETLIST=$(BUILD_DIR)/1_synth.v SYNTH_REPORTS=$(BUILD_DIR)/reports/synth \
+    SYNTH_STAGES=$(BUILD_DIR)/synth_stages
+
+synth:
+	$(call stage,1_synth,$(SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_ENV) $(SYNTHESIZE))
+
+floorplan: synth
+	$(call stage,2_floorplan,$(BUILD_DIR)/1_synth.v $(FUNC_SDC) $(SETTINGS) flow/common.tcl flow/2_floorplan.tcl,$(LAYOUT) flow/2_floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,3_pdn,$(BUILD_DIR)/2_floorplan.odb $(SETTINGS) flow/common.tcl flow/3_pdn.tcl,$(LAYOUT) flow/3_pdn.tcl)
+
+scan: pdn
+	$(call stage,4_scan,$(BUILD_DIR)/3_pdn.odb $(SETTINGS) flow/common.tcl flow/scan.tcl flow/4_scan.tcl,$(LAYOUT) flow/4_scan.tcl)
+
+gplace: scan
+	$(call stage,5_1_gplace,$(BUILD_DIR)/4_scan.odb $(FUNC_SDC) $(SETTINGS) flow/common.tcl flow/scan.tcl flow/checks.tcl flow/5_1_gplace.tcl,$(LAYOUT) flow/5_1_gplace.tcl)
+
+place: gplace
+	$(call stage,5_place,$(BUILD_DIR)/5_1_gplace.odb $(FUNC_SDC) $(SETTINGS) flow/common.tcl flow/checks.tcl flow/5_place.tcl,$(LAYOUT) flow/5_place.tcl)
+
+pictures: place
+	$(call stage,pictures,$(BUILD_DIR)/5_place.def flow/picture.tcl,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
+
+clean:
+	rm -rf $(BUILD_DIR)

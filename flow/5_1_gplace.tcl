@@ -1,0 +1,40 @@
+# ============================================================================
+# 5_1_gplace.tcl    Global placement and scan stitching by location
+# ============================================================================
+
+source flow/common.tcl
+source flow/scan.tcl
+source flow/checks.tcl
+
+read_db $build/4_scan.odb
+read_libraries
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains by location
+# ----------------------------------------------------------------------------
+
+stitch_scan_chains 1
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+check_constrained
+check_supplies 0
+check_macros $macro_orientations
+
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+
+save_stage 5_1_gplace 1
+write_verilog $build/5_1_gplace.v
