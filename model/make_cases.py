@@ -457,20 +457,26 @@ def spread(case, cells, total):
         case.fill(cell, int(count))
 
 
-def row_neighbours(mesh, x):
-    """Neighbourhood cells of (x, 0, 0) outside the row y = 0, z = 0."""
-    cells = model.neighbourhood(mesh, (x, 0, 0))[1:]
-    return [cell for cell in cells if cell[1] != 0 or cell[2] != 0]
+def row_case(name, seed, cells):
+    """i-cells on the row y = 0, z = 0, two apart, given as (N, T) in walk order.
 
-
-def spaced_case(name, seed, cells):
-    """i-cells on the row y = 0, z = 0, three apart, given as (x, N, T)."""
-    case = TopCase(name, 3 * len(cells), seed)
-    for x, count, total in cells:
+    Every cell of the row is walked, so one empty cell lies between two i-cells.
+    Each i-cell's other particles sit in the four cells of its own column off
+    the row, which no other i-cell reaches.
+    """
+    case = TopCase(name, max(2 * len(cells), 3), seed)
+    for number, (count, total) in enumerate(cells):
+        x = 2 * number
         case.fill((x, 0, 0), count)
-        spread(case, row_neighbours(case.mesh, x), total - count)
+        column = [(x, 1, 0), (x, case.mesh.ny - 1, 1), (x, 0, 1), (x, 1, 1)]
+        spread(case, column, total - count)
     case.walk_row()
     return case
+
+
+def check_totals(result, cells):
+    assert [(plan.count, plan.total) for plan in result["plans"]] == list(cells)
+    return result
 
 
 def top_workload():
@@ -494,13 +500,8 @@ def top_workload():
 
 
 def top_groups():
-    case = spaced_case("groups", 17, [
-        (0, GROUP + 1, GROUP + 121),
-        (3, 2 * GROUP + 1, 2 * GROUP + 101),
-        (6, 200, 300),
-        (9, 100, 600),
-    ])
-    return case.write()
+    cells = [(GROUP + 1, GROUP + 121), (2 * GROUP + 1, 2 * GROUP + 101), (200, 300), (100, 600)]
+    return check_totals(row_case("groups", 17, cells).write(), cells)
 
 
 def top_mesh3():
@@ -547,40 +548,19 @@ def top_mesh1024():
 
 
 def top_lists():
-    case = spaced_case("lists", 51, [
-        (0, 2, LIST + 1),
-        (3, 1, 2),
-        (6, 3, LIST + 2),
-        (9, 1, 4),
-        (12, 4, LIST + 4),
-        (15, 1, 1),
-        (18, 8, LIST),
-    ])
-    return case.write()
+    cells = [(2, LIST + 1), (1, 2), (3, LIST + 2), (1, 4), (4, LIST + 4), (1, 1), (8, LIST)]
+    return check_totals(row_case("lists", 51, cells).write(), cells)
 
 
 def top_drain():
-    case = spaced_case("drain", 61, [
-        (0, GROUP, LIST),
-        (3, 4, 16),
-        (6, GROUP, 200),
-        (9, 1, 1),
-        (12, 3, 3),
-        (15, 1, 1),
-        (18, 3, LIST + 1),
-    ])
-    return case.write()
+    cells = [(GROUP, LIST), (4, 16), (GROUP, 200), (1, 1), (3, 3), (1, 1), (3, LIST + 1)]
+    return check_totals(row_case("drain", 61, cells).write(), cells)
 
 
 def top_replay():
-    case = spaced_case("replay", 71, [
-        (0, GROUP + 1, GROUP + 2),
-        (3, 2 * GROUP + 1, 2 * GROUP + 3),
-        (6, GROUP + 1, LIST + 1),
-        (9, GROUP + 1, LIST + 2),
-        (12, 2 * GROUP, 2 * GROUP + 2),
-    ])
-    return case.write()
+    cells = [(GROUP + 1, GROUP + 2), (2 * GROUP + 1, 2 * GROUP + 3), (GROUP + 1, LIST + 1),
+             (GROUP + 1, LIST + 2), (2 * GROUP, 2 * GROUP + 2)]
+    return check_totals(row_case("replay", 71, cells).write(), cells)
 
 
 def isolated(mesh, cell, occupied):
