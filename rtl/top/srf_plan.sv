@@ -293,7 +293,9 @@ module srf_plan
   always_ff @(posedge clk) begin
     if (!rst_n)
       neighbour <= 4'd0;
-    else if (state == PLAN_CELL || (state == PLAN_GROUP_WAIT && answer_done))
+    else if (state == PLAN_CELL || state == PLAN_SPLIT || state == PLAN_NEXT_GROUP)
+      neighbour <= 4'd0;
+    else if (state == PLAN_GROUP_WAIT && answer_done)
       neighbour <= 4'd0;
     else if (probe_answer && neighbour != 4'(NEIGHBOURS - 1))
       neighbour <= neighbour + 4'd1;
