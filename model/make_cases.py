@@ -666,7 +666,7 @@ def readme(tile_cases, top_cases, workload):
         ("top_mesh1024", "1024 cells per axis, sparse, walk across the periodic corner"),
         ("top_lists", "lists of 1, 2, 4 and 256 entries back to back"),
         ("top_drain", "drains after dense, void and one-particle cells"),
-        ("top_replay", "resident lists replayed by consecutive groups"),
+        ("top_replay", "resident lists with one and two reaction entries, short lists fetched per group"),
         ("top_symmetry", "isolated pairs whose forces sum to zero"),
     ]
     sizes = {case["name"]: f"{case['cycles']} beats" for case in tile_cases}

@@ -242,11 +242,11 @@ def contribution(value, kernel_value, config):
     return -magnitude if negative else magnitude
 
 
-def pair_detail(position_i, position_j, config, occupied=True):
+def pair_detail(position_i, position_j, config):
     narrowed = [narrow(difference(a, b), config.shift) for a, b in zip(position_i, position_j)]
     overflow = any(value < -NARROW_LIMIT or value >= NARROW_LIMIT for value in narrowed)
     r2 = sum(value * value for value in narrowed) if not overflow else None
-    inside = occupied and not overflow and r2 < config.rc2 and r2 + config.eps2 != 0
+    inside = not overflow and r2 < config.rc2 and r2 + config.eps2 != 0
     if not inside:
         return narrowed, r2, Kernel(True), (0, 0, 0)
     value = kernel(r2, r2 + config.eps2, config)
@@ -254,9 +254,9 @@ def pair_detail(position_i, position_j, config, occupied=True):
     return narrowed, r2, value, forces
 
 
-def pair(position_i, position_j, config, occupied=True):
+def pair(position_i, position_j, config):
     """Contribution to the force on i, three signed integers below 2^39."""
-    return pair_detail(position_i, position_j, config, occupied)[3]
+    return pair_detail(position_i, position_j, config)[3]
 
 
 # ----------------------------------------------------------------------------
@@ -280,7 +280,7 @@ def _round_shift_array(values, shift):
     return quotient + up
 
 
-def pairs(positions_i, positions_j, config, occupied=None):
+def pairs(positions_i, positions_j, config):
     """Contributions for arrays of pairs: positions (..., 3) unsigned 32-bit, result (..., 3) int64."""
     positions_i = np.asarray(positions_i, dtype=np.int64)
     positions_j = np.asarray(positions_j, dtype=np.int64)
@@ -302,8 +302,6 @@ def pairs(positions_i, positions_j, config, occupied=None):
     r2 = np.sum(clipped * clipped, axis=-1)
     s = r2 + config.eps2
     inside = ~overflow & (r2 < config.rc2) & (s != 0)
-    if occupied is not None:
-        inside &= np.broadcast_to(np.asarray(occupied, dtype=bool), inside.shape)
     s = np.where(s == 0, 1, s)
 
     # Normalization and softened term
