@@ -261,6 +261,16 @@ def tile_edges():
     ]
     stream.group({0: base, 5: offset(base, (1 << 12, 0, 1 << 13))}, jbeats, config=config)
 
+    # Half the box with k = 13
+    config = model.Config(rc2=(1 << 40) - 1, eps2=1 << 10, shift=13, ushift=24, pexp=63, fscale=40)
+    jbeats = [
+        (offset(base, (1 << 31, 1 << 13, 0)), 0),
+        (offset(base, ((1 << 31) - (1 << 13), 1 << 13, 0)), 0),
+        (offset(base, (0, 1 << 31, 1 << 13)), 0),
+        (offset(base, (1 << 13, (1 << 31) + (1 << 12), 0)), 1),
+    ]
+    stream.group({0: base, 3: offset(base, (1 << 13, 0, 0))}, jbeats, config=config)
+
     # Cutoff at RC2 - 1 and RC2 with k = 13
     rc2 = 14_000_001
     inner = sum_of_squares(rc2 - 1)

@@ -243,8 +243,10 @@ def contribution(value, kernel_value, config):
 
 
 def pair_detail(position_i, position_j, config):
-    narrowed = [narrow(difference(a, b), config.shift) for a, b in zip(position_i, position_j)]
-    overflow = any(value < -NARROW_LIMIT or value >= NARROW_LIMIT for value in narrowed)
+    differences = [difference(a, b) for a, b in zip(position_i, position_j)]
+    narrowed = [narrow(d, config.shift) for d in differences]
+    half_box = any(d == -(1 << 31) for d in differences)
+    overflow = half_box or any(abs(value) >= NARROW_LIMIT for value in narrowed)
     r2 = sum(value * value for value in narrowed) if not overflow else None
     inside = not overflow and r2 < config.rc2 and r2 + config.eps2 != 0
     if not inside:
@@ -295,7 +297,8 @@ def pairs(positions_i, positions_j, config):
         half = 1 << (k - 1)
         q = q + ((remainder > half) | ((remainder == half) & ((q & 1) == 1)))
     narrowed = q
-    overflow = np.any((narrowed < -NARROW_LIMIT) | (narrowed >= NARROW_LIMIT), axis=-1)
+    half_box = np.any(d == -(1 << 31), axis=-1)
+    overflow = half_box | np.any(np.abs(narrowed) >= NARROW_LIMIT, axis=-1)
 
     # r-squared and cutoff
     clipped = np.where(overflow[..., None], 0, narrowed)

@@ -127,6 +127,41 @@ def test_floor_narrowing_breaks_symmetry(monkeypatch):
     assert antisymmetry_failures() > 0
 
 
+def boundary_asymmetries():
+    """Pairs whose narrowed difference meets the edge of the 20-bit range, or half the box."""
+    failures = 0
+    for shift in (0, 4, 12, 13):
+        config = model.Config(rc2=(1 << 40) - 1, eps2=1 << 10, shift=shift, ushift=24, pexp=63, fscale=40)
+        for d in ((1 << 19) << shift, ((1 << 19) - 1) << shift, 1 << 31, (1 << 31) - (1 << shift)):
+            position_i = (1000, 2000, 3000)
+            position_j = ((1000 + d) % (1 << 32), 2000 + (1 << shift), 3000)
+            forward = model.pair(position_i, position_j, config)
+            backward = model.pair(position_j, position_i, config)
+            if any(a != -b for a, b in zip(forward, backward)):
+                failures += 1
+    return failures
+
+
+def test_range_edges_and_half_box_are_symmetric():
+    assert boundary_asymmetries() == 0
+
+
+def test_one_sided_range_breaks_symmetry(monkeypatch):
+    original = model.pair_detail
+
+    def one_sided(position_i, position_j, config):
+        narrowed = [model.narrow(model.difference(a, b), config.shift) for a, b in zip(position_i, position_j)]
+        if any(value == -(1 << 19) for value in narrowed):
+            inside = [0 if value != -(1 << 19) else value for value in narrowed]
+            r2 = sum(value * value for value in narrowed)
+            value = model.kernel(r2, r2 + config.eps2, config)
+            return narrowed, r2, value, tuple(model.contribution(c, value, config) for c in narrowed)
+        return original(position_i, position_j, config)
+
+    monkeypatch.setattr(model, "pair_detail", one_sided)
+    assert boundary_asymmetries() > 0
+
+
 def test_narrowing_ties_round_to_even():
     cases = {(2, 2): 0, (6, 2): 2, (-2, 2): 0, (-6, 2): -2, (10, 2): 2, (-10, 2): -2, (7, 0): 7}
     for (value, shift), expected in cases.items():
