@@ -31,7 +31,7 @@ module srf_tile
   // Stage numbers of the pair pipeline
   localparam int STAGES         = 20;
   localparam int STAGE_SQUARE   = 4;
-  localparam int STAGE_PRODUCT  = 17;
+  localparam int STAGE_PRODUCT  = 16;
   localparam int STAGE_VALUE    = STAGES - 1;
   localparam int DRAIN_DELAY    = SLOTS + STAGES - 1;
   localparam int INDEX_BITS     = $clog2(SLOTS);
@@ -255,11 +255,11 @@ module srf_tile
     .data_out ({pair_slot, pair_first, pair_last, pair_noreact})
   );
 
-  // Narrowing to the softened sum, stages 2 to 6
+  // Narrowing to the softened sum, stages 2 to 5
   srf_tile_geometry u_geometry (
     .clk                 (clk),
     .scan_en             (scan_en),
-    .valid               (valid[5:2]),
+    .valid               (valid[4:2]),
     .shift               (shift),
     .ushift              (ushift),
     .rc2                 (rc2),
@@ -292,11 +292,11 @@ module srf_tile
                 product_magnitude_z, product_magnitude_y, product_magnitude_x})
   );
 
-  // Softened term, stages 6 to 14
+  // Softened term, stages 5 to 13
   srf_tile_soft u_soft (
     .clk             (clk),
     .scan_en         (scan_en),
-    .valid           (valid[13:6]),
+    .valid           (valid[12:5]),
     .softened_sum    (softened_sum),
     .pair_in          (pair_in),
     .half_exponent   (half_exponent),
@@ -304,11 +304,11 @@ module srf_tile
     .softened_in (softened_in)
   );
 
-  // Correction polynomial, stages 6 to 14
+  // Correction polynomial, stages 5 to 13
   srf_tile_correct u_correct (
     .clk         (clk),
     .scan_en     (scan_en),
-    .valid       (valid[13:6]),
+    .valid       (valid[12:5]),
     .coef0       (coef0),
     .coef1       (coef1),
     .coef2       (coef2),
@@ -319,11 +319,11 @@ module srf_tile
     .correction  (correction)
   );
 
-  // Kernel value, stages 13 to 17
+  // Kernel value, stages 12 to 16
   srf_tile_kernel u_kernel (
     .clk                (clk),
     .scan_en            (scan_en),
-    .valid              (valid[16:13]),
+    .valid              (valid[15:12]),
     .pexp               (pexp),
     .half_exponent      (half_exponent),
     .softened           (softened),
@@ -335,11 +335,11 @@ module srf_tile
     .kernel_significand (kernel_significand)
   );
 
-  // Force contribution, stages 17 to 19
+  // Force contribution, stages 16 to 19
   srf_tile_force u_force (
     .clk                (clk),
     .scan_en            (scan_en),
-    .valid              (valid[18:17]),
+    .valid              (valid[18:16]),
     .fscale             (fscale),
     .kernel_zero        (kernel_zero),
     .kernel_sign        (kernel_sign),

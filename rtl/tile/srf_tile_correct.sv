@@ -5,7 +5,7 @@
 module srf_tile_correct (
   input  logic               clk,
   input  logic               scan_en,
-  input  logic [13:6]        valid,
+  input  logic [12:5]        valid,
 
   input  logic signed [23:0] coef0,
   input  logic signed [23:0] coef1,
@@ -19,15 +19,16 @@ module srf_tile_correct (
   output logic signed [31:0] correction
 );
 
-  // The five steps run in stages 9 to 13, so the value meets the softened term
-  // at stage 14 with only the 16-bit argument carried ahead of it.
+  // The polynomial has eight stages (5 to 12) for five steps, so the first
+  // three steps take two stages each, the low byte of u in the first and the
+  // high byte in the second. The value meets the softened term at stage 13.
   localparam int DEGREE = 5;
-  localparam int FIRST  = 9;
-  localparam int LAST   = FIRST + DEGREE;
+  localparam int SPLIT  = 3;
+  localparam int FIRST  = 5;
 
   logic signed [23:0] coefficient [DEGREE+1];
-  logic [15:0]        argument [6:LAST-1];
-  logic signed [31:0] term [FIRST+1:LAST];
+  logic signed [31:0] term [DEGREE+1];
+  logic [15:0]        argument [DEGREE+1];
 
   assign coefficient[0] = coef0;
   assign coefficient[1] = coef1;
@@ -36,76 +37,104 @@ module srf_tile_correct (
   assign coefficient[4] = coef4;
   assign coefficient[5] = coef5;
 
-  assign argument[6] = fraction_r2;
+  assign term[0] = {{4{coef5[23]}}, coef5, 4'b0};
+  assign argument[0] = fraction_r2;
 
-  // Argument held until the first step
-  for (genvar stage = 6; stage < FIRST; stage++) begin : gen_wait
-    logic        stage_clock;
-    logic [15:0] argument_register;
+  // Horner steps
+  // Bits 47:16 of b * u + COEF * 2^20 are the wrapped step value.
+  for (genvar step = 0; step < DEGREE; step++) begin : gen_step
+    localparam int ORDER = DEGREE - 1 - step;
 
-    srf_icg u_gate (
-      .clk         (clk),
-      .enable      (valid[stage]),
-      .test_enable (scan_en),
-      .gclk        (stage_clock)
-    );
-
-    always_ff @(posedge stage_clock) begin
-      argument_register <= argument[stage];
-    end
-
-    assign argument[stage+1] = argument_register;
-  end
-
-  // Horner steps, stages 9 to 13
-  for (genvar stage = FIRST; stage < LAST; stage++) begin : gen_horner
-    localparam int ORDER = LAST - 1 - stage;
-
-    logic               stage_clock;
-    logic signed [31:0] previous;
-    logic signed [16:0] multiplier;
-    logic signed [47:0] product;
     logic signed [47:0] offset;
-    logic signed [47:0] sum;
-    logic signed [31:0] term_register;
 
-    if (stage == FIRST) begin : gen_leading
-      assign previous = {{4{coefficient[DEGREE][23]}}, coefficient[DEGREE], 4'b0};
-    end
-    else begin : gen_term
-      assign previous = term[stage];
-    end
-
-    // Bits 47:16 of b * u + COEF * 2^20 are the wrapped step value.
-    assign multiplier = {1'b0, argument[stage]};
-    assign product = previous * multiplier;
     assign offset = 48'(coefficient[ORDER]) <<< 20;
-    assign sum = product + offset;
 
-    srf_icg u_gate (
-      .clk         (clk),
-      .enable      (valid[stage]),
-      .test_enable (scan_en),
-      .gclk        (stage_clock)
-    );
+    if (step < SPLIT) begin : gen_split
+      localparam int STAGE = FIRST + 2 * step;
 
-    always_ff @(posedge stage_clock) begin
-      term_register <= 32'(sum >>> 16);
-    end
+      logic               low_clock;
+      logic               high_clock;
+      logic signed [8:0]  low_byte;
+      logic signed [47:0] low_product;
+      logic signed [47:0] low_sum;
+      logic signed [47:0] low_register;
+      logic signed [31:0] previous_register;
+      logic [15:0]        argument_low;
+      logic signed [8:0]  high_byte;
+      logic signed [47:0] high_product;
+      logic signed [47:0] sum;
+      logic signed [31:0] term_register;
+      logic [15:0]        argument_high;
 
-    assign term[stage+1] = term_register;
+      // Low byte
+      assign low_byte = {1'b0, argument[step][7:0]};
+      assign low_product = term[step] * low_byte;
+      assign low_sum = low_product + offset;
 
-    if (stage + 1 < LAST) begin : gen_carry
-      logic [15:0] argument_register;
+      srf_icg u_low_gate (
+        .clk         (clk),
+        .enable      (valid[STAGE]),
+        .test_enable (scan_en),
+        .gclk        (low_clock)
+      );
 
-      always_ff @(posedge stage_clock) begin
-        argument_register <= argument[stage];
+      always_ff @(posedge low_clock) begin
+        low_register <= low_sum;
+        previous_register <= term[step];
+        argument_low <= argument[step];
       end
 
-      assign argument[stage+1] = argument_register;
+      // High byte
+      assign high_byte = {1'b0, argument_low[15:8]};
+      assign high_product = previous_register * high_byte;
+      assign sum = (high_product <<< 8) + low_register;
+
+      srf_icg u_high_gate (
+        .clk         (clk),
+        .enable      (valid[STAGE+1]),
+        .test_enable (scan_en),
+        .gclk        (high_clock)
+      );
+
+      always_ff @(posedge high_clock) begin
+        term_register <= 32'(sum >>> 16);
+        argument_high <= argument_low;
+      end
+
+      assign term[step+1] = term_register;
+      assign argument[step+1] = argument_high;
+    end
+    else begin : gen_whole
+      localparam int STAGE = FIRST + SPLIT + step;
+
+      logic               stage_clock;
+      logic signed [16:0] multiplier;
+      logic signed [47:0] product;
+      logic signed [47:0] sum;
+      logic signed [31:0] term_register;
+      logic [15:0]        argument_register;
+
+      assign multiplier = {1'b0, argument[step]};
+      assign product = term[step] * multiplier;
+      assign sum = product + offset;
+
+      srf_icg u_gate (
+        .clk         (clk),
+        .enable      (valid[STAGE]),
+        .test_enable (scan_en),
+        .gclk        (stage_clock)
+      );
+
+      always_ff @(posedge stage_clock) begin
+        term_register <= 32'(sum >>> 16);
+        argument_register <= argument[step];
+      end
+
+      assign term[step+1] = term_register;
+      assign argument[step+1] = argument_register;
     end
   end
 
-  assign correction = term[LAST];
+  assign correction = term[DEGREE];
 
 endmodule

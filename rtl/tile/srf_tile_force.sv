@@ -5,7 +5,7 @@
 module srf_tile_force (
   input  logic              clk,
   input  logic              scan_en,
-  input  logic [18:17]      valid,
+  input  logic [18:16]      valid,
 
   input  logic signed [7:0] fscale,
 
@@ -29,11 +29,26 @@ module srf_tile_force (
   output logic              flip_z
 );
 
+  logic              half_clock;
   logic              product_clock;
   logic              value_clock;
 
   logic signed [9:0] scale;
   logic [9:0]        scale_negated;
+
+  logic [24:0]       high_x;
+  logic [24:0]       high_y;
+  logic [24:0]       high_z;
+  logic [24:0]       low_x;
+  logic [24:0]       low_y;
+  logic [24:0]       low_z;
+  logic              left_17;
+  logic [5:0]        left_amount_17;
+  logic [5:0]        right_amount_17;
+  logic              zero_17;
+  logic              flip_x_17;
+  logic              flip_y_17;
+  logic              flip_z_17;
 
   logic [34:0]       product_x;
   logic [34:0]       product_y;
@@ -50,10 +65,36 @@ module srf_tile_force (
   logic [38:0]       aligned_y;
   logic [38:0]       aligned_z;
 
-  // Products and scale, stage 17
+  // Half products and scale, stage 16
+  // The significand feeds three products, so each is taken in two halves of
+  // the narrowed difference and the halves are added in the next stage.
   assign scale = 10'(kernel_exponent) + 10'(fscale) - 10'sd38;
   assign scale_negated = -scale;
 
+  srf_icg u_half_gate (
+    .clk         (clk),
+    .enable      (valid[16]),
+    .test_enable (scan_en),
+    .gclk        (half_clock)
+  );
+
+  always_ff @(posedge half_clock) begin
+    high_x <= 25'(kernel_significand) * 25'(magnitude_x[19:10]);
+    high_y <= 25'(kernel_significand) * 25'(magnitude_y[19:10]);
+    high_z <= 25'(kernel_significand) * 25'(magnitude_z[19:10]);
+    low_x <= 25'(kernel_significand) * 25'(magnitude_x[9:0]);
+    low_y <= 25'(kernel_significand) * 25'(magnitude_y[9:0]);
+    low_z <= 25'(kernel_significand) * 25'(magnitude_z[9:0]);
+    left_17 <= ~scale[9];
+    left_amount_17 <= (scale > 10'sd39) ? 6'd39 : scale[5:0];
+    right_amount_17 <= (scale_negated > 10'd36) ? 6'd36 : scale_negated[5:0];
+    zero_17 <= kernel_zero;
+    flip_x_17 <= ~kernel_zero & (kernel_sign ^ negative_x);
+    flip_y_17 <= ~kernel_zero & (kernel_sign ^ negative_y);
+    flip_z_17 <= ~kernel_zero & (kernel_sign ^ negative_z);
+  end
+
+  // Products, stage 17
   srf_icg u_product_gate (
     .clk         (clk),
     .enable      (valid[17]),
@@ -62,16 +103,16 @@ module srf_tile_force (
   );
 
   always_ff @(posedge product_clock) begin
-    product_x <= 35'(kernel_significand) * 35'(magnitude_x);
-    product_y <= 35'(kernel_significand) * 35'(magnitude_y);
-    product_z <= 35'(kernel_significand) * 35'(magnitude_z);
-    left <= ~scale[9];
-    left_amount <= (scale > 10'sd39) ? 6'd39 : scale[5:0];
-    right_amount <= (scale_negated > 10'd36) ? 6'd36 : scale_negated[5:0];
-    zero <= kernel_zero;
-    flip_x_18 <= ~kernel_zero & (kernel_sign ^ negative_x);
-    flip_y_18 <= ~kernel_zero & (kernel_sign ^ negative_y);
-    flip_z_18 <= ~kernel_zero & (kernel_sign ^ negative_z);
+    product_x <= {high_x, 10'd0} + 35'(low_x);
+    product_y <= {high_y, 10'd0} + 35'(low_y);
+    product_z <= {high_z, 10'd0} + 35'(low_z);
+    left <= left_17;
+    left_amount <= left_amount_17;
+    right_amount <= right_amount_17;
+    zero <= zero_17;
+    flip_x_18 <= flip_x_17;
+    flip_y_18 <= flip_y_17;
+    flip_z_18 <= flip_z_17;
   end
 
   // Alignment, stage 18

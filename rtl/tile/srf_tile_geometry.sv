@@ -5,7 +5,7 @@
 module srf_tile_geometry (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic [5:2]  valid,
+  input  logic [4:2]  valid,
 
   input  logic [3:0]  shift,
   input  logic [5:0]  ushift,
@@ -31,7 +31,6 @@ module srf_tile_geometry (
 
   logic               narrow_clock;
   logic               square_clock;
-  logic               radius_clock;
   logic               sum_clock;
 
   logic [19:0]        narrowed_x;
@@ -50,10 +49,14 @@ module srf_tile_geometry (
   logic [38:0]        square_y;
   logic [38:0]        square_z;
   logic               square_ok;
+  logic               square_zero;
 
   logic [39:0]        r2;
-  logic               r2_ok;
-  logic [39:0]        r2_shifted;
+  logic [41:0]        cutoff_difference;
+  logic               below_cutoff;
+  logic [15:0]        r2_shifted;
+  logic [39:0]        saturation_mask;
+  logic               saturated;
 
   // Narrowing, stage 2
   srf_tile_narrow u_narrow_x (
@@ -104,6 +107,7 @@ module srf_tile_geometry (
     square_y <= 39'(pair_y * pair_y);
     square_z <= 39'(pair_z * pair_z);
     square_ok <= pair_ok;
+    square_zero <= (pair_x == 20'sd0) & (pair_y == 20'sd0) & (pair_z == 20'sd0);
     magnitude_x <= pair_x[19] ? -pair_x : pair_x;
     magnitude_y <= pair_y[19] ? -pair_y : pair_y;
     magnitude_z <= pair_z[19] ? -pair_z : pair_z;
@@ -112,33 +116,28 @@ module srf_tile_geometry (
     negative_z <= pair_z[19];
   end
 
-  // Sum of squares, stage 4
-  srf_icg u_radius_gate (
-    .clk         (clk),
-    .enable      (valid[4]),
-    .test_enable (scan_en),
-    .gclk        (radius_clock)
-  );
-
-  always_ff @(posedge radius_clock) begin
-    r2 <= 40'(square_x) + 40'(square_y) + 40'(square_z);
-    r2_ok <= square_ok;
-  end
-
-  // Cutoff, softened sum and correction argument, stage 5
-  assign r2_shifted = r2 >> ushift;
+  // r-squared, cutoff, softened sum and correction argument, stage 4
+  // The cutoff and the softened sum are taken from the squares directly, so
+  // the three sums run side by side. The argument saturates when r2 has a bit
+  // at 16 + USHIFT or above, and that mask depends on the configuration alone.
+  assign r2 = 40'(square_x) + 40'(square_y) + 40'(square_z);
+  assign cutoff_difference = 42'(square_x) + 42'(square_y) + 42'(square_z) - 42'(rc2);
+  assign below_cutoff = ($signed(cutoff_difference) < 42'sd0);
+  assign r2_shifted = 16'(r2 >> ushift);
+  assign saturation_mask = {40{1'b1}} << (7'd16 + 7'(ushift));
+  assign saturated = |(r2 & saturation_mask);
 
   srf_icg u_sum_gate (
     .clk         (clk),
-    .enable      (valid[5]),
+    .enable      (valid[4]),
     .test_enable (scan_en),
     .gclk        (sum_clock)
   );
 
   always_ff @(posedge sum_clock) begin
-    softened_sum <= 41'(r2) + 41'(eps2);
-    pair_in <= r2_ok & (r2 < rc2) & ((r2 != 40'd0) | (eps2 != 40'd0));
-    fraction_r2 <= (r2_shifted[39:16] != 24'd0) ? 16'hFFFF : r2_shifted[15:0];
+    softened_sum <= 41'(square_x) + 41'(square_y) + 41'(square_z) + 41'(eps2);
+    pair_in <= square_ok & below_cutoff & (~square_zero | (eps2 != 40'd0));
+    fraction_r2 <= saturated ? 16'hFFFF : r2_shifted;
   end
 
 endmodule

@@ -5,7 +5,7 @@
 module srf_tile_kernel (
   input  logic               clk,
   input  logic               scan_en,
-  input  logic [16:13]       valid,
+  input  logic [15:12]       valid,
 
   input  logic [5:0]         pexp,
 
@@ -33,14 +33,14 @@ module srf_tile_kernel (
 
   logic [4:0]         shift_soft;
   logic [4:0]         shift_correction;
-  logic [5:0]         reference_14;
+  logic [5:0]         reference_13;
 
   logic signed [33:0] aligned_soft;
   logic signed [33:0] aligned_correction;
 
   logic signed [33:0] difference;
-  logic [5:0]         reference_15;
-  logic               in_15;
+  logic [5:0]         reference_14;
+  logic               in_14;
 
   logic               negative;
   logic [33:0]        magnitude_in;
@@ -48,9 +48,9 @@ module srf_tile_kernel (
 
   logic [33:0]        magnitude;
   logic [5:0]         leading_zeros;
-  logic               sign_16;
-  logic               zero_16;
-  logic [5:0]         reference_16;
+  logic               sign_15;
+  logic               zero_15;
+  logic [7:0]         exponent_base;
 
   logic [33:0]        normalized;
   logic               round;
@@ -58,9 +58,10 @@ module srf_tile_kernel (
   logic               increment;
   logic [15:0]        rounded;
   logic               carry;
-  logic [7:0]         leading_one;
+  logic [7:0]         exponent_low;
+  logic [7:0]         exponent_high;
 
-  // Exponent alignment, stage 13
+  // Exponent alignment, stage 12
   assign exponent_soft = {1'b0, half_exponent, 1'b0} + {2'b0, half_exponent};
   assign exponent_correction = {1'b0, pexp};
   assign soft_smaller = (exponent_soft <= exponent_correction);
@@ -69,7 +70,7 @@ module srf_tile_kernel (
 
   srf_icg u_align_gate (
     .clk         (clk),
-    .enable      (valid[13]),
+    .enable      (valid[12]),
     .test_enable (scan_en),
     .gclk        (align_clock)
   );
@@ -77,27 +78,27 @@ module srf_tile_kernel (
   always_ff @(posedge align_clock) begin
     shift_soft <= soft_smaller ? 5'd0 : gap_clamped;
     shift_correction <= soft_smaller ? gap_clamped : 5'd0;
-    reference_14 <= soft_smaller ? exponent_soft[5:0] : pexp;
+    reference_13 <= soft_smaller ? exponent_soft[5:0] : pexp;
   end
 
-  // Difference, stage 14
+  // Difference, stage 13
   assign aligned_soft = 34'(softened) >>> shift_soft;
   assign aligned_correction = 34'(correction) >>> shift_correction;
 
   srf_icg u_difference_gate (
     .clk         (clk),
-    .enable      (valid[14]),
+    .enable      (valid[13]),
     .test_enable (scan_en),
     .gclk        (difference_clock)
   );
 
   always_ff @(posedge difference_clock) begin
     difference <= aligned_soft - aligned_correction;
-    reference_15 <= reference_14;
-    in_15 <= softened_in;
+    reference_14 <= reference_13;
+    in_14 <= softened_in;
   end
 
-  // Sign, magnitude and leading one, stage 15
+  // Sign, magnitude and leading one, stage 14
   assign negative = difference[33];
   assign magnitude_in = negative ? 34'(-difference) : 34'(difference);
 
@@ -112,7 +113,7 @@ module srf_tile_kernel (
 
   srf_icg u_magnitude_gate (
     .clk         (clk),
-    .enable      (valid[15]),
+    .enable      (valid[14]),
     .test_enable (scan_en),
     .gclk        (magnitude_clock)
   );
@@ -120,31 +121,34 @@ module srf_tile_kernel (
   always_ff @(posedge magnitude_clock) begin
     magnitude <= magnitude_in;
     leading_zeros <= leading_zeros_in;
-    sign_16 <= negative;
-    zero_16 <= ~in_15 | (difference == 34'd0);
-    reference_16 <= reference_15;
+    sign_15 <= negative;
+    zero_15 <= ~in_14 | (difference == 34'd0);
+    exponent_base <= 8'd33 - 8'(reference_14);
   end
 
-  // Round to 15 significant bits, stage 16
+  // Round to 15 significant bits, stage 15
   assign normalized = magnitude << leading_zeros;
   assign round = normalized[18];
   assign sticky = |normalized[17:0];
   assign increment = round & (sticky | normalized[19]);
   assign rounded = {1'b0, normalized[33:19]} + 16'(increment);
   assign carry = rounded[15];
-  assign leading_one = 8'd33 - 8'(leading_zeros) + 8'(carry);
+
+  // Both exponents are formed beside the rounding, which picks one.
+  assign exponent_low = exponent_base - 8'(leading_zeros);
+  assign exponent_high = exponent_low + 8'd1;
 
   srf_icg u_round_gate (
     .clk         (clk),
-    .enable      (valid[16]),
+    .enable      (valid[15]),
     .test_enable (scan_en),
     .gclk        (round_clock)
   );
 
   always_ff @(posedge round_clock) begin
-    kernel_zero <= zero_16;
-    kernel_sign <= sign_16;
-    kernel_exponent <= leading_one - 8'(reference_16);
+    kernel_zero <= zero_15;
+    kernel_sign <= sign_15;
+    kernel_exponent <= carry ? exponent_high : exponent_low;
     kernel_significand <= carry ? 15'h4000 : rounded[14:0];
   end
 

@@ -15,6 +15,7 @@ module srf_tile_narrow (
   logic               sticky;
   logic               increment;
   logic [31:0]        rounded;
+  logic               half_box;
 
   // Floor shift
   assign quotient = $signed(difference) >>> shift;
@@ -26,8 +27,11 @@ module srf_tile_narrow (
   assign increment = round & (sticky | quotient[0]);
   assign rounded = quotient + 32'(increment);
 
-  // Range of 20 bits
-  assign overflow = (rounded[31:19] != {13{rounded[19]}});
+  // Symmetric range of 20 bits
+  // -2^19 and a difference of half the box are out, so the reversed pair
+  // is out as well and every force stays exactly antisymmetric.
+  assign half_box = (difference == 32'h8000_0000);
+  assign overflow = (rounded[31:19] != {13{rounded[19]}}) | (rounded[19:0] == 20'h8_0000) | half_box;
   assign narrowed = rounded[19:0];
 
 endmodule

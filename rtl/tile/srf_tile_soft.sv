@@ -7,7 +7,7 @@ module srf_tile_soft
 (
   input  logic               clk,
   input  logic               scan_en,
-  input  logic [13:6]        valid,
+  input  logic [12:5]        valid,
 
   input  logic [40:0]        softened_sum,
   input  logic               pair_in,
@@ -18,7 +18,7 @@ module srf_tile_soft
 );
 
   localparam int DEGREE = 7;
-  localparam int FIRST  = 7;
+  localparam int FIRST  = 6;
   localparam int LAST   = FIRST + DEGREE;
 
   logic [5:0]         leading_zeros;
@@ -38,7 +38,7 @@ module srf_tile_soft
   logic               in_stage [FIRST:LAST];
   logic signed [27:0] term [FIRST+1:LAST];
 
-  // Leading one of s, stage 6
+  // Leading one of s, stage 5
   always_comb begin
     leading_zeros = 6'd40;
     for (int position = 0; position <= 40; position++) begin
@@ -71,7 +71,7 @@ module srf_tile_soft
   assign half[FIRST] = normalized_half;
   assign in_stage[FIRST] = normalized_in;
 
-  // Horner steps, stages 7 to 13
+  // Horner steps, stages 6 to 12
   for (genvar stage = FIRST; stage < LAST; stage++) begin : gen_horner
     localparam int ORDER = LAST - 1 - stage;
 
