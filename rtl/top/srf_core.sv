@@ -116,7 +116,7 @@ module srf_core
 
   // i queue and index queue
   logic                        load_valid;
-  logic [127:0]                load_data;
+  logic [95:0]                 load_data;
   logic [POSITION_BITS-1:0]    load_position;
   logic                        load_empty;
   logic                        load_pop;

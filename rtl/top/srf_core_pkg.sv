@@ -19,7 +19,7 @@ package srf_core_pkg;
   localparam int SIZE_BITS     = $clog2(GROUP + 1);
   localparam int GAP_BITS      = $clog2(SLOTS + 1);
   localparam int LOAD_DEPTH    = 4;
-  localparam int QUEUE_PLACES  = 16;
+  localparam int QUEUE_PLACES  = 8;
   localparam int PLACE_BITS    = $clog2(QUEUE_PLACES + 1);
   localparam int FLIGHT_BITS   = 6;
 

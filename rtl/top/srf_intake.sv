@@ -38,7 +38,7 @@ module srf_intake
 
   // i queue
   output logic                     load_valid,
-  output logic [127:0]             load_data,
+  output logic [95:0]              load_data,
   output logic [POSITION_BITS-1:0] load_position,
   output logic                     load_empty,
   input  logic                     load_pop,
@@ -78,7 +78,7 @@ module srf_intake
   logic [ENTRY_BITS-1:0]  particle;
 
   // Load queue
-  logic [127:0]           load_entries [LOAD_DEPTH];
+  logic [95:0]            load_entries [LOAD_DEPTH];
   logic [POSITION_BITS-1:0] load_positions [LOAD_DEPTH];
   logic [LOAD_BITS-1:0]   load_head;
   logic [LOAD_BITS-1:0]   load_tail;
@@ -212,7 +212,7 @@ module srf_intake
 
   for (genvar place = 0; place < LOAD_DEPTH; place++) begin : gen_load
     logic                     load_clock;
-    logic [127:0]             entry_data;
+    logic [95:0]              entry_data;
     logic [POSITION_BITS-1:0] entry_position;
 
     srf_icg u_gate (
@@ -223,7 +223,7 @@ module srf_intake
     );
 
     always_ff @(posedge load_clock) begin
-      entry_data     <= beat_data;
+      entry_data     <= beat_data[95:0];
       entry_position <= particle[POSITION_BITS-1:0];
     end
 

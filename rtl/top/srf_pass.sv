@@ -33,7 +33,7 @@ module srf_pass
 
   // i queue
   input  logic                        load_valid,
-  input  logic [127:0]                load_data,
+  input  logic [95:0]                 load_data,
   input  logic [POSITION_BITS-1:0]    load_position,
   input  logic                        load_empty,
   output logic                        load_pop,
@@ -362,7 +362,7 @@ module srf_pass
       kind_next = BC_ILOAD;
       tile_next = load_position[2:0];
       slot_next = SLOT_BITS'(load_position >> 3);
-      data_next = load_data;
+      data_next = {32'd0, load_data};
     end
     if (drain_now) begin
       kind_next = BC_IDRAIN;
