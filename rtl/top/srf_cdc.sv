@@ -47,6 +47,7 @@ module srf_cdc #(
   logic core_busy;
   logic core_busy_seen;
   logic config_capture;
+  logic start_pulse;
   logic result_capture;
 
   // Either reset holds both ends of every handshake idle
@@ -85,7 +86,8 @@ module srf_cdc #(
       start_request <= 1'b0;
   end
 
-  // A START stays pending until its acknowledge has fallen again
+  // A START stays pending until its acknowledge has fallen again. The core's
+  // own busy level alone would leave a gap when aclk is the faster clock.
   assign busy = core_busy_seen | start_request | start_acknowledge_seen;
 
   // DONE acknowledge
@@ -145,10 +147,13 @@ module srf_cdc #(
 
   always_ff @(posedge clk) begin
     if (!core_end_rst_n)
-      run_start <= 1'b0;
+      start_pulse <= 1'b0;
     else
-      run_start <= config_capture;
+      start_pulse <= config_capture;
   end
+
+  // The pulse is taken off in the first cycle of a core reset
+  assign run_start = start_pulse & clk_core_rst_n;
 
   // Configuration, kept through a fabric reset for the run that uses it
   for (genvar chunk = 0; chunk < CONFIG_CHUNKS; chunk++) begin : g_config
@@ -175,14 +180,14 @@ module srf_cdc #(
       done_request <= 1'b0;
   end
 
-  // Run state for BUSY. It covers both handshakes until they are idle again,
-  // so BUSY falls only after DONE is set and a new START cannot meet an old
-  // acknowledge. A fabric reset alone leaves it alone, because the run goes on.
+  // Run state for BUSY. It lasts until the DONE request falls, so BUSY falls
+  // only after DONE is set. A fabric reset alone leaves it alone, because the
+  // run goes on.
   always_ff @(posedge clk) begin
     if (!clk_core_rst_n)
       core_busy <= 1'b0;
     else
-      core_busy <= run_busy | run_done | start_acknowledge | done_request | done_acknowledge_seen;
+      core_busy <= run_busy | run_done | start_acknowledge | done_request;
   end
 
 endmodule

@@ -7,7 +7,7 @@ module srf_regfile
 (
   input  logic         aclk,
   input  logic         fabric_rst_n,
-  input  logic         status_rst_n,
+  input  logic         core_rst_n,
   input  logic         scan_en,
 
   // AXI4-Lite slave
@@ -85,6 +85,8 @@ module srf_regfile
   logic [31:0] w_data;
   logic [3:0]  w_strobe;
   logic        write_go;
+  logic        write_start;
+  logic        status_rst_n;
   logic [7:0]  write_address;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
@@ -108,11 +110,16 @@ module srf_regfile
   assign aw_accept     = s_axi_awvalid & s_axi_awready;
   assign w_accept      = s_axi_wvalid & s_axi_wready;
 
-  // A write acts in the cycle in which its address and data are both present
-  assign write_go      = (aw_full | aw_accept) & (w_full | w_accept);
   assign write_address = aw_full ? aw_address : s_axi_awaddr;
   assign write_data    = w_full ? w_data : s_axi_wdata;
   assign write_strobe  = w_full ? w_strobe : s_axi_wstrb;
+  assign write_start   = write_address == ADDR_CTRL && write_strobe[0] && write_data[0] && !busy;
+
+  // A write acts in the cycle in which its address and data are both present.
+  // A START waits in the holding registers while the core is still in reset,
+  // so one written just after rst_n rises is taken once its synchronizer lets
+  // go, and not lost.
+  assign write_go = (aw_full | aw_accept) & (w_full | w_accept) & ~(write_start & ~core_rst_n);
 
   always_ff @(posedge aclk) begin
     if (!fabric_rst_n)
@@ -226,7 +233,7 @@ module srf_regfile
   end
 
   // Control and status
-  assign start = ctrl_write & write_strobe[0] & write_data[0] & ~busy;
+  assign start = write_go & write_start;
 
   always_ff @(posedge aclk) begin
     if (!fabric_rst_n)
@@ -234,6 +241,9 @@ module srf_regfile
     else if (ctrl_write && write_strobe[0])
       irq_enable <= write_data[1];
   end
+
+  // Run status is cleared by either reset
+  assign status_rst_n = fabric_rst_n & core_rst_n;
 
   // A DONE event in the same cycle as a write that clears DONE leaves it set
   always_ff @(posedge aclk) begin

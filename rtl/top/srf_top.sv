@@ -118,7 +118,9 @@ module srf_top
   );
 
   // Distribution registers, one for the core and one for each tile. Synthesis
-  // must keep them apart, because each drives its own partition's tree.
+  // must keep them apart, because each drives its own partition's tree. The
+  // core end of the crossings is released with the core, so a run_start never
+  // meets a core still in reset.
   always_ff @(posedge clk) begin
     core_rst_n <= clk_core_rst_n;
     tile_rst_n <= {TILES{clk_core_rst_n}};
@@ -131,7 +133,7 @@ module srf_top
   srf_regfile u_regfile (
     .aclk           (aclk),
     .fabric_rst_n   (aclk_fabric_rst_n),
-    .status_rst_n   (aclk_fabric_rst_n & aclk_core_rst_n),
+    .core_rst_n     (aclk_core_rst_n),
     .scan_en        (scan_en),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
@@ -183,7 +185,7 @@ module srf_top
     .done_cycles       (done_cycles),
     .done_records      (done_records),
     .clk               (clk),
-    .clk_core_rst_n    (clk_core_rst_n),
+    .clk_core_rst_n    (core_rst_n),
     .clk_fabric_rst_n  (clk_fabric_rst_n),
     .scan_en           (scan_en),
     .core_config       (core_config),
