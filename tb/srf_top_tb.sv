@@ -1,0 +1,1308 @@
+// ============================================================================
+// srf_top_tb.sv    Self-checking testbench of the engine top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module srf_top_tb;
+
+  import srf_pkg::*;
+
+  // Register map
+  localparam logic [7:0] CTRL     = 8'h00;
+  localparam logic [7:0] STATUS   = 8'h04;
+  localparam logic [7:0] MESH     = 8'h08;
+  localparam logic [7:0] ISTART   = 8'h0C;
+  localparam logic [7:0] ICOUNT   = 8'h10;
+  localparam logic [7:0] KCFG     = 8'h14;
+  localparam logic [7:0] RC2_LO   = 8'h18;
+  localparam logic [7:0] RC2_HI   = 8'h1C;
+  localparam logic [7:0] EPS2_LO  = 8'h20;
+  localparam logic [7:0] EPS2_HI  = 8'h24;
+  localparam logic [7:0] COEF0    = 8'h28;
+  localparam logic [7:0] COEF5    = 8'h3C;
+  localparam logic [7:0] CYCLES   = 8'h40;
+  localparam logic [7:0] RECORDS  = 8'h44;
+  localparam logic [7:0] ID       = 8'h48;
+
+  localparam logic [31:0] START_BIT  = 32'h1;
+  localparam logic [31:0] IRQ_EN_BIT = 32'h2;
+  localparam logic [31:0] BUSY_BIT   = 32'h1;
+  localparam logic [31:0] DONE_BIT   = 32'h2;
+  localparam logic [31:0] PROTO_BIT  = 32'h4;
+
+  localparam int OKAY    = 0;
+  localparam int SLVERR  = 2;
+
+  // Core ports are checked from this many clk edges after rst_n falls: two
+  // synchronizer stages, the core's reset register and the output register.
+  localparam int RESET_GRACE = 4;
+
+  // --------------------------------------------------------------------------
+  // Clocks, resets and settings
+  // --------------------------------------------------------------------------
+
+  real   clk_period_ns  = 0.943;
+  real   aclk_period_ns = 1.886;
+  real   min_reset_ns;
+  string test           = "workload";
+  int unsigned seed     = 1;
+  int unsigned watchdog_us = 400;
+
+  logic clk     = 1'b0;
+  logic aclk    = 1'b0;
+  logic rst_n   = 1'b0;
+  logic aresetn = 1'b0;
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("aclk_ns=%f", aclk_period_ns));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    u_axi.period_ns = aclk_period_ns;
+    min_reset_ns = 16.0 * clk_period_ns;
+    if (8.0 * aclk_period_ns > min_reset_ns)
+      min_reset_ns = 8.0 * aclk_period_ns;
+  end
+
+  // Half periods in whole picoseconds
+  initial begin
+    int unsigned period_ps;
+    int unsigned high_ps;
+    #0;
+    period_ps = int'(clk_period_ns * 1000.0 + 0.5);
+    high_ps   = period_ps / 2;
+    forever begin
+      clk = 1'b1;
+      #(high_ps / 1000.0);
+      clk = 1'b0;
+      #((period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  // aclk starts at an offset, so the two clocks hold no fixed phase at edges
+  initial begin
+    int unsigned period_ps;
+    int unsigned high_ps;
+    #0;
+    period_ps = int'(aclk_period_ns * 1000.0 + 0.5);
+    high_ps   = period_ps / 2;
+    #0.317;
+    forever begin
+      aclk = 1'b1;
+      #(high_ps / 1000.0);
+      aclk = 1'b0;
+      #((period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  longint unsigned clk_cycle  = 0;
+  longint unsigned aclk_cycle = 0;
+
+  always @(posedge clk)
+    clk_cycle <= clk_cycle + 1;
+
+  always @(posedge aclk)
+    aclk_cycle <= aclk_cycle + 1;
+
+  // --------------------------------------------------------------------------
+  // Design and models
+  // --------------------------------------------------------------------------
+
+  logic         creq_valid;
+  logic         creq_ready;
+  logic [63:0]  creq_data;
+  logic         part_valid;
+  logic         part_ready;
+  logic [127:0] part_data;
+  logic         part_last;
+  logic         force_valid;
+  logic         force_ready;
+  logic [127:0] force_data;
+  logic         force_last;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [7:0]   s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [7:0]   s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         irq;
+  logic         scan_en = 1'b0;
+  logic [3:0]   scan_in = 4'd0;
+  logic [3:0]   scan_out;
+
+  srf_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .creq_valid    (creq_valid),
+    .creq_ready    (creq_ready),
+    .creq_data     (creq_data),
+    .part_valid    (part_valid),
+    .part_ready    (part_ready),
+    .part_data     (part_data),
+    .part_last     (part_last),
+    .force_valid   (force_valid),
+    .force_ready   (force_ready),
+    .force_data    (force_data),
+    .force_last    (force_last),
+    .aclk          (aclk),
+    .aresetn       (aresetn),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .irq           (irq),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  srf_top_memory u_memory (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .creq_valid (creq_valid),
+    .creq_ready (creq_ready),
+    .creq_data  (creq_data),
+    .part_valid (part_valid),
+    .part_ready (part_ready),
+    .part_data  (part_data),
+    .part_last  (part_last)
+  );
+
+  srf_top_integrator u_integrator (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .force_valid (force_valid),
+    .force_ready (force_ready),
+    .force_data  (force_data),
+    .force_last  (force_last)
+  );
+
+  srf_top_axi u_axi (
+    .aclk    (aclk),
+    .aresetn (aresetn),
+    .awvalid (s_axi_awvalid),
+    .awready (s_axi_awready),
+    .awaddr  (s_axi_awaddr),
+    .wvalid  (s_axi_wvalid),
+    .wready  (s_axi_wready),
+    .wdata   (s_axi_wdata),
+    .wstrb   (s_axi_wstrb),
+    .bvalid  (s_axi_bvalid),
+    .bready  (s_axi_bready),
+    .bresp   (s_axi_bresp),
+    .arvalid (s_axi_arvalid),
+    .arready (s_axi_arready),
+    .araddr  (s_axi_araddr),
+    .rvalid  (s_axi_rvalid),
+    .rready  (s_axi_rready),
+    .rdata   (s_axi_rdata),
+    .rresp   (s_axi_rresp)
+  );
+
+  // --------------------------------------------------------------------------
+  // Errors and watchdog
+  // --------------------------------------------------------------------------
+
+  int unsigned errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH ERROR %0t: %s", $realtime, text);
+  endtask
+
+  function automatic int unsigned all_errors();
+    return errors + u_memory.errors + u_integrator.errors + u_axi.errors;
+  endfunction
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    $display("BENCH ERROR watchdog: %0d us passed in test %s", watchdog_us, test);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // --------------------------------------------------------------------------
+  // Port checks
+  // --------------------------------------------------------------------------
+
+  bit  requests_allowed = 1'b0;
+  bit  irq_allowed      = 1'b1;
+  bit  reset_seen       = 1'b0;
+  real core_reset_fall  = 0.0;
+  int unsigned spurious_requests = 0;
+
+  always @(negedge rst_n)
+    core_reset_fall = $realtime;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      if ($realtime - core_reset_fall > (RESET_GRACE + 0.5) * clk_period_ns) begin
+        if (creq_valid !== 1'b0 || force_valid !== 1'b0)
+          fail("creq_valid or force_valid not low while rst_n is held");
+        if (part_ready !== 1'b0)
+          fail("part_ready not low while rst_n is held");
+      end
+    end
+    else begin
+      if (reset_seen && $isunknown({creq_valid, part_ready, force_valid}))
+        fail("a valid or ready of the core is unknown after reset");
+      if (creq_valid === 1'b1 && !requests_allowed) begin
+        spurious_requests++;
+        if (spurious_requests <= 3)
+          fail($sformatf("request 0x%016h while no run may request", creq_data));
+      end
+    end
+  end
+
+  always @(posedge aclk) begin
+    if (aresetn && reset_seen && $isunknown(irq))
+      fail("irq is unknown after reset");
+    if (irq === 1'b1 && !irq_allowed)
+      fail("irq while no DONE may be raised");
+  end
+
+  // --------------------------------------------------------------------------
+  // Case files
+  // --------------------------------------------------------------------------
+
+  logic [39:0]  regs_image [256];
+  int unsigned  regs_count = 0;
+  string        case_name  = "";
+  logic [31:0]  case_mesh   = '0;
+  logic [31:0]  case_istart = '0;
+  logic [31:0]  case_icount = '0;
+  logic [31:0]  case_ctrl   = '0;
+
+  task automatic load_case(input string name);
+    case_name = name;
+    for (int i = 0; i < 256; i++)
+      regs_image[i] = '0;
+    $readmemh({"tests/cases/top_", name, ".regs"}, regs_image);
+    regs_count = regs_image[0][31:0];
+    if (regs_count == 0 || regs_count > 255)
+      fail($sformatf("top_%s.regs holds %0d writes", name, regs_count));
+    case_mesh   = '0;
+    case_istart = '0;
+    case_icount = '0;
+    case_ctrl   = '0;
+    for (int i = 1; i <= int'(regs_count); i++) begin
+      if (regs_image[i][39:32] == MESH)
+        case_mesh = regs_image[i][31:0];
+      if (regs_image[i][39:32] == ISTART)
+        case_istart = regs_image[i][31:0];
+      if (regs_image[i][39:32] == ICOUNT)
+        case_icount = regs_image[i][31:0];
+      if (regs_image[i][39:32] == CTRL)
+        case_ctrl = regs_image[i][31:0];
+    end
+    u_memory.load({"tests/cases/top_", name, ".cells"});
+    u_memory.mesh_x = case_mesh[9:0] + 1;
+    u_memory.mesh_y = case_mesh[19:10] + 1;
+    u_memory.mesh_z = case_mesh[29:20] + 1;
+    u_integrator.load({"tests/cases/top_", name, ".expect"});
+    $display("case %s: %0d cells, %0d particles, %0d records expected, mesh %0dx%0dx%0d, %0d i-cells",
+             name, u_memory.cells, u_memory.particles, u_integrator.expected_records,
+             u_memory.mesh_x, u_memory.mesh_y, u_memory.mesh_z, case_icount);
+  endtask
+
+  // Bits of each register that read back what was written
+  logic [31:0] field_masks [64];
+
+  initial begin
+    for (int i = 0; i < 64; i++)
+      field_masks[i] = 32'h0;
+    field_masks[CTRL[7:2]]    = 32'h0000_0002;
+    field_masks[STATUS[7:2]]  = 32'h0000_0007;
+    field_masks[MESH[7:2]]    = 32'h3FFF_FFFF;
+    field_masks[ISTART[7:2]]  = 32'h3FFF_FFFF;
+    field_masks[ICOUNT[7:2]]  = 32'h3FFF_FFFF;
+    field_masks[KCFG[7:2]]    = 32'hFF3F_3F0F;
+    field_masks[RC2_LO[7:2]]  = 32'hFFFF_FFFF;
+    field_masks[RC2_HI[7:2]]  = 32'h0000_00FF;
+    field_masks[EPS2_LO[7:2]] = 32'hFFFF_FFFF;
+    field_masks[EPS2_HI[7:2]] = 32'h0000_00FF;
+    for (int i = COEF0[7:2]; i <= COEF5[7:2]; i++)
+      field_masks[i] = 32'h00FF_FFFF;
+    field_masks[CYCLES[7:2]]  = 32'hFFFF_FFFF;
+    field_masks[RECORDS[7:2]] = 32'hFFFF_FFFF;
+    field_masks[ID[7:2]]      = 32'hFFFF_FFFF;
+  end
+
+  function automatic logic [31:0] field_masks_of(input logic [7:0] address);
+    return field_masks[address[7:2]];
+  endfunction
+
+  // Writes the case's registers and reads each back
+  task automatic write_config();
+    for (int i = 1; i <= int'(regs_count); i++)
+      u_axi.write_expect(regs_image[i][39:32], regs_image[i][31:0], OKAY);
+    for (int i = 1; i <= int'(regs_count); i++)
+      u_axi.read_expect(regs_image[i][39:32], field_masks_of(regs_image[i][39:32]),
+                        regs_image[i][31:0], OKAY);
+  endtask
+
+  // Reads back the case's configuration registers
+  task automatic check_config();
+    for (int i = 1; i <= int'(regs_count); i++)
+      if (regs_image[i][39:32] != CTRL)
+        u_axi.read_expect(regs_image[i][39:32], field_masks_of(regs_image[i][39:32]),
+                          regs_image[i][31:0], OKAY);
+  endtask
+
+  // Checks that every register of the case reads its reset value
+  task automatic check_config_reset();
+    for (int i = 1; i <= int'(regs_count); i++)
+      u_axi.read_expect(regs_image[i][39:32], 32'hFFFF_FFFF, 32'h0, OKAY);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+
+  longint unsigned start_cycle      = 0;
+  longint unsigned done_cycle       = 0;
+  real             irq_rise_time    = 0.0;
+  logic            irq_last         = 1'b0;
+
+  always @(posedge aclk) begin
+    if (irq === 1'b1 && irq_last !== 1'b1)
+      irq_rise_time <= $realtime;
+    irq_last <= irq;
+  end
+
+  // Clears the models' records of a run and allows its traffic
+  task automatic expect_run();
+    u_integrator.clear();
+    u_memory.clear();
+    u_integrator.records_allowed = 1'b1;
+    requests_allowed = 1'b1;
+    start_cycle = clk_cycle;
+  endtask
+
+  // Starts a run of the loaded case
+  task automatic start_run(input bit irq_enable);
+    int response;
+    expect_run();
+    u_axi.write(CTRL, START_BIT | (irq_enable ? IRQ_EN_BIT : 32'h0), 4'hF, response);
+    if (response != OKAY)
+      fail($sformatf("START answered %0d", response));
+  endtask
+
+  // Polls STATUS until DONE
+  task automatic wait_done(input int unsigned max_cycles, output bit done);
+    logic [31:0] status;
+    int          response;
+    longint unsigned limit;
+    limit = clk_cycle + max_cycles;
+    done  = 1'b0;
+    while (clk_cycle < limit) begin
+      u_axi.read(STATUS, status, response);
+      if (response == OKAY && status[1]) begin
+        done = 1'b1;
+        break;
+      end
+      u_axi.idle(24);
+    end
+    done_cycle = clk_cycle;
+    if (!done)
+      fail($sformatf("%s: no DONE within %0d cycles (%0d of %0d records, %0d requests)",
+                     case_name, max_cycles, u_integrator.records,
+                     u_integrator.expected_records, u_memory.requests));
+  endtask
+
+  // Checks a finished run: records, sums, counters, no traffic after it
+  task automatic finish_run(input bit check_cycles);
+    logic [31:0] value;
+    int          response;
+    longint unsigned lower;
+    longint unsigned upper;
+
+    // DONE comes only after the last record has left
+    if (u_integrator.records != u_integrator.expected_records)
+      fail($sformatf("%s: DONE read with %0d of %0d records received",
+                     case_name, u_integrator.records, u_integrator.expected_records));
+    requests_allowed = 1'b0;
+    u_axi.idle(16);
+    u_axi.read_expect(STATUS, BUSY_BIT | DONE_BIT, DONE_BIT, OKAY);
+    u_integrator.records_allowed = 1'b0;
+    u_integrator.compare(case_name);
+
+    // Counters
+    u_axi.read_expect(RECORDS, 32'hFFFF_FFFF, u_integrator.expected_records, OKAY);
+    if (check_cycles) begin
+      u_axi.read(CYCLES, value, response);
+      lower = u_integrator.last_record - u_memory.first_request;
+      upper = done_cycle - start_cycle;
+      if (response != OKAY || value < lower || value > upper)
+        fail($sformatf("%s: CYCLES reads %0d, expected %0d to %0d", case_name, value, lower, upper));
+    end
+  endtask
+
+  // Clears DONE and PROTO_ERR; irq then falls
+  task automatic clear_status();
+    u_axi.write_expect(STATUS, DONE_BIT | PROTO_BIT, OKAY);
+    u_axi.read_expect(STATUS, DONE_BIT | PROTO_BIT, 32'h0, OKAY);
+    u_axi.idle(3);
+    if (irq !== 1'b0)
+      fail("irq after DONE was cleared");
+  endtask
+
+  // One case from configuration to checked sums, with the case's IRQ_EN
+  task automatic run_case(input string name);
+    bit done;
+    load_case(name);
+    write_config();
+    start_run(case_ctrl[1]);
+    wait_done(400000, done);
+    if (done) begin
+      u_axi.idle(3);
+      if (irq !== case_ctrl[1])
+        fail($sformatf("irq is %b with DONE and IRQ_EN %b", irq, case_ctrl[1]));
+      finish_run(1'b1);
+    end
+    else
+      u_integrator.compare(name);
+    clear_status();
+    $display("case %s: %0d records (%0d i force, %0d reaction), %0d requests (%0d probes), %0d cycles",
+             name, u_integrator.records, u_integrator.iforce_records, u_integrator.react_records,
+             u_memory.requests, u_memory.probes, done_cycle - start_cycle);
+  endtask
+
+  // Asserts the chosen resets at once for a length, then releases them
+  task automatic pulse_reset(input bit core, input bit fabric, input real length_ns);
+    if (core)
+      rst_n = 1'b0;
+    if (fabric)
+      aresetn = 1'b0;
+    #(length_ns);
+    rst_n   = 1'b1;
+    aresetn = 1'b1;
+  endtask
+
+  // Traffic settings
+  task automatic traffic(input int unsigned latency, input int unsigned gaps,
+                         input int unsigned request_ready, input int unsigned force_ready_percent);
+    u_memory.latency          = latency;
+    u_memory.gap_percent      = gaps;
+    u_memory.ready_percent    = request_ready;
+    u_integrator.ready_percent = force_ready_percent;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Throughput
+  // --------------------------------------------------------------------------
+
+  function automatic int unsigned wrap(input int value, input int unsigned size);
+    int result;
+    result = value % int'(size);
+    if (result < 0)
+      result = result + int'(size);
+    return result;
+  endfunction
+
+  // Half-shell neighbourhood, the cell itself first
+  int shell_dx [14] = '{0, 1, -1, 0, 1, -1, 0, 1, -1, 0, 1, -1, 0, 1};
+  int shell_dy [14] = '{0, 0, 1, 1, 1, -1, -1, -1, 0, 0, 0, 1, 1, 1};
+  int shell_dz [14] = '{0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+
+  // The first i-force record of an i-cell marks the end of its last pass.
+  // The window runs from the first measured i-cell's record to the last
+  // one's, so it holds exactly the passes of every later measured i-cell and
+  // none of the start-up (probes, first group and list fetch) or the final
+  // drain and readout. Pairs per pass are GROUP slots times the list length.
+  task automatic measure_throughput();
+    real     times [$];
+    longint  pairs [$];
+    int unsigned x;
+    int unsigned y;
+    int unsigned z;
+    longint  window_pairs;
+    real     window_cycles;
+    real     figure;
+    int      order [$];
+
+    x = case_istart[9:0];
+    y = case_istart[19:10];
+    z = case_istart[29:20];
+    for (int walked = 0; walked < int'(case_icount); walked++) begin
+      int unsigned own;
+      int unsigned total;
+      longint      first;
+      own = u_memory.count_at(x, y, z);
+      total = 0;
+      for (int n = 0; n < 14; n++)
+        total += u_memory.count_at(wrap(int'(x) + shell_dx[n], u_memory.mesh_x),
+                                   wrap(int'(y) + shell_dy[n], u_memory.mesh_y),
+                                   wrap(int'(z) + shell_dz[n], u_memory.mesh_z));
+      first = -1;
+      if (own != 0) begin
+        int c;
+        c = u_memory.cell_of_key[u_memory.key_of(x, y, z)];
+        for (int p = 0; p < int'(own); p++) begin
+          logic [31:0] index;
+          int          slot;
+          index = u_memory.image[u_memory.cell_base[c] + p][127:96];
+          slot  = u_integrator.slot_of.exists(index) ? u_integrator.slot_of[index] : -1;
+          if (slot >= 0 && u_integrator.first_iforce[slot] >= 0
+              && (first < 0 || u_integrator.first_iforce[slot] < first))
+            first = u_integrator.first_iforce[slot];
+        end
+      end
+      if (first >= 0) begin
+        times.push_back(real'(first));
+        pairs.push_back(longint'(GROUP) * ((own + GROUP - 1) / GROUP) * total);
+      end
+      x = x + 1;
+      if (x == u_memory.mesh_x) begin
+        x = 0;
+        y = y + 1;
+        if (y == u_memory.mesh_y) begin
+          y = 0;
+          z = (z + 1) % u_memory.mesh_z;
+        end
+      end
+    end
+
+    if (times.size() < 2) begin
+      fail("throughput: fewer than two i-cells measured");
+      return;
+    end
+    for (int i = 0; i < times.size(); i++)
+      order.push_back(i);
+    order.sort() with (times[item]);
+    window_pairs = 0;
+    for (int i = 1; i < order.size(); i++)
+      window_pairs += pairs[order[i]];
+    window_cycles = times[order[order.size() - 1]] - times[order[0]];
+    figure = real'(window_pairs) / window_cycles;
+    $display("throughput: %0d i-cells measured, %0d pairs in %0.0f cycles", times.size(),
+             window_pairs, window_cycles);
+    $display("FIGURE pairs_per_cycle %0.2f", figure);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register test
+  // --------------------------------------------------------------------------
+
+  task automatic check_reset_values();
+    u_axi.read_expect(CTRL,    32'hFFFF_FFFF, 32'h0, OKAY);
+    u_axi.read_expect(STATUS,  32'hFFFF_FFFF, 32'h0, OKAY);
+    for (logic [7:0] address = MESH; address <= COEF5; address += 4)
+      u_axi.read_expect(address, 32'hFFFF_FFFF, 32'h0, OKAY);
+    u_axi.read_expect(CYCLES,  32'hFFFF_FFFF, 32'h0, OKAY);
+    u_axi.read_expect(RECORDS, 32'hFFFF_FFFF, 32'h0, OKAY);
+    u_axi.read_expect(ID,      32'hFFFF_FFFF, {16'h5352, 8'h00, 8'(SLOTS)}, OKAY);
+  endtask
+
+  // A coefficient reads back its 24 bits, with zeros or the sign above them
+  task automatic check_coefficient(input logic [7:0] address, input logic [23:0] value);
+    logic [31:0] data;
+    int          response;
+    u_axi.read(address, data, response);
+    if (response != OKAY || data[23:0] !== value
+        || (data[31:24] !== 8'h00 && data[31:24] !== {8{value[23]}}))
+      fail($sformatf("coefficient 0x%02h reads 0x%08h, expected 0x%06h", address, data, value));
+  endtask
+
+  // Waits a few aclk cycles for the registered irq, then checks it
+  task automatic check_irq(input logic expected, input string where);
+    u_axi.idle(3);
+    if (irq !== expected)
+      fail($sformatf("irq is %b %s", irq, where));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    int          response;
+    int          read_response;
+    bit          done;
+    string       order;
+
+    // Reset values
+    check_reset_values();
+
+    // Configuration registers take every field and nothing else
+    for (logic [7:0] address = MESH; address <= EPS2_HI; address += 4) begin
+      u_axi.write_expect(address, 32'hFFFF_FFFF, OKAY);
+      u_axi.read_expect(address, 32'hFFFF_FFFF, field_masks_of(address), OKAY);
+      u_axi.write_expect(address, 32'h5A5A_A5A5, OKAY);
+      u_axi.read_expect(address, 32'hFFFF_FFFF, 32'h5A5A_A5A5 & field_masks_of(address), OKAY);
+      u_axi.write_expect(address, 32'h0, OKAY);
+      u_axi.read_expect(address, 32'hFFFF_FFFF, 32'h0, OKAY);
+    end
+    for (logic [7:0] address = COEF0; address <= COEF5; address += 4) begin
+      u_axi.write_expect(address, 32'hFFFF_FFFF, OKAY);
+      check_coefficient(address, 24'hFF_FFFF);
+      u_axi.write_expect(address, 32'h0012_3456 + address, OKAY);
+      check_coefficient(address, 24'h12_3456 + address);
+      u_axi.write_expect(address, 32'h0080_0001, OKAY);
+      check_coefficient(address, 24'h80_0001);
+    end
+
+    // CTRL: IRQ_EN is kept, START reads zero
+    u_axi.write_expect(CTRL, 32'hFFFF_FFFE, OKAY);
+    u_axi.read_expect(CTRL, 32'hFFFF_FFFF, IRQ_EN_BIT, OKAY);
+    u_axi.write_expect(CTRL, 32'h0, OKAY);
+    u_axi.read_expect(CTRL, 32'hFFFF_FFFF, 32'h0, OKAY);
+
+    // STATUS and the counters take no write
+    u_axi.write_expect(STATUS, 32'hFFFF_FFFF, OKAY);
+    u_axi.read_expect(STATUS, 32'hFFFF_FFFF, 32'h0, OKAY);
+    u_axi.write_expect(CYCLES, 32'hFFFF_FFFF, OKAY);
+    u_axi.write_expect(RECORDS, 32'hFFFF_FFFF, OKAY);
+    u_axi.write_expect(ID, 32'hFFFF_FFFF, OKAY);
+    u_axi.read_expect(CYCLES,  32'hFFFF_FFFF, 32'h0, OKAY);
+    u_axi.read_expect(RECORDS, 32'hFFFF_FFFF, 32'h0, OKAY);
+    u_axi.read_expect(ID,      32'hFFFF_FFFF, {16'h5352, 8'h00, 8'(SLOTS)}, OKAY);
+
+    // Byte strobes
+    u_axi.write_expect(RC2_LO, 32'hFFFF_FFFF, OKAY);
+    u_axi.write(RC2_LO, 32'h1234_5678, 4'b0101, response);
+    if (response != OKAY)
+      fail($sformatf("strobed write answered %0d", response));
+    u_axi.read_expect(RC2_LO, 32'hFFFF_FFFF, 32'hFF34_FF78, OKAY);
+    u_axi.write(KCFG, 32'h7F2A_150C, 4'b1000, response);
+    u_axi.read_expect(KCFG, 32'hFFFF_FFFF, 32'h7F00_0000, OKAY);
+    u_axi.write(KCFG, 32'h0000_0000, 4'b0000, response);
+    u_axi.read_expect(KCFG, 32'hFFFF_FFFF, 32'h7F00_0000, OKAY);
+
+    // Unmapped addresses
+    for (int i = 0; i < 6; i++) begin
+      logic [7:0] address;
+      address = (i == 0) ? 8'h4C : (i == 1) ? 8'h50 : (i == 2) ? 8'h7C : (i == 3) ? 8'h80
+              : (i == 4) ? 8'hC4 : 8'hFC;
+      u_axi.write_expect(address, 32'hFFFF_FFFF, SLVERR);
+      u_axi.read_expect(address, 32'hFFFF_FFFF, 32'h0, SLVERR);
+    end
+    u_axi.read_expect(RC2_LO, 32'hFFFF_FFFF, 32'hFF34_FF78, OKAY);
+    u_axi.read_expect(ID, 32'hFFFF_FFFF, {16'h5352, 8'h00, 8'(SLOTS)}, OKAY);
+
+    // Read and write presented in the same cycle, to one register and to two
+    u_axi.max_delay = 0;
+    u_axi.write_expect(EPS2_LO, 32'h1111_1111, OKAY);
+    fork
+      u_axi.write(EPS2_LO, 32'h2222_2222, 4'hF, response);
+      u_axi.read(EPS2_LO, data, read_response);
+    join
+    if (response != OKAY || read_response != OKAY)
+      fail($sformatf("write and read together answered %0d and %0d", response, read_response));
+    if (data !== 32'h1111_1111 && data !== 32'h2222_2222)
+      fail($sformatf("read beside a write of one register gave 0x%08h", data));
+    order = (u_axi.last_ar_cycle == u_axi.last_w_cycle) ? "the same cycle" : "other cycles";
+    $display("regs: read beside a write of one register gave the %s value, accepted in %s",
+             (data === 32'h1111_1111) ? "old" : "new", order);
+    u_axi.read_expect(EPS2_LO, 32'hFFFF_FFFF, 32'h2222_2222, OKAY);
+    fork
+      u_axi.write(RC2_HI, 32'h0000_00A5, 4'hF, response);
+      u_axi.read(EPS2_LO, data, read_response);
+    join
+    if (response != OKAY || read_response != OKAY || data !== 32'h2222_2222)
+      fail($sformatf("write of RC2_HI beside a read of EPS2_LO: %0d, %0d, 0x%08h",
+                     response, read_response, data));
+    u_axi.read_expect(RC2_HI, 32'hFFFF_FFFF, 32'hA5, OKAY);
+    fork
+      u_axi.write_expect(8'h60, 32'h1, SLVERR);
+      u_axi.read_expect(ID, 32'hFFFF_FFFF, {16'h5352, 8'h00, 8'(SLOTS)}, OKAY);
+    join
+    u_axi.max_delay = 3;
+
+    // A run without IRQ_EN, with writes while BUSY; a long memory latency
+    // keeps the run going through them
+    load_case(reset_case);
+    write_config();
+    u_axi.write_expect(CTRL, 32'h0, OKAY);
+    traffic(40, 0, 100, 100);
+    start_run(1'b0);
+    u_axi.read_expect(STATUS, BUSY_BIT | DONE_BIT, BUSY_BIT, OKAY);
+    for (int i = 1; i <= int'(regs_count); i++)
+      if (regs_image[i][39:32] != CTRL)
+        u_axi.write_expect(regs_image[i][39:32], ~regs_image[i][31:0], SLVERR);
+    check_config();
+    u_axi.write_expect(CTRL, START_BIT, OKAY);
+    u_axi.write_expect(STATUS, DONE_BIT | PROTO_BIT, OKAY);
+    u_axi.read_expect(STATUS, BUSY_BIT | DONE_BIT, BUSY_BIT, OKAY);
+    traffic(2, 0, 100, 100);
+    wait_done(400000, done);
+    if (done)
+      finish_run(1'b1);
+    u_axi.idle(60);
+    check_irq(1'b0, "with DONE but without IRQ_EN");
+
+    // irq follows DONE and IRQ_EN
+    u_axi.write_expect(CTRL, IRQ_EN_BIT, OKAY);
+    check_irq(1'b1, "with DONE and IRQ_EN set after it");
+    u_axi.write_expect(CTRL, 32'h0, OKAY);
+    check_irq(1'b0, "after IRQ_EN was cleared");
+    u_axi.write_expect(CTRL, IRQ_EN_BIT, OKAY);
+    u_axi.write_expect(STATUS, 32'h0, OKAY);
+    check_irq(1'b1, "after a write of zero to STATUS");
+    u_axi.read_expect(STATUS, DONE_BIT, DONE_BIT, OKAY);
+    u_axi.write_expect(STATUS, DONE_BIT, OKAY);
+    check_irq(1'b0, "after DONE was cleared");
+    u_axi.read_expect(STATUS, 32'hFFFF_FFFF, 32'h0, OKAY);
+    u_axi.read_expect(CTRL, 32'hFFFF_FFFF, IRQ_EN_BIT, OKAY);
+
+    // A run with IRQ_EN and a header that differs from its probe
+    u_memory.bad_header_cell = first_icell_key();
+    start_run(1'b1);
+    begin
+      longint unsigned limit;
+      limit = clk_cycle + 400000;
+      while (irq !== 1'b1 && clk_cycle < limit)
+        @(posedge aclk);
+      if (irq !== 1'b1)
+        fail("no irq at the end of a run with IRQ_EN");
+    end
+    wait_done(1000, done);
+    if (done)
+      finish_run(1'b1);
+    if (u_memory.proto_injected)
+      u_axi.read_expect(STATUS, PROTO_BIT, PROTO_BIT, OKAY);
+    else
+      fail("no answer carried the wrong header");
+    u_axi.write_expect(STATUS, PROTO_BIT, OKAY);
+    u_axi.read_expect(STATUS, PROTO_BIT | DONE_BIT, DONE_BIT, OKAY);
+    check_irq(1'b1, "after PROTO_ERR alone was cleared");
+    u_axi.write_expect(STATUS, DONE_BIT, OKAY);
+    check_irq(1'b0, "after DONE was cleared");
+    u_memory.bad_header_cell = -1;
+
+    // The next run clears PROTO_ERR's cause: a clean run leaves it clear
+    start_run(1'b1);
+    wait_done(400000, done);
+    if (done)
+      finish_run(1'b1);
+    u_axi.read_expect(STATUS, PROTO_BIT, 32'h0, OKAY);
+    clear_status();
+
+    // A run of no i-cells ends at once with no request and no record
+    u_axi.write_expect(ICOUNT, 32'h0, OKAY);
+    start_run(1'b1);
+    u_integrator.expected_records = 0;
+    wait_done(20000, done);
+    requests_allowed = 1'b0;
+    u_integrator.records_allowed = 1'b0;
+    if (u_memory.requests != 0 || u_integrator.records != 0)
+      fail($sformatf("a run of no i-cells made %0d requests and %0d records",
+                     u_memory.requests, u_integrator.records));
+    u_axi.read_expect(RECORDS, 32'hFFFF_FFFF, 32'h0, OKAY);
+    clear_status();
+    u_axi.write_expect(ICOUNT, case_icount, OKAY);
+
+    // Configuration is kept after runs
+    check_config();
+    u_axi.read_expect(CTRL, 32'hFFFF_FFFF, IRQ_EN_BIT, OKAY);
+  endtask
+
+  // Key of the first walked i-cell that holds particles
+  function automatic int first_icell_key();
+    int unsigned x;
+    int unsigned y;
+    int unsigned z;
+    x = case_istart[9:0];
+    y = case_istart[19:10];
+    z = case_istart[29:20];
+    for (int walked = 0; walked < int'(case_icount); walked++) begin
+      if (u_memory.count_at(x, y, z) != 0)
+        return int'(u_memory.key_of(x, y, z));
+      x = x + 1;
+      if (x == u_memory.mesh_x) begin
+        x = 0;
+        y = y + 1;
+        if (y == u_memory.mesh_y) begin
+          y = 0;
+          z = (z + 1) % u_memory.mesh_z;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reset tests
+  // --------------------------------------------------------------------------
+
+  string reset_case = "mesh1024";
+
+  // Releases the resets and presents an AXI access in the same aclk cycle:
+  // a START and a read of STATUS, or a write of the case's first register
+  // and the read. The START carries the case's IRQ_EN only after a core
+  // reset alone, which keeps the configuration.
+  task automatic release_with_access(input bit send_start, output logic [31:0] status,
+                                     output int start_response);
+    int status_response;
+    bit aresetn_seen_low;
+    aresetn_seen_low = !aresetn;
+    rst_n   = 1'b1;
+    aresetn = 1'b1;
+    fork
+      if (send_start)
+        u_axi.write(CTRL, START_BIT | (aresetn_seen_low ? 32'h0 : (case_ctrl & IRQ_EN_BIT)),
+                    4'hF, start_response);
+      else
+        u_axi.write(regs_image[1][39:32], regs_image[1][31:0], 4'hF, start_response);
+      u_axi.read(STATUS, status, status_response);
+    join
+    if (start_response != OKAY || status_response != OKAY)
+      fail($sformatf("access in the first cycle after reset answered %0d and %0d",
+                     start_response, status_response));
+  endtask
+
+  // Waits until beats of an answer are outstanding on part_ and a record is
+  // half sent, then holds both streams there.
+  task automatic reach_mid_traffic(output bit both);
+    longint unsigned limit;
+    limit = clk_cycle + 60000;
+    both  = 1'b0;
+    while (clk_cycle < limit) begin
+      @(posedge clk);
+      #0.3;
+      if (u_integrator.records > 0)
+        u_memory.freeze_mid_answer = 1'b1;
+      if (u_memory.freeze_mid_answer && u_memory.mid_answer())
+        u_integrator.freeze_half = 1'b1;
+      if (u_memory.mid_answer() && u_integrator.have_first && u_integrator.hold) begin
+        both = 1'b1;
+        break;
+      end
+    end
+    repeat (8)
+      @(posedge clk);
+    #0.29;
+    $display("reset at %0t: %s, %0d records in", $realtime,
+             both ? "beats outstanding on part_ and a record half sent"
+                  : (u_integrator.have_first ? "a record half sent only" : "no traffic held"),
+             u_integrator.records);
+    if (!u_integrator.have_first && !u_memory.mid_answer())
+      fail("reset test reached neither an outstanding answer nor a half record");
+  endtask
+
+  task automatic release_streams();
+    u_memory.freeze_mid_answer = 1'b0;
+    u_integrator.freeze_half   = 1'b0;
+    u_integrator.hold          = 1'b0;
+  endtask
+
+  // Checks that nothing moves after a reset: no request, no irq, and STATUS
+  // reads neither BUSY nor DONE.
+  task automatic check_quiet(input string where);
+    requests_allowed = 1'b0;
+    u_integrator.records_allowed = 1'b0;
+    irq_allowed      = 1'b0;
+    u_memory.clear();
+    u_axi.idle(40);
+    u_axi.read_expect(STATUS, BUSY_BIT | DONE_BIT, 32'h0, OKAY);
+    if (u_memory.requests != 0)
+      fail($sformatf("%s: %0d requests after the reset", where, u_memory.requests));
+    irq_allowed      = 1'b1;
+  endtask
+
+  // A full run of the reset case, which must be bit-exact
+  task automatic full_run(input bit configure);
+    bit done;
+    if (configure)
+      write_config();
+    start_run(case_ctrl[1]);
+    wait_done(200000, done);
+    if (done)
+      finish_run(1'b0);
+    clear_status();
+  endtask
+
+  // Waits for the end of a run that went on through a fabric reset, and
+  // checks its records; DONE may or may not be set, depending on whether
+  // the run ended before the reset's end.
+  task automatic finish_run_through_reset(input string where);
+    logic [31:0]     status;
+    int              response;
+    longint unsigned limit;
+    limit = clk_cycle + 200000;
+    status = BUSY_BIT;
+    while (status[0] && clk_cycle < limit) begin
+      u_axi.read(STATUS, status, response);
+      u_axi.idle(24);
+    end
+    if (status[0])
+      fail($sformatf("%s: still BUSY", where));
+    requests_allowed = 1'b0;
+    u_axi.idle(16);
+    u_integrator.records_allowed = 1'b0;
+    u_integrator.compare(where);
+    u_axi.write_expect(STATUS, DONE_BIT | PROTO_BIT, OKAY);
+  endtask
+
+  // Mid-traffic reset with an access in the first cycle after it
+  task automatic reset_mid_traffic(input bit core, input bit fabric);
+    bit          both;
+    logic [31:0] status;
+    int          response;
+    bit          done;
+
+    load_case(reset_case);
+    write_config();
+    traffic(3, 30, 70, 60);
+    start_run(case_ctrl[1]);
+    reach_mid_traffic(both);
+
+    if (core)
+      rst_n = 1'b0;
+    if (fabric)
+      aresetn = 1'b0;
+    #(min_reset_ns);
+    release_streams();
+    traffic(2, 0, 100, 100);
+    if (core && !fabric) begin
+      // The configuration is kept, so a START at once runs the case again
+      expect_run();
+      release_with_access(1'b1, status, response);
+      if (status[1])
+        fail("DONE reads 1 after a core reset");
+      wait_done(200000, done);
+      if (done)
+        finish_run(1'b0);
+      clear_status();
+      check_config();
+      u_axi.read_expect(CTRL, 32'hFFFF_FFFF, case_ctrl & IRQ_EN_BIT, OKAY);
+    end
+    else if (fabric && !core) begin
+      // The run goes on; START is ignored while BUSY and the registers are
+      // back at reset values
+      irq_allowed = 1'b0;
+      release_with_access(1'b1, status, response);
+      if (status[1:0] != 2'b01)
+        fail($sformatf("STATUS reads 0x%08h after a fabric reset in a run", status));
+      u_axi.write_expect(MESH, 32'h0000_1234, SLVERR);
+      u_axi.read_expect(MESH, 32'hFFFF_FFFF, 32'h0, OKAY);
+      wait_done(200000, done);
+      if (done) begin
+        if (u_integrator.records != u_integrator.expected_records)
+          fail($sformatf("DONE with %0d of %0d records", u_integrator.records,
+                         u_integrator.expected_records));
+        requests_allowed = 1'b0;
+        u_axi.idle(40);
+        u_integrator.records_allowed = 1'b0;
+        u_integrator.compare({case_name, " through a fabric reset"});
+        u_axi.read_expect(RECORDS, 32'hFFFF_FFFF, u_integrator.expected_records, OKAY);
+      end
+      u_axi.write_expect(STATUS, DONE_BIT | PROTO_BIT, OKAY);
+      irq_allowed = 1'b1;
+      check_config_reset();
+      full_run(1'b1);
+    end
+    else begin
+      // Both: the run is gone and the registers are back at reset values
+      release_with_access(1'b0, status, response);
+      if (status[1:0] != 2'b00)
+        fail($sformatf("STATUS reads 0x%08h after both resets", status));
+      check_quiet("after both resets in a run");
+      full_run(1'b1);
+    end
+  endtask
+
+  // A reset in each clk cycle of a START handshake and of a DONE handshake.
+  // Offsets count from the cycle in which the START write was accepted; the
+  // DONE window is placed around irq's rise in a run without reset.
+  task automatic reset_sweeps(input bit core, input bit fabric);
+    real         start_to_request;
+    real         start_to_irq;
+    real         step;
+    int unsigned start_steps;
+    int unsigned done_steps;
+    int unsigned runs_on = 0;
+    int unsigned done_kept = 0;
+    bit          done;
+
+    // Reference run
+    step = clk_period_ns;
+    load_case(reset_case);
+    write_config();
+    start_run(1'b1);
+    wait_done(200000, done);
+    if (done)
+      finish_run(1'b0);
+    start_to_request = u_memory.first_request_time - u_axi.last_write_time;
+    start_to_irq     = irq_rise_time - u_axi.last_write_time;
+    clear_status();
+    start_steps = int'((start_to_request + 14.0 * clk_period_ns) / step) + 1;
+    done_steps  = int'(26.0 / step) + 1;
+    $display("handshakes: first request %0.3f ns and irq %0.3f ns after START; %0d and %0d offsets",
+             start_to_request, start_to_irq, start_steps, done_steps);
+
+    for (int offset = 0; offset < int'(start_steps) || offset < int'(done_steps); offset++) begin
+      int response;
+
+      // Reset in the START handshake
+      if (offset < int'(start_steps)) begin
+        expect_run();
+        fork
+          u_axi.write(CTRL, START_BIT | IRQ_EN_BIT, 4'hF, response);
+          begin
+            @(u_axi.write_accepted);
+            #(offset * step + 0.05);
+            requests_allowed = fabric && !core;
+            pulse_reset(core, fabric, min_reset_ns);
+          end
+        join
+        irq_allowed = 1'b0;
+        if (core)
+          check_quiet($sformatf("START offset %0d", offset));
+        else begin
+          logic [31:0] status;
+          int          status_response;
+          u_axi.idle(40);
+          u_axi.read(STATUS, status, status_response);
+          if (u_memory.requests != 0 || status[0]) begin
+            runs_on++;
+            finish_run_through_reset($sformatf("%s, START offset %0d", case_name, offset));
+          end
+          else if (status[1])
+            fail($sformatf("START offset %0d: DONE without a run", offset));
+          requests_allowed = 1'b0;
+          u_integrator.records_allowed = 1'b0;
+        end
+        irq_allowed = 1'b1;
+        if (fabric)
+          write_config();
+      end
+
+      // Reset in the DONE handshake
+      if (offset < int'(done_steps)) begin
+        expect_run();
+        fork
+          u_axi.write(CTRL, START_BIT | IRQ_EN_BIT, 4'hF, response);
+          begin
+            @(u_axi.write_accepted);
+            #(start_to_irq - 10.0 + offset * step + 0.05);
+            pulse_reset(core, fabric, min_reset_ns);
+          end
+        join
+        irq_allowed = 1'b0;
+        if (core) begin
+          if (u_integrator.records == u_integrator.expected_records)
+            u_integrator.compare($sformatf("%s, DONE offset %0d", case_name, offset));
+          check_quiet($sformatf("DONE offset %0d", offset));
+        end
+        else begin
+          logic [31:0] status;
+          int          status_response;
+          u_axi.idle(4);
+          u_axi.read(STATUS, status, status_response);
+          if (status[1])
+            done_kept++;
+          finish_run_through_reset($sformatf("%s, DONE offset %0d", case_name, offset));
+          check_config_reset();
+          write_config();
+        end
+        irq_allowed = 1'b1;
+      end
+    end
+    $display("sweeps: %0d START offsets (%0d runs went on), %0d DONE offsets (%0d kept DONE)",
+             start_steps, runs_on, done_steps, done_kept);
+    full_run(fabric);
+  endtask
+
+  // Staggered ends of both resets, each followed by a run
+  task automatic reset_staggered();
+    logic [31:0] status;
+    int          response;
+    load_case(reset_case);
+
+    // rst_n ends before aresetn
+    rst_n   = 1'b0;
+    aresetn = 1'b0;
+    #(min_reset_ns);
+    rst_n = 1'b1;
+    #(3.0 * aclk_period_ns);
+    release_with_access(1'b0, status, response);
+    check_quiet("rst_n released first");
+    full_run(1'b1);
+
+    // aresetn ends before rst_n
+    rst_n   = 1'b0;
+    aresetn = 1'b0;
+    #(min_reset_ns);
+    aresetn = 1'b1;
+    #(5.0 * clk_period_ns);
+    release_with_access(1'b0, status, response);
+    check_quiet("aresetn released first");
+    full_run(1'b1);
+  endtask
+
+  // A minimum-length reset from idle with an access in the first cycle
+  task automatic reset_idle(input bit core, input bit fabric);
+    logic [31:0] status;
+    int          response;
+    bit          done;
+    load_case(reset_case);
+    write_config();
+    u_axi.idle(5);
+    #0.29;
+    if (core)
+      rst_n = 1'b0;
+    if (fabric)
+      aresetn = 1'b0;
+    #(min_reset_ns);
+    if (core && !fabric) begin
+      expect_run();
+      release_with_access(1'b1, status, response);
+      if (status[1])
+        fail("DONE reads 1 after a core reset");
+      wait_done(200000, done);
+      if (done)
+        finish_run(1'b0);
+      clear_status();
+    end
+    else begin
+      release_with_access(1'b0, status, response);
+      if (status[1:0] != 2'b00)
+        fail($sformatf("STATUS reads 0x%08h after a reset from idle", status));
+      check_quiet("reset from idle");
+      full_run(1'b1);
+    end
+  endtask
+
+  task automatic test_reset(input bit core, input bit fabric);
+    traffic(2, 0, 100, 100);
+    reset_idle(core, fabric);
+    reset_mid_traffic(core, fabric);
+    reset_sweeps(core, fabric);
+    if (core && fabric)
+      reset_staggered();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stall test
+  // --------------------------------------------------------------------------
+
+  // Changes the stall pattern of both streams every few hundred cycles:
+  // free flow, random stalls on either or both, and long stretches with
+  // both streams stalled together.
+  bit stall_active = 1'b0;
+
+  initial begin
+    logic [31:0] state;
+    state = 32'h5EED_0001;
+    wait (stall_active);
+    while (stall_active) begin
+      int unsigned phase;
+      int unsigned length;
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      phase  = state % 6;
+      length = 100 + (state >> 8) % 700;
+      case (phase)
+        0: begin traffic(1, 0, 100, 100); end
+        1: begin traffic(4, 50, 50, 50); end
+        2: begin traffic(2, 90, 20, 100); end
+        3: begin traffic(2, 0, 100, 10); end
+        default: begin traffic(6, 100, 0, 0); end
+      endcase
+      repeat (length)
+        @(posedge clk);
+    end
+    traffic(2, 0, 100, 100);
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  string names [$];
+  string stall_case = "lists";
+
+  initial begin
+    void'($value$plusargs("reset_case=%s", reset_case));
+    void'($value$plusargs("case=%s", stall_case));
+    u_axi.seed(seed * 32'h9E37_79B9);
+    u_memory.seed(seed * 32'h85EB_CA6B + 1);
+    u_integrator.seed(seed * 32'hC2B2_AE35 + 2);
+    traffic(2, 0, 100, 100);
+
+    // Power-up reset of both domains
+    #(3.0 * min_reset_ns);
+    rst_n   = 1'b1;
+    aresetn = 1'b1;
+    u_axi.idle(4);
+
+    // Cases of each run
+    if (test == "workload")
+      names = '{"workload"};
+    else if (test == "groups")
+      names = '{"groups"};
+    else if (test == "mesh")
+      names = '{"mesh3", "mesh1024"};
+    else if (test == "lists")
+      names = '{"lists"};
+    else if (test == "drain")
+      names = '{"drain"};
+    else if (test == "replay")
+      names = '{"replay"};
+    else if (test == "symmetry")
+      names = '{"symmetry"};
+    else if (test == "stall")
+      names = '{stall_case};
+    else if (test != "regs" && test != "reset_core" && test != "reset_fabric" && test != "reset_both")
+      fail($sformatf("unknown test %s", test));
+
+    // Traffic of each run
+    if (test == "groups" || test == "mesh")
+      traffic(3, 10, 90, 90);
+    else if (test == "lists" || test == "symmetry")
+      traffic(2, 5, 100, 90);
+    else
+      traffic(2, 0, 100, 100);
+
+    stall_active = test == "stall";
+    foreach (names[i])
+      run_case(names[i]);
+    stall_active = 1'b0;
+
+    if (test == "workload")
+      measure_throughput();
+    if (test == "regs")
+      test_registers();
+    if (test == "reset_core" || test == "reset_fabric" || test == "reset_both")
+      test_reset(test != "reset_fabric", test != "reset_core");
+
+    u_axi.idle(8);
+    if (all_errors() == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", all_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
