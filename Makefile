@@ -7,6 +7,8 @@ include tools/tools.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+.DEFAULT_GOAL := place
+
 LEVEL   ?= srf_tile
 THREADS ?= 8
 
@@ -48,14 +50,14 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* \
 # Levels
 # ----------------------------------------------------------------------------
 
-PACKAGE  := rtl/srf_pkg.sv
-LIB_RTL  := rtl/lib/srf_icg.sv rtl/lib/srf_sync2.sv
+# RTL files of a level as its design description lists them for sign-off
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-srf_tile_SOURCES := $(PACKAGE) $(LIB_RTL) $(sort $(wildcard rtl/tile/*.sv))
+srf_tile_SOURCES = $(call design_files,srf_tile)
 srf_tile_RESETS  := rst_n
 srf_tile_BOXES   :=
 
-srf_top_SOURCES  := $(srf_tile_SOURCES) rtl/lib/srf_sram_256x128.sv $(sort $(wildcard rtl/top/*.sv))
+srf_top_SOURCES  = $(call design_files,srf_top)
 srf_top_RESETS   := rst_n aresetn
 srf_top_BOXES    := srf_tile fakeram_256x128
 
@@ -97,8 +99,14 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
+# The design tools and sign-off are installed on the machine.
+tools:
+	@for command in $(TOOL_COMMANDS) signoff openroad python3 tclsh; do \
+	    command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
+	done
+
 .PHONY: synth floorplan pdn scan gplace place pictures
-.PHONY: equiv early check-floorplan ci clean
+.PHONY: tools equiv early early-top check-floorplan ci clean
 
 SYNTH_ENV = SYNTH_TOP=$(LEVEL) SYNTH_SOURCES="$(SOURCES)" SYNTH_SDC=$(FUNC_SDC) \
     SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
@@ -128,6 +136,37 @@ place: gplace
 
 pictures: place
 	$(call stage,pictures,$(BUILD_DIR)/5_place.def flow/picture.tcl,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The placed netlist of the CI flow against the RTL, scan held off
+equiv: gplace
+	$(call stage,equiv,$(BUILD_DIR)/5_1_gplace.v $(SOURCES) tools/equiv.sh,$(EQUIVALENCE_CHECK) $(LEVEL) $(BUILD_DIR)/5_1_gplace.v $(BUILD_DIR)/equiv clk "$(SOURCES)" "$(SLOW_LIBS)" $(BUILD_DIR)/synth_stages scan_en "scan_out")
+
+# The placed design and the flow's settings against the floorplan and scan
+# targets
+check-floorplan: gplace
+	python3 scripts/check_floorplan.py --settings flow/$(LEVEL)/settings.tcl \
+	    --limits signoff/$(LEVEL).limits.toml --def $(BUILD_DIR)/5_1_gplace.def \
+	    --netlist $(BUILD_DIR)/1_synth.v --lef $(LEFS)
+
+# Constraints and taps of the placed tile, and of the top's synthesized
+# netlist once the top has a configuration
+early: gplace
+	signoff run signoff/$(LEVEL).toml --early $(BUILD_DIR)/5_1_gplace.def
+
+early-top:
+	$(MAKE) synth LEVEL=srf_top BUILD_DIR=$(dir $(BUILD_DIR))srf_top
+	signoff run signoff/srf_top.toml --early $(dir $(BUILD_DIR))srf_top/1_synth.v
+
+# Continuous integration: the tile through global placement with its checks,
+# equivalence, the floorplan check and the early sign-off of each level
+CI_STEPS := gplace equiv check-floorplan early $(if $(wildcard signoff/srf_top.toml),early-top)
+
+ci: tools
+	$(MAKE) $(CI_STEPS)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -67,7 +67,7 @@ spread_north $broadcast [expr {$core_margin + 1.0}] [expr {$centre - 3.0}]
 # Clock, reset and scan, centre
 # ----------------------------------------------------------------------------
 
-spread_north {scan_in scan_en rst_n clk scan_out} [expr {$centre - 1.92}] [expr {$centre + 1.92}]
+spread_north {scan_in scan_en clk rst_n scan_out} [expr {$centre - 1.92}] [expr {$centre + 1.92}]
 
 # ----------------------------------------------------------------------------
 # Result, east half
@@ -77,7 +77,7 @@ set result [ports_in_order {res_kind res_data}]
 spread_north $result [expr {$centre + 3.0}] [expr {$die_width - $core_margin - 1.0}]
 
 # Every port placed once
-set placed [concat $broadcast {scan_in scan_en rst_n clk scan_out} $result]
+set placed [concat $broadcast {scan_in scan_en clk rst_n scan_out} $result]
 if {[llength $placed] != [llength [$block getBTerms]]} {
     error "pins: [llength $placed] of [llength [$block getBTerms]] ports placed"
 }

@@ -24,6 +24,11 @@ set top_layer           M6
 set pin_layer           M5
 set supply_pin_layer    M6
 
+# Edge of each signal port, by the first pattern that matches
+set pin_edges {
+    *  north
+}
+
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------

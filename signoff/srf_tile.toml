@@ -1,0 +1,69 @@
+# ============================================================================
+# srf_tile.toml    Pair-force tile: sign-off configuration
+# ============================================================================
+
+include = "signoff/srf_tile.limits.toml"
+design  = "designs/srf_tile.json"
+
+[files]
+synth = "build/srf_tile/1_synth.v"
+def   = "build/srf_tile/6_final.def"
+gds   = "build/srf_tile/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/srf_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/srf_tile.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# The broadcast comes straight from a trunk register in the top's strip.
+[[timing.port]]
+name      = ["bc_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+
+# The result goes straight into a reduction adder stage of the top.
+[[timing.port]]
+name      = ["res_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.450]
+load_ff   = 4.0
+
+# Clock, reset and scan in functional mode
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Every port in scan shift
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops and the chain are put in by the layout flow after the floorplan"
