@@ -2,6 +2,8 @@
 # tools.mk    Commands and options of the four design tools
 # ============================================================================
 
+TOOL_COMMANDS   = gatesyn laypnr poppy eqcheck
+
 # ----------------------------------------------------------------------------
 # Synthesis: gatesyn
 # ----------------------------------------------------------------------------
@@ -16,9 +18,6 @@ SYNTH_EFFORT   ?= medium
 SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* \
                   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
-
-# Equivalence reference of the RTL, scan outputs removed
-REFERENCE       = gatesyn ref
 
 # ----------------------------------------------------------------------------
 # Layout: laypnr, which reads OpenROAD's Tcl
@@ -38,5 +37,5 @@ SIMULATE_VERILATOR = poppy verilate
 # Equivalence: eqcheck
 # ----------------------------------------------------------------------------
 
-EQUIVALENCE     = eqcheck
-EQUIV_WALL_S   ?= 1800
+EQUIVALENCE       = eqcheck
+EQUIVALENCE_CHECK = tools/equiv.sh
