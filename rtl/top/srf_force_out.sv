@@ -19,7 +19,8 @@ module srf_force_out
 
   // Drain results from the write-back line
   input  logic                     drain_valid,
-  input  writeback_t               drain,
+  input  logic                     drain_parity,
+  input  logic [POSITION_BITS-1:0] drain_position,
   input  logic [119:0]             sum,
 
   // Readout records
@@ -97,7 +98,7 @@ module srf_force_out
 
   always_comb begin
     if (drain_valid)
-      record = {sum, 1'b0, index_table[drain.select][drain.address[POSITION_BITS-1:0]]};
+      record = {sum, 1'b0, index_table[drain_parity][drain_position]};
     else
       record = {readout_force, 1'b1, readout_index};
   end

@@ -9,11 +9,15 @@ module srf_rmw
   input  logic                       clk,
   input  logic                       rst_n,
 
-  // Write-back entries, three cycles ahead and at the result
+  // Reaction updates, three cycles ahead and at the result
   input  logic                       ahead_valid,
-  input  writeback_t                 ahead,
+  input  logic                       ahead_pair,
+  input  logic [ENTRY_BITS-1:0]      ahead_address,
+  input  logic                       ahead_first_pass,
   input  logic                       done_valid,
-  input  writeback_t                 done,
+  input  logic                       done_pair,
+  input  logic [ENTRY_BITS-1:0]      done_address,
+  input  logic                       done_first_pass,
 
   // Reduced reaction
   input  logic [119:0]               sum,
@@ -36,28 +40,28 @@ module srf_rmw
   logic [119:0] previous;
 
   // Read for a later pass over the list
-  assign read         = ahead_valid && !ahead.drain && !ahead.first_pass;
-  assign read_pair    = ahead.select;
-  assign read_address = ahead.address;
+  assign read         = ahead_valid && !ahead_first_pass;
+  assign read_pair    = ahead_pair;
+  assign read_address = ahead_address;
 
   // Add and write; the first pass writes without reading
-  assign previous = react_rdata[done.select][119:0];
+  assign previous = react_rdata[done_pair][119:0];
 
   for (genvar axis = 0; axis < 3; axis++) begin : gen_axis
-    assign write_data[axis*40 +: 40] = done.first_pass ? sum[axis*40 +: 40] : sum[axis*40 +: 40] + previous[axis*40 +: 40];
+    assign write_data[axis*40 +: 40] = done_first_pass ? sum[axis*40 +: 40] : sum[axis*40 +: 40] + previous[axis*40 +: 40];
   end
 
-  assign write         = done_valid && !done.drain;
-  assign write_pair    = done.select;
-  assign write_address = done.address;
+  assign write         = done_valid;
+  assign write_pair    = done_pair;
+  assign write_address = done_address;
 
   assign retire      = write;
   assign retire_pair = write_pair;
 
-  // No forwarding path is built. Results of one pass reach this unit at least
-  // SLOTS (at least 4) cycles apart, and an entry comes back only after its
-  // whole list, so a read of the same entry is presented no earlier than the
-  // cycle after its write, which the wrapper then orders ahead of it.
+  // No forwarding path is built. Results reach this unit at least SLOTS
+  // cycles apart (at least 4) and an entry returns only after its whole list,
+  // so the next read of an entry comes at least one cycle after its write is
+  // presented, and the wrapper's input register orders the write first.
 `ifndef SYNTHESIS
   property no_stale_read;
     @(posedge clk) disable iff (!rst_n)
