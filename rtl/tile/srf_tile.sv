@@ -110,14 +110,15 @@ module srf_tile
   logic signed [7:0]    kernel_exponent;
   logic [14:0]          kernel_significand;
 
-  logic [38:0]          value_x;
-  logic [38:0]          value_y;
-  logic [38:0]          value_z;
-  logic                 flip_x;
-  logic                 flip_y;
-  logic                 flip_z;
+  logic [39:0]          contribution_x;
+  logic [39:0]          contribution_y;
+  logic [39:0]          contribution_z;
+  logic                 carry_x;
+  logic                 carry_y;
+  logic                 carry_z;
 
   logic [SLOT_BITS-1:0] pair_slot;
+  logic                 pair_slot_first;
   logic                 pair_first;
   logic                 pair_last;
   logic                 pair_noreact;
@@ -245,14 +246,14 @@ module srf_tile
 
   // Pair flags, stage 1 to the accumulators
   srf_tile_delay #(
-    .WIDTH (SLOT_BITS + 3),
+    .WIDTH (SLOT_BITS + 4),
     .DEPTH (STAGE_VALUE - 1)
   ) u_flag_delay (
     .clk      (clk),
     .scan_en  (scan_en),
     .enable   (valid[STAGE_VALUE-1:1]),
-    .data_in  ({select_slot, select_first, select_last, select_noreact}),
-    .data_out ({pair_slot, pair_first, pair_last, pair_noreact})
+    .data_in  ({select_slot, select_slot == '0, select_first, select_last, select_noreact}),
+    .data_out ({pair_slot, pair_slot_first, pair_first, pair_last, pair_noreact})
   );
 
   // Narrowing to the softened sum, stages 2 to 5
@@ -351,12 +352,12 @@ module srf_tile
     .negative_x         (product_negative_x),
     .negative_y         (product_negative_y),
     .negative_z         (product_negative_z),
-    .value_x            (value_x),
-    .value_y            (value_y),
-    .value_z            (value_z),
-    .flip_x             (flip_x),
-    .flip_y             (flip_y),
-    .flip_z             (flip_z)
+    .contribution_x     (contribution_x),
+    .contribution_y     (contribution_y),
+    .contribution_z     (contribution_z),
+    .carry_x            (carry_x),
+    .carry_y            (carry_y),
+    .carry_z            (carry_z)
   );
 
   // Drain requests, read at the output time
@@ -379,24 +380,25 @@ module srf_tile
 
   // Accumulators, stage 20
   srf_tile_accumulate u_accumulate (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .scan_en        (scan_en),
-    .pair_valid     (valid[STAGE_VALUE]),
-    .pair_slot      (pair_slot),
-    .pair_first     (pair_first),
-    .pair_last      (pair_last),
-    .pair_noreact   (pair_noreact),
-    .value_x        (value_x),
-    .value_y        (value_y),
-    .value_z        (value_z),
-    .flip_x         (flip_x),
-    .flip_y         (flip_y),
-    .flip_z         (flip_z),
-    .drain_slot     (drain_line_slot[DRAIN_DELAY]),
-    .reaction_ready (reaction_ready),
-    .reaction       (reaction),
-    .drained        (drained)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .pair_valid      (valid[STAGE_VALUE]),
+    .pair_slot       (pair_slot),
+    .pair_slot_first (pair_slot_first),
+    .pair_first      (pair_first),
+    .pair_last       (pair_last),
+    .pair_noreact    (pair_noreact),
+    .contribution_x  (contribution_x),
+    .contribution_y  (contribution_y),
+    .contribution_z  (contribution_z),
+    .carry_x         (carry_x),
+    .carry_y         (carry_y),
+    .carry_z         (carry_z),
+    .drain_slot      (drain_line_slot[DRAIN_DELAY]),
+    .reaction_ready  (reaction_ready),
+    .reaction        (reaction),
+    .drained         (drained)
   );
 
   // Result register

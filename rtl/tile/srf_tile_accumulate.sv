@@ -11,15 +11,16 @@ module srf_tile_accumulate
 
   input  logic                 pair_valid,
   input  logic [SLOT_BITS-1:0] pair_slot,
+  input  logic                 pair_slot_first,
   input  logic                 pair_first,
   input  logic                 pair_last,
   input  logic                 pair_noreact,
-  input  logic [38:0]          value_x,
-  input  logic [38:0]          value_y,
-  input  logic [38:0]          value_z,
-  input  logic                 flip_x,
-  input  logic                 flip_y,
-  input  logic                 flip_z,
+  input  logic [39:0]          contribution_x,
+  input  logic [39:0]          contribution_y,
+  input  logic [39:0]          contribution_z,
+  input  logic                 carry_x,
+  input  logic                 carry_y,
+  input  logic                 carry_z,
 
   input  logic [$clog2(SLOTS)-1:0] drain_slot,
 
@@ -28,42 +29,39 @@ module srf_tile_accumulate
   output logic [119:0]         drained
 );
 
-  logic         ring_clock;
-  logic         reaction_clock;
-  logic         slot_first;
+  localparam int INDEX_BITS = $clog2(SLOTS);
 
-  logic [38:0]  value [3];
-  logic         flip [3];
-  logic [119:0] ring [SLOTS];
-  logic [119:0] drain [SLOTS];
-  logic [119:0] force_sum;
-  logic [119:0] reaction_sum;
+  logic                  ring_clock;
+  logic                  reaction_clock;
 
-  assign value[0] = value_x;
-  assign value[1] = value_y;
-  assign value[2] = value_z;
-  assign flip[0] = flip_x;
-  assign flip[1] = flip_y;
-  assign flip[2] = flip_z;
+  logic [39:0]           contribution [3];
+  logic                  carry [3];
+  logic [119:0]          ring [SLOTS];
+  logic [119:0]          drain [SLOTS];
+  logic [119:0]          force_sum;
+  logic [119:0]          reaction_sum;
+  logic                  drain_load;
+  logic [INDEX_BITS-1:0] drain_load_slot;
 
-  assign slot_first = (pair_slot == '0);
+  assign contribution[0] = contribution_x;
+  assign contribution[1] = contribution_y;
+  assign contribution[2] = contribution_z;
+  assign carry[0] = carry_x;
+  assign carry[1] = carry_y;
+  assign carry[2] = carry_z;
 
   // Component adders
-  // A flipped contribution is -value, taken as ~value plus a carry in.
-  // The reaction adds the opposite of the force on i.
+  // A contribution c arrives as a word w and a carry k with c = w + k, so the
+  // reaction adds -c as ~w + (1 - k).
   for (genvar axis = 0; axis < 3; axis++) begin : gen_axis
     logic [39:0] force_base;
-    logic [39:0] force_addend;
     logic [39:0] reaction_base;
-    logic [39:0] reaction_addend;
 
     assign force_base = pair_first ? 40'd0 : ring[0][40*axis +: 40];
-    assign force_addend = flip[axis] ? ~{1'b0, value[axis]} : {1'b0, value[axis]};
-    assign force_sum[40*axis +: 40] = force_base + force_addend + {39'd0, flip[axis]};
+    assign force_sum[40*axis +: 40] = force_base + contribution[axis] + {39'd0, carry[axis]};
 
-    assign reaction_base = slot_first ? 40'd0 : reaction[40*axis +: 40];
-    assign reaction_addend = flip[axis] ? {1'b0, value[axis]} : ~{1'b0, value[axis]};
-    assign reaction_sum[40*axis +: 40] = reaction_base + reaction_addend + {39'd0, ~flip[axis]};
+    assign reaction_base = pair_slot_first ? 40'd0 : reaction[40*axis +: 40];
+    assign reaction_sum[40*axis +: 40] = reaction_base + ~contribution[axis] + {39'd0, ~carry[axis]};
   end
 
   // i sum ring, one place per pair
@@ -82,19 +80,36 @@ module srf_tile_accumulate
   end
 
   // Drain registers
+  // A slot's final sum is taken from the tail of the ring a cycle after its
+  // last pair, so the adders drive the ring alone. The drain is then valid
+  // from the cycle after the last JPART plus SLOTS + PIPE_DEPTH, which is the
+  // earliest read.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drain_load <= 1'b0;
+    end
+    else begin
+      drain_load <= pair_valid & pair_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_load_slot <= pair_slot[INDEX_BITS-1:0];
+  end
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_drain
     logic         drain_clock;
     logic [119:0] drain_register;
 
     srf_icg u_gate (
       .clk         (clk),
-      .enable      (pair_valid && pair_last && (pair_slot == SLOT_BITS'(slot))),
+      .enable      (drain_load && (drain_load_slot == INDEX_BITS'(slot))),
       .test_enable (scan_en),
       .gclk        (drain_clock)
     );
 
     always_ff @(posedge drain_clock) begin
-      drain_register <= force_sum;
+      drain_register <= ring[SLOTS-1];
     end
 
     assign drain[slot] = drain_register;

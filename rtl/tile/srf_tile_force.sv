@@ -21,12 +21,12 @@ module srf_tile_force (
   input  logic              negative_y,
   input  logic              negative_z,
 
-  output logic [38:0]       value_x,
-  output logic [38:0]       value_y,
-  output logic [38:0]       value_z,
-  output logic              flip_x,
-  output logic              flip_y,
-  output logic              flip_z
+  output logic [39:0]       contribution_x,
+  output logic [39:0]       contribution_y,
+  output logic [39:0]       contribution_z,
+  output logic              carry_x,
+  output logic              carry_y,
+  output logic              carry_z
 );
 
   logic              half_clock;
@@ -64,6 +64,9 @@ module srf_tile_force (
   logic [38:0]       aligned_x;
   logic [38:0]       aligned_y;
   logic [38:0]       aligned_z;
+  logic [39:0]       magnitude_value_x;
+  logic [39:0]       magnitude_value_y;
+  logic [39:0]       magnitude_value_z;
 
   // Half products and scale, stage 16
   // The significand feeds three products, so each is taken in two halves of
@@ -115,7 +118,9 @@ module srf_tile_force (
     flip_z_18 <= flip_z_17;
   end
 
-  // Alignment, stage 18
+  // Alignment and sign, stage 18
+  // A negative contribution leaves as the complement of its magnitude with a
+  // carry, which the accumulators add, so no increment follows the shift.
   srf_tile_align u_align_x (
     .product      (product_x),
     .left         (left),
@@ -147,13 +152,17 @@ module srf_tile_force (
     .gclk        (value_clock)
   );
 
+  assign magnitude_value_x = zero ? 40'd0 : {1'b0, aligned_x};
+  assign magnitude_value_y = zero ? 40'd0 : {1'b0, aligned_y};
+  assign magnitude_value_z = zero ? 40'd0 : {1'b0, aligned_z};
+
   always_ff @(posedge value_clock) begin
-    value_x <= zero ? 39'd0 : aligned_x;
-    value_y <= zero ? 39'd0 : aligned_y;
-    value_z <= zero ? 39'd0 : aligned_z;
-    flip_x <= flip_x_18;
-    flip_y <= flip_y_18;
-    flip_z <= flip_z_18;
+    contribution_x <= magnitude_value_x ^ {40{flip_x_18}};
+    contribution_y <= magnitude_value_y ^ {40{flip_y_18}};
+    contribution_z <= magnitude_value_z ^ {40{flip_z_18}};
+    carry_x <= flip_x_18;
+    carry_y <= flip_y_18;
+    carry_z <= flip_z_18;
   end
 
 endmodule

@@ -52,8 +52,8 @@ module srf_tile_geometry (
   logic               square_zero;
 
   logic [39:0]        r2;
-  logic [41:0]        cutoff_difference;
-  logic               below_cutoff;
+  logic [39:0]        r2_held;
+  logic               r2_ok;
   logic [15:0]        r2_shifted;
   logic [39:0]        saturation_mask;
   logic               saturated;
@@ -116,13 +116,10 @@ module srf_tile_geometry (
     negative_z <= pair_z[19];
   end
 
-  // r-squared, cutoff, softened sum and correction argument, stage 4
-  // The cutoff and the softened sum are taken from the squares directly, so
-  // the three sums run side by side. The argument saturates when r2 has a bit
-  // at 16 + USHIFT or above, and that mask depends on the configuration alone.
+  // Softened sum and correction argument, stage 4
+  // The argument saturates when r2 has a bit at 16 + USHIFT or above, and
+  // that mask depends on the configuration alone.
   assign r2 = 40'(square_x) + 40'(square_y) + 40'(square_z);
-  assign cutoff_difference = 42'(square_x) + 42'(square_y) + 42'(square_z) - 42'(rc2);
-  assign below_cutoff = ($signed(cutoff_difference) < 42'sd0);
   assign r2_shifted = 16'(r2 >> ushift);
   assign saturation_mask = {40{1'b1}} << (7'd16 + 7'(ushift));
   assign saturated = |(r2 & saturation_mask);
@@ -136,8 +133,14 @@ module srf_tile_geometry (
 
   always_ff @(posedge sum_clock) begin
     softened_sum <= 41'(square_x) + 41'(square_y) + 41'(square_z) + 41'(eps2);
-    pair_in <= square_ok & below_cutoff & (~square_zero | (eps2 != 40'd0));
     fraction_r2 <= saturated ? 16'hFFFF : r2_shifted;
+    r2_held <= r2;
+    r2_ok <= square_ok & (~square_zero | (eps2 != 40'd0));
   end
+
+  // Cutoff, stage 5
+  // The compare waits a stage beside the normalization, so it does not
+  // follow the sum of squares in one cycle.
+  assign pair_in = r2_ok & (r2_held < rc2);
 
 endmodule
