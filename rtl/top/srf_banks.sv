@@ -88,12 +88,12 @@ module srf_banks
 
 `ifndef SYNTHESIS
     property one_j_user;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
         $onehot0({fill_select, pass_select, readout_select});
     endproperty
 
     property one_react_user;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
         $onehot0({read_select, write_select, readout_select});
     endproperty
 

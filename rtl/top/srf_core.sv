@@ -559,7 +559,7 @@ module srf_core
     end
 
     property tile_result_on_time;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
         tile_res_kind[tile] == expected;
     endproperty
 

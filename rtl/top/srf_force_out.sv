@@ -209,7 +209,7 @@ module srf_force_out
 
 `ifndef SYNTHESIS
   property one_record;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       !(drain_valid && readout_valid);
   endproperty
 

@@ -64,13 +64,13 @@ module srf_rmw
   // presented, and the wrapper's input register orders the write first.
 `ifndef SYNTHESIS
   property no_stale_read;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       write |-> !($past(read, 1) && $past(read_pair, 1) == write_pair && $past(read_address, 1) == write_address)
              && !($past(read, 2) && $past(read_pair, 2) == write_pair && $past(read_address, 2) == write_address);
   endproperty
 
   property one_access;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       !(read && write && read_pair == write_pair);
   endproperty
 
