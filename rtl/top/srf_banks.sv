@@ -86,7 +86,6 @@ module srf_banks
       .rdata (react_rdata[pair])
     );
 
-`ifndef SYNTHESIS
     property one_j_user;
       @(posedge clk) disable iff (rst_n !== 1'b1)
         $onehot0({fill_select, pass_select, readout_select});
@@ -102,7 +101,6 @@ module srf_banks
 
     assert property (one_react_user)
       else $error("reaction bank %0d has two users in one cycle", pair);
-`endif
   end
 
 endmodule

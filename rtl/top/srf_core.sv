@@ -544,28 +544,19 @@ module srf_core
   // REACT from each tile for a j beat, IFORCE from the addressed tile for a
   // drain, NONE everywhere else. Column c sees the beat 1 + c cycles after it
   // leaves the scheduler.
-`ifndef SYNTHESIS
   for (genvar tile = 0; tile < TILES; tile++) begin : gen_latency
     localparam int TAP = 1 + (tile % COLUMNS) + TILE_LATENCY;
 
-    logic [1:0] expected;
-
-    always_comb begin
-      expected = RES_NONE;
-      if (stage_valid[TAP] && !stage[TAP].drain)
-        expected = RES_REACT;
-      if (stage_valid[TAP] && stage[TAP].drain && stage[TAP].address[2:0] == 3'(tile))
-        expected = RES_IFORCE;
-    end
-
     property tile_result_on_time;
       @(posedge clk) disable iff (rst_n !== 1'b1)
-        tile_res_kind[tile] == expected;
+        tile_res_kind[tile] == (!stage_valid[TAP]                     ? RES_NONE
+                              : !stage[TAP].drain                     ? RES_REACT
+                              : (stage[TAP].address[2:0] == 3'(tile)) ? RES_IFORCE
+                              :                                         RES_NONE);
     endproperty
 
     assert property (tile_result_on_time)
-      else $error("tile %0d result kind %0d, expected %0d", tile, tile_res_kind[tile], expected);
+      else $error("tile %0d gave result kind %0d out of step with the write-back line", tile, tile_res_kind[tile]);
   end
-`endif
 
 endmodule

@@ -207,7 +207,6 @@ module srf_force_out
 
   assign empty = (free == PLACE_BITS'(QUEUE_PLACES)) && !force_valid;
 
-`ifndef SYNTHESIS
   property one_record;
     @(posedge clk) disable iff (rst_n !== 1'b1)
       !(drain_valid && readout_valid);
@@ -215,6 +214,5 @@ module srf_force_out
 
   assert property (one_record)
     else $error("drain and readout records arrive together");
-`endif
 
 endmodule

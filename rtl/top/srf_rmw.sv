@@ -62,7 +62,6 @@ module srf_rmw
   // cycles apart (at least 4) and an entry returns only after its whole list,
   // so the next read of an entry comes at least one cycle after its write is
   // presented, and the wrapper's input register orders the write first.
-`ifndef SYNTHESIS
   property no_stale_read;
     @(posedge clk) disable iff (rst_n !== 1'b1)
       write |-> !($past(read, 1) && $past(read_pair, 1) == write_pair && $past(read_address, 1) == write_address)
@@ -79,6 +78,5 @@ module srf_rmw
 
   assert property (one_access)
     else $error("reaction bank read and written in one cycle");
-`endif
 
 endmodule
