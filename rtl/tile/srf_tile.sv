@@ -123,7 +123,7 @@ module srf_tile
   logic                 pair_last;
   logic                 pair_noreact;
 
-  logic                 drain_line [1:DRAIN_DELAY];
+  logic                  drain_line [1:DRAIN_DELAY];
   logic [INDEX_BITS-1:0] drain_line_slot [1:DRAIN_DELAY];
 
   logic                 reaction_ready;
