@@ -40,9 +40,9 @@ module srf_sram_256x128 (
     read_returned <= macro_ce & ~macro_we;
   end
 
-  // The macro's output is undefined in every cycle that follows one without a
-  // read, so the data is taken only after a read. The wrapper has no scan
-  // enable, so this hold is a plain enable rather than a clock gate.
+  // The macro's view drives unknown data after a cycle without an access, so
+  // the data is taken only after a read. The wrapper has no scan enable, so
+  // this hold is a plain enable rather than a clock gate.
   always_ff @(posedge clk) begin
     if (read_returned)
       rdata <= macro_rdata;

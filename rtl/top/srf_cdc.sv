@@ -181,8 +181,8 @@ module srf_cdc #(
   end
 
   // Run state for BUSY. It lasts until the DONE request falls, so BUSY falls
-  // only after DONE is set. A fabric reset alone leaves it alone, because the
-  // run goes on.
+  // only after DONE is set. A fabric reset alone does not clear it, because
+  // the run goes on.
   always_ff @(posedge clk) begin
     if (!clk_core_rst_n)
       core_busy <= 1'b0;

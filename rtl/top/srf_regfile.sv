@@ -116,9 +116,8 @@ module srf_regfile
   assign write_start   = write_address == ADDR_CTRL && write_strobe[0] && write_data[0] && !busy;
 
   // A write acts in the cycle in which its address and data are both present.
-  // A START waits in the holding registers while the core is still in reset,
-  // so one written just after rst_n rises is taken once its synchronizer lets
-  // go, and not lost.
+  // A START waits in the holding registers while the synchronized core reset
+  // is still low, so a START written just after rst_n rises is not lost.
   assign write_go = (aw_full | aw_accept) & (w_full | w_accept) & ~(write_start & ~core_rst_n);
 
   always_ff @(posedge aclk) begin
@@ -177,7 +176,7 @@ module srf_regfile
     assign config_write[index] = write_go & write_config & ~busy & (config_index == 4'(index));
   end
 
-  // Write response
+  // Write response, SLVERR as 2'b10
   always_ff @(posedge aclk) begin
     if (!fabric_rst_n)
       s_axi_bvalid <= 1'b0;
