@@ -124,7 +124,6 @@ module srf_core
   logic                        index_parity;
   logic [POSITION_BITS-1:0]    index_position;
   logic [31:0]                 index_value;
-  logic                        intake_idle;
 
   // Banks
   logic                        fill_write;
@@ -170,7 +169,6 @@ module srf_core
   logic                        readout_valid;
   logic [31:0]                 readout_index;
   logic [119:0]                readout_force;
-  logic                        readout_idle;
   logic                        drain_allowed;
   logic                        readout_allowed;
   logic                        drain_issue;
@@ -191,8 +189,6 @@ module srf_core
     .walk_done      (walk_done),
     .pass_idle      (pass_idle),
     .pair_free      (pair_free),
-    .readout_idle   (readout_idle),
-    .intake_idle    (intake_idle),
     .output_empty   (output_empty),
     .protocol_error (protocol_error),
     .run_busy       (run_busy),
@@ -364,8 +360,7 @@ module srf_core
     .index_write     (index_write),
     .index_parity    (index_parity),
     .index_position  (index_position),
-    .index_value     (index_value),
-    .idle            (intake_idle)
+    .index_value     (index_value)
   );
 
   srf_banks u_banks (
@@ -504,8 +499,7 @@ module srf_core
     .drain_ahead     (drain_ahead),
     .record_valid    (readout_valid),
     .record_index    (readout_index),
-    .record_force    (readout_force),
-    .idle            (readout_idle)
+    .record_force    (readout_force)
   );
 
   srf_force_out u_force_out (

@@ -47,9 +47,7 @@ module srf_intake
   output logic                     index_write,
   output logic                     index_parity,
   output logic [POSITION_BITS-1:0] index_position,
-  output logic [31:0]              index_value,
-
-  output logic                     idle
+  output logic [31:0]              index_value
 );
 
   localparam int LOAD_BITS = $clog2(LOAD_DEPTH);
@@ -250,7 +248,5 @@ module srf_intake
   assign load_empty    = (load_count == '0);
   assign load_data     = load_entries[load_head];
   assign load_position = load_positions[load_head];
-
-  assign idle = !outstanding && !beat_valid && load_empty;
 
 endmodule

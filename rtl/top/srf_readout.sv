@@ -30,9 +30,7 @@ module srf_readout
   input  logic                        drain_ahead,
   output logic                        record_valid,
   output logic [31:0]                 record_index,
-  output logic [119:0]                record_force,
-
-  output logic                        idle
+  output logic [119:0]                record_force
 );
 
   logic                   pointer;
@@ -86,7 +84,5 @@ module srf_readout
   assign record_valid = returning[READ_LATENCY-1];
   assign record_index = jdata[pointer][127:96];
   assign record_force = react_rdata[pointer][119:0];
-
-  assign idle = !active;
 
 endmodule

@@ -10,8 +10,6 @@ module srf_run (
   input  logic        walk_done,
   input  logic        pass_idle,
   input  logic [1:0]  pair_free,
-  input  logic        readout_idle,
-  input  logic        intake_idle,
   input  logic        output_empty,
   input  logic        protocol_error,
 
@@ -26,12 +24,14 @@ module srf_run (
 
   assign start_now = run_start && !run_busy;
 
-  // Every unit idle; it stays so until the next start
+  // Every unit idle, which holds until the next start. The planner is done
+  // only after the last answer, and a readout keeps its pair out of FREE, so
+  // the intake and the readout need no terms of their own.
   always_ff @(posedge clk) begin
     if (!rst_n)
       finished <= 1'b0;
     else
-      finished <= !start_now && walk_done && pass_idle && (pair_free == 2'b11) && readout_idle && intake_idle && output_empty;
+      finished <= !start_now && walk_done && pass_idle && (pair_free == 2'b11) && output_empty;
   end
 
   assign run_done = run_busy && finished;
