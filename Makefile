@@ -35,11 +35,8 @@ corner_libs = $(foreach vt,$(VTS), \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
-SLOW_LIBS := $(call corner_libs,SS)
-FAST_LIBS := $(call corner_libs,FF)
 TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-LEFS      := $(TECH_LEF) $(CELL_LEFS)
 
 # Weak cells that crowd the pins, flip-flops without a scan twin, latches,
 # scan flops (swapped in by the flow) and clock gates other than the wrapper's.
@@ -54,14 +51,27 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* \
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 srf_tile_SOURCES = $(call design_files,srf_tile)
+srf_tile_CLOCKS  := clk
 srf_tile_RESETS  := rst_n
 srf_tile_BOXES   :=
+srf_tile_SCAN_OUT := scan_out
 
 srf_top_SOURCES  = $(call design_files,srf_top)
+srf_top_CLOCKS   := clk aclk
 srf_top_RESETS   := rst_n aresetn
-srf_top_BOXES    := srf_tile fakeram_256x128
+srf_top_BOXES    := srf_tile
+srf_top_SCAN_OUT := scan_out
+
+# Macros of a level: Liberty (typical view only, read at every corner) and LEF
+srf_top_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+srf_top_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef
 
 SOURCES  := $($(LEVEL)_SOURCES)
+
+# Macro views go last, since the first library sets the units.
+SLOW_LIBS := $(call corner_libs,SS) $($(LEVEL)_MACRO_LIBS)
+FAST_LIBS := $(call corner_libs,FF) $($(LEVEL)_MACRO_LIBS)
+LEFS      := $(TECH_LEF) $(CELL_LEFS) $($(LEVEL)_MACRO_LEFS)
 FUNC_SDC := constraints/$(LEVEL).func.sdc
 SETTINGS := $(wildcard flow/$(LEVEL)/*.tcl)
 
@@ -143,7 +153,7 @@ pictures: place
 
 # The placed netlist of the CI flow against the RTL, scan held off
 equiv: gplace
-	$(call stage,equiv,$(BUILD_DIR)/5_1_gplace.v $(SOURCES) tools/equiv.sh,$(EQUIVALENCE_CHECK) $(LEVEL) $(BUILD_DIR)/5_1_gplace.v $(BUILD_DIR)/equiv clk "$(SOURCES)" "$(SLOW_LIBS)" $(BUILD_DIR)/synth_stages scan_en "scan_out")
+	$(call stage,equiv,$(BUILD_DIR)/5_1_gplace.v $(SOURCES) tools/equiv.sh,$(EQUIVALENCE_CHECK) $(LEVEL) $(BUILD_DIR)/5_1_gplace.v $(BUILD_DIR)/equiv "$($(LEVEL)_CLOCKS)" "$(SOURCES)" "$(SLOW_LIBS)" $(BUILD_DIR)/synth_stages scan_en "$($(LEVEL)_SCAN_OUT)")
 
 # The placed design and the flow's settings against the floorplan and scan
 # targets
@@ -167,6 +177,7 @@ CI_STEPS := gplace equiv check-floorplan early $(if $(wildcard signoff/srf_top.t
 
 ci: tools
 	$(MAKE) $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD_DIR)
