@@ -3,14 +3,14 @@
 # equiv.sh    eqcheck of a layout netlist against the RTL
 # ============================================================================
 #
-# equiv.sh TOP NETLIST WORK CLOCK "SOURCES" "LIBERTY" STAGES SCAN_ENABLE "SCAN_OUTPUTS"
+# equiv.sh TOP NETLIST WORK "CLOCKS" "SOURCES" "LIBERTY" STAGES SCAN_ENABLE "SCAN_OUTPUTS"
 
 set -euo pipefail
 
 top=$1
 netlist=$2
 work=$3
-clock=$4
+clocks=$4
 sources=$5
 liberty=$6
 stages=$7
@@ -58,6 +58,14 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/in/reference.findin
 fi
 
 libraries=$(printf "'%s', " $liberty)
+clock_list=$(printf "'%s', " $clocks)
+
+# With several clocks the guard against pulses is left out; glitches and
+# crossings are then for the other checks.
+control_rule=on
+if [ $(echo $clocks | wc -w) -gt 1 ]; then
+    control_rule=off
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths: ['in/reference.v', 'in/netlist.v']
 verilog_design1_top: '$top'
@@ -66,7 +74,8 @@ liberty_files: [${libraries%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['$clock']
+clock: [${clock_list%, }]
+control_rule: $control_rule
 constants: {$scan_enable: 0}
 ignored_cells: ['TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL']
 hints: ['in/stages']
