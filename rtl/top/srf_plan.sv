@@ -132,28 +132,14 @@ module srf_plan
   logic                   list_full;
   logic                   list_end;
 
-  // Neighbour offsets
-  always_comb begin
-    step_x = STAY;
-    step_y = STAY;
-    step_z = STAY;
-    case (neighbour)
-      4'd1:    begin step_x = UP;                                 end
-      4'd2:    begin step_x = DOWN; step_y = UP;                  end
-      4'd3:    begin                step_y = UP;                  end
-      4'd4:    begin step_x = UP;   step_y = UP;                  end
-      4'd5:    begin step_x = DOWN; step_y = DOWN; step_z = UP;   end
-      4'd6:    begin                step_y = DOWN; step_z = UP;   end
-      4'd7:    begin step_x = UP;   step_y = DOWN; step_z = UP;   end
-      4'd8:    begin step_x = DOWN;                step_z = UP;   end
-      4'd9:    begin                               step_z = UP;   end
-      4'd10:   begin step_x = UP;                  step_z = UP;   end
-      4'd11:   begin step_x = DOWN; step_y = UP;   step_z = UP;   end
-      4'd12:   begin                step_y = UP;   step_z = UP;   end
-      4'd13:   begin step_x = UP;   step_y = UP;   step_z = UP;   end
-      default: begin                                              end
-    endcase
-  end
+  // Neighbour offsets, the i-cell first and then the half shell
+  localparam logic [1:0] STEP_X [NEIGHBOURS] = '{STAY, UP,   DOWN, STAY, UP,   DOWN, STAY, UP,   DOWN, STAY, UP,   DOWN, STAY, UP};
+  localparam logic [1:0] STEP_Y [NEIGHBOURS] = '{STAY, STAY, UP,   UP,   UP,   DOWN, DOWN, DOWN, STAY, STAY, STAY, UP,   UP,   UP};
+  localparam logic [1:0] STEP_Z [NEIGHBOURS] = '{STAY, STAY, STAY, STAY, STAY, UP,   UP,   UP,   UP,   UP,   UP,   UP,   UP,   UP};
+
+  assign step_x = (neighbour < 4'(NEIGHBOURS)) ? STEP_X[neighbour] : STAY;
+  assign step_y = (neighbour < 4'(NEIGHBOURS)) ? STEP_Y[neighbour] : STAY;
+  assign step_z = (neighbour < 4'(NEIGHBOURS)) ? STEP_Z[neighbour] : STAY;
 
   function automatic logic [9:0] wrap_step(input logic [9:0] coordinate, input logic [9:0] last, input logic [1:0] step);
     logic [9:0] result;
