@@ -81,9 +81,8 @@ module srf_tile_accumulate
 
   // Drain registers
   // A slot's final sum is taken from the tail of the ring a cycle after its
-  // last pair, so the adders drive the ring alone. The drain is then valid
-  // from the cycle after the last JPART plus SLOTS + PIPE_DEPTH, which is the
-  // earliest read.
+  // last pair, so the adders drive the ring alone. The last slot's drain is
+  // then valid in exactly the cycle in which the earliest IDRAIN reads it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       drain_load <= 1'b0;

@@ -62,8 +62,8 @@ module srf_tile_kernel (
   logic [7:0]         exponent_high;
 
   // Exponent alignment, stage 12
-  // A shift of 31 or more leaves only the sign of either value, so the gap
-  // is clamped at 31 where the specification writes 63.
+  // A shift of 31 or more leaves only the sign of either value, so a larger
+  // gap is clamped to 31.
   assign exponent_soft = {1'b0, half_exponent, 1'b0} + {2'b0, half_exponent};
   assign exponent_correction = {1'b0, pexp};
   assign soft_smaller = (exponent_soft <= exponent_correction);
