@@ -2,8 +2,6 @@
 # ============================================================================
 # equiv.sh    eqcheck of a layout netlist against the RTL
 # ============================================================================
-#
-# equiv.sh TOP NETLIST WORK "CLOCKS" "SOURCES" "LIBERTY" STAGES SCAN_ENABLE "SCAN_OUTPUTS"
 
 set -euo pipefail
 
