@@ -62,16 +62,11 @@ srf_top_RESETS   := rst_n aresetn
 srf_top_BOXES    := srf_tile
 srf_top_SCAN_OUT := scan_out
 
-# Macros of a level: Liberty (typical view only, read at every corner) and LEF
-srf_top_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
-srf_top_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef
-
 SOURCES  := $($(LEVEL)_SOURCES)
 
-# Macro views go last, since the first library sets the units.
-SLOW_LIBS := $(call corner_libs,SS) $($(LEVEL)_MACRO_LIBS)
-FAST_LIBS := $(call corner_libs,FF) $($(LEVEL)_MACRO_LIBS)
-LEFS      := $(TECH_LEF) $(CELL_LEFS) $($(LEVEL)_MACRO_LEFS)
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+LEFS      := $(TECH_LEF) $(CELL_LEFS)
 FUNC_SDC := constraints/$(LEVEL).func.sdc
 SETTINGS := $(wildcard flow/$(LEVEL)/*.tcl)
 
@@ -104,6 +99,9 @@ define stage
 	    fi; \
 	fi
 endef
+
+# Each level's own additions: macro views, and the views of hardened blocks
+include $(sort $(wildcard flow/*/*.mk))
 
 # ----------------------------------------------------------------------------
 # Stages
