@@ -2,40 +2,48 @@
 specification.rst    Short-range force engine specification
 ==============================================================================
 
-.. Working draft of the numeric formats and interfaces. Every number below is
-.. binding for the model, the RTL and the testbenches.
-
 1 Design
 ========
 
 The engine evaluates the short-range part of the PPPM force for one chaining
-mesh. Particles are requested cell by cell from particle memory on the west
-side, every pair inside the cutoff is evaluated in eight pair-force tiles, and
-force records stream to the integrator on the east side. Registers sit on
-AXI4-Lite on the north side. The core clock ``clk`` runs at 1.06 GHz (943 ps)
-and the fabric clock ``aclk`` at 530 MHz, asynchronous to ``clk``.
+mesh of a cosmological N-body accelerator, and a chip carries 32 engines. It
+requests particles cell by cell from particle memory on its west side,
+evaluates every pair inside the cutoff in eight pair-force tiles, and streams
+force records to the integrator on its east side. Its registers are written
+over AXI4-Lite from the north side. The kit is ASAP7. The core clock ``clk``
+runs at 1.06 GHz (943 ps) at SS, 0.63 V and 100 C, and the fabric clock
+``aclk`` runs at 530 MHz, asynchronous to ``clk``.
 
-The design has two levels. ``srf_tile`` is hardened once and placed eight
-times. ``srf_top`` holds the tiles, four ``fakeram_256x128`` SRAMs and the
-top's own logic.
+The design has two levels. The tile (``srf_tile``) evaluates one pair per
+cycle, is hardened once and is placed eight times. The top (``srf_top``)
+holds the eight tiles, four ``fakeram_256x128`` SRAMs and its own logic. Two
+SRAMs hold the j lists (the j banks) and two hold the j reaction sums (the
+reaction banks), each pair used in turn. Throughput is eight pairs per cycle
+in full passes, so 64 i-particles against 256 j-particles take 2,048 cycles.
 
-Sizing parameters are package constants in ``srf_pkg`` (the tile is
-instantiated with no parameter override).
+Ports and registers are specified in the interface specification. The
+integration notes list the views, pins and budgets that chip integration
+needs.
+
+Sizing parameters are package constants in ``srf_pkg``, listed in the next
+table. The tile is instantiated with no parameter override.
 
 .. table:: Package constants
 
-   ================  =====  ==============================================
+   ================  =====  =====================================================
    Name              Value  Meaning
-   ================  =====  ==============================================
-   ``SLOTS``         8      i-particles per tile (allowed 4 to 12)
-   ``TILES``         8      tiles, 2 rows of 4 columns
+   ================  =====  =====================================================
+   ``SLOTS``         8      i-particles per tile, 4 to 11 (to be confirmed)
+   ``TILES``         8      tiles, two rows of ``COLUMNS``
+   ``COLUMNS``       4      tiles per row
    ``GROUP``         64     i-particles per group, ``TILES * SLOTS``
    ``LIST``          256    j entries per list
-   ``PIPE_DEPTH``    D      pair pipeline depth, set by the tile RTL
-   ``TILE_LATENCY``  D+S+1  j beat in to reaction out, at most 32
-   ================  =====  ==============================================
+   ``PIPE_DEPTH``    20     pair pipeline depth D (to be confirmed by synthesis)
+   ``TILE_LATENCY``  29     j beat in to reaction out, ``D + SLOTS + 1``
+   ================  =====  =====================================================
 
-``PIPE_DEPTH + SLOTS`` must not exceed 31.
+``PIPE_DEPTH + SLOTS`` must not exceed 31, so that ``TILE_LATENCY`` stays
+within 32 cycles. With D = 20 this allows SLOTS up to 11.
 
 2 Number formats
 ================
@@ -44,8 +52,7 @@ instantiated with no parameter override).
 -------------
 
 Each coordinate is an unsigned 32-bit periodic fixed-point number. The box is
-2^32 units on each axis. A particle is 128 bits: x in bits 31:0, y in 63:32,
-z in 95:64 and its index in 127:96.
+2^32 units on each axis, and a particle carries x, y, z and a 32-bit index.
 
 2.2 Difference and narrowing
 ----------------------------
@@ -53,7 +60,7 @@ z in 95:64 and its index in 127:96.
 For a pair (i, j) and each axis the difference is ``d = (x_j - x_i) mod 2^32``
 read as a signed 32-bit number, which is the minimum image.
 
-The difference is narrowed by the programmed shift ``k = SHIFT`` (0 to 13)
+The difference is narrowed by the programmed shift ``k = SHIFT`` (0 to 15)
 with round to nearest, ties to even, so that narrowing is symmetric in sign::
 
     q = d >>> k                      (arithmetic shift, floor)
@@ -61,13 +68,15 @@ with round to nearest, ties to even, so that narrowing is symmetric in sign::
     n = q + 1  if k > 0 and (r > 2^(k-1) or (r == 2^(k-1) and q is odd))
     n = q      otherwise
 
-The narrowed difference ``n`` is a signed 20-bit number. If n lies outside
--2^19 to 2^19-1 on any axis, the pair is out of the cutoff. Because the
-rounding is symmetric, the pair (j, i) gives exactly ``-n``.
+The narrowed difference ``n`` must lie in -(2^19 - 1) to 2^19 - 1 on every
+axis. If it does not, or if ``d = -2^31`` (half the box) on any axis, the pair
+is out of the cutoff. The range is symmetric and the half-box difference is
+excluded, so the pair (j, i) gives exactly ``-n`` on every axis, or is out as
+well.
 
-The shift follows the mesh: with N cells per axis, k is the smallest value with
-2^(19+k) at least two cell widths (2^33/N units), for example k = 4 at 1024
-cells and k = 13 at 3 cells.
+The shift follows the mesh. With N cells per axis, k is the smallest value
+with 2^(19+k) at least two cell widths (2^33/N units), for example k = 4 at
+1024 cells and k = 13 at 3 cells.
 
 2.3 r-squared and cutoff
 ------------------------
@@ -76,8 +85,10 @@ cells and k = 13 at 3 cells.
 unsigned 41-bit number. RC2 and EPS2 are unsigned 40-bit numbers in narrowed
 units.
 
-A pair is *in* when the i slot is occupied, no axis overflowed, ``r2 < RC2`` and
-``s != 0``. A pair that is not in contributes exactly zero to every sum.
+A pair is *in* when the i slot is occupied, no axis overflowed, ``r2 < RC2``
+and ``s != 0``. A pair that is not in contributes exactly zero to every sum. A
+particle paired with itself has n = 0 on every axis, so it contributes zero
+whether it is in or not.
 
 2.4 Normalization
 -----------------
@@ -95,23 +106,22 @@ below the leading one, padded with zeros where e < 20::
 ``g_0(m) = m^(-3/2)`` and ``g_1(m) = 2^(-3/2) m^(-3/2)``. Each ``g_p`` is a fixed
 degree-7 polynomial in ``t/2^20`` with its own coefficient set, so the parity of
 the exponent is folded into the coefficients. The coefficients
-``c[p][0..7]`` are signed 28-bit integers in units of 2^-24 (generated by
-``model/kernel_coefficients.py`` and listed in section 2.9). Evaluation is by
-Horner's rule with truncation at each step::
+``c[p][0..7]`` are signed 28-bit integers in units of 2^-24, listed in section
+2.9. Evaluation is by Horner's rule with truncation at each step::
 
     a7 = c[p][7]
     a  = c[p][n] + ((a(n+1) * t) >>> 20)        for n = 6 down to 0
     G  = a0                                       (signed 28-bit, units 2^-24)
 
-Every intermediate lies in -2^27 to 2^27-1 (checked by the generator). The
-softened term is ``S = G * 2^(-24-3h)``.
+Every intermediate lies in -2^27 to 2^27-1. The softened term is
+``S = G * 2^(-24-3h)``.
 
 2.6 Correction polynomial
 -------------------------
 
 The correction uses ``u = min(r2 >> USHIFT, 2^16 - 1)``, an unsigned 16-bit
 fraction (u / 2^16). The coefficients COEF0 to COEF5 are signed 24-bit
-registers in units of 2^-20. Evaluation by Horner's rule, with every value a
+registers in units of 2^-20. Evaluation is by Horner's rule, with every value a
 signed 32-bit number in units of 2^-24 that wraps modulo 2^32::
 
     b5 = COEF5 << 4
@@ -124,7 +134,7 @@ keeps the coefficients small enough that no step wraps.
 2.7 Kernel value
 ----------------
 
-The kernel is ``K = S - P``, formed as follows. Let ``ea = 3h`` and
+The kernel is ``K = S - P``, formed as follows with ``ea = 3h`` and
 ``eb = PEXP``::
 
     if ea <= eb:  x = G;                        y = B >>> min(eb - ea, 63);  eref = ea
@@ -165,203 +175,151 @@ in the alignment acts on the magnitude, so the pair (j, i) gives exactly -c.
 2.9 Coefficient table
 ---------------------
 
-The fixed coefficients ``c[p][n]`` and the measured accuracy of the softened
-term are generated by ``model/kernel_coefficients.py``.
+The fixed coefficients of the softened term are given in the next table. They
+are a degree-7 minimax fit refined in fixed point, generated by
+``model/kernel_coefficients.py`` and held in ``rtl/tile/srf_kernel_pkg.sv``.
 
-3 Tile interface
-================
+.. table:: Softened-term coefficients c[p][n], units of 2^-24
 
-All signal pins of ``srf_tile`` lie on its north edge. Inputs are registered at
-the pin, and outputs come straight from registers.
+   ===  ============  ============
+   n    c[0][n]       c[1][n]
+   ===  ============  ============
+   0        16777136       5931615
+   1       -25155555      -8893834
+   2        31239012      11044659
+   3       -34847210     -12320347
+   4        33061366      11688958
+   5       -23498956      -8308135
+   6        10474866       3703424
+   7        -2119044       -749195
+   ===  ============  ============
 
-.. table:: srf_tile ports
+Over all 2^20 values of t the worst relative error of the softened term
+against double precision is 2^-17.35, which is 0.667 ulp of the kernel format
+after rounding to 15 bits (0.658 ulp for p = 0, 0.667 ulp for p = 1).
 
-   ==============  =====  ===  ==========================================
-   Port            Width  Dir  Use
-   ==============  =====  ===  ==========================================
-   clk             1      in   core clock
-   rst_n           1      in   synchronous reset, active low
-   bc_kind         3      in   beat kind (table below)
-   bc_sel          1      in   the beat is addressed to this tile (i load, i drain)
-   bc_slot         4      in   slot number (i load, i drain), word (configuration)
-   bc_first        1      in   j particle: first beat of a group
-   bc_last         1      in   j particle: last beat of a group
-   bc_noreact      1      in   j particle: its reaction is suppressed
-   bc_data         128    in   particle or configuration word
-   res_kind        2      out  result kind (table below)
-   res_data        120    out  Fx 39:0, Fy 79:40, Fz 119:80
-   scan_en         1      in   scan shift enable
-   scan_in         1      in   scan chain input
-   scan_out        1      out  scan chain output
-   ==============  =====  ===  ==========================================
+3 Tile
+======
 
-.. table:: Broadcast kinds
+3.1 Pair pipeline
+-----------------
 
-   =====  =========  ============================================================
-   Code   Kind       Action
-   =====  =========  ============================================================
-   0      IDLE       nothing
-   1      JPART      j particle, held for SLOTS cycles, paired with slot 0 to SLOTS-1
-   2      ILOAD      with bc_sel: write bc_data into shadow slot bc_slot, mark it occupied
-   3      IDRAIN     with bc_sel: read the drain register of slot bc_slot to res_
-   4      CONFIG     configuration word bc_slot (0 to 2), to every tile
-   =====  =========  ============================================================
+The tile evaluates one pair per cycle in a pipeline of D = 20 stages, which is
+one stage more than the first budget of 19. The stages are grouped as in the
+next table. The correction polynomial runs beside the softened term.
 
-.. table:: Result kinds
+.. table:: Pair pipeline stages
 
-   =====  ========  ==========================================
-   Code   Kind      Data
-   =====  ========  ==========================================
-   0      NONE      zero
-   1      REACT     reaction sum of one j beat over all slots
-   2      IFORCE    drained i force of one slot
-   =====  ========  ==========================================
+   ========  ====================================================================
+   Stages    Work
+   ========  ====================================================================
+   1, 2      broadcast register, slot select, three 32-bit periodic differences
+   2 to 5    narrowing, squares, r2, cutoff, r2 + EPS2, correction argument u
+   5 to 13   normalization and the degree-7 softened term
+   5 to 13   degree-5 correction polynomial
+   12 to 16  kernel subtraction and rounding to the 15-bit significand
+   16 to 19  three 20-bit by 15-bit products, alignment with the force scale
+   20        i sum ring add, j reaction add with clear
+   ========  ====================================================================
 
-Timing rules:
+The force scale is a power of two applied in the alignment, so it needs no
+stage of its own.
 
-* A JPART beat entering at cycle T gives its REACT result (NONE if bc_noreact
-  is set) on res_ at cycle ``T + TILE_LATENCY`` exactly, for every slot
-  content. An IDRAIN beat with bc_sel gives IFORCE after the same latency. Every
-  other cycle gives NONE with zero data.
-* JPART beats are at least SLOTS cycles apart. Other kinds may fill the cycles
-  between them.
-* The first JPART of a group (bc_first) makes the shadow slots the active
-  slots, and the shadow slots become empty. Its pairs start new i sums.
-* The pairs of the last JPART of a group (bc_last) end the group's sums, which
-  then move to the drain registers.
-* An IDRAIN for slot s must enter no earlier than the cycle after the group's
-  last JPART, and the next group's last JPART must enter at least SLOTS + 1
-  cycles after the previous group's last IDRAIN. The scheduler keeps both
-  rules.
-* ILOAD only writes shadow slots, so loads may enter at any time during
-  passes of the active group.
-* CONFIG beats enter only while no pair is in flight.
+3.2 Slots and sums
+------------------
 
-.. table:: Configuration words
+Each of the SLOTS slots holds an i position, a shadow copy for the next group,
+a 120-bit entry of the i sum ring and a 120-bit drain register. A j beat is
+held for SLOTS cycles and is paired with slots 0 to SLOTS - 1, one a cycle.
+The ring turns one place per pair, so each slot's 40-bit add repeats every
+SLOTS cycles. The j reaction is a single-cycle 40-bit add that clears on
+slot 0, because consecutive j beats follow each other with no gap. It leaves
+the tile after the last slot, ``TILE_LATENCY`` cycles after its beat entered.
 
-   ====  ==========================================================
-   Word  Bits
-   ====  ==========================================================
-   0     RC2 39:0, EPS2 79:40, SHIFT 83:80, USHIFT 89:84, PEXP 95:90, FSCALE 103:96
-   1     COEF0 23:0, COEF1 47:24, COEF2 71:48, COEF3 95:72, COEF4 119:96
-   2     COEF5 23:0
-   ====  ==========================================================
+When the pairs of a group's last j beat are summed, each slot's final sum is
+copied from the tail of the ring into its drain register, one cycle after the
+slot's last pair. A drain beat reads its drain register in the cycle before
+its result leaves, so that the result follows the beat by ``TILE_LATENCY``
+cycles like every other result. Section 6.4 gives the rule that keeps this read ahead of the next group's
+copy.
 
-4 Top interface
-===============
+The tile's ports, beats and timing rules are given in the interface
+specification, section 9.
 
-.. table:: srf_top ports
+4 Top
+=====
 
-   ================  =====  ===  =====  ====================================
-   Port              Width  Dir  Edge   Clock
-   ================  =====  ===  =====  ====================================
-   clk               1      in   west   core clock
-   rst_n             1      in   west   core reset, asynchronous, active low
-   creq_valid        1      out  west   clk
-   creq_ready        1      in   west   clk
-   creq_data         64     out  west   clk
-   part_valid        1      in   west   clk
-   part_ready        1      out  west   clk
-   part_data         128    in   west   clk
-   part_last         1      in   west   clk
-   force_valid       1      out  east   clk
-   force_ready       1      in   east   clk
-   force_data        128    out  east   clk
-   force_last        1      out  east   clk
-   aclk              1      in   north  fabric clock
-   aresetn           1      in   north  fabric reset, asynchronous, active low
-   s_axi_awvalid     1      in   north  aclk
-   s_axi_awready     1      out  north  aclk
-   s_axi_awaddr      8      in   north  aclk
-   s_axi_wvalid      1      in   north  aclk
-   s_axi_wready      1      out  north  aclk
-   s_axi_wdata       32     in   north  aclk
-   s_axi_wstrb       4      in   north  aclk
-   s_axi_bvalid      1      out  north  aclk
-   s_axi_bready      1      in   north  aclk
-   s_axi_bresp       2      out  north  aclk
-   s_axi_arvalid     1      in   north  aclk
-   s_axi_arready     1      out  north  aclk
-   s_axi_araddr      8      in   north  aclk
-   s_axi_rvalid      1      out  north  aclk
-   s_axi_rready      1      in   north  aclk
-   s_axi_rdata       32     out  north  aclk
-   s_axi_rresp       2      out  north  aclk
-   irq               1      out  north  aclk
-   scan_en           1      in   south  both
-   scan_in           4      in   south  0 aclk, 1 clk (top), 2 clk (north tiles), 3 clk (south tiles)
-   scan_out          4      out  south  as scan_in
-   ================  =====  ===  =====  ====================================
+4.1 Units
+---------
 
-4.1 Cell request
+The top's logic consists of the units in the next table.
+
+.. table:: Units of the top
+
+   =======================  ==============================================  =====  ==================================
+   Unit                     Function                                        Clock  Modules
+   =======================  ==============================================  =====  ==================================
+   Register file            AXI4-Lite slave, configuration, status, irq     aclk   ``srf_regfile``
+   Crossings                START, DONE, BUSY, reset synchronizers          both   ``srf_cdc``, ``srf_reset_sync``
+   Scheduler                cell walk, requests, passes, drains, stalls     clk    ``srf_plan``, ``srf_pass``,
+                                                                                   ``srf_pairs``, ``srf_run``
+   Particle intake          answer check, j bank fill, i load queue         clk    ``srf_intake``
+   Banks                    two j banks and two reaction banks              clk    ``srf_banks``
+   Broadcast trunks         one per row, one register stage per column      clk    ``srf_trunk``
+   Reduction chains         one per row, one adder per column, final adder  clk    ``srf_reduce``, ``srf_reduce_join``
+   Read-modify-write        reaction update, write-back delay line          clk    ``srf_rmw``, ``srf_wbline``
+   Force output             index queue, readout, output queue, records      clk    ``srf_readout``, ``srf_force_out``
+   =======================  ==============================================  =====  ==================================
+
+4.2 Broadcast and reduction
+---------------------------
+
+The broadcast is systolic. The scheduler's beat register feeds both trunks,
+and column c of either row receives a beat 1 + c cycles after it leaves that
+register. A beat therefore fans out to two tiles and the next trunk stage
+only.
+
+A row's reduction chain runs west to east beside its trunk. Stage c adds tile
+c's result to the sum from stage c - 1 in the cycle in which both arrive, and
+a final adder joins the two row sums. All eight reactions of one j beat are
+thus added in lockstep. The reduced result reaches the read-modify-write
+``RESULT_DELAY = TILE_LATENCY + COLUMNS + 2`` cycles after the beat left the
+scheduler, which is 35 cycles. The write-back fields of the beat (drain flag,
+bank select, entry or drain position, first-pass flag, last flag) ride a
+delay line of the same length beside the result path.
+
+This works only because every tile has the same latency. An assertion in the
+RTL compares each tile's result kind with the write-back line in every cycle.
+
+4.3 Banks
+---------
+
+Each bank is one SRAM behind the wrapper ``srf_sram_256x128``, which registers
+the macro's inputs and its read data. A read presented in cycle n gives its
+data in cycle n + 3, held until the next read returns. A write presented in
+cycle n reaches the macro at the end of cycle n + 1.
+
+A j bank is used by the intake (fill), the pass (j reads three cycles ahead
+of the beat) and the readout (indices). A reaction bank is used by the
+read-modify-write (read and write) and the readout. The state of the bank
+pair gives each bank one user at a time, and an assertion checks that no bank
+has two users in one cycle.
+
+4.4 Force output
 ----------------
 
-``creq_data``: cell x 9:0, cell y 19:10, cell z 29:20, first particle 45:30,
-count 61:46 (0 to 65535, 0 is a probe), bits 63:62 zero.
+The index queue holds the particle indices of the live groups, one half of
+GROUP indices for each group parity. At most two groups are live, so two
+halves suffice. A drain result takes its index from the half of its group,
+and a reaction record takes its index from the j bank entry.
 
-4.2 Answer
-----------
+The output queue has eight places of one record each. A place is reserved
+when the beat or read that will produce its record is issued, and freed when
+the record leaves. A drain needs one free place and a readout read needs two,
+so a drain always finds a place. Records leave as two beats on the force
+stream.
 
-Particle memory answers every request once, in request order, on part_. The
-answer is a header beat with the cell's total count N in bits 15:0 (other bits
-zero), followed by ``min(count, max(0, N - first))`` particle beats
-(section 2.1). part_last is set on the final beat of the answer, which is the
-header itself when no particle follows.
-
-4.3 Force record
-----------------
-
-A record is two beats. force_last is set on the second.
-
-.. table:: Force record
-
-   ====  =============================================================
-   Beat  Bits
-   ====  =============================================================
-   0     index 31:0, kind 39:32 (1 i force, 2 reaction), Fx 79:40, Fy 119:80
-   1     Fz 39:0, other bits zero
-   ====  =============================================================
-
-The integrator adds records by index modulo 2^40, so the order of records is
-free, and the number of records per particle depends on grouping.
-
-5 Registers
-===========
-
-32-bit registers at byte addresses on AXI4-Lite, in the aclk domain.
-
-.. table:: Register map
-
-   ======  =========  ======  =================================================
-   Offset  Name       Access  Fields
-   ======  =========  ======  =================================================
-   0x00    CTRL       W/RW    0 START (write 1, reads 0), 1 IRQ_EN
-   0x04    STATUS     RO/W1C  0 BUSY, 1 DONE (write 1 to clear), 2 PROTO_ERR (W1C)
-   0x08    MESH       RW      NX-1 9:0, NY-1 19:10, NZ-1 29:20 (each 2 to 1023)
-   0x0C    ISTART     RW      first i-cell x 9:0, y 19:10, z 29:20
-   0x10    ICOUNT     RW      i-cells to walk 29:0
-   0x14    KCFG       RW      SHIFT 3:0, USHIFT 13:8, PEXP 21:16, FSCALE 31:24
-   0x18    RC2_LO     RW      RC2 31:0
-   0x1C    RC2_HI     RW      RC2 39:32 in 7:0
-   0x20    EPS2_LO    RW      EPS2 31:0
-   0x24    EPS2_HI    RW      EPS2 39:32 in 7:0
-   0x28    COEF0      RW      23:0 signed
-   0x2C    COEF1      RW
-   0x30    COEF2      RW
-   0x34    COEF3      RW
-   0x38    COEF4      RW
-   0x3C    COEF5      RW
-   0x40    CYCLES     RO      clk cycles of the last run
-   0x44    RECORDS    RO      force records of the last run
-   0x48    ID         RO      0x5352 in 31:16, SLOTS in 7:0
-   ======  =========  ======  =================================================
-
-Other addresses read zero and answer SLVERR, and writes to them answer
-SLVERR. A write to a configuration register (0x08 to 0x3C) while BUSY answers
-SLVERR and changes nothing. START while BUSY is ignored. IRQ_EN and the W1C
-bits may be written at any time. irq is ``DONE and IRQ_EN``.
-
-6 Work order
+5 Work order
 ============
 
 The i-cells are walked in x-fastest order from ISTART, wrapping each axis at
@@ -370,88 +328,571 @@ followed by the 13 half-shell neighbours, in this order of (dx, dy, dz):
 (1,0,0), (-1,1,0), (0,1,0), (1,1,0), (-1,-1,1), (0,-1,1), (1,-1,1), (-1,0,1),
 (0,0,1), (1,0,1), (-1,1,1), (0,1,1), (1,1,1), each wrapped periodically.
 
-An i-cell of N particles has ceil(N / GROUP) groups. Particle p of a group goes
-to tile p mod 8, slot p div 8. The neighbourhood is split into lists of at most
-LIST entries in the order above. Entries from the i-cell itself carry
-no-reaction. If the whole neighbourhood fits one list, the list stays resident
-for every group of the cell, and its reactions accumulate over all groups.
-Otherwise every list is fetched again for each group.
+An i-cell of N particles has ceil(N / GROUP) groups, and particle p of a group
+goes to tile p mod 8, slot p div 8. The neighbourhood is split into lists of
+at most LIST entries in the order above. Entries from the i-cell itself carry
+the no-reaction flag. If the whole neighbourhood fits one list, the list stays
+resident for every group of the cell and its reactions accumulate over all
+groups. Otherwise every list is fetched again for each group.
+
+Pairs inside the i-cell are evaluated in full with their reactions
+suppressed. A pair with a half-shell neighbour counts once for the i particle
+and once, as a reaction, for the j particle.
 
 The engine keeps at most one cell request outstanding. A request with count 0
 is a probe, answered by the header alone.
 
-7 Scheduling rules
+6 Scheduling rules
 ==================
 
-7.1 Planning an i-cell
+6.1 Planning an i-cell
 ----------------------
 
-For each i-cell the scheduler first probes the 14 cells of the neighbourhood
-(count 0), which gives every cell's total N. With T the sum of the 14 counts
-and N_i the i-cell's own count:
+For each i-cell the scheduler first probes the 14 cells of the neighbourhood,
+which gives every cell's total N. With T the sum of the 14 counts and N_i the
+i-cell's own count, the cell is planned as follows.
 
 * An i-cell with N_i = 0 is skipped.
 * The neighbourhood is cut into ceil(T / LIST) lists. List l holds entries
-  LIST*l to LIST*l + LIST - 1 of the neighbourhood in the order of section 6,
-  and is fetched by one request per cell that it overlaps.
-* The cell has G = ceil(N_i / GROUP) groups. Group g is fetched by the request
-  (i-cell, GROUP*g, GROUP).
-* If T <= LIST the single list is resident: it is fetched once and serves G
+  LIST * l to LIST * l + LIST - 1 of the neighbourhood in the order of
+  section 5, and is fetched by one request per cell that it overlaps.
+* The cell has G = ceil(N_i / GROUP) groups. Group g is fetched by the
+  request (i-cell, GROUP * g, GROUP).
+* If T <= LIST the single list is resident. It is fetched once and serves G
   passes. Otherwise every list is fetched once per group.
 * Requests are issued in this order: probes, group 0, the lists of group 0,
-  group 1, the lists of group 1 (non-resident only), and so on. A group request
-  waits until the shadow slots are free, and a list waits until a bank pair is
-  free. A header whose count differs from the probe sets PROTO_ERR, and the
-  answer is taken up to its last beat, with beats beyond the planned number
-  dropped.
+  group 1, the lists of group 1 (non-resident only), and so on.
 
-7.2 Passes
+A header whose count differs from the probe, a beat beyond the planned number
+and an answer that ends short all set PROTO_ERR. The answer is still taken up
+to its last beat, and beats beyond the planned number are dropped.
+
+6.2 Passes
 ----------
 
 Passes run in the order (group, list). A pass broadcasts every entry of its
-list once, one JPART every SLOTS cycles when nothing stalls. The first JPART of
-the first list of a group carries bc_first, and the last JPART of the last list
-of a group carries bc_last. A pass starts only when its list is filled and its
-group has been loaded. The pass of a resident list for group g > 0 reads,
-adds and writes its reaction entries, and the first pass over any list writes
-them without reading (first-pass flag), so a bank never needs clearing.
+list once, one JPART beat every SLOTS cycles when nothing stalls. The first
+JPART of the first list of a group carries ``bc_first``, and the last JPART of
+the last list of a group carries ``bc_last``. A pass starts only when its list
+is filled, and the group's first JPART waits until the group has been loaded.
 
-7.3 Loads and drains
+Consecutive passes run back to back. The next group is loaded into the shadow
+slots in the broadcast cycles between j beats, and the other bank pair is
+read out and filled during the current pass. In a pass of L entries there are
+L * (SLOTS - 1) free broadcast cycles, 1,792 in a full pass, against 128 for
+the loads and drains of a group. Full passes therefore keep eight pairs per
+cycle.
+
+6.3 Broadcast cycles
 --------------------
 
-Broadcast cycles are given in this order of priority: JPART, IDRAIN, ILOAD,
-CONFIG, IDLE. Drains of a group start in the cycle after its last JPART. The
-last JPART of the next group waits until every drain of the previous group has
-entered and at least SLOTS + 1 cycles have passed since the last of them, so
-no drain register is overwritten before it is read at the tile's output. A
-drain is issued only when the output queue holds a free place for it beyond
-every record already in flight.
+Each broadcast cycle carries at most one beat, chosen in this order of
+priority: JPART, IDRAIN, ILOAD, CONFIG, IDLE. The three CONFIG beats of a run
+are sent at its start, and loads wait until they have been sent, so every
+tile is configured before it receives a position. Drains of a group may start
+in the cycle after its last JPART.
 
-7.4 Bank pairs
---------------
+6.4 Drains
+----------
+
+The last JPART of a group waits until every drain of the previous group has
+entered and at least SLOTS + 1 cycles have passed since the last of them.
+
+The rule follows from the tile's timing. A drain beat that enters in cycle t
+reads its drain register in cycle t + D + SLOTS, just before its result
+leaves. The next group's last JPART, entering in cycle T, makes slot s's final
+sum visible in the drain register from cycle T + D + s + 2, which for slot 0
+can be nearly SLOTS cycles before that JPART's own reaction leaves. With
+T >= t + SLOTS + 1 every new sum becomes visible at least three cycles after
+the last read of the previous group.
+
+The earlier rule let that JPART enter one cycle after the last drain. With
+SLOTS = 8 and D = 19, a group of three particles all in slot 0 and a next group whose
+only j beat is also its last, the next group's slot 0 sum reached the drain
+register about 21 cycles later, while the drain read it about 27 cycles
+later. One force was lost and the next group's sum left under the first
+group's index.
+
+A drain is issued only when the output queue holds a free place for it beyond
+every record already in flight (section 4.4).
+
+6.5 Bank pairs and updates in flight
+------------------------------------
 
 Each of the two bank pairs (one j bank and one reaction bank) moves through
-FREE, FILLING, READY, PASSING, SETTLING, READOUT and FREE. In SETTLING the
-pair waits until its count of reaction updates in flight is zero. READOUT
-reads every entry that does not carry no-reaction and sends one reaction
-record each, and the pair is then FREE. Readout also reserves a place in the
-output queue for each record before reading.
+FREE, FILLING, READY, PASSING, SETTLING, READOUT and FREE. A list is filled
+into a FREE pair. After a pass the pair is released to SETTLING, or returns to
+READY when its list is resident and the group was not the cell's last.
 
-7.5 Read-modify-write window
+Every JPART without the no-reaction flag issues one reaction update, which
+reaches its bank 35 cycles later. The bank select rides the write-back line
+with the update, and each pair counts its updates in flight. SETTLING waits
+until that count is zero, so no update lands in a bank after its pair has
+been read out and refilled. READOUT then reads every entry that does not
+carry no-reaction and sends one reaction record for each, and the pair
+becomes FREE.
+
+6.6 First-pass writes
+---------------------
+
+The first pass over a list writes each reaction sum without reading the
+bank, by a first-pass flag that rides the write-back line. Later passes over
+a resident list read, add and write. A bank therefore needs no clearing after
+a reset, after a release or after power-up, and no old or unknown entry can
+enter a sum.
+
+6.7 Read-modify-write window
 ----------------------------
 
-The SRAM wrapper registers the macro's inputs and read data, so a read
-presented in cycle n returns data in cycle n + 3, and the write of the updated
-entry, presented in cycle n + 3, reaches the macro at the end of cycle n + 4.
-A read of the same entry presented in cycles n + 1 to n + 3 would see the old
-value. The same entry is revisited no sooner than L * SLOTS cycles later,
-which is at least 4 for every allowed SLOTS, so no revisit falls inside the
-window and no forwarding path is built. The read-modify-write unit asserts
-this on every update.
+The update of a beat that left the scheduler in cycle b presents its read in
+cycle b + 32, receives the data in cycle b + 35, and presents its write in
+cycle b + 35. The write reaches the macro at the end of cycle b + 36. A read of
+the same entry presented in cycles b + 33 to b + 35 would see the old value.
 
-7.6 End of a run
+Consecutive JPART beats are at least SLOTS cycles apart, and the next update
+of any entry comes from a later beat, so its read is presented in cycle
+b + 32 + SLOTS or later. For every allowed SLOTS (4 or more) that is cycle
+b + 36 or later, outside the window, and the wrapper's input register puts
+the earlier write first. A revisit of an entry by a short resident list
+therefore never needs forwarding, and no forwarding path is built, because it
+could never act and no test could cover it. An assertion on every update
+checks that no read of the entry falls inside the window and that a bank is
+never read and written in one cycle.
+
+6.8 Stall rules
+---------------
+
+The conditions for which the scheduler waits are collected in the next table.
+Everything else proceeds at once.
+
+.. table:: Stall rules
+
+   ===============================  ==========================================================
+   Step                             Waits until
+   ===============================  ==========================================================
+   any cell request                 the previous answer has ended and ``creq_valid`` is low
+   group request                    the shadow slots are free and the index queue half of
+                                    its parity is free (the group two before has drained)
+   list request of a new list       the next bank pair is FREE
+   particle beat (``part_ready``)   a request is outstanding, and during a group answer the
+                                    load queue has room for two more beats
+   first JPART of a pass            its bank pair is READY
+   first JPART of a group           the group's answer has ended and every load has entered
+   any JPART                        SLOTS cycles after the previous JPART
+   last JPART of a group            every drain of the previous group has entered, plus
+                                    SLOTS + 1 cycles (section 6.4)
+   IDRAIN                           no JPART in the cycle, and a free place in the output queue
+   ILOAD                            no JPART or IDRAIN in the cycle, and the CONFIG beats sent
+   readout of a pair                SETTLING with no update in flight
+   readout read                     two free places in the output queue, and no drain result
+                                    three cycles from the queue
+   force beat                       ``force_ready``
+   ===============================  ==========================================================
+
+6.9 End of a run
 ----------------
 
-A run ends when every i-cell has been walked, every pass, drain and readout is
-done and the output queue is empty. CYCLES and RECORDS are then held, and the
-DONE event crosses to the fabric clock.
+A run ends when every i-cell has been walked, every pass, drain and readout
+is done and the output queue is empty. CYCLES, RECORDS and PROTO_ERR are then
+held, and the DONE event crosses to the fabric clock.
+
+7 Resets and crossings
+======================
+
+7.1 Reset synchronizers
+-----------------------
+
+Both resets are asynchronous at the pins. Each is synchronized into both clock
+domains by a plain two-flop synchronizer, which gives the four internal resets
+in the next table. Every other flip-flop has a synchronous reset, or has none
+where its contents are qualified by a valid bit that is reset.
+
+.. table:: Internal resets
+
+   ==================  =======  =====  ===============================================
+   Internal reset      From     Clock  Holds in reset
+   ==================  =======  =====  ===============================================
+   core, in clk        rst_n    clk    core and tiles (through distribution registers),
+                                       core ends of both handshakes, the captured
+                                       configuration, the run state behind BUSY
+   fabric, in clk      aresetn  clk    core ends of both handshakes
+   core, in aclk       rst_n    aclk   fabric ends of both handshakes, DONE, PROTO_ERR,
+                                       irq, the captured CYCLES and RECORDS
+   fabric, in aclk     aresetn  aclk   the whole register file, fabric ends of both
+                                       handshakes
+   ==================  =======  =====  ===============================================
+
+The core reset in clk passes one more register for the core and one for each
+tile, and the tile registers it once more inside. These distribution
+registers are kept apart so that each drives its own partition's tree.
+
+7.2 Effect of each reset
+------------------------
+
+The effect of each reset alone is given in the next table. Both together
+return every register to its reset value and abort any run.
+
+.. table:: Effect of a reset of one domain
+
+   ====================================  ===============================  ===============================
+   State                                 rst_n alone                      aresetn alone
+   ====================================  ===============================  ===============================
+   Run in progress                       aborted                          continues with its captured
+                                                                          configuration
+   Pending START                         dropped                          dropped
+   Scheduler, tiles, queues              idle                             unchanged
+   Bank pair states                      FREE                             unchanged
+   SRAM contents                         unchanged, never read before     unchanged
+                                         written (section 6.6)
+   Configuration registers, IRQ_EN       kept                             reset values
+   BUSY                                  0                                the core's run state, 1 until
+                                                                          the run ends
+   DONE, PROTO_ERR, irq                  0                                0
+   CYCLES, RECORDS                       0                                0
+   DONE event not yet acknowledged       discarded                        discarded
+   Register interface                    open, a START write is held      closed (ready low)
+                                         until the reset ends
+   Particle and force ports              idle                             unaffected
+   ====================================  ===============================  ===============================
+
+A run that ends while aresetn is in effect raises no DONE, and its CYCLES and
+RECORDS are not captured. BUSY falls when it ends.
+
+7.3 Minimum reset length
+------------------------
+
+Each reset must be held low for at least 16 cycles of clk and 8 cycles of
+aclk, whichever is longer, with both clocks running. That is 15.1 ns at the
+functional clocks and 160 ns in shift mode.
+
+The longest path that a reset must clear crosses a handshake. A reset reaches
+the far end of a handshake through the far domain's synchronizer (two far
+cycles), holds it idle from the next cycle, and the near end's synchronizer of
+that signal then needs two near cycles to flush. That is three cycles of one
+clock and two of the other, about 7.5 ns at the functional clocks. The core
+reset reaches every core flip-flop in four clk cycles (synchronizer,
+distribution register, tile reset register). The minimum length is about
+twice the longest path, and it gives particle memory and the integrator 16
+clk cycles to abandon their transfers with this engine (section 7.6).
+
+The two resets may be asserted and released in any order and at any time
+relative to each other.
+
+7.4 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset. Its ready
+and valid outputs are low from at most one cycle after the synchronized reset
+reaches the port's logic until that reset ends. The cycle-level
+behaviour of each port, and the outcome of a reset in mid-transfer, are given
+in the interface specification, section 8.
+
+7.5 START and DONE handshakes
+-----------------------------
+
+START (fabric to core) and DONE (core to fabric) are four-phase handshakes
+that idle low on both sides. Each request and each acknowledge passes a
+two-flop synchronizer into the receiving clock. Either reset holds both ends
+of both handshakes idle, so a reset of one domain alone can never complete a
+handshake by itself or start one.
+
+A START written while BUSY reads 0 raises the START request. The core end,
+on seeing the synchronized request while no run is in progress, captures the
+configuration, raises its acknowledge and starts the run in the next cycle.
+The fabric end drops the request when it sees the acknowledge, and the core
+end drops the acknowledge when it sees the request low. The 338 configuration
+bits cross as a bus qualified by the synchronized request. They are stable
+then, because BUSY reads 1 from the cycle after the START write and
+configuration writes are refused while BUSY.
+
+When a run ends the core raises its DONE request and holds CYCLES, RECORDS
+and PROTO_ERR until the next START. The fabric end captures them in the cycle
+in which it first sees the synchronized request, sets DONE and raises its
+acknowledge. The core drops the request when it sees the acknowledge, and the
+fabric end drops the acknowledge when it sees the request low.
+
+BUSY is the synchronized level of the core's run state, which covers the
+START acknowledge, the run itself and the DONE request, together with the
+fabric end's pending START. BUSY therefore falls only after DONE has been set.
+
+Every path between the domains passes one of these synchronizers, and the
+constraints bound each such path to 943 ps.
+
+7.6 System contract
+-------------------
+
+Particle memory and the integrator see rst_n too. While rst_n is low,
+particle memory abandons every request of this engine that it has taken,
+including a partly sent answer, and presents no particle beat. The integrator
+discards a record of which it has taken only the first beat. Both must have
+done so within the minimum reset length, so that no beat from before the reset
+is taken as the answer to a request after it. aresetn concerns neither.
+
+8 Clocking
+==========
+
+8.1 Clocks
+----------
+
+The design has two clocks and two modes, listed in the next table. Both clocks
+use a setup uncertainty of 28 ps and a hold uncertainty of 8 ps in every mode,
+with 5% on-chip variation on cells and nets. The SRAM's own delays carry 10%,
+because its view is typical only.
+
+.. table:: Clocks
+
+   =====  =====  =============================  ==================  ===============
+   Clock  Edge   Serves                         Functional          Scan shift
+   =====  =====  =============================  ==================  ===============
+   clk    west   core, tiles, banks             943 ps (1.06 GHz)   10 ns (100 MHz)
+   aclk   north  register file, fabric ends     1,886 ps (530 MHz)  10 ns (100 MHz)
+   =====  =====  =============================  ==================  ===============
+
+No clock is derived from another, and no port runs on a divided clock. The
+only paths between clk and aclk are the synchronized ones of section 7.
+
+8.2 Clock gating
+----------------
+
+Every register group that has an enable is gated by the wrapper ``srf_icg``
+around the kit's clock gate, whose test enable is tied to scan_en. A gated
+register with a synchronous reset keeps its gate open during reset, so that
+the reset acts. The SRAM wrapper's read data register holds with a plain
+enable, because the wrapper has no scan enable.
+
+8.3 Clock trees
+---------------
+
+Each tile has its own tree from its clk pin, and its insertion delay is part
+of its timing views. The top's clk tree runs along both strips to the tiles'
+clk pins and to its own registers, and is balanced against the tiles'
+insertion delay. The aclk tree serves the register file and the fabric ends
+of the crossings, all in the north strip. Port budgets count from the mean
+clock arrival at the port registers.
+
+8.4 Latency rule
+----------------
+
+The pair latency ``TILE_LATENCY`` is the same in all eight tiles and at most
+32 cycles, because the reduction adds all eight reactions in lockstep while
+the write-back fields ride a delay line of matching length in the top. It runs
+from the tile's broadcast input port to its result output port. The tile is
+one hardened block, so its latency is equal by construction. The tile
+testbench measures it, and the top checks every tile's result timing in
+every cycle (section 4.2).
+
+9 Floorplan
+===========
+
+9.1 Tile
+--------
+
+The tile is near-square at a starting utilization of 58%. The first synthesis
+gives 5,222.6 um^2 of cells, so the core needs 9,004 um^2, which is 94.9 um on
+a side. In whole sites and rows the core is 94.932 x 95.040 um (1,758 sites of
+0.054 um and 352 rows of 0.27 um), and with margins of 2.16 um the die is
+99.252 x 99.360 um. After scan insertion and repair the first placement fills
+65% of the core.
+
+All signal pins lie on the north edge on M5. The broadcast pins (139) take the
+west half in the order of the fields and bits, because the trunk arrives from
+the west. The result pins (122) take the east half, because the reduction
+chain leaves to the east. The clock sits at the centre of the edge with reset
+and scan beside it.
+
+9.2 Top
+-------
+
+The top is a 2:1 rectangle with its long side west to east. The tiles form
+four columns and two rows. The north row's pins face north, and the south row
+is mirrored about the x axis so that its pins face south. Each row's trunk and
+reduction chain run west to east in the strip outside the row. Horizontal
+signals cannot cross a tile, which blocks M1 to M6.
+
+The outline is derived in the next table from the tile and SRAM sizes. Column
+pitches are rounded to 0.432 um, the least common multiple of the M5 track
+pitch and the site width, so that every tile's pins stay on the top's tracks.
+Row pitches are rounded to whole rows, and the core height to eight rows
+(2.16 um) so that the SRAMs' M4 pins stay on their tracks.
+
+.. table:: Top outline
+
+   ================  ==================  ==============================================
+   Item              Size (um)           Derivation
+   ================  ==================  ==============================================
+   Column channel    5.724               5.40 rounded up to the 0.432 um step
+   Row channel       5.400               whole rows
+   Tile array        414.180 x 204.120   4 x 99.252 + 3 x 5.724 by 2 x 99.360 + 5.400
+   Strips            25.380 each         trunk, chain and their registers, section 9.3
+   Core height       254.880             204.120 + 2 x 25.0, rounded to 2.16 um
+   Die               518.400 x 259.200   core height + 2 x 2.16, width twice the height
+   West region       42.336              two j banks (16.72 um) and the intake, scheduler
+   East region       57.564              the rest of the width, two reaction banks (16.72
+                                         um), final adder, read-modify-write, force output
+   ================  ==================  ==============================================
+
+Both channels are well inside the 12 um limit. The SRAMs are 16.72 x 84 um
+with all pins on one short edge (M4). Each faces the logic that uses it. The
+j banks stand at the west edge, pair 0 in the north corner and pair 1 in the
+south corner, mirrored about the y axis so that their pins face east. The
+reaction banks stand at the east edge in the same corners, unmirrored, with
+their pins facing west. The 87 um between each pair of SRAMs leaves room for
+the particle ports on the west edge and the force ports on the east edge.
+
+The east region is wider because it holds the index queue, the largest unit
+of the top (4,096 registers). A fence keeps the force output, the final adder
+and the reaction banks' wrappers in the east region, because otherwise the
+placer spreads the index queue over the die and the force port's paths cross
+the array. The register file and the crossings lie in the north strip near
+the west end, under the register interface's pins.
+
+9.3 Strips
+----------
+
+A strip carries its row's trunk (about 141 bits) and reduction chain (120
+bits), about 260 wires west to east. On M4 alone at a 0.048 um pitch they need
+12.5 um of the strip's height, and M2 and M6 run west to east as well. A strip
+of 25.38 um therefore also has room for the four trunk stages and four chain
+stages of its row (about 1,050 registers and three 120-bit adders), and in the
+north strip for the register file and the crossings.
+
+9.4 Layers
+----------
+
+Signal routing stops at M6 in the tile and at M7 in the top. The top's pins
+are on M4 on the west and east edges and on M5 on the north and south edges.
+M8 and M9 carry the power mesh, which reaches the tiles and the SRAMs through
+M7 straps and via stacks (section 11.1).
+
+10 Timing budgets
+=================
+
+10.1 Top ports
+--------------
+
+The top's port budgets are given in the next table. Each is the outside delay
+counted from the mean clock arrival at the port registers, and applies both
+ways.
+
+.. table:: Port budgets of the top
+
+   ==========================  =====  ======  ==========  ==========
+   Ports                       Edge   Clock   Functional  Scan shift
+   ==========================  =====  ======  ==========  ==========
+   ``creq_*``, ``part_*``      west   clk     470 ps      2 ns
+   ``force_*``                 east   clk     380 ps      2 ns
+   ``s_axi_*``, ``irq``        north  aclk    850 ps      2 ns
+   ``scan_*``                  south  both    470 ps in,  2 ns
+                                              380 ps out
+   ==========================  =====  ======  ==========  ==========
+
+No path runs combinationally from an input port to an output port. The
+budgets leave 943 - 470 - 28 = 445 ps inside for the logic between a particle
+memory port and its register, 535 ps for the force ports and 1,008 ps for the
+register interface. Port drivers are a BUFx4 cell and port
+loads 4 fF.
+
+10.2 Tile ports
+---------------
+
+The tile's budgets are derived from the top's registers that face it. A
+broadcast input comes from a trunk register in the strip beside the tile. Its
+clock to output, the route of up to one column pitch (105 um) along the
+strip and into the pin, and the skew between the top's tree and the tile's
+insertion delay take about 300 ps. The input budget is 400 ps, which leaves
+the tile 515 ps to its capture register at the pin.
+
+A result output goes into the reduction chain's adder stage in the strip,
+which adds a 40-bit sum and meets its setup in the same cycle. The output
+budget is 450 ps for that route and adder, which leaves the tile 465 ps from
+its clock to the pin. rst_n and the scan ports carry the same budgets as the
+broadcast inputs and the results.
+
+The first synthesis of the top gives the chain stage about 700 ps from a
+tile's result pin to the stage register, against the 450 ps budget. It meets
+its clock at that estimate only because the tile's timing view delivers its
+results far earlier than the budget allows. Either the chain adder is made
+faster or the budget is revised, and the flat timing across the hierarchy
+decides (to be confirmed by the first layout of the top).
+
+11 Power and threshold voltages
+===============================
+
+11.1 Grid
+---------
+
+The tile's grid has M1 and M2 rails on the rows, M5 straps across them and
+M6 straps along them at a 5.4 um pitch. The M6 straps are the tile's supply
+pins. The top's rows have the same M1 to M6 grid. A mesh of M8 and M9 straps
+at a 10.8 um pitch runs over the whole die, with M7 straps under it that meet
+the tiles' M6 pins and the SRAMs' own M5 and M6 straps over their M4 rails.
+The supply pins of the top are its M9 straps, and the IR analysis takes its
+sources as points on them at a 50 um pitch for each rail.
+
+11.2 IR drop
+------------
+
+Static IR drop must stay within 3% on each rail, counted over both levels,
+since their drops add. The budget is shared out as 1.0% inside a tile and
+2.0% in the top. Each SRAM counts as 3 mW. Each tile counts at the top with
+the power of its own sign-off run, whose workload is sustained full passes,
+so the top's share is judged with the real current of the tiles (about
+285,000 cells at the first synthesis) and not only the SRAMs'. A script of the project adds the tile's drop and the
+top's drop at the tile for each rail.
+
+11.3 Threshold voltages
+-----------------------
+
+At each level at most 25% of the cells may be SLVT and at least 35% must be
+RVT. Synthesis mixes all three flavours. Timing is closed first, and a Vt
+recovery stage then brings each level into the mix with no setup or hold
+violation left. Leakage and the mix are recorded for each level before and
+after that stage. At the first synthesis the tile has 17.6% SLVT, 25.0% LVT
+and 57.4% RVT cells, and the top's own logic 1.6%, 4.4% and 94.0%.
+
+12 Size
+=======
+
+The estimates were 27,000 cells for a tile and 16,000 for the top's own logic,
+about 232,000 placed cells in all, and the top's own structures put its logic
+nearer 22,000 cells. The first synthesis of each level, at SLOTS = 8
+and PIPE_DEPTH = 20 (``make synth`` with ``LEVEL=srf_tile`` and
+``LEVEL=srf_top``), gives the counts in the next table. They are before scan
+insertion, buffering and clock trees.
+
+.. table:: First synthesis by level
+
+   ===============  =========  =========  ===========  ================
+   Level            Estimate   Cells      Registers    Cell area (um^2)
+   ===============  =========  =========  ===========  ================
+   srf_tile         27,000     35,659     7,085        5,222.6
+   srf_top's logic  22,000     26,471     11,536       4,865.5
+   All, 8 tiles     232,000    311,743    68,216
+   ===============  =========  =========  ===========  ================
+
+The registers of each unit are listed in the next table. Synthesis flattens
+the combinational cells, so only registers are counted by unit.
+
+.. table:: Registers by unit, first synthesis
+
+   ===========================================  ========  =========
+   Unit                                         Estimate  Registers
+   ===========================================  ========  =========
+   Tile slots (positions, shadows, held j)                1,753
+   Tile accumulators (ring, drain, reaction)              2,045
+   Tile pair pipeline and beat registers                  3,287
+   Force output (index queue, readout, queue)   4,100     5,560
+   Broadcast trunks, two rows                   1,200     1,130
+   Reduction chains and final adder             1,000     1,080
+   Write-back delay line                        500       468
+   SRAM wrappers                                          1,052
+   Particle intake                                        612
+   Scheduler                                              773
+   Register file, crossings, reset registers              861
+   ===========================================  ========  =========
+
+About 3,800 of the tile's registers sit in the slots and accumulators and
+scale with SLOTS, while the pair pipeline does not. The tile is 32% over its
+estimate at SLOTS = 8. SLOTS stays at 8 until the architects set it within
+the allowed range, and every figure that depends on it is to be confirmed
+then.
