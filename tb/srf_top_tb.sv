@@ -608,6 +608,10 @@ module srf_top_tb;
     $display("throughput: %0d i-cells measured, %0d pairs in %0.0f cycles", times.size(),
              window_pairs, window_cycles);
     $display("FIGURE pairs_per_cycle %0.2f", figure);
+
+    // Steady window for the power figure, in ns
+    $display("FIGURE steady_from_ns %0.1f", (times[order[0]] - 1.0) * clk_period_ns);
+    $display("FIGURE steady_to_ns %0.1f", (times[order[order.size() - 1]] - 1.0) * clk_period_ns);
   endtask
 
   // --------------------------------------------------------------------------
@@ -863,6 +867,7 @@ module srf_top_tb;
     int status_response;
     bit aresetn_seen_low;
     aresetn_seen_low = !aresetn;
+    u_axi.max_delay = 0;
     rst_n   = 1'b1;
     aresetn = 1'b1;
     fork
@@ -873,6 +878,7 @@ module srf_top_tb;
         u_axi.write(regs_image[1][39:32], regs_image[1][31:0], 4'hF, start_response);
       u_axi.read(STATUS, status, status_response);
     join
+    u_axi.max_delay = 3;
     if (start_response != OKAY || status_response != OKAY)
       fail($sformatf("access in the first cycle after reset answered %0d and %0d",
                      start_response, status_response));
