@@ -108,8 +108,8 @@ module srf_tile_tb;
   task automatic put(input logic [143:0] beat, input logic [1:0] kind,
                      input logic [119:0] data, input int mode, input int tag);
     if (prog_len >= PROGRAM_MAX) begin
-      $display("BENCH FAIL program longer than %0d cycles", PROGRAM_MAX);
-      $finish;
+      fail($sformatf("program longer than %0d cycles", PROGRAM_MAX));
+      return;
     end
     prog_beat[prog_len] = beat;
     prog_rst[prog_len]  = 1'b0;
@@ -178,7 +178,6 @@ module srf_tile_tb;
   bit  in_reset       = 1'b1;
   int  jpart_cycles [$];
   int  first_latency  = -1;
-  int  latency_errors = 0;
 
   task automatic ring_clear();
     for (int n = 0; n < RING; n++) begin
@@ -212,15 +211,13 @@ module srf_tile_tb;
       // Latency from bc_ to res_, measured apart from TILE_LATENCY
       if (res_kind === RES_REACT) begin
         if (jpart_cycles.size() == 0) begin
-          latency_errors++;
           fail($sformatf("cycle %0d REACT without a j beat in flight", cycle));
         end else begin
           latency = cycle - jpart_cycles.pop_front();
           if (first_latency < 0) begin
             first_latency = latency;
           end else if (latency != first_latency) begin
-            latency_errors++;
-            fail($sformatf("cycle %0d REACT after %0d cycles, first after %0d",
+              fail($sformatf("cycle %0d REACT after %0d cycles, first after %0d",
                            cycle, latency, first_latency));
           end
         end
@@ -298,33 +295,32 @@ module srf_tile_tb;
   task automatic load_case(input string directory, input string name, input int reset_at);
     int count;
     int stop;
-    file_beats[0]   = '1;
-    file_results[0] = '1;
+    for (int n = 0; n <= PROGRAM_MAX; n++) begin
+      file_beats[n]   = '1;
+      file_results[n] = '1;
+    end
     $readmemh({directory, "/tile_", name, ".beats"}, file_beats);
     $readmemh({directory, "/tile_", name, ".results"}, file_results);
+
+    // Format checks
+    count = int'(file_beats[0]);
     if ($isunknown(file_beats[0]) || $isunknown(file_results[0])
         || file_beats[0] == '1 || file_results[0] == '1) begin
-      errors++;
-      $display("BENCH FAIL cannot read %s/tile_%s", directory, name);
-      $finish;
-      return;
-    end
-    count = int'(file_beats[0]);
-    if (count == 0 || count >= PROGRAM_MAX / 2 || file_results[0] != 128'(count)) begin
-      errors++;
-      $display("BENCH FAIL tile_%s has %0d beats and %0d results", name,
-               file_beats[0], file_results[0]);
-      $finish;
-      return;
+      fail($sformatf("cannot read %s/tile_%s", directory, name));
+      count = 0;
+    end else if (count == 0 || count >= PROGRAM_MAX / 2 || file_results[0] != 128'(count)) begin
+      fail($sformatf("tile_%s has %0d beats and %0d results", name, file_beats[0],
+                     file_results[0]));
+      count = 0;
     end
     for (int n = 1; n <= count; n++) begin
       if (file_beats[n][143:139] != 0 || file_results[n][127:122] != 0
           || $isunknown(file_beats[n]) || $isunknown(file_results[n])) begin
-        errors++;
-        $display("BENCH FAIL tile_%s line %0d malformed", name, n);
-        $finish;
-        return;
+        fail($sformatf("tile_%s line %0d malformed", name, n));
       end
+    end
+    if (count == 0 || errors > 0) begin
+      return;
     end
     $display("case tile_%s: %0d beats", name, count);
 
@@ -670,6 +666,32 @@ module srf_tile_tb;
     gap(SLOTS + 1);
   endtask
 
+  // Cutoff at the r2 of one pair: that pair is out, pairs a unit nearer are in.
+  // Tags tag+0 and tag+1 are reactions, tag+2 the drain of slot 0.
+  task automatic cutoff_probe(input logic [127:0] base, input int nx, input int ny,
+                              input int nz, input int tag);
+    longint r2;
+    int     tags [0:SLOTS-1];
+    r2 = longint'(nx) * nx + longint'(ny) * ny + longint'(nz) * nz;
+    set_config(40'(r2), 40'd0, 0, 0, 63, $clog2(r2) + 28);
+    put_config();
+    queue_load(0, base);
+    flush();
+    put_j(moved(base, nx, ny, nz), 1, 0, 0, 0, SLOTS);
+    put_j(moved(base, nx, ny, nz - 1), 0, 0, 0, tag, SLOTS);
+    put_j(moved(base, -nx, -ny, -nz), 0, 0, 0, 0, SLOTS);
+    put_j(moved(base, nx - 1, ny, nz), 0, 1, 0, tag + 1, 1);
+    approx_react(tag, nx, ny, nz - 1, 1);
+    approx_react(tag + 1, nx - 1, ny, nz, 1);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      tags[slot] = 0;
+    end
+    tags[0] = tag + 2;
+    queue_drains(tags);
+    flush();
+    gap(TILE_LATENCY + 2);
+  endtask
+
   task automatic check_group_pair(input string name, input int tag);
     approx_react(tag + 0, 3, 4, 0, 2);
     approx_react(tag + 5, 4, 4, 0, 2);
@@ -824,6 +846,14 @@ module srf_tile_tb;
     flush();
     gap(TILE_LATENCY + 2);
 
+    // Cutoff compare across the range of r2
+    // Pairs picked so that every bit of r2 is seen set at the cutoff and,
+    // above bit 3, clear just inside it.
+    cutoff_probe(base_c, 3, 2, 1, 90);
+    cutoff_probe(base_d, 521941, 443096, 462898, 93);
+    cutoff_probe(base_a, 33990, 351675, 269512, 96);
+    cutoff_probe(base_b, 465045, 151230, 268882, 99);
+
     // Half the box apart at the widest narrowing shift
     set_config(40'hFF_FFFF_FFFF, 40'd0, 13, 0, 63, 100);
     put_config();
@@ -900,6 +930,10 @@ module srf_tile_tb;
       end
     end
     expect_pair("reset group", 70, 1, 10, -1);
+    for (int tag = 90; tag < 102; tag += 3) begin
+      expect_sum($sformatf("cutoff probe %0d momentum", tag), '{tag, tag + 1, tag + 2},
+                 '{1, 1, 1});
+    end
 
     check_approx();
   endtask
