@@ -102,6 +102,7 @@ module srf_core
   logic [1:0]                  pair_resident;
   logic [1:0]                  pair_first_pass;
   logic [1:0]                  pair_settled;
+  logic [1:0][LENGTH_BITS-1:0] pair_written;
   logic [1:0]                  pair_free;
 
   // Passes
@@ -158,10 +159,10 @@ module srf_core
   logic [ENTRY_BITS-1:0]       rmw_write_address;
   logic [119:0]                rmw_write_data;
   logic                        react_retire;
+  logic                        retire_last;
   logic                        retire_pair;
 
   // Readout and output
-  logic                        readout_start;
   logic                        readout_end;
   logic                        readout_pair;
   logic                        readout_read;
@@ -185,6 +186,7 @@ module srf_core
   srf_run u_run (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .run_start      (run_begin),
     .walk_done      (walk_done),
     .pass_idle      (pass_idle),
@@ -256,8 +258,8 @@ module srf_core
     .pass_pair       (pass_pair),
     .react_issue     (react_issue),
     .react_retire    (react_retire),
+    .retire_last     (retire_last),
     .retire_pair     (retire_pair),
-    .readout_start   (readout_start),
     .readout_end     (readout_end),
     .readout_pair    (readout_pair),
     .pair_state      (pair_state),
@@ -268,6 +270,7 @@ module srf_core
     .pair_resident   (pair_resident),
     .pair_first_pass (pair_first_pass),
     .pair_settled    (pair_settled),
+    .pair_written    (pair_written),
     .pair_free       (pair_free)
   );
 
@@ -460,6 +463,7 @@ module srf_core
     .done_pair        (stage[RESULT_DELAY].select),
     .done_address     (stage[RESULT_DELAY].address),
     .done_first_pass  (stage[RESULT_DELAY].first_pass),
+    .done_last_pass   (stage[RESULT_DELAY].last_pass),
     .sum              (sum),
     .react_rdata      (react_rdata),
     .read             (rmw_read),
@@ -470,6 +474,7 @@ module srf_core
     .write_address    (rmw_write_address),
     .write_data       (rmw_write_data),
     .retire           (react_retire),
+    .retire_last      (retire_last),
     .retire_pair      (retire_pair)
   );
 
@@ -483,14 +488,21 @@ module srf_core
   srf_readout u_readout (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .run_start       (run_begin),
     .pair_state      (pair_state),
     .pair_length     (pair_length),
     .pair_own        (pair_own),
+    .pair_written    (pair_written),
     .pair_settled    (pair_settled),
-    .readout_start   (readout_start),
     .readout_end     (readout_end),
     .readout_pair    (readout_pair),
+    .jread           (jread),
+    .jread_pair      (pass_pair),
+    .rmw_read        (rmw_read),
+    .rmw_read_pair   (rmw_read_pair),
+    .rmw_write       (rmw_write),
+    .rmw_write_pair  (rmw_write_pair),
     .read            (readout_read),
     .read_address    (readout_address),
     .jdata           (jdata),

@@ -34,7 +34,6 @@ package srf_core_pkg;
   localparam logic [2:0] PAIR_READY    = 3'd2;
   localparam logic [2:0] PAIR_PASSING  = 3'd3;
   localparam logic [2:0] PAIR_SETTLING = 3'd4;
-  localparam logic [2:0] PAIR_READOUT  = 3'd5;
 
   // Write-back entry
   typedef struct packed {
@@ -42,6 +41,7 @@ package srf_core_pkg;
     logic                  select;
     logic [ENTRY_BITS-1:0] address;
     logic                  first_pass;
+    logic                  last_pass;
     logic                  last;
   } writeback_t;
 

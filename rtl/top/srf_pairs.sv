@@ -29,10 +29,10 @@ module srf_pairs
 
   // Read-modify-write
   input  logic                        react_retire,
+  input  logic                        retire_last,
   input  logic                        retire_pair,
 
   // Readout
-  input  logic                        readout_start,
   input  logic                        readout_end,
   input  logic                        readout_pair,
 
@@ -45,6 +45,7 @@ module srf_pairs
   output logic [1:0]                  pair_resident,
   output logic [1:0]                  pair_first_pass,
   output logic [1:0]                  pair_settled,
+  output logic [1:0][LENGTH_BITS-1:0] pair_written,
   output logic [1:0]                  pair_free
 );
 
@@ -53,25 +54,26 @@ module srf_pairs
     logic                   closed;
     logic                   started;
     logic                   ended;
-    logic                   read_start;
     logic                   read_end;
     logic                   issued;
     logic                   retired;
+    logic                   final_write;
     logic [FLIGHT_BITS-1:0] in_flight;
+    logic [LENGTH_BITS-1:0] written;
     logic [LENGTH_BITS-1:0] length;
     logic [LENGTH_BITS-1:0] own;
     logic                   first;
     logic                   last;
     logic                   resident;
 
-    assign opened     = list_open && (list_pair == 1'(index));
-    assign closed     = list_close && (list_pair == 1'(index));
-    assign started    = pass_start && (pass_pair == 1'(index));
-    assign ended      = pass_end && (pass_pair == 1'(index));
-    assign read_start = readout_start && (readout_pair == 1'(index));
-    assign read_end   = readout_end && (readout_pair == 1'(index));
-    assign issued     = react_issue && (pass_pair == 1'(index));
-    assign retired    = react_retire && (retire_pair == 1'(index));
+    assign opened      = list_open && (list_pair == 1'(index));
+    assign closed      = list_close && (list_pair == 1'(index));
+    assign started     = pass_start && (pass_pair == 1'(index));
+    assign ended       = pass_end && (pass_pair == 1'(index));
+    assign read_end    = readout_end && (readout_pair == 1'(index));
+    assign issued      = react_issue && (pass_pair == 1'(index));
+    assign retired     = react_retire && (retire_pair == 1'(index));
+    assign final_write = retired && retire_last;
 
     // State
     always_ff @(posedge clk) begin
@@ -87,8 +89,6 @@ module srf_pairs
           pair_state[index] <= PAIR_PASSING;
         if (ended)
           pair_state[index] <= pass_release ? PAIR_SETTLING : PAIR_READY;
-        if (read_start)
-          pair_state[index] <= PAIR_READOUT;
         if (read_end)
           pair_state[index] <= PAIR_FREE;
       end
@@ -136,6 +136,18 @@ module srf_pairs
         in_flight <= in_flight + FLIGHT_BITS'(issued) - FLIGHT_BITS'(retired);
     end
 
+    // Entries of the last pass whose update is written, in entry order, so the
+    // readout can follow the pass.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        written <= '0;
+      else if (closed)
+        written <= '0;
+      else if (final_write)
+        written <= written + LENGTH_BITS'(1);
+    end
+
+    assign pair_written[index] = written;
     assign pair_settled[index] = (in_flight == '0);
     assign pair_free[index]    = (pair_state[index] == PAIR_FREE);
   end

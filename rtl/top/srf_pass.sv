@@ -88,6 +88,9 @@ module srf_pass
   logic                   read_stage1;
   logic                   read_stage2;
   logic                   held;
+  logic                   fresh;
+  logic [127:0]           held_data;
+  logic [127:0]           jpart_data;
   logic                   read_busy;
   logic [GAP_BITS-1:0]    gap;
 
@@ -146,14 +149,33 @@ module srf_pass
     if (!rst_n) begin
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
+      fresh       <= 1'b0;
       held        <= 1'b0;
     end
     else begin
       read_stage1 <= read_now;
       read_stage2 <= read_stage1;
+      fresh       <= read_stage2;
       held        <= read_stage2 || (held && !jpart);
     end
   end
+
+  // The readout may read this bank while a j entry waits, so the entry is
+  // copied when it returns and the wrapper's held data is used only then.
+  logic held_clock;
+
+  srf_icg u_held_gate (
+    .clk         (clk),
+    .enable      (fresh),
+    .test_enable (scan_en),
+    .gclk        (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_data <= jdata[pointer];
+  end
+
+  assign jpart_data = fresh ? jdata[pointer] : held_data;
 
   logic entry_clock;
 
@@ -174,10 +196,13 @@ module srf_pass
   end
 
   // Pass position
+  always_ff @(posedge entry_clock) begin
+    read_entry <= current_entry + LENGTH_BITS'(1);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_active <= 1'b0;
-      read_entry  <= '0;
       pointer     <= 1'b0;
       pass_parity <= 1'b0;
     end
@@ -186,10 +211,8 @@ module srf_pass
       pass_parity <= 1'b0;
     end
     else begin
-      if (read_now) begin
+      if (read_now)
         pass_active <= 1'b1;
-        read_entry  <= current_entry + LENGTH_BITS'(1);
-      end
       if (jpart && entry_final) begin
         pass_active <= 1'b0;
         if (pass_release)
@@ -371,7 +394,7 @@ module srf_pass
     end
     if (jpart) begin
       kind_next = BC_JPART;
-      data_next = jdata[pointer];
+      data_next = jpart_data;
     end
   end
 
@@ -417,6 +440,7 @@ module srf_pass
     writeback_entry.select     = drain_now ? drain_parity : pointer;
     writeback_entry.address    = drain_now ? ENTRY_BITS'(drain_position) : entry_address;
     writeback_entry.first_pass = !drain_now && entry_first_pass;
+    writeback_entry.last_pass  = !drain_now && pass_release;
     writeback_entry.last       = drain_now && drain_last;
   end
 

@@ -18,6 +18,7 @@ module srf_rmw
   input  logic                       done_pair,
   input  logic [ENTRY_BITS-1:0]      done_address,
   input  logic                       done_first_pass,
+  input  logic                       done_last_pass,
 
   // Reduced reaction
   input  logic [119:0]               sum,
@@ -34,6 +35,7 @@ module srf_rmw
 
   // Update retired
   output logic                       retire,
+  output logic                       retire_last,
   output logic                       retire_pair
 );
 
@@ -56,6 +58,7 @@ module srf_rmw
   assign write_address = done_address;
 
   assign retire      = write;
+  assign retire_last = write && done_last_pass;
   assign retire_pair = write_pair;
 
   // No forwarding path is built. Results reach this unit at least SLOTS
