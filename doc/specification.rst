@@ -808,10 +808,10 @@ budget is 450 ps for that route and adder, which leaves the tile 465 ps from
 its clock to the pin. rst_n and the scan ports carry the same budgets as the
 broadcast inputs and the results.
 
-The first synthesis of the top gives the chain stage about 700 ps from a
-tile's result pin to the stage register, against the 450 ps budget. It meets
-its clock at that estimate only because the tile's timing view delivers its
-results far earlier than the budget allows. Either the chain adder is made
+A synthesis estimate of the top against the tile's placed timing view gave
+the chain stage about 700 ps from a tile's result pin to the stage register,
+against the 450 ps budget. It met its clock at that estimate only because the
+tile's view delivers its results far earlier than the budget allows. Either the chain adder is made
 faster or the budget is revised, and the flat timing across the hierarchy
 decides (to be confirmed by the first layout of the top).
 
@@ -848,17 +848,18 @@ RVT. Synthesis mixes all three flavours. Timing is closed first, and a Vt
 recovery stage then brings each level into the mix with no setup or hold
 violation left. Leakage and the mix are recorded for each level before and
 after that stage. At the first synthesis the tile has 17.6% SLVT, 25.0% LVT
-and 57.4% RVT cells, and the top's own logic 1.6%, 4.4% and 94.0%.
+and 57.4% RVT cells, and the top's own logic 1.0%, 3.8% and 95.1%.
 
 12 Size
 =======
 
 The estimates were 27,000 cells for a tile and 16,000 for the top's own logic,
 about 232,000 placed cells in all, and the top's own structures put its logic
-nearer 22,000 cells. The first synthesis of each level, at SLOTS = 8
-and PIPE_DEPTH = 20 (``make synth`` with ``LEVEL=srf_tile`` and
-``LEVEL=srf_top``), gives the counts in the next table. They are before scan
-insertion, buffering and clock trees.
+nearer 22,000 cells. The first synthesis of each level gives the counts in
+the next table. It was run on the RTL of commit cc0a60c, at SLOTS = 8 and
+PIPE_DEPTH = 20, by ``make synth`` with ``LEVEL=srf_tile`` and
+``LEVEL=srf_top``, and its counts are before scan insertion, buffering and
+clock trees. The top's count leaves out the tiles and the SRAMs.
 
 .. table:: First synthesis by level
 
@@ -866,8 +867,8 @@ insertion, buffering and clock trees.
    Level            Estimate   Cells      Registers    Cell area (um^2)
    ===============  =========  =========  ===========  ================
    srf_tile         27,000     35,659     7,085        5,222.6
-   srf_top's logic  22,000     26,471     11,536       4,865.5
-   All, 8 tiles     232,000    311,743    68,216
+   srf_top's logic  22,000     26,912     11,536       4,895.1
+   All, 8 tiles     232,000    312,184    68,216
    ===============  =========  =========  ===========  ================
 
 The registers of each unit are listed in the next table. Synthesis flattens
