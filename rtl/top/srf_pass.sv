@@ -193,13 +193,10 @@ module srf_pass
     entry_last       <= pair_last[pointer] && (current_entry == pair_length[pointer] - LENGTH_BITS'(1));
     entry_final      <= (current_entry == pair_length[pointer] - LENGTH_BITS'(1));
     entry_first_pass <= pair_first_pass[pointer];
+    read_entry       <= current_entry + LENGTH_BITS'(1);
   end
 
   // Pass position
-  always_ff @(posedge entry_clock) begin
-    read_entry <= current_entry + LENGTH_BITS'(1);
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_active <= 1'b0;
