@@ -196,14 +196,16 @@ module srf_force_out
   end
 
   // Records of the run
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      records <= 32'd0;
-    else if (run_start)
-      records <= 32'd0;
-    else if (force_valid && force_ready && force_last)
-      records <= records + 32'd1;
-  end
+  srf_gated_reg #(
+    .WIDTH (32)
+  ) u_records (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (run_start || (force_valid && force_ready && force_last)),
+    .test_enable (scan_en),
+    .d           (run_start ? 32'd0 : records + 32'd1),
+    .q           (records)
+  );
 
   assign empty = (free == PLACE_BITS'(QUEUE_PLACES)) && !force_valid;
 

@@ -140,12 +140,19 @@ module srf_intake
   assign short_answer = beat_valid && beat_last && (beat_number < 10'(planned));
 
   // Beat counter, saturating past any planned count
-  always_ff @(posedge clk) begin
-    if (!rst_n)
+  logic number_clock;
+
+  srf_icg u_number_gate (
+    .clk         (clk),
+    .enable      (request_issue || (beat_valid && beat_number != 10'h3ff)),
+    .test_enable (scan_en),
+    .gclk        (number_clock)
+  );
+
+  always_ff @(posedge number_clock) begin
+    if (request_issue)
       beat_number <= 10'd0;
-    else if (request_issue)
-      beat_number <= 10'd0;
-    else if (beat_valid && beat_number != 10'h3ff)
+    else
       beat_number <= beat_number + 10'd1;
   end
 

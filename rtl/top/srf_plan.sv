@@ -121,6 +121,8 @@ module srf_plan
   logic [SIZE_BITS-1:0]   group_take;
 
   // Steps
+  logic                   walk_start;
+  logic                   lists_begin;
   logic                   send_probe;
   logic                   send_group;
   logic                   send_list;
@@ -172,6 +174,7 @@ module srf_plan
   assign skip_cell     = (state == PLAN_LIST) && (cell_rest == 16'd0);
   assign send_list     = (state == PLAN_LIST) && !creq_valid && (cell_rest != 16'd0);
   assign probe_answer  = (state == PLAN_PROBE_WAIT) && answer_done;
+  assign lists_begin    = (state == PLAN_GROUP_WAIT) && answer_done;
   assign list_answer   = (state == PLAN_LIST_WAIT) && answer_done;
   assign offset_sum    = cell_offset + 16'(take);
   assign cell_finished = (offset_sum == cell_count);
@@ -251,20 +254,25 @@ module srf_plan
   assign walk_done = (state == PLAN_DONE);
 
   // Cell walk, x fastest
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cell_x     <= 10'd0;
-      cell_y     <= 10'd0;
-      cell_z     <= 10'd0;
-      cells_left <= 30'd0;
-    end
-    else if (run_start && (state == PLAN_IDLE || state == PLAN_DONE)) begin
+  logic walk_clock;
+
+  assign walk_start = run_start && (state == PLAN_IDLE || state == PLAN_DONE);
+
+  srf_icg u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_start || state == PLAN_NEXT_CELL),
+    .test_enable (scan_en),
+    .gclk        (walk_clock)
+  );
+
+  always_ff @(posedge walk_clock) begin
+    if (walk_start) begin
       cell_x     <= cfg_x0;
       cell_y     <= cfg_y0;
       cell_z     <= cfg_z0;
       cells_left <= cfg_icount;
     end
-    else if (state == PLAN_NEXT_CELL) begin
+    else begin
       cells_left <= cells_left - 30'd1;
       cell_x     <= wrap_step(cell_x, cfg_nx_m1, UP);
       if (cell_x == cfg_nx_m1) begin
@@ -281,7 +289,7 @@ module srf_plan
       neighbour <= 4'd0;
     else if (state == PLAN_CELL || state == PLAN_SPLIT || state == PLAN_NEXT_GROUP)
       neighbour <= 4'd0;
-    else if (state == PLAN_GROUP_WAIT && answer_done)
+    else if (lists_begin)
       neighbour <= 4'd0;
     else if (probe_answer && neighbour != 4'(NEIGHBOURS - 1))
       neighbour <= neighbour + 4'd1;
@@ -309,30 +317,41 @@ module srf_plan
   end
 
   // Neighbourhood total
-  always_ff @(posedge clk) begin
-    if (!rst_n)
+  logic total_clock;
+
+  srf_icg u_total_gate (
+    .clk         (clk),
+    .enable      (state == PLAN_CELL || probe_answer),
+    .test_enable (scan_en),
+    .gclk        (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
+    if (state == PLAN_CELL)
       total <= 20'd0;
-    else if (state == PLAN_CELL)
-      total <= 20'd0;
-    else if (probe_answer)
+    else
       total <= total + 20'(answer_count);
   end
 
   // Residency and group position
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      resident    <= 1'b0;
-      group_first <= 16'd0;
-      group_last  <= 1'b0;
-    end
-    else if (state == PLAN_SPLIT) begin
+  logic group_clock;
+
+  srf_icg u_group_gate (
+    .clk         (clk),
+    .enable      (state == PLAN_SPLIT || send_group || state == PLAN_NEXT_GROUP),
+    .test_enable (scan_en),
+    .gclk        (group_clock)
+  );
+
+  always_ff @(posedge group_clock) begin
+    if (state == PLAN_SPLIT) begin
       resident    <= (total <= 20'(LIST));
       group_first <= 16'd0;
     end
     else if (send_group) begin
       group_last <= group_fits;
     end
-    else if (state == PLAN_NEXT_GROUP) begin
+    else begin
       group_first <= group_first + 16'(GROUP);
     end
   end
@@ -341,28 +360,29 @@ module srf_plan
   always_ff @(posedge clk) begin
     if (!rst_n)
       group_parity <= 1'b0;
-    else if (run_start && (state == PLAN_IDLE || state == PLAN_DONE))
+    else if (walk_start)
       group_parity <= 1'b0;
     else if (send_group)
       group_parity <= ~group_parity;
   end
 
   // List walk
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cell_offset     <= 16'd0;
-      remaining  <= 20'd0;
-      length     <= '0;
-      own        <= '0;
-      first_list <= 1'b0;
-      take       <= '0;
+  logic list_clock;
+
+  srf_icg u_list_gate (
+    .clk         (clk),
+    .enable      (lists_begin || list_open || skip_cell || send_list || list_answer),
+    .test_enable (scan_en),
+    .gclk        (list_clock)
+  );
+
+  always_ff @(posedge list_clock) begin
+    if (lists_begin) begin
+      cell_offset <= 16'd0;
+      remaining   <= total;
+      first_list  <= 1'b1;
     end
-    else if (state == PLAN_GROUP_WAIT && answer_done) begin
-      cell_offset     <= 16'd0;
-      remaining  <= total;
-      first_list <= 1'b1;
-    end
-    else if (state == PLAN_OPEN && pair_free[pair]) begin
+    else if (list_open) begin
       length <= '0;
       own    <= '0;
     end
@@ -372,10 +392,10 @@ module srf_plan
     else if (send_list) begin
       take <= list_take;
     end
-    else if (list_answer) begin
-      cell_offset    <= cell_finished ? 16'd0 : offset_sum;
-      remaining <= remaining - 20'(take);
-      length    <= length + take;
+    else begin
+      cell_offset <= cell_finished ? 16'd0 : offset_sum;
+      remaining   <= remaining - 20'(take);
+      length      <= length + take;
       if (neighbour == 4'd0)
         own <= own + take;
       if (list_full || list_end)
@@ -387,7 +407,7 @@ module srf_plan
   always_ff @(posedge clk) begin
     if (!rst_n)
       pair <= 1'b0;
-    else if (run_start && (state == PLAN_IDLE || state == PLAN_DONE))
+    else if (walk_start)
       pair <= 1'b0;
     else if (list_close)
       pair <= ~pair;

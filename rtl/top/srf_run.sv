@@ -5,6 +5,7 @@
 module srf_run (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        run_start,
   input  logic        walk_done,
@@ -46,14 +47,16 @@ module srf_run (
   end
 
   // Cycles of the run, held after its end
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      run_cycles <= 32'd0;
-    else if (start_now)
-      run_cycles <= 32'd0;
-    else if (run_busy)
-      run_cycles <= run_cycles + 32'd1;
-  end
+  srf_gated_reg #(
+    .WIDTH (32)
+  ) u_cycles (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (start_now || run_busy),
+    .test_enable (scan_en),
+    .d           (start_now ? 32'd0 : run_cycles + 32'd1),
+    .q           (run_cycles)
+  );
 
   // Protocol error, sticky through the run
   always_ff @(posedge clk) begin
