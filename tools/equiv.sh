@@ -14,6 +14,7 @@ liberty=$6
 stages=$7
 scan_enable=$8
 scan_outputs=$9
+resets=${10}
 
 # eqcheck refuses paths through links and inputs in its own folder
 mkdir -p "$work"
@@ -49,6 +50,10 @@ open(target, "w").write(head + body)
 PY
 cp -r "$(realpath "$stages")" "$work/in/stages"
 
+# The proof starts from reset, each reset held low for the specification's
+# minimum length of 16 clk cycles, since power-up states that no reset
+# reaches have no counterpart in the RTL.
+
 # An x of the reference lets any value pass where the RTL leaves it open
 golden_x=free
 if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/in/reference.findings"; then
@@ -57,6 +62,7 @@ fi
 
 libraries=$(printf "'%s', " $liberty)
 clock_list=$(printf "'%s', " $clocks)
+reset_map=$(printf "%s: 0, " $resets)
 
 # With several clocks the guard against pulses is left out; glitches and
 # crossings are then for the other checks.
@@ -74,6 +80,8 @@ golden_x: $golden_x
 coarse_cells: true
 clock: [${clock_list%, }]
 control_rule: $control_rule
+reset: {${reset_map%, }}
+reset_cycles: 16
 constants: {$scan_enable: 0}
 ignored_cells: ['TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL']
 hints: ['in/stages']
