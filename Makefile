@@ -151,7 +151,7 @@ pictures: place
 
 # The placed netlist of the CI flow against the RTL, scan held off
 equiv: gplace
-	$(call stage,equiv,$(BUILD_DIR)/5_1_gplace.v $(SOURCES) tools/equiv.sh,$(EQUIVALENCE_CHECK) $(LEVEL) $(BUILD_DIR)/5_1_gplace.v $(BUILD_DIR)/equiv "$($(LEVEL)_CLOCKS)" "$(SOURCES)" "$(SLOW_LIBS)" $(BUILD_DIR)/synth_stages scan_en "$($(LEVEL)_SCAN_OUT)")
+	$(call stage,equiv,$(BUILD_DIR)/5_1_gplace.v $(SOURCES) tools/equiv.sh,$(EQUIVALENCE_CHECK) $(LEVEL) $(BUILD_DIR)/5_1_gplace.v $(BUILD_DIR)/equiv "$($(LEVEL)_CLOCKS)" "$(SOURCES)" "$(SLOW_LIBS)" $(BUILD_DIR)/synth_stages scan_en "$($(LEVEL)_SCAN_OUT)" "$($(LEVEL)_RESETS)")
 
 # The placed design and the flow's settings against the floorplan and scan
 # targets

@@ -24,6 +24,12 @@ set core_area   [expr {$cell_area / $utilization}]
 set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
 set sites       [expr {int(ceil($core_width / $site_width))}]
 set rows        [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
+
+# A frozen outline, once the top is laid out around it, wins.
+if {[llength $core_sites]} {
+    set sites $core_sites
+    set rows  $core_rows
+}
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

@@ -11,6 +11,11 @@ set utilization     0.58
 set aspect_ratio    1.0
 set core_margin     2.16
 
+# Core in whole sites and rows once the outline is frozen for the top; empty
+# while it follows the synthesized area
+set core_sites      {}
+set core_rows       {}
+
 # The tile holds no macros.
 set macro_orientations {}
 
