@@ -1,0 +1,164 @@
+==============================================================================
+design_review.rst    Design review findings and their cover
+==============================================================================
+
+1 Findings
+==========
+
+The architecture plan was reviewed twice before design work, by reviewers who
+had only the requirements and the plan. Each finding below was shown with a
+failing case. The first review gave findings R1 to R11, and the second gave
+cases S1 to S3. The fixes stand in the specification, whose sections are
+named in the table.
+
+Tests are named by bench and run. The tile bench has the runs random, edges,
+latency and directed. The top bench has the runs workload, groups, mesh,
+lists, drain, replay, symmetry, stall, regs, reset_core, reset_fabric and
+reset_both. Model tests are in ``model/``.
+
+.. list-table:: Findings, fixes and cover
+   :header-rows: 1
+   :widths: 5 27 8 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - An i-cell of 2 * 8 * SLOTS + 1 particles, requested whole, fills the
+       shadow slots and stops the particle stream, and no pass can start. With
+       two groups and three lists, list 0 is evicted before group 1 needs it.
+     - high
+     - Requests carry a cell, a first particle and a count. Each group is
+       requested once the shadow slots are free, and lists are fetched again
+       for each group unless the neighbourhood fits one resident list
+       (sections 5 and 6.1).
+     - top groups (groups of 8 * SLOTS + 1, 2 * 8 * SLOTS + 1 and 200
+       particles, two groups against three lists). Model
+       ``test_lists_refetched_per_group``, ``test_resident_list_and_records``.
+   * - R2
+     - A fixed 20-bit slice that fits 1024 cells per axis loses almost every
+       pair at 3 cells, and one that fits 3 cells leaves about 4 bits at
+       1024 cells.
+     - high
+     - A programmed narrowing shift, the smallest k with 2^(19+k) of at least
+       two cells, with RC2 and EPS2 in narrowed units (section 2.2).
+     - top mesh (3 and 1024 cells per axis). Model
+       ``test_narrowing_follows_the_mesh`` and the two fixed-slice tests.
+   * - R3
+     - With a two-entry list the pair is read out at cycles 16 and 18, before
+       its reaction writes land at 35 and 43, which then land in the next
+       list's entries.
+     - medium
+     - The bank select rides the write-back line, each pair counts its
+       updates in flight, and a pair is read out only at a count of zero
+       (section 6.5).
+     - top lists (lists of 1, 2, 4 and 256 entries back to back). RTL
+       assertions of one user per bank and cycle.
+   * - R4
+     - After a finished run both ends of a toggle handshake hold 1. A reset of
+       one domain alone clears one end, and the other sees a toggle and starts
+       a run or raises irq.
+     - medium
+     - Four-phase handshakes that idle low, each reset synchronized into both
+       domains, and either reset holding both ends idle (section 7.5).
+     - top reset_core, reset_fabric, reset_both (each reset after a run, in
+       mid-traffic and in each cycle of a START and a DONE handshake).
+   * - R5
+     - A core reset in mid-pass leaves partial sums in a reaction bank that
+       the next run adds onto. After power-up the first run's records are
+       unknown in four-state simulation.
+     - medium
+     - The first pass over a list writes without reading, by a first-pass
+       flag on the write-back line (section 6.6).
+     - top reset_core (a reset in mid-run, then a full run bit-exact). The
+       four-state reset simulation is not yet written.
+   * - R6
+     - A dense cell followed by a void cell of one short pass. Only 41 of 64
+       drains enter before the next group's last j beat, and a later drain
+       reads the new group's sum.
+     - medium
+     - Drains take priority over loads, the last j beat of a group waits for
+       every drain of the group before it, and at most two groups are live
+       (sections 6.3 and 6.4, with S1).
+     - top drain (dense, void and one-particle cells). Tile random
+       (interleaved loads and drains).
+   * - R7
+     - A degree-5 polynomial leaves the softened term at 2^-12.7 relative
+       error, against half an ulp of 2^-15 for the kernel significand.
+     - medium
+     - A fixed degree-7 polynomial with the exponent's parity folded into the
+       coefficients. The worst error is 0.667 ulp (section 2.9).
+     - Model ``test_softened_term_sweep_below_one_ulp``,
+       ``test_kernel_against_power_over_every_exponent``.
+   * - R8
+     - D up to 20 with SLOTS up to 12 gives a latency of 33 cycles, and the
+       force scale had no stage.
+     - medium
+     - D + SLOTS must not exceed 31, and the force scale is a power of two in
+       the alignment (sections 1 and 3.1). With D = 20, SLOTS may be at most
+       11.
+     - Tile latency (pair_latency_cycles). RTL latency-equality assertion.
+       Model ``test_latency_rule`` fails at SLOTS = 12 with D = 20, and stays
+       listed as a miss until D or the SLOTS range is settled.
+   * - R9
+     - An entry returns after at least L * SLOTS cycles, against a
+       read-to-write window of two to four cycles, so a forwarding path
+       could never act and no test could cover it.
+     - low
+     - No forwarding path. The window and the revisit interval are derived,
+       and a revisit can never fall inside the window for SLOTS of 4 or more
+       (section 6.7).
+     - top replay (one- and two-entry resident lists) and lists. RTL
+       assertion on every update. No run at SLOTS = 4 has been made.
+   * - R10
+     - The top's IR drop would be judged with only the SRAMs' 12 mW, while
+       the tiles hold nearly all the cells.
+     - medium
+     - Each tile counts at the top with the power of its own sign-off run,
+       and a script of the project adds the two levels' drops for each rail
+       (section 11.2).
+     - Sign-off IR drop at each level and the combined drop. Not yet run,
+       because no level is routed.
+   * - R11
+     - Three live groups need 6,144 index registers at SLOTS = 8, and at
+       SLOTS = 12 the east region needs about 8,200 um^2 against 6,900.
+     - low
+     - At most two live groups, and the index queue fenced in the widened
+       east region (sections 4.4 and 9.2).
+     - First synthesis, 26,912 cells and 11,536 registers for the top's
+       logic against 22,000 cells (section 12). Floorplan check of the
+       placed top.
+   * - S1
+     - SLOTS = 8, D = 19. A group of three particles in slot 0, then a group
+       whose only j beat is its last, entering one cycle after the last
+       drain. Its slot 0 sum reaches the drain register about 21 cycles
+       later, and the drain reads it about 27 cycles later. One force is lost
+       and one is sent under the wrong index.
+     - high
+     - The next group's last j beat waits SLOTS + 1 cycles after the previous
+       group's last drain, and the tile reads the drain register at its
+       output time (section 6.4).
+     - top drain. Tile random. Model ``test_tile_cases_keep_the_beat_rules``
+       and ``test_rule_check_sees_a_broken_stream``. No RTL assertion of the
+       rule has been written yet.
+   * - S2
+     - After a core reset alone, particle beats of an answer from before the
+       reset are taken as the answer to a new request.
+     - medium
+     - Particle memory and the integrator see rst_n and abandon this engine's
+       transfers within the minimum reset length (section 7.6).
+     - top reset_core (resets with particle beats outstanding, and an access
+       in the first cycle after the reset).
+   * - S3
+     - Narrowing by an arithmetic shift turns +24 into 1 and -24 into -2 at
+       k = 4, so an isolated pair inside a cell has a net force.
+     - high
+     - Narrowing rounds to nearest with ties to even, the 20-bit range is
+       symmetric, half a box is out, and the alignment rounds the magnitude
+       (sections 2.2 and 2.8).
+     - top symmetry. Tile edges. Model
+       ``test_isolated_in_cell_pairs_sum_to_zero``,
+       ``test_pair_reversed_gives_negated_contribution``,
+       ``test_floor_narrowing_breaks_symmetry``.
