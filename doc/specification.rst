@@ -530,7 +530,8 @@ registers are kept apart so that each drives its own partition's tree.
 ------------------------
 
 The effect of each reset alone is given in the next table. Both together
-return every register to its reset value and abort any run.
+have both effects, so a run in progress is aborted and the register file
+returns to its reset values.
 
 .. table:: Effect of a reset of one domain
 
