@@ -1,0 +1,99 @@
+# ============================================================================
+# settings.tcl    Force engine top: settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site            asap7sc7p5t
+set aspect_ratio    0.5
+set core_margin     2.16
+
+# Tile array of two rows and four columns, west to east. The column pitch is
+# rounded up to the grid of the tile's pins, which leaves 5.724 um between
+# columns, under the specification's 12 um.
+set tile_master     srf_tile
+set tile_columns    4
+set column_channel  5.40
+set row_channel     5.40
+
+# Strips north and south of the array carry each row's trunk and reduction
+# chain, and the north strip also the register file and crossings.
+set strip_height    25.0
+
+# West and east regions beside the array, each with two SRAMs. The east
+# region takes the rest of the 2:1 die, which leaves it the wider one for the
+# force output.
+set sram_master     fakeram_256x128
+set west_width      42.0
+
+# Synthesized cells over the core left free by the tiles and SRAMs. The die
+# follows from the tile array and the 2:1 ratio, so this is a result and not
+# a target.
+set utilization     0.10
+
+# Tiles face north (R0) or south (MX), west SRAMs face east (MY), east SRAMs
+# face west (R0).
+set macro_orientations {R0 MX MY}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set bottom_layer        M2
+set clock_bottom_layer  M4
+set top_layer           M7
+set supply_pin_layer    M9
+
+# Pins across the north and south edges on M5, across the west and east
+# edges on M4
+set pin_layer           M5
+set side_pin_layer      M4
+
+# Edge of each signal port, by the first pattern that matches
+set pin_edges {
+    clk        west
+    rst_n      west
+    creq_*     west
+    part_*     west
+    force_*    east
+    s_axi_*    north
+    irq        north
+    aclk       north
+    aresetn    north
+    scan_*     south
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Plain flip-flop and its scan twin, by drive strength
+set scan_twins {
+    DFFHQNx1  SDFHx1
+    DFFHQNx2  SDFHx2
+    DFFHQNx3  SDFHx3
+}
+set scan_enable     scan_en
+
+# The top's own chains, each with the clock of its registers. Chains 2 and 3
+# run through the tiles and are joined in the RTL.
+set scan_chains {
+    {scan_in[0]  scan_out[0]  aclk}
+    {scan_in[1]  scan_out[1]  clk}
+}
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+set place_density   0.60
+set setup_margin    10
