@@ -25,6 +25,7 @@ repair_timing -setup -setup_margin $setup_margin
 # ----------------------------------------------------------------------------
 
 detailed_placement
+improve_placement
 check_placement -verbose
 global_connect
 check_supplies 1
