@@ -4,19 +4,18 @@
 
 TOOL_COMMANDS   = gatesyn laypnr poppy eqcheck
 
+# Versions, part of every stage's content stamp, so that a new tool redoes
+# the stages it runs
+TOOL_VERSIONS  := $(shell for tool in gatesyn laypnr eqcheck; do $$tool --version 2>&1 | head -n 1; done)
+
 # ----------------------------------------------------------------------------
 # Synthesis: gatesyn
 # ----------------------------------------------------------------------------
 
 SYNTHESIZE      = gatesyn tools/synth.tcl
-SYNTH_VERSION   = gatesyn --version
 SYNTH_EFFORT   ?= medium
 
-# Kit cells that synthesis must not choose: the platform's weak cells, which
-# crowd the pins, flip-flops without a scan twin, latches, scan flops and the
-# clock gates that no wrapper instantiates.
-SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* \
-                  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+# The wrapper's clock gate, kept as instantiated
 SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
@@ -24,7 +23,6 @@ SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 
 LAYOUT          = laypnr -exit
-LAYOUT_VERSION  = laypnr -version
 
 # ----------------------------------------------------------------------------
 # Simulation: poppy
