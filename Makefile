@@ -77,12 +77,13 @@ export SDC := $(FUNC_SDC)
 # Content stamps
 # ----------------------------------------------------------------------------
 
-# A stage runs when the digest of its inputs (files and command) differs from
-# the one stored at its last success; dates play no part.
+# A stage runs when the digest of its inputs (files, command and tool
+# versions) differs from the one stored at its last success; dates play no
+# part.
 # $(1) stage, $(2) input files, $(3) command
 define stage
 	@mkdir -p $(STAMPS) $(LOGS)
-	@digest=$$( { echo '$(strip $(3))'; sha256sum $(2); } | sha256sum | cut -d' ' -f1 ); \
+	@digest=$$( { echo '$(TOOL_VERSIONS) $(strip $(3))'; sha256sum $(2); } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$digest" ]; then \
 	    echo "$(LEVEL) $(1): inputs unchanged"; \
 	else \
