@@ -54,12 +54,14 @@ srf_tile_SOURCES = $(call design_files,srf_tile)
 srf_tile_CLOCKS  := clk
 srf_tile_RESETS  := rst_n
 srf_tile_BOXES   :=
+srf_tile_KEEP    :=
 srf_tile_SCAN_OUT := scan_out
 
 srf_top_SOURCES  = $(call design_files,srf_top)
 srf_top_CLOCKS   := clk aclk
 srf_top_RESETS   := rst_n aresetn
 srf_top_BOXES    := srf_tile
+srf_top_KEEP     :=
 srf_top_SCAN_OUT := scan_out
 
 SOURCES  := $($(LEVEL)_SOURCES)
@@ -121,7 +123,7 @@ SYNTH_ENV = SYNTH_TOP=$(LEVEL) SYNTH_SOURCES="$(SOURCES)" SYNTH_SDC=$(FUNC_SDC) 
     SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
     SYNTH_DONT_USE="$(DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
     SYNTH_RESETS="$($(LEVEL)_RESETS)" SYNTH_BLACKBOXES="$($(LEVEL)_BOXES)" \
-    SYNTH_KEEP_MODULES="" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+    SYNTH_KEEP_MODULES="$($(LEVEL)_KEEP)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
     SYNTH_NETLIST=$(BUILD_DIR)/1_synth.v SYNTH_REPORTS=$(BUILD_DIR)/reports/synth \
     SYNTH_STAGES=$(BUILD_DIR)/synth_stages
 
