@@ -4,6 +4,7 @@
 
 module srf_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -17,10 +18,22 @@ module srf_sram_256x128 (
   logic [127:0] macro_wdata;
   logic [127:0] macro_rdata;
   logic         read_returned;
+  logic         request_clk;
+  logic         data_clk;
 
   // Macro input registers
   always_ff @(posedge clk) begin
-    macro_ce    <= ce;
+    macro_ce <= ce;
+  end
+
+  srf_icg u_request_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     macro_we    <= we;
     macro_addr  <= addr;
     macro_wdata <= wdata;
@@ -41,11 +54,16 @@ module srf_sram_256x128 (
   end
 
   // The macro's view drives unknown data after a cycle without an access, so
-  // the data is taken only after a read. The wrapper has no scan enable, so
-  // this hold is a plain enable rather than a clock gate.
-  always_ff @(posedge clk) begin
-    if (read_returned)
-      rdata <= macro_rdata;
+  // the data is taken only after a read.
+  srf_icg u_data_gate (
+    .clk         (clk),
+    .enable      (read_returned),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule

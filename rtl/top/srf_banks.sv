@@ -8,6 +8,7 @@ module srf_banks
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Fill writes from the intake
   input  logic                  fill_write,
@@ -63,12 +64,13 @@ module srf_banks
                      | ({ENTRY_BITS{readout_select}} & readout_address);
 
     srf_sram_256x128 u_jbank (
-      .clk   (clk),
-      .ce    (j_enable),
-      .we    (fill_select),
-      .addr  (j_address),
-      .wdata (fill_data),
-      .rdata (jdata[pair])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (j_enable),
+      .we      (fill_select),
+      .addr    (j_address),
+      .wdata   (fill_data),
+      .rdata   (jdata[pair])
     );
 
     // Reaction bank port
@@ -78,12 +80,13 @@ module srf_banks
                          | ({ENTRY_BITS{readout_select}} & readout_address);
 
     srf_sram_256x128 u_react (
-      .clk   (clk),
-      .ce    (react_enable),
-      .we    (write_select),
-      .addr  (react_address),
-      .wdata ({8'd0, rmw_write_data}),
-      .rdata (react_rdata[pair])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (react_enable),
+      .we      (write_select),
+      .addr    (react_address),
+      .wdata   ({8'd0, rmw_write_data}),
+      .rdata   (react_rdata[pair])
     );
 
     property one_j_user;

@@ -369,6 +369,7 @@ module srf_core
   srf_banks u_banks (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .fill_write        (fill_write),
     .fill_pair         (fill_pair),
     .fill_address      (fill_address),
