@@ -7,6 +7,7 @@
 module srf_top_axi (
   input  logic        aclk,
   input  logic        aresetn,
+  input  logic        rst_n,
   output logic        awvalid,
   input  logic        awready,
   output logic [7:0]  awaddr,
@@ -31,10 +32,11 @@ module srf_top_axi (
   localparam int SLVERR  = 2;
   localparam int ABORTED = -1;
 
-  // Ready and valid of the slave are checked from this many aclk cycles
-  // after aresetn falls, since the slave sees the reset only through its own
-  // two-flop synchronizer and an output register.
-  localparam int RESET_GRACE = 3;
+  // The slave sees aresetn through its own synchronizer, so its readies
+  // fall within three aclk cycles of aresetn falling and rise within three
+  // after it rises, and its response valids fall within four.
+  localparam int READY_GRACE = 3;
+  localparam int VALID_GRACE = 4;
 
   // Settings from the testbench
   real         period_ns = 1.886;
@@ -320,54 +322,86 @@ module srf_top_axi (
   // Protocol checks
   // --------------------------------------------------------------------------
 
-  int unsigned writes_open   = 0;
   int unsigned reads_open    = 0;
+  int unsigned aw_open       = 0;
+  int unsigned w_open        = 0;
   real         reset_fall    = 0.0;
+  real         reset_rise    = 0.0;
+  real         core_rise     = 0.0;
+  bit          taken_since_reset = 1'b0;
+  bit          ready_checked = 1'b1;
+  bit          response_due  = 1'b0;
+  bit          data_due      = 1'b0;
   logic        bvalid_held   = 1'b0;
   logic        rvalid_held   = 1'b0;
   logic [1:0]  bresp_held    = '0;
   logic [1:0]  rresp_held    = '0;
   logic [31:0] rdata_held    = '0;
-  int unsigned aw_open       = 0;
-  int unsigned w_open        = 0;
 
   always @(negedge aresetn)
     reset_fall = $realtime;
 
+  always @(posedge aresetn) begin
+    reset_rise = $realtime;
+    taken_since_reset = 1'b0;
+    ready_checked = 1'b0;
+  end
+
+  always @(posedge rst_n)
+    core_rise = $realtime;
+
   always @(posedge aclk) begin
     if (!aresetn) begin
-      writes_open <= 0;
-      reads_open  <= 0;
-      aw_open     <= 0;
-      w_open      <= 0;
-      bvalid_held <= 1'b0;
-      rvalid_held <= 1'b0;
-      if ($realtime - reset_fall > (RESET_GRACE + 0.5) * period_ns) begin
-        if (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0)
-          fail("a ready is not low while aresetn is held");
-        if (bvalid !== 1'b0 || rvalid !== 1'b0)
-          fail("a response is valid while aresetn is held");
-      end
+      writes_clear();
+      if ($realtime - reset_fall > (READY_GRACE + 0.5) * period_ns
+          && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0))
+        fail("a ready is not low while aresetn is held");
+      if ($realtime - reset_fall > (VALID_GRACE + 0.5) * period_ns
+          && (bvalid !== 1'b0 || rvalid !== 1'b0))
+        fail("a response is valid while aresetn is held");
     end
     else begin
       int unsigned aw_count;
       int unsigned w_count;
+      bit          core_settled;
       aw_count = aw_open + ((awvalid && awready) ? 1 : 0);
       w_count  = w_open + ((wvalid && wready) ? 1 : 0);
+
+      // A START write waits while the core reset is in effect
+      core_settled = rst_n && ($realtime - core_rise > (READY_GRACE + 1.5) * period_ns);
 
       // Levels known
       if ($isunknown({awready, wready, arready, bvalid, rvalid}))
         fail("a ready or response valid is unknown");
 
-      // A response only for an accepted request
+      // Readies rise within three cycles of the reset's end
+      if ((awvalid && awready) || (wvalid && wready) || (arvalid && arready))
+        taken_since_reset = 1'b1;
+      if (!ready_checked && $realtime - reset_rise > (READY_GRACE + 0.5) * period_ns) begin
+        ready_checked = 1'b1;
+        if (!taken_since_reset && !(awready && wready && arready))
+          fail("readies not high three cycles after aresetn rose");
+      end
+
+      // A response only for an accepted request, and from the next cycle
       if (bvalid && (aw_open == 0 || w_open == 0))
         fail("bvalid without an accepted write");
       if (rvalid && reads_open == 0)
         fail("rvalid without an accepted read");
+      if (response_due && !bvalid && core_settled)
+        fail("no write response in the cycle after the write was taken");
+      if (data_due && !rvalid)
+        fail("no read data in the cycle after the address was taken");
       if (bvalid && bresp != 2'd0 && bresp != 2'd2)
         fail($sformatf("bresp %0d is neither OKAY nor SLVERR", bresp));
       if (rvalid && rresp != 2'd0 && rresp != 2'd2)
         fail($sformatf("rresp %0d is neither OKAY nor SLVERR", rresp));
+
+      // No new request is taken while a response waits
+      if (bvalid && (awready || wready))
+        fail("awready or wready high while a write response waits");
+      if (rvalid && arready)
+        fail("arready high while read data waits");
 
       // A response holds until taken
       if (bvalid_held && (!bvalid || bresp !== bresp_held))
@@ -381,6 +415,8 @@ module srf_top_axi (
       rdata_held  <= rdata;
 
       // Open requests
+      response_due <= aw_count != 0 && w_count != 0 && (aw_open == 0 || w_open == 0);
+      data_due     <= arvalid && arready;
       if (bvalid && bready) begin
         aw_count = aw_count - 1;
         w_count  = w_count - 1;
@@ -390,5 +426,15 @@ module srf_top_axi (
       reads_open <= reads_open + ((arvalid && arready) ? 1 : 0) - ((rvalid && rready) ? 1 : 0);
     end
   end
+
+  task automatic writes_clear();
+    aw_open      <= 0;
+    w_open       <= 0;
+    reads_open   <= 0;
+    response_due <= 1'b0;
+    data_due     <= 1'b0;
+    bvalid_held  <= 1'b0;
+    rvalid_held  <= 1'b0;
+  endtask
 
 endmodule

@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module srf_top_memory (
+module srf_top_memory
+  import srf_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         creq_valid,
@@ -19,7 +21,6 @@ module srf_top_memory (
   localparam int IMAGE_WORDS = 65536;
   localparam int MAX_CELLS   = 4096;
   localparam int QUEUE       = 16;
-  localparam int LIST        = 256;
 
   // Settings from the testbench
   real         skew_ns          = 0.1;
@@ -54,6 +55,7 @@ module srf_top_memory (
   longint unsigned last_request     = 0;
   real             first_request_time = 0.0;
   int unsigned     abandoned        = 0;
+  int unsigned     early_ready      = 0;
   bit              proto_injected   = 1'b0;
 
   // Answer queue
@@ -234,23 +236,39 @@ module srf_top_memory (
           fail($sformatf("request for cell (%0d, %0d, %0d) outside the mesh %0dx%0dx%0d",
                          x, y, z, mesh_x, mesh_y, mesh_z));
         total = count_at(x, y, z);
+        if (count == 0 && first != 0)
+          fail($sformatf("probe of cell (%0d, %0d, %0d) from particle %0d", x, y, z, first));
         if (count > LIST)
           fail($sformatf("request for %0d particles of cell (%0d, %0d, %0d), more than a list",
                          count, x, y, z));
         if (count != 0 && first >= total)
           fail($sformatf("request from particle %0d of cell (%0d, %0d, %0d), which holds %0d",
                          first, x, y, z, total));
+        if (count != 0 && first + count > total && (count != GROUP || first % GROUP != 0))
+          fail($sformatf("request for particles %0d to %0d of cell (%0d, %0d, %0d), which holds %0d, is no group",
+                         first, first + count - 1, x, y, z, total));
+      end
 
-        // One request outstanding
-        if (queue_size != 0)
-          fail($sformatf("request 0x%016h while %0d answers are outstanding", creq_data, queue_size));
+      // One request outstanding: a request rises only after the last beat
+      // of the previous answer was taken, and part_ready is high only while
+      // a request is outstanding
+      if (creq_valid === 1'b1 && queue_size != 0)
+        fail($sformatf("creq_valid while %0d answers are outstanding", queue_size));
+      if (part_ready === 1'b1 && queue_size == 0) begin
+        if (early_ready == 0)
+          fail($sformatf("part_ready while no request is outstanding (creq_valid %b, creq_ready %b)",
+                         creq_valid, creq_ready));
+        early_ready++;
+      end
 
+      // Answer queue
+      if (creq_valid && creq_ready) begin
         if (queue_size < QUEUE) begin
           int unsigned tail;
           tail = (queue_head + queue_size) % QUEUE;
           queue_cell[tail]  = creq_data[29:0];
-          queue_first[tail] = first;
-          queue_count[tail] = count;
+          queue_first[tail] = creq_data[45:30];
+          queue_count[tail] = creq_data[61:46];
           queue_due[tail]   = cycle + latency;
           queue_size++;
         end

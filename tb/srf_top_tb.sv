@@ -207,6 +207,7 @@ module srf_top_tb;
   srf_top_axi u_axi (
     .aclk    (aclk),
     .aresetn (aresetn),
+    .rst_n   (rst_n),
     .awvalid (s_axi_awvalid),
     .awready (s_axi_awready),
     .awaddr  (s_axi_awaddr),
@@ -267,8 +268,8 @@ module srf_top_tb;
     if (!rst_n) begin
       reset_seen <= 1'b1;
       if ($realtime - core_reset_fall > (RESET_GRACE + 0.5) * clk_period_ns) begin
-        if (creq_valid !== 1'b0 || force_valid !== 1'b0)
-          fail("creq_valid or force_valid not low while rst_n is held");
+        if (creq_valid !== 1'b0 || force_valid !== 1'b0 || force_last !== 1'b0)
+          fail("creq_valid, force_valid or force_last not low while rst_n is held");
         if (part_ready !== 1'b0)
           fail("part_ready not low while rst_n is held");
       end
@@ -284,11 +285,22 @@ module srf_top_tb;
     end
   end
 
+  // irq falls within four aclk cycles of either reset
+  localparam int IRQ_GRACE = 4;
+  real fabric_reset_fall = 0.0;
+
+  always @(negedge aresetn)
+    fabric_reset_fall = $realtime;
+
   always @(posedge aclk) begin
     if (aresetn && reset_seen && $isunknown(irq))
       fail("irq is unknown after reset");
     if (irq === 1'b1 && !irq_allowed)
       fail("irq while no DONE may be raised");
+    if (irq !== 1'b0
+        && ((!rst_n && $realtime - core_reset_fall > (IRQ_GRACE + 0.5) * aclk_period_ns)
+            || (!aresetn && $realtime - fabric_reset_fall > (IRQ_GRACE + 0.5) * aclk_period_ns)))
+      fail("irq not low while a reset is held");
   end
 
   // --------------------------------------------------------------------------
@@ -411,11 +423,15 @@ module srf_top_tb;
 
   // Starts a run of the loaded case
   task automatic start_run(input bit irq_enable);
-    int response;
+    int          response;
+    logic [31:0] status;
     expect_run();
     u_axi.write(CTRL, START_BIT | (irq_enable ? IRQ_EN_BIT : 32'h0), 4'hF, response);
     if (response != OKAY)
       fail($sformatf("START answered %0d", response));
+    u_axi.read(STATUS, status, response);
+    if (response != OKAY || status[1:0] == 2'b00)
+      fail($sformatf("STATUS reads 0x%08h after START", status));
   endtask
 
   // Polls STATUS until DONE
@@ -429,6 +445,10 @@ module srf_top_tb;
       u_axi.read(STATUS, status, response);
       if (response == OKAY && status[1]) begin
         done = 1'b1;
+        break;
+      end
+      if (response != OKAY || !status[0]) begin
+        fail($sformatf("%s: STATUS reads 0x%08h before DONE", case_name, status));
         break;
       end
       u_axi.idle(24);
@@ -628,14 +648,9 @@ module srf_top_tb;
     u_axi.read_expect(ID,      32'hFFFF_FFFF, {16'h5352, 8'h00, 8'(SLOTS)}, OKAY);
   endtask
 
-  // A coefficient reads back its 24 bits, with zeros or the sign above them
+  // A coefficient reads back its 24 bits and zeros above them
   task automatic check_coefficient(input logic [7:0] address, input logic [23:0] value);
-    logic [31:0] data;
-    int          response;
-    u_axi.read(address, data, response);
-    if (response != OKAY || data[23:0] !== value
-        || (data[31:24] !== 8'h00 && data[31:24] !== {8{value[23]}}))
-      fail($sformatf("coefficient 0x%02h reads 0x%08h, expected 0x%06h", address, data, value));
+    u_axi.read_expect(address, 32'hFFFF_FFFF, {8'h00, value}, OKAY);
   endtask
 
   // Waits a few aclk cycles for the registered irq, then checks it
@@ -711,6 +726,25 @@ module srf_top_tb;
     u_axi.read_expect(RC2_LO, 32'hFFFF_FFFF, 32'hFF34_FF78, OKAY);
     u_axi.read_expect(ID, 32'hFFFF_FFFF, {16'h5352, 8'h00, 8'(SLOTS)}, OKAY);
 
+    // Addresses that are not word-aligned
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] address;
+      address = (i == 0) ? 8'h01 : (i == 1) ? 8'h1A : (i == 2) ? 8'h1B : 8'h4A;
+      u_axi.write_expect(address, 32'h0000_0000, SLVERR);
+      u_axi.read_expect(address, 32'hFFFF_FFFF, 32'h0, SLVERR);
+    end
+    u_axi.read_expect(RC2_HI, 32'hFFFF_FFFF, 32'h0, OKAY);
+    u_axi.read_expect(RC2_LO, 32'hFFFF_FFFF, 32'hFF34_FF78, OKAY);
+    u_axi.read_expect(CTRL, 32'hFFFF_FFFF, 32'h0, OKAY);
+
+    // CTRL and STATUS act only with byte lane 0
+    u_axi.write(CTRL, START_BIT | IRQ_EN_BIT, 4'b1110, response);
+    if (response != OKAY)
+      fail($sformatf("CTRL write without lane 0 answered %0d", response));
+    u_axi.idle(40);
+    u_axi.read_expect(STATUS, 32'hFFFF_FFFF, 32'h0, OKAY);
+    u_axi.read_expect(CTRL, 32'hFFFF_FFFF, 32'h0, OKAY);
+
     // Read and write presented in the same cycle, to one register and to two
     u_axi.max_delay = 0;
     u_axi.write_expect(EPS2_LO, 32'h1111_1111, OKAY);
@@ -720,11 +754,16 @@ module srf_top_tb;
     join
     if (response != OKAY || read_response != OKAY)
       fail($sformatf("write and read together answered %0d and %0d", response, read_response));
-    if (data !== 32'h1111_1111 && data !== 32'h2222_2222)
-      fail($sformatf("read beside a write of one register gave 0x%08h", data));
-    order = (u_axi.last_ar_cycle == u_axi.last_w_cycle) ? "the same cycle" : "other cycles";
-    $display("regs: read beside a write of one register gave the %s value, accepted in %s",
-             (data === 32'h1111_1111) ? "old" : "new", order);
+    begin
+      longint unsigned acts;
+      acts = (u_axi.last_aw_cycle > u_axi.last_w_cycle) ? u_axi.last_aw_cycle : u_axi.last_w_cycle;
+      order = (u_axi.last_ar_cycle <= acts) ? "old" : "new";
+      if (data !== ((u_axi.last_ar_cycle <= acts) ? 32'h1111_1111 : 32'h2222_2222))
+        fail($sformatf("read beside a write of one register gave 0x%08h, expected the %s value",
+                       data, order));
+      $display("regs: read and write of one register, address of the read taken %0d cycles after the write acted: %s value",
+               longint'(u_axi.last_ar_cycle) - longint'(acts), order);
+    end
     u_axi.read_expect(EPS2_LO, 32'hFFFF_FFFF, 32'h2222_2222, OKAY);
     fork
       u_axi.write(RC2_HI, 32'h0000_00A5, 4'hF, response);
@@ -753,6 +792,9 @@ module srf_top_tb;
         u_axi.write_expect(regs_image[i][39:32], ~regs_image[i][31:0], SLVERR);
     check_config();
     u_axi.write_expect(CTRL, START_BIT, OKAY);
+    u_axi.write_expect(CTRL, START_BIT | IRQ_EN_BIT, OKAY);
+    u_axi.read_expect(CTRL, 32'hFFFF_FFFF, IRQ_EN_BIT, OKAY);
+    u_axi.write_expect(CTRL, 32'h0, OKAY);
     u_axi.write_expect(STATUS, DONE_BIT | PROTO_BIT, OKAY);
     u_axi.read_expect(STATUS, BUSY_BIT | DONE_BIT, BUSY_BIT, OKAY);
     traffic(2, 0, 100, 100);
@@ -770,6 +812,8 @@ module srf_top_tb;
     u_axi.write_expect(CTRL, IRQ_EN_BIT, OKAY);
     u_axi.write_expect(STATUS, 32'h0, OKAY);
     check_irq(1'b1, "after a write of zero to STATUS");
+    u_axi.read_expect(STATUS, DONE_BIT, DONE_BIT, OKAY);
+    u_axi.write(STATUS, DONE_BIT, 4'b1110, response);
     u_axi.read_expect(STATUS, DONE_BIT, DONE_BIT, OKAY);
     u_axi.write_expect(STATUS, DONE_BIT, OKAY);
     check_irq(1'b0, "after DONE was cleared");
@@ -927,7 +971,9 @@ module srf_top_tb;
     irq_allowed      = 1'b0;
     u_memory.clear();
     u_axi.idle(40);
-    u_axi.read_expect(STATUS, BUSY_BIT | DONE_BIT, 32'h0, OKAY);
+    u_axi.read_expect(STATUS, BUSY_BIT | DONE_BIT | PROTO_BIT, 32'h0, OKAY);
+    u_axi.read_expect(CYCLES, 32'hFFFF_FFFF, 32'h0, OKAY);
+    u_axi.read_expect(RECORDS, 32'hFFFF_FFFF, 32'h0, OKAY);
     if (u_memory.requests != 0)
       fail($sformatf("%s: %0d requests after the reset", where, u_memory.requests));
     irq_allowed      = 1'b1;
@@ -1302,6 +1348,8 @@ module srf_top_tb;
       test_reset(test != "reset_fabric", test != "reset_core");
 
     u_axi.idle(8);
+    if (u_memory.early_ready != 0)
+      $display("part_ready was high in %0d cycles with no request outstanding", u_memory.early_ready);
     if (all_errors() == 0)
       $display("BENCH PASS");
     else begin
