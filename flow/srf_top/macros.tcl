@@ -49,6 +49,24 @@ foreach name $tiles {
     }
 }
 
+# No cells in the channels between tiles. A cell there is reached only over
+# the tiles on M7 or along the narrow channel, and the placer would put the
+# delay line's taps there, midway between the two rows' strips.
+proc block_placement {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    $blockage setSoft 0
+}
+
+block_placement $array_left [expr {$array_bottom + $tile_height}] $array_right [expr {$array_bottom + $row_pitch}]
+for {set column 1} {$column < $tile_columns} {incr column} {
+    set x [expr {$array_left + $column * $column_pitch}]
+    block_placement [expr {$x - $column_pitch + $tile_width}] $array_bottom $x $array_top
+}
+
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
