@@ -274,21 +274,26 @@ def check_chains(design, settings, found):
     enable = settings["scan_enable"]
     enable_net = design["pins"][enable]["net"] if enable in design["pins"] else None
 
+    # Buffers and inverters that repair may put on scan nets
+    inverting = ("INV", "CKINV")
+    passing = inverting + ("BUF", "HB")
+
     def loads(net, wanted):
-        """Pins named wanted that the net reaches directly or through buffers and inverters."""
-        found, seen, frontier = [], set(), [net]
-        for _ in range(8):
+        """Pins named wanted that the net reaches directly or through
+        buffers and inverters, and each net reached with its inversion."""
+        found, seen, frontier = [], {}, [(net, False)]
+        for _ in range(12):
             following = []
-            for current in frontier:
-                if current in seen or current is None:
+            for current, inverted in frontier:
+                if current is None or current in seen:
                     continue
-                seen.add(current)
+                seen[current] = inverted
                 for inst, pin in design["nets"].get(current, []):
                     master = design["components"].get(inst, ("",))[0]
                     if (inst, pin) == wanted or (wanted[0] == "*" and pin == wanted[1] and inst in flops):
                         found.append(inst)
-                    elif pin == "A" and master.startswith(("BUF", "INV")):
-                        following.append(net_of.get((inst, "Y")))
+                    elif pin == "A" and master.startswith(passing):
+                        following.append((net_of.get((inst, "Y")), inverted != master.startswith(inverting)))
             frontier = following
         return found, seen
 
@@ -308,8 +313,8 @@ def check_chains(design, settings, found):
         reached = design["pins"][sink]["net"] in nets
         found.expect(reached, "scan chain", f"{source} to {sink} through {len(order)} flops, {'reaches' if reached else 'does not reach'} {sink}")
         _, enabled = loads(enable_net, ("", ""))
-        ungated = [flop for flop in order if net_of.get((flop, "SE")) not in enabled]
-        found.expect(not ungated, "scan enable", f"{len(ungated)} flops of the chain without {enable} on SE")
+        ungated = [flop for flop in order if enabled.get(net_of.get((flop, "SE")), True)]
+        found.expect(not ungated, "scan enable", f"{len(ungated)} flops of the chain without {enable}, true, on SE")
     found.expect(visited == flops, "scan chains", f"{len(visited)} of {len(flops)} scan flops on a chain")
 
 
