@@ -52,6 +52,7 @@ module srf_top_axi (
   real             last_aw_time    = 0.0;
   real             last_w_time     = 0.0;
   real             last_write_time = 0.0;
+  real             last_response_time = 0.0;
   event            write_accepted;
 
   logic awvalid_drive = 1'b0;
@@ -231,6 +232,7 @@ module srf_top_axi (
             break;
           if (bvalid) begin
             write_response = int'(bresp);
+            last_response_time = $realtime;
             break;
           end
         end

@@ -900,7 +900,8 @@ module srf_top_tb;
   // Reset tests
   // --------------------------------------------------------------------------
 
-  string reset_case = "mesh1024";
+  string reset_case   = "mesh1024";
+  string traffic_case = "drain";
 
   // Releases the resets and presents an AXI access in the same aclk cycle:
   // a START and a read of STATUS, or a write of the case's first register
@@ -929,32 +930,37 @@ module srf_top_tb;
   endtask
 
   // Waits until beats of an answer are outstanding on part_ and a record is
-  // half sent, then holds both streams there.
+  // half sent, and holds both streams there. The integrator holds the first
+  // half record it takes; the passes that go on then fetch lists, and the
+  // memory holds the first answer that has begun. Where the two do not meet
+  // within a while, both are let go and the next pair is tried.
   task automatic reach_mid_traffic(output bit both);
     longint unsigned limit;
-    limit = clk_cycle + 60000;
-    both  = 1'b0;
-    while (clk_cycle < limit) begin
-      @(posedge clk);
-      #0.3;
-      if (u_integrator.records > 0)
-        u_memory.freeze_mid_answer = 1'b1;
-      if (u_memory.freeze_mid_answer && u_memory.mid_answer())
-        u_integrator.freeze_half = 1'b1;
-      if (u_memory.mid_answer() && u_integrator.have_first && u_integrator.hold) begin
-        both = 1'b1;
-        break;
+    both = 1'b0;
+    while (!both && u_integrator.records + 4 < u_integrator.expected_records) begin
+      u_integrator.freeze_half = 1'b1;
+      limit = clk_cycle + 3000;
+      while (!u_integrator.hold && clk_cycle < limit)
+        @(posedge clk);
+      u_memory.freeze_mid_answer = 1'b1;
+      limit = clk_cycle + 3000;
+      while (!(u_memory.mid_answer() && !part_valid) && clk_cycle < limit)
+        @(posedge clk);
+      both = u_integrator.hold && u_integrator.have_first && u_memory.mid_answer();
+      if (!both) begin
+        release_streams();
+        repeat (200)
+          @(posedge clk);
       end
     end
     repeat (8)
       @(posedge clk);
     #0.29;
     $display("reset at %0t: %s, %0d records in", $realtime,
-             both ? "beats outstanding on part_ and a record half sent"
-                  : (u_integrator.have_first ? "a record half sent only" : "no traffic held"),
+             both ? "beats outstanding on part_ and a record half sent" : "no traffic held",
              u_integrator.records);
-    if (!u_integrator.have_first && !u_memory.mid_answer())
-      fail("reset test reached neither an outstanding answer nor a half record");
+    if (!both)
+      fail("reset test reached no point with an answer outstanding and a record half sent");
   endtask
 
   task automatic release_streams();
@@ -1020,7 +1026,7 @@ module srf_top_tb;
     int          response;
     bit          done;
 
-    load_case(reset_case);
+    load_case(traffic_case);
     write_config();
     traffic(3, 30, 70, 60);
     start_run(case_ctrl[1]);
@@ -1082,8 +1088,10 @@ module srf_top_tb;
   endtask
 
   // A reset in each clk cycle of a START handshake and of a DONE handshake.
-  // Offsets count from the cycle in which the START write was accepted; the
-  // DONE window is placed around irq's rise in a run without reset.
+  // Offsets count from the cycle in which the START write was accepted. The
+  // START window ends ten cycles after the first request; the DONE window
+  // runs from 8 ns before to 12 ns after irq's rise in a run without reset,
+  // which covers the DONE request, its acknowledge and both falls.
   task automatic reset_sweeps(input bit core, input bit fabric);
     real         start_to_request;
     real         start_to_irq;
@@ -1105,8 +1113,8 @@ module srf_top_tb;
     start_to_request = u_memory.first_request_time - u_axi.last_write_time;
     start_to_irq     = irq_rise_time - u_axi.last_write_time;
     clear_status();
-    start_steps = int'((start_to_request + 14.0 * clk_period_ns) / step) + 1;
-    done_steps  = int'(26.0 / step) + 1;
+    start_steps = int'((start_to_request + 10.0 * clk_period_ns) / step) + 1;
+    done_steps  = int'(20.0 / step) + 1;
     $display("handshakes: first request %0.3f ns and irq %0.3f ns after START; %0d and %0d offsets",
              start_to_request, start_to_irq, start_steps, done_steps);
 
@@ -1154,7 +1162,7 @@ module srf_top_tb;
           u_axi.write(CTRL, START_BIT | IRQ_EN_BIT, 4'hF, response);
           begin
             @(u_axi.write_accepted);
-            #(start_to_irq - 10.0 + offset * step + 0.05);
+            #(start_to_irq - 8.0 + offset * step + 0.05);
             pulse_reset(core, fabric, min_reset_ns);
           end
         join
@@ -1243,8 +1251,42 @@ module srf_top_tb;
     end
   endtask
 
+  // A START written while rst_n is held waits for the reset's end, then
+  // starts a run with the kept configuration
+  task automatic start_in_core_reset();
+    int  response;
+    real released;
+    bit  done;
+    load_case(reset_case);
+    write_config();
+    u_axi.idle(5);
+    #0.29;
+    rst_n = 1'b0;
+    u_axi.idle(4);
+    expect_run();
+    fork
+      u_axi.write(CTRL, START_BIT | IRQ_EN_BIT, 4'hF, response);
+      begin
+        #(min_reset_ns);
+        rst_n = 1'b1;
+        released = $realtime;
+      end
+    join
+    if (response != OKAY)
+      fail($sformatf("START written in a core reset answered %0d", response));
+    if (u_axi.last_response_time < released)
+      fail($sformatf("START written in a core reset answered at %0t, before the reset ended at %0t",
+                     u_axi.last_response_time, released));
+    wait_done(200000, done);
+    if (done)
+      finish_run(1'b0);
+    clear_status();
+  endtask
+
   task automatic test_reset(input bit core, input bit fabric);
     traffic(2, 0, 100, 100);
+    if (core && !fabric)
+      start_in_core_reset();
     reset_idle(core, fabric);
     reset_mid_traffic(core, fabric);
     reset_sweeps(core, fabric);
