@@ -440,8 +440,16 @@ module srf_tile_tb;
     queue_beat(beat(BC_ILOAD, 1'b1, 4'(slot), 1'b0, 1'b0, 1'b0, data), RES_NONE, '0, EXACT, 0);
   endtask
 
+  typedef int slot_tags_t [0:SLOTS-1];
+
+  function automatic slot_tags_t no_tags();
+    slot_tags_t tags;
+    tags = '{default: 0};
+    return tags;
+  endfunction
+
   // Drains of every slot: captured where tag > 0, zero elsewhere
-  task automatic queue_drains(input int tags [0:SLOTS-1]);
+  task automatic queue_drains(input slot_tags_t tags);
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (tags[slot] > 0) begin
         queue_beat(beat(BC_IDRAIN, 1'b1, 4'(slot), 1'b0, 1'b0, 1'b0, '0),
@@ -633,8 +641,8 @@ module srf_tile_tb;
   // Group of two equal i at base, a far one and an overflowing one, eight j beats.
   // Tags tag+0 to tag+7 are reactions, tag+8 and tag+9 the drains of slots 0 and 1.
   task automatic group_pair(input logic [127:0] base, input int tag,
-                            input logic [127:0] next_load);
-    int tags [0:SLOTS-1];
+                            input logic [127:0] next_load, input int stretch);
+    slot_tags_t tags;
 
     queue_load(0, base);
     queue_load(1, base);
@@ -643,22 +651,20 @@ module srf_tile_tb;
     flush();
     gap(2);
 
-    put_j(moved(base, 3, 4, 0), 1, 0, 0, tag + 0, SLOTS);
+    put_j(moved(base, 3, 4, 0), 1, 0, 0, tag + 0, SLOTS + stretch);
     if (next_load != '0) begin
       queue_load(SLOTS - 1, next_load);
       queue_load(0, moved(base, 0, FAR, 0));
     end
-    put_j(moved(base, 4, 3, 0), 0, 0, 0, tag + 1, SLOTS + 1);
-    put_j(moved(base, -3, -4, 0), 0, 0, 0, tag + 2, 2 * SLOTS + 3);
-    put_j(base, 0, 0, 0, 0, SLOTS);
-    put_j(moved(base, 3, 4, 0), 0, 0, 1, 0, SLOTS);
-    put_j(moved(base, 4, 4, 0), 0, 0, 0, tag + 5, 3 * SLOTS);
-    put_j(moved(base, 2, 4, 0), 0, 0, 0, tag + 6, SLOTS);
+    put_j(moved(base, 4, 3, 0), 0, 0, 0, tag + 1, SLOTS + 1 + stretch);
+    put_j(moved(base, -3, -4, 0), 0, 0, 0, tag + 2, 2 * SLOTS + 3 + stretch);
+    put_j(base, 0, 0, 0, 0, SLOTS + stretch);
+    put_j(moved(base, 3, 4, 0), 0, 0, 1, 0, SLOTS + stretch);
+    put_j(moved(base, 4, 4, 0), 0, 0, 0, tag + 5, 3 * SLOTS + stretch);
+    put_j(moved(base, 2, 4, 0), 0, 0, 0, tag + 6, SLOTS + stretch);
     put_j(moved(base, 0, 0, 5), 0, 1, 0, tag + 7, 1);
 
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      tags[slot] = 0;
-    end
+    tags = '{default: 0};
     tags[0] = tag + 8;
     tags[1] = tag + 9;
     queue_drains(tags);
@@ -671,7 +677,7 @@ module srf_tile_tb;
   task automatic cutoff_probe(input logic [127:0] base, input int nx, input int ny,
                               input int nz, input int tag);
     longint r2;
-    int     tags [0:SLOTS-1];
+    slot_tags_t tags;
     r2 = longint'(nx) * nx + longint'(ny) * ny + longint'(nz) * nz;
     set_config(40'(r2), 40'd0, 0, 0, 63, $clog2(r2) + 28);
     put_config();
@@ -683,9 +689,7 @@ module srf_tile_tb;
     put_j(moved(base, nx - 1, ny, nz), 0, 1, 0, tag + 1, 1);
     approx_react(tag, nx, ny, nz - 1, 1);
     approx_react(tag + 1, nx - 1, ny, nz, 1);
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      tags[slot] = 0;
-    end
+    tags = '{default: 0};
     tags[0] = tag + 2;
     queue_drains(tags);
     flush();
@@ -717,7 +721,7 @@ module srf_tile_tb;
     logic [127:0] base_b;
     logic [127:0] base_c;
     logic [127:0] base_d;
-    int           tags [0:SLOTS-1];
+    slot_tags_t   tags;
 
     base_a = particle(32'hFFFF_FFFE, 32'h0000_0001, 32'h8000_0000, 32'd100);
     base_b = particle(32'h1234_5678, 32'hFFFF_FFF0, 32'h7FFF_FFFF, 32'd200);
@@ -731,21 +735,17 @@ module srf_tile_tb;
 
     // Empty group
     put_j(moved(base_a, 3, 4, 0), 1, 1, 0, 0, 1);
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      tags[slot] = 0;
-    end
+    tags = '{default: 0};
     queue_drains(tags);
     flush();
 
     // Group 1 with relations, loads of group 2 between its j beats
-    group_pair(base_a, 10, moved(base_a, 3, 4, 0));
+    group_pair(base_a, 10, moved(base_a, 3, 4, 0), 0);
     check_group_pair("group 1", 10);
 
     // Group 2: roles of i and j swapped
     put_j(base_a, 1, 1, 0, 30, 1);
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      tags[slot] = 0;
-    end
+    tags = '{default: 0};
     tags[SLOTS-1] = 31;
     queue_drains(tags);
     flush();
@@ -754,9 +754,7 @@ module srf_tile_tb;
     // Group 3 without loads: every slot empty again
     put_j(moved(base_a, 3, 4, 0), 1, 0, 0, 0, SLOTS);
     put_j(moved(base_a, -3, 4, 1), 0, 1, 0, 0, 1);
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      tags[slot] = 0;
-    end
+    tags = '{default: 0};
     queue_drains(tags);
     flush();
     gap(TILE_LATENCY + 2);
@@ -774,9 +772,7 @@ module srf_tile_tb;
     put_j(moved(base_b, -40, -64, 0), 0, 0, 0, 44, SLOTS);
     put_j(moved(base_b, 39, 64, 0), 0, 0, 0, 45, SLOTS);
     put_j(moved(base_b, 57, 64, 0), 0, 1, 0, 46, 1);
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      tags[slot] = 0;
-    end
+    tags = '{default: 0};
     tags[0] = 47;
     tags[1] = 48;
     queue_drains(tags);
@@ -804,9 +800,7 @@ module srf_tile_tb;
     approx_react(52, 600, 800, 0, 1);
     approx_react(53, -600, -800, 0, 1);
     approx_react(54, 250, -100, 35, 1);
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      tags[slot] = 0;
-    end
+    tags = '{default: 0};
     tags[2] = 55;
     queue_drains(tags);
     flush();
@@ -821,9 +815,7 @@ module srf_tile_tb;
     put_j(moved(base_a, 1, 5, 0), 0, 0, 0, 0, SLOTS);
     put_j(moved(base_a, 0, -5, -1), 0, 0, 0, 0, SLOTS);
     put_j(moved(base_a, -5, 0, 0), 0, 1, 0, 61, 1);
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      tags[slot] = 0;
-    end
+    tags = '{default: 0};
     tags[0] = 62;
     queue_drains(tags);
     flush();
@@ -877,21 +869,21 @@ module srf_tile_tb;
     queue_load(SLOTS - 2, base_a);
     put_j(moved(base_a, 3, 4, 0), 1, 0, 0, 70, TILE_LATENCY + 1);
     put_j(moved(base_a, 4, 3, 0), 0, 0, 0, 0, 3);
+
+    // Its reaction falls inside the reset
     prog_kind[prog_len - 3] = RES_NONE;
     put_reset(RESET_CYCLES, 1'b1);
 
     // First cycle after reset: a j beat meets empty slots
     put_j(moved(base_a, 3, 4, 0), 1, 1, 0, 0, 1);
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      tags[slot] = 0;
-    end
+    tags = '{default: 0};
     queue_drains(tags);
     flush();
     put_idle(TILE_LATENCY + SLOTS);
 
     // Group 1 again at another base, beats spaced wider
     put_config();
-    group_pair(base_b, 80, '0);
+    group_pair(base_b, 80, '0, SLOTS + 3);
     put_idle(TILE_LATENCY + SLOTS);
   endtask
 
