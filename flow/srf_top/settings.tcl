@@ -31,7 +31,7 @@ set west_width      42.0
 # Synthesized cells over the core left free by the tiles and SRAMs. The die
 # follows from the tile array and the 2:1 ratio, so this is a result and not
 # a target.
-set utilization     0.10
+set utilization     0.09
 
 # Tiles face north (R0) or south (MX), west SRAMs face east (MY), east SRAMs
 # face west (R0).
