@@ -5,7 +5,7 @@
 package srf_pkg;
 
   // Sizes
-  localparam int SLOTS        = 8;
+  localparam int SLOTS        = 4;
   localparam int TILES        = 8;
   localparam int COLUMNS      = 4;
   localparam int GROUP        = TILES * SLOTS;
@@ -13,7 +13,7 @@ package srf_pkg;
   localparam int SLOT_BITS    = 4;
 
   // Pair pipeline
-  localparam int PIPE_DEPTH   = 20;
+  localparam int PIPE_DEPTH   = 27;
   localparam int TILE_LATENCY = PIPE_DEPTH + SLOTS + 1;
 
   // Broadcast kinds

@@ -29,12 +29,14 @@ module srf_tile
 );
 
   // Stage numbers of the pair pipeline
-  localparam int STAGES         = 20;
-  localparam int STAGE_SQUARE   = 4;
-  localparam int STAGE_PRODUCT  = 16;
-  localparam int STAGE_VALUE    = STAGES - 1;
-  localparam int DRAIN_DELAY    = SLOTS + STAGES - 1;
-  localparam int INDEX_BITS     = $clog2(SLOTS);
+  localparam int STAGES          = 27;
+  localparam int STAGE_SQUARE    = 3;
+  localparam int STAGE_NORMALIZE = 5;
+  localparam int STAGE_CORRECT   = 10;
+  localparam int STAGE_MAGNITUDE = 22;
+  localparam int STAGE_VALUE     = STAGES - 1;
+  localparam int DRAIN_DELAY     = SLOTS + STAGES - 1;
+  localparam int INDEX_BITS      = $clog2(SLOTS);
 
   if (STAGES != PIPE_DEPTH) begin : gen_depth_check
     $error("srf_tile has %0d stages but PIPE_DEPTH is %0d", STAGES, PIPE_DEPTH);
@@ -83,22 +85,17 @@ module srf_tile
   logic [31:0]          difference_z;
   logic                 difference_occupied;
 
-  logic [19:0]          magnitude_x;
-  logic [19:0]          magnitude_y;
-  logic [19:0]          magnitude_z;
-  logic                 negative_x;
-  logic                 negative_y;
-  logic                 negative_z;
-  logic [19:0]          product_magnitude_x;
-  logic [19:0]          product_magnitude_y;
-  logic [19:0]          product_magnitude_z;
-  logic                 product_negative_x;
-  logic                 product_negative_y;
-  logic                 product_negative_z;
+  logic [19:0]          narrowed_x;
+  logic [19:0]          narrowed_y;
+  logic [19:0]          narrowed_z;
+  logic [19:0]          product_difference_x;
+  logic [19:0]          product_difference_y;
+  logic [19:0]          product_difference_z;
 
   logic [40:0]          softened_sum;
   logic                 pair_in;
   logic [15:0]          fraction_r2;
+  logic [15:0]          correction_argument;
 
   logic [4:0]           half_exponent;
   logic signed [27:0]   softened;
@@ -117,7 +114,7 @@ module srf_tile
   logic                 carry_y;
   logic                 carry_z;
 
-  logic [SLOT_BITS-1:0] pair_slot;
+  logic [INDEX_BITS-1:0] pair_slot;
   logic                 pair_slot_first;
   logic                 pair_first;
   logic                 pair_last;
@@ -166,7 +163,7 @@ module srf_tile
   // Beat decode
   assign pass = (beat_kind == BC_JPART);
   assign load = (beat_kind == BC_ILOAD) && beat_select;
-  assign drain_request = (beat_kind == BC_IDRAIN) && beat_select;
+  assign drain_request = (beat_kind == BC_IDRAIN) && beat_select && (beat_slot < SLOT_BITS'(SLOTS));
 
   for (genvar word = 0; word < 3; word++) begin : gen_configure
     assign configure[word] = (beat_kind == BC_CONFIG) && (beat_slot == SLOT_BITS'(word));
@@ -246,58 +243,54 @@ module srf_tile
 
   // Pair flags, stage 1 to the accumulators
   srf_tile_delay #(
-    .WIDTH (SLOT_BITS + 4),
+    .WIDTH (INDEX_BITS + 4),
     .DEPTH (STAGE_VALUE - 1)
   ) u_flag_delay (
     .clk      (clk),
     .scan_en  (scan_en),
     .enable   (valid[STAGE_VALUE-1:1]),
-    .data_in  ({select_slot, select_slot == '0, select_first, select_last, select_noreact}),
+    .data_in  ({select_slot[INDEX_BITS-1:0], select_slot == '0, select_first, select_last, select_noreact}),
     .data_out ({pair_slot, pair_slot_first, pair_first, pair_last, pair_noreact})
   );
 
   // Narrowing to the softened sum, stages 2 to 5
   srf_tile_geometry u_geometry (
-    .clk                 (clk),
-    .scan_en             (scan_en),
-    .valid               (valid[4:2]),
-    .shift               (shift),
-    .ushift              (ushift),
-    .rc2                 (rc2),
-    .eps2                (eps2),
-    .difference_x        (difference_x),
-    .difference_y        (difference_y),
-    .difference_z        (difference_z),
-    .difference_occupied (difference_occupied),
-    .magnitude_x         (magnitude_x),
-    .magnitude_y         (magnitude_y),
-    .magnitude_z         (magnitude_z),
-    .negative_x          (negative_x),
-    .negative_y          (negative_y),
-    .negative_z          (negative_z),
-    .softened_sum        (softened_sum),
-    .pair_in              (pair_in),
-    .fraction_r2         (fraction_r2)
+    .clk                   (clk),
+    .scan_en               (scan_en),
+    .valid                 (valid[4:2]),
+    .shift                 (shift),
+    .ushift                (ushift),
+    .rc2                   (rc2),
+    .eps2                  (eps2),
+    .difference_x          (difference_x),
+    .difference_y          (difference_y),
+    .difference_z          (difference_z),
+    .difference_occupied   (difference_occupied),
+    .narrowed_difference_x (narrowed_x),
+    .narrowed_difference_y (narrowed_y),
+    .narrowed_difference_z (narrowed_z),
+    .softened_sum          (softened_sum),
+    .pair_in               (pair_in),
+    .fraction_r2           (fraction_r2)
   );
 
   // Narrowed differences, held for the force products
   srf_tile_delay #(
-    .WIDTH (63),
-    .DEPTH (STAGE_PRODUCT - STAGE_SQUARE)
-  ) u_magnitude_delay (
+    .WIDTH (60),
+    .DEPTH (STAGE_MAGNITUDE - STAGE_SQUARE)
+  ) u_difference_delay (
     .clk      (clk),
     .scan_en  (scan_en),
-    .enable   (valid[STAGE_PRODUCT-1:STAGE_SQUARE]),
-    .data_in  ({negative_z, negative_y, negative_x, magnitude_z, magnitude_y, magnitude_x}),
-    .data_out ({product_negative_z, product_negative_y, product_negative_x,
-                product_magnitude_z, product_magnitude_y, product_magnitude_x})
+    .enable   (valid[STAGE_MAGNITUDE-1:STAGE_SQUARE]),
+    .data_in  ({narrowed_z, narrowed_y, narrowed_x}),
+    .data_out ({product_difference_z, product_difference_y, product_difference_x})
   );
 
-  // Softened term, stages 5 to 13
+  // Softened term, stages 5 to 19
   srf_tile_soft u_soft (
     .clk             (clk),
     .scan_en         (scan_en),
-    .valid           (valid[12:5]),
+    .valid           (valid[19:5]),
     .softened_sum    (softened_sum),
     .pair_in          (pair_in),
     .half_exponent   (half_exponent),
@@ -305,26 +298,40 @@ module srf_tile
     .softened_in (softened_in)
   );
 
-  // Correction polynomial, stages 5 to 13
+  // Correction argument, held until the polynomial starts
+  // The polynomial needs ten stages against fifteen for the softened term,
+  // and holding its 16-bit argument costs fewer flops than holding its value.
+  srf_tile_delay #(
+    .WIDTH (16),
+    .DEPTH (STAGE_CORRECT - STAGE_NORMALIZE)
+  ) u_argument_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (valid[STAGE_CORRECT-1:STAGE_NORMALIZE]),
+    .data_in  (fraction_r2),
+    .data_out (correction_argument)
+  );
+
+  // Correction polynomial, stages 10 to 19
   srf_tile_correct u_correct (
     .clk         (clk),
     .scan_en     (scan_en),
-    .valid       (valid[12:5]),
+    .valid       (valid[19:10]),
     .coef0       (coef0),
     .coef1       (coef1),
     .coef2       (coef2),
     .coef3       (coef3),
     .coef4       (coef4),
     .coef5       (coef5),
-    .fraction_r2 (fraction_r2),
+    .fraction_r2 (correction_argument),
     .correction  (correction)
   );
 
-  // Kernel value, stages 12 to 16
+  // Kernel value, stages 19 to 22
   srf_tile_kernel u_kernel (
     .clk                (clk),
     .scan_en            (scan_en),
-    .valid              (valid[15:12]),
+    .valid              (valid[22:19]),
     .pexp               (pexp),
     .half_exponent      (half_exponent),
     .softened           (softened),
@@ -336,22 +343,19 @@ module srf_tile
     .kernel_significand (kernel_significand)
   );
 
-  // Force contribution, stages 16 to 19
+  // Force contribution, stages 22 to 25
   srf_tile_force u_force (
     .clk                (clk),
     .scan_en            (scan_en),
-    .valid              (valid[18:16]),
+    .valid              (valid[25:22]),
     .fscale             (fscale),
     .kernel_zero        (kernel_zero),
     .kernel_sign        (kernel_sign),
     .kernel_exponent    (kernel_exponent),
     .kernel_significand (kernel_significand),
-    .magnitude_x        (product_magnitude_x),
-    .magnitude_y        (product_magnitude_y),
-    .magnitude_z        (product_magnitude_z),
-    .negative_x         (product_negative_x),
-    .negative_y         (product_negative_y),
-    .negative_z         (product_negative_z),
+    .difference_x       (product_difference_x),
+    .difference_y       (product_difference_y),
+    .difference_z       (product_difference_z),
     .contribution_x     (contribution_x),
     .contribution_y     (contribution_y),
     .contribution_z     (contribution_z),
@@ -378,7 +382,7 @@ module srf_tile
     end
   end
 
-  // Accumulators, stage 20
+  // Accumulators, stage 26
   srf_tile_accumulate u_accumulate (
     .clk             (clk),
     .reset_n         (reset_n),

@@ -5,28 +5,28 @@
 module srf_tile_accumulate
   import srf_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 reset_n,
-  input  logic                 scan_en,
+  input  logic                     clk,
+  input  logic                     reset_n,
+  input  logic                     scan_en,
 
-  input  logic                 pair_valid,
-  input  logic [SLOT_BITS-1:0] pair_slot,
-  input  logic                 pair_slot_first,
-  input  logic                 pair_first,
-  input  logic                 pair_last,
-  input  logic                 pair_noreact,
-  input  logic [39:0]          contribution_x,
-  input  logic [39:0]          contribution_y,
-  input  logic [39:0]          contribution_z,
-  input  logic                 carry_x,
-  input  logic                 carry_y,
-  input  logic                 carry_z,
+  input  logic                     pair_valid,
+  input  logic [$clog2(SLOTS)-1:0] pair_slot,
+  input  logic                     pair_slot_first,
+  input  logic                     pair_first,
+  input  logic                     pair_last,
+  input  logic                     pair_noreact,
+  input  logic [39:0]              contribution_x,
+  input  logic [39:0]              contribution_y,
+  input  logic [39:0]              contribution_z,
+  input  logic                     carry_x,
+  input  logic                     carry_y,
+  input  logic                     carry_z,
 
   input  logic [$clog2(SLOTS)-1:0] drain_slot,
 
-  output logic                 reaction_ready,
-  output logic [119:0]         reaction,
-  output logic [119:0]         drained
+  output logic                     reaction_ready,
+  output logic [119:0]             reaction,
+  output logic [119:0]             drained
 );
 
   localparam int INDEX_BITS = $clog2(SLOTS);
@@ -93,7 +93,7 @@ module srf_tile_accumulate
   end
 
   always_ff @(posedge clk) begin
-    drain_load_slot <= pair_slot[INDEX_BITS-1:0];
+    drain_load_slot <= pair_slot;
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_drain
@@ -133,7 +133,7 @@ module srf_tile_accumulate
       reaction_ready <= 1'b0;
     end
     else begin
-      reaction_ready <= pair_valid & (pair_slot == SLOT_BITS'(SLOTS - 1)) & ~pair_noreact;
+      reaction_ready <= pair_valid & (pair_slot == INDEX_BITS'(SLOTS - 1)) & ~pair_noreact;
     end
   end
 

@@ -5,7 +5,7 @@
 module srf_tile_force (
   input  logic              clk,
   input  logic              scan_en,
-  input  logic [18:16]      valid,
+  input  logic [25:22]      valid,
 
   input  logic signed [7:0] fscale,
 
@@ -14,12 +14,9 @@ module srf_tile_force (
   input  logic signed [7:0] kernel_exponent,
   input  logic [14:0]       kernel_significand,
 
-  input  logic [19:0]       magnitude_x,
-  input  logic [19:0]       magnitude_y,
-  input  logic [19:0]       magnitude_z,
-  input  logic              negative_x,
-  input  logic              negative_y,
-  input  logic              negative_z,
+  input  logic [19:0]       difference_x,
+  input  logic [19:0]       difference_y,
+  input  logic [19:0]       difference_z,
 
   output logic [39:0]       contribution_x,
   output logic [39:0]       contribution_y,
@@ -29,9 +26,17 @@ module srf_tile_force (
   output logic              carry_z
 );
 
+  logic              magnitude_clock;
   logic              half_clock;
   logic              product_clock;
   logic              value_clock;
+
+  logic [19:0]       magnitude_x;
+  logic [19:0]       magnitude_y;
+  logic [19:0]       magnitude_z;
+  logic              negative_x;
+  logic              negative_y;
+  logic              negative_z;
 
   logic signed [9:0] scale;
   logic [9:0]        scale_negated;
@@ -42,13 +47,13 @@ module srf_tile_force (
   logic [24:0]       low_x;
   logic [24:0]       low_y;
   logic [24:0]       low_z;
-  logic              left_17;
-  logic [5:0]        left_amount_17;
-  logic [5:0]        right_amount_17;
-  logic              zero_17;
-  logic              flip_x_17;
-  logic              flip_y_17;
-  logic              flip_z_17;
+  logic              left_24;
+  logic [5:0]        left_amount_24;
+  logic [5:0]        right_amount_24;
+  logic              zero_24;
+  logic              flip_x_24;
+  logic              flip_y_24;
+  logic              flip_z_24;
 
   logic [34:0]       product_x;
   logic [34:0]       product_y;
@@ -57,9 +62,9 @@ module srf_tile_force (
   logic [5:0]        left_amount;
   logic [5:0]        right_amount;
   logic              zero;
-  logic              flip_x_18;
-  logic              flip_y_18;
-  logic              flip_z_18;
+  logic              flip_x_25;
+  logic              flip_y_25;
+  logic              flip_z_25;
 
   logic [38:0]       aligned_x;
   logic [38:0]       aligned_y;
@@ -68,7 +73,24 @@ module srf_tile_force (
   logic [39:0]       magnitude_value_y;
   logic [39:0]       magnitude_value_z;
 
-  // Half products and scale, stage 16
+  // Magnitudes and signs, stage 22
+  srf_icg u_magnitude_gate (
+    .clk         (clk),
+    .enable      (valid[22]),
+    .test_enable (scan_en),
+    .gclk        (magnitude_clock)
+  );
+
+  always_ff @(posedge magnitude_clock) begin
+    magnitude_x <= difference_x[19] ? -difference_x : difference_x;
+    magnitude_y <= difference_y[19] ? -difference_y : difference_y;
+    magnitude_z <= difference_z[19] ? -difference_z : difference_z;
+    negative_x <= difference_x[19];
+    negative_y <= difference_y[19];
+    negative_z <= difference_z[19];
+  end
+
+  // Half products and scale, stage 23
   // The significand feeds three products, so each is taken in two halves of
   // the narrowed difference and the halves are added in the next stage.
   assign scale = 10'(kernel_exponent) + 10'(fscale) - 10'sd38;
@@ -76,7 +98,7 @@ module srf_tile_force (
 
   srf_icg u_half_gate (
     .clk         (clk),
-    .enable      (valid[16]),
+    .enable      (valid[23]),
     .test_enable (scan_en),
     .gclk        (half_clock)
   );
@@ -88,19 +110,19 @@ module srf_tile_force (
     low_x <= 25'(kernel_significand) * 25'(magnitude_x[9:0]);
     low_y <= 25'(kernel_significand) * 25'(magnitude_y[9:0]);
     low_z <= 25'(kernel_significand) * 25'(magnitude_z[9:0]);
-    left_17 <= ~scale[9];
-    left_amount_17 <= (scale > 10'sd39) ? 6'd39 : scale[5:0];
-    right_amount_17 <= (scale_negated > 10'd36) ? 6'd36 : scale_negated[5:0];
-    zero_17 <= kernel_zero;
-    flip_x_17 <= ~kernel_zero & (kernel_sign ^ negative_x);
-    flip_y_17 <= ~kernel_zero & (kernel_sign ^ negative_y);
-    flip_z_17 <= ~kernel_zero & (kernel_sign ^ negative_z);
+    left_24 <= ~scale[9];
+    left_amount_24 <= (scale > 10'sd39) ? 6'd39 : scale[5:0];
+    right_amount_24 <= (scale_negated > 10'd36) ? 6'd36 : scale_negated[5:0];
+    zero_24 <= kernel_zero;
+    flip_x_24 <= ~kernel_zero & (kernel_sign ^ negative_x);
+    flip_y_24 <= ~kernel_zero & (kernel_sign ^ negative_y);
+    flip_z_24 <= ~kernel_zero & (kernel_sign ^ negative_z);
   end
 
-  // Products, stage 17
+  // Products, stage 24
   srf_icg u_product_gate (
     .clk         (clk),
-    .enable      (valid[17]),
+    .enable      (valid[24]),
     .test_enable (scan_en),
     .gclk        (product_clock)
   );
@@ -109,16 +131,16 @@ module srf_tile_force (
     product_x <= {high_x, 10'd0} + 35'(low_x);
     product_y <= {high_y, 10'd0} + 35'(low_y);
     product_z <= {high_z, 10'd0} + 35'(low_z);
-    left <= left_17;
-    left_amount <= left_amount_17;
-    right_amount <= right_amount_17;
-    zero <= zero_17;
-    flip_x_18 <= flip_x_17;
-    flip_y_18 <= flip_y_17;
-    flip_z_18 <= flip_z_17;
+    left <= left_24;
+    left_amount <= left_amount_24;
+    right_amount <= right_amount_24;
+    zero <= zero_24;
+    flip_x_25 <= flip_x_24;
+    flip_y_25 <= flip_y_24;
+    flip_z_25 <= flip_z_24;
   end
 
-  // Alignment and sign, stage 18
+  // Alignment and sign, stage 25
   // A negative contribution leaves as the complement of its magnitude with a
   // carry, which the accumulators add, so no increment follows the shift.
   srf_tile_align u_align_x (
@@ -147,7 +169,7 @@ module srf_tile_force (
 
   srf_icg u_value_gate (
     .clk         (clk),
-    .enable      (valid[18]),
+    .enable      (valid[25]),
     .test_enable (scan_en),
     .gclk        (value_clock)
   );
@@ -157,12 +179,12 @@ module srf_tile_force (
   assign magnitude_value_z = zero ? 40'd0 : {1'b0, aligned_z};
 
   always_ff @(posedge value_clock) begin
-    contribution_x <= magnitude_value_x ^ {40{flip_x_18}};
-    contribution_y <= magnitude_value_y ^ {40{flip_y_18}};
-    contribution_z <= magnitude_value_z ^ {40{flip_z_18}};
-    carry_x <= flip_x_18;
-    carry_y <= flip_y_18;
-    carry_z <= flip_z_18;
+    contribution_x <= magnitude_value_x ^ {40{flip_x_25}};
+    contribution_y <= magnitude_value_y ^ {40{flip_y_25}};
+    contribution_z <= magnitude_value_z ^ {40{flip_z_25}};
+    carry_x <= flip_x_25;
+    carry_y <= flip_y_25;
+    carry_z <= flip_z_25;
   end
 
 endmodule

@@ -17,12 +17,9 @@ module srf_tile_geometry (
   input  logic [31:0] difference_z,
   input  logic        difference_occupied,
 
-  output logic [19:0] magnitude_x,
-  output logic [19:0] magnitude_y,
-  output logic [19:0] magnitude_z,
-  output logic        negative_x,
-  output logic        negative_y,
-  output logic        negative_z,
+  output logic [19:0] narrowed_difference_x,
+  output logic [19:0] narrowed_difference_y,
+  output logic [19:0] narrowed_difference_z,
 
   output logic [40:0] softened_sum,
   output logic        pair_in,
@@ -94,7 +91,11 @@ module srf_tile_geometry (
     pair_ok <= difference_occupied & ~(overflow_x | overflow_y | overflow_z);
   end
 
-  // Squares and magnitudes, stage 3
+  assign narrowed_difference_x = pair_x;
+  assign narrowed_difference_y = pair_y;
+  assign narrowed_difference_z = pair_z;
+
+  // Squares, stage 3
   srf_icg u_square_gate (
     .clk         (clk),
     .enable      (valid[3]),
@@ -108,12 +109,6 @@ module srf_tile_geometry (
     square_z <= 39'(pair_z * pair_z);
     square_ok <= pair_ok;
     square_zero <= (pair_x == 20'sd0) & (pair_y == 20'sd0) & (pair_z == 20'sd0);
-    magnitude_x <= pair_x[19] ? -pair_x : pair_x;
-    magnitude_y <= pair_y[19] ? -pair_y : pair_y;
-    magnitude_z <= pair_z[19] ? -pair_z : pair_z;
-    negative_x <= pair_x[19];
-    negative_y <= pair_y[19];
-    negative_z <= pair_z[19];
   end
 
   // Softened sum and correction argument, stage 4

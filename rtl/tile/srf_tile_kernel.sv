@@ -5,7 +5,7 @@
 module srf_tile_kernel (
   input  logic               clk,
   input  logic               scan_en,
-  input  logic [15:12]       valid,
+  input  logic [22:19]       valid,
 
   input  logic [5:0]         pexp,
 
@@ -33,14 +33,14 @@ module srf_tile_kernel (
 
   logic [4:0]         shift_soft;
   logic [4:0]         shift_correction;
-  logic [5:0]         reference_13;
+  logic [5:0]         reference_20;
 
   logic signed [33:0] aligned_soft;
   logic signed [33:0] aligned_correction;
 
   logic signed [33:0] difference;
-  logic [5:0]         reference_14;
-  logic               in_14;
+  logic [5:0]         reference_21;
+  logic               in_21;
 
   logic               negative;
   logic [33:0]        magnitude_in;
@@ -48,8 +48,8 @@ module srf_tile_kernel (
 
   logic [33:0]        magnitude;
   logic [5:0]         leading_zeros;
-  logic               sign_15;
-  logic               zero_15;
+  logic               sign_22;
+  logic               zero_22;
   logic [7:0]         exponent_base;
 
   logic [33:0]        normalized;
@@ -61,7 +61,7 @@ module srf_tile_kernel (
   logic [7:0]         exponent_low;
   logic [7:0]         exponent_high;
 
-  // Exponent alignment, stage 12
+  // Exponent alignment, stage 19
   // A shift of 31 or more leaves only the sign of either value, so a larger
   // gap is clamped to 31.
   assign exponent_soft = {1'b0, half_exponent, 1'b0} + {2'b0, half_exponent};
@@ -72,7 +72,7 @@ module srf_tile_kernel (
 
   srf_icg u_align_gate (
     .clk         (clk),
-    .enable      (valid[12]),
+    .enable      (valid[19]),
     .test_enable (scan_en),
     .gclk        (align_clock)
   );
@@ -80,27 +80,27 @@ module srf_tile_kernel (
   always_ff @(posedge align_clock) begin
     shift_soft <= soft_smaller ? 5'd0 : gap_clamped;
     shift_correction <= soft_smaller ? gap_clamped : 5'd0;
-    reference_13 <= soft_smaller ? exponent_soft[5:0] : pexp;
+    reference_20 <= soft_smaller ? exponent_soft[5:0] : pexp;
   end
 
-  // Difference, stage 13
+  // Difference, stage 20
   assign aligned_soft = 34'(softened) >>> shift_soft;
   assign aligned_correction = 34'(correction) >>> shift_correction;
 
   srf_icg u_difference_gate (
     .clk         (clk),
-    .enable      (valid[13]),
+    .enable      (valid[20]),
     .test_enable (scan_en),
     .gclk        (difference_clock)
   );
 
   always_ff @(posedge difference_clock) begin
     difference <= aligned_soft - aligned_correction;
-    reference_14 <= reference_13;
-    in_14 <= softened_in;
+    reference_21 <= reference_20;
+    in_21 <= softened_in;
   end
 
-  // Sign, magnitude and leading one, stage 14
+  // Sign, magnitude and leading one, stage 21
   assign negative = difference[33];
   assign magnitude_in = negative ? 34'(-difference) : 34'(difference);
 
@@ -115,7 +115,7 @@ module srf_tile_kernel (
 
   srf_icg u_magnitude_gate (
     .clk         (clk),
-    .enable      (valid[14]),
+    .enable      (valid[21]),
     .test_enable (scan_en),
     .gclk        (magnitude_clock)
   );
@@ -123,12 +123,12 @@ module srf_tile_kernel (
   always_ff @(posedge magnitude_clock) begin
     magnitude <= magnitude_in;
     leading_zeros <= leading_zeros_in;
-    sign_15 <= negative;
-    zero_15 <= ~in_14 | (difference == 34'd0);
-    exponent_base <= 8'd33 - 8'(reference_14);
+    sign_22 <= negative;
+    zero_22 <= ~in_21 | (difference == 34'd0);
+    exponent_base <= 8'd33 - 8'(reference_21);
   end
 
-  // Round to 15 significant bits, stage 15
+  // Round to 15 significant bits, stage 22
   assign normalized = magnitude << leading_zeros;
   assign round = normalized[18];
   assign sticky = |normalized[17:0];
@@ -142,14 +142,14 @@ module srf_tile_kernel (
 
   srf_icg u_round_gate (
     .clk         (clk),
-    .enable      (valid[15]),
+    .enable      (valid[22]),
     .test_enable (scan_en),
     .gclk        (round_clock)
   );
 
   always_ff @(posedge round_clock) begin
-    kernel_zero <= zero_15;
-    kernel_sign <= sign_15;
+    kernel_zero <= zero_22;
+    kernel_sign <= sign_22;
     kernel_exponent <= carry ? exponent_high : exponent_low;
     kernel_significand <= carry ? 15'h4000 : rounded[14:0];
   end

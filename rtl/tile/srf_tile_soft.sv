@@ -7,7 +7,7 @@ module srf_tile_soft
 (
   input  logic               clk,
   input  logic               scan_en,
-  input  logic [12:5]        valid,
+  input  logic [19:5]        valid,
 
   input  logic [40:0]        softened_sum,
   input  logic               pair_in,
@@ -17,9 +17,11 @@ module srf_tile_soft
   output logic               softened_in
 );
 
+  // Each Horner step takes two stages, so step n runs in stages
+  // FIRST + 2n and FIRST + 2n + 1, and the term leaves at stage LAST.
   localparam int DEGREE = 7;
   localparam int FIRST  = 6;
-  localparam int LAST   = FIRST + DEGREE;
+  localparam int LAST   = FIRST + 2 * DEGREE;
 
   logic [5:0]         leading_zeros;
   logic [40:0]        normalized;
@@ -31,12 +33,13 @@ module srf_tile_soft
   logic [4:0]         normalized_half;
   logic               normalized_in;
 
-  // Stage registers, indexed by stage number
-  logic [19:0]        fraction [FIRST:LAST-1];
-  logic               parity [FIRST:LAST-1];
-  logic [4:0]         half [FIRST:LAST-1];
-  logic               in_stage [FIRST:LAST];
-  logic signed [27:0] term [FIRST+1:LAST];
+  // Step inputs, indexed by step
+  logic [19:0]        fraction [DEGREE];
+  logic               parity [DEGREE];
+  logic [4:0]         half [DEGREE];
+  logic [4:0]         half_product [DEGREE];
+  logic               in_step [DEGREE+1];
+  logic signed [27:0] term [1:DEGREE];
 
   // Leading one of s, stage 5
   always_comb begin
@@ -66,74 +69,118 @@ module srf_tile_soft
     normalized_in <= pair_in;
   end
 
-  assign fraction[FIRST] = normalized_fraction;
-  assign parity[FIRST] = normalized_parity;
-  assign half[FIRST] = normalized_half;
-  assign in_stage[FIRST] = normalized_in;
+  assign fraction[0] = normalized_fraction;
+  assign parity[0] = normalized_parity;
+  assign half[0] = normalized_half;
+  assign in_step[0] = normalized_in;
 
-  // Horner steps, stages 6 to 12
-  for (genvar stage = FIRST; stage < LAST; stage++) begin : gen_horner
-    localparam int ORDER = LAST - 1 - stage;
+  // Horner steps, stages 6 to 19
+  for (genvar step = 0; step < DEGREE; step++) begin : gen_horner
+    localparam int ORDER         = DEGREE - 1 - step;
+    localparam int STAGE_PRODUCT = FIRST + 2 * step;
+    localparam int STAGE_SUM     = STAGE_PRODUCT + 1;
 
-    logic               stage_clock;
+    logic               product_clock;
+    logic               sum_clock;
     logic signed [27:0] previous;
-    logic signed [27:0] coefficient;
-    logic signed [20:0] argument;
-    logic signed [48:0] product;
-    logic signed [48:0] offset;
-    logic signed [48:0] sum;
-    logic signed [27:0] term_register;
+    logic signed [10:0] argument_high;
+    logic signed [10:0] argument_low;
+    logic signed [37:0] product_high;
+    logic signed [37:0] product_low;
+    logic signed [27:0] low_shifted;
+    logic [10:0]        low_bits;
+    logic signed [27:0] high_register;
+    logic signed [17:0] low_register;
+    logic               carry_register;
+    logic               parity_register;
+    logic [4:0]         half_register;
     logic               in_register;
+    logic signed [27:0] coefficient;
+    logic signed [27:0] sum;
+    logic signed [27:0] term_register;
+    logic               in_sum_register;
 
-    if (stage == FIRST) begin : gen_leading
-      assign previous = SOFT_COEF[parity[stage]][DEGREE];
+    if (step == 0) begin : gen_leading
+      assign previous = SOFT_COEF[parity[step]][DEGREE];
     end
     else begin : gen_term
-      assign previous = term[stage];
+      assign previous = term[step];
     end
 
-    // The coefficient goes in above the cut, so the sum
-    // equals c + floor(a * t / 2^20) and the add joins the product tree.
-    assign coefficient = SOFT_COEF[parity[stage]][ORDER];
-    assign argument = {1'b0, fraction[stage]};
-    assign product = previous * argument;
-    assign offset = 49'(coefficient) <<< 20;
-    assign sum = product + offset;
+    // Partial products
+    assign argument_high = {1'b0, fraction[step][19:10]};
+    assign argument_low = {1'b0, fraction[step][9:0]};
+    assign product_high = previous * argument_high;
+    assign product_low = previous * argument_low;
 
-    srf_icg u_gate (
+    // Low ten bits of a * t / 2^10
+    // Only their carry reaches bit 20 of the whole product, so the stage
+    // keeps that carry and the upper parts of the two products.
+    assign low_shifted = 28'(product_low >>> 10);
+    assign low_bits = {1'b0, product_high[9:0]} + {1'b0, low_shifted[9:0]};
+
+    srf_icg u_product_gate (
       .clk         (clk),
-      .enable      (valid[stage]),
+      .enable      (valid[STAGE_PRODUCT]),
       .test_enable (scan_en),
-      .gclk        (stage_clock)
+      .gclk        (product_clock)
     );
 
-    always_ff @(posedge stage_clock) begin
-      term_register <= 28'(sum >>> 20);
-      in_register <= in_stage[stage];
+    always_ff @(posedge product_clock) begin
+      high_register <= 28'(product_high >>> 10);
+      low_register <= 18'(low_shifted >>> 10);
+      carry_register <= low_bits[10];
+      parity_register <= parity[step];
+      half_register <= half[step];
+      in_register <= in_step[step];
     end
 
-    assign term[stage+1] = term_register;
-    assign in_stage[stage+1] = in_register;
+    // Sum with the coefficient, c + floor(a * t / 2^20) modulo 2^28
+    assign coefficient = SOFT_COEF[parity_register][ORDER];
+    assign sum = high_register + 28'(low_register) + 28'(carry_register) + coefficient;
 
-    if (stage + 1 < LAST) begin : gen_carry
-      logic [19:0] fraction_register;
-      logic        parity_register;
-      logic [4:0]  half_register;
+    srf_icg u_sum_gate (
+      .clk         (clk),
+      .enable      (valid[STAGE_SUM]),
+      .test_enable (scan_en),
+      .gclk        (sum_clock)
+    );
 
-      always_ff @(posedge stage_clock) begin
-        fraction_register <= fraction[stage];
-        parity_register <= parity[stage];
-        half_register <= half[stage];
+    always_ff @(posedge sum_clock) begin
+      term_register <= sum;
+      in_sum_register <= in_register;
+    end
+
+    assign term[step+1] = term_register;
+    assign in_step[step+1] = in_sum_register;
+    assign half_product[step] = half_register;
+
+    // Fraction, parity and half exponent for the next step
+    if (step + 1 < DEGREE) begin : gen_carry
+      logic [19:0] fraction_product_register;
+      logic [19:0] fraction_sum_register;
+      logic        parity_sum_register;
+      logic [4:0]  half_sum_register;
+
+      always_ff @(posedge product_clock) begin
+        fraction_product_register <= fraction[step];
       end
 
-      assign fraction[stage+1] = fraction_register;
-      assign parity[stage+1] = parity_register;
-      assign half[stage+1] = half_register;
+      always_ff @(posedge sum_clock) begin
+        fraction_sum_register <= fraction_product_register;
+        parity_sum_register <= parity_register;
+        half_sum_register <= half_register;
+      end
+
+      assign fraction[step+1] = fraction_sum_register;
+      assign parity[step+1] = parity_sum_register;
+      assign half[step+1] = half_sum_register;
     end
   end
 
-  assign half_exponent = half[LAST-1];
-  assign softened = term[LAST];
-  assign softened_in = in_stage[LAST];
+  // The kernel aligns the exponents beside the last sum stage.
+  assign half_exponent = half_product[DEGREE-1];
+  assign softened = term[DEGREE];
+  assign softened_in = in_step[DEGREE];
 
 endmodule
