@@ -1,0 +1,97 @@
+# ============================================================================
+# checks.mk    The project's own sign-off checks and their faults
+# ============================================================================
+
+CHECK_DIR  ?= $(dir $(BUILD_DIR))t9
+TILE_DIR   := $(dir $(BUILD_DIR))srf_tile
+TOP_DIR    := $(dir $(BUILD_DIR))srf_top
+SIGNOFF_DIR := $(dir $(BUILD_DIR))signoff
+
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SEQ_MODEL   := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SRAM_MODEL  := tb/models/fakeram_256x128.sv
+
+# Latest netlist of a level that has its scan chains, routed before placed
+latest_netlist = $(lastword $(wildcard $(1)/5_1_gplace.v $(1)/5_place.v $(1)/6_final.v))
+
+.PHONY: checks faults
+.PHONY: check-scan check-scan-tile check-scan-top check-reset check-vt check-vt-tile check-vt-top
+.PHONY: check-ir check-latency check-flat-timing
+.PHONY: fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+SCAN_SHIFT = python3 scripts/scan_shift.py --simulator "$(SIMULATE)" --cells $(CELL_MODELS)
+
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile:
+	$(SCAN_SHIFT) --top srf_tile --netlist "$(call latest_netlist,$(TILE_DIR))" \
+	    --work $(CHECK_DIR)/scan/srf_tile
+
+check-scan-top:
+	$(SCAN_SHIFT) --top srf_top --netlist "$(call latest_netlist,$(TOP_DIR))" \
+	    --block srf_tile="$(call latest_netlist,$(TILE_DIR))" --models $(SRAM_MODEL) \
+	    --clocks clk aclk --work $(CHECK_DIR)/scan/srf_top
+
+# ----------------------------------------------------------------------------
+# Control outputs known after reset
+# ----------------------------------------------------------------------------
+
+# Minimum reset length: 16 cycles of clk and 8 of aclk
+RESET_KNOWN = python3 scripts/reset_known.py --simulator "$(SIMULATE)" \
+    --clocks clk=0.943 aclk=1.886 --resets rst_n aresetn --cycles 16 8
+
+check-reset:
+	$(RESET_KNOWN) --top srf_top --design designs/srf_top.json --models $(SRAM_MODEL) $(SEQ_MODEL) \
+	    --work $(CHECK_DIR)/reset/srf_top
+
+# ----------------------------------------------------------------------------
+# Fault demonstrations
+# ----------------------------------------------------------------------------
+
+# $(1) name, $(2) command that must fail with a FAIL line
+define expect_fail
+	@mkdir -p $(CHECK_DIR)/faults
+	@if $(2) > $(CHECK_DIR)/faults/$(1).log 2>&1; then status=0; else status=$$?; fi; \
+	cat $(CHECK_DIR)/faults/$(1).log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL' $(CHECK_DIR)/faults/$(1).log; then \
+	    echo "fault $(1): the check fails, as it must"; \
+	else \
+	    echo "fault $(1): the check did not fail on its bad input"; \
+	    exit 1; \
+	fi
+endef
+
+fault-scan:
+	$(call expect_fail,scan,$(SCAN_SHIFT) --top scan_enable_tied --netlist tests/faults/scan_enable_tied.v \
+	    --work $(CHECK_DIR)/faults/scan)
+
+fault-reset:
+	$(call expect_fail,reset,$(RESET_KNOWN) --top reset_irq_unset --files tests/faults/reset_irq_unset.sv \
+	    --work $(CHECK_DIR)/faults/reset)
+
+# ----------------------------------------------------------------------------
+# All
+# ----------------------------------------------------------------------------
+
+CHECKS := check-scan check-reset
+FAULTS := fault-scan fault-reset
+
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+faults:
+	@passed=0; failed=0; \
+	for fault in $(FAULTS); do \
+	    if $(MAKE) --no-print-directory $$fault; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "faults: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
