@@ -157,10 +157,12 @@ equiv: gplace
 	$(call stage,equiv,$(BUILD_DIR)/5_1_gplace.v $(SOURCES) tools/equiv.sh,$(EQUIVALENCE_CHECK) $(LEVEL) $(BUILD_DIR)/5_1_gplace.v $(BUILD_DIR)/equiv "$($(LEVEL)_CLOCKS)" "$(SOURCES)" "$(SLOW_LIBS)" $(BUILD_DIR)/synth_stages scan_en "$($(LEVEL)_SCAN_OUT)" "$($(LEVEL)_RESETS)")
 
 # The placed design and the flow's settings against the floorplan and scan
-# targets
-check-floorplan: gplace
+# targets; CI takes the global placement, CHECKED=5_place the legal one
+CHECKED ?= 5_1_gplace
+
+check-floorplan: $(if $(filter 5_place,$(CHECKED)),place,gplace)
 	python3 scripts/check_floorplan.py --settings flow/$(LEVEL)/settings.tcl \
-	    --limits signoff/$(LEVEL).limits.toml --def $(BUILD_DIR)/5_1_gplace.def \
+	    --limits signoff/$(LEVEL).limits.toml --def $(BUILD_DIR)/$(CHECKED).def \
 	    --netlist $(BUILD_DIR)/1_synth.v --lef $(LEFS)
 
 # Constraints and taps of the placed tile, and of the top's synthesized
