@@ -49,6 +49,24 @@ check-reset:
 	    --work $(CHECK_DIR)/reset/srf_top
 
 # ----------------------------------------------------------------------------
+# Vt mix and leakage of each level
+# ----------------------------------------------------------------------------
+
+# By cells: SLVT at most 25%, RVT at least 35%. Leakage at the typical and
+# slow corners.
+VT_MIX = python3 scripts/vt_mix.py --slvt-max 25 --rvt-min 35 \
+    --corner TT $(call corner_libs,TT) $(LIB_DIR)/fakeram_256x128.lib \
+    --corner SS $(call corner_libs,SS) $(LIB_DIR)/fakeram_256x128.lib
+
+check-vt: check-vt-tile check-vt-top
+
+check-vt-tile:
+	$(VT_MIX) --top srf_tile --layout "$(call latest_netlist,$(TILE_DIR))"
+
+check-vt-top:
+	$(VT_MIX) --top srf_top --layout "$(call latest_netlist,$(TOP_DIR))"
+
+# ----------------------------------------------------------------------------
 # Fault demonstrations
 # ----------------------------------------------------------------------------
 
@@ -73,12 +91,15 @@ fault-reset:
 	$(call expect_fail,reset,$(RESET_KNOWN) --top reset_irq_unset --files tests/faults/reset_irq_unset.sv \
 	    --work $(CHECK_DIR)/faults/reset)
 
+fault-vt:
+	$(call expect_fail,vt,$(VT_MIX) --top vt_mix_slvt --layout tests/faults/vt_mix_slvt.v)
+
 # ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
-CHECKS := check-scan check-reset
-FAULTS := fault-scan fault-reset
+CHECKS := check-scan check-reset check-vt
+FAULTS := fault-scan fault-reset fault-vt
 
 checks:
 	@passed=0; failed=0; \
