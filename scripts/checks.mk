@@ -67,6 +67,17 @@ check-vt-top:
 	$(VT_MIX) --top srf_top --layout "$(call latest_netlist,$(TOP_DIR))"
 
 # ----------------------------------------------------------------------------
+# Static IR drop of both levels by rail
+# ----------------------------------------------------------------------------
+
+# Each level within its own share, and tile plus top within 3% on each rail
+IR_SUM = python3 scripts/ir_sum.py --total 3.0 \
+    --tile-limits signoff/srf_tile.limits.toml --top-limits signoff/srf_top.limits.toml
+
+check-ir:
+	$(IR_SUM) --tile-report $(SIGNOFF_DIR)/srf_tile/report.json --top-report $(SIGNOFF_DIR)/srf_top/report.json
+
+# ----------------------------------------------------------------------------
 # Fault demonstrations
 # ----------------------------------------------------------------------------
 
@@ -94,12 +105,15 @@ fault-reset:
 fault-vt:
 	$(call expect_fail,vt,$(VT_MIX) --top vt_mix_slvt --layout tests/faults/vt_mix_slvt.v)
 
+fault-ir:
+	$(call expect_fail,ir,$(IR_SUM) --tile-report tests/faults/ir_tile.json --top-report tests/faults/ir_top.json)
+
 # ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
-CHECKS := check-scan check-reset check-vt
-FAULTS := fault-scan fault-reset fault-vt
+CHECKS := check-scan check-reset check-vt check-ir
+FAULTS := fault-scan fault-reset fault-vt fault-ir
 
 checks:
 	@passed=0; failed=0; \
