@@ -78,6 +78,19 @@ check-ir:
 	$(IR_SUM) --tile-report $(SIGNOFF_DIR)/srf_tile/report.json --top-report $(SIGNOFF_DIR)/srf_top/report.json
 
 # ----------------------------------------------------------------------------
+# Equal pair latency of the tiles
+# ----------------------------------------------------------------------------
+
+# One hardened master for every tile of the top, and one j beat and the
+# drains through the tile netlist, each result TILE_LATENCY cycles later
+TILE_LATENCY = python3 scripts/tile_latency.py --simulator "$(SIMULATE)" --cells $(CELL_MODELS) \
+    --package rtl/srf_pkg.sv --bench scripts/tile_latency_tb.sv --limit 32 \
+    --tile-netlist "$(call latest_netlist,$(TILE_DIR))"
+
+check-latency:
+	$(TILE_LATENCY) --top-netlist "$(call latest_netlist,$(TOP_DIR))" --work $(CHECK_DIR)/latency
+
+# ----------------------------------------------------------------------------
 # Fault demonstrations
 # ----------------------------------------------------------------------------
 
@@ -108,12 +121,16 @@ fault-vt:
 fault-ir:
 	$(call expect_fail,ir,$(IR_SUM) --tile-report tests/faults/ir_tile.json --top-report tests/faults/ir_top.json)
 
+fault-latency:
+	$(call expect_fail,latency,$(TILE_LATENCY) --top-netlist tests/faults/latency_mixed_tiles.v \
+	    --work $(CHECK_DIR)/faults/latency)
+
 # ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
-CHECKS := check-scan check-reset check-vt check-ir
-FAULTS := fault-scan fault-reset fault-vt fault-ir
+CHECKS := check-scan check-reset check-vt check-ir check-latency
+FAULTS := fault-scan fault-reset fault-vt fault-ir fault-latency
 
 checks:
 	@passed=0; failed=0; \

@@ -2,6 +2,7 @@
 # netlist.py    Structural Verilog reader for the checks
 # ============================================================================
 
+import os
 import re
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
@@ -228,3 +229,26 @@ def pin_net(inst, pin, bit=0):
     if not bits:
         return None
     return bits[len(bits) - 1 - bit]
+
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+FLAVOURS = re.compile(r"_ASAP7_75t_(L|SL|R)\b")
+
+
+def one_flavour(source, target):
+    """Netlist copy with every flavour's cells named as the kit's RVT models."""
+    with open(source) as stream:
+        text = stream.read()
+    with open(target, "w") as stream:
+        stream.write(FLAVOURS.sub("_ASAP7_75t_R", text))
+
+
+def cell_models(folder):
+    """The kit's RVT cell models, and its empty models of physical cells."""
+    names = sorted(name for name in os.listdir(folder) if name.endswith(".v") and "_RVT_" in name)
+    if not names:
+        raise NetlistError(f"no cell models in {folder}")
+    return [os.path.join(folder, name) for name in names + ["empty.v"]]

@@ -15,7 +15,6 @@ import netlist
 
 BUFFERS = re.compile(r"(BUF|HB\d)\w*_ASAP7_75t_\w+$")
 INVERTERS = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_\w+$")
-FLAVOURS = re.compile(r"_ASAP7_75t_(L|SL|R)\b")
 
 
 class ChainError(Exception):
@@ -191,14 +190,6 @@ def testbench(module, chains, clocks, high, extra):
 # Run
 # ----------------------------------------------------------------------------
 
-def one_flavour(source, target):
-    """Netlist copy with every flavour's cells named as the kit's RVT models."""
-    with open(source) as stream:
-        text = stream.read()
-    with open(target, "w") as stream:
-        stream.write(FLAVOURS.sub("_ASAP7_75t_R", text))
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -227,7 +218,7 @@ def main():
                 raise ChainError(f"block {name} has {len(block_chains)} chains, not one")
             blocks[name] = (block_chains[0]["length"], block_chains[0]["polarity"])
             block_files.append(os.path.join(args.work, f"{name}.v"))
-            one_flavour(path, block_files[-1])
+            netlist.one_flavour(path, block_files[-1])
             print(f"block {name}: one chain of {blocks[name][0]} flops, polarity {blocks[name][1]}")
 
         module = netlist.read(args.netlist)[args.top]
@@ -236,12 +227,11 @@ def main():
             print(f"chain {index}: {chain['length']} flops in {chain['members']} elements, polarity {chain['polarity']}")
 
         design = os.path.join(args.work, f"{args.top}.v")
-        one_flavour(args.netlist, design)
+        netlist.one_flavour(args.netlist, design)
         bench = os.path.join(args.work, "scan_shift_tb.sv")
         with open(bench, "w") as stream:
             stream.write(testbench(module, chains, args.clocks, args.high, args.extra))
-        cells = sorted(os.path.join(args.cells, name) for name in os.listdir(args.cells)
-                       if name.endswith(".v") and "_RVT_" in name or name == "empty.v")
+        cells = netlist.cell_models(args.cells)
 
         command = shlex.split(args.simulator) + [bench, design] + block_files + args.models + cells
         with open(os.path.join(args.work, "command"), "w") as stream:
