@@ -15,6 +15,9 @@ module srf_tile_delay #(
 
   logic [WIDTH-1:0] stage [DEPTH];
 
+  // Every stage stores the complement of its input. The kit's flip-flops have
+  // only an inverting output, so a line of plain copies would need an
+  // inverter between every two stages.
   for (genvar index = 0; index < DEPTH; index++) begin : gen_stage
     logic             stage_clock;
     logic [WIDTH-1:0] stage_input;
@@ -35,12 +38,17 @@ module srf_tile_delay #(
     );
 
     always_ff @(posedge stage_clock) begin
-      stage_register <= stage_input;
+      stage_register <= ~stage_input;
     end
 
     assign stage[index] = stage_register;
   end
 
-  assign data_out = stage[DEPTH-1];
+  if (DEPTH % 2 == 1) begin : gen_odd
+    assign data_out = ~stage[DEPTH-1];
+  end
+  else begin : gen_even
+    assign data_out = stage[DEPTH-1];
+  end
 
 endmodule

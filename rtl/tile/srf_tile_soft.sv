@@ -18,10 +18,9 @@ module srf_tile_soft
 );
 
   // Each Horner step takes two stages, so step n runs in stages
-  // FIRST + 2n and FIRST + 2n + 1, and the term leaves at stage LAST.
+  // FIRST + 2n and FIRST + 2n + 1.
   localparam int DEGREE = 7;
   localparam int FIRST  = 6;
-  localparam int LAST   = FIRST + 2 * DEGREE;
 
   logic [5:0]         leading_zeros;
   logic [40:0]        normalized;
