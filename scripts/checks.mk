@@ -91,6 +91,36 @@ check-latency:
 	$(TILE_LATENCY) --top-netlist "$(call latest_netlist,$(TOP_DIR))" --work $(CHECK_DIR)/latency
 
 # ----------------------------------------------------------------------------
+# Flat timing of the top with the tiles' netlists and parasitics
+# ----------------------------------------------------------------------------
+
+# Both levels' whole sign-off runs, in each mode at SS and FF, one session
+# each
+FLAT_MODES   := func shift
+FLAT_CORNERS := SS FF
+FLAT_THREADS := 4
+
+# $(1) mode, $(2) corner, $(3) top run folder, $(4) tile run folder
+flat_timing = FLAT_TOP_DIR=$(3) FLAT_TILE_DIR=$(4) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+    FLAT_SDC=constraints/srf_top.$(1).sdc FLAT_REPORTS=$(CHECK_DIR)/flat/$(1)_$(2) \
+    FLAT_LIBS="$(call corner_libs,$(2)) $(LIB_DIR)/fakeram_256x128.lib" THREADS=$(FLAT_THREADS) \
+    $(LAYOUT) scripts/flat_timing.tcl
+
+# $(1) mode, $(2) corner; a session counts as passed only by its PASS line
+define flat_step
+log=$(CHECK_DIR)/flat/$(1)_$(2).log; \
+$(call flat_timing,$(1),$(2),$(SIGNOFF_DIR)/srf_top,$(SIGNOFF_DIR)/srf_tile) > $$log 2>&1; \
+grep -E '^(PASS|FAIL) flat timing' $$log || echo "FAIL flat timing $(1) $(2): no result line, see $$log"; \
+grep -q '^PASS flat timing' $$log || failed=$$((failed + 1));
+endef
+
+check-flat-timing:
+	@mkdir -p $(CHECK_DIR)/flat; \
+	failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_step,$(mode),$(corner)))) \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
 # Fault demonstrations
 # ----------------------------------------------------------------------------
 
@@ -125,25 +155,18 @@ fault-latency:
 	$(call expect_fail,latency,$(TILE_LATENCY) --top-netlist tests/faults/latency_mixed_tiles.v \
 	    --work $(CHECK_DIR)/faults/latency)
 
+# Run folders without the final netlists and parasitics
+fault-flat-timing:
+	$(call expect_fail,flat-timing,$(call flat_timing,func,SS,tests/faults,tests/faults))
+
 # ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
-CHECKS := check-scan check-reset check-vt check-ir check-latency
-FAULTS := fault-scan fault-reset fault-vt fault-ir fault-latency
+CHECKS := check-scan check-reset check-vt check-ir check-latency check-flat-timing
+FAULTS := fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing
 
-checks:
-	@passed=0; failed=0; \
-	for check in $(CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "checks: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+# With -k, every check or fault runs, whatever fails before it.
+checks: $(CHECKS)
 
-faults:
-	@passed=0; failed=0; \
-	for fault in $(FAULTS); do \
-	    if $(MAKE) --no-print-directory $$fault; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "faults: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+faults: $(FAULTS)
