@@ -2,16 +2,17 @@
 # checks.mk    The project's own sign-off checks and their faults
 # ============================================================================
 
-CHECK_DIR  ?= $(dir $(BUILD_DIR))t9
-TILE_DIR   := $(dir $(BUILD_DIR))srf_tile
-TOP_DIR    := $(dir $(BUILD_DIR))srf_top
+CHECK_DIR   ?= $(dir $(BUILD_DIR))t9
+TILE_DIR    := $(dir $(BUILD_DIR))srf_tile
+TOP_DIR     := $(dir $(BUILD_DIR))srf_top
 SIGNOFF_DIR := $(dir $(BUILD_DIR))signoff
 
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SEQ_MODEL   := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SRAM_MODEL  := tb/models/fakeram_256x128.sv
 
-# Latest netlist of a level that has its scan chains, routed before placed
+# Last netlist of a level with its chains stitched: routed, else placed, else
+# globally placed
 latest_netlist = $(lastword $(wildcard $(1)/5_1_gplace.v $(1)/5_place.v $(1)/6_final.v))
 
 .PHONY: checks faults

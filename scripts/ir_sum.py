@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# ir_sum.py    Static IR drop of tile and top added by rail
+# ir_sum.py    Tile and top static IR drop by rail
 # ============================================================================
 
 import argparse

@@ -259,14 +259,17 @@ def main():
             continue
         length, compared, wrong, unknown, first = found[index]
         print(f"chain {index}: {compared} bits compared after {length} cycles, {wrong} wrong, {unknown} unknown")
-        if compared < args.extra or wrong or unknown:
+        if length != chain["length"]:
+            failures.append(f"chain {index} was simulated with {length} flops, not {chain['length']}")
+        elif compared < args.extra or wrong or unknown:
             failures.append(f"chain {index} shifted {wrong + unknown} of {compared} bits wrongly, first at cycle {first}")
 
     flops = sum(chain["length"] for chain in chains)
     if failures:
         print(f"FAIL {label}: " + "; ".join(failures))
         return 1
-    print(f"PASS {label}: {len(chains)} chains, {flops} flops, each pattern out after exactly its chain length")
+    plural = "s" if len(chains) > 1 else ""
+    print(f"PASS {label}: {flops} flops on {len(chains)} chain{plural}, each pattern out after exactly its length")
     return 0
 
 

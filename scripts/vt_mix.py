@@ -140,8 +140,12 @@ def main():
     print(row + "".join(f"{sum(leakage[(corner, name)] for name in FLAVOURS.values()):>18.2f}" for corner, _ in corners))
     for master, count in sorted(macros.items()):
         known = [corner for corner, cells in corners if master in cells]
-        text = ", ".join(f"{corner} {count * cells[master][1]:.2f} uW" for corner, cells in corners
-                         if master in cells) if known else "leakage at its own level"
+        values = [count * cells[master][1] for corner, cells in corners if master in cells]
+        text = ", ".join(f"{corner} {value:.2f} uW" for corner, value in zip(known, values))
+        if not known:
+            text = "leakage at its own level"
+        elif len(set(values)) == 1 and len(values) > 1:
+            text += " (an estimate, from one view for every corner)"
         print(f"macro {master} x{count}: {text}")
 
     # Judgement
