@@ -267,19 +267,25 @@ def test_walk_wraps_every_axis():
 
 
 def test_resident_list_and_records():
+    group = model.TILES * model.package_constants()["SLOTS"]
+    groups = -(-130 // group)
     mesh = model.Mesh(8, 8, 8)
     memory = filled_memory({(2, 2, 2): 130, (3, 2, 2): 50, (2, 3, 3): 70})
     plan = model.plan_cell(mesh, memory, (2, 2, 2))
-    assert plan.total == 250 and plan.groups == 3 and plan.resident
+    assert plan.total == 250 and plan.groups == groups and plan.resident
     assert plan.records == 130 + 120
-    assert plan.requests[14:] == [((2, 2, 2), 0, 64), ((2, 2, 2), 0, 130), ((3, 2, 2), 0, 50), ((2, 3, 3), 0, 70), ((2, 2, 2), 64, 64), ((2, 2, 2), 128, 64)]
+    lists = [((2, 2, 2), 0, 130), ((3, 2, 2), 0, 50), ((2, 3, 3), 0, 70)]
+    later = [((2, 2, 2), group * g, group) for g in range(1, groups)]
+    assert plan.requests[14:] == [((2, 2, 2), 0, group)] + lists + later
 
 
 def test_lists_refetched_per_group():
+    group = model.TILES * model.package_constants()["SLOTS"]
+    groups = -(-100 // group)
     mesh = model.Mesh(8, 8, 8)
     memory = filled_memory({(2, 2, 2): 100, (3, 2, 2): 300, (2, 3, 3): 200})
     plan = model.plan_cell(mesh, memory, (2, 2, 2))
     assert plan.total == 600 and len(plan.lists) == 3 and not plan.resident
     assert plan.lists[1] == [((3, 2, 2), 156, 144), ((2, 3, 3), 0, 112)]
-    assert plan.records == 100 + 500 * 2
-    assert len(plan.requests) == 14 + 2 * (1 + 2 + 2 + 1)
+    assert plan.records == 100 + 500 * groups
+    assert len(plan.requests) == 14 + groups * (1 + 2 + 2 + 1)
