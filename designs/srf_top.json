@@ -95,7 +95,8 @@
   "spec": "doc/specification.rst",
   "model": "model/srf_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "srf_tile"
   ],
   "platform": "asap7",
   "flow": {
