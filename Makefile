@@ -184,3 +184,6 @@ ci: tools
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Own sign-off scripts
+include scripts/checks.mk
