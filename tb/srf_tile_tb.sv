@@ -12,10 +12,14 @@ module srf_tile_tb;
   localparam int PROGRAM_MAX   = 65536;
   localparam int RING          = 64;
   localparam int TAGS          = 512;
-  localparam int RESET_CYCLES  = 16;
-  localparam int RESET_SETTLE  = 8;
   localparam int TAIL_CYCLES   = TILE_LATENCY + SLOTS + 8;
   localparam int LATENCY_LIMIT = 32;
+
+  // Reset
+  // res_ is judged from the third cycle in which rst_n is low at the pin,
+  // since the tile takes rst_n through one register.
+  localparam int RESET_CYCLES  = 16;
+  localparam int RESET_SETTLE  = 1;
 
   // Expectation modes
   localparam int EXACT   = 0;
@@ -174,7 +178,7 @@ module srf_tile_tb;
   logic [119:0] seen_data [0:TAGS-1];
   bit           seen      [0:TAGS-1];
 
-  int  judge_from     = RESET_SETTLE;
+  int  judge_from     = 1 + RESET_SETTLE;
   bit  in_reset       = 1'b1;
   int  jpart_cycles [$];
   int  first_latency  = -1;
@@ -859,6 +863,16 @@ module srf_tile_tb;
                RES_IFORCE, {-SATURATED, 40'd0, SATURATED}, EXACT, 0);
     flush();
     gap(TILE_LATENCY + 2);
+
+    // Reset while drain results leave, one each cycle
+    put_j(base_a, 1, 1, 0, 0, 1);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      put(beat(BC_IDRAIN, 1'b1, 4'(slot), 1'b0, 1'b0, 1'b0, '0), RES_IFORCE, '0, EXACT, 0);
+    end
+    put_idle(TILE_LATENCY - SLOTS + 2);
+    put_reset(RESET_CYCLES, 1'b0);
+    put_config();
+    put_idle(TILE_LATENCY + SLOTS);
 
     // Reset in mid-stream, with a load of the next group pending
     set_config(40'd1 << 30, 40'd0, 0, 0, 63, 34);
