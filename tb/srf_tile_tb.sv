@@ -874,6 +874,15 @@ module srf_tile_tb;
     put_config();
     put_idle(TILE_LATENCY + SLOTS);
 
+    // Reset just after drains enter, so their results would leave after it
+    put_j(base_a, 1, 1, 0, 0, 1);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      put(beat(BC_IDRAIN, 1'b1, 4'(slot), 1'b0, 1'b0, 1'b0, '0), RES_NONE, '0, EXACT, 0);
+    end
+    put_reset(RESET_CYCLES, 1'b0);
+    put_config();
+    put_idle(TILE_LATENCY + SLOTS);
+
     // Reset in mid-stream, with a load of the next group pending
     set_config(40'd1 << 30, 40'd0, 0, 0, 63, 34);
     put_config();
