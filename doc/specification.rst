@@ -19,7 +19,10 @@ cycle, is hardened once and is placed eight times. The top (``srf_top``)
 holds the eight tiles, four ``fakeram_256x128`` SRAMs and its own logic. Two
 SRAMs hold the j lists (the j banks) and two hold the j reaction sums (the
 reaction banks), each pair used in turn. Throughput is eight pairs per cycle
-in full passes, so 64 i-particles against 256 j-particles take 2,048 cycles.
+in full passes. Each tile holds four i-particles, so a group is 32
+i-particles and a pass over a list of L entries takes 4L cycles. 64
+i-particles against 256 j-particles are two groups of one 1,024-cycle pass
+each, 2,048 cycles in all.
 
 Ports and registers are specified in the interface specification. The
 integration notes list the views, pins and budgets that chip integration
@@ -33,17 +36,18 @@ table. The tile is instantiated with no parameter override.
    ================  =====  =====================================================
    Name              Value  Meaning
    ================  =====  =====================================================
-   ``SLOTS``         8      i-particles per tile, 4 to 11 (to be confirmed)
+   ``SLOTS``         4      i-particles per tile, allowed 4 to 12 (section 12)
    ``TILES``         8      tiles, two rows of ``COLUMNS``
    ``COLUMNS``       4      tiles per row
-   ``GROUP``         64     i-particles per group, ``TILES * SLOTS``
+   ``GROUP``         32     i-particles per group, ``TILES * SLOTS``
    ``LIST``          256    j entries per list
-   ``PIPE_DEPTH``    20     pair pipeline depth D (to be confirmed by synthesis)
-   ``TILE_LATENCY``  29     j beat in to reaction out, ``D + SLOTS + 1``
+   ``PIPE_DEPTH``    27     pair pipeline depth D (section 3.1)
+   ``TILE_LATENCY``  32     j beat in to reaction out, ``D + SLOTS + 1``
    ================  =====  =====================================================
 
 ``PIPE_DEPTH + SLOTS`` must not exceed 31, so that ``TILE_LATENCY`` stays
-within 32 cycles. With D = 20 this allows SLOTS up to 11.
+within 32 cycles. With D = 27 only SLOTS = 4 of the allowed range keeps this
+rule, and the latency is then exactly 32 cycles.
 
 2 Number formats
 ================
@@ -76,7 +80,10 @@ well.
 
 The shift follows the mesh. With N cells per axis, k is the smallest value
 with 2^(19+k) at least two cell widths (2^33/N units), for example k = 4 at
-1024 cells and k = 13 at 3 cells.
+1024 cells and k = 13 at 3 cells. When the axes have different counts, N is
+the smallest of the three, whose cells are the widest. No mesh of 3 to 1024
+cells needs k above 13, so the values 14 and 15 are reserved. The tile still
+narrows by them as written above.
 
 2.3 r-squared and cutoff
 ------------------------
@@ -102,12 +109,12 @@ below the leading one, padded with zeros where e < 20::
 2.5 Softened term
 -----------------
 
-``(r2 + eps2)^(-3/2) = g_p(1 + t/2^20) * 2^(-3h)`` where
-``g_0(m) = m^(-3/2)`` and ``g_1(m) = 2^(-3/2) m^(-3/2)``. Each ``g_p`` is a fixed
-degree-7 polynomial in ``t/2^20`` with its own coefficient set, so the parity of
-the exponent is folded into the coefficients. The coefficients
-``c[p][0..7]`` are signed 28-bit integers in units of 2^-24, listed in section
-2.9. Evaluation is by Horner's rule with truncation at each step::
+``(r2 + eps2)^(-3/2) = g_p(1 + t/2^20) * 2^(-3h)`` where ``g_0(m) = m^(-3/2)``
+and ``g_1(m) = 2^(-3/2) m^(-3/2)``. Each ``g_p`` is a fixed degree-7
+polynomial in ``t/2^20`` with its own coefficient set, so the parity of the
+exponent is folded into the coefficients. The coefficients ``c[p][0..7]`` are
+signed 28-bit integers in units of 2^-24, listed in section 2.9. Evaluation is
+by Horner's rule with truncation at each step::
 
     a7 = c[p][7]
     a  = c[p][n] + ((a(n+1) * t) >>> 20)        for n = 6 down to 0
@@ -121,8 +128,8 @@ Every intermediate lies in -2^27 to 2^27-1. The softened term is
 
 The correction uses ``u = min(r2 >> USHIFT, 2^16 - 1)``, an unsigned 16-bit
 fraction (u / 2^16). The coefficients COEF0 to COEF5 are signed 24-bit
-registers in units of 2^-20. Evaluation is by Horner's rule, with every value a
-signed 32-bit number in units of 2^-24 that wraps modulo 2^32::
+registers in units of 2^-20. Evaluation is by Horner's rule, with every value
+a signed 32-bit number in units of 2^-24 that wraps modulo 2^32::
 
     b5 = COEF5 << 4
     b  = (COEFn << 4) + ((b(n+1) * u) >>> 16)    for n = 4 down to 0
@@ -204,26 +211,46 @@ after rounding to 15 bits (0.658 ulp for p = 0, 0.667 ulp for p = 1).
 3.1 Pair pipeline
 -----------------
 
-The tile evaluates one pair per cycle in a pipeline of D = 20 stages, which is
-one stage more than the first budget of 19. The stages are grouped as in the
-next table. The correction polynomial runs beside the softened term.
+The tile evaluates one pair per cycle in a pipeline of D = 27 stages,
+numbered 0 to 26 from the broadcast register. The pair of slot s of a j beat
+that enters on the pins in cycle T is in stage n in cycle T + 1 + n + s. The
+stages are grouped as in the next table, and the correction polynomial runs
+beside the softened term.
 
 .. table:: Pair pipeline stages
 
    ========  ====================================================================
    Stages    Work
    ========  ====================================================================
-   1, 2      broadcast register, slot select, three 32-bit periodic differences
-   2 to 5    narrowing, squares, r2, cutoff, r2 + EPS2, correction argument u
-   5 to 13   normalization and the degree-7 softened term
-   5 to 13   degree-5 correction polynomial
-   12 to 16  kernel subtraction and rounding to the 15-bit significand
-   16 to 19  three 20-bit by 15-bit products, alignment with the force scale
-   20        i sum ring add, j reaction add with clear
+   0         broadcast register and beat decode
+   1         held j particle, slot select, three 32-bit periodic differences
+   2         narrowing of each difference to 20 bits, range check
+   3         three 20-bit squares
+   4         r2 + EPS2, correction argument u
+   5         cutoff compare, leading one of r2 + EPS2, mantissa fraction t
+   6 to 19   softened term, seven Horner steps of two stages each
+   10 to 19  correction polynomial, five Horner steps of two stages each
+   19 to 22  exponent alignment, kernel subtraction, magnitude and leading one,
+             rounding to the 15-bit significand
+   22 to 25  magnitudes of the differences, half products and scale, products,
+             alignment and sign
+   26        i sum ring add, j reaction add with clear
    ========  ====================================================================
 
-The force scale is a power of two applied in the alignment, so it needs no
-stage of its own.
+Every multiply-add step takes two stages. A step of the softened term forms
+the partial products ``a * t[19:10]`` and ``a * t[9:0]`` in its first stage
+and adds them to the coefficient in its second. A step of the correction
+takes the low byte of u in its first stage and the high byte in its second.
+Steps of one stage did not meet 943 ps at SS. The split makes the pipeline
+seven stages longer than the 20 of the first synthesis, and the latency rule
+then allows only SLOTS = 4 (section 12). The arithmetic is that of sections
+2.5 and 2.6, so the split changes no result.
+
+The correction argument waits in stages 5 to 9, because holding its 16 bits
+costs fewer registers than holding the polynomial's value. The narrowed
+differences ride the pipeline signed from stage 3 to stage 22, where their
+magnitudes are taken for the force products. The force scale is a power of
+two applied in the alignment, so it needs no stage of its own.
 
 3.2 Slots and sums
 ------------------
@@ -240,8 +267,8 @@ When the pairs of a group's last j beat are summed, each slot's final sum is
 copied from the tail of the ring into its drain register, one cycle after the
 slot's last pair. A drain beat reads its drain register in the cycle before
 its result leaves, so that the result follows the beat by ``TILE_LATENCY``
-cycles like every other result. Section 6.4 gives the rule that keeps this read ahead of the next group's
-copy.
+cycles like every other result. Section 6.4 gives the rule that keeps this
+read ahead of the next group's copy.
 
 The tile's ports, beats and timing rules are given in the interface
 specification, section 9.
@@ -284,7 +311,7 @@ c's result to the sum from stage c - 1 in the cycle in which both arrive, and
 a final adder joins the two row sums. All eight reactions of one j beat are
 thus added in lockstep. The reduced result reaches the read-modify-write
 ``RESULT_DELAY = TILE_LATENCY + COLUMNS + 2`` cycles after the beat left the
-scheduler, which is 35 cycles. The write-back fields of the beat (drain flag,
+scheduler, which is 38 cycles. The write-back fields of the beat (drain flag,
 bank select, entry or drain position, first-pass flag, last flag) ride a
 delay line of the same length beside the result path.
 
@@ -302,8 +329,16 @@ cycle n reaches the macro at the end of cycle n + 1.
 A j bank is used by the intake (fill), the pass (j reads three cycles ahead
 of the beat) and the readout (indices). A reaction bank is used by the
 read-modify-write (read and write) and the readout. The state of the bank
-pair gives each bank one user at a time, and an assertion checks that no bank
-has two users in one cycle.
+pair separates the fill from the other users. The pass and the
+read-modify-write keep their cycles, and the readout takes only the cycles
+that they leave free on its pair's banks (section 6.5). An assertion checks
+that no bank has two users in one cycle. The pass copies each j entry when
+its read returns, because the wrapper holds its read data only until the next
+read, which may be the readout's.
+
+The wrapper has no reset. The core holds ``ce`` low while it is in reset, so
+the macro sees no access then, and its contents are never read before they
+are written (section 6.6).
 
 4.4 Force output
 ----------------
@@ -352,7 +387,7 @@ For each i-cell the scheduler first probes the 14 cells of the neighbourhood,
 which gives every cell's total N. With T the sum of the 14 counts and N_i the
 i-cell's own count, the cell is planned as follows.
 
-* An i-cell with N_i = 0 is skipped.
+* Every i-cell gets all 14 probes. An i-cell with N_i = 0 is then skipped.
 * The neighbourhood is cut into ceil(T / LIST) lists. List l holds entries
   LIST * l to LIST * l + LIST - 1 of the neighbourhood in the order of
   section 5, and is fetched by one request per cell that it overlaps.
@@ -362,6 +397,8 @@ i-cell's own count, the cell is planned as follows.
   passes. Otherwise every list is fetched once per group.
 * Requests are issued in this order: probes, group 0, the lists of group 0,
   group 1, the lists of group 1 (non-resident only), and so on.
+* Lists take the two bank pairs in strict alternation, starting with pair 0
+  at the start of each run.
 
 A header whose count differs from the probe, a beat beyond the planned number
 and an answer that ends short all set PROTO_ERR. The answer is still taken up
@@ -374,13 +411,14 @@ Passes run in the order (group, list). A pass broadcasts every entry of its
 list once, one JPART beat every SLOTS cycles when nothing stalls. The first
 JPART of the first list of a group carries ``bc_first``, and the last JPART of
 the last list of a group carries ``bc_last``. A pass starts only when its list
-is filled, and the group's first JPART waits until the group has been loaded.
+is filled. The group's first JPART waits until the group's answer has ended
+and every load of the group has been issued.
 
 Consecutive passes run back to back. The next group is loaded into the shadow
 slots in the broadcast cycles between j beats, and the other bank pair is
 read out and filled during the current pass. In a pass of L entries there are
-L * (SLOTS - 1) free broadcast cycles, 1,792 in a full pass, against 128 for
-the loads and drains of a group. Full passes therefore keep eight pairs per
+L * (SLOTS - 1) free broadcast cycles, 768 in a full pass, against 64 for the
+loads and drains of a group. Full passes therefore keep eight pairs per
 cycle.
 
 6.3 Broadcast cycles
@@ -389,8 +427,11 @@ cycle.
 Each broadcast cycle carries at most one beat, chosen in this order of
 priority: JPART, IDRAIN, ILOAD, CONFIG, IDLE. The three CONFIG beats of a run
 are sent at its start, and loads wait until they have been sent, so every
-tile is configured before it receives a position. Drains of a group may start
-in the cycle after its last JPART.
+tile is configured before it receives a position. A run starts only after the
+previous run has ended, and a run ends only after the last result has left
+the tiles, so the CONFIG beats meet a pipeline that has been idle for at least
+``TILE_LATENCY`` cycles. Drains of a group may start in the cycle after its
+last JPART.
 
 6.4 Drains
 ----------
@@ -406,12 +447,12 @@ can be nearly SLOTS cycles before that JPART's own reaction leaves. With
 T >= t + SLOTS + 1 every new sum becomes visible at least three cycles after
 the last read of the previous group.
 
-The earlier rule let that JPART enter one cycle after the last drain. With
-SLOTS = 8 and D = 19, a group of three particles all in slot 0 and a next group whose
-only j beat is also its last, the next group's slot 0 sum reached the drain
-register about 21 cycles later, while the drain read it about 27 cycles
-later. One force was lost and the next group's sum left under the first
-group's index.
+The earlier rule let that JPART enter one cycle after the last drain. In the
+failing case, at SLOTS = 8 and D = 19 as first planned, a group had three
+particles all in slot 0, and the next group's only j beat was also its last.
+The next group's slot 0 sum reached the drain register about 21 cycles later,
+while the drain read it about 27 cycles later. One force was lost and the next
+group's sum left under the first group's index.
 
 A drain is issued only when the output queue holds a free place for it beyond
 every record already in flight (section 4.4).
@@ -420,17 +461,35 @@ every record already in flight (section 4.4).
 ------------------------------------
 
 Each of the two bank pairs (one j bank and one reaction bank) moves through
-FREE, FILLING, READY, PASSING, SETTLING, READOUT and FREE. A list is filled
-into a FREE pair. After a pass the pair is released to SETTLING, or returns to
-READY when its list is resident and the group was not the cell's last.
+FREE, FILLING, READY, PASSING, SETTLING and FREE. A list is filled into a
+FREE pair. After a pass the pair is released to SETTLING, or returns to READY
+when its list is resident and the group was not the cell's last.
 
-Every JPART without the no-reaction flag issues one reaction update, which
-reaches its bank 35 cycles later. The bank select rides the write-back line
-with the update, and each pair counts its updates in flight. SETTLING waits
-until that count is zero, so no update lands in a bank after its pair has
-been read out and refilled. READOUT then reads every entry that does not
-carry no-reaction and sends one reaction record for each, and the pair
-becomes FREE.
+Every JPART without the no-reaction flag issues one reaction update, whose
+write is presented ``RESULT_DELAY`` (38) cycles after the beat left the
+scheduler. The bank select rides the write-back line with the update, and
+each pair counts its updates in flight.
+
+The readout takes the pairs in the order in which their lists were filled, and
+starts on a pair as soon as its list is complete. It reads entry e, from the j
+bank for the index and from the reaction bank for the sum, once the last pass
+over the list has written e. The last pass writes the entries after the
+i-cell's own ones in entry order, so the pair counts the writes of its last
+pass, and the readout may read entry e when e is below the number of own
+entries plus that count. A read uses a cycle in which neither the pass nor the
+read-modify-write uses the pair's banks, and it waits for two free places in
+the output queue. A read is skipped in a cycle in which a drain result is
+three cycles from the output queue, so that the two records never reach the
+queue together. Each read sends one reaction record.
+
+A pair becomes FREE when its readout has read every entry and its last read
+has returned, the pair is SETTLING, and no update of the pair is in flight.
+No update can then land in a bank after its pair has been read out and
+refilled.
+
+The readout follows the last pass rather than waiting for SETTLING, because
+with a readout after SETTLING the sustained workload fell to 7.79 pairs per
+cycle at SLOTS = 4.
 
 6.6 First-pass writes
 ---------------------
@@ -445,19 +504,27 @@ enter a sum.
 ----------------------------
 
 The update of a beat that left the scheduler in cycle b presents its read in
-cycle b + 32, receives the data in cycle b + 35, and presents its write in
-cycle b + 35. The write reaches the macro at the end of cycle b + 36. A read of
-the same entry presented in cycles b + 33 to b + 35 would see the old value.
+cycle b + 35, receives the data in cycle b + 38, and presents its write in
+cycle b + 38. The write reaches the macro at the end of cycle b + 39. A read
+of the same entry presented in cycles b + 36 to b + 38 would see the old
+value, so the window is three cycles long.
 
-Consecutive JPART beats are at least SLOTS cycles apart, and the next update
-of any entry comes from a later beat, so its read is presented in cycle
-b + 32 + SLOTS or later. For every allowed SLOTS (4 or more) that is cycle
-b + 36 or later, outside the window, and the wrapper's input register puts
-the earlier write first. A revisit of an entry by a short resident list
-therefore never needs forwarding, and no forwarding path is built, because it
-could never act and no test could cover it. An assertion on every update
-checks that no read of the entry falls inside the window and that a bank is
-never read and written in one cycle.
+An entry is updated only by the JPART of that entry, once in each pass over
+its list. A list that is fetched for each group is passed once and never
+replayed. A resident list is replayed by the consecutive groups of its
+i-cell, and between two updates of entry e the whole list of L entries is
+broadcast, each JPART at least SLOTS cycles after the one before. The
+shortest revisit is therefore L * SLOTS cycles. A resident list that is
+replayed by two or more groups holds the whole i-cell, which then has at
+least GROUP + 1 = 33 particles, so L is at least 33 and the revisit is at
+least 132 cycles, far outside the three-cycle window. A readout read of an
+entry is presented no earlier than the cycle after its last write, and the
+wrapper's input register puts the write first.
+
+No forwarding path is built, because it could never act and no test could
+cover it. An assertion on every update checks that no read of the entry
+falls inside the window and that a bank is never read and written in one
+cycle.
 
 6.8 Stall rules
 ---------------
@@ -472,20 +539,26 @@ Everything else proceeds at once.
    ===============================  ==========================================================
    any cell request                 the previous answer has ended and ``creq_valid`` is low
    group request                    the shadow slots are free and the index queue half of
-                                    its parity is free (the group two before has drained)
-   list request of a new list       the next bank pair is FREE
+                                    its parity is free (every drain result of the group two
+                                    before has come back)
+   list request of a new list       the next bank pair in alternation is FREE
    particle beat (``part_ready``)   a request is outstanding, and during a group answer the
-                                    load queue has room for two more beats
+                                    load queue has room for two more beats (``part_ready``
+                                    comes from a register)
    first JPART of a pass            its bank pair is READY
-   first JPART of a group           the group's answer has ended and every load has entered
+   first JPART of a group           the group's answer has ended and every load of the group
+                                    has been issued
    any JPART                        SLOTS cycles after the previous JPART
    last JPART of a group            every drain of the previous group has entered, plus
                                     SLOTS + 1 cycles (section 6.4)
    IDRAIN                           no JPART in the cycle, and a free place in the output queue
    ILOAD                            no JPART or IDRAIN in the cycle, and the CONFIG beats sent
-   readout of a pair                SETTLING with no update in flight
-   readout read                     two free places in the output queue, and no drain result
+   readout read of entry e          the last pass has written e, neither the pass nor the
+                                    read-modify-write uses the pair's banks in the cycle, two
+                                    free places in the output queue, and no drain result
                                     three cycles from the queue
+   pair FREE after its readout      every entry read and returned, SETTLING, and no update
+                                    in flight
    force beat                       ``force_ready``
    ===============================  ==========================================================
 
@@ -540,7 +613,8 @@ returns to its reset values.
    ====================================  ===============================  ===============================
    Run in progress                       aborted                          continues with its captured
                                                                           configuration
-   Pending START                         dropped                          dropped
+   Pending START                         dropped                          dropped, or started if the core
+                                                                          end has already seen it
    Scheduler, tiles, queues              idle                             unchanged
    Bank pair states                      FREE                             unchanged
    SRAM contents                         unchanged, never read before     unchanged
@@ -556,8 +630,15 @@ returns to its reset values.
    Particle and force ports              idle                             unaffected
    ====================================  ===============================  ===============================
 
+A START that was accepted just before aresetn asserts starts a run if the
+core end has seen its request before the reset reaches the fabric end, and is
+dropped otherwise.
+
 A run that ends while aresetn is in effect raises no DONE, and its CYCLES and
-RECORDS are not captured. BUSY falls when it ends.
+RECORDS are not captured. BUSY falls when it ends. A run that ends within
+about three clk cycles of the release of aresetn may or may not raise DONE,
+depending on when the released reset reaches the core end of the DONE
+handshake.
 
 7.3 Minimum reset length
 ------------------------
@@ -658,8 +739,9 @@ only paths between clk and aclk are the synchronized ones of section 7.
 Every register group that has an enable is gated by the wrapper ``srf_icg``
 around the kit's clock gate, whose test enable is tied to scan_en. A gated
 register with a synchronous reset keeps its gate open during reset, so that
-the reset acts. The SRAM wrapper's read data register holds with a plain
-enable, because the wrapper has no scan enable.
+the reset acts. The SRAM wrapper gates its request registers and its read
+data register in the same way, so it has a scan_en input beside clk, ce, we,
+addr, wdata and rdata.
 
 8.3 Clock trees
 ---------------
@@ -675,12 +757,12 @@ clock arrival at the port registers.
 ----------------
 
 The pair latency ``TILE_LATENCY`` is the same in all eight tiles and at most
-32 cycles, because the reduction adds all eight reactions in lockstep while
-the write-back fields ride a delay line of matching length in the top. It runs
-from the tile's broadcast input port to its result output port. The tile is
-one hardened block, so its latency is equal by construction. The tile
-testbench measures it, and the top checks every tile's result timing in
-every cycle (section 4.2).
+32 cycles (exactly 32 with D = 27 and SLOTS = 4), because the reduction adds
+all eight reactions in lockstep while the write-back fields ride a delay line
+of matching length in the top. It runs from the tile's broadcast input port to
+its result output port. The tile is one hardened block, so its latency is
+equal by construction. The tile testbench measures it, and the top checks
+every tile's result timing in every cycle (section 4.2).
 
 9 Floorplan
 ===========
@@ -688,12 +770,14 @@ every cycle (section 4.2).
 9.1 Tile
 --------
 
-The tile is near-square at a starting utilization of 58%. The first synthesis
-gives 5,222.6 um^2 of cells, so the core needs 9,004 um^2, which is 94.9 um on
-a side. In whole sites and rows the core is 94.932 x 95.040 um (1,758 sites of
-0.054 um and 352 rows of 0.27 um), and with margins of 2.16 um the die is
-99.252 x 99.360 um. After scan insertion and repair the first placement fills
-65% of the core.
+The tile is near-square at a starting utilization of 58%. The synthesized
+netlist at SLOTS = 4 has 4,972.8 um^2 of cells, so the core needs 8,574 um^2,
+which is 92.6 um on a side. In whole sites and rows the core is
+92.610 x 92.610 um (1,715 sites of 0.054 um and 343 rows of 0.27 um), and with
+margins of 2.16 um the die is 96.930 x 96.930 um. After scan insertion and
+repair the placement fills 65% of the core. The outline follows the
+synthesized area until the top is laid out around it, and is then frozen in
+whole sites and rows.
 
 All signal pins lie on the north edge on M5. The broadcast pins (139) take the
 west half in the order of the fields and bits, because the trunk arrives from
@@ -710,7 +794,8 @@ is mirrored about the x axis so that its pins face south. Each row's trunk and
 reduction chain run west to east in the strip outside the row. Horizontal
 signals cannot cross a tile, which blocks M1 to M6.
 
-The outline is derived in the next table from the tile and SRAM sizes. Column
+The outline is derived in the next table from the tile outline of section
+9.1 and the SRAM size. Column
 pitches are rounded to 0.432 um, the least common multiple of the M5 track
 pitch and the site width, so that every tile's pins stay on the top's tracks.
 Row pitches are rounded to whole rows, and the core height to eight rows
@@ -721,14 +806,15 @@ Row pitches are rounded to whole rows, and the core height to eight rows
    ================  ==================  ==============================================
    Item              Size (um)           Derivation
    ================  ==================  ==============================================
-   Column channel    5.724               5.40 rounded up to the 0.432 um step
+   Column channel    5.454               5.40 with the column pitch rounded up to the
+                                         0.432 um step (102.384)
    Row channel       5.400               whole rows
-   Tile array        414.180 x 204.120   4 x 99.252 + 3 x 5.724 by 2 x 99.360 + 5.400
-   Strips            25.380 each         trunk, chain and their registers, section 9.3
-   Core height       254.880             204.120 + 2 x 25.0, rounded to 2.16 um
-   Die               518.400 x 259.200   core height + 2 x 2.16, width twice the height
+   Tile array        404.082 x 199.260   4 x 96.930 + 3 x 5.454 by 2 x 96.930 + 5.400
+   Strips            25.650 each         trunk, chain and their registers, section 9.3
+   Core height       250.560             199.260 + 2 x 25.0, rounded up to 2.16 um
+   Die               509.760 x 254.880   core height + 2 x 2.16, width twice the height
    West region       42.336              two j banks (16.72 um) and the intake, scheduler
-   East region       57.564              the rest of the width, two reaction banks (16.72
+   East region       59.022              the rest of the width, two reaction banks (16.72
                                          um), final adder, read-modify-write, force output
    ================  ==================  ==============================================
 
@@ -737,15 +823,16 @@ with all pins on one short edge (M4). Each faces the logic that uses it. The
 j banks stand at the west edge, pair 0 in the north corner and pair 1 in the
 south corner, mirrored about the y axis so that their pins face east. The
 reaction banks stand at the east edge in the same corners, unmirrored, with
-their pins facing west. The 87 um between each pair of SRAMs leaves room for
+their pins facing west. The 82.6 um between each pair of SRAMs leaves room for
 the particle ports on the west edge and the force ports on the east edge.
 
-The east region is wider because it holds the index queue, the largest unit
-of the top (4,096 registers). A fence keeps the force output, the final adder
-and the reaction banks' wrappers in the east region, because otherwise the
-placer spreads the index queue over the die and the force port's paths cross
-the array. The register file and the crossings lie in the north strip near
-the west end, under the register interface's pins.
+The east region is wider because it holds the force output, the largest unit
+of the top (3,512 registers, of which the index queue holds 2,048). A fence
+keeps the force output, the final adder and the reaction banks' wrappers in
+the east region, because otherwise the placer spreads the index queue over the
+die and the force port's paths cross the array. The register file and the
+crossings lie in the north strip near the west end, under the register
+interface's pins.
 
 9.3 Strips
 ----------
@@ -753,7 +840,7 @@ the west end, under the register interface's pins.
 A strip carries its row's trunk (about 141 bits) and reduction chain (120
 bits), about 260 wires west to east. On M4 alone at a 0.048 um pitch they need
 12.5 um of the strip's height, and M2 and M6 run west to east as well. A strip
-of 25.38 um therefore also has room for the four trunk stages and four chain
+of 25.65 um therefore also has room for the four trunk stages and four chain
 stages of its row (about 1,050 registers and three 120-bit adders), and in the
 north strip for the register file and the crossings.
 
@@ -798,7 +885,7 @@ loads 4 fF.
 
 The tile's budgets are derived from the top's registers that face it. A
 broadcast input comes from a trunk register in the strip beside the tile. Its
-clock to output, the route of up to one column pitch (105 um) along the
+clock to output, the route of up to one column pitch (102.4 um) along the
 strip and into the pin, and the skew between the top's tree and the tile's
 insertion delay take about 300 ps. The input budget is 400 ps, which leaves
 the tile 515 ps to its capture register at the pin.
@@ -812,9 +899,10 @@ broadcast inputs and the results.
 A synthesis estimate of the top against the tile's placed timing view gave
 the chain stage about 700 ps from a tile's result pin to the stage register,
 against the 450 ps budget. It met its clock at that estimate only because the
-tile's view delivers its results far earlier than the budget allows. Either the chain adder is made
-faster or the budget is revised, and the flat timing across the hierarchy
-decides (to be confirmed by the first layout of the top).
+tile's view delivers its results far earlier than the budget allows. Either
+the chain adder is made faster or the budget is revised, and the flat timing
+across the hierarchy decides (to be confirmed by the first layout of the
+top).
 
 11 Power and threshold voltages
 ===============================
@@ -838,8 +926,8 @@ since their drops add. The budget is shared out as 1.0% inside a tile and
 2.0% in the top. Each SRAM counts as 3 mW. Each tile counts at the top with
 the power of its own sign-off run, whose workload is sustained full passes,
 so the top's share is judged with the real current of the tiles (about
-285,000 cells at the first synthesis) and not only the SRAMs'. A script of the project adds the tile's drop and the
-top's drop at the tile for each rail.
+265,000 cells at SLOTS = 4) and not only the SRAMs'. A script of the project
+adds the tile's drop and the top's drop at the tile for each rail.
 
 11.3 Threshold voltages
 -----------------------
@@ -848,11 +936,16 @@ At each level at most 25% of the cells may be SLVT and at least 35% must be
 RVT. Synthesis mixes all three flavours. Timing is closed first, and a Vt
 recovery stage then brings each level into the mix with no setup or hold
 violation left. Leakage and the mix are recorded for each level before and
-after that stage. At the first synthesis the tile has 17.6% SLVT, 25.0% LVT
-and 57.4% RVT cells, and the top's own logic 1.0%, 3.8% and 95.1%.
+after that stage. Synthesis at SLOTS = 4 gives the tile 14.6% SLVT, 26.8% LVT
+and 58.7% RVT cells, and the top's own logic 1.6%, 3.7% and 94.7%. The first
+synthesis at SLOTS = 8 gave 17.6%, 25.0% and 57.4% for the tile and 1.0%,
+3.8% and 95.1% for the top.
 
 12 Size
 =======
+
+12.1 First synthesis
+--------------------
 
 The estimates were 27,000 cells for a tile and 16,000 for the top's own logic,
 about 232,000 placed cells in all, and the top's own structures put its logic
@@ -862,7 +955,7 @@ PIPE_DEPTH = 20, by ``make synth`` with ``LEVEL=srf_tile`` and
 ``LEVEL=srf_top``, and its counts are before scan insertion, buffering and
 clock trees. The top's count leaves out the tiles and the SRAMs.
 
-.. table:: First synthesis by level
+.. table:: First synthesis by level, SLOTS = 8
 
    ===============  =========  =========  ===========  ================
    Level            Estimate   Cells      Registers    Cell area (um^2)
@@ -872,29 +965,76 @@ clock trees. The top's count leaves out the tiles and the SRAMs.
    All, 8 tiles     232,000    312,184    68,216
    ===============  =========  =========  ===========  ================
 
-The registers of each unit are listed in the next table. Synthesis flattens
-the combinational cells, so only registers are counted by unit.
+12.2 Choice of SLOTS
+--------------------
 
-.. table:: Registers by unit, first synthesis
+The tile was 32% over its estimate at SLOTS = 8. About 3,800 of its registers
+sit in the slots and accumulators and scale with SLOTS, while the pair
+pipeline does not. Trial synthesis of the tile at other values of SLOTS,
+with the pipeline of 20 stages, gives the counts in the next table.
 
-   ===========================================  ========  =========
-   Unit                                         Estimate  Registers
-   ===========================================  ========  =========
-   Tile slots (positions, shadows, held j)                1,753
-   Tile accumulators (ring, drain, reaction)              2,045
-   Tile pair pipeline and beat registers                  3,287
-   Force output (index queue, readout, queue)   4,100     5,560
-   Broadcast trunks, two rows                   1,200     1,130
-   Reduction chains and final adder             1,000     1,080
-   Write-back delay line                        500       468
-   SRAM wrappers                                          1,052
-   Particle intake                                        612
-   Scheduler                                              773
-   Register file, crossings, reset registers              861
-   ===========================================  ========  =========
+.. table:: Trial synthesis of the tile by SLOTS
 
-About 3,800 of the tile's registers sit in the slots and accumulators and
-scale with SLOTS, while the pair pipeline does not. The tile is 32% over its
-estimate at SLOTS = 8. SLOTS stays at 8 until the architects set it within
-the allowed range, and every figure that depends on it is to be confirmed
-then.
+   =====  ==========
+   SLOTS  Tile cells
+   =====  ==========
+   4      32,300
+   6      34,700
+   8      35,600
+   11     37,800
+   =====  ==========
+
+SLOTS = 4 is the allowed value nearest the estimate, and it is the chosen
+value. It also leaves the latency rule room for a pipeline of 27 stages, in
+which every multiply-add step takes two stages (section 3.1). Throughput
+stays at eight pairs per cycle, because a pass of L entries takes 4L cycles
+for a group of 32 i-particles. With the split steps the tile is 33,808 cells,
+6,473 of them registers, in trial synthesis. The planned tile size is
+therefore corrected to about 34,000 cells, about 294,000 cells in all with the
+top's 22,000. No logic is added or removed to meet an estimate.
+
+12.3 Synthesis at SLOTS = 4
+---------------------------
+
+Synthesis of the RTL of commit e17289a, at SLOTS = 4 and PIPE_DEPTH = 27, by
+``make synth`` for each level gives the counts in the next table. They are
+again before scan insertion, buffering and clock trees, and the top's count
+leaves out the tiles and the SRAMs. This synthesis counts 732 tile cells
+fewer than the trial synthesis, whose settings differ.
+
+.. table:: Synthesis by level, SLOTS = 4
+
+   ===============  =========  =========  ===========  ================
+   Level            Estimate   Cells      Registers    Cell area (um^2)
+   ===============  =========  =========  ===========  ================
+   srf_tile         34,000     33,076     6,473        4,972.8
+   srf_top's logic  22,000     23,229     9,703        4,153.1
+   All, 8 tiles     294,000    287,837    61,487
+   ===============  =========  =========  ===========  ================
+
+The registers of each unit at both values of SLOTS are listed in the next
+table. Synthesis flattens the combinational cells, so only registers are
+counted by unit. The estimates are those of the plan at SLOTS = 8.
+
+.. table:: Registers by unit
+
+   ===========================================  ========  =========  =========
+   Unit                                         Estimate  SLOTS = 8  SLOTS = 4
+   ===========================================  ========  =========  =========
+   Tile slots (positions, shadows, held j)                1,753      977
+   Tile accumulators (ring, drain, reaction)              2,045      1,084
+   Tile pair pipeline and beat registers                  3,287      4,412
+   Force output (index queue, readout, queue)   4,100     5,560      3,512
+   Broadcast trunks, two rows                   1,200     1,130      1,130
+   Reduction chains and final adder             1,000     1,080      1,080
+   Write-back delay line                        500       468        546
+   SRAM wrappers                                          1,052      1,052
+   Particle intake                                        612        608
+   Scheduler                                              773        914
+   Register file, crossings, reset registers              861        861
+   ===========================================  ========  =========  =========
+
+The pair pipeline gains 1,125 registers with its seven extra stages, and the
+slots and accumulators lose 1,737 with half the slots. The index queue holds
+two groups of 32 indices of 32 bits (2,048 registers), half its size at
+SLOTS = 8. The write-back line grows with the longer result delay.
