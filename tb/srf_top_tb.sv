@@ -1000,8 +1000,7 @@ module srf_top_tb;
   // Waits for the end of a run that went on through a fabric reset, and
   // checks its records; DONE may or may not be set, depending on whether
   // the run ended before the reset's end.
-  task automatic finish_run_through_reset(input string where);
-    logic [31:0]     status;
+  task automatic finish_run_through_reset(input string where, output logic [31:0] status);
     int              response;
     longint unsigned limit;
     limit = clk_cycle + 200000;
@@ -1016,6 +1015,7 @@ module srf_top_tb;
     u_axi.idle(16);
     u_integrator.records_allowed = 1'b0;
     u_integrator.compare(where);
+    u_axi.read(STATUS, status, response);
     u_axi.write_expect(STATUS, DONE_BIT | PROTO_BIT, OKAY);
   endtask
 
@@ -1089,9 +1089,10 @@ module srf_top_tb;
 
   // A reset in each clk cycle of a START handshake and of a DONE handshake.
   // Offsets count from the cycle in which the START write was accepted. The
-  // START window ends ten cycles after the first request; the DONE window
-  // runs from 8 ns before to 12 ns after irq's rise in a run without reset,
-  // which covers the DONE request, its acknowledge and both falls.
+  // START window ends ten cycles after the first request. irq rises about
+  // 8.5 ns after a run ends, so the DONE window runs from 14 ns before to
+  // 12 ns after irq's rise in a run without reset: the run's end inside the
+  // reset, the DONE request, its acknowledge and both falls.
   task automatic reset_sweeps(input bit core, input bit fabric);
     real         start_to_request;
     real         start_to_irq;
@@ -1114,7 +1115,7 @@ module srf_top_tb;
     start_to_irq     = irq_rise_time - u_axi.last_write_time;
     clear_status();
     start_steps = int'((start_to_request + 10.0 * clk_period_ns) / step) + 1;
-    done_steps  = int'(20.0 / step) + 1;
+    done_steps  = int'(26.0 / step) + 1;
     $display("handshakes: first request %0.3f ns and irq %0.3f ns after START; %0d and %0d offsets",
              start_to_request, start_to_irq, start_steps, done_steps);
 
@@ -1143,7 +1144,9 @@ module srf_top_tb;
           u_axi.read(STATUS, status, status_response);
           if (u_memory.requests != 0 || status[0]) begin
             runs_on++;
-            finish_run_through_reset($sformatf("%s, START offset %0d", case_name, offset));
+            finish_run_through_reset($sformatf("%s, START offset %0d", case_name, offset), status);
+            if (!status[1])
+              fail($sformatf("START offset %0d: a run went on through the reset but set no DONE", offset));
           end
           else if (status[1])
             fail($sformatf("START offset %0d: DONE without a run", offset));
@@ -1162,7 +1165,7 @@ module srf_top_tb;
           u_axi.write(CTRL, START_BIT | IRQ_EN_BIT, 4'hF, response);
           begin
             @(u_axi.write_accepted);
-            #(start_to_irq - 8.0 + offset * step + 0.05);
+            #(start_to_irq - 14.0 + offset * step + 0.05);
             pulse_reset(core, fabric, min_reset_ns);
           end
         join
@@ -1174,12 +1177,14 @@ module srf_top_tb;
         end
         else begin
           logic [31:0] status;
-          int          status_response;
-          u_axi.idle(4);
-          u_axi.read(STATUS, status, status_response);
-          if (status[1])
+          finish_run_through_reset($sformatf("%s, DONE offset %0d", case_name, offset), status);
+
+          // The window opens before the run's end and each reset outlasts
+          // it, so the run ends in the reset or its DONE event meets it
+          if (status[1]) begin
             done_kept++;
-          finish_run_through_reset($sformatf("%s, DONE offset %0d", case_name, offset));
+            fail($sformatf("DONE offset %0d: DONE set after a fabric reset", offset));
+          end
           check_config_reset();
           write_config();
         end
