@@ -95,9 +95,10 @@ from particle ``first`` on. Its fields are given in the next table.
    ======  =====================================================
 
 The engine issues three kinds of request. A probe has first 0 and count 0. A
-group request names the i-cell itself with first ``64 * g`` and count 64. A
-list request names one cell of the neighbourhood with the first particle and
-the number of entries that the list takes from it (1 to 256).
+group request names the i-cell itself with first ``32 * g`` and count 32
+(GROUP at SLOTS = 4). A list request names one cell of the neighbourhood with
+the first particle and the number of entries that the list takes from it (1 to
+256).
 
 3.2 Answer
 ----------
@@ -119,10 +120,11 @@ in parts.
 
 The engine keeps at most one request outstanding. It raises ``creq_valid``
 for the next request only after the last beat of the previous answer has been
-taken, so answers never overlap and arrive in request order. part_ready is
-high only while a request is outstanding, and it may fall during a group
-answer while the engine's load queue is full. A beat presented while no
-request is outstanding waits.
+taken, so answers never overlap and arrive in request order. part_ready comes
+from a register. It is low while no request is outstanding and high while one
+is, except that during a group answer it is high only while the engine's
+load queue has room for two more beats. A beat presented while no request is
+outstanding waits.
 
 Particle memory may present the answer at any time after it has taken the
 request, and may leave gaps between beats. It must not make its answer wait
@@ -175,7 +177,7 @@ The integrator adds records by index modulo 2^40, so the order of records is
 free, and a particle may receive several records in a run. Each walked i-cell
 with N_i > 0 particles and a neighbourhood of T particles gives N_i i-force
 records and ``(T - N_i) * R`` reaction records, where R is 1 when T <= 256 and
-the cell's number of groups ``ceil(N_i / 64)`` otherwise. RECORDS counts the
+the cell's number of groups ``ceil(N_i / 32)`` otherwise. RECORDS counts the
 records of the run.
 
 5 Register interface
@@ -216,26 +218,28 @@ writes.
    0x08    MESH       RW      NX-1 9:0, NY-1 19:10, NZ-1 29:20 (each 2 to 1023)
    0x0C    ISTART     RW      first i-cell x 9:0, y 19:10, z 29:20
    0x10    ICOUNT     RW      i-cells to walk 29:0
-   0x14    KCFG       RW      SHIFT 3:0, USHIFT 13:8, PEXP 21:16, FSCALE 31:24 (signed)
+   0x14    KCFG       RW      SHIFT 3:0 (14 and 15 reserved), USHIFT 13:8, PEXP 21:16,
+                              FSCALE 31:24 (signed)
    0x18    RC2_LO     RW      RC2 31:0
    0x1C    RC2_HI     RW      RC2 39:32 in 7:0
    0x20    EPS2_LO    RW      EPS2 31:0
    0x24    EPS2_HI    RW      EPS2 39:32 in 7:0
-   0x28    COEF0      RW      23:0 signed
-   0x2C    COEF1      RW      23:0 signed
-   0x30    COEF2      RW      23:0 signed
-   0x34    COEF3      RW      23:0 signed
-   0x38    COEF4      RW      23:0 signed
-   0x3C    COEF5      RW      23:0 signed
+   0x28    COEF0      RW      23:0 signed, 31:24 ignored and read 0
+   0x2C    COEF1      RW      23:0 signed, 31:24 ignored and read 0
+   0x30    COEF2      RW      23:0 signed, 31:24 ignored and read 0
+   0x34    COEF3      RW      23:0 signed, 31:24 ignored and read 0
+   0x38    COEF4      RW      23:0 signed, 31:24 ignored and read 0
+   0x3C    COEF5      RW      23:0 signed, 31:24 ignored and read 0
    0x40    CYCLES     RO      clk cycles of the last run
    0x44    RECORDS    RO      force records of the last run
-   0x48    ID         RO      0x5352 in 31:16, SLOTS in 7:0
+   0x48    ID         RO      0x5352 in 31:16, SLOTS in 7:0 (reads 0x53520004)
    ======  =========  ======  ==========================================================
 
 Every register resets to 0 except ID. The configuration registers (0x08 to
 0x3C) are captured by the core when a run starts, so a run uses the values
 written before its START. ISTART must lie inside the mesh. ICOUNT of 0 gives
-a run with no records.
+a run with no records. SHIFT follows the smallest of the three axis counts
+(specification, section 2.2).
 
 5.3 Responses
 -------------
@@ -274,9 +278,13 @@ A run is programmed and started as follows.
 5. Software reads CYCLES and RECORDS and writes 1 to DONE (and PROTO_ERR) to
    clear them. irq falls one aclk cycle after DONE or IRQ_EN is cleared.
 
-CYCLES counts the clk cycles from the cycle in which the run started to the
-cycle in which it ended. RECORDS counts the records that left on the force
-stream. Both hold until the next run ends or a reset.
+CYCLES counts the clk cycles in which the core's run state is busy. That state
+is set at the end of the cycle in which the run starts and cleared at the end
+of the cycle in which it ends, so the count includes the cycle of the end (the
+DONE cycle) and not the cycle of the start. RECORDS counts the records that
+left on the force stream. Both hold until the next run ends or either reset. A
+core reset alone clears them, together with DONE and PROTO_ERR, and keeps the
+configuration registers and IRQ_EN.
 
 When BUSY reads 0, DONE has been set for every run that ended without a
 reset, so a poll of STATUS may read BUSY and DONE together.
@@ -302,13 +310,21 @@ result.
                                                    run is queued
    START written while rst_n is in effect          the write waits (no response) until the core reset ends,
                                                    then acts and starts a run with the kept configuration
-   START pending when either reset asserts         dropped, no run starts
+   START pending when rst_n asserts                dropped, no run starts
+   START accepted just before aresetn asserts      a run starts if the core end has already seen the request,
+                                                   else the START is dropped
    W1C of DONE in the cycle of a DONE event        DONE stays set, and likewise for PROTO_ERR
    a run that ends while aresetn is in effect      no DONE, CYCLES and RECORDS not captured, BUSY falls
+   a run that ends within about three clk cycles   DONE may or may not be raised
+   of the release of aresetn
    drain and load in one broadcast cycle           the drain goes first, they use different registers, order free
    last j beat of a group and the drains before    the j beat waits SLOTS + 1 cycles after the last drain
    two updates of one reaction entry               both are added, order free, the second reads after the first
                                                    is written (specification, section 6.7)
+   pass or read-modify-write and readout on one    the pass and the read-modify-write go first, the readout
+   bank                                            reads in a later free cycle, order of records free
+   drain result and readout record at the output   the readout read is held back a cycle, both records are
+   queue in one cycle                              kept, order free
    drain record and reaction record                both reach the force stream, order free
    particle stream stalled                         passes stop when no list is ready, no beat is lost, the run
                                                    resumes when part_valid returns
@@ -350,8 +366,8 @@ rst_n alone leaves the register interface working, except that a write of
 START waits as section 7 gives. aresetn alone leaves the particle and force
 ports working, and a run in progress continues.
 
-The AXI4 protocol expects BVALID and RVALID low while ARESETn is low. Here they
-fall within four aclk cycles of aresetn falling, because the reset is
+The AXI4 protocol expects BVALID and RVALID low while ARESETn is low. Here
+they fall within four aclk cycles of aresetn falling, because the reset is
 synchronized first, so the master must ignore them while it is in reset
 itself.
 
@@ -438,9 +454,11 @@ The broadcast beat kinds are given in the next table.
    0      IDLE       nothing
    1      JPART      j particle, held for SLOTS cycles, paired with slots 0 to SLOTS - 1
    2      ILOAD      with bc_sel, write bits 95:0 into shadow slot bc_slot and mark it
-                     occupied
-   3      IDRAIN     with bc_sel, send the drain register of slot bc_slot to ``res_*``
-   4      CONFIG     configuration word bc_slot (0 to 2), taken by every tile
+                     occupied, ignored when bc_slot is SLOTS or more
+   3      IDRAIN     with bc_sel, send the drain register of slot bc_slot to ``res_*``,
+                     ignored (no result) when bc_slot is SLOTS or more
+   4      CONFIG     configuration word bc_slot (0 to 2), taken by every tile, words 3
+                     to 15 ignored
    =====  =========  =================================================================
 
 The result kinds are given in the next table.
@@ -473,12 +491,15 @@ The configuration words are laid out as in the next table.
 The tile's results follow its beats by a fixed latency, and its beats must
 keep the rules below. The top's scheduler keeps every one of them.
 
-* A JPART beat entering in cycle T gives its REACT result on ``res_*`` in cycle
-  ``T + TILE_LATENCY`` exactly (29 cycles), whatever its slots hold, or NONE
-  if bc_noreact is set. An IDRAIN beat with bc_sel gives IFORCE after the same
-  latency. Every other cycle gives NONE with zero data.
+* A JPART beat entering in cycle T gives its REACT result on ``res_*`` in
+  cycle ``T + TILE_LATENCY`` exactly (32 cycles), whatever its slots hold, or
+  NONE if bc_noreact is set. An IDRAIN beat with bc_sel gives IFORCE after
+  the same latency. Every other cycle gives NONE with zero data.
 * JPART beats are at least SLOTS cycles apart. Other kinds may fill the cycles
-  between them.
+  between them. A JPART that enters less than SLOTS cycles after the previous
+  one restarts the slot sequence at slot 0, so the previous beat's remaining
+  slots are not paired, it gives no REACT result, and the group's i sums are
+  no longer valid.
 * The first JPART of a group (bc_first) makes the shadow slots the active
   slots and leaves the shadow slots empty. Its pairs start new i sums. A slot
   not loaded for the group is empty, and its pairs contribute zero.
@@ -490,8 +511,9 @@ keep the rules below. The top's scheduler keeps every one of them.
 * ILOAD writes only shadow slots, so loads may enter at any time, also during
   passes of the active group. A load and a drain never touch the same
   register.
-* CONFIG beats enter only while no pair is in flight.
-* bc_slot of an ILOAD or IDRAIN must be below SLOTS.
+* CONFIG beats enter only after the pipeline has been idle for
+  ``TILE_LATENCY`` cycles, so that no pair in flight meets a new
+  configuration. The top sends them only at the start of a run.
 
 The tile takes a beat in the first cycle after rst_n rises. During reset
 res_kind is NONE and res_data zero from the second cycle of the reset on.
