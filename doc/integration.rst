@@ -5,12 +5,12 @@ integration.rst    Integration notes for the force engine
 1 Engine
 ========
 
-The short-range force engine is a hard block of 518.400 x 259.200 um on ASAP7,
+The short-range force engine is a hard block of 509.760 x 254.880 um on ASAP7,
 and the chip carries 32 of them. Each engine takes particles from particle
 memory on its west edge, sends force records to the integrator on its east
 edge, and is programmed over AXI4-Lite on its north edge. Scan enters and
 leaves on its south edge. Inside, eight copies of the hardened pair-force tile
-(99.252 x 99.360 um) stand in two rows of four, with four 256x128 SRAMs
+(96.930 x 96.930 um) stand in two rows of four, with four 256x128 SRAMs
 beside them.
 
 The engine's behaviour at its ports is given in the interface specification,
@@ -50,7 +50,7 @@ gathers them, follow the first routed layout.
 
 The pins of the top are placed by edge as in the next table. Positions are
 given from the die's lower left corner. The middle of the west and east edges
-is at y = 129.6 um.
+is at y = 127.44 um.
 
 .. table:: Pins by edge
 
@@ -65,7 +65,7 @@ is at y = 129.6 um.
           ``s_axi_*`` (101 in all)
    south  ``scan_in``, ``scan_en``,               M5     6 um from x = 44.5 um, the west end of the array
           ``scan_out[0]``
-   south  ``scan_out[1]`` to ``scan_out[3]``      M5     3 um to the east end of the array, x = 458.7 um
+   south  ``scan_out[1]`` to ``scan_out[3]``      M5     3 um to the east end of the array, x = 448.6 um
    =====  ======================================  =====  ==================================================
 
 The west and east pins lie between the two SRAMs of each side, which occupy
@@ -128,7 +128,7 @@ workload is given by its sign-off run.
 
 Every flip-flop is on a scan chain, the synchronizers' included, and the
 chains are given in the next table. Lengths are the register counts of the
-first synthesis (specification, section 12).
+synthesis at SLOTS = 4 (specification, section 12.3).
 
 .. table:: Scan chains
 
@@ -136,31 +136,31 @@ first synthesis (specification, section 12).
    Chain  Registers                   Clock   Length
    =====  ==========================  ======  ==========
    0      the top's aclk registers    aclk    502
-   1      the top's clk registers     clk     11,034
-   2      tiles 0 to 3 in series      clk     28,340
-   3      tiles 4 to 7 in series      clk     28,340
+   1      the top's clk registers     clk     9,201
+   2      tiles 0 to 3 in series      clk     25,892
+   3      tiles 4 to 7 in series      clk     25,892
    =====  ==========================  ======  ==========
 
 No chain mixes clk and aclk registers, and no chain ends on the first stage
 of a synchronizer. scan_en enables shift on every chain and also opens every
 clock gate. In shift mode both clocks run at 100 MHz, so
-a load of the longest chain takes 283 us. The SRAMs are not on any chain, and
+a load of the longest chain takes 259 us. The SRAMs are not on any chain, and
 the engine has no memory self-test.
 
 8 The engine in the chip
 ========================
 
 The figures of one engine and of the 32 on the chip are compared in the next
-table. Cell counts are from the first synthesis, before scan, buffering and
-clock trees, and the throughput is at 1.06 GHz.
+table. Cell counts are from the synthesis at SLOTS = 4, before scan,
+buffering and clock trees, and the throughput is at 1.06 GHz.
 
 .. table:: One engine and the chip
 
    ===================================  ==============  ================
    Figure                               One engine      32 engines
    ===================================  ==============  ================
-   Area                                 0.134 mm^2      4.30 mm^2
-   Cells, first synthesis               312,184         about 10 million
+   Area                                 0.130 mm^2      4.16 mm^2
+   Cells, synthesis at SLOTS = 4        287,837         about 9.2 million
    SRAMs, 256x128                       4               128
    SRAM power, counted                  12 mW           384 mW
    Pairs per second, full passes        8.5 x 10^9      2.7 x 10^11
@@ -172,10 +172,11 @@ Each engine decodes 8 bits of AXI4-Lite address, so the fabric gives each
 engine its own 256-byte window and its own ``aclk`` and ``aresetn``.
 
 The engine keeps one cell request outstanding, so particle memory's latency
-sets how well list fetches hide behind passes. A cell of the sustained
-workload (64 particles, a resident list of about 240 entries) takes about 30
-requests and 330 answer beats and runs one pass of about 1,900 cycles. Full
-throughput therefore needs each request answered within about 50 clk cycles
-of being taken. This is an estimate from that workload, and the top
-testbench's workload run measures the throughput against its own memory
-model.
+sets how well list fetches hide behind passes. A cell of 64 particles with a
+resident list of about 240 entries takes about 30 requests and 330 answer
+beats, and runs two passes of about 960 cycles each. Full throughput then
+needs each request answered within about 50 clk cycles of being taken. A
+cell of 32 particles runs only one such pass against about 300 answer beats,
+and needs answers within about 20 clk cycles. These are estimates, and the
+top testbench's workload run, whose i-cells hold 32 particles, measures the
+throughput against its own memory model.
