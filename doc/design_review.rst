@@ -11,6 +11,11 @@ failing case. The first review gave findings R1 to R11, and the second gave
 cases S1 to S3. The fixes stand in the specification, whose sections are
 named in the table.
 
+The failing cases keep the figures with which they were shown, mostly at
+SLOTS = 8 as first planned. SLOTS has since been set to 4 and the pipeline
+depth D to 27 (specification, sections 3.1 and 12), and the fixes and tests
+below are stated for those values.
+
 Tests are named by bench and run. The tile bench has the runs random, edges,
 latency and directed. The top bench has the runs workload, groups, mesh,
 lists, drain, replay, symmetry, stall, regs, reset_core, reset_fabric and
@@ -34,8 +39,9 @@ reset_both. Model tests are in ``model/``.
        requested once the shadow slots are free, and lists are fetched again
        for each group unless the neighbourhood fits one resident list
        (sections 5 and 6.1).
-     - top groups (groups of 8 * SLOTS + 1, 2 * 8 * SLOTS + 1 and 200
-       particles, two groups against three lists). Model
+     - top groups (i-cells of 8 * SLOTS + 1, 2 * 8 * SLOTS + 1 and 200
+       particles, 33, 65 and 200 at SLOTS = 4, two groups against three
+       lists). Model
        ``test_lists_refetched_per_group``, ``test_resident_list_and_records``.
    * - R2
      - A fixed 20-bit slice that fits 1024 cells per axis loses almost every
@@ -73,7 +79,9 @@ reset_both. Model tests are in ``model/``.
      - The first pass over a list writes without reading, by a first-pass
        flag on the write-back line (section 6.6).
      - top reset_core (a reset in mid-run, then a full run bit-exact). The
-       four-state reset simulation is not yet written.
+       four-state reset simulation checks every control output after
+       minimum-length resets from an unknown start, but it drives no run, so
+       the first run's records are not yet checked in four states.
    * - R6
      - A dense cell followed by a void cell of one short pass. Only 41 of 64
        drains enter before the next group's last j beat, and a later drain
@@ -97,21 +105,26 @@ reset_both. Model tests are in ``model/``.
        force scale had no stage.
      - medium
      - D + SLOTS must not exceed 31, and the force scale is a power of two in
-       the alignment (sections 1 and 3.1). With D = 20, SLOTS may be at most
-       11.
+       the alignment (sections 1 and 3.1). With D = 27 only SLOTS = 4 keeps
+       the rule, and 4 is the chosen value, so the latency is exactly 32.
      - Tile latency (pair_latency_cycles). RTL latency-equality assertion.
-       Model ``test_latency_rule`` fails at SLOTS = 12 with D = 20, and stays
-       listed as a miss until D or the SLOTS range is settled.
+       Model ``test_latency_rule`` passes at SLOTS = 4 and fails at
+       SLOTS = 12, where D + SLOTS + 1 = 27 + 12 + 1 = 40 > 32. The failing
+       case is left failing and stays listed as a miss, because no SLOTS
+       above 4 can meet the rule with D = 27.
    * - R9
      - An entry returns after at least L * SLOTS cycles, against a
        read-to-write window of two to four cycles, so a forwarding path
        could never act and no test could cover it.
      - low
-     - No forwarding path. The window and the revisit interval are derived,
-       and a revisit can never fall inside the window for SLOTS of 4 or more
-       (section 6.7).
-     - top replay (one- and two-entry resident lists) and lists. RTL
-       assertion on every update. No run at SLOTS = 4 has been made.
+     - No forwarding path. The window is three cycles. A resident list that
+       is replayed holds the whole i-cell, at least GROUP + 1 = 33 entries,
+       so an entry returns after at least 33 * 4 = 132 cycles, and a list
+       fetched for each group is never replayed (section 6.7).
+     - top replay (resident lists with one and two reaction entries, short
+       lists fetched for each group) and lists. RTL assertion on every
+       update. The runs at SLOTS = 4 are now every run of both benches. A run in which forwarding acts cannot
+       exist, because no revisit falls inside the window.
    * - R10
      - The top's IR drop would be judged with only the SRAMs' 12 mW, while
        the tiles hold nearly all the cells.
@@ -128,8 +141,9 @@ reset_both. Model tests are in ``model/``.
      - At most two live groups, and the index queue fenced in the widened
        east region (sections 4.4 and 9.2).
      - First synthesis, 26,912 cells and 11,536 registers for the top's
-       logic against 22,000 cells (section 12). Floorplan check of the
-       placed top.
+       logic against 22,000 cells at SLOTS = 8, and 23,229 cells and 9,703
+       registers at SLOTS = 4 (section 12). Floorplan check of the placed
+       top.
    * - S1
      - SLOTS = 8, D = 19. A group of three particles in slot 0, then a group
        whose only j beat is its last, entering one cycle after the last
