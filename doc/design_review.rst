@@ -123,8 +123,9 @@ reset_both. Model tests are in ``model/``.
        fetched for each group is never replayed (section 6.7).
      - top replay (resident lists with one and two reaction entries, short
        lists fetched for each group) and lists. RTL assertion on every
-       update. The runs at SLOTS = 4 are now every run of both benches. A run in which forwarding acts cannot
-       exist, because no revisit falls inside the window.
+       update. The runs at SLOTS = 4 are now every run of both benches. A
+       run in which forwarding acts cannot exist, because no revisit falls
+       inside the window.
    * - R10
      - The top's IR drop would be judged with only the SRAMs' 12 mW, while
        the tiles hold nearly all the cells.
