@@ -850,8 +850,8 @@ module srf_tile_tb;
     cutoff_probe(base_a, 33990, 351675, 269512, 96);
     cutoff_probe(base_b, 465045, 151230, 268882, 99);
 
-    // Half the box apart at the widest narrowing shift
-    set_config(40'hFF_FFFF_FFFF, 40'd0, 13, 0, 63, 100);
+    // Half the box apart at the widest narrowing shift, left shifts past 39
+    set_config(40'hFF_FFFF_FFFF, 40'd0, 13, 0, 63, 127);
     put_config();
     queue_load(SLOTS - 1, base_d);
     flush();
