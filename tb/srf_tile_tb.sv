@@ -261,7 +261,7 @@ module srf_tile_tb;
       ring_mode[index] = prog_mode[step];
       ring_tag[index]  = prog_tag[step];
       ring_beat[index] = step;
-      if (word[130:128] == BC_JPART && !word[138]) begin
+      if (word[130:128] == BC_JPART && prog_kind[step] == RES_REACT) begin
         jpart_cycles.push_back(cycle);
       end
     end
@@ -850,6 +850,36 @@ module srf_tile_tb;
     cutoff_probe(base_a, 33990, 351675, 269512, 96);
     cutoff_probe(base_b, 465045, 151230, 268882, 99);
 
+    // Words, slots and spacing that the tile must ignore or recover from
+    set_config(40'd1 << 30, 40'd0, 0, 0, 63, 34);
+    put_config();
+    for (int word = 3; word < 16; word++) begin
+      put(beat(BC_CONFIG, 1'b0, 4'(word), 1'b0, 1'b0, 1'b0, '1), RES_NONE, '0, EXACT, 0);
+    end
+
+    // Every shadow position set, so a load that lands in the wrong slot is seen
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      queue_load(slot, base_b);
+    end
+    flush();
+    put_j(moved(base_b, 3, 4, 0), 1, 1, 0, 112, SLOTS);
+    queue_load(0, base_b);
+    queue_load(1, base_b);
+    queue_beat(beat(BC_ILOAD, 1'b1, 4'(SLOTS + 2), 1'b0, 1'b0, 1'b0, base_b), RES_NONE, '0,
+               EXACT, 0);
+    queue_beat(beat(BC_ILOAD, 1'b1, 4'd15, 1'b0, 1'b0, 1'b0, base_b), RES_NONE, '0, EXACT, 0);
+    flush();
+
+    // A j beat two cycles after the first one cuts the first short
+    put(beat(BC_JPART, 1'b0, 4'd0, 1'b1, 1'b0, 1'b0, moved(base_b, 4, 3, 0)), RES_NONE, '0,
+        EXACT, 0);
+    gap(1);
+    put_j(moved(base_b, 3, 4, 0), 0, 0, 0, 110, SLOTS);
+    put_j(moved(base_b, 4, 4, 0), 0, 1, 0, 111, 1);
+    put(beat(BC_IDRAIN, 1'b1, 4'(SLOTS), 1'b0, 1'b0, 1'b0, '0), RES_NONE, '0, EXACT, 0);
+    put(beat(BC_IDRAIN, 1'b1, 4'd15, 1'b0, 1'b0, 1'b0, '0), RES_NONE, '0, EXACT, 0);
+    gap(TILE_LATENCY + 2);
+
     // Half the box apart at the widest narrowing shift, left shifts past 39
     set_config(40'hFF_FFFF_FFFF, 40'd0, 13, 0, 63, 127);
     put_config();
@@ -945,6 +975,9 @@ module srf_tile_tb;
       end
     end
     expect_pair("reset group", 70, 1, 10, -1);
+    expect_pair("every slot loaded", 112, 2, 10, -SLOTS);
+    expect_pair("j beat after a short one", 110, 1, 10, -1);
+    expect_pair("j beat after a short one, ignored words and slots", 111, 1, 15, -1);
     for (int tag = 90; tag < 102; tag += 3) begin
       expect_sum($sformatf("cutoff probe %0d momentum", tag), '{tag, tag + 1, tag + 2},
                  '{1, 1, 1});
