@@ -87,7 +87,7 @@ ignored_cells: ['TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t
 hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-budget_wall_s: ${EQUIV_WALL_S:-1800}
+budget_wall_s: ${EQUIV_WALL_S:-900}
 threads: ${THREADS:-8}
 JOB
 
