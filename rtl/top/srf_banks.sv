@@ -28,7 +28,7 @@ module srf_banks
   input  logic                  rmw_write,
   input  logic                  rmw_write_pair,
   input  logic [ENTRY_BITS-1:0] rmw_write_address,
-  input  logic [119:0]          rmw_write_data,
+  input  logic [1:0][119:0]     rmw_write_data,
 
   // Readout reads both banks of a pair
   input  logic                  readout_read,
@@ -85,7 +85,7 @@ module srf_banks
       .ce      (react_enable),
       .we      (write_select),
       .addr    (react_address),
-      .wdata   ({8'd0, rmw_write_data}),
+      .wdata   ({8'd0, rmw_write_data[pair]}),
       .rdata   (react_rdata[pair])
     );
 

@@ -62,120 +62,131 @@ module srf_core
 );
 
   // Run
-  logic                        run_begin;
-  logic                        walk_done;
-  logic                        protocol_error;
+  logic                           run_begin;
+  logic                           walk_done;
+  logic                           protocol_error;
 
   // Requests and answers
-  logic                        request_issue;
-  logic [1:0]                  request_kind;
-  logic [15:0]                 request_expect;
-  logic [LENGTH_BITS-1:0]      request_planned;
-  logic [ENTRY_BITS-1:0]       request_base;
-  logic                        request_select;
-  logic                        answer_done;
-  logic                        answer_group;
-  logic [15:0]                 answer_count;
+  logic                           request_issue;
+  logic [1:0]                     request_kind;
+  logic [15:0]                    request_expect;
+  logic [LENGTH_BITS-1:0]         request_planned;
+  logic [ENTRY_BITS-1:0]          request_base;
+  logic                           request_select;
+  logic                           answer_done;
+  logic                           answer_group;
+  logic [15:0]                    answer_count;
 
   // Groups
-  logic                        shadow_free;
-  logic [1:0]                  parity_free;
-  logic                        group_issue;
-  logic                        group_parity;
-  logic [SIZE_BITS-1:0]        group_size;
-  logic                        group_final;
+  logic                           shadow_free;
+  logic [1:0]                     parity_free;
+  logic                           group_issue;
+  logic                           group_parity;
+  logic [SIZE_BITS-1:0]           group_size;
+  logic                           group_final;
 
   // Lists and bank pairs
-  logic                        list_open;
-  logic                        list_close;
-  logic                        list_pair;
-  logic [LENGTH_BITS-1:0]      list_length;
-  logic [LENGTH_BITS-1:0]      list_own;
-  logic                        list_first;
-  logic                        list_last;
-  logic                        list_resident;
-  logic [1:0][2:0]             pair_state;
-  logic [1:0][LENGTH_BITS-1:0] pair_length;
-  logic [1:0][LENGTH_BITS-1:0] pair_own;
-  logic [1:0]                  pair_first;
-  logic [1:0]                  pair_last;
-  logic [1:0]                  pair_resident;
-  logic [1:0]                  pair_first_pass;
-  logic [1:0]                  pair_settled;
-  logic [1:0][LENGTH_BITS-1:0] pair_written;
-  logic [1:0]                  pair_free;
+  logic                           list_open;
+  logic                           list_close;
+  logic                           list_pair;
+  logic [LENGTH_BITS-1:0]         list_length;
+  logic [LENGTH_BITS-1:0]         list_own;
+  logic                           list_first;
+  logic                           list_last;
+  logic                           list_resident;
+  logic [1:0][2:0]                pair_state;
+  logic [1:0][LENGTH_BITS-1:0]    pair_length;
+  logic [1:0][LENGTH_BITS-1:0]    pair_own;
+  logic [1:0]                     pair_first;
+  logic [1:0]                     pair_last;
+  logic [1:0]                     pair_resident;
+  logic [1:0]                     pair_first_pass;
+  logic [1:0]                     pair_settled;
+  logic [1:0][LENGTH_BITS-1:0]    pair_written;
+  logic [1:0]                     pair_free;
 
   // Passes
-  logic                        pass_start;
-  logic                        pass_end;
-  logic                        pass_release;
-  logic                        pass_pair;
-  logic                        react_issue;
-  logic                        pass_idle;
-  logic                        jread;
-  logic [ENTRY_BITS-1:0]       jread_address;
+  logic                           pass_start;
+  logic                           pass_end;
+  logic                           pass_release;
+  logic                           pass_pair;
+  logic                           react_issue;
+  logic                           pass_idle;
+  logic                           jread;
+  logic [ENTRY_BITS-1:0]          jread_address;
 
   // i queue and index queue
-  logic                        load_valid;
-  logic [95:0]                 load_data;
-  logic [POSITION_BITS-1:0]    load_position;
-  logic                        load_empty;
-  logic                        load_pop;
-  logic                        index_write;
-  logic                        index_parity;
-  logic [POSITION_BITS-1:0]    index_position;
-  logic [31:0]                 index_value;
+  logic                           load_valid;
+  logic [95:0]                    load_data;
+  logic [POSITION_BITS-1:0]       load_position;
+  logic                           load_empty;
+  logic                           load_pop;
+  logic                           index_write;
+  logic                           index_parity;
+  logic [POSITION_BITS-1:0]       index_position;
+  logic [31:0]                    index_value;
 
   // Banks
-  logic                        fill_write;
-  logic                        fill_pair;
-  logic [ENTRY_BITS-1:0]       fill_address;
-  logic [127:0]                fill_data;
-  logic [1:0][127:0]           jdata;
-  logic [1:0][127:0]           react_rdata;
+  logic                           fill_write;
+  logic                           fill_pair;
+  logic [ENTRY_BITS-1:0]          fill_address;
+  logic [127:0]                   fill_data;
+  logic [1:0][127:0]              jdata;
+  logic [1:0][127:0]              react_rdata;
 
   // Broadcast beat
-  logic [2:0]                  beat_kind;
-  logic [2:0]                  beat_tile;
-  logic [SLOT_BITS-1:0]        beat_slot;
-  logic                        beat_first;
-  logic                        beat_last;
-  logic                        beat_noreact;
-  logic [127:0]                beat_data;
+  logic [2:0]                     beat_kind;
+  logic [2:0]                     beat_tile;
+  logic [SLOT_BITS-1:0]           beat_slot;
+  logic                           beat_first;
+  logic                           beat_last;
+  logic                           beat_noreact;
+  logic [127:0]                   beat_data;
 
   // Results and write-back
-  logic                        writeback_valid;
-  writeback_t                  writeback_entry;
-  logic [RESULT_DELAY:0]       stage_valid;
-  writeback_t [RESULT_DELAY:0] stage;
-  logic [119:0]                north_sum;
-  logic [119:0]                south_sum;
-  logic [119:0]                sum;
-  logic                        rmw_read;
-  logic                        rmw_read_pair;
-  logic [ENTRY_BITS-1:0]       rmw_read_address;
-  logic                        rmw_write;
-  logic                        rmw_write_pair;
-  logic [ENTRY_BITS-1:0]       rmw_write_address;
-  logic [119:0]                rmw_write_data;
-  logic                        react_retire;
-  logic                        retire_last;
-  logic                        retire_pair;
+  logic                           writeback_valid;
+  writeback_t                     writeback_entry;
+  logic [RESULT_DELAY-1:0]        stage_valid;
+  writeback_t [RESULT_DELAY-1:0]  stage;
+  logic [119:0]                   north_sum;
+  logic [119:0]                   south_sum;
+  logic [119:0]                   sum;
+  logic                           rmw_read;
+  logic                           rmw_read_pair;
+  logic [ENTRY_BITS-1:0]          rmw_read_address;
+  logic                           rmw_write;
+  logic                           rmw_write_pair;
+  logic [ENTRY_BITS-1:0]          rmw_write_address;
+  logic [1:0][119:0]              rmw_write_data;
+  logic                           react_retire;
+  logic                           retire_last;
+  logic                           retire_pair;
+  logic                           drain_lookup;
+
+  // West views of the write-back line
+  logic                           bank_read;
+  logic                           bank_read_pair;
+  logic                           bank_write;
+  logic                           bank_write_pair;
+  logic                           drain_ahead;
+  logic [RETURN_DELAY:0]          return_react;
+  logic [RETURN_DELAY:0]          return_last;
+  logic [RETURN_DELAY:0]          return_pair;
+  logic [RETURN_DELAY:0]          return_drain;
+  logic [RETURN_DELAY:0]          return_parity;
 
   // Readout and output
-  logic                        readout_end;
-  logic                        readout_pair;
-  logic                        readout_read;
-  logic [ENTRY_BITS-1:0]       readout_address;
-  logic                        readout_valid;
-  logic [31:0]                 readout_index;
-  logic [119:0]                readout_force;
-  logic                        drain_allowed;
-  logic                        readout_allowed;
-  logic                        drain_issue;
-  logic                        output_empty;
-  logic                        drain_done;
-  logic                        drain_ahead;
+  logic                           readout_end;
+  logic                           readout_pair;
+  logic                           readout_read;
+  logic [ENTRY_BITS-1:0]          readout_address;
+  logic                           readout_valid;
+  logic [31:0]                    readout_index;
+  logic [119:0]                   readout_force;
+  logic                           drain_allowed;
+  logic                           readout_allowed;
+  logic                           drain_issue;
+  logic                           output_empty;
 
   assign run_begin = run_start && !run_busy;
 
@@ -257,9 +268,9 @@ module srf_core
     .pass_release    (pass_release),
     .pass_pair       (pass_pair),
     .react_issue     (react_issue),
-    .react_retire    (react_retire),
-    .retire_last     (retire_last),
-    .retire_pair     (retire_pair),
+    .react_retire    (return_react[RETURN_DELAY]),
+    .retire_last     (return_last[RETURN_DELAY]),
+    .retire_pair     (return_pair[RETURN_DELAY]),
     .readout_end     (readout_end),
     .readout_pair    (readout_pair),
     .pair_state      (pair_state),
@@ -293,8 +304,8 @@ module srf_core
     .group_answered      (answer_group),
     .shadow_free         (shadow_free),
     .parity_free         (parity_free),
-    .drain_retire        (drain_done && stage[RESULT_DELAY].last),
-    .drain_retire_parity (stage[RESULT_DELAY].select),
+    .drain_retire        (return_drain[RETURN_DELAY]),
+    .drain_retire_parity (return_parity[RETURN_DELAY]),
     .load_valid          (load_valid),
     .load_data           (load_data),
     .load_position       (load_position),
@@ -337,6 +348,7 @@ module srf_core
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .creq_taken      (creq_valid && creq_ready),
     .part_valid      (part_valid),
     .part_ready      (part_ready),
     .part_data       (part_data),
@@ -456,15 +468,17 @@ module srf_core
   srf_rmw u_rmw (
     .clk              (clk),
     .rst_n            (rst_n),
-    .ahead_valid      (stage_valid[READ_TAP] && !stage[READ_TAP].drain),
-    .ahead_pair       (stage[READ_TAP].select),
-    .ahead_address    (stage[READ_TAP].address),
-    .ahead_first_pass (stage[READ_TAP].first_pass),
-    .done_valid       (stage_valid[RESULT_DELAY] && !stage[RESULT_DELAY].drain),
-    .done_pair        (stage[RESULT_DELAY].select),
-    .done_address     (stage[RESULT_DELAY].address),
-    .done_first_pass  (stage[RESULT_DELAY].first_pass),
-    .done_last_pass   (stage[RESULT_DELAY].last_pass),
+    .ahead_valid      (stage_valid[READ_TAP-1]),
+    .ahead_drain      (stage[READ_TAP-1].drain),
+    .ahead_first_pass (stage[READ_TAP-1].first_pass),
+    .ahead_pair       (stage[READ_TAP-1].select),
+    .ahead_address    (stage[READ_TAP-1].address),
+    .done_valid       (stage_valid[RESULT_DELAY-1]),
+    .done_drain       (stage[RESULT_DELAY-1].drain),
+    .done_first_pass  (stage[RESULT_DELAY-1].first_pass),
+    .done_last_pass   (stage[RESULT_DELAY-1].last_pass),
+    .done_pair        (stage[RESULT_DELAY-1].select),
+    .done_address     (stage[RESULT_DELAY-1].address),
     .sum              (sum),
     .react_rdata      (react_rdata),
     .read             (rmw_read),
@@ -479,8 +493,71 @@ module srf_core
     .retire_pair      (retire_pair)
   );
 
-  assign drain_done  = stage_valid[RESULT_DELAY] && stage[RESULT_DELAY].drain;
-  assign drain_ahead = stage_valid[READ_TAP] && stage[READ_TAP].drain;
+  assign drain_lookup = stage_valid[RESULT_DELAY-2] && stage[RESULT_DELAY-2].drain;
+
+  // ---------------------------------------------------------------------------
+  // Write-back views for the west
+  // ---------------------------------------------------------------------------
+
+  // The line ends in the east with the read-modify-write and the force
+  // output. The readout needs the bank cycles of the read-modify-write and
+  // the drains at the read tap in the same cycle, so it gets registered
+  // copies loaded from the stage before, which stand beside it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_read   <= 1'b0;
+      bank_write  <= 1'b0;
+      drain_ahead <= 1'b0;
+    end
+    else begin
+      bank_read   <= stage_valid[READ_TAP-1] && !stage[READ_TAP-1].drain && !stage[READ_TAP-1].first_pass;
+      bank_write  <= stage_valid[RESULT_DELAY-1] && !stage[RESULT_DELAY-1].drain;
+      drain_ahead <= stage_valid[READ_TAP-1] && stage[READ_TAP-1].drain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_read_pair  <= stage[READ_TAP-1].select;
+    bank_write_pair <= stage[RESULT_DELAY-1].select;
+  end
+
+  // Retired updates and drains go back to the scheduler through
+  // RETURN_DELAY registers. They only free a bank pair or an index half
+  // later than they could.
+  assign return_react[0] = react_retire;
+  assign return_last[0]  = retire_last;
+  assign return_pair[0]  = retire_pair;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      return_drain[0] <= 1'b0;
+    else
+      return_drain[0] <= stage_valid[RESULT_DELAY-1] && stage[RESULT_DELAY-1].drain && stage[RESULT_DELAY-1].last;
+  end
+
+  always_ff @(posedge clk) begin
+    return_parity[0] <= stage[RESULT_DELAY-1].select;
+  end
+
+  for (genvar step = 1; step <= RETURN_DELAY; step++) begin : gen_return
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        return_react[step] <= 1'b0;
+        return_last[step]  <= 1'b0;
+        return_drain[step] <= 1'b0;
+      end
+      else begin
+        return_react[step] <= return_react[step-1];
+        return_last[step]  <= return_last[step-1];
+        return_drain[step] <= return_drain[step-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      return_pair[step]   <= return_pair[step-1];
+      return_parity[step] <= return_parity[step-1];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Readout and force output
@@ -500,10 +577,10 @@ module srf_core
     .readout_pair    (readout_pair),
     .jread           (jread),
     .jread_pair      (pass_pair),
-    .rmw_read        (rmw_read),
-    .rmw_read_pair   (rmw_read_pair),
-    .rmw_write       (rmw_write),
-    .rmw_write_pair  (rmw_write_pair),
+    .rmw_read        (bank_read),
+    .rmw_read_pair   (bank_read_pair),
+    .rmw_write       (bank_write),
+    .rmw_write_pair  (bank_write_pair),
     .read            (readout_read),
     .read_address    (readout_address),
     .jdata           (jdata),
@@ -524,9 +601,9 @@ module srf_core
     .index_parity    (index_parity),
     .index_position  (index_position),
     .index_value     (index_value),
-    .drain_valid     (drain_done),
-    .drain_parity    (stage[RESULT_DELAY].select),
-    .drain_position  (stage[RESULT_DELAY].address[POSITION_BITS-1:0]),
+    .lookup_valid    (drain_lookup),
+    .lookup_parity   (stage[RESULT_DELAY-2].select),
+    .lookup_position (stage[RESULT_DELAY-2].address[POSITION_BITS-1:0]),
     .sum             (sum),
     .readout_valid   (readout_valid),
     .readout_index   (readout_index),

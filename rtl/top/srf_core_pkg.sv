@@ -6,10 +6,19 @@ package srf_core_pkg;
 
   import srf_pkg::*;
 
-  // Delays
-  localparam int READ_LATENCY = 3;
-  localparam int RESULT_DELAY = TILE_LATENCY + COLUMNS + 2;
-  localparam int READ_TAP     = RESULT_DELAY - READ_LATENCY;
+  // Delays from the beat register. Column c's trunk stage loads 1 + c cycles
+  // after it, its chain stage TILE_LATENCY + 1 cycles later, and the final
+  // adder adds the low halves of the row sums in its first stage and the
+  // high halves in its second.
+  localparam int TRUNK_DELAY   = 1;
+  localparam int CHAIN_DELAY   = COLUMNS;
+  localparam int JOIN_DELAY    = 2;
+  localparam int RESULT_DELAY  = TRUNK_DELAY + TILE_LATENCY + CHAIN_DELAY + JOIN_DELAY;
+  localparam int READ_LATENCY  = 3;
+  localparam int READ_TAP      = RESULT_DELAY - READ_LATENCY;
+
+  // Registers on the way back from the east end to the scheduler
+  localparam int RETURN_DELAY  = 2;
 
   // Sizes
   localparam int NEIGHBOURS    = 14;
@@ -21,7 +30,7 @@ package srf_core_pkg;
   localparam int LOAD_DEPTH    = 4;
   localparam int QUEUE_PLACES  = 8;
   localparam int PLACE_BITS    = $clog2(QUEUE_PLACES + 1);
-  localparam int FLIGHT_BITS   = 6;
+  localparam int FLIGHT_BITS   = $clog2((RESULT_DELAY + RETURN_DELAY) / SLOTS + 2);
 
   // Request kinds
   localparam logic [1:0] REQUEST_PROBE = 2'd0;

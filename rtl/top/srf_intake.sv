@@ -10,6 +10,9 @@ module srf_intake
   input  logic                     rst_n,
   input  logic                     scan_en,
 
+  // Request taken by particle memory
+  input  logic                     creq_taken,
+
   // Particle stream
   input  logic                     part_valid,
   output logic                     part_ready,
@@ -58,7 +61,7 @@ module srf_intake
   logic [LENGTH_BITS-1:0] planned;
   logic [ENTRY_BITS-1:0]  base;
   logic                   select;
-  logic                   outstanding;
+  logic                   request_open;
 
   // Captured beat
   logic                   beat_valid;
@@ -82,9 +85,9 @@ module srf_intake
   logic [LOAD_BITS-1:0]   load_tail;
   logic [LOAD_BITS:0]     load_count;
   logic                   load_push;
+  logic                   group_beat;
   logic                   group_space;
-  logic [1:0]             kind_next;
-  logic                   outstanding_next;
+  logic                   request_open_next;
 
   // Descriptor register
   logic descriptor_clock;
@@ -159,20 +162,23 @@ module srf_intake
   // Answer state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding    <= 1'b0;
+      request_open   <= 1'b0;
       answer_done    <= 1'b0;
       answer_group   <= 1'b0;
       protocol_error <= 1'b0;
     end
     else begin
-      outstanding    <= outstanding_next;
+      request_open   <= request_open_next;
       answer_done    <= beat_valid && beat_last;
       answer_group   <= beat_valid && beat_last && (kind == REQUEST_GROUP);
       protocol_error <= mismatch || surplus || short_answer;
     end
   end
 
-  assign outstanding_next = request_issue || (outstanding && !(beat_valid && beat_last));
+  // A request is outstanding from the cycle after particle memory takes it
+  // until its last beat is accepted. The descriptor is loaded when the
+  // request is issued, at least one cycle before it can be taken.
+  assign request_open_next = creq_taken || (request_open && !(accept && part_last));
 
   logic count_clock;
 
@@ -190,14 +196,13 @@ module srf_intake
   // Ready for the next beat. A beat accepted now is processed next cycle and
   // one more can arrive before the registered ready falls, so a group answer
   // keeps two places free in the load queue.
-  assign kind_next   = request_issue ? request_kind : kind;
   assign group_space = (load_count + LOAD_BITS'(beat_valid) + LOAD_BITS'(accept)) <= (LOAD_BITS + 1)'(LOAD_DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       part_ready <= 1'b0;
     else
-      part_ready <= outstanding_next && !(accept && part_last) && (kind_next != REQUEST_GROUP || group_space);
+      part_ready <= request_open_next && (kind != REQUEST_GROUP || group_space);
   end
 
   // j bank fill
@@ -206,14 +211,34 @@ module srf_intake
   assign fill_address = base + particle[ENTRY_BITS-1:0];
   assign fill_data    = beat_data;
 
-  // Index queue write
-  assign index_write    = deliver && (kind == REQUEST_GROUP);
-  assign index_parity   = select;
-  assign index_position = particle[POSITION_BITS-1:0];
-  assign index_value    = beat_data[127:96];
+  // Index queue write, registered here because the index queue stands in the
+  // east region and the particle port on the west edge
+  assign group_beat = deliver && (kind == REQUEST_GROUP);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      index_write <= 1'b0;
+    else
+      index_write <= group_beat;
+  end
+
+  logic index_clock;
+
+  srf_icg u_index_gate (
+    .clk         (clk),
+    .enable      (group_beat),
+    .test_enable (scan_en),
+    .gclk        (index_clock)
+  );
+
+  always_ff @(posedge index_clock) begin
+    index_parity   <= select;
+    index_position <= particle[POSITION_BITS-1:0];
+    index_value    <= beat_data[127:96];
+  end
 
   // Load queue
-  assign load_push = index_write;
+  assign load_push = group_beat;
 
   for (genvar place = 0; place < LOAD_DEPTH; place++) begin : gen_load
     logic                     load_clock;

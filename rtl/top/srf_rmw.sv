@@ -9,16 +9,18 @@ module srf_rmw
   input  logic                       clk,
   input  logic                       rst_n,
 
-  // Reaction updates, three cycles ahead and at the result
+  // Write-back fields one cycle before the read and before the result
   input  logic                       ahead_valid,
+  input  logic                       ahead_drain,
+  input  logic                       ahead_first_pass,
   input  logic                       ahead_pair,
   input  logic [ENTRY_BITS-1:0]      ahead_address,
-  input  logic                       ahead_first_pass,
   input  logic                       done_valid,
-  input  logic                       done_pair,
-  input  logic [ENTRY_BITS-1:0]      done_address,
+  input  logic                       done_drain,
   input  logic                       done_first_pass,
   input  logic                       done_last_pass,
+  input  logic                       done_pair,
+  input  logic [ENTRY_BITS-1:0]      done_address,
 
   // Reduced reaction
   input  logic [119:0]               sum,
@@ -31,7 +33,7 @@ module srf_rmw
   output logic                       write,
   output logic                       write_pair,
   output logic [ENTRY_BITS-1:0]      write_address,
-  output logic [119:0]               write_data,
+  output logic [1:0][119:0]          write_data,
 
   // Update retired
   output logic                       retire,
@@ -39,26 +41,51 @@ module srf_rmw
   output logic                       retire_pair
 );
 
-  logic [119:0] previous;
+  logic last_pass;
 
-  // Read for a later pass over the list
-  assign read         = ahead_valid && !ahead_first_pass;
-  assign read_pair    = ahead_pair;
-  assign read_address = ahead_address;
-
-  // Add and write; the first pass writes without reading
-  assign previous = react_rdata[done_pair][119:0];
-
-  for (genvar axis = 0; axis < 3; axis++) begin : gen_axis
-    assign write_data[axis*40 +: 40] = done_first_pass ? sum[axis*40 +: 40] : sum[axis*40 +: 40] + previous[axis*40 +: 40];
+  // The write-back line may stand anywhere between the scheduler and this
+  // unit, so this unit loads its own copy of the fields from the stage
+  // before and no logic sits in front of that long hop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read  <= 1'b0;
+      write <= 1'b0;
+    end
+    else begin
+      read  <= ahead_valid && !ahead_drain && !ahead_first_pass;
+      write <= done_valid && !done_drain;
+    end
   end
 
-  assign write         = done_valid;
-  assign write_pair    = done_pair;
-  assign write_address = done_address;
+  always_ff @(posedge clk) begin
+    read_pair     <= ahead_pair;
+    read_address  <= ahead_address;
+    write_pair    <= done_pair;
+    write_address <= done_address;
+    last_pass     <= done_last_pass;
+  end
+
+  // Add and write; the first pass writes without reading. Each bank has its
+  // own adders on its own read data, so no bank select drives a multiplexer
+  // in front of them, and each adder has its own copy of the first-pass flag,
+  // which then drives 40 bits.
+  for (genvar pair = 0; pair < 2; pair++) begin : gen_pair
+    for (genvar axis = 0; axis < 3; axis++) begin : gen_axis
+      logic        keep;
+      logic [39:0] previous;
+
+      always_ff @(posedge clk) begin
+        keep <= !done_first_pass;
+      end
+
+      assign previous = react_rdata[pair][axis*40 +: 40] & {40{keep}};
+
+      assign write_data[pair][axis*40 +: 40] = sum[axis*40 +: 40] + previous;
+    end
+  end
 
   assign retire      = write;
-  assign retire_last = write && done_last_pass;
+  assign retire_last = write && last_pass;
   assign retire_pair = write_pair;
 
   // No forwarding path is built. Results reach this unit at least SLOTS
