@@ -4,12 +4,10 @@
 # ============================================================================
 
 import argparse
-import json
 import re
 import subprocess
 import sys
 import tomllib
-from collections import defaultdict
 
 
 # ----------------------------------------------------------------------------
@@ -155,9 +153,6 @@ def check(args):
     row_ys = sorted(y for _, y in design["rows"])
     row_xs = sorted(x for x, _ in design["rows"])
     core = [row_xs[0] / dbu, row_ys[0] / dbu, 0, row_ys[-1] / dbu + row_height]
-    widths = {}
-    for x, y in design["rows"]:
-        widths[y] = x
     site_width = sizes[settings["site"]][0] if settings.get("site") in sizes else 0.054
     row_sites = max(int(re.search(r"DO (\d+)", line).group(1)) for line in open(args.def_file) if line.startswith("ROW "))
     core[2] = core[0] + row_sites * site_width
@@ -200,6 +195,7 @@ def check(args):
     edges = tcl_list(settings["pin_edges"])
     rules = list(zip(edges[0::2], edges[1::2]))
     top_layer = layer_number(settings["top_layer"])
+    pin_layers = {settings["pin_layer"], settings.get("side_pin_layer", settings["pin_layer"])}
     wrong_edge, wrong_layer = [], []
     for name, pin in design["pins"].items():
         if pin["special"]:
@@ -211,10 +207,10 @@ def check(args):
             if wanted != edge:
                 wrong_edge.append(f"{name} on {edge}")
         for layer in pin["layers"]:
-            if layer != settings["pin_layer"] or layer_number(layer) > top_layer:
+            if layer not in pin_layers or layer_number(layer) > top_layer:
                 wrong_layer.append(f"{name} on {layer}")
     found.expect(not wrong_edge, "pin sides", f"{len(wrong_edge)} signal pins off their edge" + (f", such as {wrong_edge[0]}" if wrong_edge else ""))
-    found.expect(not wrong_layer, "pin layers", f"{len(wrong_layer)} signal pins off {settings['pin_layer']}" + (f", such as {wrong_layer[0]}" if wrong_layer else ""))
+    found.expect(not wrong_layer, "pin layers", f"{len(wrong_layer)} signal pins off {' and '.join(sorted(pin_layers))}" + (f", such as {wrong_layer[0]}" if wrong_layer else ""))
 
     # Clock at the centre of its edge
     clock = design["pins"].get("clk")
