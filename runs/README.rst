@@ -1,0 +1,22 @@
+==============================================================================
+README.rst    Run table of the short-range force engine
+==============================================================================
+
+1 Runs
+======
+
+Every run that decided something is listed in the next table, newest last.
+Times are at the SS corner with 5% OCV and the specification's uncertainty.
+WNS and TNS are setup figures, hold is the worst hold slack at FF, and area is
+the standard-cell area. A dash marks a figure that the stage does not give.
+
+.. table:: Runs
+
+   ===  ========  ======  =========  ========  =========  =========  ========  =====  ==========  ===============================
+   Run  Level     Commit  Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)  Record
+   ===  ========  ======  =========  ========  =========  =========  ========  =====  ==========  ===============================
+   01   srf_tile  1ce4d4a synthesis  -1        -          -          -         -      5,234       01_tile_first_synthesis.rst
+   02   srf_tile  652f225 synthesis  +2        -          -          -         -      5,085       01_tile_first_synthesis.rst
+   03   srf_top   a27a03b placement  -315.3    -297,500   -6.1       0         -      5,352       03_top_first_placement.rst
+   04   srf_top   86fb5ed placement  -14.5     -44.6      -          -         -      -           03_top_first_placement.rst
+   ===  ========  ======  =========  ========  =========  =========  ========  =====  ==========  ===============================
