@@ -37,7 +37,7 @@ their loads. Three fences for the east units were each worse (-463 to
 The RTL gave the east end of the write-back line its own registered copy, the
 final adder two stages, and the force port a skid register, so force_ready
 reaches only two registers. The result delay grew by one cycle, derived from
-the package. The functional SDC holds scan_en at 0.
+the package. Holding scan_en at 0 in the functional SDC is still open.
 
 4 After
 =======
