@@ -37,7 +37,15 @@ close $copy
 
 read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed source gives its built tree and its extracted wires, so that the
+# view carries the tile's real insertion delay.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Views

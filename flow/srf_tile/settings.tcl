@@ -62,3 +62,37 @@ set scan_chains {
 
 set place_density   0.65
 set setup_margin    10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree is routed on M5 and above, so its wires are estimated with M5's
+# values in place of the kit's mean clock wire.
+set clock_wire_layer    M5
+
+# LVT buffers keep the insertion delay short, and a few hundred of them leave
+# the flavour mix as it is.
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew      25
+set clock_max_slew      60
+
+# Hold inside the tile reads a few ps worse under the top's flat timing than
+# alone, so hold is repaired to a margin.
+set hold_margin         10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set routing_adjustment  0.25
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Plain fillers only, since decap cells put in after routing can break the
+# spacing to wires. A gap takes the flavour of its neighbours' implant, so
+# each flavour has its own.
+set fill_cells          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
