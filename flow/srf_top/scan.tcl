@@ -79,8 +79,37 @@ proc top_chain_order {flops by_location} {
     return $ordered
 }
 
+# Net removed once nothing reads it, with the buffers and tie cells that
+# drove only it, back along their inputs
+proc drop_unloaded {net} {
+    while {$net ne "NULL"} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads || [llength [$net getBTerms]]} {
+            return
+        }
+        odb::dbNet_destroy $net
+        set net "NULL"
+        if {$driver ne "" && [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+            set input [$driver findITerm A]
+            if {$input ne "NULL"} {
+                set net [$input getNet]
+            }
+            odb::dbInst_destroy $driver
+        }
+    }
+}
+
 # Chains from each scan input through the flops of its clock to its scan
-# output, whose buffer replaces the tie cell that synthesis left there
+# output, whose buffer takes the place of the tie cell that synthesis left
+# there
 proc stitch_scan_chains {by_location} {
     global scan_chains
     set db     [ord::get_db]
@@ -129,35 +158,32 @@ proc stitch_scan_chains {by_location} {
             }
         }
 
-        # Output port: its own buffer from the last flop
-        set port_net [[$block findBTerm $output] getNet]
+        # Output port: a buffer and a net of its own from the last flop.
+        # Placement repair treats an earlier stitching's port buffer as any
+        # other buffer of the flop's signal and may hang functional loads on
+        # it, or drive the port through buffers of its own, so the port leaves
+        # that net and the loads keep their drivers.
+        set port [$block findBTerm $output]
+        set old_net [$port getNet]
+        set net_name [$old_net getName]
+        $port disconnect
+        $old_net rename "${net_name}_replaced"
+        set port_net [odb::dbNet_create $block $net_name]
+        $port connect $port_net
+
         set name "[regsub -all {[^A-Za-z0-9]+} $output _]buffer"
-        set driver [$block findInst $name]
-        if {$driver eq "NULL"} {
-            set driver [odb::dbInst_create $block $buffer $name]
+        set base $name
+        for {set copy 1} {[$block findInst $name] ne "NULL"} {incr copy} {
+            set name "${base}_$copy"
         }
-        foreach iterm [$port_net getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getInst] ne $driver} {
-                set old [$iterm getInst]
-                $iterm disconnect
-                if {[string match "TIE*" [[$old getMaster] getName]] && [unused $old]} {
-                    odb::dbInst_destroy $old
-                }
-            }
-        }
-        set out [$driver findITerm Y]
-        if {[$out getNet] ne $port_net} {
-            $out connect $port_net
-        }
-        set in [$driver findITerm A]
-        if {[$in getNet] ne "NULL"} {
-            $in disconnect
-        }
-        $in connect $previous
+        set driver [odb::dbInst_create $block $buffer $name]
+        [$driver findITerm Y] connect $port_net
+        [$driver findITerm A] connect $previous
         if {$by_location} {
             $driver setLocation {*}[[lindex $members end] getLocation]
             $driver setPlacementStatus PLACED
         }
+        drop_unloaded $old_net
         incr chained [llength $members]
         puts "Scan: chain $input to $output on $clock through [llength $members] flops"
     }
