@@ -174,9 +174,25 @@ early-top:
 	$(MAKE) synth LEVEL=srf_top BUILD_DIR=$(dir $(BUILD_DIR))srf_top
 	signoff run signoff/srf_top.toml --early $(dir $(BUILD_DIR))srf_top/1_synth.v
 
-# Continuous integration: the tile through global placement with its checks,
+# Reference model tests
+model-test:
+	python3 -m pytest -q model
+
+# Lock, design description, benches and mutants of each level
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+bench-tile:
+	signoff run signoff/srf_tile.toml --only $(FUNCTION_CHECKS) -j 4
+
+bench-top:
+	signoff run signoff/srf_top.toml --only $(FUNCTION_CHECKS) -j 4
+
+.PHONY: model-test bench-tile bench-top
+
+# Continuous integration: the model tests, the benches of both levels with
+# their mutants, the tile through global placement with its checks,
 # equivalence, the floorplan check and the early sign-off of each level
-CI_STEPS := gplace equiv check-floorplan early $(if $(wildcard signoff/srf_top.toml),early-top)
+CI_STEPS := model-test bench-tile bench-top gplace equiv check-floorplan early $(if $(wildcard signoff/srf_top.toml),early-top)
 
 ci: tools
 	$(MAKE) $(CI_STEPS)

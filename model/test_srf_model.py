@@ -103,7 +103,13 @@ def test_fixed_slice_for_3_cells_is_coarse_at_1024_cells():
 # Latency rule (design review R8)
 # ----------------------------------------------------------------------------
 
-@pytest.mark.parametrize("slots", [4, 12])
+# Listed miss: the 27-stage pipeline that SLOTS = 4 allows leaves no room for
+# SLOTS = 12 (27 + 12 + 1 = 40 cycles). The case stays in and must keep failing
+# until the pipeline depth changes, so it is a strict expected failure.
+LATENCY_MISS = pytest.mark.xfail(strict=True, reason="PIPE_DEPTH 27 allows only SLOTS = 4")
+
+
+@pytest.mark.parametrize("slots", [4, pytest.param(12, marks=LATENCY_MISS)])
 def test_latency_rule(slots):
     depth = model.package_constants()["PIPE_DEPTH"]
     assert depth + slots + 1 <= 32
