@@ -309,11 +309,43 @@ only.
 A row's reduction chain runs west to east beside its trunk. Stage c adds tile
 c's result to the sum from stage c - 1 in the cycle in which both arrive, and
 a final adder joins the two row sums. All eight reactions of one j beat are
-thus added in lockstep. The reduced result reaches the read-modify-write
-``RESULT_DELAY = TILE_LATENCY + COLUMNS + 2`` cycles after the beat left the
-scheduler, which is 38 cycles. The write-back fields of the beat (drain flag,
-bank select, entry or drain position, first-pass flag, last flag) ride a
-delay line of the same length beside the result path.
+thus added in lockstep. The final adder takes two stages, because the row
+sums arrive from the far ends of both strips. The first adds the low 20 bits
+of each 40-bit component and keeps their carries, and the second adds the high
+20 bits with those carries. Each component wraps at 40 bits (section 2.8).
+
+The reduced result reaches the read-modify-write ``RESULT_DELAY`` cycles after
+the beat left the scheduler. The delay is the sum of the terms in the next
+table, which are constants of ``srf_core_pkg``.
+
+.. table:: Result delay from the scheduler's beat register
+
+   ================  =====  ====================================================
+   Term              Value  Path
+   ================  =====  ====================================================
+   ``TRUNK_DELAY``   1      beat register to the trunk stage of column 0
+   ``TILE_LATENCY``  32     tile pins, j beat in to reaction out
+   ``CHAIN_DELAY``   4      ``COLUMNS`` chain stages, column 0 to the east end
+   ``JOIN_DELAY``    2      two stages of the final adder
+   ``RESULT_DELAY``  39     total, the cycle of the result and of its write
+   ================  =====  ====================================================
+
+A beat that leaves the scheduler in cycle b reaches the tiles of column c in
+cycle b + 1 + c. Their results leave in cycle b + 33 + c, and the chain stage
+of column c holds the row sum up to that column in cycle b + 34 + c. Both row
+sums are complete in cycle b + 37, and the final adder delivers their sum in
+cycle b + 39.
+
+The write-back fields of the beat (drain flag, bank select or group parity,
+entry or drain position, first-pass flag, last-pass flag, last-drain flag)
+ride a delay line beside the result path. Stage k of the line holds the
+fields of the beat that left the scheduler k cycles before. The line ends one
+stage short of ``RESULT_DELAY``, and each user at the east end (the
+read-modify-write, the index lookup of the force output, and the readout's
+copies of the bank cycles and drains) loads its own registers from the line a
+cycle before it needs the fields. No logic then follows the long route from
+the line, which the placer keeps in the west, to its users in the east
+region.
 
 This works only because every tile has the same latency. An assertion in the
 RTL compares each tile's result kind with the write-back line in every cycle.
@@ -345,14 +377,36 @@ are written (section 6.6).
 
 The index queue holds the particle indices of the live groups, one half of
 GROUP indices for each group parity. At most two groups are live, so two
-halves suffice. A drain result takes its index from the half of its group,
-and a reaction record takes its index from the j bank entry.
+halves suffice. The intake writes a group's indices through a register of its
+own, one cycle after it decodes each particle beat, because the particle port
+is on the west edge and the index queue in the east region. A drain result
+takes its index from the half of its group. The lookup takes the drain's
+position from the write-back line two cycles before its sum arrives,
+registers a one-hot select of the entry, and reads the queue through that
+select into a register in the next cycle, so the index and the sum reach the
+output queue in the same cycle. A reaction record takes its index from the j
+bank entry.
 
 The output queue has eight places of one record each. A place is reserved
-when the beat or read that will produce its record is issued, and freed when
-the record leaves. A drain needs one free place and a readout read needs two,
-so a drain always finds a place. Records leave as two beats on the force
-stream.
+when the beat or read that will produce its record is issued. A drain takes
+a place while one is free, and a readout read takes one only while two are
+free, so a drain always finds a place. A place is freed when its record's
+first beat leaves the queue. The count of free places stands with the
+scheduler and the readout that use it, so a freed place comes back to the
+count through ``RETURN_DELAY`` (2) registers and counts two cycles later. This
+only delays later reservations.
+
+Records leave as two beats on the force stream. The second beat waits in a
+register beside the queue. Both beats pass a port register, which drives
+``force_valid``, ``force_last`` and ``force_data``, and a skid register. The
+next beat is taken from the queue whenever the skid register is empty, which
+depends on registers only, so ``force_ready`` reaches no further than those
+two registers. A beat taken while the port register waits for
+``force_ready`` goes to the skid register, and the port register reloads from
+the skid register first. The stream then keeps one beat a cycle while
+``force_ready`` stays high, and its order when it falls. The force output is
+empty when every place is free, the second beat, skid and port registers hold
+nothing, and the last record has been counted in RECORDS.
 
 5 Work order
 ============
@@ -466,9 +520,16 @@ FREE pair. After a pass the pair is released to SETTLING, or returns to READY
 when its list is resident and the group was not the cell's last.
 
 Every JPART without the no-reaction flag issues one reaction update, whose
-write is presented ``RESULT_DELAY`` (38) cycles after the beat left the
+write is presented ``RESULT_DELAY`` (39) cycles after the beat left the
 scheduler. The bank select rides the write-back line with the update, and
-each pair counts its updates in flight.
+each pair counts its updates in flight. The scheduler stands in the west
+region and the read-modify-write in the east, so every retired update goes
+back to the scheduler through ``RETURN_DELAY`` (2) registers. An update
+therefore counts as retired, and as written for the readout, from the third
+cycle after its write is presented. A drain result goes back to the scheduler
+through the same two registers, and frees its half of the index queue only
+then (section 6.8). The delay only holds a pair or an index half a little
+longer than needed.
 
 The readout takes the pairs in the order in which their lists were filled, and
 starts on a pair as soon as its list is complete. It reads entry e, from the j
@@ -503,11 +564,34 @@ enter a sum.
 6.7 Read-modify-write window
 ----------------------------
 
-The update of a beat that left the scheduler in cycle b presents its read in
-cycle b + 35, receives the data in cycle b + 38, and presents its write in
-cycle b + 38. The write reaches the macro at the end of cycle b + 39. A read
-of the same entry presented in cycles b + 36 to b + 38 would see the old
-value, so the window is three cycles long.
+The read-modify-write presents its read and its write from registers that
+it loads from the write-back line one cycle before. Each reaction bank has its
+own 120-bit adder on its own read data, with its own registered copy of the
+first-pass flag, so no bank select stands between the read data and the
+adder. The timing of one update is given in the next table, for a beat that
+left the scheduler in cycle b.
+
+.. table:: Read-modify-write of one update
+
+   ==========  ====================================================
+   Cycle       Step
+   ==========  ====================================================
+   b + 35      read fields taken from stage 35 of the line
+   b + 36      read presented to the wrapper (not on a first pass)
+   b + 38      write fields taken from stage 38 of the line
+   b + 39      read data returned, sum from the final adder, write
+               of the sum plus the read data (the sum alone on a
+               first pass) presented
+   b + 40      write reaches the macro at the end of the cycle
+   b + 42      first cycle in which the readout may read the entry
+   ==========  ====================================================
+
+A read of the same entry presented in cycles b + 37 to b + 39 would see the
+old value, so the window is three cycles long. No register fits between the
+read data and the write. Updates reach the read-modify-write at least SLOTS
+cycles apart, and with four cycles from read to write at SLOTS = 4 the write
+of one update would fall in the cycle of the next update's read on the same
+single-port bank.
 
 An entry is updated only by the JPART of that entry, once in each pass over
 its list. A list that is fetched for each group is passed once and never
@@ -518,8 +602,8 @@ shortest revisit is therefore L * SLOTS cycles. A resident list that is
 replayed by two or more groups holds the whole i-cell, which then has at
 least GROUP + 1 = 33 particles, so L is at least 33 and the revisit is at
 least 132 cycles, far outside the three-cycle window. A readout read of an
-entry is presented no earlier than the cycle after its last write, and the
-wrapper's input register puts the write first.
+entry is presented no earlier than the third cycle after its last write is
+presented (section 6.5), when that write has reached the macro.
 
 No forwarding path is built, because it could never act and no test could
 cover it. An assertion on every update checks that no read of the entry
@@ -540,11 +624,12 @@ Everything else proceeds at once.
    any cell request                 the previous answer has ended and ``creq_valid`` is low
    group request                    the shadow slots are free and the index queue half of
                                     its parity is free (every drain result of the group two
-                                    before has come back)
+                                    before has come back through the two return registers)
    list request of a new list       the next bank pair in alternation is FREE
-   particle beat (``part_ready``)   a request is outstanding, and during a group answer the
-                                    load queue has room for two more beats (``part_ready``
-                                    comes from a register)
+   particle beat (``part_ready``)   a request is outstanding, from the cycle after particle
+                                    memory takes it, and during a group answer the load
+                                    queue has room for two more beats (``part_ready`` comes
+                                    from a register)
    first JPART of a pass            its bank pair is READY
    first JPART of a group           the group's answer has ended and every load of the group
                                     has been issued
@@ -558,7 +643,7 @@ Everything else proceeds at once.
                                     free places in the output queue, and no drain result
                                     three cycles from the queue
    pair FREE after its readout      every entry read and returned, SETTLING, and no update
-                                    in flight
+                                    in flight (retirements counted after two registers)
    force beat                       ``force_ready``
    ===============================  ==========================================================
 
@@ -566,8 +651,10 @@ Everything else proceeds at once.
 ----------------
 
 A run ends when every i-cell has been walked, every pass, drain and readout
-is done and the output queue is empty. CYCLES, RECORDS and PROTO_ERR are then
-held, and the DONE event crosses to the fabric clock.
+is done, both bank pairs are FREE and the force output is empty (section
+4.4), so the last record has left on the force stream and has been counted.
+CYCLES, RECORDS and PROTO_ERR are then held, and the DONE event crosses to
+the fabric clock.
 
 7 Resets and crossings
 ======================
@@ -598,6 +685,16 @@ where its contents are qualified by a valid bit that is reset.
 The core reset in clk passes one more register for the core and one for each
 tile, and the tile registers it once more inside. These distribution
 registers are kept apart so that each drives its own partition's tree.
+
+Inside the tile only the beat kind register takes rst_n at the pin, so that a
+beat in the first cycle after rst_n rises is accepted. Every other register
+with a reset takes it through the tile's own reset register. The tile's
+result is therefore NONE with zero data from the third cycle in which rst_n is
+low at the tile's pin. rst_n empties the shadow and active slots, clears the
+pair valid chain, the drain line and the pending reaction, and so discards
+every pair and result in flight. The tile's configuration registers have no
+reset and keep their values through rst_n. They hold data only, and every run
+loads them again with its CONFIG beats before any pair is evaluated.
 
 7.2 Effect of each reset
 ------------------------
@@ -770,14 +867,18 @@ every tile's result timing in every cycle (section 4.2).
 9.1 Tile
 --------
 
-The tile is near-square at a starting utilization of 58%. The synthesized
-netlist at SLOTS = 4 has 4,972.8 um^2 of cells, so the core needs 8,574 um^2,
-which is 92.6 um on a side. In whole sites and rows the core is
-92.610 x 92.610 um (1,715 sites of 0.054 um and 343 rows of 0.27 um), and with
-margins of 2.16 um the die is 96.930 x 96.930 um. After scan insertion and
-repair the placement fills 65% of the core. The outline follows the
-synthesized area until the top is laid out around it, and is then frozen in
-whole sites and rows.
+The tile is near-square at a starting utilization of 58%. The flow's current
+run synthesizes it to 34,218 cells (6,473 registers) with 5,052.9 um^2 of
+cell area, so the core needs 8,712 um^2, which is 93.3 um on a side. In whole
+sites and rows the core is 93.366 x 93.420 um (1,729 sites of 0.054 um and
+346 rows of 0.27 um), which gives a starting utilization of 57.9%. With
+margins of 2.16 um the die is 97.686 x 97.740 um. After scan insertion and
+repair the placement holds 35,148 cells plus 1,214 endcap and tap cells, and
+fills 65% of the core.
+
+These figures follow the flow's current run. The outline follows the
+synthesized area until the top is laid out around it, so it may still move,
+and it is then frozen in whole sites and rows.
 
 All signal pins lie on the north edge on M5. The broadcast pins (139) take the
 west half in the order of the fields and bits, because the trunk arrives from
@@ -795,9 +896,10 @@ reduction chain run west to east in the strip outside the row. Horizontal
 signals cannot cross a tile, which blocks M1 to M6.
 
 The outline is derived in the next table from the tile outline of section
-9.1 and the SRAM size. Column
-pitches are rounded to 0.432 um, the least common multiple of the M5 track
-pitch and the site width, so that every tile's pins stay on the top's tracks.
+9.1 and the SRAM size, and moves with the tile outline until that is frozen.
+Column pitches are rounded to 0.432 um, the least common multiple of the M5
+track pitch and the site width, so that every tile's pins stay on the top's
+tracks.
 Row pitches are rounded to whole rows, and the core height to eight rows
 (2.16 um) so that the SRAMs' M4 pins stay on their tracks.
 
@@ -806,15 +908,15 @@ Row pitches are rounded to whole rows, and the core height to eight rows
    ================  ==================  ==============================================
    Item              Size (um)           Derivation
    ================  ==================  ==============================================
-   Column channel    5.454               5.40 with the column pitch rounded up to the
-                                         0.432 um step (102.384)
-   Row channel       5.400               whole rows
-   Tile array        404.082 x 199.260   4 x 96.930 + 3 x 5.454 by 2 x 96.930 + 5.400
-   Strips            25.650 each         trunk, chain and their registers, section 9.3
-   Core height       250.560             199.260 + 2 x 25.0, rounded up to 2.16 um
-   Die               509.760 x 254.880   core height + 2 x 2.16, width twice the height
+   Column channel    5.562               5.40 with the column pitch rounded up to the
+                                         0.432 um step (103.248)
+   Row channel       5.400               whole rows (row pitch 103.140)
+   Tile array        407.430 x 200.880   4 x 97.686 + 3 x 5.562 by 2 x 97.740 + 5.400
+   Strips            25.920 each         trunk, chain and their registers, section 9.3
+   Core height       252.720             200.880 + 2 x 25.0, rounded up to 2.16 um
+   Die               514.080 x 257.040   core height + 2 x 2.16, width twice the height
    West region       42.336              two j banks (16.72 um) and the intake, scheduler
-   East region       59.022              the rest of the width, two reaction banks (16.72
+   East region       59.994              the rest of the width, two reaction banks (16.72
                                          um), final adder, read-modify-write, force output
    ================  ==================  ==============================================
 
@@ -823,7 +925,7 @@ with all pins on one short edge (M4). Each faces the logic that uses it. The
 j banks stand at the west edge, pair 0 in the north corner and pair 1 in the
 south corner, mirrored about the y axis so that their pins face east. The
 reaction banks stand at the east edge in the same corners, unmirrored, with
-their pins facing west. The 82.6 um between each pair of SRAMs leaves room for
+their pins facing west. The 84.5 um between each pair of SRAMs leaves room for
 the particle ports on the west edge and the force ports on the east edge.
 
 The east region is wider because it holds the force output, the largest unit
@@ -840,7 +942,7 @@ interface's pins.
 A strip carries its row's trunk (about 141 bits) and reduction chain (120
 bits), about 260 wires west to east. On M4 alone at a 0.048 um pitch they need
 12.5 um of the strip's height, and M2 and M6 run west to east as well. A strip
-of 25.65 um therefore also has room for the four trunk stages and four chain
+of 25.92 um therefore also has room for the four trunk stages and four chain
 stages of its row (about 1,050 registers and three 120-bit adders), and in the
 north strip for the register file and the crossings.
 
@@ -885,7 +987,7 @@ loads 4 fF.
 
 The tile's budgets are derived from the top's registers that face it. A
 broadcast input comes from a trunk register in the strip beside the tile. Its
-clock to output, the route of up to one column pitch (102.4 um) along the
+clock to output, the route of up to one column pitch (103.2 um) along the
 strip and into the pin, and the skew between the top's tree and the tile's
 insertion delay take about 300 ps. The input budget is 400 ps, which leaves
 the tile 515 ps to its capture register at the pin.
@@ -896,13 +998,12 @@ budget is 450 ps for that route and adder, which leaves the tile 465 ps from
 its clock to the pin. rst_n and the scan ports carry the same budgets as the
 broadcast inputs and the results.
 
-A synthesis estimate of the top against the tile's placed timing view gave
-the chain stage about 700 ps from a tile's result pin to the stage register,
-against the 450 ps budget. It met its clock at that estimate only because the
-tile's view delivers its results far earlier than the budget allows. Either
-the chain adder is made faster or the budget is revised, and the flat timing
-across the hierarchy decides (to be confirmed by the first layout of the
-top).
+Placement estimates support both budgets. The placed tile drives its result
+pins 182 ps after its clock, so it uses 182 ps of its 465 ps window. The
+top's placement, timed against an early timing view of the tile, meets the
+chain stage with a setup slack of +54 ps. The output budget of 450 ps and the
+input budget of 400 ps therefore stand. Both figures come from placement,
+and the flat timing across the hierarchy on the routed levels decides.
 
 11 Power and threshold voltages
 ===============================
@@ -1011,6 +1112,13 @@ fewer than the trial synthesis, whose settings differ.
    srf_top's logic  22,000     23,229     9,703        4,153.1
    All, 8 tiles     294,000    287,837    61,487
    ===============  =========  =========  ===========  ================
+
+The flow's current run synthesizes the same tile RTL to 34,218 cells of
+5,052.9 um^2, with the same 6,473 registers, and the outline of section 9.1
+follows that run. The top's figures in this table and the next are from the
+RTL before the registered east end of the write-back path, the two-stage
+final adder and the port and skid registers of sections 4.2 and 4.4, which
+add registers to the top. The next synthesis of the top replaces them.
 
 The registers of each unit at both values of SLOTS are listed in the next
 table. Synthesis flattens the combinational cells, so only registers are
