@@ -120,10 +120,13 @@ in parts.
 
 The engine keeps at most one request outstanding. It raises ``creq_valid``
 for the next request only after the last beat of the previous answer has been
-taken, so answers never overlap and arrive in request order. part_ready comes
-from a register. It is low while no request is outstanding and high while one
-is, except that during a group answer it is high only while the engine's
-load queue has room for two more beats. A beat presented while no request is
+taken, so answers never overlap and arrive in request order. A request is
+outstanding from the cycle after particle memory takes it (creq_valid and
+creq_ready both high) until its last beat is taken. part_ready comes from a
+register. It rises in the cycle after the request is taken, falls in the cycle
+after the beat with part_last is taken, and is low while no request is
+outstanding. During a group answer it is high only while the engine's load
+queue has room for two more beats. A beat presented while no request is
 outstanding waits.
 
 Particle memory may present the answer at any time after it has taken the
@@ -169,6 +172,13 @@ The two beats of a record follow each other on the stream with no beat of
 another record between them. The integrator may hold force_ready low at any
 time, also between the two beats of a record. It must not make force_ready
 wait for progress on the particle interface.
+
+force_valid, force_last and force_data come straight from a port register,
+and force_ready reaches only that register and a skid register behind it.
+While force_ready stays high the stream carries one beat a cycle whenever a
+record is ready. When force_ready falls, a beat that the engine took from its
+queue in that cycle waits in the skid register, so no beat is lost and the
+order is kept.
 
 4.3 Order and count of records
 ------------------------------
@@ -328,8 +338,9 @@ result.
    drain record and reaction record                both reach the force stream, order free
    particle stream stalled                         passes stop when no list is ready, no beat is lost, the run
                                                    resumes when part_valid returns
-   force stream stalled                            records wait in the output queue (eight places), then drains
-                                                   and readouts wait, then passes, no record is lost
+   force stream stalled                            records wait in the output queue (eight places) and the port and
+                                                   skid registers, then drains and readouts wait, then passes, no
+                                                   record is lost
    both streams stalled                            the engine holds every output stable and loses nothing, and
                                                    resumes whichever stream is released first
    reset in mid-transfer                           section 8
@@ -515,5 +526,20 @@ keep the rules below. The top's scheduler keeps every one of them.
   ``TILE_LATENCY`` cycles, so that no pair in flight meets a new
   configuration. The top sends them only at the start of a run.
 
-The tile takes a beat in the first cycle after rst_n rises. During reset
-res_kind is NONE and res_data zero from the second cycle of the reset on.
+9.4 Reset
+---------
+
+rst_n at the tile's pin passes one register inside the tile before it resets
+the slots, the pipeline and the result register. Only the beat kind register
+takes rst_n at the pin. With rst_n low at the pin from cycle 1, the tile takes
+no beat presented in cycle 1 or later while rst_n stays low, and still gives
+the results that are due in cycles 1 and 2. From cycle 3 res_kind is NONE and
+res_data zero until the first result of a beat taken after the reset.
+
+The reset empties the shadow and active slots and discards every pair and
+result in flight, so from cycle 3 no result of a beat taken before the reset
+leaves the tile. The configuration words are kept through the reset, because
+their registers have no reset. The top sends them again at the start of every
+run.
+
+The tile takes a beat in the first cycle after rst_n rises at its pin.
