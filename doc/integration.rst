@@ -5,13 +5,14 @@ integration.rst    Integration notes for the force engine
 1 Engine
 ========
 
-The short-range force engine is a hard block of 509.760 x 254.880 um on ASAP7,
+The short-range force engine is a hard block of 514.080 x 257.040 um on ASAP7,
 and the chip carries 32 of them. Each engine takes particles from particle
 memory on its west edge, sends force records to the integrator on its east
 edge, and is programmed over AXI4-Lite on its north edge. Scan enters and
 leaves on its south edge. Inside, eight copies of the hardened pair-force tile
-(96.930 x 96.930 um) stand in two rows of four, with four 256x128 SRAMs
-beside them.
+(97.686 x 97.740 um) stand in two rows of four, with four 256x128 SRAMs
+beside them. Both outlines follow the flow's current run and may move until
+the tile's outline is frozen (specification, section 9).
 
 The engine's behaviour at its ports is given in the interface specification,
 and its design in the specification. These notes give what the chip needs
@@ -41,16 +42,17 @@ The SRAM's views come from the kit and are not delivered. They are typical
 only, so every figure that rests on them is an estimate. The SDC files are
 those of ``constraints/``, which the views were timed with.
 
-So far the tile's LEF and its Liberty views at SS and FF are built, from its
-placed database. The routed views of both levels, and a make target that
-gathers them, follow the first routed layout.
+The tile's LEF and its Liberty views are built from its routed
+database, so its timing views carry its clock insertion delay. The top's
+routed views, and a make target that gathers the views of both levels, follow
+the first routed layout of the top.
 
 3 Pins
 ======
 
 The pins of the top are placed by edge as in the next table. Positions are
 given from the die's lower left corner. The middle of the west and east edges
-is at y = 127.44 um.
+is at y = 128.52 um.
 
 .. table:: Pins by edge
 
@@ -65,7 +67,7 @@ is at y = 127.44 um.
           ``s_axi_*`` (101 in all)
    south  ``scan_in``, ``scan_en``,               M5     6 um from x = 44.5 um, the west end of the array
           ``scan_out[0]``
-   south  ``scan_out[1]`` to ``scan_out[3]``      M5     3 um to the east end of the array, x = 448.6 um
+   south  ``scan_out[1]`` to ``scan_out[3]``      M5     3 um to the east end of the array, x = 451.9 um
    =====  ======================================  =====  ==================================================
 
 The west and east pins lie between the two SRAMs of each side, which occupy
@@ -147,6 +149,11 @@ clock gate. In shift mode both clocks run at 100 MHz, so
 a load of the longest chain takes 259 us. The SRAMs are not on any chain, and
 the engine has no memory self-test.
 
+The tile chains keep these lengths in the flow's current run, which
+synthesizes the tile to the same 6,473 registers. Chain 1 grows with the
+registers that the current top core adds on its write-back path and at its
+force port, and its length follows from the next synthesis of the top.
+
 8 The engine in the chip
 ========================
 
@@ -159,7 +166,7 @@ buffering and clock trees, and the throughput is at 1.06 GHz.
    ===================================  ==============  ================
    Figure                               One engine      32 engines
    ===================================  ==============  ================
-   Area                                 0.130 mm^2      4.16 mm^2
+   Area                                 0.132 mm^2      4.23 mm^2
    Cells, synthesis at SLOTS = 4        287,837         about 9.2 million
    SRAMs, 256x128                       4               128
    SRAM power, counted                  12 mW           384 mW
