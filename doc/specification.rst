@@ -688,13 +688,13 @@ registers are kept apart so that each drives its own partition's tree.
 
 Inside the tile only the beat kind register takes rst_n at the pin, so that a
 beat in the first cycle after rst_n rises is accepted. Every other register
-with a reset takes it through the tile's own reset register. The tile's
-result is therefore NONE with zero data from the third cycle in which rst_n is
-low at the tile's pin. rst_n empties the shadow and active slots, clears the
-pair valid chain, the drain line and the pending reaction, and so discards
-every pair and result in flight. The tile's configuration registers have no
-reset and keep their values through rst_n. They hold data only, and every run
-loads them again with its CONFIG beats before any pair is evaluated.
+with a reset takes it through the tile's own reset register. rst_n empties the
+shadow and active slots, clears the pair valid chain, the drain line and the
+pending reaction, and so discards every pair and result in flight. The tile's
+configuration registers have no reset and keep their values through rst_n.
+They hold data only, and every run loads them again with its CONFIG beats
+before any pair is evaluated. The tile's results during and after a reset are
+given in the interface specification, section 9.4.
 
 7.2 Effect of each reset
 ------------------------
