@@ -625,6 +625,62 @@ def top_symmetry():
     return result
 
 
+def exponent_gaps(case, cell):
+    """Gaps 3h - PEXP of the pairs inside one cell."""
+    particles = case.memory[cell]
+    gaps = set()
+    for position_i, _ in particles:
+        for position_j, _ in particles:
+            _, r2, value, _ = model.pair_detail(position_i, position_j, case.config)
+            if not value.zero:
+                gaps.add(3 * (((r2 + case.config.eps2).bit_length() - 1) >> 1) - case.config.pexp)
+    return gaps
+
+
+def top_kernel():
+    case = TopCase("kernel", 8, 91)
+    width = case.width()
+    shift = case.config.shift
+    case.config = model.Config(rc2=(1 << 40) - 1, eps2=0, shift=shift, ushift=22, pexp=36, fscale=37,
+                               coef=(0x300000, -0x123456, 0x0ABCDE, -0x054321, 0x02468A, -0x013579))
+
+    # An i-cell of exactly LIST particles and no neighbours: one resident
+    # list whose entries are all its own
+    dense = (1, 1, 1)
+    case.fill(dense, LIST)
+
+    # Separations from one narrowed unit to a cell, so 3h runs from 0 to 54
+    # against PEXP = 36, with a duplicate position that EPS2 = 0 leaves out
+    spread_cell = (4, 1, 1)
+    centre = np.array([(spread_cell[axis] + 0.5) * width for axis in range(3)])
+    case.add(centre, spread_cell)
+    case.add(centre, spread_cell)
+    for distance in (1, 2, 3, 5, 11, 40, 150, 700, 3000, 12000, 50000, 120000):
+        direction = case.rng.normal(size=3)
+        direction /= np.linalg.norm(direction)
+        case.add(centre + distance * (1 << shift) * direction + case.rng.random(3) * (1 << shift), spread_cell)
+
+    # Half-shell pairs nearly two cells apart, with reactions
+    near = (1, 4, 1)
+    for offset in ((1, 1, 1), (1, 0, 0)):
+        partner = tuple(a + b for a, b in zip(near, offset))
+        reach = np.array(offset) * width * 0.45
+        case.add(np.array([(near[axis] + 0.5) * width for axis in range(3)]) - reach
+                 + case.rng.random(3) * width * 0.04, near)
+        case.add(np.array([(partner[axis] + 0.5) * width for axis in range(3)]) + reach, partner)
+
+    case.start = (0, 0, 1)
+    case.count = 64
+    result = case.write()
+
+    plans = {plan.cell: plan for plan in result["plans"]}
+    assert plans[dense].count == LIST and plans[dense].resident and plans[dense].total == LIST
+    gaps = exponent_gaps(case, spread_cell) | exponent_gaps(case, dense)
+    assert min(gaps) <= -32 and max(gaps) >= 16, "exponent gaps do not reach both clamps"
+    print(f"    exponent gaps 3h - PEXP from {min(gaps)} to {max(gaps)}")
+    return result
+
+
 # ----------------------------------------------------------------------------
 # Reference comparison for the mesh cases
 # ----------------------------------------------------------------------------
@@ -678,6 +734,7 @@ def readme(tile_cases, top_cases, workload):
         ("top_drain", "drains after dense, void and one-particle cells"),
         ("top_replay", "resident lists with one and two reaction entries, short lists fetched per group"),
         ("top_symmetry", "isolated pairs whose forces sum to zero"),
+        ("top_kernel", "EPS2 = 0, exponent gaps at both clamps, an own list of 256"),
     ]
     sizes = {case["name"]: f"{case['cycles']} beats" for case in tile_cases}
     sizes.update({case["name"]: f"{case['particles']} particles, {case['records']} records" for case in top_cases})
@@ -739,7 +796,7 @@ def main(arguments=None):
     print(f"SLOTS {SLOTS}, PIPE_DEPTH {PIPE_DEPTH}, TILE_LATENCY {TILE_LATENCY}")
     tile_cases = [tile_random(), tile_edges(), tile_latency()]
     top_cases = [top_workload(), top_groups(), top_mesh3(), top_mesh1024(), top_lists(),
-                 top_drain(), top_replay(), top_symmetry()]
+                 top_drain(), top_replay(), top_symmetry(), top_kernel()]
     readme(tile_cases, top_cases, top_cases[0])
 
 

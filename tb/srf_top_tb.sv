@@ -1368,7 +1368,7 @@ module srf_top_tb;
     else if (test == "replay")
       names = '{"replay"};
     else if (test == "symmetry")
-      names = '{"symmetry"};
+      names = '{"symmetry", "kernel"};
     else if (test == "stall")
       names = '{stall_case};
     else if (test != "regs" && test != "reset_core" && test != "reset_fabric" && test != "reset_both")
