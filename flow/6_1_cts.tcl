@@ -12,6 +12,15 @@ read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+
+# Each input port drives one buffer, so that the block's input pins load the
+# top's drivers with one known cell; the clock port is left to the tree.
+buffer_ports -inputs
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
