@@ -97,3 +97,45 @@ set scan_chains {
 
 set place_density   0.60
 set setup_margin    10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trees are routed on M5 and above, so their wires are estimated with
+# M5's values in place of the kit's mean clock wire.
+set clock_wire_layer    M5
+
+# LVT buffers keep the insertion delay short. The skew bound keeps the port
+# registers within 30 ps of the mean arrival that the port budgets count from.
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew      25
+set clock_max_slew      60
+
+# Each SRAM's clock buffer hangs this many levels above the register tree's
+# leaf beside it.
+set sram_clock_levels   2
+
+# Hold is repaired at FF to a margin, since flat timing with the tiles'
+# netlists reads a few ps worse than their views.
+set hold_margin         10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set routing_adjustment  0.25
+set route_time_limit    3600
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Plain fillers only, since decap cells put in after routing can break the
+# spacing to wires. The rows hold all three flavours, and a gap takes a
+# filler of its neighbours' implant.
+set fill_cells          {}
+foreach flavour {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

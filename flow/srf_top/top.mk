@@ -1,37 +1,24 @@
 # ============================================================================
-# top.mk    Tile views and the top's macros
+# top.mk    Tile views, macros and back-end stages of the top
 # ============================================================================
+
+ifeq ($(LEVEL),srf_top)
 
 # ----------------------------------------------------------------------------
 # Tile views
 # ----------------------------------------------------------------------------
 
-# The top is laid out against a LEF and a Liberty view of each corner, taken
-# from the tile's latest placed or routed database beside the top's build
-# folder.
-TOP_BUILD_DIR  := $(dir $(BUILD_DIR))srf_top
+# The top is laid out against the tile's own views, written by the tile's
+# flow from its routed database and extracted parasitics, one corner a
+# session, and merged with the tile's GDS.
 TILE_BUILD_DIR := $(dir $(BUILD_DIR))srf_tile
-TILE_STAGE     ?= 5_place
-TILE_DB        := $(TILE_BUILD_DIR)/$(TILE_STAGE).odb
-TILE_VIEWS     := $(TOP_BUILD_DIR)/views
+TILE_VIEWS     := $(TILE_BUILD_DIR)/views
+TILE_LEF       := $(TILE_VIEWS)/srf_tile.lef
+TILE_GDS       := $(TILE_BUILD_DIR)/6_final.gds
 
-# One corner a session, so that each view holds only its own corner's arcs.
-# The typical view serves sign-off's power and clock checks.
-VIEW_ENV = VIEW_LEVEL=srf_tile VIEW_DIR=$(TILE_VIEWS) VIEW_DB=$(TILE_DB) \
-    VIEW_SDC=constraints/srf_tile.func.sdc
-
-.PHONY: views view-ss view-tt view-ff
-
-views: view-ss view-tt view-ff
-
-view-ss:
-	$(call stage,view_ss,$(TILE_DB) constraints/srf_tile.func.sdc flow/abstract.tcl,$(VIEW_ENV) VIEW_CORNER=SS VIEW_LIBS="$(call corner_libs,SS)" VIEW_LEF=$(TILE_VIEWS)/srf_tile.lef $(LAYOUT) flow/abstract.tcl)
-
-view-tt:
-	$(call stage,view_tt,$(TILE_DB) constraints/srf_tile.func.sdc flow/abstract.tcl,$(VIEW_ENV) VIEW_CORNER=TT VIEW_LIBS="$(call corner_libs,TT)" VIEW_LEF= $(LAYOUT) flow/abstract.tcl)
-
-view-ff:
-	$(call stage,view_ff,$(TILE_DB) constraints/srf_tile.func.sdc flow/abstract.tcl,$(VIEW_ENV) VIEW_CORNER=FF VIEW_LIBS="$(call corner_libs,FF)" VIEW_LEF= $(LAYOUT) flow/abstract.tcl)
+# The views count among the settings of every layout stage, so that a new
+# tile view runs the top again from its floorplan on.
+SETTINGS += $(TILE_LEF) $(TILE_VIEWS)/srf_tile_SS.lib $(TILE_VIEWS)/srf_tile_FF.lib
 
 # ----------------------------------------------------------------------------
 # Macros of the top
@@ -39,7 +26,6 @@ view-ff:
 
 # The SRAM has a typical view only, which serves both corners. Macro views
 # come after the cells, whose first file sets the units.
-ifeq ($(LEVEL),srf_top)
 SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
 SRAM_LEF := $(LEF_DIR)/fakeram_256x128.lef
 
@@ -50,13 +36,33 @@ LEFS      += $(SRAM_LEF)
 # Synthesis sees the tile as its RTL's ports; layout reads its views.
 LAYOUT_SLOW_LIBS := $(SLOW_LIBS) $(TILE_VIEWS)/srf_tile_SS.lib
 LAYOUT_FAST_LIBS := $(FAST_LIBS) $(TILE_VIEWS)/srf_tile_FF.lib
-LAYOUT_LEFS      := $(LEFS) $(TILE_VIEWS)/srf_tile.lef
+LAYOUT_LEFS      := $(LEFS) $(TILE_LEF)
 
 # Private, so that synthesis, a prerequisite of every layout stage, keeps
 # its own list.
-LAYOUT_TARGETS := floorplan pdn scan gplace place pictures check-floorplan
+LAYOUT_TARGETS := floorplan pdn scan gplace place pictures check-floorplan \
+                  cts groute route finish gds
 $(LAYOUT_TARGETS): private export SLOW_LIBS := $(LAYOUT_SLOW_LIBS)
 $(LAYOUT_TARGETS): private export FAST_LIBS := $(LAYOUT_FAST_LIBS)
 $(LAYOUT_TARGETS): private export LEFS := $(LAYOUT_LEFS)
-floorplan: views
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The top's tree takes the SRAMs' clock pins off the tree builder and hangs
+# them on the register tree, so its stage runs the top's own script in place
+# of the shared one.
+cts: place
+	$(call stage,6_1_cts,$(BUILD_DIR)/5_place.odb $(BACKEND_INPUTS) flow/srf_top/cts.tcl,$(LAYOUT) flow/srf_top/cts.tcl)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The tile's routed GDS joins the cells' layouts. The kit gives the SRAM no
+# layout, so its cell stays empty and is judged as a black box.
+CELL_GDS += $(TILE_GDS)
+export GDS_ALLOW_EMPTY := fakeram_256x128
+
 endif

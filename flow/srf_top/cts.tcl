@@ -1,0 +1,125 @@
+# ============================================================================
+# cts.tcl    Force engine top: clock trees and repair on them
+# ============================================================================
+
+source flow/common.tcl
+source flow/checks.tcl
+source flow/backend.tcl
+
+read_db $build/5_place.odb
+read_libraries
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well before the registers around them. Their clock pins leave the clock net
+# for the tree and join their wrapper's register tree after it.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        [$inst findITerm clk] disconnect
+        lappend srams $inst
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# clk reaches the top's registers, the SRAMs' wrappers and the eight tiles,
+# whose clock pins count with the insertion delay of their timing view. aclk
+# reaches the register file and its side of the crossings.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+global_connect
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from
+# the register tree some levels above the leaf buffer nearest the pin. The
+# SRAM is then clocked a little ahead of the registers around it, which gives
+# its inputs their 50 ps of hold, and its pin's load stays off the tree.
+set leaves {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [string match "clknet_leaf_*_clk" [[$output getNet] getName]]} {
+        lappend leaves $inst
+    }
+}
+
+foreach sram $srams {
+    lassign [[[$sram findITerm clk] getBBox] ll] pin_x pin_y
+    set nearest ""
+    set distance Inf
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$span < $distance} {
+            set distance $span
+            set nearest $leaf
+        }
+    }
+    set tree_buffer $nearest
+    for {set level 1} {$level < $sram_clock_levels} {incr level} {
+        set feed [[$tree_buffer findITerm A] getNet]
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tree_buffer [$iterm getInst]
+            }
+        }
+    }
+    set feed [[$tree_buffer findITerm A] getNet]
+
+    set name "[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]clock_buffer"
+    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    [$sram findITerm clk] connect $net
+    $buffer setLocation {*}[$nearest getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock: %s from %s, %d levels above %s, %.1f um from its pin" [$sram getName] \
+        [$feed getName] $sram_clock_levels [$nearest getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Repair on the built trees
+# ----------------------------------------------------------------------------
+
+read_tree_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Shift holds scan enable high, which times each scan input from the flop
+# before it on the chain. Hold is repaired once more with scan enable free,
+# so that those paths are repaired too.
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports $scan_enable]
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies 1
+
+save_stage 6_1_cts 1
+
+estimate_parasitics -placement
+report_stage $build/reports/cts
