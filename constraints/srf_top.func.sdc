@@ -25,6 +25,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode holds scan enable low, which selects every data input and
+# leaves each clock gate to its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
 # Crossings between clk and aclk
 # ----------------------------------------------------------------------------
 
