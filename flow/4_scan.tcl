@@ -4,6 +4,9 @@
 
 source flow/common.tcl
 source flow/scan.tcl
+if {[file exists flow/$level/scan.tcl]} {
+    source flow/$level/scan.tcl
+}
 
 read_db $build/3_pdn.odb
 read_libraries
