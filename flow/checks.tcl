@@ -2,15 +2,46 @@
 # checks.tcl    Stage checks: constraints, supplies and macros
 # ============================================================================
 
-# Every endpoint timed, every register clocked, every port delayed
+# Every endpoint timed, every register clocked, every port delayed. An
+# asynchronous input bounded by set_max_delay alone has no input delay, and
+# the synchronizer stage behind it reads as unconstrained, so the items of
+# those two kinds that a max_delay path covers are passed.
 proc check_constrained {} {
     with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -multiple_clock -loops
     }
     puts -nonewline $text
-    set faults [regexp -all -line {^Warning: There (is|are) \d+} $text]
+    set faults 0
+    set kind ""
+    foreach line [split $text \n] {
+        if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb what]} {
+            set kind $what
+            continue
+        }
+        set item [string trim $line]
+        if {$kind eq "" || $item eq ""} {
+            continue
+        }
+        if {[string match "input port*missing set_input_delay" $kind]} {
+            set side -from
+            set object [get_ports $item]
+        } elseif {[string match "unconstrained endpoint*" $kind]} {
+            set side -to
+            set object [get_pins $item]
+        } else {
+            incr faults
+            continue
+        }
+        with_output_to_variable path {
+            report_checks $side $object -path_delay max
+        }
+        if {![string match "*max_delay*" $path]} {
+            puts "  $item: no bound"
+            incr faults
+        }
+    }
     if {$faults} {
-        error "constraints: check_setup reports $faults kinds of gap"
+        error "constraints: check_setup reports $faults unconstrained items"
     }
     puts "Check: every endpoint is constrained"
 }
@@ -82,7 +113,7 @@ proc check_macros {orientations} {
             lappend faults "$name has orientation [$macro getOrient]"
         }
         foreach other $macros {
-            if {$other ne $macro && [$box intersects [$other getBBox]] && [$box overlaps [$other getBBox]]} {
+            if {$other ne $macro && [[$box getBox] overlaps [[$other getBBox] getBox]]} {
                 lappend faults "$name overlaps [$other getName]"
             }
         }
