@@ -67,3 +67,26 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops and the chain are put in by the layout flow after the floorplan"
+
+# ---------------------------------------------------------------------------
+# Netlist
+# ---------------------------------------------------------------------------
+
+# Bits 127:120 of a beat carry only the top of a particle's index, which the
+# tile does not use, and no configuration word reaches them.
+[[allow]]
+what   = "unread_input"
+names  = ["bc_data[120]", "bc_data[121]", "bc_data[122]", "bc_data[123]",
+          "bc_data[124]", "bc_data[125]", "bc_data[126]", "bc_data[127]"]
+reason = "particle index bits, unused in the tile; the configuration words end at bit 119"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The random run streams groups of j beats with loads and drains between
+# them, the nearest of the bench's runs to sustained passes. The supplies
+# enter over the tile's M6 pins.
+[power]
+mode     = "func"
+workload = "test=random"
