@@ -19,4 +19,6 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    02   srf_tile  652f225 synthesis  +2        -          -          -         -      5,085       01_tile_first_synthesis.rst
    03   srf_top   a27a03b placement  -315.3    -297,500   -6.1       0         -      5,352       03_top_first_placement.rst
    04   srf_top   86fb5ed placement  -14.5     -44.6      -          -         -      -           03_top_first_placement.rst
+   05   srf_tile  1ecf0bf sign-off   +33.8     0          +9.1       0         0      5,829       05_tile_first_route.rst
+   06   srf_tile  e788578 sign-off   +28.2     0          +8.8       0         0      5,831       05_tile_first_route.rst
    ===  ========  ======  =========  ========  =========  =========  ========  =====  ==========  ===============================
