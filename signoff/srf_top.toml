@@ -26,17 +26,26 @@ sdc  = ["constraints/srf_top.shift.sdc"]
 # Macros
 # ---------------------------------------------------------------------------
 
-# The tile's views are written from its placed or routed database, one corner
-# a session.
+# The tile's views are written by its own flow from its routed database and
+# extracted parasitics, one corner a session.
 [[macro]]
 name  = "srf_tile"
-lef   = "build/srf_top/views/srf_tile.lef"
+lef   = "build/srf_tile/views/srf_tile.lef"
 gds   = "build/srf_tile/6_final.gds"
-lib   = { slow = "build/srf_top/views/srf_tile_SS.lib", typical = "build/srf_top/views/srf_tile_TT.lib", fast = "build/srf_top/views/srf_tile_FF.lib" }
+lib   = { slow = "build/srf_tile/views/srf_tile_SS.lib", typical = "build/srf_tile/views/srf_tile_TT.lib", fast = "build/srf_tile/views/srf_tile_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# ---------------------------------------------------------------------------
+# Constant outputs
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register interface answers OKAY (0) or SLVERR (2) only, so the low bit of each response is always 0"
 
 # ---------------------------------------------------------------------------
 # Crossings between clk and aclk
@@ -107,7 +116,10 @@ reason = "scan flops and the top's two chains are put in by the layout flow afte
 # directions. Each bump lands on the nearest M9 strap of its rail, taken as
 # three points under its 16 um pad.
 [power]
-mode = "func"
+mode     = "func"
+workload = "test=workload"
+from_ns  = "steady_from_ns"
+to_ns    = "steady_to_ns"
 sources.VDD = [
     ["M9", 22.36, 19.0], ["M9", 22.36, 25.0], ["M9", 22.36, 31.0],
     ["M9", 76.36, 19.0], ["M9", 76.36, 25.0], ["M9", 76.36, 31.0],

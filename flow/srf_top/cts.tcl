@@ -14,6 +14,15 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+
+# Each input port drives one buffer, so that the chip's drivers see one known
+# cell; the clock ports are left to the trees.
+buffer_ports -inputs
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 
