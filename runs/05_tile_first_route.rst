@@ -128,4 +128,5 @@ SLVT and 51.8% RVT cells on run 05 and 12.1% and 54.6% on run 06 (leakage
 79.9 uW at TT, 586.2 uW at SS). The views were written from the routed
 database with extracted parasitics, one corner a session, and were not yet
 compared with flat timing of the top. The sign-off DRC ran on 36 of the
-die's 100 windows.
+die's 100 windows, and two more draws of 36 (seeds 2 and 3) on run 06 passed
+as well.

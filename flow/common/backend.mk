@@ -10,8 +10,11 @@ BACKEND_INPUTS := $(FUNC_SDC) $(SETTINGS) flow/common.tcl flow/checks.tcl flow/b
 # Layout stages
 # ----------------------------------------------------------------------------
 
+# A level with a tree of its own names its script in its make include.
+CTS_SCRIPT ?= flow/6_1_cts.tcl
+
 cts: place
-	$(call stage,6_1_cts,$(BUILD_DIR)/5_place.odb $(BACKEND_INPUTS) flow/6_1_cts.tcl,$(LAYOUT) flow/6_1_cts.tcl)
+	$(call stage,6_1_cts,$(BUILD_DIR)/5_place.odb $(BACKEND_INPUTS) $(CTS_SCRIPT),$(LAYOUT) $(CTS_SCRIPT))
 
 groute: cts
 	$(call stage,6_2_groute,$(BUILD_DIR)/6_1_cts.odb $(BACKEND_INPUTS) flow/6_2_groute.tcl,$(LAYOUT) flow/6_2_groute.tcl)
