@@ -116,7 +116,7 @@ tools:
 	    command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
 	done
 
-.PHONY: synth floorplan pdn scan gplace place pictures
+.PHONY: synth floorplan pdn scan gplace place pictures pictures-final
 .PHONY: tools equiv early early-top check-floorplan ci clean
 
 SYNTH_ENV = SYNTH_TOP=$(LEVEL) SYNTH_SOURCES="$(SOURCES)" SYNTH_SDC=$(FUNC_SDC) \
@@ -147,6 +147,10 @@ place: gplace
 
 pictures: place
 	$(call stage,pictures,$(BUILD_DIR)/5_place.def flow/picture.tcl,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
+
+# The routed level, small enough for the documents
+pictures-final:
+	$(call stage,pictures_final,$(BUILD_DIR)/6_final.def flow/picture.tcl,PICTURE_STAGE=6_final PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,15 +1,23 @@
 # ============================================================================
-# picture.tcl    PNG of the placed level from its DEF
+# picture.tcl    PNG of a level's layout from its DEF
 # ============================================================================
 
 set build $::env(BUILD_DIR)
+set stage 5_place
+if {[info exists ::env(PICTURE_STAGE)]} {
+    set stage $::env(PICTURE_STAGE)
+}
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
 
 foreach lef $::env(LEFS) {
     read_lef $lef
 }
-read_def $build/5_place.def
+read_def $build/$stage.def
 
 # Cells and pins, without the supply grid over them
 file mkdir $build/pictures
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $build/pictures/$::env(LEVEL)_placed.png
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $build/pictures/$::env(LEVEL)_$stage.png
