@@ -43,10 +43,13 @@ foreach inst [$block getInsts] {
 
 # clk reaches the top's registers, the SRAMs' wrappers and the eight tiles,
 # whose clock pins count with the insertion delay of their timing view. aclk
-# reaches the register file and its side of the crossings.
+# reaches the register file and its side of the crossings. A clock gate that
+# stands near the root leaves its enable the period less the whole tree below
+# it (330 ps at the reaction banks' request gates), so gates are copied down
+# to their register groups.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -clone_clock_gates
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -95,8 +95,10 @@ set scan_chains {
 # Placement and repair
 # ----------------------------------------------------------------------------
 
+# Setup is repaired to a margin, since global routing reads some 60 ps worse
+# than placement on the top's long strips.
 set place_density   0.60
-set setup_margin    10
+set setup_margin    30
 
 # ----------------------------------------------------------------------------
 # Clock tree
