@@ -41,7 +41,7 @@ LAYOUT_LEFS      := $(LEFS) $(TILE_LEF)
 # Private, so that synthesis, a prerequisite of every layout stage, keeps
 # its own list.
 LAYOUT_TARGETS := floorplan pdn scan gplace place pictures check-floorplan \
-                  cts groute route finish gds
+                  cts groute route finish gds routed-picture
 $(LAYOUT_TARGETS): private export SLOW_LIBS := $(LAYOUT_SLOW_LIBS)
 $(LAYOUT_TARGETS): private export FAST_LIBS := $(LAYOUT_FAST_LIBS)
 $(LAYOUT_TARGETS): private export LEFS := $(LAYOUT_LEFS)
@@ -64,5 +64,14 @@ cts: place
 # layout, so its cell stays empty and is judged as a black box.
 CELL_GDS += $(TILE_GDS)
 export GDS_ALLOW_EMPTY := fakeram_256x128
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+.PHONY: routed-picture
+
+routed-picture: finish
+	$(call stage,routed_picture,$(BUILD_DIR)/6_final.def flow/srf_top/picture.tcl,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/srf_top/picture.tcl)
 
 endif
