@@ -443,4 +443,29 @@ module srf_pass
 
   assign idle = !pass_active && !read_busy && !drain_active && !shadow_busy && (parity_live == 2'b00) && (config_left == 2'd0);
 
+  // ---------------------------------------------------------------------------
+  // Drain rule checks
+  // ---------------------------------------------------------------------------
+
+  // A group's last j beat never enters while drains of the group before are
+  // left, nor within SLOTS cycles of the last of them, so no tile's drain
+  // register is overwritten before its drain result has left.
+  property last_jpart_after_drains;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      (jpart && entry_last) |-> !drain_active;
+  endproperty
+
+  assert property (last_jpart_after_drains)
+    else $error("last j beat of a group while drains of the group before are left");
+
+  for (genvar distance = 1; distance <= SLOTS; distance++) begin : gen_drain_distance
+    property last_jpart_clear_of_drain;
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+        (jpart && entry_last) |-> !$past(drain_now, distance);
+    endproperty
+
+    assert property (last_jpart_clear_of_drain)
+      else $error("last j beat of a group %0d cycles after a drain", distance);
+  end
+
 endmodule
