@@ -2,7 +2,7 @@
 # checks.mk    The project's own sign-off checks and their faults
 # ============================================================================
 
-CHECK_DIR   ?= $(dir $(BUILD_DIR))t9
+CHECK_DIR   ?= $(dir $(BUILD_DIR))checks
 TILE_DIR    := $(dir $(BUILD_DIR))srf_tile
 TOP_DIR     := $(dir $(BUILD_DIR))srf_top
 SIGNOFF_DIR := $(dir $(BUILD_DIR))signoff
