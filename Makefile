@@ -198,8 +198,10 @@ bench-top:
 # equivalence, the floorplan check and the early sign-off of each level
 CI_STEPS := model-test bench-tile bench-top gplace equiv check-floorplan early $(if $(wildcard signoff/srf_top.toml),early-top)
 
+# The benches and the tile's flow have nothing in common, so they run side by
+# side, each with the threads it sets itself.
 ci: tools
-	$(MAKE) $(CI_STEPS)
+	$(MAKE) -j 3 --output-sync=target $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
