@@ -81,20 +81,14 @@ reason = "CYCLES, RECORDS and the protocol error, held by the core from DONE to 
 # Resets
 # ---------------------------------------------------------------------------
 
-# Each reset enters a two-flop synchronizer in each clock domain.
+# Each reset enters a two-flop synchronizer in each clock domain. In shift
+# the synchronizers' first stages take their scan inputs, so the resets reach
+# no register there and need no entry.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "aresetn"]
 modes  = ["func"]
 reason = "asynchronous resets at the pins, each synchronized in clk and in aclk"
-
-# In shift the synchronizers are scan flops on the chains, and the resets
-# are held by the tester.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "aresetn"]
-modes  = ["shift"]
-reason = "resets held inactive in scan shift, synchronizer flops shifted through their scan inputs"
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -114,7 +108,8 @@ reason = "scan flops and the top's two chains are put in by the layout flow afte
 
 # Bumps at a 50 um pitch for each rail, VSS offset by half a pitch in both
 # directions. Each bump lands on the nearest M9 strap of its rail, taken as
-# three points under its 16 um pad.
+# three points under its 16 um pad; the north row of VSS bumps stops at the
+# straps' end, 254.9 um up.
 [power]
 mode     = "func"
 workload = "test=workload"
@@ -173,54 +168,54 @@ sources.VDD = [
     ["M9", 475.96, 219.0], ["M9", 475.96, 225.0], ["M9", 475.96, 231.0],
 ]
 sources.VSS = [
-    ["M9", 49.36, 44.0], ["M9", 49.36, 50.0], ["M9", 49.36, 56.0],
-    ["M9", 103.36, 44.0], ["M9", 103.36, 50.0], ["M9", 103.36, 56.0],
-    ["M9", 146.56, 44.0], ["M9", 146.56, 50.0], ["M9", 146.56, 56.0],
-    ["M9", 200.56, 44.0], ["M9", 200.56, 50.0], ["M9", 200.56, 56.0],
-    ["M9", 254.56, 44.0], ["M9", 254.56, 50.0], ["M9", 254.56, 56.0],
-    ["M9", 297.76, 44.0], ["M9", 297.76, 50.0], ["M9", 297.76, 56.0],
-    ["M9", 351.76, 44.0], ["M9", 351.76, 50.0], ["M9", 351.76, 56.0],
-    ["M9", 394.96, 44.0], ["M9", 394.96, 50.0], ["M9", 394.96, 56.0],
-    ["M9", 448.96, 44.0], ["M9", 448.96, 50.0], ["M9", 448.96, 56.0],
-    ["M9", 502.96, 44.0], ["M9", 502.96, 50.0], ["M9", 502.96, 56.0],
-    ["M9", 49.36, 94.0], ["M9", 49.36, 100.0], ["M9", 49.36, 106.0],
-    ["M9", 103.36, 94.0], ["M9", 103.36, 100.0], ["M9", 103.36, 106.0],
-    ["M9", 146.56, 94.0], ["M9", 146.56, 100.0], ["M9", 146.56, 106.0],
-    ["M9", 200.56, 94.0], ["M9", 200.56, 100.0], ["M9", 200.56, 106.0],
-    ["M9", 254.56, 94.0], ["M9", 254.56, 100.0], ["M9", 254.56, 106.0],
-    ["M9", 297.76, 94.0], ["M9", 297.76, 100.0], ["M9", 297.76, 106.0],
-    ["M9", 351.76, 94.0], ["M9", 351.76, 100.0], ["M9", 351.76, 106.0],
-    ["M9", 394.96, 94.0], ["M9", 394.96, 100.0], ["M9", 394.96, 106.0],
-    ["M9", 448.96, 94.0], ["M9", 448.96, 100.0], ["M9", 448.96, 106.0],
-    ["M9", 502.96, 94.0], ["M9", 502.96, 100.0], ["M9", 502.96, 106.0],
-    ["M9", 49.36, 144.0], ["M9", 49.36, 150.0], ["M9", 49.36, 156.0],
-    ["M9", 103.36, 144.0], ["M9", 103.36, 150.0], ["M9", 103.36, 156.0],
-    ["M9", 146.56, 144.0], ["M9", 146.56, 150.0], ["M9", 146.56, 156.0],
-    ["M9", 200.56, 144.0], ["M9", 200.56, 150.0], ["M9", 200.56, 156.0],
-    ["M9", 254.56, 144.0], ["M9", 254.56, 150.0], ["M9", 254.56, 156.0],
-    ["M9", 297.76, 144.0], ["M9", 297.76, 150.0], ["M9", 297.76, 156.0],
-    ["M9", 351.76, 144.0], ["M9", 351.76, 150.0], ["M9", 351.76, 156.0],
-    ["M9", 394.96, 144.0], ["M9", 394.96, 150.0], ["M9", 394.96, 156.0],
-    ["M9", 448.96, 144.0], ["M9", 448.96, 150.0], ["M9", 448.96, 156.0],
-    ["M9", 502.96, 144.0], ["M9", 502.96, 150.0], ["M9", 502.96, 156.0],
-    ["M9", 49.36, 194.0], ["M9", 49.36, 200.0], ["M9", 49.36, 206.0],
-    ["M9", 103.36, 194.0], ["M9", 103.36, 200.0], ["M9", 103.36, 206.0],
-    ["M9", 146.56, 194.0], ["M9", 146.56, 200.0], ["M9", 146.56, 206.0],
-    ["M9", 200.56, 194.0], ["M9", 200.56, 200.0], ["M9", 200.56, 206.0],
-    ["M9", 254.56, 194.0], ["M9", 254.56, 200.0], ["M9", 254.56, 206.0],
-    ["M9", 297.76, 194.0], ["M9", 297.76, 200.0], ["M9", 297.76, 206.0],
-    ["M9", 351.76, 194.0], ["M9", 351.76, 200.0], ["M9", 351.76, 206.0],
-    ["M9", 394.96, 194.0], ["M9", 394.96, 200.0], ["M9", 394.96, 206.0],
-    ["M9", 448.96, 194.0], ["M9", 448.96, 200.0], ["M9", 448.96, 206.0],
-    ["M9", 502.96, 194.0], ["M9", 502.96, 200.0], ["M9", 502.96, 206.0],
-    ["M9", 49.36, 244.0], ["M9", 49.36, 250.0], ["M9", 49.36, 256.0],
-    ["M9", 103.36, 244.0], ["M9", 103.36, 250.0], ["M9", 103.36, 256.0],
-    ["M9", 146.56, 244.0], ["M9", 146.56, 250.0], ["M9", 146.56, 256.0],
-    ["M9", 200.56, 244.0], ["M9", 200.56, 250.0], ["M9", 200.56, 256.0],
-    ["M9", 254.56, 244.0], ["M9", 254.56, 250.0], ["M9", 254.56, 256.0],
-    ["M9", 297.76, 244.0], ["M9", 297.76, 250.0], ["M9", 297.76, 256.0],
-    ["M9", 351.76, 244.0], ["M9", 351.76, 250.0], ["M9", 351.76, 256.0],
-    ["M9", 394.96, 244.0], ["M9", 394.96, 250.0], ["M9", 394.96, 256.0],
-    ["M9", 448.96, 244.0], ["M9", 448.96, 250.0], ["M9", 448.96, 256.0],
-    ["M9", 502.96, 244.0], ["M9", 502.96, 250.0], ["M9", 502.96, 256.0],
+    ["M9", 46.66, 44.0], ["M9", 46.66, 50.0], ["M9", 46.66, 56.0],
+    ["M9", 100.66, 44.0], ["M9", 100.66, 50.0], ["M9", 100.66, 56.0],
+    ["M9", 143.86, 44.0], ["M9", 143.86, 50.0], ["M9", 143.86, 56.0],
+    ["M9", 197.86, 44.0], ["M9", 197.86, 50.0], ["M9", 197.86, 56.0],
+    ["M9", 251.86, 44.0], ["M9", 251.86, 50.0], ["M9", 251.86, 56.0],
+    ["M9", 295.06, 44.0], ["M9", 295.06, 50.0], ["M9", 295.06, 56.0],
+    ["M9", 349.06, 44.0], ["M9", 349.06, 50.0], ["M9", 349.06, 56.0],
+    ["M9", 392.26, 44.0], ["M9", 392.26, 50.0], ["M9", 392.26, 56.0],
+    ["M9", 446.26, 44.0], ["M9", 446.26, 50.0], ["M9", 446.26, 56.0],
+    ["M9", 500.26, 44.0], ["M9", 500.26, 50.0], ["M9", 500.26, 56.0],
+    ["M9", 46.66, 94.0], ["M9", 46.66, 100.0], ["M9", 46.66, 106.0],
+    ["M9", 100.66, 94.0], ["M9", 100.66, 100.0], ["M9", 100.66, 106.0],
+    ["M9", 143.86, 94.0], ["M9", 143.86, 100.0], ["M9", 143.86, 106.0],
+    ["M9", 197.86, 94.0], ["M9", 197.86, 100.0], ["M9", 197.86, 106.0],
+    ["M9", 251.86, 94.0], ["M9", 251.86, 100.0], ["M9", 251.86, 106.0],
+    ["M9", 295.06, 94.0], ["M9", 295.06, 100.0], ["M9", 295.06, 106.0],
+    ["M9", 349.06, 94.0], ["M9", 349.06, 100.0], ["M9", 349.06, 106.0],
+    ["M9", 392.26, 94.0], ["M9", 392.26, 100.0], ["M9", 392.26, 106.0],
+    ["M9", 446.26, 94.0], ["M9", 446.26, 100.0], ["M9", 446.26, 106.0],
+    ["M9", 500.26, 94.0], ["M9", 500.26, 100.0], ["M9", 500.26, 106.0],
+    ["M9", 46.66, 144.0], ["M9", 46.66, 150.0], ["M9", 46.66, 156.0],
+    ["M9", 100.66, 144.0], ["M9", 100.66, 150.0], ["M9", 100.66, 156.0],
+    ["M9", 143.86, 144.0], ["M9", 143.86, 150.0], ["M9", 143.86, 156.0],
+    ["M9", 197.86, 144.0], ["M9", 197.86, 150.0], ["M9", 197.86, 156.0],
+    ["M9", 251.86, 144.0], ["M9", 251.86, 150.0], ["M9", 251.86, 156.0],
+    ["M9", 295.06, 144.0], ["M9", 295.06, 150.0], ["M9", 295.06, 156.0],
+    ["M9", 349.06, 144.0], ["M9", 349.06, 150.0], ["M9", 349.06, 156.0],
+    ["M9", 392.26, 144.0], ["M9", 392.26, 150.0], ["M9", 392.26, 156.0],
+    ["M9", 446.26, 144.0], ["M9", 446.26, 150.0], ["M9", 446.26, 156.0],
+    ["M9", 500.26, 144.0], ["M9", 500.26, 150.0], ["M9", 500.26, 156.0],
+    ["M9", 46.66, 194.0], ["M9", 46.66, 200.0], ["M9", 46.66, 206.0],
+    ["M9", 100.66, 194.0], ["M9", 100.66, 200.0], ["M9", 100.66, 206.0],
+    ["M9", 143.86, 194.0], ["M9", 143.86, 200.0], ["M9", 143.86, 206.0],
+    ["M9", 197.86, 194.0], ["M9", 197.86, 200.0], ["M9", 197.86, 206.0],
+    ["M9", 251.86, 194.0], ["M9", 251.86, 200.0], ["M9", 251.86, 206.0],
+    ["M9", 295.06, 194.0], ["M9", 295.06, 200.0], ["M9", 295.06, 206.0],
+    ["M9", 349.06, 194.0], ["M9", 349.06, 200.0], ["M9", 349.06, 206.0],
+    ["M9", 392.26, 194.0], ["M9", 392.26, 200.0], ["M9", 392.26, 206.0],
+    ["M9", 446.26, 194.0], ["M9", 446.26, 200.0], ["M9", 446.26, 206.0],
+    ["M9", 500.26, 194.0], ["M9", 500.26, 200.0], ["M9", 500.26, 206.0],
+    ["M9", 46.66, 244.0], ["M9", 46.66, 250.0], ["M9", 46.66, 254.0],
+    ["M9", 100.66, 244.0], ["M9", 100.66, 250.0], ["M9", 100.66, 254.0],
+    ["M9", 143.86, 244.0], ["M9", 143.86, 250.0], ["M9", 143.86, 254.0],
+    ["M9", 197.86, 244.0], ["M9", 197.86, 250.0], ["M9", 197.86, 254.0],
+    ["M9", 251.86, 244.0], ["M9", 251.86, 250.0], ["M9", 251.86, 254.0],
+    ["M9", 295.06, 244.0], ["M9", 295.06, 250.0], ["M9", 295.06, 254.0],
+    ["M9", 349.06, 244.0], ["M9", 349.06, 250.0], ["M9", 349.06, 254.0],
+    ["M9", 392.26, 244.0], ["M9", 392.26, 250.0], ["M9", 392.26, 254.0],
+    ["M9", 446.26, 244.0], ["M9", 446.26, 250.0], ["M9", 446.26, 254.0],
+    ["M9", 500.26, 244.0], ["M9", 500.26, 250.0], ["M9", 500.26, 254.0],
 ]

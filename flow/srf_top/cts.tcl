@@ -17,9 +17,10 @@ set block [ord::get_db_block]
 # Input buffers
 # ----------------------------------------------------------------------------
 
-# Each input port drives one buffer, so that the chip's drivers see one known
-# cell; the clock ports are left to the trees.
-buffer_ports -inputs
+# Each input port drives one buffer and each output port is driven by one,
+# so that the chip's drivers and loads see one known cell; the clock ports
+# are left to the trees.
+buffer_ports -inputs -outputs
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -117,8 +118,11 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Shift holds scan enable high, which times each scan input from the flop
 # before it on the chain. Hold is repaired once more with scan enable free,
-# so that those paths are repaired too.
+# so that those paths are repaired too. The functional mode holds the scan
+# enable tree constant, so its slew is repaired here, with a margin for the
+# extracted wires.
 unset_case_analysis [get_ports $scan_enable]
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
 
