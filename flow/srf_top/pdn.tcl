@@ -18,10 +18,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7, M8 and M9 run over the whole die, tiles and SRAMs included. M1 to M6
 # serve the top's own rows and stop at the macros, which block those layers.
 # The M9 straps are the supply pins, and the bumps land on them. M8 and M9
-# carry a pair of 2 um straps every 5.4 um, the widest that the layers allow
-# and twice the pairs of a 10.8 um pitch, since the tiles' current crosses
-# the mesh to them; with 1.6 um straps every 10.8 um VDD dropped 2.45%
-# against the top's 2%.
+# carry a pair of 1.7 um straps every 5.4 um, twice the pairs of a 10.8 um
+# pitch, since the tiles' current crosses the mesh to them; with 1.6 um
+# straps every 10.8 um VDD dropped 2.45% against the top's 2%. Straps over
+# 1 um wide need 1 um between them.
 define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
@@ -29,8 +29,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 0.7   -pitch 5.4  -offset 1.300
-add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 0.7   -pitch 5.4  -offset 1.300
+add_pdn_stripe -grid top -layer M8 -width 1.7   -spacing 1.0   -pitch 5.4  -offset 1.300
+add_pdn_stripe -grid top -layer M9 -width 1.7   -spacing 1.0   -pitch 5.4  -offset 1.300
 
 # The kit's spacing rules for V6 and V8 need cuts further apart than the
 # default arrays.

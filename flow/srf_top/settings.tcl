@@ -98,7 +98,7 @@ set scan_chains {
 # Setup is repaired to a margin, since global routing reads some 60 ps worse
 # than placement on the top's long strips.
 set place_density   0.60
-set setup_margin    20
+set setup_margin    25
 
 # ----------------------------------------------------------------------------
 # Clock tree
