@@ -51,10 +51,8 @@ $(LAYOUT_TARGETS): private export LEFS := $(LAYOUT_LEFS)
 # ----------------------------------------------------------------------------
 
 # The top's tree takes the SRAMs' clock pins off the tree builder and hangs
-# them on the register tree, so its stage runs the top's own script in place
-# of the shared one.
-cts: place
-	$(call stage,6_1_cts,$(BUILD_DIR)/5_place.odb $(BACKEND_INPUTS) flow/srf_top/cts.tcl,$(LAYOUT) flow/srf_top/cts.tcl)
+# them on the register tree, so its stage runs the top's own script.
+CTS_SCRIPT := flow/srf_top/cts.tcl
 
 # ----------------------------------------------------------------------------
 # GDS
