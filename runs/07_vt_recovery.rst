@@ -1,0 +1,154 @@
+==============================================================================
+07_vt_recovery.rst    Vt recovery of the routed tile and top
+==============================================================================
+
+1 Result
+========
+
+The Vt recovery stage (``make vt-gds``, ``flow/7_vt.tcl``) took the routed
+databases of both levels and moved cells from SLVT to LVT and from LVT to RVT
+wherever the slack allowed. Both levels met the product mix before the stage
+and meet it by a wider margin after it. The leakage of the tile's cells fell
+by 59% at TT and by 50% at SS. The top's own cells lost 72% at TT and 62% at
+SS. Setup and hold at both levels end at or above the 5 ps margin. Routing is
+unchanged, because the three flavours of each kit cell have the same outline
+and pins, so each level gets a new database, DEF, netlist and GDS only.
+
+Run 07 is the tile at commit afcea61, on the routed tile of run 06. Run 08 is
+the top at the same commit, on the top's latest routed database, which met
+setup by 28.0 ps in the flow's own timing.
+
+The stage's figures before and after are given in the next table. They come
+from the routed parasitics with 5% OCV and the specification's uncertainty.
+Leakage is that of report_power at TT, the sign-off's power corner, and at SS,
+for the level's own standard cells. The four SRAMs add 515.6 uW at every
+corner (one typical view), and the tiles count at their own level.
+
+.. table:: Vt mix, leakage and slack before and after the stage
+
+   =========================  ==============  ==============  ==============  ==============
+   Figure                     Tile before     Tile after      Top before      Top after
+   =========================  ==============  ==============  ==============  ==============
+   SLVT cells                 4,508 (12.1%)   711 (1.9%)      4,779 (9.7%)    375 (0.8%)
+   LVT cells                  12,410 (33.3%)  9,318 (25.0%)   5,775 (11.7%)   2,710 (5.5%)
+   RVT cells                  20,363 (54.6%)  27,252 (73.1%)  38,924 (78.7%)  46,393 (93.8%)
+   Leakage at TT (uW)         50.5            20.9            69.9            19.7
+   Leakage at SS (uW)         373.6           188.4           504.5           192.9
+   Setup WNS at SS (ps)       +22.3           +5.0            +28.0           +5.0
+   Setup TNS at SS (ps)       0               0               0               0
+   Hold WNS at FF (ps)        +9.0            +8.7            +9.9            +9.9
+   Pins over a limit          0               0               0               0
+   =========================  ==============  ==============  ==============  ==============
+
+The project's Vt mix script (``make check-vt-tile``, the same on the top's
+netlists) takes each cell's leakage as the mean over its input states in
+Liberty, and agrees on the counts. It gives 79.9 to 32.3 uW at TT and 586.2 to
+288.3 uW at SS for the tile, and 110.3 to 26.0 uW and 768.7 to 252.7 uW for
+the top, and passes on all four netlists.
+
+2 Method
+========
+
+Every kit logic cell in SLVT or LVT is a candidate, except the cells that
+drive a clock (564 tree buffers and gates in the tile, 1,410 at the top), so
+that the trees keep their insertion delay and skew. In the tile, the logic
+between the ports and their first or last registers is also kept (``bc_*``,
+``rst_n``, ``scan_in``, ``res_*`` and ``scan_out``), because the top was timed
+against the tile's views. All of it was RVT already.
+
+The first pass takes SLVT cells to LVT, the second LVT cells to RVT, most
+slack first, since the first step saves several times more leakage for each
+picosecond. Slack is the worst over SS, FF and TT. After each swap the cell
+and every cell on its nets must keep 5 ps of setup and hold slack, or their
+slack from before where that was less, otherwise the swap is taken back. A
+guard then holds the level's WNS, TNS, worst hold and limit checks to the
+figures before, to within 0.05 ps. The fillers are placed again so that each
+gap takes its neighbours' implant, and the routing is checked again.
+
+The stage took 379 s on the tile and 162 s on the top on 4 threads, with other
+runs on the machine. The log lines of the two runs follow.
+
+::
+
+    srf_tile  Vt recovery: 16354 candidates, 564 clock cells and 0 port cells kept
+    srf_tile  Vt recovery: 3797 cells from SL to L, 652 kept for their margins, 0 under the setup margin
+    srf_tile  Vt recovery: 6889 cells from L to R, 8813 kept for their margins, 0 under the setup margin
+    srf_tile  Vt recovery guard: passed, 0 cells restored
+    srf_top   Vt recovery: 9144 candidates, 1410 clock cells and 0 port cells kept
+    srf_top   Vt recovery: 4431 cells from SL to L, 131 kept for their margins, 0 under the setup margin
+    srf_top   Vt recovery: 7490 cells from L to R, 1523 kept for their margins, 0 under the setup margin
+    srf_top   Vt recovery guard, round 1: setup 4.949302673339844 under 4.95
+    srf_top   Vt recovery guard: passed, 44 cells restored
+
+3 Trials and the neighbour check
+================================
+
+The first trial judged each swap by the paths through the swapped cell alone.
+On the tile the guard then had to restore 9 cells (setup 3.7 ps against the 5
+ps margin). On the top's earlier routed database, which missed setup by 41.2
+ps, the guard stopped the stage, because no swapped cell lay on the paths that
+had become worse.
+
+::
+
+    Error: 7_vt.tcl, 266 Vt recovery: setup -42.15232849121094 under -41.17539978027344,
+        setup TNS -389.6665954589844 under -379.50975036621094 after 0 cells restored
+
+The path to ``u_core.u_reduce_north.stage[383]`` showed the cause. Its cells
+were unchanged, but the output slew of two full adders on it rose
+(``_34270_/CON`` from 34.6 to 36.1 ps, ``_34272_/CON`` from 34.6 to 37.9 ps),
+and the path went from -40.3 to -42.2 ps. The timer keeps the worst slew of
+each pin, and a swapped cell drove another input of each adder. A second trial
+that checked the cells on the swapped cell's input nets still failed in the
+same way (TNS -391.5 ps after 111 cells restored). The stage now checks every
+cell on all of the swapped cell's nets, each against its own slack from
+before, which also covers the clock of the other registers on a swapped
+register's clock net. On that database the top then ended 0.004 ps under its
+WNS from before, so changes under 0.05 ps, below the reports' resolution,
+count as none. The top's later database met setup, and the stage ran on it as
+given in section 1.
+
+4 Checks on the tile's new layout
+=================================
+
+Sign-off ran on the tile's 7_vt DEF and GDS with the tile's limits, from a
+copy of the tile's configuration under its own name (``--only slack,
+electrical, power, placement, routing, drc, lvs, equiv``). Every check in it
+passed. The DRC deck left the same 13,521 markers of stock rules as on run 06.
+The figures against the whole run 06 are given in the next table.
+
+.. table:: Sign-off figures of the tile before and after the stage
+
+   ===========================  ============  ============
+   Figure                       Run 06        Run 07
+   ===========================  ============  ============
+   Setup slack, SS (ps)         +28.2         +7.7
+   Hold slack, FF (ps)          +8.8          +8.4
+   Setup slack, shift SS (ns)   +7.71         +7.71
+   Leakage, random run (uW)     51.9          20.5
+   Power, random run (mW)       24.81         24.29
+   DRC markers judged           0             0
+   ===========================  ============  ============
+
+The tile's views were written again from the 7_vt database and compared with
+those of 6_final that the top was laid out against. The ``res_*`` arcs moved
+by at most 0.07 ps and the ``bc_*`` arcs not at all. The setup of scan_en grew
+by about 100 ps at SS, which the top holds at 0 in its functional mode and
+times at 10 ns in shift, and the tile's minimum period rose from 920.7 to
+938.1 ps.
+
+5 Not checked
+=============
+
+No whole sign-off run has been made on either level's 7_vt files, and the
+top's new layout had no sign-off subset, since the top's own whole run was
+using the machine. Flat timing of the top with the tile's 7_vt netlist, the
+scan shift, latency and IR checks on the new netlists were not run. The tile's
+hold at FF fell by 0.3 ps, against the 4 to 6 ps that flat timing was seen to
+lose inside a block, so its 8.4 ps at sign-off is the figure to watch there.
+
+The sign-off configurations of both levels, the hand-off targets and the
+project's own checks still read the 6_final files. Their ``[files]`` are to
+name ``7_vt.def`` and ``7_vt.gds`` of each level, and the tile's whole run is
+to be repeated on them before the top's, whose GDS holds the tile's 7_vt
+layout.
