@@ -76,6 +76,15 @@ proc limit_violators {} {
     return $pins
 }
 
+# Violations that the router's check finds in the routed layout
+proc route_violations {report} {
+    detailed_route -check_only -output_drc $report
+    set stream [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
 # Cells by flavour, leakage of the cells and of the macros at TT and SS in
 # uW, setup at SS, hold at FF and both over every corner, in ps
 proc vt_figures {} {
@@ -116,6 +125,7 @@ proc vt_figures {} {
 # ----------------------------------------------------------------------------
 
 set before [vt_figures]
+set route_before [route_violations $reports/route_drc_before.rpt]
 
 # ----------------------------------------------------------------------------
 # Cells that may change flavour
@@ -354,9 +364,12 @@ global_connect
 check_placement -verbose
 check_supplies 1
 
-# A swapped cell has its old cell's outline and pins, so the routing must
-# still be clean.
-detailed_route -check_only -output_drc $reports/route_drc.rpt
+# A swapped cell has its old cell's outline and pins, so the router's check
+# must find nothing that it did not find before.
+set route_after [route_violations $reports/route_drc.rpt]
+if {$route_after > $route_before} {
+    error "Vt recovery: $route_after router violations, against $route_before before"
+}
 
 # ----------------------------------------------------------------------------
 # Database, DEF, netlist, constraints and parasitics
@@ -405,6 +418,7 @@ foreach {label key} {
 dict for {move count} $moves {
     puts $table [format "%-26s %16s %16d" "swaps [join $move { to }]" "" $count]
 }
+puts $table [format "%-26s %16d %16d" "router violations" $route_before $route_after]
 puts $table [format "%-26s %16s %16d" "restored by the guard" "" $restored]
 close $table
 puts [read [open $reports/vt.rpt]]
