@@ -9,14 +9,16 @@ The Vt recovery stage (``make vt-gds``, ``flow/7_vt.tcl``) took the routed
 databases of both levels and moved cells from SLVT to LVT and from LVT to RVT
 wherever the slack allowed. Both levels met the product mix before the stage
 and meet it by a wider margin after it. The leakage of the tile's cells fell
-by 59% at TT and by 50% at SS. The top's own cells lost 72% at TT and 62% at
-SS. Setup and hold at both levels end at or above the 5 ps margin. Routing is
-unchanged, because the three flavours of each kit cell have the same outline
-and pins, so each level gets a new database, DEF, netlist and GDS only.
+by 59% at TT and by 50% at SS. The top's own cells lost 71% at TT and 61% at
+SS. Setup and hold at the tile end at or above the 5 ps margin. The top's were
+under it before the stage, and are no worse after it. Routing is unchanged,
+because the three flavours of each kit cell have the same outline and pins, so
+each level gets a new database, DEF, netlist and GDS only.
 
-Run 07 is the tile at commit afcea61, on the routed tile of run 06. Run 08 is
-the top at the same commit, on the top's latest routed database, which met
-setup by 28.0 ps in the flow's own timing.
+Run 07 is the tile at commit afcea61, on the routed tile of run 06, and the
+stage at 98e34e0 gave the same DEF. Run 08 is the top at 98e34e0, on the top's
+latest routed database, which met setup by 2.45 ps and hold by 3.38 ps in the
+flow's own timing.
 
 The stage's figures before and after are given in the next table. They come
 from the routed parasitics with 5% OCV and the specification's uncertainty.
@@ -29,28 +31,29 @@ corner (one typical view), and the tiles count at their own level.
    =========================  ==============  ==============  ==============  ==============
    Figure                     Tile before     Tile after      Top before      Top after
    =========================  ==============  ==============  ==============  ==============
-   SLVT cells                 4,508 (12.1%)   711 (1.9%)      4,779 (9.7%)    375 (0.8%)
-   LVT cells                  12,410 (33.3%)  9,318 (25.0%)   5,775 (11.7%)   2,710 (5.5%)
-   RVT cells                  20,363 (54.6%)  27,252 (73.1%)  38,924 (78.7%)  46,393 (93.8%)
-   Leakage at TT (uW)         50.5            20.9            69.9            19.7
-   Leakage at SS (uW)         373.6           188.4           504.5           192.9
-   Setup WNS at SS (ps)       +22.3           +5.0            +28.0           +5.0
+   SLVT cells                 4,508 (12.1%)   711 (1.9%)      5,274 (10.4%)   489 (1.0%)
+   LVT cells                  12,410 (33.3%)  9,318 (25.0%)   5,686 (11.2%)   2,741 (5.4%)
+   RVT cells                  20,363 (54.6%)  27,252 (73.1%)  39,874 (78.4%)  47,604 (93.6%)
+   Leakage at TT (uW)         50.5            20.9            76.8            22.6
+   Leakage at SS (uW)         373.6           188.4           548.8           211.5
+   Setup WNS at SS (ps)       +22.26          +5.01           +2.45           +2.89
    Setup TNS at SS (ps)       0               0               0               0
-   Hold WNS at FF (ps)        +9.0            +8.7            +9.9            +9.9
+   Hold WNS at FF (ps)        +9.00           +8.66           +3.38           +6.21
    Pins over a limit          0               0               0               0
+   Router violations          0               0               0               0
    =========================  ==============  ==============  ==============  ==============
 
 The project's Vt mix script (``make check-vt-tile``, the same on the top's
 netlists) takes each cell's leakage as the mean over its input states in
 Liberty, and agrees on the counts. It gives 79.9 to 32.3 uW at TT and 586.2 to
-288.3 uW at SS for the tile, and 110.3 to 26.0 uW and 768.7 to 252.7 uW for
+288.3 uW at SS for the tile, and 120.7 to 29.5 uW and 833.2 to 276.5 uW for
 the top, and passes on all four netlists.
 
 2 Method
 ========
 
 Every kit logic cell in SLVT or LVT is a candidate, except the cells that
-drive a clock (564 tree buffers and gates in the tile, 1,410 at the top), so
+drive a clock (564 tree buffers and gates in the tile, 1,573 at the top), so
 that the trees keep their insertion delay and skew. In the tile, the logic
 between the ports and their first or last registers is also kept (``bc_*``,
 ``rst_n``, ``scan_in``, ``res_*`` and ``scan_out``), because the top was timed
@@ -63,9 +66,10 @@ and every cell on its nets must keep 5 ps of setup and hold slack, or their
 slack from before where that was less, otherwise the swap is taken back. A
 guard then holds the level's WNS, TNS, worst hold and limit checks to the
 figures before, to within 0.05 ps. The fillers are placed again so that each
-gap takes its neighbours' implant, and the routing is checked again.
+gap takes its neighbours' implant, and the router's check, run before and
+after, must find nothing new.
 
-The stage took 379 s on the tile and 162 s on the top on 4 threads, with other
+The stage took 367 s on the tile and 155 s on the top on 4 threads, with other
 runs on the machine. The log lines of the two runs follow.
 
 ::
@@ -74,11 +78,10 @@ runs on the machine. The log lines of the two runs follow.
     srf_tile  Vt recovery: 3797 cells from SL to L, 652 kept for their margins, 0 under the setup margin
     srf_tile  Vt recovery: 6889 cells from L to R, 8813 kept for their margins, 0 under the setup margin
     srf_tile  Vt recovery guard: passed, 0 cells restored
-    srf_top   Vt recovery: 9144 candidates, 1410 clock cells and 0 port cells kept
-    srf_top   Vt recovery: 4431 cells from SL to L, 131 kept for their margins, 0 under the setup margin
-    srf_top   Vt recovery: 7490 cells from L to R, 1523 kept for their margins, 0 under the setup margin
-    srf_top   Vt recovery guard, round 1: setup 4.949302673339844 under 4.95
-    srf_top   Vt recovery guard: passed, 44 cells restored
+    srf_top   Vt recovery: 9387 candidates, 1573 clock cells and 0 port cells kept
+    srf_top   Vt recovery: 4785 cells from SL to L, 193 kept for their margins, 7 under the setup margin
+    srf_top   Vt recovery: 7730 cells from L to R, 1449 kept for their margins, 8 under the setup margin
+    srf_top   Vt recovery guard: passed, 0 cells restored
 
 3 Trials and the neighbour check
 ================================
@@ -105,8 +108,12 @@ cell on all of the swapped cell's nets, each against its own slack from
 before, which also covers the clock of the other registers on a swapped
 register's clock net. On that database the top then ended 0.004 ps under its
 WNS from before, so changes under 0.05 ps, below the reports' resolution,
-count as none. The top's later database met setup, and the stage ran on it as
-given in section 1.
+count as none. On a later database, which met setup by 28.0 ps, the guard
+restored 44 cells (setup 4.949 ps against 4.95), and the router's check after
+the swaps found 281 spacing markers on the M9 supply straps, which no swap can
+make. The stage now runs that check before the swaps as well and fails only on
+markers that are new. The top's latest database was routed after that, and the
+stage ran on it as given in section 1.
 
 4 Checks on the tile's new layout
 =================================
