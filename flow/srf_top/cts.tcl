@@ -118,13 +118,46 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Shift holds scan enable high, which times each scan input from the flop
 # before it on the chain. Hold is repaired once more with scan enable free,
-# so that those paths are repaired too. The functional mode holds the scan
-# enable tree constant, so its slew is repaired here, with a margin for the
-# extracted wires.
+# so that those paths are repaired too.
+#
+# The functional mode holds scan enable constant, so no repair after the
+# placement's looks at its net, and placement left it a chain of buffers 24
+# deep whose far end missed the slew limit (374 ps against 320) once routed.
+# Its buffers are taken out, the net is buffered again as a tree with a
+# margin for the routed wires, and the tree is kept as it stands.
+proc scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $::scan_enable] getNet]]
+    set buffers {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return [list $nets $buffers]
+}
+
 unset_case_analysis [get_ports $scan_enable]
+lassign [scan_enable_tree] tree_nets tree_buffers
+if {[llength $tree_buffers]} {
+    remove_buffers {*}[lmap inst $tree_buffers {$inst getName}]
+}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
+
+lassign [scan_enable_tree] tree_nets tree_buffers
+foreach net $tree_nets {
+    $net setDoNotTouch 1
+}
+foreach inst $tree_buffers {
+    $inst setDoNotTouch 1
+}
+puts "Scan enable: [llength $tree_buffers] buffers in its tree, kept"
 
 # ----------------------------------------------------------------------------
 # Legal placement
