@@ -26,11 +26,22 @@ foreach {corner libraries} [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) t
 }
 read_tree_constraints
 
-# A swap keeps every wire, so the routed parasitics serve before and after,
-# read once for each corner.
-foreach corner {slow fast typical} {
-    read_spef -corner $corner $routed/6_final.spef
+# A swap keeps every wire, so the routed parasitics serve before and after.
+# The sign-off's own extraction of each corner is read where it is given,
+# and the flow's otherwise, which a level may refuse.
+set parasitics $::env(VT_PARASITICS)
+if {$parasitics ne ""} {
+    foreach {corner name} {slow SS fast FF typical TT} {
+        read_spef -corner $corner $parasitics/$name.spef
+    }
+} elseif {$vt_signoff_parasitics} {
+    error "Vt recovery: $level needs the sign-off's parasitics of this layout (VT_PARASITICS)"
+} else {
+    foreach corner {slow fast typical} {
+        read_spef -corner $corner $routed/6_final.spef
+    }
 }
+report_parasitic_annotation
 
 # ----------------------------------------------------------------------------
 # Flavours, slack and figures

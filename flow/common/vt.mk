@@ -18,8 +18,19 @@ VT_SETTINGS := $(wildcard flow/$(LEVEL)/vt.tcl)
 SETTINGS       := $(filter-out $(VT_SETTINGS),$(SETTINGS))
 BACKEND_INPUTS := $(filter-out $(VT_SETTINGS),$(BACKEND_INPUTS))
 
-VT_INPUTS = $(VT_SOURCE)/6_final.odb $(VT_SOURCE)/6_final.spef $(FUNC_SDC) $(SETTINGS) $(VT_SETTINGS) \
-    flow/common.tcl flow/checks.tcl flow/backend.tcl flow/7_vt.tcl
+# The sign-off's extraction of each corner (SS.spef, FF.spef, TT.spef),
+# taken from the level's last sign-off run when that run read this very DEF
+# and extracted it
+VT_SIGNOFF_RUN ?= $(dir $(BUILD_DIR))signoff/$(LEVEL)
+VT_PARASITICS  ?= $(shell python3 -c 'import hashlib, json, os, sys; run, layout = sys.argv[1:]; \
+    inputs = json.load(open(run + "/report.json"))["inputs"]; \
+    digest = hashlib.sha256(open(layout, "rb").read()).hexdigest(); \
+    found = all(os.path.exists(f"{run}/parasitics/{name}.spef") for name in ("SS", "FF", "TT")); \
+    print(run + "/parasitics" if found and digest in inputs.values() else "")' \
+    $(VT_SIGNOFF_RUN) $(VT_SOURCE)/6_final.def 2> /dev/null)
+
+VT_INPUTS = $(VT_SOURCE)/6_final.odb $(VT_SOURCE)/6_final.spef $(if $(VT_PARASITICS),$(wildcard $(VT_PARASITICS)/*.spef)) \
+    $(FUNC_SDC) $(SETTINGS) $(VT_SETTINGS) flow/common.tcl flow/checks.tcl flow/backend.tcl flow/7_vt.tcl
 
 # The layout's libraries of each corner (the top's include its macros and
 # the tile's views). The typical corner's files are the slow corner's with
@@ -28,8 +39,8 @@ VT_SLOW_LIBS    = $(or $(LAYOUT_SLOW_LIBS),$(SLOW_LIBS))
 VT_FAST_LIBS    = $(or $(LAYOUT_FAST_LIBS),$(FAST_LIBS))
 VT_TYPICAL_LIBS = $(subst _SS_,_TT_,$(subst _SS.lib,_TT.lib,$(VT_SLOW_LIBS)))
 
-VT_ENV = VT_SOURCE=$(VT_SOURCE) SLOW_LIBS="$(VT_SLOW_LIBS)" FAST_LIBS="$(VT_FAST_LIBS)" \
-    TYPICAL_LIBS="$(VT_TYPICAL_LIBS)"
+VT_ENV = VT_SOURCE=$(VT_SOURCE) VT_PARASITICS=$(VT_PARASITICS) SLOW_LIBS="$(VT_SLOW_LIBS)" \
+    FAST_LIBS="$(VT_FAST_LIBS)" TYPICAL_LIBS="$(VT_TYPICAL_LIBS)"
 
 # ----------------------------------------------------------------------------
 # Stage
