@@ -9,19 +9,20 @@ The Vt recovery stage (``make vt-gds``, ``flow/7_vt.tcl``) took the routed
 databases of both levels and moved cells from SLVT to LVT and from LVT to RVT
 wherever the slack allowed. Both levels met the product mix before the stage
 and meet it by a wider margin after it. The leakage of the tile's cells fell
-by 59% at TT and by 50% at SS. The top's own cells lost 71% at TT and 61% at
-SS. Setup and hold at the tile end at or above the 5 ps margin. The top's were
-under it before the stage, and are no worse after it. Routing is unchanged,
-because the three flavours of each kit cell have the same outline and pins, so
-each level gets a new database, DEF, netlist and GDS only.
+by 59% at TT and by 50% at SS. The top's own cells lost 71% at TT and 62% at
+SS. Setup and hold at both levels end at or above the 5 ps margin, and the
+top's hold, under it before, rose to it. Routing is unchanged, because the
+three flavours of each kit cell have the same outline and pins, so each level
+gets a new database, DEF, netlist and GDS only.
 
 Run 07 is the tile at commit afcea61, on the routed tile of run 06, and the
-stage at 98e34e0 gave the same DEF. Run 08 is the top at 98e34e0, on the top's
-latest routed database, which met setup by 2.45 ps and hold by 3.38 ps in the
-flow's own timing.
+stage at 9ae3a67 gave the same DEF. Run 08 is the top at 9ae3a67, on the top's
+latest routed database and the sign-off's extraction of it, on which the
+sign-off had read setup +5.1 ps and hold +2.2 ps.
 
 The stage's figures before and after are given in the next table. They come
-from the routed parasitics with 5% OCV and the specification's uncertainty.
+from the routed parasitics with 5% OCV and the specification's uncertainty,
+the flow's extraction at the tile and the sign-off's at the top.
 Leakage is that of report_power at TT, the sign-off's power corner, and at SS,
 for the level's own standard cells. The four SRAMs add 515.6 uW at every
 corner (one typical view), and the tiles count at their own level.
@@ -31,14 +32,14 @@ corner (one typical view), and the tiles count at their own level.
    =========================  ==============  ==============  ==============  ==============
    Figure                     Tile before     Tile after      Top before      Top after
    =========================  ==============  ==============  ==============  ==============
-   SLVT cells                 4,508 (12.1%)   711 (1.9%)      5,274 (10.4%)   489 (1.0%)
-   LVT cells                  12,410 (33.3%)  9,318 (25.0%)   5,686 (11.2%)   2,741 (5.4%)
-   RVT cells                  20,363 (54.6%)  27,252 (73.1%)  39,874 (78.4%)  47,604 (93.6%)
-   Leakage at TT (uW)         50.5            20.9            76.8            22.6
-   Leakage at SS (uW)         373.6           188.4           548.8           211.5
-   Setup WNS at SS (ps)       +22.26          +5.01           +2.45           +2.89
+   SLVT cells                 4,508 (12.1%)   711 (1.9%)      5,274 (10.4%)   471 (0.9%)
+   LVT cells                  12,410 (33.3%)  9,318 (25.0%)   5,686 (11.2%)   2,693 (5.3%)
+   RVT cells                  20,363 (54.6%)  27,252 (73.1%)  39,874 (78.4%)  47,670 (93.8%)
+   Leakage at TT (uW)         50.5            20.9            76.8            22.5
+   Leakage at SS (uW)         373.6           188.4           548.8           210.8
+   Setup WNS at SS (ps)       +22.26          +5.01           +4.83           +5.02
    Setup TNS at SS (ps)       0               0               0               0
-   Hold WNS at FF (ps)        +9.00           +8.66           +3.38           +6.21
+   Hold WNS at FF (ps)        +9.00           +8.66           +2.39           +5.16
    Pins over a limit          0               0               0               0
    Router violations          0               0               0               0
    =========================  ==============  ==============  ==============  ==============
@@ -46,7 +47,7 @@ corner (one typical view), and the tiles count at their own level.
 The project's Vt mix script (``make check-vt-tile``, the same on the top's
 netlists) takes each cell's leakage as the mean over its input states in
 Liberty, and agrees on the counts. It gives 79.9 to 32.3 uW at TT and 586.2 to
-288.3 uW at SS for the tile, and 120.7 to 29.5 uW and 833.2 to 276.5 uW for
+288.3 uW at SS for the tile, and 120.7 to 29.4 uW and 833.2 to 275.5 uW for
 the top, and passes on all four netlists.
 
 2 Method
@@ -69,7 +70,7 @@ figures before, to within 0.05 ps. The fillers are placed again so that each
 gap takes its neighbours' implant, and the router's check, run before and
 after, must find nothing new.
 
-The stage took 367 s on the tile and 155 s on the top on 4 threads, with other
+The stage took 303 s on the tile and 139 s on the top on 4 threads, with other
 runs on the machine. The log lines of the two runs follow.
 
 ::
@@ -79,8 +80,8 @@ runs on the machine. The log lines of the two runs follow.
     srf_tile  Vt recovery: 6889 cells from L to R, 8813 kept for their margins, 0 under the setup margin
     srf_tile  Vt recovery guard: passed, 0 cells restored
     srf_top   Vt recovery: 9387 candidates, 1573 clock cells and 0 port cells kept
-    srf_top   Vt recovery: 4785 cells from SL to L, 193 kept for their margins, 7 under the setup margin
-    srf_top   Vt recovery: 7730 cells from L to R, 1449 kept for their margins, 8 under the setup margin
+    srf_top   Vt recovery: 4803 cells from SL to L, 175 kept for their margins, 7 under the setup margin
+    srf_top   Vt recovery: 7796 cells from L to R, 1409 kept for their margins, 0 under the setup margin
     srf_top   Vt recovery guard: passed, 0 cells restored
 
 3 Trials and the neighbour check
@@ -115,7 +116,41 @@ make. The stage now runs that check before the swaps as well and fails only on
 markers that are new. The top's latest database was routed after that, and the
 stage ran on it as given in section 1.
 
-4 Checks on the tile's new layout
+4 Parasitics at the top
+=======================
+
+The stage first read the flow's own extraction at both levels. On the top's
+latest database it ended at setup +2.89 ps and hold +6.21 ps in its own
+timing, but sign-off on that 7_vt layout read setup -5.8 ps, where the 6_final
+layout had passed with +5.1 ps.
+
+::
+
+    FAIL  slack        35 of 36 items passed, 490 s
+            fail setup/func/SS: -0.005803 ns (at least 0), u_core.u_pairs.gen_pair[1].own[1]$_DFF_P_/QN
+            to u_core.u_banks.gen_pair[0].u_react.u_request_gate.u_icg/ENA; 18 of 22669 endpoints miss,
+            by 0.02662 ns in all
+
+Seven cells on that path had been swapped, so the flow had timed it at 5 ps
+or more after the swaps, at least 10.8 ps better than sign-off. The path ends
+at a clock gate's enable after three BUFx12f stages driving 12.6 to 15.3 fF of
+wire each. The same 7_vt database timed with the sign-off's SS, FF and TT
+extraction read -5.89 ps and hold +5.16 ps, which is the sign-off's figure.
+The stage therefore reads the sign-off's extraction of each corner wherever
+the level's last sign-off run read the same DEF, or a folder named by
+VT_PARASITICS, and the top refuses to run without it. At the tile the flow's
+extraction read setup 6 ps worse than sign-off on run 06, so it stands in
+there.
+
+The top was then run again on the sign-off's extraction of its 6_final layout.
+Sign-off on the new 7_vt layout (``--only slack, electrical``) passed slack
+with setup +5.06 ps and hold +5.15 ps, against +5.08 ps and +2.20 ps on
+6_final. The electrical check failed on 130 scan-enable pins over the 320 ps
+slew limit at SS (worst 373.6 ps at ``u_core.u_wbline.stage[180]/SE``), the
+same pins and slews as in the sign-off run on 6_final, so the stage adds none.
+The flow's own limit check finds none of them.
+
+5 Checks on the tile's new layout
 =================================
 
 Sign-off ran on the tile's 7_vt DEF and GDS with the tile's limits, from a
@@ -144,13 +179,14 @@ by about 100 ps at SS, which the top holds at 0 in its functional mode and
 times at 10 ns in shift, and the tile's minimum period rose from 920.7 to
 938.1 ps.
 
-5 Not checked
+6 Not checked
 =============
 
 No whole sign-off run has been made on either level's 7_vt files, and the
-top's new layout had no sign-off subset, since the top's own whole run was
-using the machine. Flat timing of the top with the tile's 7_vt netlist, the
-scan shift, latency and IR checks on the new netlists were not run. The tile's
+top had only slack and electrical. Flat timing of the top with the tile's 7_vt
+netlist, the scan shift, latency and IR checks on the new netlists were not
+run. The top must be run again whenever its 6_final changes, after a sign-off
+run has extracted the new layout. The tile's
 hold at FF fell by 0.3 ps, against the 4 to 6 ps that flat timing was seen to
 lose inside a block, so its 8.4 ps at sign-off is the figure to watch there.
 

@@ -22,5 +22,5 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    05   srf_tile  1ecf0bf  sign-off   +33.8     0          +9.1       0         0      5,829       05_tile_first_route.rst
    06   srf_tile  e788578  sign-off   +28.2     0          +8.8       0         0      5,831       05_tile_first_route.rst
    07   srf_tile  afcea61  Vt stage   +5.0      0          +8.7       -         0      5,831       07_vt_recovery.rst
-   08   srf_top   98e34e0  Vt stage   +2.9      0          +6.2       -         -      7,530       07_vt_recovery.rst
+   08   srf_top   9ae3a67  Vt stage   +5.0      0          +5.2       -         -      7,530       07_vt_recovery.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
