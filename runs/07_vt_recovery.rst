@@ -113,8 +113,8 @@ count as none. On a later database, which met setup by 28.0 ps, the guard
 restored 44 cells (setup 4.949 ps against 4.95), and the router's check after
 the swaps found 281 spacing markers on the M9 supply straps, which no swap can
 make. The stage now runs that check before the swaps as well and fails only on
-markers that are new. The top's latest database was routed after that, and the
-stage ran on it as given in section 1.
+markers that are new. The top's latest database was routed after that, and
+section 4 gives the runs on it.
 
 4 Parasitics at the top
 =======================
