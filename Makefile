@@ -182,8 +182,8 @@ early-top:
 model-test:
 	python3 -m pytest -q model
 
-# Lock, design description, benches and mutants of each level
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Lock, design description, benches, coverage and mutants of each level
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench-tile:
 	signoff run signoff/srf_tile.toml --only $(FUNCTION_CHECKS) -j 4
