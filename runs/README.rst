@@ -23,4 +23,10 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    06   srf_tile  e788578  sign-off   +28.2     0          +8.8       0         0      5,831       05_tile_first_route.rst
    07   srf_tile  afcea61  Vt stage   +5.0      0          +8.7       -         0      5,831       07_vt_recovery.rst
    08   srf_top   9ae3a67  Vt stage   +5.0      0          +5.2       -         -      7,530       07_vt_recovery.rst
+   09   srf_top   406b2fd  placement  -10.2     -12.2      -6.4       -         -      5,906       09_top_back_end.rst
+   10   srf_top   63a2ec5  finish     -14.1     -37.6      +4.5       0         0      7,777       09_top_back_end.rst
+   11   srf_top   3377547  sign-off   -29.3     -185.6     +9.7       0         0      7,534       09_top_back_end.rst
+   12   srf_top   8136353  finish     +28.0     0          +9.9       0         281    7,701       09_top_back_end.rst
+   13   srf_top   1a6e4ec  sign-off   +5.1      0          +2.2       0         0      7,530       09_top_back_end.rst
+   14   srf_top   71ef6ed  sign-off   +8.6      0          +6.0       0         0      7,494       09_top_back_end.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================

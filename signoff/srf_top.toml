@@ -115,6 +115,12 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "steady_from_ns"
 to_ns    = "steady_to_ns"
+
+# Each tile counts with the power of its own whole sign-off run on the same
+# GDS (24.81 mW over its sustained random workload), stated here so that the
+# top's drop does not fall back to the tiles' bare pins when that run's
+# folder holds a later partial run.
+macro_mw.srf_tile = 24.81
 sources.VDD = [
     ["M9", 22.36, 19.0], ["M9", 22.36, 25.0], ["M9", 22.36, 31.0],
     ["M9", 76.36, 19.0], ["M9", 76.36, 25.0], ["M9", 76.36, 31.0],
