@@ -142,7 +142,7 @@ reset_both. Model tests are in ``model/``.
      - At most two live groups, and the index queue fenced in the widened
        east region (sections 4.4 and 9.2).
      - First synthesis, 26,912 cells and 11,536 registers for the top's
-       logic against 22,000 cells at SLOTS = 8, and 23,229 cells and 9,703
+       logic against 22,000 cells at SLOTS = 8, and 24,732 cells and 10,196
        registers at SLOTS = 4 (section 12). Floorplan check of the placed
        top.
    * - S1

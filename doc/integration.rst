@@ -138,7 +138,7 @@ synthesis at SLOTS = 4 (specification, section 12.3).
    Chain  Registers                   Clock   Length
    =====  ==========================  ======  ==========
    0      the top's aclk registers    aclk    502
-   1      the top's clk registers     clk     9,201
+   1      the top's clk registers     clk     9,694
    2      tiles 0 to 3 in series      clk     25,892
    3      tiles 4 to 7 in series      clk     25,892
    =====  ==========================  ======  ==========
@@ -149,17 +149,16 @@ clock gate. In shift mode both clocks run at 100 MHz, so
 a load of the longest chain takes 259 us. The SRAMs are not on any chain, and
 the engine has no memory self-test.
 
-The tile chains keep these lengths in the flow's current run, which
-synthesizes the tile to the same 6,473 registers. Chain 1 grows with the
-registers that the current top core adds on its write-back path and at its
-force port, and its length follows from the next synthesis of the top.
+The lengths are those of the signed-off layouts (tile run 06, top run 14),
+traced and shifted through by the project's scan shift script.
 
 8 The engine in the chip
 ========================
 
 The figures of one engine and of the 32 on the chip are compared in the next
-table. Cell counts are from the synthesis at SLOTS = 4, before scan,
-buffering and clock trees, and the throughput is at 1.06 GHz.
+table. Cell counts are from the synthesis of the signed-off layouts (tile
+run 06, top run 14), before scan, buffering and clock trees, and the
+throughput is at 1.06 GHz.
 
 .. table:: One engine and the chip
 
@@ -167,7 +166,7 @@ buffering and clock trees, and the throughput is at 1.06 GHz.
    Figure                               One engine      32 engines
    ===================================  ==============  ================
    Area                                 0.132 mm^2      4.23 mm^2
-   Cells, synthesis at SLOTS = 4        287,837         about 9.2 million
+   Cells, synthesis at SLOTS = 4        298,460         about 9.6 million
    SRAMs, 256x128                       4               128
    SRAM power, counted                  12 mW           384 mW
    Pairs per second, full passes        8.5 x 10^9      2.7 x 10^11

@@ -1027,7 +1027,7 @@ since their drops add. The budget is shared out as 1.0% inside a tile and
 2.0% in the top. Each SRAM counts as 3 mW. Each tile counts at the top with
 the power of its own sign-off run, whose workload is sustained full passes,
 so the top's share is judged with the real current of the tiles (about
-265,000 cells at SLOTS = 4) and not only the SRAMs'. A script of the project
+274,000 cells at SLOTS = 4) and not only the SRAMs'. A script of the project
 adds the tile's drop and the top's drop at the tile for each rail.
 
 11.3 Threshold voltages
@@ -1097,8 +1097,10 @@ top's 22,000. No logic is added or removed to meet an estimate.
 12.3 Synthesis at SLOTS = 4
 ---------------------------
 
-Synthesis of the RTL of commit e17289a, at SLOTS = 4 and PIPE_DEPTH = 27, by
-``make synth`` for each level gives the counts in the next table. They are
+Synthesis at SLOTS = 4 and PIPE_DEPTH = 27, by ``make synth`` for each
+level, gives the counts in the next table. The tile's row is from the RTL of
+commit e17289a and the top's from commit 771feb4, the netlists of the
+signed-off layouts. They are
 again before scan insertion, buffering and clock trees, and the top's count
 leaves out the tiles and the SRAMs. This synthesis counts 732 tile cells
 fewer than the trial synthesis, whose settings differ.
@@ -1109,16 +1111,16 @@ fewer than the trial synthesis, whose settings differ.
    Level            Estimate   Cells      Registers    Cell area (um^2)
    ===============  =========  =========  ===========  ================
    srf_tile         34,000     33,076     6,473        4,972.8
-   srf_top's logic  22,000     23,229     9,703        4,153.1
-   All, 8 tiles     294,000    287,837    61,487
+   srf_top's logic  22,000     24,732     10,196       -
+   All, 8 tiles     294,000    298,460    61,980
    ===============  =========  =========  ===========  ================
 
-The flow's current run synthesizes the same tile RTL to 34,218 cells of
-5,052.9 um^2, with the same 6,473 registers, and the outline of section 9.1
-follows that run. The top's figures in this table and the next are from the
-RTL before the registered east end of the write-back path, the two-stage
-final adder and the port and skid registers of sections 4.2 and 4.4, which
-add registers to the top. The next synthesis of the top replaces them.
+The flow's run of the signed-off tile synthesizes the same tile RTL to
+34,216 cells of 5,052.9 um^2, with the same 6,473 registers, and the outline
+of section 9.1 follows that run. The registers by unit in the next table are
+from the RTL before the registered east end of the write-back path, the
+two-stage final adder and the port and skid registers of sections 4.2 and
+4.4, which add 493 registers to the top.
 
 The registers of each unit at both values of SLOTS are listed in the next
 table. Synthesis flattens the combinational cells, so only registers are
