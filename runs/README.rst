@@ -29,4 +29,6 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    12   srf_top   8136353  finish     +28.0     0          +9.9       0         281    7,701       09_top_back_end.rst
    13   srf_top   1a6e4ec  sign-off   +5.1      0          +2.2       0         0      7,530       09_top_back_end.rst
    14   srf_top   71ef6ed  sign-off   +8.6      0          +6.0       0         0      7,494       09_top_back_end.rst
+   15   srf_tile  98bb9fd  sign-off   +28.2     0          +8.8       0         0      5,831       15_final_signoff.rst
+   16   srf_top   98bb9fd  sign-off   +8.6      0          +6.0       0         0      7,494       15_final_signoff.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
