@@ -67,3 +67,22 @@ The drops add to 2.17% per rail against 3%, the tile's 0.43% against its
 a sample of its windows, as the sign-off command does for every die of this
 size. Paths that touch the SRAMs rest on a typical-only view and are
 estimates.
+
+4 Surviving mutants
+===================
+
+The mutants check passed at both levels (top 30 of 30 and 18 of 20 in
+control logic, tile 29 of 30 and 19 of 20). Each survivor was read against
+the RTL, and no input reaches any of them, as the next table states.
+
+.. table:: Survivors and why no test reaches them
+
+   =========================================  ==============================================================
+   Mutant                                     Reason
+   =========================================  ==============================================================
+   srf_tile_narrow.sv:26, bit 25 of half - 1  with SHIFT at most 15 the bit is never set; at SHIFT 0 the round bit is 0
+   srf_tile.sv:149, beat gate enable at 1     every use of the beat registers checks beat_kind, which is never gated
+   srf_readout.sv:78, pair_settled at 1       at the list's end every write of the last pass has retired, in order
+   srf_pass.sv:144, !pass_active at 0         PASSING is never told apart from READY where pair_ready is read
+   srf_tile.sv:372, drain slot reset value    the slot is read only while drain_line is set, which resets to 0
+   =========================================  ==============================================================

@@ -23,19 +23,19 @@ hold at FF.
 
 | Target | Specification | srf_tile | srf_top | Run |
 |---|---|---|---|---|
-| Core clock, setup | 943 ps, no negative slack | +28.2 ps | +8.6 ps | 06, 14 |
-| Hold (SS, TT, FF) | no negative slack | +8.8 ps | +6.0 ps | 06, 14 |
-| Fabric clock | 1,886 ps | - | met, within the worst slack above | 14 |
-| Scan shift, 10 ns | met | +7.7 ns | +0.69 ns | 06, 14 |
-| Throughput | 8 pairs per cycle | - | 8.00 | 14 |
-| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 06, own check |
+| Core clock, setup | 943 ps, no negative slack | +28.2 ps | +8.6 ps | 15, 16 |
+| Hold (SS, TT, FF) | no negative slack | +8.8 ps | +6.0 ps | 15, 16 |
+| Fabric clock | 1,886 ps | - | met, within the worst slack above | 16 |
+| Scan shift, 10 ns | met | +7.7 ns | +0.69 ns | 15, 16 |
+| Throughput | 8 pairs per cycle | - | 8.00 | 16 |
+| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 15, own check |
 | Vt mix by cells | SLVT at most 25%, RVT at least 35% | 12.1% / 54.6% | 10.3% / 78.8% | own check |
-| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.43% | 1.74% VDD, 1.52% VSS | 06, 14 |
-| Outline | top 2:1, channels at most 12 um; tile near-square, 58% start | 97.69 x 97.74 um, 57.9% | 514.08 x 257.04 um, channels 5.6 um | 06, 14 |
-| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 06, 14 |
-| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 06, 14 |
-| Cells | about 232,000 placed (estimate) | 34,216 synthesized, 37,281 placed | 24,732 synthesized, 50,827 placed | 06, 14 |
-| Power (TT, workload) | recorded | 24.8 mW | 237.8 mW with tiles and SRAMs | 06, 14 |
+| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.43% | 1.74% VDD, 1.52% VSS | 15, 16 |
+| Outline | top 2:1, channels at most 12 um; tile near-square, 58% start | 97.69 x 97.74 um, 57.9% | 514.08 x 257.04 um, channels 5.6 um | 15, 16 |
+| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 15, 16 |
+| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 15, 16 |
+| Cells | about 232,000 placed (estimate) | 34,216 synthesized, 37,281 placed | 24,732 synthesized, 50,827 placed | 15, 16 |
+| Power (TT, workload) | recorded | 24.8 mW | 237.8 mW with tiles and SRAMs | 15, 16 |
 | Leakage before and after Vt recovery (TT, own cells) | recorded | 50.5 to 20.9 uW | 76.8 to 22.5 uW | 07, 08 |
 
 All eight tiles together with the top's own logic come to 298,460 synthesized
@@ -61,8 +61,7 @@ Closed:
   passes on the RTL, on the synthesized netlist and on the final netlist from
   random and all-ones starts. Coverage is 100% of lines and branches in the
   tile and 99.8% and 99.3% in the top, and the benches catch 30 of 30 mutants
-  (top) and 29 of 30 (tile), with the survivors shown unreachable in the run
-  records.
+  (top) and 29 of 30 (tile), with each survivor's reason in run record 15.
 - Both levels routed with no router violation, no DRC marker beyond the rules
   that stock blocks break, and clean LVS, timed in both modes at SS, TT and FF
   with extracted parasitics.
