@@ -129,9 +129,29 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     fail "the parasitic annotation report cannot be read"
 }
 
-set figures [format "setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d tiles, %d drivers without parasitics, reports in %s" \
-    $setup $setup_tns $hold $hold_tns [llength $tiles] [expr {$unannotated + $partial}] $reports]
-if {$setup < 0 || $hold < 0 || $unannotated + $partial > 0} {
+# An output pin on no net (an adder's unused carry) has no wire to annotate
+# and is left out. A listed pin that cannot be found counts as missing.
+set missing 0
+set unconnected 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+        incr unconnected
+    } else {
+        incr missing
+    }
+}
+if {$missing + $unconnected != $unannotated + $partial} {
+    fail "the parasitic annotation report lists [expr {$missing + $unconnected}] drivers, not [expr {$unannotated + $partial}]"
+}
+
+set figures [format "setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d tiles, %d drivers without parasitics (%d outputs on no net left out), reports in %s" \
+    $setup $setup_tns $hold $hold_tns [llength $tiles] $missing $unconnected $reports]
+if {$setup < 0 || $hold < 0 || $missing > 0} {
     fail $figures
 }
 puts "PASS $label: $figures"

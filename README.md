@@ -87,10 +87,12 @@ Open (also in signoff/pending where the sign-off command judges them):
   not follow the scan enable through repair buffers, so CI holds only the tile
   to those targets.
 - Flat timing of the top with all eight tiles' netlists and parasitics
-  (`make check-flat-timing`) fails: it reads setup +8.6 ps and hold +25.6 ps in
-  the functional mode at SS, but 387 drivers have no parasitics in the flat
-  session, so the script does not accept the result. The cause is not found
-  yet (row `flat_timing` in signoff/pending).
+  (`make check-flat-timing`) fails. It reads setup +8.6 ps and hold +25.6 ps
+  in the functional mode at SS and hold +5.1 ps at FF, but 319 drivers have
+  no parasitics in the flat session (68 more are outputs on no net and are
+  left out), so the script does not accept the result. The drivers read so
+  far are adder carry outputs that the netlist leaves unconnected, and the
+  rest are not yet explained (row `flat_timing` in signoff/pending).
 - The top's setup margin is thin (+8.6 ps). Its binding paths are the request
   gates' enable logic, the tile results into the reduction chains and the
   20-bit adders of the final adder and the read-modify-write. The flow's own
