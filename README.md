@@ -113,12 +113,14 @@ through global placement with its constraint, macro and supply checks, the
 equivalence of that netlist with the RTL, the floorplan and scan check, and the
 early sign-off of both levels.
 
-`make LEVEL=srf_tile finish` and `make LEVEL=srf_top finish` build a level
+`make LEVEL=srf_tile gds` and then `make LEVEL=srf_top gds` build a level
 from its RTL to GDS, one stage at a time with a database after each; a stage
 runs again only when the content of its inputs changes. `make signoff` builds
 both levels and runs the sign-off command on each, then the project's own
 scripts (`make checks`: scan shift, four-state reset, Vt mix, IR sum, tile
-latency, flat timing). `make handoff` gathers the hand-off views.
+latency, flat timing). `make handoff` gathers the hand-off views (GDS, LEF, Liberty by corner,
+netlist, SPEF and SDC by mode) of both levels in build/handoff, and
+`make LEVEL=... vt-gds` runs the Vt recovery stage on a routed level.
 
 ## Tools
 
