@@ -119,7 +119,8 @@ runs again only when the content of its inputs changes. `make signoff` builds
 both levels and runs the sign-off command on each, then the project's own
 scripts (`make checks`: scan shift, four-state reset, Vt mix, IR sum, tile
 latency, flat timing). `make handoff` gathers the hand-off views (GDS, LEF, Liberty by corner,
-netlist, SPEF and SDC by mode) of both levels in build/handoff, and
+netlist, SPEF and SDC by mode) of both levels in build/handoff (written but
+not yet run; the top's own LEF and Liberty views have not been made), and
 `make LEVEL=... vt-gds` runs the Vt recovery stage on a routed level.
 
 ## Tools
