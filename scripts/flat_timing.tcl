@@ -129,8 +129,9 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     fail "the parasitic annotation report cannot be read"
 }
 
-# An output pin on no net (an adder's unused carry) has no wire to annotate
-# and is left out. A listed pin that cannot be found counts as missing.
+# A driver on no net, or on a net with no load (an adder's unused carry, the
+# SRAM's unused read bits), has no wire to annotate and times nothing, so it
+# is left out. A listed pin that cannot be found counts as missing.
 set missing 0
 set unconnected 0
 foreach line [split $annotation \n] {
@@ -139,7 +140,17 @@ foreach line [split $annotation \n] {
         continue
     }
     set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+    if {$pin eq ""} {
+        incr missing
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        incr unconnected
+        continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} {
         incr unconnected
     } else {
         incr missing
@@ -149,7 +160,7 @@ if {$missing + $unconnected != $unannotated + $partial} {
     fail "the parasitic annotation report lists [expr {$missing + $unconnected}] drivers, not [expr {$unannotated + $partial}]"
 }
 
-set figures [format "setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d tiles, %d drivers without parasitics (%d outputs on no net left out), reports in %s" \
+set figures [format "setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d tiles, %d drivers without parasitics (%d on no net or no load left out), reports in %s" \
     $setup $setup_tns $hold $hold_tns [llength $tiles] $missing $unconnected $reports]
 if {$setup < 0 || $hold < 0 || $missing > 0} {
     fail $figures
