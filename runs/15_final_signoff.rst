@@ -86,3 +86,29 @@ the RTL, and no input reaches any of them, as the next table states.
    srf_pass.sv:144, !pass_active at 0         PASSING is never told apart from READY where pair_ready is read
    srf_tile.sv:372, drain slot reset value    the slot is read only while drain_line is set, which resets to 0
    =========================================  ==============================================================
+
+5 Own checks on these layouts
+=============================
+
+The project's own scripts were run on the same layouts, with the results in
+the next table.
+
+.. table:: Own checks
+
+   ==================  ======  =====================================================================
+   Check               Result  Figure
+   ==================  ======  =====================================================================
+   scan shift          PASS    tile 6,473 flops on one chain, top 61,980 flops on four chains
+   reset, four-state   PASS    13 control outputs known after resets of 15.088 ns
+   Vt mix              PASS    tile 12.1% SLVT and 54.6% RVT, top 10.3% and 78.8%
+   tile latency        PASS    32 cycles on every result, eight instances of one master
+   IR sum              PASS    worst rail 2.156% of 3%
+   flat timing         PASS    setup +8.6 ps (func, SS), hold +5.1 ps (FF), both modes
+   ==================  ======  =====================================================================
+
+The first flat-timing runs failed on 387 drivers without parasitics. Every
+one of them drives no net or a net with no load (362 unused carry outputs of
+full adders, the reaction SRAMs' unused read bits 127 to 120, and a few
+inverters), which have no wire to extract and time nothing, so the script now
+leaves such drivers out and still fails on any loaded net without
+parasitics.
