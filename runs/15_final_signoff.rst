@@ -108,7 +108,7 @@ the next table.
 
 The first flat-timing runs failed on 387 drivers without parasitics. Every
 one of them drives no net or a net with no load (362 unused carry outputs of
-full adders, the reaction SRAMs' unused read bits 127 to 120, and a few
-inverters), which have no wire to extract and time nothing, so the script now
+full adders, the reaction SRAMs' unused read bits 127 to 120, and nine
+other cell outputs), which have no wire to extract and time nothing, so the script now
 leaves such drivers out and still fails on any loaded net without
 parasitics.
