@@ -36,3 +36,9 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_pair_latency_cycles"
 max    = 32
+
+# The tile's outline at 58% starting utilization of the frozen RTL's
+# synthesized area, with its core margin.
+[[goal]]
+figure = "die_area_um2"
+max    = 9550

@@ -97,3 +97,9 @@ load_ff   = 4.0
 [[goal]]
 figure = "bench_pairs_per_cycle"
 min    = 8.0
+
+# The top's 2:1 outline at RTL freeze: eight tiles in two rows with their
+# channels, the strips and the SRAM columns.
+[[goal]]
+figure = "die_area_um2"
+max    = 132200
