@@ -41,10 +41,14 @@ write_verilog $build/6_final.v
 write_sdc $build/6_final.sdc
 
 # ----------------------------------------------------------------------------
-# Extracted parasitics and timing at SS and FF
+# Timing at SS and FF
 # ----------------------------------------------------------------------------
 
+# The router's own extraction spreads each wire's capacitance along it, and
+# reads long straight wires up to 14 ps faster than sign-off, which puts a
+# wire's whole capacitance at its far end. This report is a first look only;
+# the next stage extracts the layout as sign-off does.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+write_spef $build/6_4_finish.spef
+read_spef $build/6_4_finish.spef
 report_stage $reports

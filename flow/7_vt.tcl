@@ -7,7 +7,6 @@ source flow/checks.tcl
 source flow/backend.tcl
 source flow/$level/vt.tcl
 
-set routed  $::env(VT_SOURCE)
 set reports $build/reports/vt
 file mkdir $reports
 
@@ -15,7 +14,7 @@ file mkdir $reports
 # Routed database, corners and parasitics
 # ----------------------------------------------------------------------------
 
-read_db $routed/6_final.odb
+read_db $build/6_final.odb
 
 # SS for setup, FF for hold, TT for leakage as the sign-off's power corner
 define_corners slow fast typical
@@ -26,20 +25,11 @@ foreach {corner libraries} [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) t
 }
 read_tree_constraints
 
-# A swap keeps every wire, so the routed parasitics serve before and after.
-# The sign-off's own extraction of each corner is read where it is given,
-# and the flow's otherwise, which a level may refuse.
-set parasitics $::env(VT_PARASITICS)
-if {$parasitics ne ""} {
-    foreach {corner name} {slow SS fast FF typical TT} {
-        read_spef -corner $corner $parasitics/$name.spef
-    }
-} elseif {$vt_signoff_parasitics} {
-    error "Vt recovery: $level needs the sign-off's parasitics of this layout (VT_PARASITICS)"
-} else {
-    foreach corner {slow fast typical} {
-        read_spef -corner $corner $routed/6_final.spef
-    }
+# A swap keeps every wire, so the parasitics of the routed layout serve
+# before and after. The kit has one set of extraction rules, which serves
+# every corner.
+foreach corner {slow fast typical} {
+    read_spef -corner $corner $build/6_final.spef
 }
 report_parasitic_annotation
 
@@ -389,7 +379,7 @@ if {$route_after > $route_before} {
 save_stage 7_vt 1
 write_verilog $build/7_vt.v
 write_sdc $build/7_vt.sdc
-file copy -force $routed/6_final.spef $build/7_vt.spef
+file copy -force $build/6_final.spef $build/7_vt.spef
 
 # ----------------------------------------------------------------------------
 # Figures after

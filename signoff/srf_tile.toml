@@ -7,8 +7,8 @@ design  = "designs/srf_tile.json"
 
 [files]
 synth = "build/srf_tile/1_synth.v"
-def   = "build/srf_tile/6_final.def"
-gds   = "build/srf_tile/6_final.gds"
+def   = "build/srf_tile/7_vt.def"
+gds   = "build/srf_tile/7_vt.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

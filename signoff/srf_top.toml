@@ -7,8 +7,8 @@ design  = "designs/srf_top.json"
 
 [files]
 synth = "build/srf_top/1_synth.v"
-def   = "build/srf_top/6_final.def"
-gds   = "build/srf_top/6_final.gds"
+def   = "build/srf_top/7_vt.def"
+gds   = "build/srf_top/7_vt.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -31,7 +31,7 @@ sdc  = ["constraints/srf_top.shift.sdc"]
 [[macro]]
 name  = "srf_tile"
 lef   = "build/srf_tile/views/srf_tile.lef"
-gds   = "build/srf_tile/6_final.gds"
+gds   = "build/srf_tile/7_vt.gds"
 lib   = { slow = "build/srf_tile/views/srf_tile_SS.lib", typical = "build/srf_tile/views/srf_tile_TT.lib", fast = "build/srf_tile/views/srf_tile_FF.lib" }
 
 [[macro]]

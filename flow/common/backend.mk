@@ -2,7 +2,7 @@
 # backend.mk    Clock tree, routing, GDS and views of a level
 # ============================================================================
 
-.PHONY: cts groute route finish gds block-views
+.PHONY: cts groute route finish extract gds block-views
 
 BACKEND_INPUTS := $(FUNC_SDC) $(SETTINGS) flow/common.tcl flow/checks.tcl flow/backend.tcl
 
@@ -25,6 +25,10 @@ route: groute
 finish: route
 	$(call stage,6_4_finish,$(BUILD_DIR)/6_3_droute.odb $(BACKEND_INPUTS) flow/6_4_finish.tcl,$(LAYOUT) flow/6_4_finish.tcl)
 
+# The routed layout's parasitics, by the extraction that sign-off runs
+extract: finish
+	$(call stage,6_5_extract,$(BUILD_DIR)/6_final.def $(LEFS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules flow/extract.tcl,EXTRACT_DEF=$(BUILD_DIR)/6_final.def EXTRACT_SPEF=$(BUILD_DIR)/6_final.spef openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl)
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
@@ -32,18 +36,19 @@ finish: route
 # The DEF is streamed by KLayout with the flow's layer map and merged with
 # the kit's cell layouts. The technology file names the LEFs relative to the
 # DEF's folder; with any other base the vias are lost, with warnings only.
-GDS_LYT   := $(BUILD_DIR)/6_final.lyt
+# The layout is the Vt stage's, the last of the flow.
+GDS_LYT   := $(BUILD_DIR)/7_vt.lyt
 CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 GDS_COMMAND = { python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
         --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(GDS_LYT) \
         --lef-files $(LEFS) --reference-dir $(BUILD_DIR) \
     && klayout -zz -rd design_name=$(LEVEL) -rd tech_file=$(GDS_LYT) -rd layer_map= \
-        -rd in_def=$(BUILD_DIR)/6_final.def -rd "in_files=$(CELL_GDS)" -rd seal_file= \
-        -rd out_file=$(BUILD_DIR)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py; }
+        -rd in_def=$(BUILD_DIR)/7_vt.def -rd "in_files=$(CELL_GDS)" -rd seal_file= \
+        -rd out_file=$(BUILD_DIR)/7_vt.gds -r $(FLOW_HOME)/util/def2stream.py; }
 
-gds: finish
-	$(call stage,gds,$(BUILD_DIR)/6_final.def $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt,$(GDS_COMMAND))
+gds: vt
+	$(call stage,gds,$(BUILD_DIR)/7_vt.def $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt,$(GDS_COMMAND))
 
 # ----------------------------------------------------------------------------
 # Views of a hardened level
@@ -52,11 +57,11 @@ gds: finish
 # LEF and one Liberty file a corner from the routed database and its
 # extracted parasitics, each corner in a session of its own
 BLOCK_VIEWS := $(BUILD_DIR)/views
-VIEW_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(FUNC_SDC) flow/abstract.tcl
-VIEW_COMMON := VIEW_LEVEL=$(LEVEL) VIEW_DIR=$(BLOCK_VIEWS) VIEW_DB=$(BUILD_DIR)/6_final.odb \
-    VIEW_SPEF=$(BUILD_DIR)/6_final.spef VIEW_SDC=$(FUNC_SDC)
+VIEW_INPUTS := $(BUILD_DIR)/7_vt.odb $(BUILD_DIR)/7_vt.spef $(FUNC_SDC) flow/abstract.tcl
+VIEW_COMMON := VIEW_LEVEL=$(LEVEL) VIEW_DIR=$(BLOCK_VIEWS) VIEW_DB=$(BUILD_DIR)/7_vt.odb \
+    VIEW_SPEF=$(BUILD_DIR)/7_vt.spef VIEW_SDC=$(FUNC_SDC)
 
-block-views: finish
+block-views: vt
 	$(call stage,views_ss,$(VIEW_INPUTS),$(VIEW_COMMON) VIEW_CORNER=SS VIEW_LIBS="$(call corner_libs,SS)" VIEW_LEF=$(BLOCK_VIEWS)/$(LEVEL).lef $(LAYOUT) flow/abstract.tcl)
 	$(call stage,views_tt,$(VIEW_INPUTS),$(VIEW_COMMON) VIEW_CORNER=TT VIEW_LIBS="$(call corner_libs,TT)" VIEW_LEF= $(LAYOUT) flow/abstract.tcl)
 	$(call stage,views_ff,$(VIEW_INPUTS),$(VIEW_COMMON) VIEW_CORNER=FF VIEW_LIBS="$(call corner_libs,FF)" VIEW_LEF= $(LAYOUT) flow/abstract.tcl)

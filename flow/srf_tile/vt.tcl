@@ -10,11 +10,6 @@
 set vt_setup_margin     5
 set vt_hold_margin      5
 
-# The flow's extraction read setup 6 ps worse and hold 0.2 ps better than
-# the sign-off's on this tile, so it may stand in where the sign-off's
-# parasitics of the layout are not at hand.
-set vt_signoff_parasitics 0
-
 # ----------------------------------------------------------------------------
 # Cells left as they are
 # ----------------------------------------------------------------------------

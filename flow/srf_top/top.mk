@@ -14,7 +14,7 @@ ifeq ($(LEVEL),srf_top)
 TILE_BUILD_DIR := $(dir $(BUILD_DIR))srf_tile
 TILE_VIEWS     := $(TILE_BUILD_DIR)/views
 TILE_LEF       := $(TILE_VIEWS)/srf_tile.lef
-TILE_GDS       := $(TILE_BUILD_DIR)/6_final.gds
+TILE_GDS       := $(TILE_BUILD_DIR)/7_vt.gds
 
 # The views count among the settings of every layout stage, so that a new
 # tile view runs the top again from its floorplan on.
@@ -41,7 +41,7 @@ LAYOUT_LEFS      := $(LEFS) $(TILE_LEF)
 # Private, so that synthesis, a prerequisite of every layout stage, keeps
 # its own list.
 LAYOUT_TARGETS := floorplan pdn scan gplace place pictures check-floorplan \
-                  cts groute route finish gds routed-picture
+                  cts groute route finish extract vt gds routed-picture
 $(LAYOUT_TARGETS): private export SLOW_LIBS := $(LAYOUT_SLOW_LIBS)
 $(LAYOUT_TARGETS): private export FAST_LIBS := $(LAYOUT_FAST_LIBS)
 $(LAYOUT_TARGETS): private export LEFS := $(LAYOUT_LEFS)
@@ -69,7 +69,7 @@ export GDS_ALLOW_EMPTY := fakeram_256x128
 
 .PHONY: routed-picture
 
-routed-picture: finish
-	$(call stage,routed_picture,$(BUILD_DIR)/6_final.def flow/srf_top/picture.tcl,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/srf_top/picture.tcl)
+routed-picture: vt
+	$(call stage,routed_picture,$(BUILD_DIR)/7_vt.def flow/srf_top/picture.tcl,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/srf_top/picture.tcl)
 
 endif

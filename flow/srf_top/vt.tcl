@@ -10,10 +10,6 @@
 set vt_setup_margin     5
 set vt_hold_margin      5
 
-# The flow's extraction read a path of long wires 11 ps better than the
-# sign-off's here, so the stage runs on the sign-off's parasitics alone.
-set vt_signoff_parasitics 1
-
 # ----------------------------------------------------------------------------
 # Cells left as they are
 # ----------------------------------------------------------------------------
