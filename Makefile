@@ -150,7 +150,17 @@ pictures: place
 
 # The routed level, small enough for the documents
 pictures-final:
-	$(call stage,pictures_final,$(BUILD_DIR)/6_final.def flow/picture.tcl,PICTURE_STAGE=6_final PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
+	$(call stage,pictures_final,$(BUILD_DIR)/7_vt.def flow/picture.tcl,PICTURE_STAGE=7_vt PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
+
+# The top's IR-drop sources from its bumps, M9 mesh and placed outline;
+# BUMP_MODE=--check compares them with the configuration
+BUMP_MODE ?=
+
+bump-points:
+	python3 scripts/bump_points.py $(BUMP_MODE) --config signoff/srf_top.toml \
+	    --pdn flow/srf_top/pdn.tcl --def $(dir $(BUILD_DIR))srf_top/5_place.def
+
+.PHONY: bump-points
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -164,10 +174,18 @@ equiv: gplace
 # targets; CI takes the global placement, CHECKED=5_place the legal one
 CHECKED ?= 5_1_gplace
 
+# Widest channel between tiles (Specification, section 9.2)
+TILE_CHANNEL_MAX := 12
+
+# $(1) level, $(2) build folder, $(3) stage, $(4) LEFs. The RTL and the
+# hardened blocks' settings give the chains through the blocks.
+check_floorplan = python3 scripts/check_floorplan.py --settings flow/$(1)/settings.tcl \
+    --limits signoff/$(1).limits.toml --def $(2)/$(3).def --netlist $(2)/1_synth.v \
+    --lef $(4) --rtl $($(1)_SOURCES) --max-channel $(TILE_CHANNEL_MAX) \
+    $(if $($(1)_BOXES),--blocks $(foreach block,$($(1)_BOXES),flow/$(block)/settings.tcl))
+
 check-floorplan: $(if $(filter 5_place,$(CHECKED)),place,gplace)
-	python3 scripts/check_floorplan.py --settings flow/$(LEVEL)/settings.tcl \
-	    --limits signoff/$(LEVEL).limits.toml --def $(BUILD_DIR)/$(CHECKED).def \
-	    --netlist $(BUILD_DIR)/1_synth.v --lef $(LEFS)
+	$(call check_floorplan,$(LEVEL),$(BUILD_DIR),$(CHECKED),$(LEFS))
 
 # Constraints and taps of the placed tile, and of the top's synthesized
 # netlist once the top has a configuration

@@ -11,14 +11,14 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SEQ_MODEL   := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SRAM_MODEL  := tb/models/fakeram_256x128.sv
 
-# Last netlist of a level with its chains stitched: routed, else placed, else
-# globally placed
-latest_netlist = $(lastword $(wildcard $(1)/5_1_gplace.v $(1)/5_place.v $(1)/6_final.v))
+# Last netlist of a level with its chains stitched: Vt-recovered, else routed,
+# else placed, else globally placed
+latest_netlist = $(lastword $(wildcard $(1)/5_1_gplace.v $(1)/5_place.v $(1)/6_final.v $(1)/7_vt.v))
 
 .PHONY: checks faults
 .PHONY: check-scan check-scan-tile check-scan-top check-reset check-vt check-vt-tile check-vt-top
 .PHONY: check-ir check-latency check-flat-timing
-.PHONY: fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing
+.PHONY: fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -122,6 +122,23 @@ check-flat-timing:
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
+# Floorplan and scan targets of each placed level
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan-tile check-floorplan-top
+
+FLOORPLAN_STAGE := 5_place
+
+check-floorplan-tile:
+	$(call check_floorplan,srf_tile,$(TILE_DIR),$(FLOORPLAN_STAGE),$(TECH_LEF) $(CELL_LEFS))
+
+check-floorplan-top:
+	$(call check_floorplan,srf_top,$(TOP_DIR),$(FLOORPLAN_STAGE),$(TECH_LEF) $(CELL_LEFS) \
+	    $(LEF_DIR)/fakeram_256x128.lef $(TILE_DIR)/views/srf_tile.lef)
+
+checks: check-floorplan-tile check-floorplan-top
+
+# ----------------------------------------------------------------------------
 # Fault demonstrations
 # ----------------------------------------------------------------------------
 
@@ -156,6 +173,18 @@ fault-latency:
 	$(call expect_fail,latency,$(TILE_LATENCY) --top-netlist tests/faults/latency_mixed_tiles.v \
 	    --work $(CHECK_DIR)/faults/latency)
 
+# The top's placed DEF with the integrator's force_data[0] pin moved from the
+# east edge to the west edge
+FLOORPLAN_FAULT_DEF := $(CHECK_DIR)/faults/floorplan/srf_top_pin_west.def
+
+fault-floorplan:
+	@mkdir -p $(dir $(FLOORPLAN_FAULT_DEF))
+	sed -e '/^ *- force_data\[0\] + NET/,/;/ s/FIXED ( 514038 /FIXED ( 42 /' \
+	    $(TOP_DIR)/$(FLOORPLAN_STAGE).def > $(FLOORPLAN_FAULT_DEF)
+	! cmp -s $(FLOORPLAN_FAULT_DEF) $(TOP_DIR)/$(FLOORPLAN_STAGE).def
+	$(call expect_fail,floorplan,$(call check_floorplan,srf_top,$(TOP_DIR),$(FLOORPLAN_STAGE),$(TECH_LEF) $(CELL_LEFS) \
+	    $(LEF_DIR)/fakeram_256x128.lef $(TILE_DIR)/views/srf_tile.lef) --def $(FLOORPLAN_FAULT_DEF))
+
 # Run folders without the final netlists and parasitics
 fault-flat-timing:
 	$(call expect_fail,flat-timing,$(call flat_timing,func,SS,tests/faults,tests/faults))
@@ -165,7 +194,7 @@ fault-flat-timing:
 # ----------------------------------------------------------------------------
 
 CHECKS := check-scan check-reset check-vt check-ir check-latency check-flat-timing
-FAULTS := fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing
+FAULTS := fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan
 
 # With -k, every check or fault runs, whatever fails before it.
 checks: $(CHECKS)
