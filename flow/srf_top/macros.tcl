@@ -49,16 +49,19 @@ foreach name $tiles {
     }
 }
 
-# No cells in the channels between tiles. A cell there is reached only over
-# the tiles on M7 or along the narrow channel, and the placer would put the
-# delay line's taps there, midway between the two rows' strips.
+# Soft blockages over the channels between tiles. Global placement keeps the
+# strips' logic out of them, since a cell there is reached only over the
+# tiles on M7 or along the narrow channel. Legalization and repair may still
+# use them for the buffers and cells of paths across the array: with hard
+# blockages and no rows in the channels, the request gates' enables, which
+# cross the die, missed setup by 84 ps at global route.
 proc block_placement {x1 y1 x2 y2} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set blockage [odb::dbBlockage_create $block \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
         [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-    $blockage setSoft 0
+    $blockage setSoft
 }
 
 block_placement $array_left [expr {$array_bottom + $tile_height}] $array_right [expr {$array_bottom + $row_pitch}]

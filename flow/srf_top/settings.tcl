@@ -41,8 +41,12 @@ set macro_orientations {R0 MX MY}
 # Layers
 # ----------------------------------------------------------------------------
 
+# Clock nets route on M6 and M7, where the router puts the trunks anyway.
+# With M4 allowed, global routing priced 59% of the trunks on the thin
+# layers, read the tree 110 ps slower and 90 ps more skewed than routed, and
+# hold repair padded the strips with 4,500 buffers against that skew.
 set bottom_layer        M2
-set clock_bottom_layer  M4
+set clock_bottom_layer  M6
 set top_layer           M7
 set supply_pin_layer    M9
 
