@@ -20,8 +20,13 @@ read_db $::env(CORRELATE_DB)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $::env(CORRELATE_SPEF)
-report_parasitic_annotation
+# A globally routed database is timed on its routes' estimate.
+if {$::env(CORRELATE_SPEF) eq "global_route"} {
+    estimate_parasitics -global_routing
+} else {
+    read_spef $::env(CORRELATE_SPEF)
+    report_parasitic_annotation
+}
 
 # ----------------------------------------------------------------------------
 # Slack by endpoint
