@@ -1014,10 +1014,13 @@ and the flat timing across the hierarchy on the routed levels decides.
 The tile's grid has M1 and M2 rails on the rows, M5 straps across them and
 M6 straps along them at a 5.4 um pitch. The M6 straps are the tile's supply
 pins. The top's rows have the same M1 to M6 grid. A mesh of M8 and M9 straps
-at a 10.8 um pitch runs over the whole die, with M7 straps under it that meet
-the tiles' M6 pins and the SRAMs' own M5 and M6 straps over their M4 rails.
-The supply pins of the top are its M9 straps, and the IR analysis takes its
-sources as points on them at a 50 um pitch for each rail.
+1.7 um wide, one pair of VDD and VSS every 5.4 um, runs over the whole die,
+with M7 straps under it that meet the tiles' M6 pins and the SRAMs' own M5
+and M6 straps over their M4 rails. The supply pins of the top are its M9
+straps. The IR analysis takes its sources from bumps at a 50 um pitch for
+each rail, VSS offset by half a pitch both ways, as three points on the
+nearest strap of the rail under each 16 um pad; a script of the project
+computes them from the mesh and the die.
 
 11.2 IR drop
 ------------

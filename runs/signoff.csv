@@ -15,16 +15,16 @@ srf_tile,wire_length_um,142106
 srf_top,bench_pairs_per_cycle,8
 srf_top,bench_steady_from_ns,1472
 srf_top,bench_steady_to_ns,4870.6
-srf_top,cell_area_um2,7494.34
+srf_top,cell_area_um2,7268.42
 srf_top,core_area_um2,128827
 srf_top,die_area_um2,132139
 srf_top,excepted_endpoints,1648
 srf_top,exceptions,14
-srf_top,hold_slack_ns,0.00598
+srf_top,hold_slack_ns,0.009864
 srf_top,max_delays_ns,0.943
 srf_top,period_ns,0.943
-srf_top,power_mw,237.778
-srf_top,setup_slack_ns,0.008592
+srf_top,power_mw,232.913
+srf_top,setup_slack_ns,0.005087
 srf_top,synth_cells,24737
-srf_top,timed_endpoints,45818
-srf_top,wire_length_um,613756
+srf_top,timed_endpoints,45864
+srf_top,wire_length_um,613058
