@@ -2,13 +2,30 @@
 # handoff.mk    Hand-off views and the whole sign-off of both levels
 # ============================================================================
 
-.PHONY: handoff handoff-level top-views signoff
+.PHONY: handoff handoff-level handoff-files top-views integration-tables signoff fault-handoff-sdc
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Make of another level
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR ?= $(dir $(BUILD_DIR))handoff/$(LEVEL)
+# BUILD_DIR is exported, so a make of another level is given its own folder
+# beside this level's, or it would build into this one.
+# $(1) level
+level_make = $(MAKE) LEVEL=$(1) BUILD_DIR=$(dir $(BUILD_DIR))$(1)
+
+# ----------------------------------------------------------------------------
+# Libraries of a corner
+# ----------------------------------------------------------------------------
+
+# The top is timed with its SRAM's typical view, which serves every corner,
+# and the tile's views of the corner.
+# $(1) corner
+handoff_libs = $(call corner_libs,$(1)) \
+    $(if $(filter srf_top,$(LEVEL)),$(SRAM_LIB) $(TILE_VIEWS)/srf_tile_$(1).lib)
+
+# ----------------------------------------------------------------------------
+# Views of the top
+# ----------------------------------------------------------------------------
 
 # The top's own views also need the timing views of its macros.
 TOP_VIEW_INPUTS := $(BUILD_DIR)/7_vt.odb $(BUILD_DIR)/7_vt.spef $(FUNC_SDC) flow/abstract.tcl
@@ -16,21 +33,116 @@ TOP_VIEW_COMMON  = VIEW_LEVEL=srf_top VIEW_DIR=$(BUILD_DIR)/views VIEW_DB=$(BUIL
     VIEW_SPEF=$(BUILD_DIR)/7_vt.spef VIEW_SDC=$(FUNC_SDC)
 
 top-views: vt
-	$(call stage,views_ss,$(TOP_VIEW_INPUTS),$(TOP_VIEW_COMMON) VIEW_CORNER=SS VIEW_LIBS="$(call corner_libs,SS) $(SRAM_LIB) $(TILE_VIEWS)/srf_tile_SS.lib" VIEW_LEF=$(BUILD_DIR)/views/srf_top.lef $(LAYOUT) flow/abstract.tcl)
-	$(call stage,views_ff,$(TOP_VIEW_INPUTS),$(TOP_VIEW_COMMON) VIEW_CORNER=FF VIEW_LIBS="$(call corner_libs,FF) $(SRAM_LIB) $(TILE_VIEWS)/srf_tile_FF.lib" VIEW_LEF= $(LAYOUT) flow/abstract.tcl)
+	$(call stage,views_ss,$(TOP_VIEW_INPUTS) $(TILE_VIEWS)/srf_tile_SS.lib,$(TOP_VIEW_COMMON) VIEW_CORNER=SS VIEW_LIBS="$(call handoff_libs,SS)" VIEW_LEF=$(BUILD_DIR)/views/srf_top.lef $(LAYOUT) flow/abstract.tcl)
+	$(call stage,views_tt,$(TOP_VIEW_INPUTS) $(TILE_VIEWS)/srf_tile_TT.lib,$(TOP_VIEW_COMMON) VIEW_CORNER=TT VIEW_LIBS="$(call handoff_libs,TT)" VIEW_LEF= $(LAYOUT) flow/abstract.tcl)
+	$(call stage,views_ff,$(TOP_VIEW_INPUTS) $(TILE_VIEWS)/srf_tile_FF.lib,$(TOP_VIEW_COMMON) VIEW_CORNER=FF VIEW_LIBS="$(call handoff_libs,FF)" VIEW_LEF= $(LAYOUT) flow/abstract.tcl)
 
-# GDS, LEF, Liberty by corner, netlist, parasitics and constraints by mode
+# ----------------------------------------------------------------------------
+# Stand-alone constraints
+# ----------------------------------------------------------------------------
+
+# The design's constraints count the port budgets from the mean clock
+# arrival, which they ask of sign-off's procedures. The hand-off SDC of each
+# mode and corner holds that arrival as numbers, measured on the final
+# database and its parasitics.
+HANDOFF_WORK := $(BUILD_DIR)/handoff
+
+# $(1) corner
+handoff_sdc_inputs = $(BUILD_DIR)/7_vt.odb $(BUILD_DIR)/7_vt.spef $(call handoff_libs,$(1)) \
+    flow/handoff_timing.tcl flow/handoff_sdc.tcl /opt/signoff/sdc.tcl
+
+# $(1) mode, $(2) corner
+handoff_sdc_env = HANDOFF_DESIGN_SDC=constraints/$(LEVEL).$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+    HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_WORK=$(HANDOFF_WORK)/$(2) \
+    HANDOFF_DB=$(BUILD_DIR)/7_vt.odb HANDOFF_SPEF=$(BUILD_DIR)/7_vt.spef \
+    HANDOFF_SDC=$(HANDOFF_WORK)/$(LEVEL).$(1).$(2).sdc HANDOFF_CLOCKS=$(HANDOFF_WORK)/clocks.$(1).$(2).tsv
+
+# The check times the final database at SS with the design's SDC and with
+# the stand-alone one; every port's worst setup and hold slack must agree
+# within 1 ps.
+PORT_SLACK_INPUTS = $(call handoff_sdc_inputs,SS) flow/port_slack.tcl scripts/compare_port_slack.py
+
+# $(1) SDC, $(2) slack list
+port_slack = PORT_LIBS="$(call handoff_libs,SS)" PORT_WORK=$(HANDOFF_WORK)/SS \
+    PORT_DB=$(BUILD_DIR)/7_vt.odb PORT_SPEF=$(BUILD_DIR)/7_vt.spef \
+    PORT_SDC=$(1) PORT_SLACK=$(2) $(LAYOUT) flow/port_slack.tcl
+
+# $(1) mode
+handoff_check = { $(call port_slack,constraints/$(LEVEL).$(1).sdc,$(HANDOFF_WORK)/slack.$(1).design.tsv) \
+    && $(call port_slack,$(HANDOFF_WORK)/$(LEVEL).$(1).SS.sdc,$(HANDOFF_WORK)/slack.$(1).alone.tsv) \
+    && python3 scripts/compare_port_slack.py --label "$(LEVEL) $(1) SS" \
+        --reference $(HANDOFF_WORK)/slack.$(1).design.tsv --candidate $(HANDOFF_WORK)/slack.$(1).alone.tsv; }
+
+# ----------------------------------------------------------------------------
+# Timing view against full timing
+# ----------------------------------------------------------------------------
+
+# The top's slow view in place of its layout, with the same stand-alone
+# constraints, and the difference of the port slacks by interface
+VIEW_CHECK = { python3 scripts/liberty_vs_timing.py wrapper --netlist $(BUILD_DIR)/7_vt.v --top $(LEVEL) \
+        --output $(HANDOFF_WORK)/$(LEVEL)_view.v \
+    && PORT_NETLIST=$(HANDOFF_WORK)/$(LEVEL)_view.v PORT_TOP=$(LEVEL)_view \
+        PORT_SDC=$(HANDOFF_WORK)/$(LEVEL).func.SS.sdc PORT_SLACK=$(HANDOFF_WORK)/slack.func.view.tsv \
+        PORT_LIBS="$(call handoff_libs,SS) $(BUILD_DIR)/views/$(LEVEL)_SS.lib" PORT_WORK=$(HANDOFF_WORK)/SS \
+        $(LAYOUT) flow/port_slack.tcl \
+    && python3 scripts/liberty_vs_timing.py table --full $(HANDOFF_WORK)/slack.func.design.tsv \
+        --view $(HANDOFF_WORK)/slack.func.view.tsv --output $(HANDOFF_WORK)/liberty_vs_timing.rst; }
+
+# ----------------------------------------------------------------------------
+# Hand-off files
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR     ?= $(dir $(BUILD_DIR))handoff/$(LEVEL)
+HANDOFF_CORNERS := SS TT FF
+
+# GDS, LEF, Liberty by corner, netlists, parasitics by corner and
+# constraints by mode and corner
 handoff-level: gds $(if $(filter srf_top,$(LEVEL)),top-views,block-views)
+	$(MAKE) LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) handoff-files
+
+# Reads only the final files of the level, so it builds no layout.
+handoff-files:
+	$(call stage,handoff_netlist,$(BUILD_DIR)/7_vt.odb flow/handoff_netlist.tcl,NETLIST_DB=$(BUILD_DIR)/7_vt.odb NETLIST_OUT=$(HANDOFF_WORK)/$(LEVEL).v $(LAYOUT) flow/handoff_netlist.tcl)
+	$(call stage,handoff_sdc_func_ss,$(call handoff_sdc_inputs,SS) constraints/$(LEVEL).func.sdc,$(call handoff_sdc_env,func,SS) $(LAYOUT) flow/handoff_sdc.tcl)
+	$(call stage,handoff_sdc_func_tt,$(call handoff_sdc_inputs,TT) constraints/$(LEVEL).func.sdc,$(call handoff_sdc_env,func,TT) $(LAYOUT) flow/handoff_sdc.tcl)
+	$(call stage,handoff_sdc_func_ff,$(call handoff_sdc_inputs,FF) constraints/$(LEVEL).func.sdc,$(call handoff_sdc_env,func,FF) $(LAYOUT) flow/handoff_sdc.tcl)
+	$(call stage,handoff_sdc_shift_ss,$(call handoff_sdc_inputs,SS) constraints/$(LEVEL).shift.sdc,$(call handoff_sdc_env,shift,SS) $(LAYOUT) flow/handoff_sdc.tcl)
+	$(call stage,handoff_sdc_shift_tt,$(call handoff_sdc_inputs,TT) constraints/$(LEVEL).shift.sdc,$(call handoff_sdc_env,shift,TT) $(LAYOUT) flow/handoff_sdc.tcl)
+	$(call stage,handoff_sdc_shift_ff,$(call handoff_sdc_inputs,FF) constraints/$(LEVEL).shift.sdc,$(call handoff_sdc_env,shift,FF) $(LAYOUT) flow/handoff_sdc.tcl)
+	$(call stage,handoff_check_func,$(PORT_SLACK_INPUTS) $(HANDOFF_WORK)/$(LEVEL).func.SS.sdc constraints/$(LEVEL).func.sdc,$(call handoff_check,func))
+	$(call stage,handoff_check_shift,$(PORT_SLACK_INPUTS) $(HANDOFF_WORK)/$(LEVEL).shift.SS.sdc constraints/$(LEVEL).shift.sdc,$(call handoff_check,shift))
+	@grep -h '^PASS' $(LOGS)/handoff_check_func.log $(LOGS)/handoff_check_shift.log
+	$(if $(filter srf_top,$(LEVEL)),$(call stage,handoff_view_check,$(PORT_SLACK_INPUTS) $(BUILD_DIR)/7_vt.v $(BUILD_DIR)/views/$(LEVEL)_SS.lib $(HANDOFF_WORK)/$(LEVEL).func.SS.sdc scripts/liberty_vs_timing.py,$(VIEW_CHECK)))
 	mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/7_vt.gds  $(HANDOFF_DIR)/$(LEVEL).gds
-	cp $(BUILD_DIR)/7_vt.v    $(HANDOFF_DIR)/$(LEVEL).v
-	cp $(BUILD_DIR)/7_vt.spef $(HANDOFF_DIR)/$(LEVEL).spef
-	cp $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_*.lib $(HANDOFF_DIR)/
-	cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/7_vt.gds $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(BUILD_DIR)/views/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).lef
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/views/$(LEVEL)_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(HANDOFF_WORK)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL).v
+	cp $(BUILD_DIR)/7_vt.v $(HANDOFF_DIR)/$(LEVEL).physical.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD_DIR)/7_vt.spef $(HANDOFF_DIR)/$(LEVEL).$(corner).spef &&) true
+	cp $(HANDOFF_WORK)/$(LEVEL).*.*.sdc $(HANDOFF_DIR)/
+	cat $(HANDOFF_WORK)/clocks.func.SS.tsv > $(HANDOFF_DIR)/$(LEVEL).clocks.tsv
+	$(foreach step,func.TT func.FF shift.SS shift.TT shift.FF,tail -n +2 $(HANDOFF_WORK)/clocks.$(step).tsv >> $(HANDOFF_DIR)/$(LEVEL).clocks.tsv &&) true
 
 handoff:
-	$(MAKE) LEVEL=srf_tile handoff-level
-	$(MAKE) LEVEL=srf_top handoff-level
+	$(call level_make,srf_tile) handoff-level
+	$(call level_make,srf_top) handoff-level
+
+# The figure tables of the integration notes, from the final build, its
+# hand-off files and both levels' sign-off reports
+integration-tables:
+	python3 scripts/integration_tables.py --build $(dir $(BUILD_DIR)) --signoff $(dir $(BUILD_DIR))signoff \
+	    --handoff $(dir $(BUILD_DIR))handoff --output doc/integration_tables.rst
+
+# The check must fail on a stand-alone SDC whose first input budget is
+# 10 ps larger than the design's.
+fault-handoff-sdc:
+	@mkdir -p $(CHECK_DIR)/faults
+	awk '!done && /^set_input_delay / { for (i = 1; i < NF; i++) if ($$i == "-max") { $$(i + 1) += 10; done = 1; break } } { print }' \
+	    $(HANDOFF_WORK)/$(LEVEL).func.SS.sdc > $(CHECK_DIR)/faults/$(LEVEL).func.SS.sdc
+	$(call expect_fail,handoff-sdc,{ $(call port_slack,$(CHECK_DIR)/faults/$(LEVEL).func.SS.sdc,$(CHECK_DIR)/faults/slack.func.altered.tsv) \
+	    && python3 scripts/compare_port_slack.py --label "$(LEVEL) func SS altered" \
+	        --reference $(HANDOFF_WORK)/slack.func.design.tsv --candidate $(CHECK_DIR)/faults/slack.func.altered.tsv; })
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
@@ -39,8 +151,8 @@ handoff:
 # Both levels from their RTL to GDS, the tile first since the top is laid out
 # against its views, each signed off whole, then the project's own checks.
 signoff:
-	$(MAKE) LEVEL=srf_tile gds block-views
+	$(call level_make,srf_tile) gds block-views
 	signoff run signoff/srf_tile.toml
-	$(MAKE) LEVEL=srf_top gds
+	$(call level_make,srf_top) gds
 	signoff run signoff/srf_top.toml
 	$(MAKE) -k checks
