@@ -67,8 +67,10 @@ set setup_margin    10
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tree is routed on M5 and above, so its wires are estimated with M5's
-# values in place of the kit's mean clock wire.
+# Clock wires as set_wire_rc -clock takes them. This flow's estimates price
+# clock nets on the layers that they will be routed on (clock_bottom_layer
+# and up) with those layers' values, and say so in every stage's log (as of
+# run 18), so the setting serves only an estimate that takes it.
 set clock_wire_layer    M5
 
 # LVT buffers keep the insertion delay short, and a few hundred of them leave

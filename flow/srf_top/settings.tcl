@@ -99,17 +99,21 @@ set scan_chains {
 # Placement and repair
 # ----------------------------------------------------------------------------
 
-# Setup is repaired to a margin, since global routing reads some 60 ps worse
-# than placement on the top's long strips.
+# Setup is repaired to the margin of the specification, section 13.2: the
+# most that global routing, on the scaled wire values of wire_rc.tcl, read
+# better than the routed layout on any of the 100 worst endpoints of the
+# routed top at SS (20.2 ps, run 18), rounded up.
 set place_density   0.60
-set setup_margin    25
+set setup_margin    21
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The trees are routed on M5 and above, so their wires are estimated with
-# M5's values in place of the kit's mean clock wire.
+# Clock wires as set_wire_rc -clock takes them. This flow's estimates price
+# clock nets on the layers that they will be routed on (clock_bottom_layer
+# and up) with those layers' values, and say so in every stage's log (as of
+# run 18), so the setting serves only an estimate that takes it.
 set clock_wire_layer    M5
 
 # LVT buffers keep the insertion delay short. The skew bound keeps the port
