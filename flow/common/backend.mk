@@ -98,25 +98,3 @@ correlation:
 	python3 scripts/correlation.py --level $(LEVEL) --folder $(CORRELATION_DIR) --count 20 \
 	    > $(CORRELATION_DIR)/correlation.rpt
 	cat $(CORRELATION_DIR)/correlation.rpt
-
-# ----------------------------------------------------------------------------
-# Wire values for the estimates
-# ----------------------------------------------------------------------------
-
-.PHONY: wire-rc
-
-# The kit's layer values scaled by the ratio of the extraction of the routed
-# layout to global routing's estimate of it, written to the level's settings
-# (flow/LEVEL/wire_rc.tcl, generated and committed). Run by hand on a routed
-# build; the stages then read the file after the kit's values. The
-# estimate is written for each corner, and the slow one's is read (the kit's
-# values serve every corner).
-WIRE_RC_SPEF := $(BUILD_DIR)/reports/correlation/wire_rc_estimate.spef
-
-wire-rc:
-	mkdir -p $(dir $(WIRE_RC_SPEF))
-	WIRE_RC_DB=$(BUILD_DIR)/6_2_groute.odb WIRE_RC_SPEF=$(WIRE_RC_SPEF) $(LAYOUT) flow/wire_rc_estimate.tcl \
-	    > $(BUILD_DIR)/reports/correlation/wire_rc_estimate.log 2>&1
-	python3 scripts/wire_rc.py --estimate $(basename $(WIRE_RC_SPEF))_slow.spef --extraction $(BUILD_DIR)/6_final.spef \
-	    --kit $(PLATFORM_DIR)/setRC.tcl --level $(LEVEL) --output flow/$(LEVEL)/wire_rc.tcl \
-	    --source "$(WIRE_RC_SOURCE)"

@@ -99,12 +99,13 @@ set scan_chains {
 # Placement and repair
 # ----------------------------------------------------------------------------
 
-# Setup is repaired to the margin of the specification, section 13.2: the
-# most that global routing, on the scaled wire values of wire_rc.tcl, read
-# better than the routed layout on any of the 100 worst endpoints of the
-# routed top at SS (20.2 ps, run 18), rounded up.
+# Setup is repaired to a margin chosen from trial layouts (specification,
+# section 13.2). Global routing reads the top's worst paths 18 ps worse than
+# routed on average and never more than 1.2 ps better (run 18), so the margin
+# does not cover an optimistic estimate; a margin of 7 ps derived from that
+# bound ended 2.5 ps short after routing (run 20), and 25 ps stays.
 set place_density   0.60
-set setup_margin    21
+set setup_margin    25
 
 # ----------------------------------------------------------------------------
 # Clock tree
