@@ -428,4 +428,15 @@ module srf_tile
   // Scan chains are stitched after placement
   assign scan_out = 1'b0;
 
+  // The beat registers load only on an edge that carries a beat: after a
+  // cycle with no beat they hold what they held. Outside shift, where the
+  // gate's test enable opens it on every edge.
+  property beat_registers_held;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
+      bc_kind == BC_IDLE |=> $stable({beat_select, beat_slot, beat_first, beat_last, beat_noreact, beat_data});
+  endproperty
+
+  assert property (beat_registers_held)
+    else $error("beat registers loaded in a cycle without a beat");
+
 endmodule
