@@ -24,6 +24,10 @@ SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
 
 LAYOUT          = laypnr -exit
 
+# Settings of a timing session that links netlists without a database
+TIMING_HOOK     = tools/timing.tcl
+export TIMING_HOOK
+
 # ----------------------------------------------------------------------------
 # Simulation: poppy
 # ----------------------------------------------------------------------------
