@@ -103,7 +103,7 @@ FLAT_THREADS := 4
 
 # $(1) mode, $(2) corner, $(3) top run folder, $(4) tile run folder
 flat_timing = FLAT_TOP_DIR=$(3) FLAT_TILE_DIR=$(4) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-    FLAT_SDC=constraints/srf_top.$(1).sdc FLAT_REPORTS=$(CHECK_DIR)/flat/$(1)_$(2) \
+    FLAT_SDC=$(TOP_DIR)/handoff/srf_top.$(1).$(2).sdc FLAT_REPORTS=$(CHECK_DIR)/flat/$(1)_$(2) \
     FLAT_LIBS="$(call corner_libs,$(2)) $(LIB_DIR)/fakeram_256x128.lib" THREADS=$(FLAT_THREADS) \
     $(LAYOUT) scripts/flat_timing.tcl
 
@@ -116,6 +116,7 @@ grep -q '^PASS flat timing' $$log || failed=$$((failed + 1));
 endef
 
 check-flat-timing:
+	$(call level_make,srf_top) handoff-sdc
 	@mkdir -p $(CHECK_DIR)/flat; \
 	failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_step,$(mode),$(corner)))) \

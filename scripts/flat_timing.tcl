@@ -34,6 +34,13 @@ if {[llength $missing]} {
 set_thread_count $::env(THREADS)
 file mkdir $reports
 
+# The design tools' settings for a timing session linked from netlists, so
+# that the session times gates as sign-off does
+if {![info exists ::env(TIMING_HOOK)] || ![file readable $::env(TIMING_HOOK)]} {
+    fail "no readable timing hook (TIMING_HOOK)"
+}
+source $::env(TIMING_HOOK)
+
 # ----------------------------------------------------------------------------
 # Libraries and netlists
 # ----------------------------------------------------------------------------
@@ -84,8 +91,10 @@ proc read_all_parasitics {} {
 
 read_all_parasitics
 
-# The SDC places port budgets at the mean clock arrival once the tree is built.
-set ::clock_tree_built 1
+# The top's stand-alone constraints of the mode and corner, whose port budgets
+# hold as numbers the mean clock arrival that the top was signed off with.
+# The design's SDC would find that mean among every tile's registers too,
+# which moves the budgets (13 ps earlier for clk at SS).
 foreach file $::env(FLAT_SDC) {
     read_sdc $file
 }

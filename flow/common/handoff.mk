@@ -2,7 +2,7 @@
 # handoff.mk    Hand-off views and the whole sign-off of both levels
 # ============================================================================
 
-.PHONY: handoff handoff-level handoff-files top-views integration-tables signoff fault-handoff-sdc
+.PHONY: handoff handoff-level handoff-sdc handoff-files top-views integration-tables signoff fault-handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Make of another level
@@ -100,15 +100,20 @@ HANDOFF_CORNERS := SS TT FF
 handoff-level: gds $(if $(filter srf_top,$(LEVEL)),top-views,block-views)
 	$(MAKE) LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) handoff-files
 
-# Reads only the final files of the level, so it builds no layout.
-handoff-files:
-	$(call stage,handoff_netlist,$(BUILD_DIR)/7_vt.odb flow/handoff_netlist.tcl,NETLIST_DB=$(BUILD_DIR)/7_vt.odb NETLIST_OUT=$(HANDOFF_WORK)/$(LEVEL).v $(LAYOUT) flow/handoff_netlist.tcl)
+# The stand-alone SDC of each mode and corner; reads only the final files of
+# the level, so it builds no layout. The flat timing of the top takes the
+# top's.
+handoff-sdc:
 	$(call stage,handoff_sdc_func_ss,$(call handoff_sdc_inputs,SS) constraints/$(LEVEL).func.sdc,$(call handoff_sdc_env,func,SS) $(LAYOUT) flow/handoff_sdc.tcl)
 	$(call stage,handoff_sdc_func_tt,$(call handoff_sdc_inputs,TT) constraints/$(LEVEL).func.sdc,$(call handoff_sdc_env,func,TT) $(LAYOUT) flow/handoff_sdc.tcl)
 	$(call stage,handoff_sdc_func_ff,$(call handoff_sdc_inputs,FF) constraints/$(LEVEL).func.sdc,$(call handoff_sdc_env,func,FF) $(LAYOUT) flow/handoff_sdc.tcl)
 	$(call stage,handoff_sdc_shift_ss,$(call handoff_sdc_inputs,SS) constraints/$(LEVEL).shift.sdc,$(call handoff_sdc_env,shift,SS) $(LAYOUT) flow/handoff_sdc.tcl)
 	$(call stage,handoff_sdc_shift_tt,$(call handoff_sdc_inputs,TT) constraints/$(LEVEL).shift.sdc,$(call handoff_sdc_env,shift,TT) $(LAYOUT) flow/handoff_sdc.tcl)
 	$(call stage,handoff_sdc_shift_ff,$(call handoff_sdc_inputs,FF) constraints/$(LEVEL).shift.sdc,$(call handoff_sdc_env,shift,FF) $(LAYOUT) flow/handoff_sdc.tcl)
+
+# Reads only the final files of the level, so it builds no layout.
+handoff-files: handoff-sdc
+	$(call stage,handoff_netlist,$(BUILD_DIR)/7_vt.odb flow/handoff_netlist.tcl,NETLIST_DB=$(BUILD_DIR)/7_vt.odb NETLIST_OUT=$(HANDOFF_WORK)/$(LEVEL).v $(LAYOUT) flow/handoff_netlist.tcl)
 	$(call stage,handoff_check_func,$(PORT_SLACK_INPUTS) $(HANDOFF_WORK)/$(LEVEL).func.SS.sdc constraints/$(LEVEL).func.sdc,$(call handoff_check,func))
 	$(call stage,handoff_check_shift,$(PORT_SLACK_INPUTS) $(HANDOFF_WORK)/$(LEVEL).shift.SS.sdc constraints/$(LEVEL).shift.sdc,$(call handoff_check,shift))
 	@grep -h '^PASS' $(LOGS)/handoff_check_func.log $(LOGS)/handoff_check_shift.log
