@@ -5,155 +5,272 @@ integration.rst    Integration notes for the force engine
 1 Engine
 ========
 
-The short-range force engine is a hard block of 514.080 x 257.040 um on ASAP7,
-and the chip carries 32 of them. Each engine takes particles from particle
-memory on its west edge, sends force records to the integrator on its east
-edge, and is programmed over AXI4-Lite on its north edge. Scan enters and
-leaves on its south edge. Inside, eight copies of the hardened pair-force tile
-(97.686 x 97.740 um) stand in two rows of four, with four 256x128 SRAMs
-beside them. Both outlines follow the flow's current run and may move until
-the tile's outline is frozen (specification, section 9).
+The short-range force engine is a hard block on ASAP7, and the chip carries
+32 of them. Each engine takes particles from particle memory on its west
+edge, sends force records to the integrator on its east edge, and is
+programmed over AXI4-Lite on its north edge. Scan enters and leaves on its
+south edge. Inside, eight copies of the hardened pair-force tile stand in two
+rows of four, with four 256x128 SRAMs in the corners beside them.
 
 The engine's behaviour at its ports is given in the interface specification,
-and its design in the specification. These notes give what the chip needs
-to place, connect, time and test it.
+and its design in the specification. These notes give what the chip needs to
+place, connect, time and test it. The figure tables are written by
+``scripts/integration_tables.py`` from the final build, its hand-off files
+and the sign-off reports, and the layouts that they were read from are named
+in the next table.
 
-2 Views
-=======
+.. include:: integration_tables.rst
+   :start-after: .. begin sources
+   :end-before: .. end sources
 
-The views of each level are listed in the next table. Chip integration needs
-the top's views. The tile's views are delivered as well, because the top's
-are built from them.
+1.1 Outline and orientation
+---------------------------
 
-.. table:: Views delivered
+Both levels have their origin at the lower left corner of the die. The
+tile has every pin on its north edge. The tiles of the north row are placed
+N, and those of the south row FS (mirrored about the x axis), so that each
+row's pins face the strip outside it that carries its trunk and reduction
+chain. The j banks on the west edge are mirrored about the y axis (FN) and
+the reaction banks on the east edge are not (N), so that every SRAM's pins
+face the logic that uses it.
 
-   ========  =====================================  =====================================
-   View      srf_top                                srf_tile
-   ========  =====================================  =====================================
-   GDS       whole engine, tiles merged             tile
-   LEF       abstract, pins and blockages M1 to M7  abstract, pins and blockages M1 to M6
-   Liberty   SS 0.63 V 100 C and FF                 SS 0.63 V 100 C and FF
-   Netlist   routed, scan stitched, tiles as cells  routed, scan stitched
-   SPEF      each extraction corner                 each extraction corner
-   SDC       functional and scan shift modes        functional and scan shift modes
-   ========  =====================================  =====================================
+.. include:: integration_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
 
-The SRAM's views come from the kit and are not delivered. They are typical
-only, so every figure that rests on them is an estimate. The SDC files are
-those of ``constraints/``, which the views were timed with.
+2 Hand-off files
+================
 
-The tile's LEF and its Liberty views are built from its routed
-database, so its timing views carry its clock insertion delay. The top's
-routed views, and a make target that gathers the views of both levels, follow
-the first routed layout of the top.
+``make handoff`` writes the files of each level into
+``build/handoff/LEVEL/`` from the last stage of the layout, the Vt
+recovery. Chip integration needs the top's files. The tile's files are
+delivered as well, since the top's GDS and netlist hold the tile as a block.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin files
+   :end-before: .. end files
+
+The files are as follows.
+
+- The top's GDS has the tile's GDS merged in. The kit gives the SRAM no
+  layout, so its cell is empty in the top's GDS and must be filled with the
+  memory's own layout at the chip.
+- The LEF abstract of each level holds its signal pins, its supply pins and
+  obstructions over the whole die on every layer that the level uses
+  (section 4).
+- The Liberty views are written at SS, TT and FF, each in a session of its
+  own, from the routed database with its extracted parasitics and the
+  functional constraints without the port drivers. They carry the clock
+  insertion delay of the level. The top's views are written with the SRAM's
+  typical view and the tile's views of the same corner.
+- The netlist ``LEVEL.v`` has no physical-only cells (fillers and taps) and
+  serves simulation and equivalence. ``LEVEL.physical.v``
+  holds them too and matches the GDS for LVS.
+- The kit has one set of extraction rules, so one extraction serves every
+  corner. The SPEF files of SS, TT and FF are that one file under three
+  names, as sign-off reads them.
+- The SDC files are stand-alone, one for each mode and corner (section 7).
+
+Every figure that rests on the SRAM's typical-only view is an estimate: the
+timing of paths into and out of the SRAMs at SS and FF (their cell delays are
+derated by 10% instead of 5%), the top's Liberty views in those paths, and the
+SRAMs' share of the power and IR drop, where each SRAM counts as 3 mW.
 
 3 Pins
 ======
 
-The pins of the top are placed by edge as in the next table. Positions are
-given from the die's lower left corner. The middle of the west and east edges
-is at y = 128.52 um.
+The pins are taken from the hand-off abstracts. Positions are in um from the
+die's lower left corner, along the edge on which the pins lie.
 
-.. table:: Pins by edge
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
 
-   =====  ======================================  =====  ==================================================
-   Edge   Ports                                   Layer  Position
-   =====  ======================================  =====  ==================================================
-   west   ``clk``, ``rst_n``                      M4     at the middle of the edge
-   west   ``creq_*`` (66)                         M4     2 to 26 um north of the middle
-   west   ``part_*`` (131)                        M4     2 to 40 um south of the middle
-   east   ``force_*`` (131)                       M4     within 20 um of the middle
-   north  ``aclk``, ``aresetn``, ``irq``,         M5     60 um from x = 44.5 um, above the register file
-          ``s_axi_*`` (101 in all)
-   south  ``scan_in``, ``scan_en``,               M5     6 um from x = 44.5 um, the west end of the array
-          ``scan_out[0]``
-   south  ``scan_out[1]`` to ``scan_out[3]``      M5     3 um to the east end of the array, x = 451.9 um
-   =====  ======================================  =====  ==================================================
+The west and east pins of the top lie between the two SRAMs of each side.
+Signal routing inside the engine stops at M7, so chip-level routes may cross
+it only on M8 and M9, between the power straps.
 
-The west and east pins lie between the two SRAMs of each side, which occupy
-the corners of those edges. Signal routing inside the engine stops at M7, so
-chip-level routes may cross it on M8 and M9 only, between the power straps.
+4 Power
+=======
 
-4 Clocks
+The engine has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins
+are the M9 straps of its mesh over the whole die, tiles and SRAMs included.
+The tile's supply pins are its M6 straps, to which the top's grid
+connects.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+The abstracts block every layer that a level uses over its whole die, so
+the top's supply pins lie inside its M9 blockage, and the chip connects to
+them from above only.
+
+The IR analysis of the top takes its sources as points on the M9 straps,
+placed by a bump plan of 50 um pitch for each rail, with the VSS rows
+offset by 25 um from the VDD rows (the ``[power]`` table of the top's
+sign-off configuration). The chip's bumps or grid must feed the straps at
+least that densely. The chip's own drop above the M9 straps is outside the
+engine's budget.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin bumps
+   :end-before: .. end bumps
+
+5 Clocks
 ========
 
 ``clk`` enters on the west edge and ``aclk`` on the north edge. They are
 asynchronous to each other, and the engine derives no clock from either. In
 functional mode clk runs at 943 ps and aclk at 1,886 ps. In scan shift both
-run at 10 ns. Each takes a setup uncertainty of 28 ps and a hold uncertainty of
-8 ps.
+run at 10 ns. Each takes a setup uncertainty of 28 ps and a hold uncertainty
+of 8 ps.
 
-Port budgets count from the mean arrival of the engine's own clock at its port
-registers. The chip's clock for particle memory and the integrator must
-therefore be balanced against the engine's insertion delay, which its routed
-Liberty views give. The chip side of each interface must fit within the
-outside delays of the specification, section 10.1: 470 ps for particle
-memory, 380 ps for the integrator, 850 ps for the register interface, and
-2 ns for every port in scan shift.
+The insertion delay and skew of each clock are measured on the final
+layouts by the script that writes the stand-alone constraints, since sign-off
+measures them within each level only. A tile's figures count from its own
+clock pin. In the top, a tile's clock pin is one of clk's sinks, and the
+tile's own insertion delay comes on top of the top's.
 
-5 Resets
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+The chip's clock for particle memory and the integrator must be balanced
+against the engine's insertion delay at its port registers. The mode makes
+no difference to the insertion delay, because scan enable only opens the
+clock gates, whose delay is the same either way.
+
+6 Resets
 ========
 
-``rst_n`` and ``aresetn`` are asynchronous, active low, and synchronized inside
-the engine. Each must be held low for at least 16 clk cycles and 8 aclk
-cycles, whichever is longer (15.1 ns in functional mode, 160 ns in scan
-shift), with both clocks running. They may be asserted and released in any
-order.
+``rst_n`` and ``aresetn`` are asynchronous, active low, and synchronized by
+two flip-flops in each clock domain that they reach. Each must be held low
+for at least 16 clk cycles and 8 aclk cycles, whichever is longer, with both
+clocks running. That is 15.1 ns in functional mode and 160 ns in scan shift.
+They may be asserted and released in any order.
 
-rst_n resets the core and aborts a run but keeps the configuration registers.
-aresetn resets the register file, while a run in progress continues. The
-effect of each reset is given in the specification, section 7.2.
+rst_n alone resets the core and aborts a run, and keeps the configuration
+registers. The register interface stays open, and a write of START waits
+until the reset ends. aresetn alone resets the register file and closes the
+register interface, while a run in progress continues and the particle and
+force ports keep working. The effect of each reset is given in the
+specification, section 7.2, and the ports during reset in the interface
+specification, section 8.1.
 
-Particle memory and the integrator must take the same rst_n as the engine. The
-specification, section 7.6, and the interface specification, section 8.2,
-give what each must do while it is low. In short, particle memory abandons
-every request of this engine and any partly sent answer, and the integrator
-discards a record of which only the first beat was taken, both within the
-minimum reset length.
+Particle memory and the integrator must take the same rst_n as the engine,
+and each has a part in a core reset. While rst_n is low, particle memory
+abandons every request of this engine that it has taken, with any partly
+sent answer, and presents no particle beat. The integrator discards a record
+of which it has taken only the first beat. Both must have done so within the
+minimum reset length, so that no beat from before the reset is taken as the
+answer to a request after it. aresetn concerns neither.
 
-6 Power
-=======
+7 Port budgets and constraints
+==============================
 
-The engine has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins
-are the M9 straps of its mesh, 1.6 um wide at a 10.8 um pitch in both M8 and
-M9 over the whole die, tiles and SRAMs included. The IR analysis of the engine
-takes its sources as points on those straps at a 50 um pitch for each rail, so
-the chip's bumps or grid must feed them at least that densely.
+Each port budget is the outside delay counted from the mean clock arrival at
+the level's registers, and the chip side of each interface must fit within
+it. The budgets as the constraints state them are given in the next table.
+They agree with the specification, section 10: particle memory 470 ps,
+integrator 380 ps and register interface 850 ps in functional mode, the scan
+ports 470 ps in and 380 ps out, and 2 ns for every port in scan shift.
 
-Static IR drop inside the engine is held to 3% on each rail, 1.0% in a tile
-and 2.0% in the top. The chip's own drop above the M9 straps is outside that
-budget. Each SRAM counts as 3 mW. The engine's power at the sustained
-workload is given by its sign-off run.
+.. include:: integration_tables.rst
+   :start-after: .. begin budgets
+   :end-before: .. end budgets
 
-7 Scan
+The design's constraints find the mean clock arrival through procedures of
+the sign-off installation, which an integrator does not have. The hand-off
+SDC of each mode and corner holds the same constraints with those arrivals
+written as numbers, measured on the final database with its parasitics.
+Each port delay then counts from the clock's edge at the port.
+
+- An input delay grows by the clock's arrival at the register nearest the
+  mean, the late arrival for -max and the early one for -min.
+- An output delay shrinks by the early arrival for -max and by the late one
+  for -min, less the credit for the clock path that the port's launching
+  register shares with that reference register. The credit differs between
+  registers, so outputs of unequal credit get lines of their own.
+- Clocks, derates, case analysis, crossings, resets, drivers and loads are
+  those of the design's constraints.
+
+The stand-alone SDC is checked by timing the final database at SS once with
+the design's constraints and once with the stand-alone ones. The worst setup
+and hold slack of every port must agree within 1 ps, and the check fails on a
+stand-alone SDC with one budget changed by 10 ps
+(``make fault-handoff-sdc``).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin sdc
+   :end-before: .. end sdc
+
+The stand-alone SDC holds for the layout that it was measured on. After any
+change of the layout it must be written again.
+
+8 Timing views
+==============
+
+The top's SS view was compared with full timing of the top's netlist and
+parasitics, with the tiles and SRAMs as their Liberty views as sign-off reads
+the top. Both were timed in functional mode with the same stand-alone
+constraints, the view inside a netlist that holds only one instance of it.
+The differences of the port slacks by interface are given in the next table.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin views
+   :end-before: .. end views
+
+The view follows full timing within a few ps on every data port. At the
+resets it is optimistic, because the constraints bound the reset paths with
+``set_max_delay -ignore_clock_latency``, and the view's arcs hold the clock
+insertion delay, which the bound can then no longer leave out. The resets
+must be timed against the engine's netlist, or held to the bound with the
+insertion delay of section 5 subtracted.
+
+Only the top's SS view was compared in this way. The TT and FF views of the
+top and the tile's views were written but not compared with full timing.
+
+9 Scan
 ======
 
-Every flip-flop is on a scan chain, the synchronizers' included, and the
-chains are given in the next table. Lengths are the register counts of the
-synthesis at SLOTS = 4 (specification, section 12.3).
+Every flip-flop is on a scan chain, the synchronizers' included. The top
+has four chains. Chain 0 holds the top's aclk registers and chain 1 its clk
+registers. Chain 2 runs through tiles 0 to 3 in that order, and chain 3
+through tiles 4 to 7, each tile's one chain in series. No chain mixes clk and
+aclk registers, and no chain ends on the first stage of a synchronizer.
 
-.. table:: Scan chains
+.. include:: integration_tables.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
 
-   =====  ==========================  ======  ==========
-   Chain  Registers                   Clock   Length
-   =====  ==========================  ======  ==========
-   0      the top's aclk registers    aclk    502
-   1      the top's clk registers     clk     9,694
-   2      tiles 0 to 3 in series      clk     25,892
-   3      tiles 4 to 7 in series      clk     25,892
-   =====  ==========================  ======  ==========
+scan_en is held low in functional mode and high for the whole of scan shift.
+When high, it selects the scan input of every flip-flop and opens every
+clock gate. Both clocks run at 100 MHz in shift, so a load of the longest
+chain takes its length times 10 ns. The SRAMs are not on any chain, and the
+engine has no memory self-test.
 
-No chain mixes clk and aclk registers, and no chain ends on the first stage
-of a synchronizer. scan_en enables shift on every chain and also opens every
-clock gate. In shift mode both clocks run at 100 MHz, so
-a load of the longest chain takes 259 us. The SRAMs are not on any chain, and
-the engine has no memory self-test.
+10 Power, IR drop and threshold voltages
+========================================
 
-The lengths are those of the signed-off layouts (tile run 06, top run 14),
-traced and shifted through by the project's scan shift script.
+The power and the static IR drop are those of each level's sign-off run,
+at TT over its sustained workload. Static IR drop inside the engine is held
+to 3% on each rail, shared as 1% in a tile and 2% in the top.
 
-8 The engine in the chip
-========================
+.. include:: integration_tables.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+The Vt mix and the leakage of each level's own cells are taken from its Vt
+recovery report. The targets are at most 25% SLVT and at least 35% RVT by
+cells at each level.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin vt
+   :end-before: .. end vt
+
+11 The engine in the chip
+=========================
 
 The figures of one engine and of the 32 on the chip are compared in the next
 table. Cell counts are from the synthesis of the signed-off layouts (tile

@@ -1151,3 +1151,118 @@ The pair pipeline gains 1,125 registers with its seven extra stages, and the
 slots and accumulators lose 1,737 with half the slots. The index queue holds
 two groups of 32 indices of 32 bits (2,048 registers), half its size at
 SLOTS = 8. The write-back line grows with the longer result delay.
+
+13 Closure
+==========
+
+This section states how the layouts are closed against sign-off and what
+each margin of the flow rests on. Run numbers are those of the run table
+(runs/README.rst).
+
+13.1 Extraction
+---------------
+
+Sign-off extracts the routed DEF with OpenROAD's extraction and the kit's
+rules, which put a straight wire's whole capacitance at its far node. The
+router's own extraction spreads the capacitance along the wire in segments of
+about 50 ohm. On the same DEF the two were compared net by net on the worst
+paths: per-layer resistance and capacitance, via resistance (about 1% of a
+path's wire delay), the corner's scaling (one set of rules serves every
+corner) and coupling. Only the shape of the network differed: a clock root
+net of the layouts before the correction, for example, is one 1,867 ohm
+resistor with 16 fF at its end in sign-off's extraction, an Elmore delay of
+39.7 ps against 27.8 ps in the router's. Timed with sign-off's parasitics, the flow's timing equals
+sign-off's within 0.1 ps.
+
+The flow therefore runs the same extraction on the final DEF, with the kit's
+rules and the kit's via resistances (stage 6_5_extract), and every stage
+after routing (the Vt stage, the views and the hand-off) reads it. Its SPEF
+equals sign-off's byte for byte. The next table gives the difference between
+the flow's slack and sign-off's on the 20 worst endpoints of sign-off, in ps,
+before the correction (the router's extraction) and after it (runs 17 and
+18, ``make LEVEL=... correlation``).
+
+.. table:: Flow against sign-off slack, worst 20 endpoints
+
+   ========  ======  ==============================  =================
+   Level     Corner  Router's extraction (mean,      Flow's extraction
+                     min, max)                       (mean, min, max)
+   ========  ======  ==============================  =================
+   srf_tile  SS      -7.57, -11.13, -5.93            0.00, 0.00, 0.00
+   srf_tile  FF      +0.37, -0.14, +1.08             0.00, 0.00, 0.00
+   srf_top   SS      -8.80, -18.59, +5.38            0.00, 0.00, 0.00
+   srf_top   FF      +2.84, +2.61, +4.31             0.00, 0.00, 0.00
+   ========  ======  ==============================  =================
+
+No residual is left, so no margin is set for extraction.
+
+13.2 Global route against the routed layout
+-------------------------------------------
+
+The flow repairs setup and hold at placement, after the tree and at global
+route, each on its own estimate of the wires. The next table compares the
+slack at global route with the routed layout's on sign-off's extraction, on
+the 20 worst routed endpoints (runs 17 and 18), in ps.
+
+.. table:: Global route against routed slack, worst 20 endpoints
+
+   ========  ======  ======  ======  ======
+   Level     Corner  Mean    Min     Max
+   ========  ======  ======  ======  ======
+   srf_tile  SS      -10.53  -17.72  -4.87
+   srf_tile  FF      +1.50   +0.59   +5.76
+   srf_top   SS      -15.21  -47.78  +0.39
+   srf_top   FF      +5.05   +4.17   +11.76
+   ========  ======  ======  ======  ======
+
+At SS global routing reads every level's worst paths worse than routed: over
+the 100 worst routed endpoints of the top it is never more than 1.2 ps
+better, and 18.3 ps worse on average. It prices more wire than is routed:
+over all 50,451 nets of the top it estimates 13.8% more capacitance and
+12.9% more resistance than the extraction, 24% more capacitance on nets
+shorter than 5 um and 28% more on the clock nets, while a fit of the
+extracted capacitance against routed length gives 0.175 fF/um, the kit's
+0.174 in the mean over the routed layers. At FF it reads hold up to 11.8 ps
+better than routed, which the hold margin of 10 ps and the Vt stage's hold
+floor cover (routed hold +7.8 ps before and +9.9 ps after the Vt stage, run
+18).
+
+The setup margin is not yet derived from this correlation. A layout with the
+kit's layer values scaled by the measured ratios (0.879 and 0.886) and a
+21 ps margin (run 19), and one with a 7 ps margin, the Vt stage's 5 ps and
+the 1.2 ps bound above (run 20), both ended worse than the 25 ps margin of
+the earlier trials: the final slack follows what repair at global route
+reaches, which the margin does not decide. The top keeps 25 ps and the tile
+10 ps, values chosen from trial layouts; deriving them is open (README,
+"Open").
+
+13.3 Clock layers
+-----------------
+
+The top's clock nets route on M6 and M7 only. With M4 allowed, global
+routing priced 59% of the trunks on M2 to M4, which the router then put on
+M6 and M7; the tree read 110 ps slower than routed, and hold repair added
+about 4,500 buffers against that skew. With the clock layers M6 and M7,
+global route reads setup at -0.7 ps (from -44.8 ps) and the routed top
++34.2 ps before the Vt stage.
+
+13.4 Channels
+-------------
+
+The channels between tiles carry soft placement blockages: they keep the
+placer from filling them at the start, and let repair put buffers there. A
+layout with hard blockages and the rows cut out of the channels missed setup
+by 84.3 ps at global route, on the request gates' enables, which cross the
+die.
+
+13.5 Vt recovery
+----------------
+
+The Vt stage swaps cells to slower flavours while every path through a
+swapped cell keeps 5 ps of setup and of hold slack, timed on the flow's
+extraction, which is sign-off's. The stage's own figures and sign-off's
+differ by less than 0.1 ps (tile setup 5.00 against 5.065 ps, top 5.05
+against 5.087 ps). The flat timing of the top with every tile's netlist
+and parasitics reads the tiles' own paths as the tiles alone do (+5.0 ps at
+SS, run 18), so the 5 ps are a floor that the Vt stage keeps, not an
+allowance for another reading.

@@ -31,4 +31,14 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    14   srf_top   71ef6ed  sign-off   +8.6      0          +6.0       0         0      7,494       09_top_back_end.rst
    15   srf_tile  98bb9fd  sign-off   +28.2     0          +8.8       0         0      5,831       15_final_signoff.rst
    16   srf_top   98bb9fd  sign-off   +8.6      0          +6.0       0         0      7,494       15_final_signoff.rst
+   17   srf_tile  515a8aa  sign-off   +5.1      0          +8.4       0         0      5,831       17_recovered_closure.rst
+   18   srf_top   515a8aa  sign-off   +5.1      0          +9.9       0         0      7,268       17_recovered_closure.rst
+   19   srf_top   6471fd4  routed     +10.4     -          -4.2       -         -      -           17_recovered_closure.rst
+   20   srf_top   515a8aa  finish     -2.5      -2.5       +6.5       -         -      -           17_recovered_closure.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
+
+Runs 17 and 18 are on the Vt-recovered layouts; their WNS and hold are those
+after the Vt stage. Run 19's figures are the routed layout's before the Vt
+stage on sign-off's extraction; run 20 is commit 515a8aa with setup_margin 7
+in the top's settings, a trial that was not committed, timed on the router's
+extraction.

@@ -9,92 +9,109 @@ The top (`srf_top`) holds the tiles, four 256x128 SRAMs that ping-pong the j
 lists and their reaction sums, the cell-pair scheduler and an AXI4-Lite
 register file on a 530 MHz fabric clock.
 
-![Routed top](runs/pictures/srf_top_routed.png)
+![Routed top after Vt recovery, run 18](runs/pictures/srf_top_routed.png)
 
 The specification, the interface, the integration notes and the design review
 are in [doc/](doc/). Runs and their records are in [runs/](runs/README.rst).
+The design tools, their versions and the steps each one runs are in
+[tools/](tools/README.rst).
+
+## Release
+
+Release 1.0 is built from a fresh clone with an empty build folder
+(`make signoff`, then `make handoff`). Until its run record lands here, the
+figures below are those of runs 17 and 18 on the same layouts; run 18 ended
+in SIGNOFF FAIL on the check levels alone, since the tile's RTL gained an
+assertion after run 17 (run record 17).
 
 ## Targets and results
 
 The next table compares each target with the figures of the sign-off runs
 named in its last column (run numbers are those of the run table in
-runs/README.rst). Timing is at SS with 5% OCV and the specified uncertainty,
-hold at FF.
+runs/README.rst, made at commit 515a8aa). Timing is at SS with 5% OCV and the
+specified uncertainty, hold at FF; the layouts are those after Vt recovery.
 
 | Target | Specification | srf_tile | srf_top | Run |
 |---|---|---|---|---|
-| Core clock, setup | 943 ps, no negative slack | +28.2 ps | +8.6 ps | 15, 16 |
-| Hold (SS, TT, FF) | no negative slack | +8.8 ps | +6.0 ps | 15, 16 |
-| Fabric clock | 1,886 ps | - | met, within the worst slack above | 16 |
-| Scan shift, 10 ns | met | +7.7 ns | +0.69 ns | 15, 16 |
-| Throughput | 8 pairs per cycle | - | 8.00 | 16 |
-| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 15, own check |
-| Vt mix by cells | SLVT at most 25%, RVT at least 35% | 12.1% / 54.6% | 10.3% / 78.8% | own check |
-| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.43% | 1.74% VDD, 1.52% VSS | 15, 16 |
-| Outline | top 2:1, channels at most 12 um; tile near-square, 58% start | 97.69 x 97.74 um, 57.9% | 514.08 x 257.04 um, channels 5.6 um | 15, 16 |
-| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 15, 16 |
-| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 15, 16 |
-| Cells | about 232,000 placed (estimate) | 34,216 synthesized, 37,281 placed | 24,732 synthesized, 50,827 placed | 15, 16 |
-| Power (TT, workload) | recorded | 24.8 mW | 237.8 mW with tiles and SRAMs | 15, 16 |
-| Leakage before and after Vt recovery (TT, own cells) | recorded | 50.5 to 20.9 uW | 76.8 to 22.5 uW | 07, 08 |
+| Core clock, setup | 943 ps, no negative slack | +5.1 ps | +5.1 ps | 17, 18 |
+| Hold (SS, TT, FF) | no negative slack | +8.4 ps | +9.9 ps | 17, 18 |
+| Fabric clock | 1,886 ps | - | met, within the worst slack above | 18 |
+| Scan shift, 10 ns | met | +7.71 ns | +0.68 ns | 17, 18 |
+| Throughput | 8 pairs per cycle | - | 8.00 | 18 |
+| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 17, own check |
+| Vt mix by cells | SLVT at most 25%, RVT at least 35% | 1.7% / 74.1% | 0.9% / 93.7% | own check |
+| Leakage of own cells, before and after Vt recovery | recorded | TT 50.5 to 20.0 uW, SS 373.6 to 182.0 uW | TT 72.7 to 21.3 uW, SS 517.9 to 199.7 uW | Vt stage of 17, 18 |
+| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.43% | 1.68% (VDD), 1.54% (VSS) | 17, 18 |
+| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2, 58% start | 97.69 x 97.74 um, 57.9% | 514.08 x 257.04 um, channels 5.6 um | 17, 18, own check |
+| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 17, 18 |
+| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 17, 18 |
+| Flat timing of the top with all tiles | no negative slack | - | setup +2.3 ps, hold +8.4 ps | own check |
+| Cells | about 232,000 placed (estimate) | 34,218 synthesized, 37,281 placed | 24,737 synthesized, 47,953 placed | 17, 18 |
+| Power (TT, workload) | recorded | 24.3 mW | 232.9 mW with tiles and SRAMs | 17, 18 |
 
-All eight tiles together with the top's own logic come to 298,460 synthesized
-and 349,075 placed cells, against the customer's estimate of 232,000. The
-tile is 34,000 cells against an estimate of 27,000 even at the smallest
-SLOTS, and the planned sizes in the specification are corrected to those
-counts (run record 01).
+The customer's estimate was 27,000 cells a tile and 16,000 for the top's own
+logic, about 232,000 in all. The tile is about 34,000 cells even at the
+smallest SLOTS (4), the top's own logic about 24,700, and the whole engine
+298,460 synthesized and 349,075 placed cells. The planned sizes in the
+specification (section 12) are corrected to those counts; the design was
+neither padded nor cut to meet the estimate.
 
 ## Status
 
-Both levels are signed off: `signoff run signoff/srf_tile.toml` and
-`signoff run signoff/srf_top.toml` ended in SIGNOFF PASS on the layouts of
-runs 06 and 14, with the configuration of commit 98bb9fd (runs 15 and 16,
-record runs/15_final_signoff.rst). The pending list is empty.
+The Vt-recovered layouts are the product. `signoff run` ended in SIGNOFF
+PASS for srf_tile (run 17); for srf_top (run 18) every check passed but
+levels, which failed because the tile's RTL changed after run 17, and every
+own check passed on the same layouts (run record 17). The pending list is
+empty.
 
 RTL freeze is declared at commit 771feb4. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+from a report, a review or a failing test, named in its commit; the one since
+is the tile's beat-register assertion (commit 910b637), which adds no logic.
 
 Closed:
 
 - The specification, the bit-exact model and both testbenches. Every run
   passes on the RTL, on the synthesized netlist and on the final netlist from
   random and all-ones starts. Coverage is 100% of lines and branches in the
-  tile and 99.8% and 99.3% in the top, and the benches catch 30 of 30 mutants
-  (top) and 29 of 30 (tile), with each survivor's reason in run record 15.
+  tile and 99.8% and 99.3% in the top. The mutants check of runs 17 and 18
+  catches 29 of 30 drawn mutants and 19 of 20 in control logic at the tile,
+  and 30 of 30 and 17 of 20 at the top; each survivor's reason is in run record 17.
+- The Vt recovery stage ends each level's flow, on parasitics extracted as
+  sign-off extracts them (stage 6_5_extract, equal to sign-off's byte for
+  byte), so the flow's slack equals sign-off's on the worst paths of both
+  levels at SS and FF (specification, section 13.1).
 - Both levels routed with no router violation, no DRC marker beyond the rules
   that stock blocks break, and clean LVS, timed in both modes at SS, TT and FF
   with extracted parasitics.
-- The project's own checks on the signed-off layouts: scan shift through
-  every chain of both levels (61,980 flops on four chains at the top), the
-  four-state reset simulation, the Vt mix, the latency equality of the eight
-  tiles (32 cycles, one master), the IR sum of both levels (worst rail
-  2.16% of 3%), and flat timing of the top with all eight tiles' netlists and
-  parasitics in both modes at SS and FF (setup +8.6 ps, hold +5.1 ps at FF;
-  387 drivers on no net or with no load, such as unused adder carries and the
-  SRAMs' unused read bits, have no wire and are left out).
+- The project's own checks on the signed-off layouts (`make checks`): scan
+  shift through every chain of both levels (61,980 flops on four chains at
+  the top), the four-state reset simulation, the Vt mix, the latency equality
+  of the eight tiles (32 cycles, one master), the IR sum of both levels,
+  flat timing of the top with all eight tiles' netlists and parasitics in both
+  modes at SS and FF, and the floorplan and scan check of both placed levels.
+- The hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at
+  SS, TT and FF, netlists with and without physical-only cells, SPEF and
+  stand-alone SDC by mode and corner, described in doc/integration.rst.
 
 Open:
 
-- The Vt recovery stage (`make vt-gds`) cuts the leakage of each level's own
-  cells by 59% (tile) and 71% (top) with setup and hold kept at 5 ps, and a
-  sign-off subset passed on the recovered tile, but the signed-off databases
-  are those before the stage. Whole runs on the recovered databases are the
-  next work. The mix is met before and after.
+- The top's setup margin for repair (25 ps) is a value chosen from trial
+  layouts. Global routing reads the top's worst paths 15 ps worse than routed
+  on average and up to 55 ps worse on single endpoints, and two layouts that
+  derived the margin from that correlation ended worse (runs 19 and 20,
+  specification section 13.2), so global route does not yet predict the
+  final slack within 10 ps.
 - The model's check of the latency rule at SLOTS = 12 fails and stays as a
   strict expected failure: the 27-stage pipeline that SLOTS = 4 allows leaves
   no room for SLOTS = 12.
-- The floorplan and scan check (`scripts/check_floorplan.py`) fits the tile
-  only. At the top it measures utilization over the core with the macros,
-  reads the clock pin's place along the wrong axis on the west edge, and does
-  not follow the scan enable through repair buffers, so CI holds only the tile
-  to those targets.
-- The top's setup margin is thin (+8.6 ps). Its binding paths are the request
-  gates' enable logic, the tile results into the reduction chains and the
-  20-bit adders of the final adder and the read-modify-write. The flow's own
-  extraction at the top reads about 10 ps better than sign-off's.
 - Paths that touch the SRAMs are estimates, because the macro has a typical
-  timing view only (derated by 10%).
-- No ECO stage exists yet, since no violation was left after routing.
+  timing view only (derated by 10%). The top's Liberty view is optimistic at
+  the reset pins by about 120 ps (doc/integration.rst, section 8).
+- No ECO stage exists, since no violation was left after routing.
+- Two mutant survivors of the tile and three of the top stay, each with its
+  reason in run record 17. The tile's beat-gate survivor is caught by an
+  assertion in the bench on the RTL, which the mutants check, simulating an
+  elaborated netlist without the RTL's assertions, cannot use.
 
 ## Building and testing
 
@@ -113,10 +130,12 @@ from its RTL to GDS, one stage at a time with a database after each; a stage
 runs again only when the content of its inputs changes. `make signoff` builds
 both levels and runs the sign-off command on each, then the project's own
 scripts (`make checks`: scan shift, four-state reset, Vt mix, IR sum, tile
-latency, flat timing). `make handoff` gathers the hand-off views (GDS, LEF, Liberty by corner,
-netlist, SPEF and SDC by mode) of both levels in build/handoff (written but
-not yet run; the top's own LEF and Liberty views have not been made), and
-`make LEVEL=... vt-gds` runs the Vt recovery stage on a routed level.
+latency, flat timing, floorplan and scan check). `make handoff` then gathers the hand-off views (GDS, LEF, Liberty by
+corner, netlists, SPEF and stand-alone SDC by mode and corner) of both
+levels in build/handoff, and `make integration-tables` writes the figure
+tables of the integration notes from that build. `make LEVEL=...
+correlation` compares the flow's, the router's and sign-off's parasitics and
+the global-route estimate on the worst endpoints of a routed level.
 
 ## Tools
 
