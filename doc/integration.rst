@@ -273,9 +273,9 @@ cells at each level.
 =========================
 
 The figures of one engine and of the 32 on the chip are compared in the next
-table. Cell counts are from the synthesis of the signed-off layouts (tile
-run 06, top run 14), before scan, buffering and clock trees, and the
-throughput is at 1.06 GHz.
+table. Cell counts are from the synthesis of the signed-off layouts (runs
+21 and 22, the release run), before scan, buffering and clock trees, and
+the throughput is at 1.06 GHz.
 
 .. table:: One engine and the chip
 

@@ -35,9 +35,12 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    18   srf_top   515a8aa  sign-off   +5.1      0          +9.9       0         0      7,268       17_recovered_closure.rst
    19   srf_top   6471fd4  routed     +10.4     -          -4.2       -         -      -           17_recovered_closure.rst
    20   srf_top   515a8aa  finish     -2.5      -2.5       +6.5       -         -      -           17_recovered_closure.rst
+   21   srf_tile  3010527  sign-off   +5.1      0          +8.4       0         0      5,831       21_release_1_0.rst
+   22   srf_top   3010527  sign-off   +5.1      0          +9.9       0         0      7,268       21_release_1_0.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
 
-Runs 17 and 18 are on the Vt-recovered layouts; their WNS and hold are those
+Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
+the release run of 1.0; their WNS and hold are those
 after the Vt stage. Run 19's figures are the routed layout's before the Vt
 stage on sign-off's extraction; run 20 is commit 515a8aa with setup_margin 7
 in the top's settings, a trial that was not committed, timed on the router's

@@ -9,7 +9,7 @@ The top (`srf_top`) holds the tiles, four 256x128 SRAMs that ping-pong the j
 lists and their reaction sums, the cell-pair scheduler and an AXI4-Lite
 register file on a 530 MHz fabric clock.
 
-![Routed top after Vt recovery, run 18](runs/pictures/srf_top_routed.png)
+![Routed top after Vt recovery, run 22](runs/pictures/srf_top_routed.png)
 
 The specification, the interface, the integration notes and the design review
 are in [doc/](doc/). Runs and their records are in [runs/](runs/README.rst).
@@ -18,51 +18,52 @@ The design tools, their versions and the steps each one runs are in
 
 ## Release
 
-Release 1.0 is built from a fresh clone with an empty build folder
-(`make signoff`, then `make handoff`). Until its run record lands here, the
-figures below are those of runs 17 and 18 on the same layouts; run 18 ended
-in SIGNOFF FAIL on the check levels alone, since the tile's RTL gained an
-assertion after run 17 (run record 17).
+Release 1.0 is tag `v1.0`. Its run (runs 21 and 22, run record
+runs/21_release_1_0.rst) was made from a fresh clone of commit 3010527 with
+an empty build folder and `THREADS=8`: `make signoff` ended in SIGNOFF PASS
+at srf_tile and srf_top with every own check passing (87 min), and `make
+handoff` wrote and checked the hand-off views of both levels (3 min). The tag
+is on the commit that adds the run's record to 3010527, with no change to
+the design, the flow or the checks.
 
 ## Targets and results
 
 The next table compares each target with the figures of the sign-off runs
 named in its last column (run numbers are those of the run table in
-runs/README.rst, made at commit 515a8aa). Timing is at SS with 5% OCV and the
+runs/README.rst, made at commit 3010527, the release run). Timing is at SS with 5% OCV and the
 specified uncertainty, hold at FF; the layouts are those after Vt recovery.
 
 | Target | Specification | srf_tile | srf_top | Run |
 |---|---|---|---|---|
-| Core clock, setup | 943 ps, no negative slack | +5.1 ps | +5.1 ps | 17, 18 |
-| Hold (SS, TT, FF) | no negative slack | +8.4 ps | +9.9 ps | 17, 18 |
-| Fabric clock | 1,886 ps | - | met, within the worst slack above | 18 |
-| Scan shift, 10 ns | met | +7.71 ns | +0.68 ns | 17, 18 |
-| Throughput | 8 pairs per cycle | - | 8.00 | 18 |
-| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 17, own check |
+| Core clock, setup | 943 ps, no negative slack | +5.1 ps | +5.1 ps | 21, 22 |
+| Hold (SS, TT, FF) | no negative slack | +8.4 ps | +9.9 ps | 21, 22 |
+| Fabric clock | 1,886 ps | - | met, within the worst slack above | 22 |
+| Scan shift, 10 ns | met | +7.71 ns | +0.68 ns | 21, 22 |
+| Throughput | 8 pairs per cycle | - | 8.00 | 22 |
+| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 21, own check |
 | Vt mix by cells | SLVT at most 25%, RVT at least 35% | 1.7% / 74.1% | 0.9% / 93.7% | own check |
-| Leakage of own cells, before and after Vt recovery | recorded | TT 50.5 to 20.0 uW, SS 373.6 to 182.0 uW | TT 72.7 to 21.3 uW, SS 517.9 to 199.7 uW | Vt stage of 17, 18 |
-| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.43% | 1.68% (VDD), 1.54% (VSS) | 17, 18 |
-| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2, 58% start | 97.69 x 97.74 um, 57.9% | 514.08 x 257.04 um, channels 5.6 um | 17, 18, own check |
-| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 17, 18 |
-| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 17, 18 |
+| Leakage of own cells, before and after Vt recovery | recorded | TT 50.5 to 20.0 uW, SS 373.6 to 182.0 uW | TT 72.7 to 21.3 uW, SS 517.9 to 199.7 uW | Vt stage of 21, 22 |
+| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.43% | 1.68% (VDD), 1.54% (VSS) | 21, 22 |
+| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2, 58% start | 97.69 x 97.74 um, 57.9% | 514.08 x 257.04 um, channels 5.6 um | 21, 22, own check |
+| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 21, 22 |
+| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 21, 22 |
 | Flat timing of the top with all tiles | no negative slack | - | setup +2.3 ps, hold +8.4 ps | own check |
-| Cells | about 232,000 placed (estimate) | 34,218 synthesized, 37,281 placed | 24,737 synthesized, 47,953 placed | 17, 18 |
-| Power (TT, workload) | recorded | 24.3 mW | 232.9 mW with tiles and SRAMs | 17, 18 |
+| Cells | about 232,000 placed (estimate) | 34,218 synthesized, 37,281 placed | 24,737 synthesized, 47,953 placed | 21, 22 |
+| Power (TT, workload) | recorded | 24.3 mW | 232.9 mW with tiles and SRAMs | 21, 22 |
 
 The customer's estimate was 27,000 cells a tile and 16,000 for the top's own
 logic, about 232,000 in all. The tile is about 34,000 cells even at the
 smallest SLOTS (4), the top's own logic about 24,700, and the whole engine
-298,460 synthesized and 349,075 placed cells. The planned sizes in the
+298,460 synthesized and 346,201 placed cells (runs 21 and 22). The planned sizes in the
 specification (section 12) are corrected to those counts; the design was
 neither padded nor cut to meet the estimate.
 
 ## Status
 
-The Vt-recovered layouts are the product. `signoff run` ended in SIGNOFF
-PASS for srf_tile (run 17); for srf_top (run 18) every check passed but
-levels, which failed because the tile's RTL changed after run 17, and every
-own check passed on the same layouts (run record 17). The pending list is
-empty.
+Both levels are signed off on their Vt-recovered layouts: `signoff run`
+ended in SIGNOFF PASS for srf_tile and srf_top in the release run (runs 21
+and 22), and every own check passed on the same build (run record 21). The
+pending list is empty.
 
 RTL freeze is declared at commit 771feb4. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit; the one since
@@ -73,7 +74,7 @@ Closed:
 - The specification, the bit-exact model and both testbenches. Every run
   passes on the RTL, on the synthesized netlist and on the final netlist from
   random and all-ones starts. Coverage is 100% of lines and branches in the
-  tile and 99.8% and 99.3% in the top. The mutants check of runs 17 and 18
+  tile and 99.8% and 99.3% in the top. The mutants check of runs 21 and 22
   catches 29 of 30 drawn mutants and 19 of 20 in control logic at the tile,
   and 30 of 30 and 17 of 20 at the top; each survivor's reason is in run record 17.
 - The Vt recovery stage ends each level's flow, on parasitics extracted as
