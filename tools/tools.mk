@@ -28,6 +28,11 @@ LAYOUT          = laypnr -exit
 TIMING_HOOK     = tools/timing.tcl
 export TIMING_HOOK
 
+# The layout tool's own settings of the layout stages: its crosstalk
+# buffering off, and global-route estimates by the extraction rules
+LAYOUT_HOOK     = tools/layout.tcl
+export LAYOUT_HOOK
+
 # ----------------------------------------------------------------------------
 # Simulation: poppy
 # ----------------------------------------------------------------------------
