@@ -70,7 +70,8 @@ SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
 LEFS      := $(TECH_LEF) $(CELL_LEFS)
 FUNC_SDC := constraints/$(LEVEL).func.sdc
-SETTINGS := $(wildcard flow/$(LEVEL)/*.tcl)
+# The level's settings and the layout tool's own, read by every layout stage
+SETTINGS := $(wildcard flow/$(LEVEL)/*.tcl) $(LAYOUT_HOOK)
 
 export LEVEL THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS LEFS DONT_USE
 export SDC := $(FUNC_SDC)

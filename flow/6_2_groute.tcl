@@ -10,6 +10,12 @@ read_db $build/6_1_cts.odb
 read_libraries
 read_tree_constraints
 
+# The global routes are priced by the kit's extraction rules, which sign-off
+# extracts with, not by the layer values: on the layer values the tree's
+# estimate put the skew of the top's worst paths up to 30 ps off the routed
+# layout's (specification, section 13.2).
+global_route_estimate_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
 set reports $build/reports/groute
 file mkdir $reports
 
@@ -26,6 +32,10 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+with_output_to_variable text {
+    report_worst_slack -max -digits 1
+}
+puts "Setup at global route before repair: [string trim $text]"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -40,7 +50,11 @@ check_supplies 1
 # Timing at SS and FF
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
+# The stage's own estimate is written per corner (estimate_slow.spef,
+# estimate_fast.spef) for the correlation with the routed layout: an
+# estimate made anew from the saved guides reads the top up to 14 ps
+# differently.
+estimate_parasitics -global_routing -spef_file $reports/estimate.spef
 report_stage $reports
 
 save_stage 6_2_groute

@@ -9,6 +9,14 @@ source flow/$level/settings.tcl
 
 set_thread_count $::env(THREADS)
 
+# The layout tool's own settings (tools/). The stages call its procedures
+# layout_design_settings and global_route_estimate_rules, so the flow stops
+# without it.
+if {![info exists ::env(LAYOUT_HOOK)] || ![file readable $::env(LAYOUT_HOOK)]} {
+    error "no readable layout hook (LAYOUT_HOOK)"
+}
+source $::env(LAYOUT_HOOK)
+
 # Slow corner for setup, fast corner for hold
 proc read_libraries {} {
     define_corners slow fast
@@ -19,6 +27,10 @@ proc read_libraries {} {
         read_liberty -corner fast $library
     }
     set_dont_use $::env(DONT_USE)
+    # Settings that the design keeps, once a stage has read its database
+    if {[ord::get_db_block] ne "NULL"} {
+        layout_design_settings
+    }
 }
 
 # Constraints and the kit's wire values. A constraint whose object list

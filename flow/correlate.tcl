@@ -20,13 +20,10 @@ read_db $::env(CORRELATE_DB)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-# A globally routed database is timed on its routes' estimate.
-if {$::env(CORRELATE_SPEF) eq "global_route"} {
-    estimate_parasitics -global_routing
-} else {
-    read_spef $::env(CORRELATE_SPEF)
-    report_parasitic_annotation
-}
+# A globally routed database is timed on the estimate that its stage wrote,
+# so that its slack is the stage's own.
+read_spef $::env(CORRELATE_SPEF)
+report_parasitic_annotation
 
 # ----------------------------------------------------------------------------
 # Slack by endpoint

@@ -74,13 +74,18 @@ block-views: vt
 
 # Endpoint slack of the Vt stage's layout under the router's extraction, the
 # flow's and the last sign-off run's, and of the layout before the Vt stage
-# at global route and routed, one corner a session; then the tables of their
+# at global route (the stage's own estimate) and routed, one corner a
+# session; then the tables of their
 # differences on the worst paths
 CORRELATION_DIR     := $(BUILD_DIR)/reports/correlation
 CORRELATION_SIGNOFF ?= $(dir $(BUILD_DIR))signoff/$(LEVEL)/parasitics
 CORRELATION_LIBS     = $(call corner_libs,$(1)) $(if $(filter srf_top,$(LEVEL)),$(SRAM_LIB) $(TILE_VIEWS)/srf_tile_$(1).lib)
 
-# $(1) corner, $(2) name, $(3) database, $(4) parasitics or global_route
+# The global-route stage writes its estimate by scene: slow for SS, fast for FF
+CORRELATION_SCENE_SS := slow
+CORRELATION_SCENE_FF := fast
+
+# $(1) corner, $(2) name, $(3) database, $(4) parasitics
 define correlation_step
 	CORRELATE_CORNER=$(1) CORRELATE_TABLE=$(CORRELATION_DIR)/$(2)_$(1).tsv CORRELATE_COUNT=1000 \
 	    CORRELATE_LIBS="$(call CORRELATION_LIBS,$(1))" CORRELATE_DB=$(3) \
@@ -93,7 +98,7 @@ correlation:
 	$(foreach corner,SS FF,$(call correlation_step,$(corner),router,$(BUILD_DIR)/7_vt.odb,$(BUILD_DIR)/6_4_finish.spef))
 	$(foreach corner,SS FF,$(call correlation_step,$(corner),flow,$(BUILD_DIR)/7_vt.odb,$(BUILD_DIR)/7_vt.spef))
 	$(foreach corner,SS FF,$(call correlation_step,$(corner),signoff,$(BUILD_DIR)/7_vt.odb,$(CORRELATION_SIGNOFF)/$(corner).spef))
-	$(foreach corner,SS FF,$(call correlation_step,$(corner),groute,$(BUILD_DIR)/6_2_groute.odb,global_route))
+	$(foreach corner,SS FF,$(call correlation_step,$(corner),groute,$(BUILD_DIR)/6_2_groute.odb,$(BUILD_DIR)/reports/groute/estimate_$(CORRELATION_SCENE_$(corner)).spef))
 	$(foreach corner,SS FF,$(call correlation_step,$(corner),routed,$(BUILD_DIR)/6_final.odb,$(BUILD_DIR)/6_final.spef))
 	python3 scripts/correlation.py --level $(LEVEL) --folder $(CORRELATION_DIR) --count 20 \
 	    > $(CORRELATION_DIR)/correlation.rpt

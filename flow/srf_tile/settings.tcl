@@ -60,8 +60,14 @@ set scan_chains {
 # Placement and repair
 # ----------------------------------------------------------------------------
 
+# Setup is repaired to the margin of the specification, section 13.2: the Vt
+# stage's setup floor of 5 ps, plus the most that global route read better
+# than the routed layout on sign-off's extraction over the endpoints within
+# 40 ps of the routed worst slack. On the tile's layouts of the present flow
+# global route read every such endpoint worse than routed, so nothing is
+# added.
 set place_density   0.65
-set setup_margin    10
+set setup_margin    5
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -99,13 +99,15 @@ set scan_chains {
 # Placement and repair
 # ----------------------------------------------------------------------------
 
-# Setup is repaired to a margin chosen from trial layouts (specification,
-# section 13.2). Global routing reads the top's worst paths 18 ps worse than
-# routed on average and never more than 1.2 ps better (run 18), so the margin
-# does not cover an optimistic estimate; a margin of 7 ps derived from that
-# bound ended 2.5 ps short after routing (run 20), and 25 ps stays.
+# Setup is repaired at placement, after the tree and at global route to the
+# margin of the specification, section 13.2: the Vt stage's setup floor of
+# 5 ps, plus the most that global route read better than the routed layout
+# on sign-off's extraction, over the endpoints within 40 ps of the routed
+# worst slack of the layouts of the present flow (15.8 ps, at the scan input
+# of tile 0), rounded up. Global route reads those endpoints 8 to 23 ps worse
+# than routed on average.
 set place_density   0.60
-set setup_margin    25
+set setup_margin    21
 
 # ----------------------------------------------------------------------------
 # Clock tree
