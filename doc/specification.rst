@@ -1200,41 +1200,106 @@ No residual is left, so no margin is set for extraction.
 -------------------------------------------
 
 The flow repairs setup and hold at placement, after the tree and at global
-route, each on its own estimate of the wires. The next table compares the
-slack at global route with the routed layout's on sign-off's extraction, on
-the 20 worst routed endpoints (runs 17 and 18), in ps.
+route, each on its own estimate of the wires. Setup at global route is
+compared with the routed layout's on sign-off's extraction, endpoint by
+endpoint at SS (``make LEVEL=... correlation``). Global route is timed on the
+estimate that its stage wrote (reports/groute/estimate_slow.spef and
+estimate_fast.spef): an estimate made anew from the saved routing guides
+reads the top's worst endpoint up to 14 ps differently from the stage's own.
 
-.. table:: Global route against routed slack, worst 20 endpoints
+Three causes made global route a poor forecast of the top's routed slack in
+the layouts up to release 1.0 (runs 17 to 22):
 
-   ========  ======  ======  ======  ======
-   Level     Corner  Mean    Min     Max
-   ========  ======  ======  ======  ======
-   srf_tile  SS      -10.53  -17.72  -4.87
-   srf_tile  FF      +1.50   +0.59   +5.76
-   srf_top   SS      -15.21  -47.78  +0.39
-   srf_top   FF      +5.05   +4.17   +11.76
-   ========  ======  ======  ======  ======
+- The layout tool's repair buffered nets into or over the tiles against
+  crosstalk, which no limit of this specification asks for and sign-off does
+  not check. At global route it put 13,410 buffers into 12,280 nets and
+  took setup from about 0 to -463 ps before setup repair removed some of
+  them again, so that the slack after repair followed what that repair
+  happened to reach and not the margin. The flow turns these cures off
+  (tools/, ``layout_design_settings``); the tile has no such nets, and its
+  routed DEF is the same with the setting.
+- The estimate priced the routes by the kit's layer values. It put the
+  clock tree about 5% slower than routed and the skew of the top's 100 worst
+  paths off by 10.3 ps (one standard deviation, up to 30 ps), and priced
+  13.7% more capacitance over all nets than the extraction, 28% more on the
+  clock nets and 29% more on nets under 2 um (release layout): global
+  routing's route of a net is 1 to 4 um longer than the routed net (a gcell
+  is 0.57 um), while the summed length by layer equals the routed length
+  within 1.3%. Priced by the kit's extraction rules (tools/,
+  ``global_route_estimate_rules``), the skew of the same paths is off by
+  3.9 ps, and the estimate of run 23 by +5.9% of capacitance over all nets
+  (+10% on the clock nets).
+- The correlation itself timed global route anew from the saved guides.
 
-At SS global routing reads every level's worst paths worse than routed: over
-the 100 worst routed endpoints of the top it is never more than 1.2 ps
-better, and 18.3 ps worse on average. It prices more wire than is routed:
-over all 50,451 nets of the top it estimates 13.8% more capacitance and
-12.9% more resistance than the extraction, 24% more capacitance on nets
-shorter than 5 um and 28% more on the clock nets, while a fit of the
-extracted capacitance against routed length gives 0.175 fF/um, the kit's
-0.174 in the mean over the routed layers. At FF it reads hold up to 11.8 ps
-better than routed, which the hold margin of 10 ps and the Vt stage's hold
-floor cover (routed hold +7.8 ps before and +9.9 ps after the Vt stage, run
-18).
+Global route still reads most paths worse than routed, since the data
+paths keep the extra wire at the pins. The next table gives, for the top's
+layouts, the setup slack at global route before and after its repair, the
+routed worst slack, and the difference (global route less routed) over the
+endpoints within 40 ps of the routed worst slack, in ps. The layouts are
+those of run record 23: the release layout (runs 17 to 22) and trials on
+commit 65e2170 (runs 23 to 30), then the layout of the present flow
+(run 33).
 
-The setup margin is not yet derived from this correlation. A layout with the
-kit's layer values scaled by the measured ratios (0.879 and 0.886) and a
-21 ps margin (run 19), and one with a 7 ps margin, the Vt stage's 5 ps and
-the 1.2 ps bound above (run 20), both ended worse than the 25 ps margin of
-the earlier trials: the final slack follows what repair at global route
-reaches, which the margin does not decide. The top keeps 25 ps and the tile
-10 ps, values chosen from trial layouts; deriving them is open (README,
-"Open").
+.. table:: Top: global route against routed setup at SS
+
+   ===  ========  ========  ======  ======  ======  ======  =====================  =====
+   Run  Estimate  Cures     Margin  Before  After   Routed  Mean, min, max         Count
+   ===  ========  ========  ======  ======  ======  ======  =====================  =====
+   22   layers    on        25      -       -0.7    +34.2   -15.9, -46.1, +5.5     48
+   23   rules     on        25      -       +27.7   +32.5   -13.2, -37.0, +0.5     51
+   24   rules     on        25, 6   -14.7   +17.3   +36.2   -16.6, -50.3, +5.7     64
+   25   rules     on        6       -23.5   -27.6   -6.3    -12.5, -28.7, -0.4     23
+   26   rules     at GR     25      -14.7   +28.0   +38.6   -14.0, -26.5, -0.7     20
+   27   layers    at GR     25      -32.6   -13.1   +32.8   -16.3, -45.9, +10.6    6
+   28   rules     off       25      +9.1    +40.1   +63.7   -22.6, -55.1, -7.9     76
+   29   rules     off       12      +1.8    +28.2   +20.1   +9.4, +6.1, +15.8      3
+   30   rules     off       21      -5.1    +42.0   +46.6   -7.8, -25.3, +6.4      60
+   33   rules     off       21      +13.6   +44.0   +47.6   -9.3, -42.6, +16.1     77
+   ===  ========  ========  ======  ======  ======  ======  =====================  =====
+
+"Cures" is the layout tool's crosstalk buffering: on in every stage, off at
+global route only ("at GR"), or off in every stage. Run 24 repaired to
+25 ps before global route and to 6 ps at it. With the cures on, or on the
+layer values, repair at global route did not reach its margin in runs 22, 25
+and 27. With the cures off and the rules, it reached it in every layout, and
+global route read the routed worst slack 3.6 ps worse in run 33, 4.6 ps
+worse in run 30, 23.6 ps worse in run 28 and 8.1 ps better in run 29; the 20
+worst routed endpoints of run 33 read 7.3 ps worse on average (from 15.3 ps
+worse to 16.1 ps better).
+
+The one endpoint that global route reads more than 1 ps better than routed
+in the present flow is the scan input of tile 0 (u_tile0/scan_in, from the
+port scan_in[2]): its input budget counts from the mean clock arrival,
+which the estimate puts about 21 ps early while the tile's own insertion
+delay is fixed in its view, and one of its long nets takes 9 ps more
+when routed than estimated. It reads 15.8 ps better in run 29 and 16.1 ps
+in run 33, where its routed slack is +63.1 ps.
+
+The setup margin of each stage's repair is derived from these figures: the
+Vt stage's setup floor of 5 ps plus the most that global route read better
+than routed over the endpoints within 40 ps of the routed worst slack, in the
+layouts of the present flow before the margin was set (runs 28, 29 and 30:
+15.8 ps), 20.8 ps, rounded up to 21 ps at the top. The layout made with it
+(run 33) reads that endpoint 16.1 ps better, 0.3 ps beyond the figure the
+margin was derived from; its routed worst slack is +47.6 ps, and the
+margin holds there. At the tile global route read every such endpoint worse
+than routed (next table), so its margin is the floor alone, 5 ps. Hold is
+repaired at FF to 10 ps; the routed hold at FF was 6.6 ps or more in every
+top layout above and 7.9 ps or more in the tile's runs 31 and 32, over the
+Vt stage's hold floor of 5 ps.
+
+.. table:: Tile: global route against routed setup at SS
+
+   ===  ========  ======  ======  ======  =====================  =====
+   Run  Estimate  Margin  After   Routed  Mean, min, max         Count
+   ===  ========  ======  ======  ======  =====================  =====
+   21   layers    10      +19.5   +28.2   -11.5, -19.1, -3.4     288
+   31   rules     10      +18.7   +22.1   -6.6, -14.9, -0.8      388
+   32   rules     5       +10.4   +16.0   -6.8, -15.5, -0.6      349
+   ===  ========  ======  ======  ======  =====================  =====
+
+The figures of run 21 are those of its layout's global-route stage repeated
+with the stage's estimate written out; the layout is the same.
 
 13.3 Clock layers
 -----------------

@@ -37,6 +37,15 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    20   srf_top   515a8aa  finish     -2.5      -2.5       +6.5       -         -      -           17_recovered_closure.rst
    21   srf_tile  3010527  sign-off   +5.1      0          +8.4       0         0      5,831       21_release_1_0.rst
    22   srf_top   3010527  sign-off   +5.1      0          +9.9       0         0      7,268       21_release_1_0.rst
+   23   srf_top   65e2170  routed     +32.5     -          +9.6       -         -      -           23_closure_by_cause.rst
+   24   srf_top   65e2170  routed     +36.2     -          +10.2      -         -      -           23_closure_by_cause.rst
+   25   srf_top   65e2170  routed     -6.3      -          +6.6       -         -      -           23_closure_by_cause.rst
+   26   srf_top   65e2170  routed     +38.6     -          +10.9      -         -      -           23_closure_by_cause.rst
+   27   srf_top   65e2170  routed     +32.8     -          +7.7       -         -      -           23_closure_by_cause.rst
+   28   srf_top   65e2170  routed     +63.7     -          +9.6       -         -      -           23_closure_by_cause.rst
+   29   srf_top   65e2170  routed     +20.1     -          +7.9       -         -      -           23_closure_by_cause.rst
+   30   srf_top   65e2170  routed     +46.6     -          +12.9      -         -      -           23_closure_by_cause.rst
+   31   srf_tile  65e2170  routed     +22.1     -          +9.6       -         -      -           23_closure_by_cause.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -45,3 +54,9 @@ after the Vt stage. Run 19's figures are the routed layout's before the Vt
 stage on sign-off's extraction; run 20 is commit 515a8aa with setup_margin 7
 in the top's settings, a trial that was not committed, timed on the router's
 extraction.
+
+Runs 23 to 31 are trial layouts of commit 65e2170 with the changes that run
+record 23 names (estimates by the extraction rules at global route, the
+layout tool's crosstalk buffering off, other setup margins), not committed.
+Their WNS and hold are those of the routed layout before the Vt stage on
+sign-off's extraction, timed by the flow's own scripts.

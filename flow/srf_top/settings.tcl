@@ -104,8 +104,8 @@ set scan_chains {
 # 5 ps, plus the most that global route read better than the routed layout
 # on sign-off's extraction, over the endpoints within 40 ps of the routed
 # worst slack of the layouts of the present flow (15.8 ps, at the scan input
-# of tile 0), rounded up. Global route reads those endpoints 8 to 23 ps worse
-# than routed on average.
+# of tile 0), rounded up. On average global route read those endpoints from
+# 23 ps worse to 9 ps better than routed, layout by layout.
 set place_density   0.60
 set setup_margin    21
 
