@@ -37,7 +37,18 @@ with_output_to_variable text {
 }
 puts "Setup at global route before repair: [string trim $text]"
 global_route -start_incremental
+# A port that the constraints hold constant (the scan enable) leaves its
+# nets without slew in the timing, so repair would not hold them to the slew
+# limit that sign-off holds every net to. A level that names such ports in
+# limit_repair_ports frees them for the repair of limits alone, and holds
+# them at 0 again, as the functional constraints do.
+if {[info exists limit_repair_ports]} {
+    unset_case_analysis [get_ports $limit_repair_ports]
+}
 repair_design
+if {[info exists limit_repair_ports]} {
+    set_case_analysis 0 [get_ports $limit_repair_ports]
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -109,6 +109,14 @@ set scan_chains {
 set place_density   0.60
 set setup_margin    21
 
+# The scan enable's tree crosses the die, and with the layout tool's
+# crosstalk buffering off nothing held it to the slew limit: 32 pins of it
+# were over 320 ps at SS in sign-off (run 33, first run). Repair at global
+# route frees it for the repair of limits (6_2_groute.tcl). The tile's tree
+# is short and met the limit (run 32), and the tile leaves it under case
+# analysis.
+set limit_repair_ports {scan_en}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
