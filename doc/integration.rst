@@ -274,7 +274,7 @@ cells at each level.
 
 The figures of one engine and of the 32 on the chip are compared in the next
 table. Cell counts are from the synthesis of the signed-off layouts (runs
-21 and 22, the release run), before scan, buffering and clock trees, and
+32 and 33, the release run of 1.1), before scan, buffering and clock trees, and
 the throughput is at 1.06 GHz.
 
 .. table:: One engine and the chip

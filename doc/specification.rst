@@ -1237,8 +1237,9 @@ layouts, the setup slack at global route before and after its repair, the
 routed worst slack, and the difference (global route less routed) over the
 endpoints within 40 ps of the routed worst slack, in ps. The layouts are
 those of run record 23: the release layout (runs 17 to 22) and trials on
-commit 65e2170 (runs 23 to 30), then the layout of the present flow
-(run 33).
+commit 65e2170 (runs 23 to 30), then the layouts of the present flow
+(runs 33 and 34; run 34 adds the repair of the scan enable's tree against
+the slew limit, section 13.6).
 
 .. table:: Top: global route against routed setup at SS
 
@@ -1255,6 +1256,7 @@ commit 65e2170 (runs 23 to 30), then the layout of the present flow
    29   rules     off       12      +1.8    +28.2   +20.1   +9.4, +6.1, +15.8      3
    30   rules     off       21      -5.1    +42.0   +46.6   -7.8, -25.3, +6.4      60
    33   rules     off       21      +13.6   +44.0   +47.6   -9.3, -42.6, +16.1     77
+   34   rules     off       21      +13.6   +60.9   +71.1   -13.7, -37.5, +7.6     122
    ===  ========  ========  ======  ======  ======  ======  =====================  =====
 
 "Cures" is the layout tool's crosstalk buffering: on in every stage, off at
@@ -1262,31 +1264,60 @@ global route only ("at GR"), or off in every stage. Run 24 repaired to
 25 ps before global route and to 6 ps at it. With the cures on, or on the
 layer values, repair at global route did not reach its margin in runs 22, 25
 and 27. With the cures off and the rules, it reached it in every layout, and
-global route read the routed worst slack 3.6 ps worse in run 33, 4.6 ps
-worse in run 30, 23.6 ps worse in run 28 and 8.1 ps better in run 29; the 20
-worst routed endpoints of run 33 read 7.3 ps worse on average (from 15.3 ps
-worse to 16.1 ps better).
+global route read the routed worst slack 10.1 ps worse in run 34, 3.6 ps
+worse in run 33, 4.6 ps worse in run 30, 23.6 ps worse in run 28 and 8.1 ps
+better in run 29; the 20 worst routed endpoints of run 34 read 6.8 ps worse
+on average (from 14.4 ps worse to 7.4 ps better), those of run 33 7.3 ps
+worse (from 15.3 ps worse to 16.1 ps better).
 
 The one endpoint that global route reads more than 1 ps better than routed
 in the present flow is the scan input of tile 0 (u_tile0/scan_in, from the
 port scan_in[2]): its input budget counts from the mean clock arrival,
 which the estimate puts about 21 ps early while the tile's own insertion
 delay is fixed in its view, and one of its long nets takes 9 ps more
-when routed than estimated. It reads 15.8 ps better in run 29 and 16.1 ps
-in run 33, where its routed slack is +63.1 ps.
+when routed than estimated. It reads 15.8 ps better in run 29, 16.1 ps
+in run 33, where its routed slack is +63.1 ps, and 7.4 ps in run 34.
 
 The setup margin of each stage's repair is derived from these figures: the
 Vt stage's setup floor of 5 ps plus the most that global route read better
 than routed over the endpoints within 40 ps of the routed worst slack, in the
 layouts of the present flow before the margin was set (runs 28, 29 and 30:
-15.8 ps), 20.8 ps, rounded up to 21 ps at the top. The layout made with it
+15.8 ps), 20.8 ps, rounded up to 21 ps at the top. The first layout made with it
 (run 33) reads that endpoint 16.1 ps better, 0.3 ps beyond the figure the
 margin was derived from; its routed worst slack is +47.6 ps, and the
-margin holds there. At the tile global route read every such endpoint worse
+margin holds there. In run 34 the most is 7.6 ps (a request gate's enable),
+and the routed worst slack +71.1 ps. At the tile global route read every such endpoint worse
 than routed (next table), so its margin is the floor alone, 5 ps. Hold is
 repaired at FF to 10 ps; the routed hold at FF was 6.6 ps or more in every
-top layout above and 7.9 ps or more in the tile's runs 31 and 32, over the
-Vt stage's hold floor of 5 ps.
+top layout above (run 34: 9.5 ps) and 7.9 ps or more in the tile's runs 31 and 32, over the
+Vt stage's hold floor of 5 ps. The hold margin is not derived by the rule
+above: on the present layouts global route reads hold at FF up to 6.1 ps
+better than routed near the routed worst hold slack at the top (run 34),
+and 3.2 ps at the tile (run 32), which by that rule would ask for 12 ps and
+9 ps.
+
+``make LEVEL=... correlation`` on the present layouts (runs 32 and 34, with
+sign-off's parasitics of the same DEF) gives, in ps:
+
+.. code-block:: text
+
+    srf_tile  corner  timed     against      mean     min     max  endpoints
+              SS      router    signoff     -7.60  -10.25   -4.41         20
+              SS      flow      signoff     +0.00   +0.00   +0.00         20
+              SS      groute    routed      -8.45  -15.48   -4.55         20
+              FF      router    signoff     -0.05   -0.15   +0.09         20
+              FF      flow      signoff     +0.00   +0.00   +0.00         20
+              FF      groute    routed      +0.63   -0.12   +1.42         20
+              near the routed worst: SS  -6.79  -15.48   -0.60   349 endpoints
+                                     FF  +0.23   -2.22   +3.21   853 endpoints
+    srf_top   SS      router    signoff     -4.44  -13.59   +5.49         20
+              SS      flow      signoff     +0.00   +0.00   +0.00         20
+              SS      groute    routed      -6.76  -14.38   +7.40         20
+              FF      router    signoff     +1.08   -0.01   +5.01         20
+              FF      flow      signoff     +0.00   +0.00   +0.00         20
+              FF      groute    routed      +2.14   -0.93   +6.09         20
+              near the routed worst: SS  -13.71  -37.49   +7.55   122 endpoints
+                                     FF   +0.42   -6.06   +6.09  1427 endpoints
 
 .. table:: Tile: global route against routed setup at SS
 
@@ -1308,8 +1339,8 @@ The top's clock nets route on M6 and M7 only. With M4 allowed, global
 routing priced 59% of the trunks on M2 to M4, which the router then put on
 M6 and M7; the tree read 110 ps slower than routed, and hold repair added
 about 4,500 buffers against that skew. With the clock layers M6 and M7,
-global route reads setup at -0.7 ps (from -44.8 ps) and the routed top
-+34.2 ps before the Vt stage.
+global route read setup at -0.7 ps (from -44.8 ps) and the routed top
++34.2 ps before the Vt stage, in the layout of release 1.0 (run 22).
 
 13.4 Channels
 -------------
@@ -1326,8 +1357,26 @@ die.
 The Vt stage swaps cells to slower flavours while every path through a
 swapped cell keeps 5 ps of setup and of hold slack, timed on the flow's
 extraction, which is sign-off's. The stage's own figures and sign-off's
-differ by less than 0.1 ps (tile setup 5.00 against 5.065 ps, top 5.05
-against 5.087 ps). The flat timing of the top with every tile's netlist
+differ by 0.25 ps at most (tile setup 5.00 against 5.065 ps and top 5.05
+against 5.087 ps in runs 21 and 22; tile 5.01 against 5.04 ps, top 5.00
+against 4.83 ps in run 33 and 5.01 against 5.25 ps in run 34). The stage times every
+corner in one session; the flow's timing of the same layout one corner a
+session equals sign-off's on the 20 worst endpoints (section 13.2). The flat timing of the top with every tile's netlist
 and parasitics reads the tiles' own paths as the tiles alone do (+5.0 ps at
 SS, run 18), so the 5 ps are a floor that the Vt stage keeps, not an
 allowance for another reading.
+
+13.6 Slew of constant nets
+--------------------------
+
+The constraints hold the scan enable constant in both modes, so its nets
+carry no slew in the flow's timing, while sign-off holds every net to the
+slew limit of 320 ps. The top's scan-enable tree crosses the die: once the
+layout tool's crosstalk buffering was off, sign-off of the top found 32 of
+its pins over the limit at SS (run 33, worst 378.9 ps at load_slew13947/A,
+behind an INVx1 that drives 22 fF over 128 um). The top names scan_en in
+``limit_repair_ports``, and repair at global route frees it from case
+analysis for the repair of limits alone (run 34). The tile's tree met the
+limit (run 32) and the tile names none. The Vt stage's guard against new
+limit violations reads the same timing, so it does not see these nets
+either; sign-off's electrical check on the layout after the Vt stage does.

@@ -149,3 +149,98 @@ present tile, -0.8 and -0.6 ps at most), so its margin is the floor, 5 ps.
 The layout made with 21 ps (run 33) reads the same endpoint 16.1 ps better
 than routed, 0.3 ps beyond the 15.8 ps that the margin rests on; its routed
 slack there is +63.1 ps and the routed worst slack +47.6 ps.
+In run 34, which adds the scan enable's repair (section 5), the most is
++7.6 ps (a request gate's enable; +7.4 ps at that endpoint), and global
+route reads the routed worst slack 10.1 ps worse (+60.9 against +71.1 ps).
+
+5 Sign-off and release 1.1
+==========================
+
+5.1 Runs
+--------
+
+A fresh clone of commit fec2d8c with an empty build folder ran ``make
+signoff THREADS=8`` (19:17 to 20:43 UTC). The clone had no lock folder beside
+it for the tile's run, so its lock check was not applicable; the lock check
+alone on the same clone then passed (2 of 2), as it did in the top's runs.
+
+.. code-block:: text
+
+    SIGNOFF PASS srf_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    FAIL  electrical   11 of 13 items passed, 881 s
+            fail slew/func/SS: 32 pins over; worst load_slew13947/A 0.3789 ns (at most 0.32), rebuffer577/A 0.3642 ns (at most 0.32)
+            fail slew/shift/SS: 32 pins over; worst load_slew13947/A 0.3789 ns (at most 0.32), rebuffer577/A 0.3642 ns (at most 0.32)
+    SIGNOFF FAIL srf_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Run 33 failed on the slew of the scan enable's tree alone (specification,
+section 13.6): the constraints hold scan_en constant, so its nets carry no
+slew in the flow's timing, and with the crosstalk buffering off nothing
+repaired them. Commit f37d971 frees the top's scan_en from case analysis for
+repair_design at global route. The same clone was pulled to f37d971: the
+tile's global-route stage ran again and wrote the same database, and no
+later tile stage ran; the top was laid out again and signed off whole with
+``--record``, which writes the run's figures to runs/signoff.csv in place of
+comparing them (21:18 to 22:12 UTC). ``make -k checks`` and ``make handoff``
+then ran on that build (to 22:17 UTC).
+
+.. code-block:: text
+
+    SIGNOFF PASS srf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  electrical   13 of 13 items passed, 956 s
+    PASS  slack        36 of 36 items passed, 962 s
+    PASS  drc          3 of 3 items passed
+
+The top's layout of run 34 equals, byte for byte in its routed DEF, a trial
+of the same change laid out before it.
+
+5.2 Own checks
+--------------
+
+.. code-block:: text
+
+    PASS scan shift srf_tile: 6473 flops on 1 chain, each pattern out after exactly its length
+    PASS scan shift srf_top: 61980 flops on 4 chains, each pattern out after exactly its length
+    PASS reset known srf_top: 13 control outputs known in all 384 samples after resets of 15.088 ns
+    PASS vt mix srf_tile: SLVT 2.2% (at most 25%), RVT 73.5% (at least 35%)
+    PASS vt mix srf_top: SLVT 0.8% (at most 25%), RVT 93.2% (at least 35%)
+    PASS ir sum: worst rail 2.230% of 3% (tile share 1%, top share 2%)
+    PASS tile latency: every result 32 cycles after its beat (TILE_LATENCY 32, at most 32), in 8 instances of one master
+    PASS flat timing func SS: setup 5.0 ps (TNS 0.0), hold 19.8 ps (TNS 0.0), 8 tiles
+    PASS flat timing func FF: setup 214.5 ps (TNS 0.0), hold 9.9 ps (TNS 0.0), 8 tiles
+    PASS flat timing shift SS: setup 700.9 ps (TNS 0.0), hold 19.8 ps (TNS 0.0), 8 tiles
+    PASS flat timing shift FF: setup 833.6 ps (TNS 0.0), hold 9.9 ps (TNS 0.0), 8 tiles
+    floorplan and scan, tile: 21 passed, 0 failed
+    floorplan and scan, top: 40 passed, 0 failed
+
+The hand-off's port-slack comparison passed at both levels (largest
+difference 0.005 ps at the tile and 0.007 ps at the top).
+
+5.3 Figures against release 1.0
+-------------------------------
+
+.. table:: Sign-off figures of release 1.0 and 1.1
+
+   ===========================  ==============  ==============  ==============  ==============
+   Figure                       srf_tile 1.0    srf_tile 1.1    srf_top 1.0     srf_top 1.1
+                                (run 21)        (run 32)        (run 22)        (run 34)
+   ===========================  ==============  ==============  ==============  ==============
+   setup slack (ps)             +5.1            +5.0            +5.1            +5.3
+   hold slack (ps)              +8.4            +8.7            +9.9            +10.6
+   shift setup (ns)             +7.71           +7.71           +0.68           +0.70
+   static drop (%)              0.43            0.59            1.68            1.68
+   power (mW)                   24.27           23.77           232.91          231.21
+   placed cells                 37,281          36,887          47,953          35,155
+   cell area (um2)              5,830.6         5,787.0         7,268.4         6,172.6
+   wire length (mm)             142.1           140.9           613.1           607.5
+   leakage TT before, after     50.53, 20.00    47.38, 21.42    72.71, 21.28    28.90, 16.13
+   (uW)
+   leakage SS before, after     373.63, 182.03  353.85, 188.35  517.90, 199.69  236.95, 155.85
+   (uW)
+   ===========================  ==============  ==============  ==============  ==============
+
+The top lost 12,798 placed cells and 1,096 um2 of cell area with the
+crosstalk buffers, and its leakage after the Vt stage fell by a quarter.
+The tile's smaller margin left it less slack to trade, and its leakage
+after the Vt stage is 7% higher at TT. The mutants check gave the counts
+and survivors of release 1.0 at both levels (tile 29 of 30 and 19 of 20,
+top 30 of 30 and 17 of 20).

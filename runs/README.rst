@@ -46,6 +46,9 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    29   srf_top   65e2170  routed     +20.1     -          +7.9       -         -      -           23_closure_by_cause.rst
    30   srf_top   65e2170  routed     +46.6     -          +12.9      -         -      -           23_closure_by_cause.rst
    31   srf_tile  65e2170  routed     +22.1     -          +9.6       -         -      -           23_closure_by_cause.rst
+   32   srf_tile  fec2d8c  sign-off   +5.0      0          +8.7       0         0      5,787       23_closure_by_cause.rst
+   33   srf_top   fec2d8c  sign-off   +4.8      0          +10.7      0         0      6,171       23_closure_by_cause.rst
+   34   srf_top   f37d971  sign-off   +5.3      0          +10.6      0         0      6,173       23_closure_by_cause.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -60,3 +63,9 @@ record 23 names (estimates by the extraction rules at global route, the
 layout tool's crosstalk buffering off, other setup margins), not committed.
 Their WNS and hold are those of the routed layout before the Vt stage on
 sign-off's extraction, timed by the flow's own scripts.
+
+Runs 32 to 34 are the release runs of 1.1, on the Vt-recovered layouts, with
+WNS and hold after the Vt stage. Run 33 failed on the slew of the scan
+enable's tree (32 pins over the limit at SS) and passed every other check;
+run 34 is the top after the repair of that tree (commit f37d971), signed off
+with every check passing.

@@ -15,16 +15,16 @@ srf_tile,wire_length_um,140895
 srf_top,bench_pairs_per_cycle,8
 srf_top,bench_steady_from_ns,1472
 srf_top,bench_steady_to_ns,4870.6
-srf_top,cell_area_um2,6170.94
+srf_top,cell_area_um2,6172.63
 srf_top,core_area_um2,128827
 srf_top,die_area_um2,132139
 srf_top,excepted_endpoints,1648
 srf_top,exceptions,14
-srf_top,hold_slack_ns,0.010651
+srf_top,hold_slack_ns,0.0106
 srf_top,max_delays_ns,0.943
 srf_top,period_ns,0.943
-srf_top,power_mw,231.203
-srf_top,setup_slack_ns,0.004829
+srf_top,power_mw,231.208
+srf_top,setup_slack_ns,0.005253
 srf_top,synth_cells,24737
 srf_top,timed_endpoints,45930
-srf_top,wire_length_um,607391
+srf_top,wire_length_um,607501
