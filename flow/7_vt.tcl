@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/backend.tcl
+source flow/routed.tcl
 source flow/$level/vt.tcl
 
 set reports $build/reports/vt
@@ -14,7 +15,7 @@ file mkdir $reports
 # Routed database, corners and parasitics
 # ----------------------------------------------------------------------------
 
-read_db $build/6_final.odb
+read_db $build/6_6_eco.odb
 
 # SS for setup, FF for hold, TT for leakage as the sign-off's power corner
 define_corners slow fast typical
@@ -25,11 +26,11 @@ foreach {corner libraries} [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) t
 }
 read_tree_constraints
 
-# A swap keeps every wire, so the parasitics of the routed layout serve
-# before and after. The kit has one set of extraction rules, which serves
+# A swap keeps every wire, so the parasitics of the routed layout (after the
+# ECO stage) serve before and after. The kit has one set of extraction rules, which serves
 # every corner.
 foreach corner {slow fast typical} {
-    read_spef -corner $corner $build/6_final.spef
+    read_spef -corner $corner $build/6_6_eco.spef
 }
 report_parasitic_annotation
 
@@ -61,29 +62,6 @@ proc cell_slack {cell side} {
         }
     }
     return $worst
-}
-
-# Pins over a slew, capacitance or fanout limit
-proc limit_violators {} {
-    with_output_to_variable text {
-        report_check_types -max_slew -max_capacitance -max_fanout -violators
-    }
-    set pins {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-
-# Violations that the router's check finds in the routed layout
-proc route_violations {report} {
-    detailed_route -check_only -output_drc $report
-    set stream [open $report]
-    set count [regexp -all -line {^\s*violation type:} [read $stream]]
-    close $stream
-    return $count
 }
 
 # Cells by flavour, leakage of the cells and of the macros at TT and SS in
@@ -379,7 +357,7 @@ if {$route_after > $route_before} {
 save_stage 7_vt 1
 write_verilog $build/7_vt.v
 write_sdc $build/7_vt.sdc
-file copy -force $build/6_final.spef $build/7_vt.spef
+file copy -force $build/6_6_eco.spef $build/7_vt.spef
 
 # ----------------------------------------------------------------------------
 # Figures after

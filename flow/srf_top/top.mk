@@ -41,7 +41,7 @@ LAYOUT_LEFS      := $(LEFS) $(TILE_LEF)
 # Private, so that synthesis, a prerequisite of every layout stage, keeps
 # its own list.
 LAYOUT_TARGETS := floorplan pdn scan gplace place pictures check-floorplan \
-                  cts groute route finish extract vt gds routed-picture
+                  cts groute route finish extract eco vt gds routed-picture
 $(LAYOUT_TARGETS): private export SLOW_LIBS := $(LAYOUT_SLOW_LIBS)
 $(LAYOUT_TARGETS): private export FAST_LIBS := $(LAYOUT_FAST_LIBS)
 $(LAYOUT_TARGETS): private export LEFS := $(LAYOUT_LEFS)
