@@ -274,7 +274,8 @@ cells at each level.
 
 The figures of one engine and of the 32 on the chip are compared in the next
 table. Cell counts are from the synthesis of the signed-off layouts (runs
-32 and 33, the release run of 1.1), before scan, buffering and clock trees, and
+39 and 40, the release run of 1.2, with the netlists of runs 32 to 36),
+before scan, buffering and clock trees, and
 the throughput is at 1.06 GHz.
 
 .. table:: One engine and the chip

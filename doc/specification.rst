@@ -1356,7 +1356,8 @@ die.
 
 The Vt stage swaps cells to slower flavours while every path through a
 swapped cell keeps 5 ps of setup and of hold slack, timed on the flow's
-extraction, which is sign-off's. The stage's own figures and sign-off's
+extraction, which is sign-off's, of the layout that the ECO stage
+(section 13.7) passes on. The stage's own figures and sign-off's
 differ by 0.25 ps at most (tile setup 5.00 against 5.065 ps and top 5.05
 against 5.087 ps in runs 21 and 22; tile 5.01 against 5.04 ps, top 5.00
 against 4.83 ps in run 33 and 5.01 against 5.25 ps in run 34). The stage times every
@@ -1377,6 +1378,56 @@ its pins over the limit at SS (run 33, worst 378.9 ps at load_slew13947/A,
 behind an INVx1 that drives 22 fF over 128 um). The top names scan_en in
 ``limit_repair_ports``, and repair at global route frees it from case
 analysis for the repair of limits alone (run 34). The tile's tree met the
-limit (run 32) and the tile names none. The Vt stage's guard against new
-limit violations reads the same timing, so it does not see these nets
-either; sign-off's electrical check on the layout after the Vt stage does.
+limit (run 32) and the tile names none. The count of pins over a limit that
+the ECO stage and the Vt stage's guard read (section 13.7) frees the same
+ports while it counts, so both see these nets as sign-off does. Up to run
+36 the guard read the functional timing alone and did not see them; the
+layouts of runs 35 and 36 (before) and 39 and 40 (after) are the same.
+
+13.7 ECO on the routed database
+-------------------------------
+
+Stage 6_6_eco stands between the extraction of the routed layout and the Vt
+stage. It times the routed, filled layout on the parasitics that sign-off
+extracts (section 13.1) and looks for setup endpoints at SS under the Vt
+stage's setup floor (5 ps), hold endpoints at FF under its hold floor
+(5 ps) and pins over a slew, capacitance or fanout limit, with the
+constant ports freed for that count (section 13.6). Where there is none,
+the routed files pass to the Vt stage unchanged. Otherwise it repairs them
+on the routed database, in up to three rounds: the resizer repairs limits,
+then setup by sizing and buffering and hold by sizing and delay buffers,
+each to its floor plus 1 ps a round; the new and resized cells are
+legalised with every other cell held in place; the nets whose pins or
+cells changed lose their wires and are routed again by incremental global
+and detailed routing; the rows are filled again and the layout is extracted
+as sign-off extracts it. A guard stops the flow if setup, hold, the limits
+or the router's check end worse than the stage found them. The report is
+reports/eco/eco.rpt.
+
+The margins at global route (section 13.2) are set so that the ECO has
+nothing to do, and on the present layouts it finds nothing (tile: setup
++16.02 ps, hold +9.60 ps; top: +71.05 ps and +10.58 ps before the Vt stage,
+runs 39 and 40, whose layouts equal those of runs 32 to 36). It also
+holds the floors that the margins at global route aim at where a layout
+falls short of them: the setup margin's residual at the scan input of tile
+0 (section 13.2) and the hold margin, which is not derived from the
+correlation.
+
+The stage was seen to act on the same layouts with its floors raised for a
+trial (ECO_SETUP_FLOOR and ECO_HOLD_FLOOR, run record 35):
+
+.. table:: ECO stage with raised floors, one round each
+
+   ========  ======  =========================  =========================  ========  ======  ======
+   Level     Floors  Before: setup, hold (ps)   After: setup, hold (ps)    Buffers   Nets    Router
+                     and endpoints under        and endpoints under        added     routed  after
+   ========  ======  =========================  =========================  ========  ======  ======
+   srf_tile  25, 15  +16.02 (12), +9.60 (877)   +26.42 (0), +15.86 (0)     1,755     3,938   0
+   srf_top   80, 15  +71.05 (11), +10.58 (374)  +82.34 (0), +19.45 (0)     4,652     9,624   0
+   ========  ======  =========================  =========================  ========  ======  ======
+
+The tile's trial layout, taken through the Vt stage, passed sign-off's
+placement, structure, design, grid, equivalence, parasitics, electrical,
+corners, slack, LVS and DRC checks (run 37: setup +5.0 ps at SS, hold
++14.8 ps at FF, no DRC violation), and the top's the same checks and the
+routing check (run 38: setup +5.3 ps, hold +19.4 ps, no DRC violation).

@@ -49,6 +49,12 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    32   srf_tile  fec2d8c  sign-off   +5.0      0          +8.7       0         0      5,787       23_closure_by_cause.rst
    33   srf_top   fec2d8c  sign-off   +4.8      0          +10.7      0         0      6,171       23_closure_by_cause.rst
    34   srf_top   f37d971  sign-off   +5.3      0          +10.6      0         0      6,173       23_closure_by_cause.rst
+   35   srf_tile  77d1c3c  sign-off   +5.0      0          +8.7       0         0      5,787       35_eco_and_single_run.rst
+   36   srf_top   77d1c3c  sign-off   +5.3      0          +10.6      0         0      6,173       35_eco_and_single_run.rst
+   37   srf_tile  d892103  partial    +5.0      0          +14.8      -         0      5,918       35_eco_and_single_run.rst
+   38   srf_top   d892103  partial    +5.3      0          +19.4      -         0      6,527       35_eco_and_single_run.rst
+   39   srf_tile  3943916  sign-off   +5.0      0          +8.7       0         0      5,787       35_eco_and_single_run.rst
+   40   srf_top   3943916  sign-off   +5.3      0          +10.6      0         0      6,173       35_eco_and_single_run.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -69,3 +75,12 @@ WNS and hold after the Vt stage. Run 33 failed on the slew of the scan
 enable's tree (32 pins over the limit at SS) and passed every other check;
 run 34 is the top after the repair of that tree (commit f37d971), signed off
 with every check passing.
+
+Runs 35 and 36 are one ``make signoff`` on a fresh clone of the release 1.1
+commit, and runs 39 and 40 one on a fresh clone of the commit that adds the
+ECO stage, the release runs of 1.2; their layouts are the same byte for byte.
+Runs 37 and 38 are partial sign-off runs (the checks that a layout bears
+on) of trial layouts of commit 77d1c3c with the ECO stage of commit d892103
+(one label of its report aside), on which the stage acted with its floors
+raised to setup 25 ps and hold 15 ps at the tile and to 80 ps and 15 ps at
+the top; not committed. Their WNS and hold are those after the Vt stage.

@@ -1,0 +1,197 @@
+==============================================================================
+35_eco_and_single_run.rst    One make signoff on a fresh clone; ECO stage
+==============================================================================
+
+Runs 35 to 40 (run table, runs/README.rst). Runs 35 and 36 are one ``make
+signoff`` on a fresh clone of the release 1.1 commit. Runs 37 and 38 are
+sign-off checks of trial layouts on which the new ECO stage acted with
+raised floors. Runs 39 and 40 are one ``make signoff`` on a fresh clone of
+the commit that adds the ECO stage, the release run of 1.2. All runs used
+``THREADS=8``; sign-off used its defaults, and ``-j 4`` for the partial runs.
+
+1 One make signoff at release 1.1
+=================================
+
+Release 1.1 had been signed off in two steps in one clone (run record 23,
+section 5). A fresh clone of commit 77d1c3c, with an empty build folder and
+the lock folder beside it, ran ``make signoff THREADS=8`` once, from 22:55
+to 23:44 UTC: both levels from their RTL to GDS, the tile first, each
+signed off whole, then ``make -k checks``.
+
+.. code-block:: text
+
+    SIGNOFF PASS srf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  lock         2 of 2 items passed
+    PASS  record       15 of 15 items passed
+
+The record check compared each level's figures with runs/signoff.csv of
+runs 32 and 34 and found them equal; the Vt stage's reports equal those of
+runs 32 and 34 to the last digit. Every own check passed with the figures of
+run record 23, section 5.2 (scan shift through 6,473 and 61,980 flops, the
+reset simulation, the Vt mix, IR sum 2.230%, latency 32 cycles, flat timing
+setup +5.0 ps at SS and hold +9.9 ps at FF, floorplan and scan 21 and 40
+items). The mutants check of run 36 caught 30 of 30 drawn mutants and 18
+of 20 in control logic at the top; the survivors are srf_readout.sv:78 and
+srf_pass.sv:144, two of the three of run 34 (srf_tile.sv:372 was not drawn
+as a survivor this time). The tile's count is that of run 32: 29 of 30 and
+19 of 20, survivors srf_tile_narrow.sv:26 and srf_tile.sv:149.
+
+2 ECO stage
+===========
+
+2.1 What it does
+----------------
+
+Stage 6_6_eco (specification, section 13.7) stands between the extraction
+of the routed layout and the Vt stage. It times the layout on sign-off's
+parasitics and repairs, on the routed database, the setup endpoints at SS
+under 5 ps, the hold endpoints at FF under 5 ps and the pins over a limit,
+with the scan enable freed for the limit count. On the layouts of runs 35
+and 36 it finds nothing:
+
+.. code-block:: text
+
+    ECO of srf_tile on the routed database (floors: setup 5 ps at SS, hold 5 ps at FF)
+    before   setup SS    16.02 ps (0 under 5), hold FF     9.60 ps (0 under 5), 0 pins over a limit
+    No endpoint under the floors and no pin over a limit: the routed files pass unchanged.
+
+    ECO of srf_top on the routed database (floors: setup 5 ps at SS, hold 5 ps at FF)
+    before   setup SS    71.05 ps (0 under 5), hold FF    10.58 ps (0 under 5), 0 pins over a limit
+    No endpoint under the floors and no pin over a limit: the routed files pass unchanged.
+
+With the stage in the flow, the final DEF and netlist of both levels equal
+those of commit 77d1c3c byte for byte (checked on a copy of the build of
+runs 35 and 36 before runs 39 and 40; the SPEF differs in its date line
+only).
+
+2.2 Trials with raised floors
+-----------------------------
+
+To see the stage act, it ran on the same routed layouts with the floors
+raised (``ECO_SETUP_FLOOR``, ``ECO_HOLD_FLOOR``), not committed:
+
+.. code-block:: text
+
+    ECO of srf_tile on the routed database (floors: setup 25 ps at SS, hold 15 ps at FF)
+    before   setup SS    16.02 ps (12 under 25), hold FF     9.60 ps (877 under 15), 0 pins over a limit
+    round 1  setup SS    26.42 ps (0 under 25), hold FF    15.86 ps (0 under 15), 0 pins over a limit, 3938 nets routed again
+    router violations: 0 before, 0 after
+
+    ECO of srf_top on the routed database (floors: setup 80 ps at SS, hold 15 ps at FF)
+    before   setup SS    71.05 ps (11 under 80), hold FF    10.58 ps (374 under 15), 0 pins over a limit
+    round 1  setup SS    82.34 ps (0 under 80), hold FF    19.45 ps (0 under 15), 0 pins over a limit, 9624 nets routed again
+    router violations: 0 before, 0 after
+
+The tile's round resized 50 cells for setup (44 of them to a faster
+flavour) and 115 for hold, and added 1,755 hold buffers, in 17 s; the top's
+resized 13 and 506 and added 4,652, in 53 s. The Vt stage then took the
+tile to setup +5.01 ps and hold +15.02 ps, and the top to +5.10 ps and
++19.45 ps, with no guard restoring a cell.
+
+Run 37 is sign-off of the tile's trial layout after its Vt stage, with the
+checks that the layout bears on:
+
+.. code-block:: text
+
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PARTIAL srf_tile (not signed off): 11 passed
+
+Setup was +5.0 ps at SS and hold +14.8 ps at FF, with 38,642 placed cells,
+5,918.4 um2 of cell area and no DRC violation.
+
+Run 38 is the same for the top's trial layout, with the routing check
+added, run beside runs 39 and 40:
+
+.. code-block:: text
+
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PARTIAL srf_top (not signed off): 12 passed
+
+Setup was +5.3 ps at SS and hold +19.4 ps at FF, with 39,807 placed cells
+(35,155 in run 36) and 6,527.3 um2 of cell area (6,172.6), and no DRC
+violation. The hold floor of 15 ps cost the top 4,652 buffers; the trials
+show the stage at work, not a setting for the product.
+
+The stage's guard, which stops the flow if setup, hold, the limits or the
+router's check end worse than the stage found them, has not been seen to
+trip: no input that makes the repair worsen a figure was found or made.
+
+3 One make signoff with the ECO stage: release 1.2
+==================================================
+
+A fresh clone of commit 3943916, which adds the ECO stage (commit d892103)
+and its line in the tools' notes to 77d1c3c, with an empty build folder and
+the lock folder beside it, ran ``make signoff THREADS=8`` once, from 23:46
+to 00:35 UTC. During its tile part and its top's sign-off, run 38 ran
+beside it in another folder.
+
+.. code-block:: text
+
+    SIGNOFF PASS srf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ECO stage found nothing to repair at either level (section 2.1, the
+same lines), and the final DEF and netlist of both levels equal those of
+runs 35 and 36 byte for byte, so every figure of sign-off and of the Vt
+stage equals those of runs 32 to 36: setup +5.04 ps and hold +8.74 ps at
+the tile, +5.25 ps and +10.60 ps at the top; shift setup +7.71 ns and
++0.70 ns; static drop 0.59% and 1.68%; power 23.77 mW and 231.21 mW;
+36,887 and 35,155 placed cells; no DRC violation. The record check passed
+at both levels against runs/signoff.csv, and the lock check passed.
+
+The mutants check caught 29 of 30 drawn mutants and 19 of 20 in control
+logic at the tile (survivors srf_tile_narrow.sv:26 and srf_tile.sv:149), and
+30 of 30 and 18 of 20 at the top (survivors srf_readout.sv:78 and
+srf_pass.sv:144), as in runs 35 and 36. Each survivor keeps its reason of
+run record 17.
+
+``make -k checks`` on the same build:
+
+.. code-block:: text
+
+    floorplan and scan, tile: 21 passed, 0 failed
+    floorplan and scan, top: 40 passed, 0 failed
+    PASS scan shift srf_tile: 6473 flops on 1 chain, each pattern out after exactly its length
+    PASS scan shift srf_top: 61980 flops on 4 chains, each pattern out after exactly its length
+    PASS reset known srf_top: 13 control outputs known in all 384 samples after resets of 15.088 ns
+    PASS vt mix srf_tile: SLVT 2.2% (at most 25%), RVT 73.5% (at least 35%)
+    PASS vt mix srf_top: SLVT 0.8% (at most 25%), RVT 93.2% (at least 35%)
+    PASS ir sum: worst rail 2.230% of 3% (tile share 1%, top share 2%)
+    PASS tile latency: every result 32 cycles after its beat (TILE_LATENCY 32, at most 32), in 8 instances of one master
+    PASS flat timing func SS: setup 5.0 ps (TNS 0.0), hold 19.8 ps (TNS 0.0), 8 tiles
+    PASS flat timing func FF: setup 214.5 ps (TNS 0.0), hold 9.9 ps (TNS 0.0), 8 tiles
+    PASS flat timing shift SS: setup 700.9 ps (TNS 0.0), hold 19.8 ps (TNS 0.0), 8 tiles
+    PASS flat timing shift FF: setup 833.6 ps (TNS 0.0), hold 9.9 ps (TNS 0.0), 8 tiles
+
+``make handoff`` then wrote the hand-off views of both levels from this
+build, and its port-slack comparison of the stand-alone SDC passed (largest
+difference 0.005 ps at the tile and 0.007 ps at the top, in both modes).
+``make integration-tables`` wrote doc/integration_tables.rst from it: only
+the GDS digests changed, since the GDS files carry their write date.
+
+This single run meets what the closure issue asks of its end: one ``make
+signoff`` on a fresh clone with an empty build folder ends in SIGNOFF PASS
+at both levels on the Vt-recovered layouts, with every own check passing,
+and signoff/pending is empty.

@@ -9,7 +9,7 @@ The top (`srf_top`) holds the tiles, four 256x128 SRAMs that ping-pong the j
 lists and their reaction sums, the cell-pair scheduler and an AXI4-Lite
 register file on a 530 MHz fabric clock.
 
-![Routed top after Vt recovery, run 34](runs/pictures/srf_top_routed.png)
+![Routed top after Vt recovery, run 40](runs/pictures/srf_top_routed.png)
 
 The specification, the interface, the integration notes and the design review
 are in [doc/](doc/). Runs and their records are in [runs/](runs/README.rst).
@@ -18,64 +18,63 @@ The design tools, their versions and the steps each one runs are in
 
 ## Release
 
-Release 1.1 is tag `v1.1`. Its runs were made in a fresh clone with an
-empty build folder and `THREADS=8` (run record runs/23_closure_by_cause.rst,
-section 5). `make signoff` at commit fec2d8c ended in SIGNOFF PASS at
-srf_tile (run 32) and in SIGNOFF FAIL at srf_top (run 33), whose only failed
-check was the slew of 32 pins of the scan enable's tree. Commit f37d971
-repairs that tree at global route; in the same clone, pulled to f37d971, the
-tile's stages gave the same files, the top was laid out again and signed
-off whole with `--record` (run 34: SIGNOFF PASS, the figures written to
-runs/signoff.csv by the sign-off command), then `make -k checks` and `make
-handoff` ran on that build. The tag is on the commit that adds the runs'
-record and figures to f37d971, with no change to the design, the flow or
-the checks. Against release 1.0 (tag `v1.0`, runs 21 and 22) the flow turns
-off the layout tool's crosstalk buffering, prices the global routes by the
-extraction rules, repairs setup to margins derived from the correlation of
-global route with the routed layout (specification, section 13.2) and
-repairs the scan enable's tree against the slew limit (section 13.6); the
-RTL and the constraints are those of 1.0.
+Release 1.2 is tag `v1.2`. One `make signoff THREADS=8` on a fresh clone of
+commit 3943916, with an empty build folder, built both levels from their
+RTL to GDS, signed each off whole and ran the project's own checks: SIGNOFF
+PASS at srf_tile (run 39) and at srf_top (run 40), every own check passing,
+the pending list empty (run record runs/35_eco_and_single_run.rst, section
+3). `make handoff` and `make integration-tables` then ran on that build. The
+tag is on the commit that adds the runs' record and figures to 3943916, with
+no change to the design, the flow or the checks. Against release 1.1 (tag
+`v1.1`, runs 32 to 34, which reached SIGNOFF PASS at the top only after a
+second layout in the same clone) the flow has an ECO stage on the routed
+database (specification, section 13.7), which found nothing to repair, so
+the layouts and every figure equal those of 1.1; the RTL and the
+constraints are those of 1.0. The same single run at the commit of release
+1.1 (77d1c3c) also passed at both levels (runs 35 and 36).
 
 ## Targets and results
 
 The next table compares each target with the figures of the sign-off runs
 named in its last column (run numbers are those of the run table in
-runs/README.rst: run 32 at commit fec2d8c and run 34 at commit f37d971, the release runs of 1.1). Timing is
+runs/README.rst: runs 39 and 40 at commit 3943916, the release runs of 1.2). Timing is
 at SS with 5% OCV and the specified uncertainty, hold at FF; the layouts are
 those after Vt recovery.
 
 | Target | Specification | srf_tile | srf_top | Run |
 |---|---|---|---|---|
-| Core clock, setup | 943 ps, no negative slack | +5.0 ps | +5.3 ps | 32, 34 |
-| Hold (SS, TT, FF) | no negative slack | +8.7 ps | +10.6 ps | 32, 34 |
-| Fabric clock | 1,886 ps | - | met, within the worst slack above | 34 |
-| Scan shift, 10 ns | met | +7.71 ns | +0.70 ns | 32, 34 |
-| Throughput | 8 pairs per cycle | - | 8.00 | 34 |
-| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 32, own check |
+| Core clock, setup | 943 ps, no negative slack | +5.0 ps | +5.3 ps | 39, 40 |
+| Hold (SS, TT, FF) | no negative slack | +8.7 ps | +10.6 ps | 39, 40 |
+| Fabric clock | 1,886 ps | - | met, within the worst slack above | 40 |
+| Scan shift, 10 ns | met | +7.71 ns | +0.70 ns | 39, 40 |
+| Throughput | 8 pairs per cycle | - | 8.00 | 40 |
+| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 39, own check |
 | Vt mix by cells | SLVT at most 25%, RVT at least 35% | 2.2% / 73.5% | 0.8% / 93.2% | own check |
-| Leakage of own cells, before and after Vt recovery | recorded | TT 47.4 to 21.4 uW, SS 353.9 to 188.4 uW | TT 28.9 to 16.1 uW, SS 237.0 to 155.9 uW | Vt stage of 32, 34 |
-| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.59% | 1.68% (sum of both levels on the worst rail 2.23%) | 32, 34, own check |
-| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2, 58% start | 97.69 x 97.74 um, 57.9% | 514.08 x 257.04 um, channels 5.6 um | 32, 34, own check |
-| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 32, 34 |
-| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 32, 34 |
+| Leakage of own cells, before and after Vt recovery | recorded | TT 47.4 to 21.4 uW, SS 353.9 to 188.4 uW | TT 28.9 to 16.1 uW, SS 237.0 to 155.9 uW | Vt stage of 39, 40 |
+| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.59% | 1.68% (sum of both levels on the worst rail 2.23%) | 39, 40, own check |
+| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2, 58% start | 97.69 x 97.74 um, 57.9% | 514.08 x 257.04 um, channels 5.6 um | 39, 40, own check |
+| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 39, 40 |
+| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 39, 40 |
 | Flat timing of the top with all tiles | no negative slack | - | setup +5.0 ps, hold +9.9 ps | own check |
-| Cells | about 232,000 placed (estimate) | 34,218 synthesized, 36,887 placed | 24,737 synthesized, 35,155 placed | 32, 34 |
-| Power (TT, workload) | recorded | 23.8 mW | 231.2 mW with tiles and SRAMs | 32, 34 |
+| Cells | about 232,000 placed (estimate) | 34,218 synthesized, 36,887 placed | 24,737 synthesized, 35,155 placed | 39, 40 |
+| Power (TT, workload) | recorded | 23.8 mW | 231.2 mW with tiles and SRAMs | 39, 40 |
 
 The customer's estimate was 27,000 cells a tile and 16,000 for the top's own
 logic, about 232,000 in all. The tile is about 34,000 cells even at the
 smallest SLOTS (4), the top's own logic about 24,700, and the whole engine
-298,460 synthesized and 330,251 placed cells (runs 32 and 34; 346,201 placed
+298,460 synthesized and 330,251 placed cells (runs 39 and 40, as in runs 32
+and 34; 346,201 placed
 in release 1.0, whose top carried the layout tool's crosstalk buffers). The
 planned sizes in the specification (section 12) are corrected to those
 counts; the design was neither padded nor cut to meet the estimate.
 
 ## Status
 
-Both levels are signed off on their Vt-recovered layouts: `signoff run`
-ended in SIGNOFF PASS for srf_tile and srf_top in the release run of 1.1
-(runs 32 and 34), and every own check passed on the same build (run record
-23, section 5). The pending list is empty.
+Both levels are signed off on their Vt-recovered layouts: one `make
+signoff` on a fresh clone ended in SIGNOFF PASS for srf_tile and srf_top in
+the release run of 1.2 (runs 39 and 40 at commit 3943916), and every own
+check passed on the same build (run record 35, section 3). The pending list
+is empty.
 
 RTL freeze is declared at commit 771feb4. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit; the one since
@@ -86,10 +85,18 @@ Closed:
 - The specification, the bit-exact model and both testbenches. Every run
   passes on the RTL, on the synthesized netlist and on the final netlist from
   random and all-ones starts. Coverage is 100% of lines and branches in the
-  tile and 99.8% and 99.3% in the top. The mutants check of runs 32 and 34
+  tile and 99.8% and 99.3% in the top. The mutants check of runs 39 and 40
   catches 29 of 30 drawn mutants and 19 of 20 in control logic at the tile,
-  and 30 of 30 and 17 of 20 at the top, the same survivors as in release
-  1.0; each survivor's reason is in run record 17.
+  and 30 of 30 and 18 of 20 at the top (17 of 20 in run 34, whose draw had
+  a third survivor, srf_tile.sv:372); each survivor's reason is in run
+  record 17.
+- An ECO stage on the routed database repairs any setup endpoint at SS or
+  hold endpoint at FF under the Vt stage's 5 ps floors and any pin over a
+  limit, with the scan enable freed for that count, and routes the touched
+  nets again; on the release layouts it found nothing, and with its floors
+  raised for a trial it closed 889 endpoints of the tile and 385 of the top
+  in one round each with no router violation (specification, section 13.7;
+  run record 35, section 2).
 - The Vt recovery stage ends each level's flow, on parasitics extracted as
   sign-off extracts them (stage 6_5_extract, equal to sign-off's byte for
   byte), so the flow's slack equals sign-off's on the worst paths of both
@@ -119,35 +126,35 @@ Closed:
 
 Open:
 
-- The setup margin rests on the few layouts that were measured. At the
-  top one endpoint, the scan input of tile 0 from the port scan_in[2], reads
-  up to 16.1 ps better at global route than routed, because its budget
-  counts from the mean clock arrival, which global route puts about 21 ps
-  early; the margin of 21 ps was derived from 15.8 ps (runs 28 to 30), and
-  the first layout made with it reads 16.1 ps there, 0.3 ps beyond (run 33,
-  where that endpoint has +63.1 ps; 7.4 ps in run 34). Global route
-  still reads the top's other near-critical endpoints up to 38 ps worse
-  than routed (run 34), since it prices more wire at the pins than is
-  drawn.
-- The Vt stage's guard against new slew violations does not see nets that
-  the constraints hold constant, such as the scan enable's tree
-  (specification, section 13.6); sign-off's electrical check on the final
-  layout does.
-- The hold margin (10 ps at FF) is not derived by the same rule, which on
-  the present layouts would ask for 12 ps at the top and 9 ps at the tile;
-  routed hold was 6.6 ps or more in every layout measured, over the Vt
-  stage's 5 ps floor.
+- The setup margin at global route rests on the few layouts that were
+  measured. At the top one endpoint, the scan input of tile 0 from the port
+  scan_in[2], reads up to 16.1 ps better at global route than routed,
+  because its budget counts from the mean clock arrival, which global route
+  puts about 21 ps early; the margin of 21 ps was derived from 15.8 ps (runs
+  28 to 30), and the first layout made with it reads 16.1 ps there, 0.3 ps
+  beyond (run 33, where that endpoint has +63.1 ps; 7.4 ps in run 34).
+  Global route still reads the top's other near-critical endpoints up to
+  38 ps worse than routed (run 34), since it prices more wire at the pins
+  than is drawn. A layout that falls short of the margin is now repaired by
+  the ECO stage to the 5 ps floor on sign-off's extraction; that has not
+  yet happened on a product layout.
+- The hold margin at global route (10 ps at FF) is not derived by the same
+  rule, which on the present layouts would ask for 12 ps at the top and 9 ps
+  at the tile. Routed hold was 6.6 ps or more in every layout measured, and
+  the ECO stage holds the routed layout to the Vt stage's 5 ps floor.
+- The ECO stage's guard, which stops the flow if a repair makes setup, hold,
+  the limits or the router's check worse, has not been seen to trip.
 - The model's check of the latency rule at SLOTS = 12 fails and stays as a
   strict expected failure: the 27-stage pipeline that SLOTS = 4 allows leaves
   no room for SLOTS = 12.
 - Paths that touch the SRAMs are estimates, because the macro has a typical
   timing view only (derated by 10%). The top's Liberty view is optimistic at
   the reset pins by about 120 ps (doc/integration.rst, section 8).
-- No ECO stage exists, since no violation was left after routing.
-- Two mutant survivors of the tile and three of the top stay, each with its
-  reason in run record 17. The tile's beat-gate survivor is caught by an
-  assertion in the bench on the RTL, which the mutants check, simulating an
-  elaborated netlist without the RTL's assertions, cannot use.
+- Two mutant survivors of the tile and two of the top stay in runs 39 and 40
+  (three of the top in run 34), each with its reason in run record 17. The
+  tile's beat-gate survivor is caught by an assertion in the bench on the
+  RTL, which the mutants check, simulating an elaborated netlist without the
+  RTL's assertions, cannot use.
 
 ## Building and testing
 
@@ -163,7 +170,10 @@ early sign-off of both levels.
 
 `make LEVEL=srf_tile gds` and then `make LEVEL=srf_top gds` build a level
 from its RTL to GDS, one stage at a time with a database after each; a stage
-runs again only when the content of its inputs changes. `make signoff` builds
+runs again only when the content of its inputs changes. After routing, fill
+and extraction come the ECO stage (`make LEVEL=... eco`) and the Vt
+recovery stage, whose files the GDS, the views, sign-off and the hand-off
+read. `make signoff` builds
 both levels and runs the sign-off command on each, then the project's own
 scripts (`make checks`: scan shift, four-state reset, Vt mix, IR sum, tile
 latency, flat timing, floorplan and scan check). `make handoff` then gathers the hand-off views (GDS, LEF, Liberty by
