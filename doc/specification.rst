@@ -1401,8 +1401,12 @@ legalised with every other cell held in place; the nets whose pins or
 cells changed lose their wires and are routed again by incremental global
 and detailed routing; the rows are filled again and the layout is extracted
 as sign-off extracts it. A guard stops the flow if setup, hold, the limits
-or the router's check end worse than the stage found them. The report is
-reports/eco/eco.rpt.
+or the router's check end worse than the stage found them (setup and hold
+may stay under their floors, but not fall under zero and under their
+figure from before); ``make fault-eco-guard`` feeds it the figures of a
+repair that kept its level, which it passes, and of one that pushed setup
+under zero and added limit and router violations, which it fails. The
+report is reports/eco/eco.rpt.
 
 The margins at global route (section 13.2) are set so that the ECO has
 nothing to do, and on the present layouts it finds nothing (tile: setup

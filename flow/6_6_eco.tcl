@@ -265,19 +265,9 @@ if {[misses $before] == 0} {
     # must not make setup, hold, limits or the router's check worse than it
     # found them.
     set route_after [route_violations $reports/route_drc.rpt]
-    set failures {}
-    if {[dict get $last setup_ss] < min([dict get $before setup_ss], 0.0)} {
-        lappend failures "setup [dict get $last setup_ss] ps"
-    }
-    if {[dict get $last hold_ff] < min([dict get $before hold_ff], 0.0)} {
-        lappend failures "hold [dict get $last hold_ff] ps"
-    }
-    if {[dict get $last limits] > [dict get $before limits]} {
-        lappend failures "[dict get $last limits] pins over a limit"
-    }
-    if {$route_after > $route_before} {
-        lappend failures "$route_after router violations, against $route_before before"
-    }
+    dict set before route $route_before
+    dict set last route $route_after
+    set failures [eco_guard_failures $before $last]
     puts $table [format "router violations: %d before, %d after" $route_before $route_after]
     puts $table "misses left under the floors: [misses $last]"
     close $table

@@ -40,3 +40,25 @@ proc route_violations {report} {
     close $stream
     return $count
 }
+
+# Failures of the ECO stage's guard: what the repair made worse than it found
+# it. Setup and hold may stay under their floors, but must not end under
+# zero and under their figure from before; the pins over a limit and the
+# router's violations must not grow. Each argument is a dict of figures
+# (setup_ss, hold_ff, limits, route) in ps or counts.
+proc eco_guard_failures {before after} {
+    set failures {}
+    if {[dict get $after setup_ss] < min([dict get $before setup_ss], 0.0)} {
+        lappend failures "setup [dict get $after setup_ss] ps, against [dict get $before setup_ss] ps before"
+    }
+    if {[dict get $after hold_ff] < min([dict get $before hold_ff], 0.0)} {
+        lappend failures "hold [dict get $after hold_ff] ps, against [dict get $before hold_ff] ps before"
+    }
+    if {[dict get $after limits] > [dict get $before limits]} {
+        lappend failures "[dict get $after limits] pins over a limit, against [dict get $before limits] before"
+    }
+    if {[dict get $after route] > [dict get $before route]} {
+        lappend failures "[dict get $after route] router violations, against [dict get $before route] before"
+    }
+    return $failures
+}

@@ -136,7 +136,21 @@ show the stage at work, not a setting for the product.
 
 The stage's guard, which stops the flow if setup, hold, the limits or the
 router's check end worse than the stage found them, has not been seen to
-trip: no input that makes the repair worsen a figure was found or made.
+trip on a layout: no layout on which the repair worsens a figure was found
+or made. After the release run, the guard was made a procedure of its own
+(commit after 6ec0b29), and ``make fault-eco-guard`` feeds it figures: it
+passes a repair that kept setup and hold under their floors without making
+them worse, and fails one that pushed setup under zero and added limit and
+router violations:
+
+.. code-block:: text
+
+    PASS ECO guard (kept): no figure worse than before
+    FAIL ECO guard (worse): setup -1.50 ps, against 3.20 ps before; 2 pins over a limit, against 0 before; 1 router violations, against 0 before
+    fault eco-guard: the check fails, as it must
+
+With the procedure, the tile's trial with raised floors gave the same
+report to the last digit.
 
 3 One make signoff with the ECO stage: release 1.2
 ==================================================

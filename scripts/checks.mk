@@ -18,7 +18,7 @@ latest_netlist = $(lastword $(wildcard $(1)/5_1_gplace.v $(1)/5_place.v $(1)/6_f
 .PHONY: checks faults
 .PHONY: check-scan check-scan-tile check-scan-top check-reset check-vt check-vt-tile check-vt-top
 .PHONY: check-ir check-latency check-flat-timing
-.PHONY: fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan
+.PHONY: fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan fault-eco-guard
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -190,12 +190,18 @@ fault-floorplan:
 fault-flat-timing:
 	$(call expect_fail,flat-timing,$(call flat_timing,func,SS,tests/faults,tests/faults))
 
+# The ECO stage's guard passes figures that kept their level and fails a
+# repair that pushed setup under zero and added limit and router violations.
+fault-eco-guard:
+	tclsh tests/faults/eco_guard.tcl kept
+	$(call expect_fail,eco-guard,tclsh tests/faults/eco_guard.tcl worse)
+
 # ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
 CHECKS := check-scan check-reset check-vt check-ir check-latency check-flat-timing
-FAULTS := fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan
+FAULTS := fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan fault-eco-guard
 
 # With -k, every check or fault runs, whatever fails before it.
 checks: $(CHECKS)

@@ -143,7 +143,8 @@ Open:
   at the tile. Routed hold was 6.6 ps or more in every layout measured, and
   the ECO stage holds the routed layout to the Vt stage's 5 ps floor.
 - The ECO stage's guard, which stops the flow if a repair makes setup, hold,
-  the limits or the router's check worse, has not been seen to trip.
+  the limits or the router's check worse, is seen to fail only on figures
+  fed to it by `make fault-eco-guard`; no layout has yet made it trip.
 - The model's check of the latency rule at SLOTS = 12 fails and stays as a
   strict expected failure: the 27-stage pipeline that SLOTS = 4 allows leaves
   no room for SLOTS = 12.
