@@ -2,11 +2,13 @@
 35_eco_and_single_run.rst    One make signoff on a fresh clone; ECO stage
 ==============================================================================
 
-Runs 35 to 40 (run table, runs/README.rst). Runs 35 and 36 are one ``make
+Runs 35 to 42 (run table, runs/README.rst). Runs 35 and 36 are one ``make
 signoff`` on a fresh clone of the release 1.1 commit. Runs 37 and 38 are
 sign-off checks of trial layouts on which the new ECO stage acted with
 raised floors. Runs 39 and 40 are one ``make signoff`` on a fresh clone of
-the commit that adds the ECO stage, the release run of 1.2. All runs used
+the commit that adds the ECO stage, the release run of 1.2, and runs 41
+and 42 the same on the commit that makes the stage's guard a procedure of
+its own (section 4). All runs used
 ``THREADS=8``; sign-off used its defaults, and ``-j 4`` for the partial runs.
 
 1 One make signoff at release 1.1
@@ -209,3 +211,23 @@ This single run meets what the closure issue asks of its end: one ``make
 signoff`` on a fresh clone with an empty build folder ends in SIGNOFF PASS
 at both levels on the Vt-recovered layouts, with every own check passing,
 and signoff/pending is empty.
+
+4 One make signoff after the release
+====================================
+
+Commit 947b067 moves the ECO stage's guard into a procedure and adds its
+fault demonstration (section 2.2), so the ECO and Vt stages run again. A
+fresh clone of it, with an empty build folder and the lock folder beside
+it, ran ``make signoff THREADS=8`` once, from 00:46 to 01:37 UTC:
+
+.. code-block:: text
+
+    SIGNOFF PASS srf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed with the figures of section 3, the mutants check
+gave the counts and survivors of runs 39 and 40, and the final DEF of both
+levels equals that of runs 35 to 40 byte for byte. On the build of runs 39
+and 40, pulled to this commit, ``make -k faults`` and ``make LEVEL=...
+fault-handoff-sdc`` saw every own check, the ECO stage's guard and the
+hand-off SDC's check fail on its bad input, as each must.

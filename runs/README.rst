@@ -55,6 +55,8 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    38   srf_top   d892103  partial    +5.3      0          +19.4      -         0      6,527       35_eco_and_single_run.rst
    39   srf_tile  3943916  sign-off   +5.0      0          +8.7       0         0      5,787       35_eco_and_single_run.rst
    40   srf_top   3943916  sign-off   +5.3      0          +10.6      0         0      6,173       35_eco_and_single_run.rst
+   41   srf_tile  947b067  sign-off   +5.0      0          +8.7       0         0      5,787       35_eco_and_single_run.rst
+   42   srf_top   947b067  sign-off   +5.3      0          +10.6      0         0      6,173       35_eco_and_single_run.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -78,7 +80,9 @@ with every check passing.
 
 Runs 35 and 36 are one ``make signoff`` on a fresh clone of the release 1.1
 commit, and runs 39 and 40 one on a fresh clone of the commit that adds the
-ECO stage, the release runs of 1.2; their layouts are the same byte for byte.
+ECO stage, the release runs of 1.2, and runs 41 and 42 one on a fresh clone
+of the commit that makes the ECO stage's guard a procedure; their layouts
+are the same byte for byte.
 Runs 37 and 38 are partial sign-off runs (the checks that a layout bears
 on) of trial layouts of commit 77d1c3c with the ECO stage of commit d892103
 (one label of its report aside), on which the stage acted with its floors

@@ -73,8 +73,10 @@ counts; the design was neither padded nor cut to meet the estimate.
 Both levels are signed off on their Vt-recovered layouts: one `make
 signoff` on a fresh clone ended in SIGNOFF PASS for srf_tile and srf_top in
 the release run of 1.2 (runs 39 and 40 at commit 3943916), and every own
-check passed on the same build (run record 35, section 3). The pending list
-is empty.
+check passed on the same build (run record 35, section 3). The same single
+run on commit 947b067, which makes the ECO stage's guard a procedure, passed
+too, with the same layouts (runs 41 and 42, section 4). The pending list is
+empty.
 
 RTL freeze is declared at commit 771feb4. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit; the one since
@@ -177,7 +179,11 @@ recovery stage, whose files the GDS, the views, sign-off and the hand-off
 read. `make signoff` builds
 both levels and runs the sign-off command on each, then the project's own
 scripts (`make checks`: scan shift, four-state reset, Vt mix, IR sum, tile
-latency, flat timing, floorplan and scan check). `make handoff` then gathers the hand-off views (GDS, LEF, Liberty by
+latency, flat timing, floorplan and scan check). `make faults` feeds each
+of these checks, and the ECO stage's guard, a bad input on which it must
+fail, and `make LEVEL=... fault-handoff-sdc` does the same for the
+hand-off SDC's check; on the build of runs 39 and 40 every one failed as it
+must. `make handoff` then gathers the hand-off views (GDS, LEF, Liberty by
 corner, netlists, SPEF and stand-alone SDC by mode and corner) of both
 levels in build/handoff, and `make integration-tables` writes the figure
 tables of the integration notes from that build. `make LEVEL=...
