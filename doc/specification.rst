@@ -1294,7 +1294,13 @@ Vt stage's hold floor of 5 ps. The hold margin is not derived by the rule
 above: on the present layouts global route reads hold at FF up to 6.1 ps
 better than routed near the routed worst hold slack at the top (run 34),
 and 3.2 ps at the tile (run 32), which by that rule would ask for 12 ps and
-9 ps.
+9 ps. A trial with those two margins (runs 43 and 44, run record 35,
+section 5) gave routed hold at FF of +8.75 ps at the tile and +10.65 ps at
+the top, against +9.60 ps and +10.58 ps with 10 ps (runs 39 and 40), and no
+gain elsewhere: the top's routed setup was +35.4 ps against +71.1 ps, and
+its leakage at TT after the Vt stage 20.6 uW against 16.1 uW, on a tile
+and a top laid out anew. The flow keeps 10 ps at both levels, and the ECO
+stage (section 13.7) holds the 5 ps floor whatever the margin leaves.
 
 ``make LEVEL=... correlation`` on the present layouts (runs 32 and 34, with
 sign-off's parasitics of the same DEF) gives, in ps:

@@ -2,13 +2,14 @@
 35_eco_and_single_run.rst    One make signoff on a fresh clone; ECO stage
 ==============================================================================
 
-Runs 35 to 42 (run table, runs/README.rst). Runs 35 and 36 are one ``make
+Runs 35 to 44 (run table, runs/README.rst). Runs 35 and 36 are one ``make
 signoff`` on a fresh clone of the release 1.1 commit. Runs 37 and 38 are
 sign-off checks of trial layouts on which the new ECO stage acted with
 raised floors. Runs 39 and 40 are one ``make signoff`` on a fresh clone of
 the commit that adds the ECO stage, the release run of 1.2, and runs 41
 and 42 the same on the commit that makes the stage's guard a procedure of
-its own (section 4). All runs used
+its own (section 4). Runs 43 and 44 are trial layouts with other hold
+margins (section 5). All runs used
 ``THREADS=8``; sign-off used its defaults, and ``-j 4`` for the partial runs.
 
 1 One make signoff at release 1.1
@@ -231,3 +232,40 @@ levels equals that of runs 35 to 40 byte for byte. On the build of runs 39
 and 40, pulled to this commit, ``make -k faults`` and ``make LEVEL=...
 fault-handoff-sdc`` saw every own check, the ECO stage's guard and the
 hand-off SDC's check fail on its bad input, as each must.
+
+5 Hold margin by the rule of the setup margin
+=============================================
+
+The hold margin at global route is 10 ps at both levels. The rule that
+gives the setup margins (specification, section 13.2: the Vt stage's floor
+of 5 ps plus the most that global route reads better than routed near the
+routed worst slack) gives 12 ps at the top and 9 ps at the tile for hold.
+Both levels were laid out with those margins from commit 62e21fc in a
+folder of their own, the tile first and the top against its new views
+(runs 43 and 44, 01:41 to 01:51 UTC), not committed. The ECO stage found
+nothing under its floors at either level. Figures of the routed layout
+before the Vt stage, on sign-off's extraction, and after the Vt stage:
+
+.. table:: Hold margin 10 ps (runs 39, 40) against the rule's (runs 43, 44)
+
+   ===============================  ==============  ==============  ==============  ==============
+   Figure                           srf_tile 10 ps  srf_tile 9 ps   srf_top 10 ps   srf_top 12 ps
+   ===============================  ==============  ==============  ==============  ==============
+   routed setup at SS (ps)          +16.02          +19.14          +71.05          +35.36
+   routed hold at FF (ps)           +9.60           +8.75           +10.58          +10.65
+   setup after the Vt stage (ps)    +5.01           +5.02           +5.01           +5.03
+   hold after the Vt stage (ps)     +9.60           +8.80           +10.58          +10.65
+   SLVT / RVT after (%)             2.2 / 73.5      2.1 / 73.4      0.8 / 93.2      1.3 / 92.7
+   leakage TT after (uW)            21.42           21.29           16.13           20.58
+   ===============================  ==============  ==============  ==============  ==============
+
+At the top the 2 ps more at global route bought 0.07 ps of routed hold:
+global route read hold at FF better than routed by 1.35 ps at the worst
+endpoint there, and repair met its margin. The top's routed setup and its
+leakage after the Vt stage differ by far more than the margin can explain,
+since both levels were laid out anew; one layout each is no ground to
+prefer either setting. The flow keeps 10 ps, with which the layouts of runs
+32 to 42 reached routed hold of +9.60 ps at the tile and +10.58 ps at the
+top, and the ECO stage holds the 5 ps floor on sign-off's extraction
+whatever the margin leaves. The figures after the Vt stage are the stage's
+own; sign-off read the tile's hold at FF of runs 39 to 42 as +8.74 ps.

@@ -57,6 +57,8 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    40   srf_top   3943916  sign-off   +5.3      0          +10.6      0         0      6,173       35_eco_and_single_run.rst
    41   srf_tile  947b067  sign-off   +5.0      0          +8.7       0         0      5,787       35_eco_and_single_run.rst
    42   srf_top   947b067  sign-off   +5.3      0          +10.6      0         0      6,173       35_eco_and_single_run.rst
+   43   srf_tile  62e21fc  routed     +19.1     -          +8.8       -         -      -           35_eco_and_single_run.rst
+   44   srf_top   62e21fc  routed     +35.4     -          +10.7      -         -      -           35_eco_and_single_run.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -88,3 +90,9 @@ on) of trial layouts of commit 77d1c3c with the ECO stage of commit d892103
 (one label of its report aside), on which the stage acted with its floors
 raised to setup 25 ps and hold 15 ps at the tile and to 80 ps and 15 ps at
 the top; not committed. Their WNS and hold are those after the Vt stage.
+
+Runs 43 and 44 are trial layouts of commit 62e21fc with the hold margins
+that the rule of specification section 13.2 gives (9 ps at the tile, 12 ps
+at the top), not committed; their WNS and hold are those of the routed
+layout before the Vt stage on sign-off's extraction, as the ECO stage reads
+them.

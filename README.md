@@ -142,8 +142,10 @@ Open:
   yet happened on a product layout.
 - The hold margin at global route (10 ps at FF) is not derived by the same
   rule, which on the present layouts would ask for 12 ps at the top and 9 ps
-  at the tile. Routed hold was 6.6 ps or more in every layout measured, and
-  the ECO stage holds the routed layout to the Vt stage's 5 ps floor.
+  at the tile. A trial with those margins (runs 43 and 44) gave routed hold
+  of +10.65 and +8.75 ps, against +10.58 and +9.60 ps with 10 ps, and no
+  gain elsewhere, so the flow keeps 10 ps; the ECO stage holds the routed
+  layout to the Vt stage's 5 ps floor.
 - The ECO stage's guard, which stops the flow if a repair makes setup, hold,
   the limits or the router's check worse, is seen to fail only on figures
   fed to it by `make fault-eco-guard`; no layout has yet made it trip.
