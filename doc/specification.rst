@@ -1373,6 +1373,22 @@ and parasitics reads the tiles' own paths as the tiles alone do (+5.0 ps at
 SS, run 18), so the 5 ps are a floor that the Vt stage keeps, not an
 allowance for another reading.
 
+Hold at FF on paths from input ports reads differently with every corner in
+one session. The input budgets count from a register's clock arrival, and
+with the slow and fast corners loaded together that arrival at FF comes
+out later: on the tile's worst hold path (bc_data[18] into beat_data[18],
+layout of runs 39 to 42) the input delay is 92.97 ps in a session of both
+corners and 89.55 ps in a session of the fast corner alone, and the slack
+11.17 against 7.76 ps; sign-off, one corner a session with its own timer,
+reads 8.74 ps. The Vt stage's report gives the tile's worst hold at FF as
+9.60 ps and the top's as 10.58 ps, sign-off 8.74 and 10.60 ps, and the
+flow's timing one corner a session 7.76 and 9.48 ps (``make LEVEL=...
+correlation``, table routed_FF.tsv). The stages that time both corners in
+one session (repair, the ECO stage and the Vt stage) therefore read the
+worst port hold path up to 0.9 ps better than sign-off, which the 5 ps
+floor covers; a check of hold one corner a session in those stages was not
+made.
+
 13.6 Slew of constant nets
 --------------------------
 

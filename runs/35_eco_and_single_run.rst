@@ -269,3 +269,17 @@ prefer either setting. The flow keeps 10 ps, with which the layouts of runs
 top, and the ECO stage holds the 5 ps floor on sign-off's extraction
 whatever the margin leaves. The figures after the Vt stage are the stage's
 own; sign-off read the tile's hold at FF of runs 39 to 42 as +8.74 ps.
+
+That difference was traced on the layout of runs 39 to 42. Sign-off's
+worst hold path of the tile at FF is bc_data[18] into beat_data[18], whose
+input budget counts from a register's clock arrival. Timed by the flow's
+scripts on the same database and parasitics, the input delay is 92.97 ps
+with the slow and fast corners loaded in one session, as the repair, ECO
+and Vt stages load them, and 89.55 ps with the fast corner alone; the
+slack is 11.17 and 7.76 ps, and sign-off's 8.74 ps. ``make LEVEL=...
+correlation`` (one corner a session) gives the routed worst hold at FF as
++7.86 ps at the tile and +9.48 ps at the top (u_regfile.u_aw_address.q[1]),
+against +9.60 and +10.58 ps in the ECO and Vt stages and +8.74 and
++10.60 ps in sign-off. Those stages thus read the worst port hold path up
+to 0.9 ps better than sign-off; the 5 ps floor covers that (specification,
+section 13.5).
