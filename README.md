@@ -146,10 +146,10 @@ Open:
   of +10.65 and +8.75 ps, against +10.58 and +9.60 ps with 10 ps, and no
   gain elsewhere, so the flow keeps 10 ps; the ECO stage holds the routed
   layout to the Vt stage's 5 ps floor.
-- The ECO and Vt stages time both corners in one session, which reads hold
-  at FF on paths from input ports later-launched, and so up to 0.9 ps
-  better than sign-off (tile: 9.60 against 8.74 ps; specification, section
-  13.5). The 5 ps floor covers it; a hold check one corner a session in
+- The ECO and Vt stages time both corners in one session, which puts the
+  launch of paths from input ports later at FF and so reads their hold up
+  to 0.9 ps better than sign-off (tile: 9.60 against 8.74 ps;
+  specification, section 13.5). The 5 ps floor covers it; a hold check one corner a session in
   those stages was not made.
 - The ECO stage's guard, which stops the flow if a repair makes setup, hold,
   the limits or the router's check worse, is seen to fail only on figures
