@@ -4,7 +4,8 @@
 
 # The routed, filled layout is timed on the parasitics that sign-off
 # extracts (stage 6_5_extract). Every setup endpoint at SS must keep the Vt
-# stage's setup margin, every hold endpoint at FF its hold margin, and no
+# stage's setup margin, every hold endpoint at FF, timed one corner a
+# session as sign-off times it, its hold margin, and no
 # pin may break a slew, capacitance or fanout limit, so that the Vt stage
 # has these floors to keep. Where all of that holds, as on a layout that
 # closed at global route, the stage passes the routed files on unchanged.
@@ -62,16 +63,82 @@ proc endpoints_under {side corner floor} {
     return [llength $paths]
 }
 
-proc eco_figures {} {
-    global setup_floor hold_floor
+# Hold at FF one corner a session, as sign-off times it. With both corners
+# loaded, the input budgets' reference arrival at FF comes out later, and
+# the tile's worst port hold path read 11.17 ps against 7.76 ps with the
+# fast corner alone (specification, section 13.5). The flow's timing script
+# times the saved database and parasitics in a session of its own
+# (ECO_TIMING, the layout command) and lists the worst endpoints at FF.
+set hold_count 5000
+
+proc hold_one_corner {db spef tag} {
+    global reports hold_count
+    set tsv $reports/hold_ff_$tag.tsv
+    exec env CORRELATE_CORNER=FF CORRELATE_TABLE=$tsv CORRELATE_COUNT=$hold_count \
+        CORRELATE_LIBS=$::env(FAST_LIBS) CORRELATE_DB=$db CORRELATE_SPEF=$spef \
+        {*}$::env(ECO_TIMING) flow/correlate.tcl >& $reports/hold_ff_$tag.log
+    set stream [open $tsv]
+    set lines [lrange [split [string trim [read $stream]] \n] 1 end]
+    close $stream
+    if {![llength $lines]} {
+        error "ECO: no hold endpoint at FF in $tsv"
+    }
+    set endpoints {}
+    foreach line $lines {
+        lassign [split $line \t] pin slack
+        if {![string is double -strict $slack]} {
+            error "ECO: unread line in $tsv: $line"
+        }
+        lappend endpoints [list $pin $slack]
+    }
+    return $endpoints
+}
+
+# Worst hold slack at FF and the endpoints under the floor, one corner a
+# session. A count of the whole list means at least that many.
+proc hold_figures {endpoints} {
+    global hold_floor
+    set under {}
+    foreach entry $endpoints {
+        if {[lindex $entry 1] < $hold_floor} {
+            lappend under $entry
+        }
+    }
+    return [list [lindex $endpoints 0 1] $under]
+}
+
+proc eco_figures {db spef tag} {
+    global setup_floor
+    lassign [hold_figures [hold_one_corner $db $spef $tag]] hold under
     dict set figures setup_ss     [worst_slack -max -corner slow]
     dict set figures tns_ss       [total_negative_slack -max -corner slow]
-    dict set figures hold_ff      [worst_slack -min -corner fast]
+    dict set figures hold_ff      $hold
     dict set figures setup_under  [endpoints_under max slow $setup_floor]
-    dict set figures hold_under   [endpoints_under min fast $hold_floor]
+    dict set figures hold_under   [llength $under]
+    dict set figures hold_pins    $under
     dict set figures limits       [llength [limit_violators]]
     dict set figures cells        [llength [[ord::get_db_block] getInsts]]
     return $figures
+}
+
+# How much better the session of both corners reads the endpoints under
+# the hold floor than their own session does, at most; hold repair, which
+# sees the former, aims that much further.
+proc hold_offset {under} {
+    set offset 0.0
+    foreach entry [lrange $under 0 199] {
+        lassign $entry name slack
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set paths [find_timing_paths -path_delay min -corner fast -to $pin]
+        if {[llength $paths]} {
+            set both [expr {[get_property [lindex $paths 0] slack] * 1.0}]
+            set offset [expr {max($offset, $both - $slack)}]
+        }
+    }
+    return $offset
 }
 
 proc misses {figures} {
@@ -79,13 +146,13 @@ proc misses {figures} {
 }
 
 proc figures_line {label figures} {
-    return [format "%-8s setup SS %8.2f ps (%d under %s), hold FF %8.2f ps (%d under %s), %d pins over a limit, %d instances with fillers" \
+    return [format "%-8s setup SS %8.2f ps (%d under %s), hold FF one corner %8.2f ps (%d under %s), %d pins over a limit, %d instances with fillers" \
         $label [dict get $figures setup_ss] [dict get $figures setup_under] $::setup_floor \
         [dict get $figures hold_ff] [dict get $figures hold_under] $::hold_floor \
         [dict get $figures limits] [dict get $figures cells]]
 }
 
-set before [eco_figures]
+set before [eco_figures $build/6_final.odb $build/6_final.spef before]
 set route_before [route_violations $reports/route_drc_before.rpt]
 puts [figures_line before $before]
 
@@ -206,7 +273,9 @@ if {[misses $before] == 0} {
             repair_timing -setup -setup_margin [expr {$setup_floor + $round}] -skip_pin_swap -skip_gate_cloning
         }
         if {[dict get $last hold_under]} {
-            repair_timing -hold -hold_margin [expr {$hold_floor + $round}]
+            set offset [hold_offset [dict get $last hold_pins]]
+            puts "ECO round $round: hold repair aims [format %.2f $offset] ps further for the session of both corners"
+            repair_timing -hold -hold_margin [expr {$hold_floor + $round + $offset}]
         }
 
         # Only the new and resized cells move: every other placed cell is held
@@ -256,7 +325,7 @@ if {[misses $before] == 0} {
         exec openroad -no_splash -threads $::env(THREADS) -exit flow/extract.tcl >@ stdout 2>@ stderr
         read_parasitics $build/6_6_eco.spef
 
-        set last [eco_figures]
+        set last [eco_figures $build/6_6_eco.odb $build/6_6_eco.spef round_$round]
         puts [figures_line "round $round" $last]
         puts $table "[figures_line "round $round" $last], [llength $touched] nets routed again"
     }

@@ -18,7 +18,8 @@ BACKEND_INPUTS := $(filter-out $(VT_SETTINGS),$(BACKEND_INPUTS))
 
 ECO_INPUTS = $(foreach suffix,odb def v sdc spef,$(BUILD_DIR)/6_final.$(suffix)) $(FUNC_SDC) $(SETTINGS) \
     $(VT_SETTINGS) $(LEFS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
-    flow/common.tcl flow/checks.tcl flow/backend.tcl flow/routed.tcl flow/extract.tcl flow/6_6_eco.tcl
+    flow/common.tcl flow/checks.tcl flow/backend.tcl flow/routed.tcl flow/extract.tcl flow/correlate.tcl \
+    flow/6_6_eco.tcl
 
 VT_INPUTS = $(BUILD_DIR)/6_6_eco.odb $(BUILD_DIR)/6_6_eco.spef $(FUNC_SDC) $(SETTINGS) $(VT_SETTINGS) \
     flow/common.tcl flow/checks.tcl flow/backend.tcl flow/routed.tcl flow/7_vt.tcl
@@ -42,8 +43,12 @@ VT_ENV = SLOW_LIBS="$(VT_SLOW_LIBS)" FAST_LIBS="$(VT_FAST_LIBS)" TYPICAL_LIBS="$
 # ECO_SETUP_FLOOR and ECO_HOLD_FLOOR (ps) raise the floors for a trial.
 ECO_FLOORS = ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR)
 
+# Hold at FF is timed one corner a session by the flow's timing script, in a
+# session of the layout command of its own.
+ECO_TIMING = ECO_TIMING="$(LAYOUT)"
+
 eco: extract
-	$(call stage,6_6_eco,$(ECO_INPUTS),$(ECO_FLOORS) $(VT_ENV) $(LAYOUT) flow/6_6_eco.tcl)
+	$(call stage,6_6_eco,$(ECO_INPUTS),$(ECO_FLOORS) $(ECO_TIMING) $(VT_ENV) $(LAYOUT) flow/6_6_eco.tcl)
 
 # Swaps by slack, new fillers, database, DEF, netlist, parasitics and the
 # figures before and after in reports/vt/vt.rpt. This is the last stage of
