@@ -1384,10 +1384,10 @@ reads 8.74 ps. The Vt stage's report gives the tile's worst hold at FF as
 9.60 ps and the top's as 10.58 ps, sign-off 8.74 and 10.60 ps, and the
 flow's timing one corner a session 7.76 and 9.48 ps (``make LEVEL=...
 correlation``, table routed_FF.tsv). The stages that time both corners in
-one session (repair, the ECO stage and the Vt stage) therefore read the
-worst port hold path up to 0.9 ps better than sign-off, which the 5 ps
-floor covers; a check of hold one corner a session in those stages was not
-made.
+one session (repair and the Vt stage) therefore read the worst port hold
+path up to 0.9 ps better than sign-off, which the Vt stage's 5 ps floor
+covers. The ECO stage judges hold at FF one corner a session (section
+13.7), which reads it about 1 ps worse than sign-off.
 
 13.6 Slew of constant nets
 --------------------------
@@ -1414,7 +1414,12 @@ stage. It times the routed, filled layout on the parasitics that sign-off
 extracts (section 13.1) and looks for setup endpoints at SS under the Vt
 stage's setup floor (5 ps), hold endpoints at FF under its hold floor
 (5 ps) and pins over a slew, capacitance or fanout limit, with the
-constant ports freed for that count (section 13.6). Where there is none,
+constant ports freed for that count (section 13.6). Hold at FF is timed
+one corner a session, by the flow's timing script in a session of its own
+on the saved database and parasitics, since a session of both corners
+reads port hold paths better than sign-off (section 13.5); hold repair,
+which sees both corners, aims further by the most that the session of both
+corners reads the endpoints under the floor better. Where there is none,
 the routed files pass to the Vt stage unchanged. Otherwise it repairs them
 on the routed database, in up to three rounds: the resizer repairs limits,
 then setup by sizing and buffering and hold by sizing and delay buffers,
@@ -1432,8 +1437,9 @@ report is reports/eco/eco.rpt.
 
 The margins at global route (section 13.2) are set so that the ECO has
 nothing to do, and on the present layouts it finds nothing (tile: setup
-+16.02 ps, hold +9.60 ps; top: +71.05 ps and +10.58 ps before the Vt stage,
-runs 39 and 40, whose layouts equal those of runs 32 to 36). It also
++16.02 ps, hold +7.86 ps one corner a session; top: +71.05 ps and
++9.48 ps, before the Vt stage; runs 46 and 47, whose layouts equal those
+of runs 32 to 42). It also
 holds the floors that the margins at global route aim at where a layout
 falls short of them: the setup margin's residual at the scan input of tile
 0 (section 13.2) and the hold margin, which is not derived from the
@@ -1451,6 +1457,12 @@ trial (ECO_SETUP_FLOOR and ECO_HOLD_FLOOR, run record 35):
    srf_tile  25, 15  +16.02 (12), +9.60 (877)   +26.42 (0), +15.86 (0)     1,755     3,938   0
    srf_top   80, 15  +71.05 (11), +10.58 (374)  +82.34 (0), +19.45 (0)     4,652     9,624   0
    ========  ======  =========================  =========================  ========  ======  ======
+
+These two trials judged hold with both corners in one session, before the
+change above. With hold judged one corner a session and the tile's hold
+floor raised to 9 ps (run 45), 16 endpoints were under it at +7.86 ps; one
+round aimed 1.74 ps further, added 535 hold buffers, routed 1,144 nets
+again with no router violation, and ended at +10.12 ps.
 
 The tile's trial layout, taken through the Vt stage, passed sign-off's
 placement, structure, design, grid, equivalence, parasitics, electrical,

@@ -2,14 +2,16 @@
 35_eco_and_single_run.rst    One make signoff on a fresh clone; ECO stage
 ==============================================================================
 
-Runs 35 to 44 (run table, runs/README.rst). Runs 35 and 36 are one ``make
+Runs 35 to 47 (run table, runs/README.rst). Runs 35 and 36 are one ``make
 signoff`` on a fresh clone of the release 1.1 commit. Runs 37 and 38 are
 sign-off checks of trial layouts on which the new ECO stage acted with
 raised floors. Runs 39 and 40 are one ``make signoff`` on a fresh clone of
 the commit that adds the ECO stage, the release run of 1.2, and runs 41
 and 42 the same on the commit that makes the stage's guard a procedure of
 its own (section 4). Runs 43 and 44 are trial layouts with other hold
-margins (section 5). All runs used
+margins (section 5). Run 45 is a trial of the ECO stage judging hold one
+corner a session, and runs 46 and 47 one ``make signoff`` on a fresh clone
+of the commit that makes it so (section 6). All runs used
 ``THREADS=8``; sign-off used its defaults, and ``-j 4`` for the partial runs.
 
 1 One make signoff at release 1.1
@@ -283,3 +285,50 @@ against +9.60 and +10.58 ps in the ECO and Vt stages and +8.74 and
 +10.60 ps in sign-off. Those stages thus read the worst port hold path up
 to 0.9 ps better than sign-off; the 5 ps floor covers that (specification,
 section 13.5).
+
+6 Hold judged one corner a session in the ECO stage
+===================================================
+
+After section 5, commit 179c952 makes the ECO stage count the hold
+endpoints under its floor from the flow's timing script run one corner a
+session on the saved database and parasitics, as sign-off times them; hold
+repair, which still sees both corners, aims further by the most that the
+session of both corners reads those endpoints better. On the layouts of
+runs 39 to 42 the stage still finds nothing:
+
+.. code-block:: text
+
+    ECO of srf_tile on the routed database (floors: setup 5 ps at SS, hold 5 ps at FF)
+    before   setup SS    16.02 ps (0 under 5), hold FF one corner     7.86 ps (0 under 5), 0 pins over a limit
+    ECO of srf_top on the routed database (floors: setup 5 ps at SS, hold 5 ps at FF)
+    before   setup SS    71.05 ps (0 under 5), hold FF one corner     9.48 ps (0 under 5), 0 pins over a limit
+
+Run 45 raised the tile's hold floor to 9 ps for a trial, on a copy of the
+build of runs 35 and 36, not committed:
+
+.. code-block:: text
+
+    ECO of srf_tile on the routed database (floors: setup 5 ps at SS, hold 9 ps at FF)
+    before   setup SS    16.02 ps (0 under 5), hold FF one corner     7.86 ps (16 under 9), 0 pins over a limit
+    round 1  setup SS    16.02 ps (0 under 5), hold FF one corner    10.12 ps (0 under 9), 0 pins over a limit, 1144 nets routed again
+    router violations: 0 before, 0 after
+    ECO round 1: hold repair aims 1.74 ps further for the session of both corners
+
+The round resized 37 cells and added 535 hold buffers (the repair, in the
+session of both corners, found 77 endpoints under 11.74 ps, the floor, 1 ps
+for the round and the 1.74 ps), in 21 s. The
+trial layout was not signed off.
+
+A fresh clone of commit 179c952, with an empty build folder and the lock
+folder beside it, ran ``make signoff THREADS=8`` once, from 01:57 to 02:40
+UTC (runs 46 and 47):
+
+.. code-block:: text
+
+    SIGNOFF PASS srf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ECO stage found nothing at either level (the lines above), every own
+check passed with the figures of section 3, the lock and record checks
+passed, the mutants check gave the counts of runs 39 and 40, and the final
+DEF and netlist of both levels equal those of runs 35 to 42 byte for byte.

@@ -59,6 +59,9 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    42   srf_top   947b067  sign-off   +5.3      0          +10.6      0         0      6,173       35_eco_and_single_run.rst
    43   srf_tile  62e21fc  routed     +19.1     -          +8.8       -         -      -           35_eco_and_single_run.rst
    44   srf_top   62e21fc  routed     +35.4     -          +10.7      -         -      -           35_eco_and_single_run.rst
+   45   srf_tile  179c952  routed     +16.0     -          +10.1      -         -      -           35_eco_and_single_run.rst
+   46   srf_tile  179c952  sign-off   +5.0      0          +8.7       0         0      5,787       35_eco_and_single_run.rst
+   47   srf_top   179c952  sign-off   +5.3      0          +10.6      0         0      6,173       35_eco_and_single_run.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -96,3 +99,9 @@ that the rule of specification section 13.2 gives (9 ps at the tile, 12 ps
 at the top), not committed; their WNS and hold are those of the routed
 layout before the Vt stage on sign-off's extraction, as the ECO stage reads
 them.
+
+Run 45 is a trial of the ECO stage of commit 179c952 with the tile's hold
+floor raised to 9 ps, on the routed layout of run 35, not committed; its
+WNS is the routed setup at SS and its hold the hold at FF timed one corner a
+session, after the stage. Runs 46 and 47 are one ``make signoff`` on a
+fresh clone of commit 179c952, with the layouts of runs 35 to 42.

@@ -74,9 +74,10 @@ Both levels are signed off on their Vt-recovered layouts: one `make
 signoff` on a fresh clone ended in SIGNOFF PASS for srf_tile and srf_top in
 the release run of 1.2 (runs 39 and 40 at commit 3943916), and every own
 check passed on the same build (run record 35, section 3). The same single
-run on commit 947b067, which makes the ECO stage's guard a procedure, passed
-too, with the same layouts (runs 41 and 42, section 4). The pending list is
-empty.
+run passed on commit 947b067, which makes the ECO stage's guard a procedure
+(runs 41 and 42, section 4), and on commit 179c952, which makes the ECO
+stage judge hold one corner a session (runs 46 and 47, section 6), each
+with the same layouts. The pending list is empty.
 
 RTL freeze is declared at commit 771feb4. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit; the one since
@@ -98,7 +99,8 @@ Closed:
   nets again; on the release layouts it found nothing, and with its floors
   raised for a trial it closed 889 endpoints of the tile and 385 of the top
   in one round each with no router violation (specification, section 13.7;
-  run record 35, section 2).
+  run record 35, section 2). It judges hold at FF one corner a session, as
+  sign-off times it.
 - The Vt recovery stage ends each level's flow, on parasitics extracted as
   sign-off extracts them (stage 6_5_extract, equal to sign-off's byte for
   byte), so the flow's slack equals sign-off's on the worst paths of both
@@ -146,11 +148,12 @@ Open:
   of +10.65 and +8.75 ps, against +10.58 and +9.60 ps with 10 ps, and no
   gain elsewhere, so the flow keeps 10 ps; the ECO stage holds the routed
   layout to the Vt stage's 5 ps floor.
-- The ECO and Vt stages time both corners in one session, which puts the
+- Repair and the Vt stage time both corners in one session, which puts the
   launch of paths from input ports later at FF and so reads their hold up
   to 0.9 ps better than sign-off (tile: 9.60 against 8.74 ps;
-  specification, section 13.5). The 5 ps floor covers it; a hold check one corner a session in
-  those stages was not made.
+  specification, section 13.5). The Vt stage's 5 ps floor covers it; the
+  ECO stage judges hold one corner a session (about 1 ps worse than
+  sign-off), and the Vt stage's guard does not.
 - The ECO stage's guard, which stops the flow if a repair makes setup, hold,
   the limits or the router's check worse, is seen to fail only on figures
   fed to it by `make fault-eco-guard`; no layout has yet made it trip.
