@@ -103,9 +103,9 @@ Closed:
   sign-off times it.
 - The Vt recovery stage ends each level's flow, on parasitics extracted as
   sign-off extracts them (stage 6_5_extract, equal to sign-off's byte for
-  byte), so the flow's slack, timed one corner a session, equals sign-off's
-  parasitics' on the worst paths of both levels at SS and FF
-  (specification, section 13.1; section 13.5 for sessions of both
+  byte), so the flow's slack on its own parasitics equals its slack on
+  sign-off's, one corner a session, on the worst paths of both levels at SS
+  and FF (specification, section 13.1; section 13.5 on sessions of both
   corners).
 - Global route forecasts the routed layout, and the setup margins are
   derived from that correlation (specification, section 13.2; run record
