@@ -63,53 +63,19 @@ proc endpoints_under {side corner floor} {
     return [llength $paths]
 }
 
-# Hold at FF one corner a session, as sign-off times it. With both corners
-# loaded, the input budgets' reference arrival at FF comes out later, and
-# the tile's worst port hold path read 11.17 ps against 7.76 ps with the
-# fast corner alone (specification, section 13.5). The flow's timing script
-# times the saved database and parasitics in a session of its own
-# (ECO_TIMING, the layout command) and lists the worst endpoints at FF.
+# Hold at FF one corner a session, as sign-off times it (hold_one_corner)
 set hold_count 5000
-
-proc hold_one_corner {db spef tag} {
-    global reports hold_count
-    set tsv $reports/hold_ff_$tag.tsv
-    exec env CORRELATE_CORNER=FF CORRELATE_TABLE=$tsv CORRELATE_COUNT=$hold_count \
-        CORRELATE_LIBS=$::env(FAST_LIBS) CORRELATE_DB=$db CORRELATE_SPEF=$spef \
-        {*}$::env(ECO_TIMING) flow/correlate.tcl >& $reports/hold_ff_$tag.log
-    set stream [open $tsv]
-    set lines [lrange [split [string trim [read $stream]] \n] 1 end]
-    close $stream
-    if {![llength $lines]} {
-        error "ECO: no hold endpoint at FF in $tsv"
-    }
-    set endpoints {}
-    foreach line $lines {
-        lassign [split $line \t] pin slack
-        if {![string is double -strict $slack]} {
-            error "ECO: unread line in $tsv: $line"
-        }
-        lappend endpoints [list $pin $slack]
-    }
-    return $endpoints
-}
 
 # Worst hold slack at FF and the endpoints under the floor, one corner a
 # session. A count of the whole list means at least that many.
 proc hold_figures {endpoints} {
     global hold_floor
-    set under {}
-    foreach entry $endpoints {
-        if {[lindex $entry 1] < $hold_floor} {
-            lappend under $entry
-        }
-    }
-    return [list [lindex $endpoints 0 1] $under]
+    return [list [lindex $endpoints 0 1] [endpoints_below $endpoints $hold_floor]]
 }
 
 proc eco_figures {db spef tag} {
-    global setup_floor
-    lassign [hold_figures [hold_one_corner $db $spef $tag]] hold under
+    global setup_floor reports hold_count
+    lassign [hold_figures [hold_one_corner $db $spef $reports/hold_ff_$tag.tsv $hold_count]] hold under
     dict set figures setup_ss     [worst_slack -max -corner slow]
     dict set figures tns_ss       [total_negative_slack -max -corner slow]
     dict set figures hold_ff      $hold

@@ -332,6 +332,93 @@ while {[llength [set failures [guard_failures]]]} {
 puts "Vt recovery guard: passed, $restored cells restored"
 
 # ----------------------------------------------------------------------------
+# Hold one corner a session
+# ----------------------------------------------------------------------------
+
+# The guard above times both corners in one session, which reads hold at
+# FF on paths from the input ports up to 0.9 ps better than sign-off
+# (specification, section 13.5). The swapped database is saved and its hold
+# at FF timed one corner a session, as sign-off times it, against the hold
+# margin, or the figure from before where that was already under it. A
+# swapped cell on the path to an endpoint under that floor as that session
+# times it, or on a net of a cell of that path, goes back to its first
+# flavour, until no endpoint is left under it.
+set hold_count 5000
+set hold_one_before [lindex [hold_one_corner $build/6_6_eco.odb $build/6_6_eco.spef \
+    $reports/hold_ff_before.tsv $hold_count] 0 1]
+set hold_one_floor [expr {min($hold_one_before, $vt_hold_margin) - $tolerance}]
+
+# Cells of the paths in a file that the session of the fast corner alone
+# wrote, clock paths included. A swapped register on a leaf of the clock
+# moves that leaf's arrival by its clock pin's load, and the input budgets
+# count from a reference register's clock arrival, which that session
+# chooses again (tile, run 50: the reference register of the bc_ budgets,
+# swapped to RVT, moved its leaf 0.10 ps earlier, and with it the launch of
+# every bc_ path).
+proc path_cells {file} {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set cells {}
+    foreach line [split $text \n] {
+        if {![regexp {\s[\^v]\s+(\S+)\s+\(([^)]+)\)\s*$} $line -> point master]} {
+            continue
+        }
+        if {$master in {in out}} {
+            continue
+        }
+        set cell [get_cells -quiet -of_objects [get_pins -quiet $point]]
+        if {$cell eq ""} {
+            error "Vt recovery: unread line of $file: $line"
+        }
+        dict set cells $cell 1
+    }
+    if {![dict size $cells]} {
+        error "Vt recovery: no path in $file"
+    }
+    return $cells
+}
+
+set hold_round 0
+while 1 {
+    incr hold_round
+    write_db $reports/vt_trial.odb
+    set tsv $reports/hold_ff_round_$hold_round.tsv
+    set endpoints [hold_one_corner $reports/vt_trial.odb $build/6_6_eco.spef $tsv $hold_count $hold_one_floor]
+    set hold_one_after [lindex $endpoints 0 1]
+    set failures [vt_hold_failures $endpoints $hold_one_floor]
+    if {![llength $failures]} {
+        break
+    }
+    puts "Vt recovery hold guard, round $hold_round: [join $failures {, }]"
+    set on_paths [path_cells [file rootname $tsv].paths]
+    set back {}
+    dict for {cell master} $original {
+        foreach neighbour [neighbours $cell] {
+            if {[dict exists $on_paths $neighbour]} {
+                lappend back $cell $master
+                break
+            }
+        }
+    }
+    if {![llength $back] || $hold_round > 5} {
+        error "Vt recovery: [join $failures {, }] after $restored cells restored"
+    }
+    foreach {cell master} $back {
+        replace_cell $cell $master
+        dict unset original $cell
+        incr restored
+    }
+    puts "Vt recovery hold guard, round $hold_round: [expr {[llength $back] / 2}] cells back to their first flavour"
+}
+file delete $reports/vt_trial.odb
+if {$hold_round > 1 && [llength [set failures [guard_failures]]]} {
+    error "Vt recovery: [join $failures {, }] after the cells restored for hold one corner a session"
+}
+puts "Vt recovery hold guard, one corner a session: passed, hold at FF [format %.2f $hold_one_after] ps\
+    (floor [format %.2f $hold_one_floor] ps), $restored cells restored in all"
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
@@ -394,6 +481,7 @@ foreach {label key} {
 } {
     puts $table [format "%-26s %16.2f %16.2f" $label [dict get $before $key] [dict get $after $key]]
 }
+puts $table [format "%-26s %16.2f %16.2f" "hold FF, one corner (ps)" $hold_one_before $hold_one_after]
 dict for {move count} $moves {
     puts $table [format "%-26s %16s %16d" "swaps [join $move { to }]" "" $count]
 }

@@ -39,3 +39,26 @@ foreach path [find_timing_paths -path_delay $side -group_path_count $::env(CORRE
 }
 close $output
 puts "Endpoints: $table"
+
+# ----------------------------------------------------------------------------
+# Paths under a slack
+# ----------------------------------------------------------------------------
+
+# Where CORRELATE_PATHS is given, the full path to each endpoint under
+# CORRELATE_PATHS_FLOOR (ps), its clock paths included, worst first and at
+# most 200, as this session times it
+if {[info exists ::env(CORRELATE_PATHS)] && $::env(CORRELATE_PATHS) ne ""} {
+    set output [open $::env(CORRELATE_PATHS) w]
+    set count 0
+    foreach path [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -slack_max [expr {$::env(CORRELATE_PATHS_FLOOR) - 0.001}]] {
+        set pin [get_property $path endpoint]
+        with_output_to_variable text {
+            report_checks -path_delay $side -to $pin -format full_clock_expanded
+        }
+        puts $output $text
+        incr count
+    }
+    close $output
+    puts "Paths: $::env(CORRELATE_PATHS), $count endpoints under $::env(CORRELATE_PATHS_FLOOR) ps"
+}

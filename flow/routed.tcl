@@ -62,3 +62,63 @@ proc eco_guard_failures {before after} {
     }
     return $failures
 }
+
+# Hold at FF one corner a session, as sign-off times it. With both corners
+# loaded, the input budgets' reference arrival at FF comes out later, and
+# the tile's worst port hold path read 11.17 ps against 7.76 ps with the
+# fast corner alone (specification, section 13.5). The flow's timing script
+# times a saved database and its parasitics in a session of its own
+# (ROUTED_TIMING, the layout command) and lists the worst endpoints at FF;
+# the result is a list of {pin slack} pairs, worst first. Given a floor, it
+# also writes the full paths to the endpoints under it, clock paths
+# included, beside the list (.paths).
+proc hold_one_corner {db spef tsv count {paths_floor ""}} {
+    set log [file rootname $tsv].log
+    set paths {}
+    if {$paths_floor ne ""} {
+        set paths [list CORRELATE_PATHS=[file rootname $tsv].paths CORRELATE_PATHS_FLOOR=$paths_floor]
+    }
+    exec env CORRELATE_CORNER=FF CORRELATE_TABLE=$tsv CORRELATE_COUNT=$count {*}$paths \
+        CORRELATE_LIBS=$::env(FAST_LIBS) CORRELATE_DB=$db CORRELATE_SPEF=$spef \
+        {*}$::env(ROUTED_TIMING) flow/correlate.tcl >& $log
+    set stream [open $tsv]
+    set lines [lrange [split [string trim [read $stream]] \n] 1 end]
+    close $stream
+    if {![llength $lines]} {
+        error "hold one corner a session: no endpoint at FF in $tsv"
+    }
+    set endpoints {}
+    foreach line $lines {
+        lassign [split $line \t] pin slack
+        if {![string is double -strict $slack]} {
+            error "hold one corner a session: unread line in $tsv: $line"
+        }
+        lappend endpoints [list $pin $slack]
+    }
+    return $endpoints
+}
+
+# The endpoints of such a list under a floor
+proc endpoints_below {endpoints floor} {
+    set under {}
+    foreach entry $endpoints {
+        if {[lindex $entry 1] < $floor} {
+            lappend under $entry
+        }
+    }
+    return $under
+}
+
+# Failures of the Vt stage's hold guard, one corner a session: the
+# endpoints under the floor, at most five named
+proc vt_hold_failures {endpoints floor} {
+    set under [endpoints_below $endpoints $floor]
+    if {![llength $under]} {
+        return {}
+    }
+    set named {}
+    foreach entry [lrange $under 0 4] {
+        lappend named "[lindex $entry 0] [lindex $entry 1] ps"
+    }
+    return [list "[llength $under] hold endpoints at FF under [format %.2f $floor] ps, one corner a session: [join $named {, }]"]
+}

@@ -18,7 +18,8 @@ latest_netlist = $(lastword $(wildcard $(1)/5_1_gplace.v $(1)/5_place.v $(1)/6_f
 .PHONY: checks faults
 .PHONY: check-scan check-scan-tile check-scan-top check-reset check-vt check-vt-tile check-vt-top
 .PHONY: check-ir check-latency check-flat-timing
-.PHONY: fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan fault-eco-guard
+.PHONY: fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan fault-eco-guard \
+    fault-vt-hold-guard
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -196,12 +197,19 @@ fault-eco-guard:
 	tclsh tests/faults/eco_guard.tcl kept
 	$(call expect_fail,eco-guard,tclsh tests/faults/eco_guard.tcl worse)
 
+# The Vt stage's hold guard passes endpoints over its floor and fails two
+# under it.
+fault-vt-hold-guard:
+	tclsh tests/faults/vt_hold_guard.tcl kept
+	$(call expect_fail,vt-hold-guard,tclsh tests/faults/vt_hold_guard.tcl under)
+
 # ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
 CHECKS := check-scan check-reset check-vt check-ir check-latency check-flat-timing
-FAULTS := fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan fault-eco-guard
+FAULTS := fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan fault-eco-guard \
+    fault-vt-hold-guard
 
 # With -k, every check or fault runs, whatever fails before it.
 checks: $(CHECKS)

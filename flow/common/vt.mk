@@ -22,7 +22,7 @@ ECO_INPUTS = $(foreach suffix,odb def v sdc spef,$(BUILD_DIR)/6_final.$(suffix))
     flow/6_6_eco.tcl
 
 VT_INPUTS = $(BUILD_DIR)/6_6_eco.odb $(BUILD_DIR)/6_6_eco.spef $(FUNC_SDC) $(SETTINGS) $(VT_SETTINGS) \
-    flow/common.tcl flow/checks.tcl flow/backend.tcl flow/routed.tcl flow/7_vt.tcl
+    flow/common.tcl flow/checks.tcl flow/backend.tcl flow/routed.tcl flow/correlate.tcl flow/7_vt.tcl
 
 # The layout's libraries of each corner (the top's include its macros and
 # the tile's views). The typical corner's files are the slow corner's with
@@ -45,13 +45,13 @@ ECO_FLOORS = ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR)
 
 # Hold at FF is timed one corner a session by the flow's timing script, in a
 # session of the layout command of its own.
-ECO_TIMING = ECO_TIMING="$(LAYOUT)"
+ROUTED_TIMING = ROUTED_TIMING="$(LAYOUT)"
 
 eco: extract
-	$(call stage,6_6_eco,$(ECO_INPUTS),$(ECO_FLOORS) $(ECO_TIMING) $(VT_ENV) $(LAYOUT) flow/6_6_eco.tcl)
+	$(call stage,6_6_eco,$(ECO_INPUTS),$(ECO_FLOORS) $(ROUTED_TIMING) $(VT_ENV) $(LAYOUT) flow/6_6_eco.tcl)
 
 # Swaps by slack, new fillers, database, DEF, netlist, parasitics and the
 # figures before and after in reports/vt/vt.rpt. This is the last stage of
 # the layout: GDS, views, sign-off and hand-off read its files.
 vt: eco
-	$(call stage,7_vt,$(VT_INPUTS),$(VT_ENV) $(LAYOUT) flow/7_vt.tcl)
+	$(call stage,7_vt,$(VT_INPUTS),$(ROUTED_TIMING) $(VT_ENV) $(LAYOUT) flow/7_vt.tcl)
