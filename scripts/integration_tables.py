@@ -582,8 +582,12 @@ def main():
         sections["clocks"] = clock_section(args.handoff)
         sections["budgets"] = budget_section(args.constraints)
         sections["sdc"] = sdc_check_section(args.build)
-        view_table = Path(args.build) / "srf_top" / "handoff" / "liberty_vs_timing.rst"
-        sections["views"] = [line for line in read_text(view_table).splitlines() if not line.startswith("..")] + [""]
+        views = []
+        for level in LEVELS:
+            for corner in ("SS", "FF"):
+                view_table = Path(args.build) / level / "handoff" / f"liberty_vs_timing.{corner}.rst"
+                views += [line for line in read_text(view_table).splitlines() if not line.startswith("..")] + [""]
+        sections["views"] = views
         sections["scan"] = scan_section(args.handoff)
         sections["power"] = power_section(args.signoff)
         sections["vt"] = vt_section(args.build)

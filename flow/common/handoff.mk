@@ -2,7 +2,8 @@
 # handoff.mk    Hand-off views and the whole sign-off of both levels
 # ============================================================================
 
-.PHONY: handoff handoff-level handoff-sdc handoff-files top-views integration-tables signoff fault-handoff-sdc
+.PHONY: handoff handoff-level handoff-sdc handoff-files top-views integration-tables signoff fault-handoff-sdc \
+    fault-view-corner
 
 # ----------------------------------------------------------------------------
 # Make of another level
@@ -77,16 +78,41 @@ handoff_check = { $(call port_slack,constraints/$(LEVEL).$(1).sdc,$(HANDOFF_WORK
 # Timing view against full timing
 # ----------------------------------------------------------------------------
 
-# The top's slow view in place of its layout, with the same stand-alone
-# constraints, and the difference of the port slacks by interface
-VIEW_CHECK = { python3 scripts/liberty_vs_timing.py wrapper --netlist $(BUILD_DIR)/7_vt.v --top $(LEVEL) \
+# The level's view of a corner in place of its layout, the full layout and
+# the wrapped view timed at that corner with the same stand-alone
+# constraints, and the difference of the port slacks by interface. SS
+# judges setup and FF hold, where a view that carried another corner's
+# delays would hide misses at the level above. No data port may read more
+# than VIEW_TOLERANCE better in the view than in full: half of the 5 ps
+# floor that the ECO and Vt stages keep (specification, section 13.7).
+VIEW_TOLERANCE := 2.5
+
+# $(1) corner, $(2) SDC of the corner, $(3) slack list
+port_slack_at = PORT_LIBS="$(call handoff_libs,$(1))" PORT_WORK=$(HANDOFF_WORK)/$(1) \
+    PORT_DB=$(BUILD_DIR)/7_vt.odb PORT_SPEF=$(BUILD_DIR)/7_vt.spef \
+    PORT_SDC=$(2) PORT_SLACK=$(3) $(LAYOUT) flow/port_slack.tcl
+
+# $(1) corner, $(2) the level's view of that corner
+view_slack = PORT_NETLIST=$(HANDOFF_WORK)/$(LEVEL)_view.v PORT_TOP=$(LEVEL)_view \
+    PORT_SDC=$(HANDOFF_WORK)/$(LEVEL).func.$(1).sdc PORT_SLACK=$(HANDOFF_WORK)/slack.func.view.$(1).tsv \
+    PORT_LIBS="$(call handoff_libs,$(1)) $(2)" PORT_WORK=$(HANDOFF_WORK)/$(1) \
+    $(LAYOUT) flow/port_slack.tcl
+
+# $(1) corner, $(2) output table
+view_table = python3 scripts/liberty_vs_timing.py table --level $(LEVEL) --corner $(1) \
+    --tolerance $(VIEW_TOLERANCE) --full $(HANDOFF_WORK)/slack.func.full.$(1).tsv \
+    --view $(HANDOFF_WORK)/slack.func.view.$(1).tsv --output $(2)
+
+# $(1) corner
+view_check = { python3 scripts/liberty_vs_timing.py wrapper --netlist $(BUILD_DIR)/7_vt.v --top $(LEVEL) \
         --output $(HANDOFF_WORK)/$(LEVEL)_view.v \
-    && PORT_NETLIST=$(HANDOFF_WORK)/$(LEVEL)_view.v PORT_TOP=$(LEVEL)_view \
-        PORT_SDC=$(HANDOFF_WORK)/$(LEVEL).func.SS.sdc PORT_SLACK=$(HANDOFF_WORK)/slack.func.view.tsv \
-        PORT_LIBS="$(call handoff_libs,SS) $(BUILD_DIR)/views/$(LEVEL)_SS.lib" PORT_WORK=$(HANDOFF_WORK)/SS \
-        $(LAYOUT) flow/port_slack.tcl \
-    && python3 scripts/liberty_vs_timing.py table --full $(HANDOFF_WORK)/slack.func.design.tsv \
-        --view $(HANDOFF_WORK)/slack.func.view.tsv --output $(HANDOFF_WORK)/liberty_vs_timing.rst; }
+    && $(call port_slack_at,$(1),$(HANDOFF_WORK)/$(LEVEL).func.$(1).sdc,$(HANDOFF_WORK)/slack.func.full.$(1).tsv) \
+    && $(call view_slack,$(1),$(BUILD_DIR)/views/$(LEVEL)_$(1).lib) \
+    && $(call view_table,$(1),$(HANDOFF_WORK)/liberty_vs_timing.$(1).rst); }
+
+# $(1) corner
+view_check_inputs = $(call handoff_sdc_inputs,$(1)) flow/port_slack.tcl $(BUILD_DIR)/7_vt.v \
+    $(BUILD_DIR)/views/$(LEVEL)_$(1).lib $(HANDOFF_WORK)/$(LEVEL).func.$(1).sdc scripts/liberty_vs_timing.py
 
 # ----------------------------------------------------------------------------
 # Hand-off files
@@ -117,7 +143,9 @@ handoff-files: handoff-sdc
 	$(call stage,handoff_check_func,$(PORT_SLACK_INPUTS) $(HANDOFF_WORK)/$(LEVEL).func.SS.sdc constraints/$(LEVEL).func.sdc,$(call handoff_check,func))
 	$(call stage,handoff_check_shift,$(PORT_SLACK_INPUTS) $(HANDOFF_WORK)/$(LEVEL).shift.SS.sdc constraints/$(LEVEL).shift.sdc,$(call handoff_check,shift))
 	@grep -h '^PASS' $(LOGS)/handoff_check_func.log $(LOGS)/handoff_check_shift.log
-	$(if $(filter srf_top,$(LEVEL)),$(call stage,handoff_view_check,$(PORT_SLACK_INPUTS) $(BUILD_DIR)/7_vt.v $(BUILD_DIR)/views/$(LEVEL)_SS.lib $(HANDOFF_WORK)/$(LEVEL).func.SS.sdc scripts/liberty_vs_timing.py,$(VIEW_CHECK)))
+	$(call stage,handoff_view_check_ss,$(call view_check_inputs,SS),$(call view_check,SS))
+	$(call stage,handoff_view_check_ff,$(call view_check_inputs,FF),$(call view_check,FF))
+	@grep -h '^PASS' $(LOGS)/handoff_view_check_ss.log $(LOGS)/handoff_view_check_ff.log
 	mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD_DIR)/7_vt.gds $(HANDOFF_DIR)/$(LEVEL).gds
 	cp $(BUILD_DIR)/views/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).lef
@@ -148,6 +176,13 @@ fault-handoff-sdc:
 	$(call expect_fail,handoff-sdc,{ $(call port_slack,$(CHECK_DIR)/faults/$(LEVEL).func.SS.sdc,$(CHECK_DIR)/faults/slack.func.altered.tsv) \
 	    && python3 scripts/compare_port_slack.py --label "$(LEVEL) func SS altered" \
 	        --reference $(HANDOFF_WORK)/slack.func.design.tsv --candidate $(CHECK_DIR)/faults/slack.func.altered.tsv; })
+
+# The view check must fail at FF on the level's SS view, a fast view that
+# carries the slow corner's delays, as one written with both corners loaded
+# would.
+fault-view-corner:
+	$(call expect_fail,view-corner,{ $(call view_slack,FF,$(BUILD_DIR)/views/$(LEVEL)_SS.lib) \
+	    && $(call view_table,FF,$(CHECK_DIR)/faults/liberty_vs_timing.FF.altered.rst); })
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
