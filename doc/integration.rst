@@ -211,25 +211,35 @@ change of the layout it must be written again.
 8 Timing views
 ==============
 
-The top's SS view was compared with full timing of the top's netlist and
-parasitics, with the tiles and SRAMs as their Liberty views as sign-off reads
-the top. Both were timed in functional mode with the same stand-alone
-constraints, the view inside a netlist that holds only one instance of it.
-The differences of the port slacks by interface are given in the next table.
+Each level's SS and FF views were compared with full timing of that
+level's netlist and parasitics; the top's full timing holds the tiles and
+SRAMs as their Liberty views, as sign-off reads the top. Both sides were
+timed in functional mode with the level's stand-alone constraints of the
+corner, the view inside a netlist that holds only one instance of it. SS
+judges setup and FF judges hold: a fast view that carried the slow
+corner's delays, as one written with both corners loaded in one session
+would, reads hold at the level above better than it is. Each view is
+therefore written in a session of its own corner, and the check fails
+where any data port reads more than 2.5 ps better in the view than in full
+timing (half of the 5 ps floor that the ECO and Vt stages keep), or is
+timed on one side only. ``make LEVEL=... fault-view-corner`` times the
+level's SS view at FF in place of its FF view, which the check must fail.
+The differences of the port slacks by interface are given in the next
+tables.
 
 .. include:: integration_tables.rst
    :start-after: .. begin views
    :end-before: .. end views
 
-The view follows full timing within a few ps on every data port. At the
-resets it is optimistic, because the constraints bound the reset paths with
-``set_max_delay -ignore_clock_latency``, and the view's arcs hold the clock
-insertion delay, which the bound can then no longer leave out. The resets
-must be timed against the engine's netlist, or held to the bound with the
-insertion delay of section 5 subtracted.
+At the resets the view is optimistic, because the constraints bound the
+reset paths with ``set_max_delay -ignore_clock_latency``, and the view's
+arcs hold the clock insertion delay, which the bound can then no longer
+leave out. The resets' rows are therefore given but not held to the
+tolerance. The resets must be timed against the engine's netlist, or held
+to the bound with the insertion delay of section 5 subtracted.
 
-Only the top's SS view was compared in this way. The TT and FF views of the
-top and the tile's views were written but not compared with full timing.
+The TT views of both levels were written but not compared with full
+timing.
 
 9 Scan
 ======
@@ -274,7 +284,7 @@ cells at each level.
 
 The figures of one engine and of the 32 on the chip are compared in the next
 table. Cell counts are from the synthesis of the signed-off layouts (runs
-39 and 40, the release run of 1.2, with the netlists of runs 32 to 36),
+51 and 52, the release run of 1.3, with the netlists of runs 32 to 49),
 before scan, buffering and clock trees, and
 the throughput is at 1.06 GHz.
 

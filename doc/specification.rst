@@ -1384,10 +1384,34 @@ reads 8.74 ps. The Vt stage's report gives the tile's worst hold at FF as
 9.60 ps and the top's as 10.58 ps, sign-off 8.74 and 10.60 ps, and the
 flow's timing one corner a session 7.76 and 9.48 ps (``make LEVEL=...
 correlation``, table routed_FF.tsv). The stages that time both corners in
-one session (repair and the Vt stage) therefore read the worst port hold
-path up to 0.9 ps better than sign-off, which the Vt stage's 5 ps floor
-covers. The ECO stage judges hold at FF one corner a session (section
-13.7), which reads it about 1 ps worse than sign-off.
+one session (repair, and the Vt stage's swaps) therefore read the worst
+port hold path up to 0.9 ps better than sign-off. The ECO stage judges
+hold at FF one corner a session (section 13.7), which reads it about 1 ps
+worse than sign-off, and so does the Vt stage's hold guard: after the swaps
+it saves the database and times hold at FF in a session of the fast corner
+alone, against the 5 ps margin or the figure from before where that was
+already under it (less 0.05 ps, the reports' resolution). A swapped cell on
+the worst path to an endpoint under that floor, with its launch and
+capture clock paths, or on a net of a cell of that path, goes back to its
+first flavour, and the guard times again, until no endpoint is left under
+the floor; the stage stops the flow if none can go back. The clock paths
+count, since a swap changes the load of a register's clock pin and so the
+arrival of its clock leaf, and the input budgets count from a reference
+register's clock arrival. The report gives the figure of that session
+before and after as "hold FF, one corner" (tile 7.86 and 7.76 ps, top
+9.48 and 9.48 ps; run record 48). ``make fault-vt-hold-guard`` feeds the
+guard endpoints under its floor, which it fails. With the tile's hold
+margin raised to 8 ps for a trial (run 50), the guard found
+beat_data[18] at 7.76 ps under its floor of 7.81 ps, because the reference
+register of the ``bc_*`` budgets (u_geometry.square_x[0]) had gone from LVT to
+RVT and its lighter clock pin moved its leaf's arrival, and with it the
+launch of every ``bc_*`` path, 0.10 ps earlier. A first version of the guard
+took the path from the session of both corners, whose path to that
+endpoint did not pass that register's clock leaf; the cells that it
+restored did not move the endpoint, and it stopped the flow. Taken from
+the session of the fast corner alone, 15 swapped
+cells on or beside that path and its clock paths went back in one round,
+and the endpoint ended at 7.86 ps, its figure from before (run record 48).
 
 13.6 Slew of constant nets
 --------------------------

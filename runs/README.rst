@@ -62,6 +62,11 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    45   srf_tile  179c952  routed     +16.0     -          +10.1      -         -      -           35_eco_and_single_run.rst
    46   srf_tile  179c952  sign-off   +5.0      0          +8.7       0         0      5,787       35_eco_and_single_run.rst
    47   srf_top   179c952  sign-off   +5.3      0          +10.6      0         0      6,173       35_eco_and_single_run.rst
+   48   srf_tile  41958ed  sign-off   +5.0      0          +8.7       0         0      5,787       48_vt_hold_and_views.rst
+   49   srf_top   41958ed  sign-off   +5.3      0          +10.6      0         0      6,173       48_vt_hold_and_views.rst
+   50   srf_tile  11f35d1  Vt         +5.0      0          +7.9       -         -      -           48_vt_hold_and_views.rst
+   51   srf_tile  b85cbb8  sign-off   +5.0      0          +8.7       0         0      5,787       48_vt_hold_and_views.rst
+   52   srf_top   b85cbb8  sign-off   +5.3      0          +10.6      0         0      6,173       48_vt_hold_and_views.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -105,3 +110,12 @@ floor raised to 9 ps, on the routed layout of run 35, not committed; its
 WNS is the routed setup at SS and its hold the hold at FF timed one corner a
 session, after the stage. Runs 46 and 47 are one ``make signoff`` on a
 fresh clone of commit 179c952, with the layouts of runs 35 to 42.
+
+Runs 48 and 49 are one ``make signoff`` on a fresh clone of commit 41958ed
+with an empty cache. Run 50 is a trial of the Vt stage's hold guard of
+commit 11f35d1 with the tile's hold margin raised to 8 ps, on the build of
+run 48, not committed and not signed off; its WNS is the Vt stage's setup
+at SS and its hold the hold at FF timed one corner a session, after the
+stage. Runs 51 and 52 are one ``make signoff`` on a fresh clone of commit
+b85cbb8, the release runs of 1.3. Runs 48, 49, 51 and 52 have the layouts
+of runs 35 to 47, byte for byte.

@@ -18,51 +18,52 @@ The design tools, their versions and the steps each one runs are in
 
 ## Release
 
-Release 1.2 is tag `v1.2`. One `make signoff THREADS=8` on a fresh clone of
-commit 3943916, with an empty build folder, built both levels from their
+Release 1.3 is tag `v1.3`. One `make signoff THREADS=8` on a fresh clone of
+commit b85cbb8, with an empty build folder, built both levels from their
 RTL to GDS, signed each off whole and ran the project's own checks: SIGNOFF
-PASS at srf_tile (run 39) and at srf_top (run 40), every own check passing,
-the pending list empty (run record runs/35_eco_and_single_run.rst, section
-3). `make handoff` and `make integration-tables` then ran on that build. The
-tag is on the commit that adds the runs' record and figures to 3943916, with
-no change to the design, the flow or the checks. Against release 1.1 (tag
-`v1.1`, runs 32 to 34, which reached SIGNOFF PASS at the top only after a
-second layout in the same clone) the flow has an ECO stage on the routed
-database (specification, section 13.7), which found nothing to repair, so
-the layouts and every figure equal those of 1.1; the RTL and the
-constraints are those of 1.0. The same single run at the commit of release
-1.1 (77d1c3c) also passed at both levels (runs 35 and 36).
+PASS at srf_tile (run 51) and at srf_top (run 52), every own check passing,
+the pending list empty. `make handoff` and `make integration-tables` then
+ran on that build (run record runs/48_vt_hold_and_views.rst,
+section 4). The tag is on the commit that adds the runs' record and
+figures to b85cbb8, with no change to the design, the flow or the checks.
+Against release 1.2 (tag `v1.2`, runs 39 and 40) the Vt stage judges hold
+at FF one corner a session, as sign-off does (specification, section
+13.5), and the hand-off check holds each level's SS and FF timing views to
+full timing at every port (integration notes, section 8); the layouts and
+every sign-off figure equal those of 1.2, and the RTL and the constraints
+are those of 1.0. The same single run at the commit before these changes
+(41958ed) passed at both levels on this machine too (runs 48 and 49).
 
 ## Targets and results
 
 The next table compares each target with the figures of the sign-off runs
 named in its last column (run numbers are those of the run table in
-runs/README.rst: runs 39 and 40 at commit 3943916, the release runs of 1.2). Timing is
+runs/README.rst: runs 51 and 52 at commit b85cbb8, the release runs of 1.3). Timing is
 at SS with 5% OCV and the specified uncertainty, hold at FF; the layouts are
 those after Vt recovery.
 
 | Target | Specification | srf_tile | srf_top | Run |
 |---|---|---|---|---|
-| Core clock, setup | 943 ps, no negative slack | +5.0 ps | +5.3 ps | 39, 40 |
-| Hold (SS, TT, FF) | no negative slack | +8.7 ps | +10.6 ps | 39, 40 |
-| Fabric clock | 1,886 ps | - | met, within the worst slack above | 40 |
-| Scan shift, 10 ns | met | +7.71 ns | +0.70 ns | 39, 40 |
-| Throughput | 8 pairs per cycle | - | 8.00 | 40 |
-| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 39, own check |
+| Core clock, setup | 943 ps, no negative slack | +5.0 ps | +5.3 ps | 51, 52 |
+| Hold (SS, TT, FF) | no negative slack | +8.7 ps | +10.6 ps | 51, 52 |
+| Fabric clock | 1,886 ps | - | met, within the worst slack above | 52 |
+| Scan shift, 10 ns | met | +7.71 ns | +0.70 ns | 51, 52 |
+| Throughput | 8 pairs per cycle | - | 8.00 | 52 |
+| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 51, own check |
 | Vt mix by cells | SLVT at most 25%, RVT at least 35% | 2.2% / 73.5% | 0.8% / 93.2% | own check |
-| Leakage of own cells, before and after Vt recovery | recorded | TT 47.4 to 21.4 uW, SS 353.9 to 188.4 uW | TT 28.9 to 16.1 uW, SS 237.0 to 155.9 uW | Vt stage of 39, 40 |
-| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.59% | 1.68% (sum of both levels on the worst rail 2.23%) | 39, 40, own check |
-| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2, 58% start | 97.69 x 97.74 um, 57.9% | 514.08 x 257.04 um, channels 5.6 um | 39, 40, own check |
-| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 39, 40 |
-| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 39, 40 |
+| Leakage of own cells, before and after Vt recovery | recorded | TT 47.4 to 21.4 uW, SS 353.9 to 188.4 uW | TT 28.9 to 16.1 uW, SS 237.0 to 155.9 uW | Vt stage of 51, 52 |
+| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.59% | 1.68% (sum of both levels on the worst rail 2.23%) | 51, 52, own check |
+| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2, 58% start | 97.69 x 97.74 um, 57.9% | 514.08 x 257.04 um, channels 5.6 um | 51, 52, own check |
+| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 51, 52 |
+| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 51, 52 |
 | Flat timing of the top with all tiles | no negative slack | - | setup +5.0 ps, hold +9.9 ps | own check |
-| Cells | about 232,000 placed (estimate) | 34,218 synthesized, 36,887 placed | 24,737 synthesized, 35,155 placed | 39, 40 |
-| Power (TT, workload) | recorded | 23.8 mW | 231.2 mW with tiles and SRAMs | 39, 40 |
+| Cells | about 232,000 placed (estimate) | 34,218 synthesized, 36,887 placed | 24,737 synthesized, 35,155 placed | 51, 52 |
+| Power (TT, workload) | recorded | 23.8 mW | 231.2 mW with tiles and SRAMs | 51, 52 |
 
 The customer's estimate was 27,000 cells a tile and 16,000 for the top's own
 logic, about 232,000 in all. The tile is about 34,000 cells even at the
 smallest SLOTS (4), the top's own logic about 24,700, and the whole engine
-298,460 synthesized and 330,251 placed cells (runs 39 and 40, as in runs 32
+298,460 synthesized and 330,251 placed cells (runs 51 and 52, as in runs 32
 and 34; 346,201 placed
 in release 1.0, whose top carried the layout tool's crosstalk buffers). The
 planned sizes in the specification (section 12) are corrected to those
@@ -72,12 +73,11 @@ counts; the design was neither padded nor cut to meet the estimate.
 
 Both levels are signed off on their Vt-recovered layouts: one `make
 signoff` on a fresh clone ended in SIGNOFF PASS for srf_tile and srf_top in
-the release run of 1.2 (runs 39 and 40 at commit 3943916), and every own
-check passed on the same build (run record 35, section 3). The same single
-run passed on commit 947b067, which makes the ECO stage's guard a procedure
-(runs 41 and 42, section 4), and on commit 179c952, which makes the ECO
-stage judge hold one corner a session (runs 46 and 47, section 6), each
-with the same layouts. The pending list is empty.
+the release run of 1.3 (runs 51 and 52 at commit b85cbb8), and every own
+check passed on the same build (run record 48, section 4). The same
+layouts passed the same single run at the commits of releases 1.1 and 1.2
+and at three commits between (runs 35 to 49, run records 35 and 48). The
+pending list is empty.
 
 RTL freeze is declared at commit 771feb4. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit; the one since
@@ -88,7 +88,7 @@ Closed:
 - The specification, the bit-exact model and both testbenches. Every run
   passes on the RTL, on the synthesized netlist and on the final netlist from
   random and all-ones starts. Coverage is 100% of lines and branches in the
-  tile and 99.8% and 99.3% in the top. The mutants check of runs 39 and 40
+  tile and 99.8% and 99.3% in the top. The mutants check of runs 51 and 52
   catches 29 of 30 drawn mutants and 19 of 20 in control logic at the tile,
   and 30 of 30 and 18 of 20 at the top (17 of 20 in run 34, whose draw had
   a third survivor, srf_tile.sv:372); each survivor's reason is in run
@@ -106,7 +106,12 @@ Closed:
   byte), so the flow's slack on its own parasitics equals its slack on
   sign-off's, one corner a session, on the worst paths of both levels at SS
   and FF (specification, section 13.1; section 13.5 on sessions of both
-  corners).
+  corners). After its swaps the stage times hold at FF one corner a
+  session, as sign-off does, and takes back swaps on or beside the paths to
+  endpoints under its floor; on the release layouts it took back none, and
+  with the tile's hold margin raised for a trial it took back 15 cells
+  around a reference register whose clock pin had moved the input budgets
+  (specification, section 13.5; run record 48, section 2).
 - Global route forecasts the routed layout, and the setup margins are
   derived from that correlation (specification, section 13.2; run record
   23): the layout tool's crosstalk buffering, which put 13,410 buffers into
@@ -129,6 +134,11 @@ Closed:
 - The hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at
   SS, TT and FF, netlists with and without physical-only cells, SPEF and
   stand-alone SDC by mode and corner, described in doc/integration.rst.
+  Each level's SS and FF Liberty views, each written in a session of its
+  own corner, are held to full timing at every data port within 2.5 ps
+  (tile within 0.8 ps, top within 2.0 ps optimistic), and the check fails
+  on a slow view put in the fast one's place (integration notes, section
+  8; run record 48, section 3).
 
 Open:
 
@@ -150,12 +160,14 @@ Open:
   of +10.65 and +8.75 ps, against +10.58 and +9.60 ps with 10 ps, and no
   gain elsewhere, so the flow keeps 10 ps; the ECO stage holds the routed
   layout to the Vt stage's 5 ps floor.
-- Repair and the Vt stage time both corners in one session, which puts the
-  launch of paths from input ports later at FF and so reads their hold up
-  to 0.9 ps better than sign-off (tile: 9.60 against 8.74 ps;
-  specification, section 13.5). The Vt stage's 5 ps floor covers it; the
-  ECO stage judges hold one corner a session (about 1 ps worse than
-  sign-off), and the Vt stage's guard does not.
+- Repair up to global route, and the Vt stage's choice of each swap, time
+  both corners in one session, which puts the launch of paths from input
+  ports later at FF and so reads their hold up to 0.9 ps better than
+  sign-off (tile: 9.60 against 8.74 ps; specification, section 13.5). The
+  ECO stage and the Vt stage's hold guard judge hold one corner a session
+  (about 1 ps worse than sign-off), so the routed and the final layout are
+  held to the 5 ps floor as sign-off reads them; the Vt stage's hold guard
+  has taken back swaps only in a trial (run 50).
 - The ECO stage's guard, which stops the flow if a repair makes setup, hold,
   the limits or the router's check worse, is seen to fail only on figures
   fed to it by `make fault-eco-guard`; no layout has yet made it trip.
@@ -163,9 +175,11 @@ Open:
   strict expected failure: the 27-stage pipeline that SLOTS = 4 allows leaves
   no room for SLOTS = 12.
 - Paths that touch the SRAMs are estimates, because the macro has a typical
-  timing view only (derated by 10%). The top's Liberty view is optimistic at
-  the reset pins by about 120 ps (doc/integration.rst, section 8).
-- Two mutant survivors of the tile and two of the top stay in runs 39 and 40
+  timing view only (derated by 10%). The top's Liberty views are optimistic
+  at the reset pins, by about 130 ps at SS and 77 ps at FF, and the
+  check of the views leaves the resets out (doc/integration.rst, section
+  8).
+- Two mutant survivors of the tile and two of the top stay in runs 51 and 52
   (three of the top in run 34), each with its reason in run record 17. The
   tile's beat-gate survivor is caught by an assertion in the bench on the
   RTL, which the mutants check, simulating an elaborated netlist without the
@@ -192,10 +206,13 @@ read. `make signoff` builds
 both levels and runs the sign-off command on each, then the project's own
 scripts (`make checks`: scan shift, four-state reset, Vt mix, IR sum, tile
 latency, flat timing, floorplan and scan check). `make faults` feeds each
-of these checks, and the ECO stage's guard, a bad input on which it must
-fail, and `make LEVEL=... fault-handoff-sdc` does the same for the
-hand-off SDC's check; on the build of runs 39 and 40 every one failed as it
-must. `make handoff` then gathers the hand-off views (GDS, LEF, Liberty by
+of these checks, and the guards of the ECO stage and of the Vt stage's
+hold, a bad input on which it must fail, and `make LEVEL=...
+fault-handoff-sdc` and `make LEVEL=... fault-view-corner` do the same for
+the checks of the hand-off SDC and of the timing views; on the build of
+runs 51 and 52 every one failed as it must. `make handoff` checks each
+level's stand-alone SDC and its SS and FF timing views against full
+timing, then gathers the hand-off views (GDS, LEF, Liberty by
 corner, netlists, SPEF and stand-alone SDC by mode and corner) of both
 levels in build/handoff, and `make integration-tables` writes the figure
 tables of the integration notes from that build. `make LEVEL=...
