@@ -584,7 +584,7 @@ def main():
         sections["sdc"] = sdc_check_section(args.build)
         views = []
         for level in LEVELS:
-            for corner in ("SS", "FF"):
+            for corner in ("SS", "TT", "FF"):
                 view_table = Path(args.build) / level / "handoff" / f"liberty_vs_timing.{corner}.rst"
                 views += [line for line in read_text(view_table).splitlines() if not line.startswith("..")] + [""]
         sections["views"] = views

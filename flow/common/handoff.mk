@@ -80,9 +80,10 @@ handoff_check = { $(call port_slack,constraints/$(LEVEL).$(1).sdc,$(HANDOFF_WORK
 
 # The level's view of a corner in place of its layout, the full layout and
 # the wrapped view timed at that corner with the same stand-alone
-# constraints, and the difference of the port slacks by interface. SS
-# judges setup and FF hold, where a view that carried another corner's
-# delays would hide misses at the level above. No data port may read more
+# constraints, and the difference of the port slacks by interface, at each
+# corner of the hand-off. SS judges setup and FF hold, where a view that
+# carried another corner's delays would hide misses at the level above;
+# TT is the corner of the power figures. No data port may read more
 # than VIEW_TOLERANCE better in the view than in full: half of the 5 ps
 # floor that the ECO and Vt stages keep (specification, section 13.7).
 VIEW_TOLERANCE := 2.5
@@ -144,8 +145,9 @@ handoff-files: handoff-sdc
 	$(call stage,handoff_check_shift,$(PORT_SLACK_INPUTS) $(HANDOFF_WORK)/$(LEVEL).shift.SS.sdc constraints/$(LEVEL).shift.sdc,$(call handoff_check,shift))
 	@grep -h '^PASS' $(LOGS)/handoff_check_func.log $(LOGS)/handoff_check_shift.log
 	$(call stage,handoff_view_check_ss,$(call view_check_inputs,SS),$(call view_check,SS))
+	$(call stage,handoff_view_check_tt,$(call view_check_inputs,TT),$(call view_check,TT))
 	$(call stage,handoff_view_check_ff,$(call view_check_inputs,FF),$(call view_check,FF))
-	@grep -h '^PASS' $(LOGS)/handoff_view_check_ss.log $(LOGS)/handoff_view_check_ff.log
+	@grep -h '^PASS' $(LOGS)/handoff_view_check_ss.log $(LOGS)/handoff_view_check_tt.log $(LOGS)/handoff_view_check_ff.log
 	mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD_DIR)/7_vt.gds $(HANDOFF_DIR)/$(LEVEL).gds
 	cp $(BUILD_DIR)/views/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).lef
