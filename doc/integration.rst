@@ -211,12 +211,13 @@ change of the layout it must be written again.
 8 Timing views
 ==============
 
-Each level's SS and FF views were compared with full timing of that
+Each level's SS, TT and FF views were compared with full timing of that
 level's netlist and parasitics; the top's full timing holds the tiles and
 SRAMs as their Liberty views, as sign-off reads the top. Both sides were
 timed in functional mode with the level's stand-alone constraints of the
 corner, the view inside a netlist that holds only one instance of it. SS
-judges setup and FF judges hold: a fast view that carried the slow
+judges setup and FF judges hold, and TT is the corner of the power figures:
+a fast view that carried the slow
 corner's delays, as one written with both corners loaded in one session
 would, reads hold at the level above better than it is. Each view is
 therefore written in a session of its own corner, and the check fails
@@ -235,11 +236,10 @@ At the resets the view is optimistic, because the constraints bound the
 reset paths with ``set_max_delay -ignore_clock_latency``, and the view's
 arcs hold the clock insertion delay, which the bound can then no longer
 leave out. The resets' rows are therefore given but not held to the
-tolerance. The resets must be timed against the engine's netlist, or held
+tolerance (the top's view reads them about 130 ps better than full timing at
+SS, 96 ps at TT and 77 ps at FF). The resets must be timed against the
+engine's netlist, or held
 to the bound with the insertion delay of section 5 subtracted.
-
-The TT views of both levels were written but not compared with full
-timing.
 
 9 Scan
 ======

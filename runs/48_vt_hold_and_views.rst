@@ -230,3 +230,21 @@ stream carries its date), in one hold figure of the top's SS view table
 full timing now runs with the stand-alone constraints, section 3, and reads
 37.747 ps there against 37.752 ps with the design's), and in the three view
 tables added by section 3.
+
+5 The TT views (after the release)
+==================================
+
+The TT views were still written but not compared. Commit eee08bd adds them
+to the check of section 3; ``make handoff THREADS=8`` on a copy of the build
+of runs 51 and 52 ran only the two new stages and passed at both levels:
+
+.. code-block:: text
+
+    PASS liberty against full timing, srf_tile at TT: every port's setup and hold within 2.5 ps of full timing or worse in the view (rows not bound: Resets)
+    PASS liberty against full timing, srf_top at TT: every port's setup and hold within 2.5 ps of full timing or worse in the view (rows not bound: Resets)
+
+The tile's TT view reads every port within 0.7 ps of full timing, and the
+top's at most 1.9 ps better and 2.8 ps worse, the resets aside (96 ps
+better there). ``make integration-tables`` then wrote the integration
+tables again from that build, with the TT tables added; the other tables
+are unchanged. The layouts and the sign-off of release 1.3 are untouched.

@@ -134,11 +134,11 @@ Closed:
 - The hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at
   SS, TT and FF, netlists with and without physical-only cells, SPEF and
   stand-alone SDC by mode and corner, described in doc/integration.rst.
-  Each level's SS and FF Liberty views, each written in a session of its
-  own corner, are held to full timing at every data port within 2.5 ps
+  Each level's SS, TT and FF Liberty views, each written in a session of
+  its own corner, are held to full timing at every data port within 2.5 ps
   (tile within 0.8 ps, top within 2.0 ps optimistic), and the check fails
   on a slow view put in the fast one's place (integration notes, section
-  8; run record 48, section 3).
+  8; run record 48, sections 3 and 5).
 
 Open:
 
@@ -176,9 +176,9 @@ Open:
   no room for SLOTS = 12.
 - Paths that touch the SRAMs are estimates, because the macro has a typical
   timing view only (derated by 10%). The top's Liberty views are optimistic
-  at the reset pins, by about 130 ps at SS and 77 ps at FF, and the
-  check of the views leaves the resets out (doc/integration.rst, section
-  8).
+  at the reset pins, by about 130 ps at SS, 96 ps at TT and 77 ps at FF,
+  and the check of the views leaves the resets out (doc/integration.rst,
+  section 8).
 - Two mutant survivors of the tile and two of the top stay in runs 51 and 52
   (three of the top in run 34), each with its reason in run record 17. The
   tile's beat-gate survivor is caught by an assertion in the bench on the
@@ -211,7 +211,7 @@ hold, a bad input on which it must fail, and `make LEVEL=...
 fault-handoff-sdc` and `make LEVEL=... fault-view-corner` do the same for
 the checks of the hand-off SDC and of the timing views; on the build of
 runs 51 and 52 every one failed as it must. `make handoff` checks each
-level's stand-alone SDC and its SS and FF timing views against full
+level's stand-alone SDC and its SS, TT and FF timing views against full
 timing, then gathers the hand-off views (GDS, LEF, Liberty by
 corner, netlists, SPEF and stand-alone SDC by mode and corner) of both
 levels in build/handoff, and `make integration-tables` writes the figure
