@@ -19,7 +19,7 @@ latest_netlist = $(lastword $(wildcard $(1)/5_1_gplace.v $(1)/5_place.v $(1)/6_f
 .PHONY: check-scan check-scan-tile check-scan-top check-reset check-vt check-vt-tile check-vt-top
 .PHONY: check-ir check-latency check-flat-timing
 .PHONY: fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan fault-eco-guard \
-    fault-vt-hold-guard
+    fault-vt-hold-guard fault-four-state check-four-state
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -49,6 +49,20 @@ RESET_KNOWN = python3 scripts/reset_known.py --simulator "$(SIMULATE)" \
 check-reset:
 	$(RESET_KNOWN) --top srf_top --design designs/srf_top.json --models $(SRAM_MODEL) $(SEQ_MODEL) \
 	    --work $(CHECK_DIR)/reset/srf_top
+
+# ----------------------------------------------------------------------------
+# Bench runs in four-state simulation
+# ----------------------------------------------------------------------------
+
+# Every bench run of each level on the RTL from power-up, with registers and
+# SRAM words unknown, so that the first run's records are checked in four
+# states (design review, R5)
+BENCH_FOUR_STATE = python3 scripts/bench_four_state.py --simulator "$(SIMULATE)" --period-ns 0.943 \
+    --models $(SRAM_MODEL) $(SEQ_MODEL)
+
+check-four-state:
+	$(BENCH_FOUR_STATE) --design designs/srf_tile.json --work $(CHECK_DIR)/four_state/srf_tile
+	$(BENCH_FOUR_STATE) --design designs/srf_top.json --work $(CHECK_DIR)/four_state/srf_top
 
 # ----------------------------------------------------------------------------
 # Vt mix and leakage of each level
@@ -197,6 +211,18 @@ fault-eco-guard:
 	tclsh tests/faults/eco_guard.tcl kept
 	$(call expect_fail,eco-guard,tclsh tests/faults/eco_guard.tcl worse)
 
+# The top's workload run with the read-modify-write's first-pass flag held
+# off, so that the first pass adds the unknown words of the SRAM: its
+# records must end unknown and the run fail
+FOUR_STATE_FAULT := $(CHECK_DIR)/faults/four_state/srf_rmw.sv
+
+fault-four-state:
+	@mkdir -p $(dir $(FOUR_STATE_FAULT))
+	sed -e 's/keep <= !done_first_pass;/keep <= 1'"'"'b1;/' rtl/top/srf_rmw.sv > $(FOUR_STATE_FAULT)
+	! cmp -s $(FOUR_STATE_FAULT) rtl/top/srf_rmw.sv
+	$(call expect_fail,four-state,$(BENCH_FOUR_STATE) --design designs/srf_top.json --runs test=workload \
+	    --replace rtl/top/srf_rmw.sv=$(FOUR_STATE_FAULT) --work $(CHECK_DIR)/faults/four_state/run)
+
 # The Vt stage's hold guard passes endpoints over its floor and fails two
 # under it.
 fault-vt-hold-guard:
@@ -207,9 +233,9 @@ fault-vt-hold-guard:
 # All
 # ----------------------------------------------------------------------------
 
-CHECKS := check-scan check-reset check-vt check-ir check-latency check-flat-timing
-FAULTS := fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan fault-eco-guard \
-    fault-vt-hold-guard
+CHECKS := check-scan check-reset check-four-state check-vt check-ir check-latency check-flat-timing
+FAULTS := fault-scan fault-reset fault-four-state fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan \
+    fault-eco-guard fault-vt-hold-guard
 
 # With -k, every check or fault runs, whatever fails before it.
 checks: $(CHECKS)
