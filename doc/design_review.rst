@@ -80,8 +80,12 @@ reset_both. Model tests are in ``model/``.
        flag on the write-back line (section 6.6).
      - top reset_core (a reset in mid-run, then a full run bit-exact). The
        four-state reset simulation checks every control output after
-       minimum-length resets from an unknown start, but it drives no run, so
-       the first run's records are not yet checked in four states.
+       minimum-length resets from an unknown start. Every bench run of both
+       levels also runs on the RTL in four-state simulation from power-up,
+       with registers and SRAM words unknown (``make check-four-state``), so
+       each run's first records are checked in four states; with the
+       first-pass flag held off, the top's workload run ends with unknown
+       sums and fails (``make fault-four-state``).
    * - R6
      - A dense cell followed by a void cell of one short pass. Only 41 of 64
        drains enter before the next group's last j beat, and a later drain
@@ -133,8 +137,8 @@ reset_both. Model tests are in ``model/``.
      - Each tile counts at the top with the power of its own sign-off run,
        and a script of the project adds the two levels' drops for each rail
        (section 11.2).
-     - Sign-off IR drop at each level and the combined drop. Not yet run,
-       because no level is routed.
+     - Sign-off IR drop at each level, and the combined drop of both levels
+       on each rail by the project's own check (``make check-ir``).
    * - R11
      - Three live groups need 6,144 index registers at SLOTS = 8, and at
        SLOTS = 12 the east region needs about 8,200 um^2 against 6,900.

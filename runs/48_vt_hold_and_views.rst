@@ -248,3 +248,41 @@ top's at most 1.9 ps better and 2.8 ps worse, the resets aside (96 ps
 better there). ``make integration-tables`` then wrote the integration
 tables again from that build, with the TT tables added; the other tables
 are unchanged. The layouts and the sign-off of release 1.3 are untouched.
+
+6 The benches in four-state simulation (after the release)
+==========================================================
+
+Sign-off runs the benches of both levels in two-state simulation, where
+every register, memory word and bench variable starts at some value. The
+design review's finding R5 (after power-up the first run's records are
+unknown in four-state simulation) was therefore covered only by the
+first-pass flag of the read-modify-write and by the four-state reset
+simulation, which drives no run. Commit 6bde406 adds ``make
+check-four-state`` (scripts/bench_four_state.py): every bench run of each
+level's design description runs on the RTL in the four-state simulator from
+power-up, with registers and SRAM words unknown, after a probe that shows
+the simulator starting an unset variable and a memory word unknown. A run
+passes only with its BENCH PASS line, no BENCH ERROR or BENCH FAIL line and
+exit status 0; the benches compare every sum with ``!==``, so an unknown
+record fails them. It runs in ``make checks`` and in CI. On the RTL of
+release 1.3:
+
+.. code-block:: text
+
+    PASS four-state bench srf_tile: 6 of 6 runs passed from power-up in four states, registers and memories unknown at the start
+    PASS four-state bench srf_top: 12 of 12 runs passed from power-up in four states, registers and memories unknown at the start
+
+``make fault-four-state`` holds the first-pass flag off in a copy of
+rtl/top/srf_rmw.sv (``keep <= 1'b1``), so that the first pass adds the
+SRAM's unknown words:
+
+.. code-block:: text
+
+    FAIL four-state bench srf_top: 1 of 1 runs failed from power-up in four states; +test=workload: BENCH ERROR 5104.852 ns integrator: workload: index 2334690764 sums (xxxxxxxxxx xxxxxxxxxx xxxxxxxxxx), expected (000f03c7b0 005ae45e07 004545e5c9)
+    fault four-state: the check fails, as it must
+
+The same copy, given to sign-off's bench check in two states, failed all 12
+top runs with wrong sums of known value (index 3048936030: 006332aa58
+against 0063c0bcd0 in x), which does not show that the records would be
+unknown. ``make -k faults`` at commit 6bde406 on the build of runs 51 and
+52: all ten faults failed their checks, as they must.

@@ -131,6 +131,11 @@ Closed:
   of the eight tiles (32 cycles, one master), the IR sum of both levels,
   flat timing of the top with all eight tiles' netlists and parasitics in both
   modes at SS and FF, and the floorplan and scan check of both placed levels.
+  Every bench run of both levels also passes on the RTL in four-state
+  simulation from power-up, with registers and SRAM words unknown, so the
+  first run's records are checked in four states (`make check-four-state`,
+  in `make checks` and in CI since commit 6bde406; design review, R5; run
+  record 48, section 6).
 - The hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at
   SS, TT and FF, netlists with and without physical-only cells, SPEF and
   stand-alone SDC by mode and corner, described in doc/integration.rst.
@@ -192,7 +197,8 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the model's tests, the benches of both levels with their mutants on
-the sign-off command (`--only lock,design,bench,coverage,mutants`), the tile's flow
+the sign-off command (`--only lock,design,bench,coverage,mutants`), the same
+bench runs in four-state simulation (`make check-four-state`), the tile's flow
 through global placement with its constraint, macro and supply checks, the
 equivalence of that netlist with the RTL, the floorplan and scan check, and the
 early sign-off of both levels.
@@ -204,13 +210,15 @@ and extraction come the ECO stage (`make LEVEL=... eco`) and the Vt
 recovery stage, whose files the GDS, the views, sign-off and the hand-off
 read. `make signoff` builds
 both levels and runs the sign-off command on each, then the project's own
-scripts (`make checks`: scan shift, four-state reset, Vt mix, IR sum, tile
-latency, flat timing, floorplan and scan check). `make faults` feeds each
+scripts (`make checks`: scan shift, four-state reset, the benches in four
+states, Vt mix, IR sum, tile latency, flat timing, floorplan and scan
+check). `make faults` feeds each
 of these checks, and the guards of the ECO stage and of the Vt stage's
 hold, a bad input on which it must fail, and `make LEVEL=...
 fault-handoff-sdc` and `make LEVEL=... fault-view-corner` do the same for
 the checks of the hand-off SDC and of the timing views; on the build of
-runs 51 and 52 every one failed as it must. `make handoff` checks each
+runs 51 and 52 every one failed as it must (the four-state bench's fault,
+added after, on the same build: run record 48, section 6). `make handoff` checks each
 level's stand-alone SDC and its SS, TT and FF timing views against full
 timing, then gathers the hand-off views (GDS, LEF, Liberty by
 corner, netlists, SPEF and stand-alone SDC by mode and corner) of both
