@@ -411,10 +411,12 @@ def sdc_check_section(build):
     rows = []
     for level in LEVELS:
         for mode in MODES:
-            rows.append([level, MODE_NAMES[mode], pass_line(Path(build) / level / "logs" / f"handoff_check_{mode}.log")])
-    return table("The stand-alone constraints were checked against the design's at SS on the final "
-                 "layouts, with the result in the next table.",
-                 ["Level", "Mode", "Worst port slack, design against stand-alone SDC"], rows)
+            for corner, suffix in (("SS", ""), ("TT", "_tt"), ("FF", "_ff")):
+                log = Path(build) / level / "logs" / f"handoff_check_{mode}{suffix}.log"
+                rows.append([level, MODE_NAMES[mode], corner, pass_line(log)])
+    return table("The stand-alone constraints were checked against the design's at SS, TT and FF on the "
+                 "final layouts, with the result in the next table.",
+                 ["Level", "Mode", "Corner", "Worst port slack, design against stand-alone SDC"], rows)
 
 
 def scan_section(handoff):

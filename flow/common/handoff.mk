@@ -60,7 +60,7 @@ handoff_sdc_env = HANDOFF_DESIGN_SDC=constraints/$(LEVEL).$(1).sdc HANDOFF_MODE=
 
 # The check times the final database at SS with the design's SDC and with
 # the stand-alone one; every port's worst setup and hold slack must agree
-# within 1 ps.
+# within 1 ps. The same holds at TT and FF (handoff_check_at).
 PORT_SLACK_INPUTS = $(call handoff_sdc_inputs,SS) flow/port_slack.tcl scripts/compare_port_slack.py
 
 # $(1) SDC, $(2) slack list
@@ -73,6 +73,18 @@ handoff_check = { $(call port_slack,constraints/$(LEVEL).$(1).sdc,$(HANDOFF_WORK
     && $(call port_slack,$(HANDOFF_WORK)/$(LEVEL).$(1).SS.sdc,$(HANDOFF_WORK)/slack.$(1).alone.tsv) \
     && python3 scripts/compare_port_slack.py --label "$(LEVEL) $(1) SS" \
         --reference $(HANDOFF_WORK)/slack.$(1).design.tsv --candidate $(HANDOFF_WORK)/slack.$(1).alone.tsv; }
+
+# The same at TT and FF, where the stand-alone SDC holds the arrivals that
+# the final database gives at that corner; FF is the corner of hold.
+# $(1) mode, $(2) corner
+handoff_check_at = { $(call port_slack_at,$(2),constraints/$(LEVEL).$(1).sdc,$(HANDOFF_WORK)/slack.$(1).design.$(2).tsv) \
+    && $(call port_slack_at,$(2),$(HANDOFF_WORK)/$(LEVEL).$(1).$(2).sdc,$(HANDOFF_WORK)/slack.$(1).alone.$(2).tsv) \
+    && python3 scripts/compare_port_slack.py --label "$(LEVEL) $(1) $(2)" \
+        --reference $(HANDOFF_WORK)/slack.$(1).design.$(2).tsv --candidate $(HANDOFF_WORK)/slack.$(1).alone.$(2).tsv; }
+
+# $(1) mode, $(2) corner
+handoff_check_inputs = $(call handoff_sdc_inputs,$(2)) flow/port_slack.tcl scripts/compare_port_slack.py \
+    $(HANDOFF_WORK)/$(LEVEL).$(1).$(2).sdc constraints/$(LEVEL).$(1).sdc
 
 # ----------------------------------------------------------------------------
 # Timing view against full timing
@@ -143,7 +155,11 @@ handoff-files: handoff-sdc
 	$(call stage,handoff_netlist,$(BUILD_DIR)/7_vt.odb flow/handoff_netlist.tcl,NETLIST_DB=$(BUILD_DIR)/7_vt.odb NETLIST_OUT=$(HANDOFF_WORK)/$(LEVEL).v $(LAYOUT) flow/handoff_netlist.tcl)
 	$(call stage,handoff_check_func,$(PORT_SLACK_INPUTS) $(HANDOFF_WORK)/$(LEVEL).func.SS.sdc constraints/$(LEVEL).func.sdc,$(call handoff_check,func))
 	$(call stage,handoff_check_shift,$(PORT_SLACK_INPUTS) $(HANDOFF_WORK)/$(LEVEL).shift.SS.sdc constraints/$(LEVEL).shift.sdc,$(call handoff_check,shift))
-	@grep -h '^PASS' $(LOGS)/handoff_check_func.log $(LOGS)/handoff_check_shift.log
+	$(call stage,handoff_check_func_tt,$(call handoff_check_inputs,func,TT),$(call handoff_check_at,func,TT))
+	$(call stage,handoff_check_func_ff,$(call handoff_check_inputs,func,FF),$(call handoff_check_at,func,FF))
+	$(call stage,handoff_check_shift_tt,$(call handoff_check_inputs,shift,TT),$(call handoff_check_at,shift,TT))
+	$(call stage,handoff_check_shift_ff,$(call handoff_check_inputs,shift,FF),$(call handoff_check_at,shift,FF))
+	@grep -h '^PASS' $(foreach step,func shift func_tt func_ff shift_tt shift_ff,$(LOGS)/handoff_check_$(step).log)
 	$(call stage,handoff_view_check_ss,$(call view_check_inputs,SS),$(call view_check,SS))
 	$(call stage,handoff_view_check_tt,$(call view_check_inputs,TT),$(call view_check,TT))
 	$(call stage,handoff_view_check_ff,$(call view_check_inputs,FF),$(call view_check,FF))
@@ -170,7 +186,8 @@ integration-tables:
 	    --handoff $(dir $(BUILD_DIR))handoff --output doc/integration_tables.rst
 
 # The check must fail on a stand-alone SDC whose first input budget is
-# 10 ps larger than the design's.
+# 10 ps larger than the design's: at SS on the -max budget (setup), and at
+# FF on the -min budget (hold).
 fault-handoff-sdc:
 	@mkdir -p $(CHECK_DIR)/faults
 	awk '!done && /^set_input_delay / { for (i = 1; i < NF; i++) if ($$i == "-max") { $$(i + 1) += 10; done = 1; break } } { print }' \
@@ -178,6 +195,12 @@ fault-handoff-sdc:
 	$(call expect_fail,handoff-sdc,{ $(call port_slack,$(CHECK_DIR)/faults/$(LEVEL).func.SS.sdc,$(CHECK_DIR)/faults/slack.func.altered.tsv) \
 	    && python3 scripts/compare_port_slack.py --label "$(LEVEL) func SS altered" \
 	        --reference $(HANDOFF_WORK)/slack.func.design.tsv --candidate $(CHECK_DIR)/faults/slack.func.altered.tsv; })
+	awk '!done && /^set_input_delay / { for (i = 1; i < NF; i++) if ($$i == "-min") { $$(i + 1) += 10; done = 1; break } } { print }' \
+	    $(HANDOFF_WORK)/$(LEVEL).func.FF.sdc > $(CHECK_DIR)/faults/$(LEVEL).func.FF.sdc
+	! cmp -s $(CHECK_DIR)/faults/$(LEVEL).func.FF.sdc $(HANDOFF_WORK)/$(LEVEL).func.FF.sdc
+	$(call expect_fail,handoff-sdc-ff,{ $(call port_slack_at,FF,$(CHECK_DIR)/faults/$(LEVEL).func.FF.sdc,$(CHECK_DIR)/faults/slack.func.altered.FF.tsv) \
+	    && python3 scripts/compare_port_slack.py --label "$(LEVEL) func FF altered" \
+	        --reference $(HANDOFF_WORK)/slack.func.design.FF.tsv --candidate $(CHECK_DIR)/faults/slack.func.altered.FF.tsv; })
 
 # The view check must fail at FF on the level's SS view, a fast view that
 # carries the slow corner's delays, as one written with both corners loaded
