@@ -195,10 +195,11 @@ Each port delay then counts from the clock's edge at the port.
 - Clocks, derates, case analysis, crossings, resets, drivers and loads are
   those of the design's constraints.
 
-The stand-alone SDC is checked by timing the final database at SS once with
-the design's constraints and once with the stand-alone ones. The worst setup
-and hold slack of every port must agree within 1 ps, and the check fails on a
-stand-alone SDC with one budget changed by 10 ps
+The stand-alone SDC of each mode is checked by timing the final database at
+SS, TT and FF, once with the design's constraints and once with the
+stand-alone ones of the corner. The worst setup and hold slack of every port
+must agree within 1 ps, and the check fails on a stand-alone SDC with one
+budget changed by 10 ps, the -max budget at SS and the -min budget at FF
 (``make fault-handoff-sdc``).
 
 .. include:: integration_tables.rst

@@ -286,3 +286,36 @@ top runs with wrong sums of known value (index 3048936030: 006332aa58
 against 0063c0bcd0 in x), which does not show that the records would be
 unknown. ``make -k faults`` at commit 6bde406 on the build of runs 51 and
 52: all ten faults failed their checks, as they must.
+
+7 The stand-alone SDC at TT and FF (after the release)
+======================================================
+
+The stand-alone SDC of each mode and corner holds the mean clock arrivals
+of its corner, but only the SS files were checked against the design's
+constraints, while the FF files are those that an integrator times hold
+with. Commit 09a9b18 checks each mode at TT and FF as at SS; ``make handoff
+THREADS=8`` on the build of runs 51 and 52 ran only the new stages:
+
+.. code-block:: text
+
+    PASS srf_tile func TT: 265 ports, 514 slacks, largest difference 0.004 ps
+    PASS srf_tile func FF: 265 ports, 514 slacks, largest difference 0.005 ps
+    PASS srf_tile shift TT: 265 ports, 512 slacks, largest difference 0.004 ps
+    PASS srf_tile shift FF: 265 ports, 512 slacks, largest difference 0.005 ps
+    PASS srf_top func TT: 438 ports, 868 slacks, largest difference 0.008 ps
+    PASS srf_top func FF: 438 ports, 868 slacks, largest difference 0.007 ps
+    PASS srf_top shift TT: 438 ports, 868 slacks, largest difference 0.008 ps
+    PASS srf_top shift FF: 438 ports, 868 slacks, largest difference 0.007 ps
+
+``make LEVEL=... fault-handoff-sdc`` now also raises the first -min input
+budget of the functional FF file by 10 ps:
+
+.. code-block:: text
+
+    FAIL srf_tile func FF altered: 131 port slacks differ by more than 1.0 ps, the first shown above
+    fault handoff-sdc-ff: the check fails, as it must
+    FAIL srf_top func FF altered: 131 port slacks differ by more than 1.0 ps, the first shown above
+    fault handoff-sdc-ff: the check fails, as it must
+
+The integration tables were written again from that build; only the table
+of the SDC check changed.

@@ -217,12 +217,13 @@ of these checks, and the guards of the ECO stage and of the Vt stage's
 hold, a bad input on which it must fail, and `make LEVEL=...
 fault-handoff-sdc` and `make LEVEL=... fault-view-corner` do the same for
 the checks of the hand-off SDC and of the timing views; on the build of
-runs 51 and 52 every one failed as it must (the four-state bench's fault,
-added after, on the same build: run record 48, section 6). `make handoff` checks each
-level's stand-alone SDC and its SS, TT and FF timing views against full
-timing, then gathers the hand-off views (GDS, LEF, Liberty by
-corner, netlists, SPEF and stand-alone SDC by mode and corner) of both
-levels in build/handoff, and `make integration-tables` writes the figure
+runs 51 and 52 every one failed as it must (the four-state bench's fault
+and the hand-off SDC's fault at FF, added after, on the same build: run
+record 48, sections 6 and 7). `make handoff` checks each level's
+stand-alone SDC against the design's constraints and its timing views
+against full timing, each at SS, TT and FF, then gathers the hand-off views
+(GDS, LEF, Liberty by corner, netlists, SPEF and stand-alone SDC by mode
+and corner) of both levels in build/handoff, and `make integration-tables` writes the figure
 tables of the integration notes from that build. `make LEVEL=...
 correlation` compares the flow's, the router's and sign-off's parasitics and
 the global-route estimate on the worst endpoints of a routed level.
