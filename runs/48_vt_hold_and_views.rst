@@ -285,7 +285,9 @@ The same copy, given to sign-off's bench check in two states, failed all 12
 top runs with wrong sums of known value (index 3048936030: 006332aa58
 against 0063c0bcd0 in x), which does not show that the records would be
 unknown. ``make -k faults`` at commit 6bde406 on the build of runs 51 and
-52: all ten faults failed their checks, as they must.
+52: all ten faults failed their checks, as they must. CI at commit 6bde406,
+which runs the new check, passed in 11 min 1 s (``.ci/run`` in a fresh
+clone with an empty home folder).
 
 7 The stand-alone SDC at TT and FF (after the release)
 ======================================================
