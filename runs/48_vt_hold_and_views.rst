@@ -2,13 +2,14 @@
 48_vt_hold_and_views.rst    Vt hold guard and timing views: release 1.3
 ==============================================================================
 
-Runs 48 to 52 (run table, runs/README.rst). Runs 48 and 49 are one ``make
+Runs 48 to 54 (run table, runs/README.rst). Runs 48 and 49 are one ``make
 signoff`` on a fresh clone of commit 41958ed on a machine with an empty
 cache. Run 50 is a trial of the Vt stage's new hold guard with the tile's
 hold margin raised. Runs 51 and 52 are one ``make signoff``, then ``make
 handoff`` and ``make integration-tables``, on a fresh clone of commit
-b85cbb8, the release runs of 1.3. All runs used ``THREADS=8``; sign-off
-used its defaults.
+b85cbb8, the release runs of 1.3. Runs 53 and 54 are the same on commit
+aa775ef, after the checks of sections 5 to 7 (section 8). All runs used
+``THREADS=8``; sign-off used its defaults.
 
 1 One make signoff at commit 41958ed
 ====================================
@@ -321,3 +322,34 @@ budget of the functional FF file by 10 ps:
 
 The integration tables were written again from that build; only the table
 of the SDC check changed.
+
+8 One make signoff after the new checks (runs 53 and 54)
+========================================================
+
+A fresh clone of commit aa775ef, which adds the checks of sections 5 to 7
+to release 1.3, with an empty build folder and the lock folder beside it,
+ran ``make signoff THREADS=8`` once, in 55 min 50 s of wall time (peak
+resident memory 15.2 GB), then ``make handoff THREADS=8`` (2 min 4 s),
+``make integration-tables``, ``make -k faults`` and ``make LEVEL=...
+fault-handoff-sdc fault-view-corner`` at each level:
+
+.. code-block:: text
+
+    SIGNOFF PASS srf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       15 of 15 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    PASS four-state bench srf_tile: 6 of 6 runs passed from power-up in four states, registers and memories unknown at the start
+    PASS four-state bench srf_top: 12 of 12 runs passed from power-up in four states, registers and memories unknown at the start
+
+The final DEF of both levels equals that of runs 35 to 52 byte for byte,
+the record check found every figure equal to runs/signoff.csv, every other
+own check passed with the lines of section 4, and ``make handoff`` passed
+its 18 checks (at each level, the stand-alone SDC of both modes and the
+timing views, each at SS, TT and FF) with the figures of sections 3, 5
+and 7.
+All sixteen faults failed their checks, as they must: the ten of ``make
+-k faults`` and handoff-sdc, handoff-sdc-ff and view-corner at each level.
+The integration tables written from this build differ from the committed
+ones only in the two GDS digests, so the committed tables, from the build
+of runs 51 and 52, stand.

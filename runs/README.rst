@@ -67,6 +67,8 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    50   srf_tile  11f35d1  Vt         +5.0      0          +7.9       -         -      -           48_vt_hold_and_views.rst
    51   srf_tile  b85cbb8  sign-off   +5.0      0          +8.7       0         0      5,787       48_vt_hold_and_views.rst
    52   srf_top   b85cbb8  sign-off   +5.3      0          +10.6      0         0      6,173       48_vt_hold_and_views.rst
+   53   srf_tile  aa775ef  sign-off   +5.0      0          +8.7       0         0      5,787       48_vt_hold_and_views.rst
+   54   srf_top   aa775ef  sign-off   +5.3      0          +10.6      0         0      6,173       48_vt_hold_and_views.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -117,5 +119,7 @@ commit 11f35d1 with the tile's hold margin raised to 8 ps, on the build of
 run 48, not committed and not signed off; its WNS is the Vt stage's setup
 at SS and its hold the hold at FF timed one corner a session, after the
 stage. Runs 51 and 52 are one ``make signoff`` on a fresh clone of commit
-b85cbb8, the release runs of 1.3. Runs 48, 49, 51 and 52 have the layouts
-of runs 35 to 47, byte for byte.
+b85cbb8, the release runs of 1.3. Runs 53 and 54 are the same on commit
+aa775ef, which adds the benches in four states to the own checks and the
+checks of the hand-off at TT and FF. Runs 48, 49 and 51 to 54 have the
+layouts of runs 35 to 47, byte for byte.

@@ -74,10 +74,14 @@ counts; the design was neither padded nor cut to meet the estimate.
 Both levels are signed off on their Vt-recovered layouts: one `make
 signoff` on a fresh clone ended in SIGNOFF PASS for srf_tile and srf_top in
 the release run of 1.3 (runs 51 and 52 at commit b85cbb8), and every own
-check passed on the same build (run record 48, section 4). The same
-layouts passed the same single run at the commits of releases 1.1 and 1.2
-and at three commits between (runs 35 to 49, run records 35 and 48). The
-pending list is empty.
+check passed on the same build (run record 48, section 4). After the
+release the own checks gained the benches in four-state simulation, and
+the hand-off checks the SS, TT and FF corners throughout; the same single
+run, then `make handoff`, passed on a fresh clone of commit aa775ef with
+every check and every fault as it must (runs 53 and 54, section 8). The
+same layouts passed the same single run at the commits of releases 1.1 and
+1.2 and at three commits between (runs 35 to 49, run records 35 and 48).
+The pending list is empty.
 
 RTL freeze is declared at commit 771feb4. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit; the one since
