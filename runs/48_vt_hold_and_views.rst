@@ -282,6 +282,9 @@ SRAM's unknown words:
     FAIL four-state bench srf_top: 1 of 1 runs failed from power-up in four states; +test=workload: BENCH ERROR 5104.852 ns integrator: workload: index 2334690764 sums (xxxxxxxxxx xxxxxxxxxx xxxxxxxxxx), expected (000f03c7b0 005ae45e07 004545e5c9)
     fault four-state: the check fails, as it must
 
+The probe that guards the check against a simulator that starts variables
+known was not seen to fail: no such simulator was run under it.
+
 The same copy, given to sign-off's bench check in two states, failed all 12
 top runs with wrong sums of known value (index 3048936030: 006332aa58
 against 0063c0bcd0 in x), which does not show that the records would be
@@ -353,3 +356,6 @@ All sixteen faults failed their checks, as they must: the ten of ``make
 The integration tables written from this build differ from the committed
 ones only in the two GDS digests, so the committed tables, from the build
 of runs 51 and 52, stand.
+
+CI at commit e1ca88a (``.ci/run`` in a fresh clone with an empty home
+folder) passed in 11 min 31 s.
