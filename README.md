@@ -180,6 +180,10 @@ Open:
 - The ECO stage's guard, which stops the flow if a repair makes setup, hold,
   the limits or the router's check worse, is seen to fail only on figures
   fed to it by `make fault-eco-guard`; no layout has yet made it trip.
+- The four-state bench check is seen to fail on its fault (the first-pass
+  flag held off), but its probe, which guards it against a simulator that
+  starts variables known, has not been seen to fail: no such simulator was
+  run under it (run record 48, section 6).
 - The model's check of the latency rule at SLOTS = 12 fails and stays as a
   strict expected failure: the 27-stage pipeline that SLOTS = 4 allows leaves
   no room for SLOTS = 12.
