@@ -40,6 +40,10 @@ export LAYOUT_HOOK
 SIMULATE        = poppy sim
 SIMULATE_VERILATOR = poppy verilate
 
+# A simulator that starts every variable known, which the four-state bench
+# check's probe must refuse
+SIMULATE_TWO_STATE = tools/two_state_sim.sh
+
 # ----------------------------------------------------------------------------
 # Equivalence: eqcheck
 # ----------------------------------------------------------------------------
