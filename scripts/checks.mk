@@ -19,7 +19,7 @@ latest_netlist = $(lastword $(wildcard $(1)/5_1_gplace.v $(1)/5_place.v $(1)/6_f
 .PHONY: check-scan check-scan-tile check-scan-top check-reset check-vt check-vt-tile check-vt-top
 .PHONY: check-ir check-latency check-flat-timing
 .PHONY: fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan fault-eco-guard \
-    fault-vt-hold-guard fault-four-state check-four-state
+    fault-vt-hold-guard fault-four-state fault-four-state-probe check-four-state
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -223,6 +223,13 @@ fault-four-state:
 	$(call expect_fail,four-state,$(BENCH_FOUR_STATE) --design designs/srf_top.json --runs test=workload \
 	    --replace rtl/top/srf_rmw.sv=$(FOUR_STATE_FAULT) --work $(CHECK_DIR)/faults/four_state/run)
 
+# The tile's bench under a simulator that starts every variable known: the
+# probe must refuse it before any run
+fault-four-state-probe:
+	$(call expect_fail,four-state-probe,python3 scripts/bench_four_state.py --simulator "$(SIMULATE_TWO_STATE)" \
+	    --period-ns 0.943 --models $(SRAM_MODEL) $(SEQ_MODEL) --design designs/srf_tile.json \
+	    --work $(CHECK_DIR)/faults/four_state_probe)
+
 # The Vt stage's hold guard passes endpoints over its floor and fails two
 # under it.
 fault-vt-hold-guard:
@@ -234,7 +241,7 @@ fault-vt-hold-guard:
 # ----------------------------------------------------------------------------
 
 CHECKS := check-scan check-reset check-four-state check-vt check-ir check-latency check-flat-timing
-FAULTS := fault-scan fault-reset fault-four-state fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan \
+FAULTS := fault-scan fault-reset fault-four-state fault-four-state-probe fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan \
     fault-eco-guard fault-vt-hold-guard
 
 # With -k, every check or fault runs, whatever fails before it.
