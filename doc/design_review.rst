@@ -85,7 +85,9 @@ reset_both. Model tests are in ``model/``.
        with registers and SRAM words unknown (``make check-four-state``), so
        each run's first records are checked in four states; with the
        first-pass flag held off, the top's workload run ends with unknown
-       sums and fails (``make fault-four-state``).
+       sums and fails (``make fault-four-state``), and under a two-state
+       simulator the check's probe fails before any run (``make
+       fault-four-state-probe``).
    * - R6
      - A dense cell followed by a void cell of one short pass. Only 41 of 64
        drains enter before the next group's last j beat, and a later drain

@@ -12,9 +12,9 @@ the standard-cell area. A dash marks a figure that the stage does not give.
 
 .. table:: Runs
 
-   ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
+   ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===================================
    Run  Level     Commit   Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)  Record
-   ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
+   ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===================================
    01   srf_tile  1ce4d4a  synthesis  -1        -          -          -         -      5,234       01_tile_first_synthesis.rst
    02   srf_tile  652f225  synthesis  +2        -          -          -         -      5,085       01_tile_first_synthesis.rst
    03   srf_top   a27a03b  placement  -315.3    -297,500   -6.1       0         -      5,352       03_top_first_placement.rst
@@ -69,7 +69,9 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    52   srf_top   b85cbb8  sign-off   +5.3      0          +10.6      0         0      6,173       48_vt_hold_and_views.rst
    53   srf_tile  aa775ef  sign-off   +5.0      0          +8.7       0         0      5,787       48_vt_hold_and_views.rst
    54   srf_top   aa775ef  sign-off   +5.3      0          +10.6      0         0      6,173       48_vt_hold_and_views.rst
-   ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===============================
+   55   srf_tile  00c9053  sign-off   +5.0      0          +8.7       0         0      5,787       55_probe_fault_and_release_bars.rst
+   56   srf_top   00c9053  sign-off   +5.3      0          +10.6      0         0      6,173       55_probe_fault_and_release_bars.rst
+   ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
 the release run of 1.0; their WNS and hold are those
@@ -123,3 +125,8 @@ b85cbb8, the release runs of 1.3. Runs 53 and 54 are the same on commit
 aa775ef, which adds the benches in four states to the own checks and the
 checks of the hand-off at TT and FF. Runs 48, 49 and 51 to 54 have the
 layouts of runs 35 to 47, byte for byte.
+
+Runs 55 and 56 are one ``make signoff`` on a fresh clone of commit
+00c9053, which adds the four-state probe's fault, the release runs of 1.4;
+the sign-off command's release run (``--release``) passed on the same
+build. They have the layouts of runs 35 to 54, byte for byte.

@@ -18,52 +18,51 @@ The design tools, their versions and the steps each one runs are in
 
 ## Release
 
-Release 1.3 is tag `v1.3`. One `make signoff THREADS=8` on a fresh clone of
-commit b85cbb8, with an empty build folder, built both levels from their
+Release 1.4 is tag `v1.4`. One `make signoff THREADS=8` on a fresh clone of
+commit 00c9053, with an empty build folder, built both levels from their
 RTL to GDS, signed each off whole and ran the project's own checks: SIGNOFF
-PASS at srf_tile (run 51) and at srf_top (run 52), every own check passing,
-the pending list empty. `make handoff` and `make integration-tables` then
-ran on that build (run record runs/48_vt_hold_and_views.rst,
-section 4). The tag is on the commit that adds the runs' record and
-figures to b85cbb8, with no change to the design, the flow or the checks.
-Against release 1.2 (tag `v1.2`, runs 39 and 40) the Vt stage judges hold
-at FF one corner a session, as sign-off does (specification, section
-13.5), and the hand-off check holds each level's SS and FF timing views to
-full timing at every port (integration notes, section 8); the layouts and
-every sign-off figure equal those of 1.2, and the RTL and the constraints
-are those of 1.0. The same single run at the commit before these changes
-(41958ed) passed at both levels on this machine too (runs 48 and 49).
+PASS at srf_tile (run 55) and at srf_top (run 56), every own check passing,
+the pending list empty. `make handoff`, `make integration-tables`, `make
+faults` and the hand-off faults then ran on that build, and the sign-off
+command's release run (`--release`, nothing may be open) passed at both
+levels on the same build (run record 55). The tag is on the commit that
+adds the runs' record and figures to 00c9053, with no change to the design,
+the flow or the checks. Against release 1.3 (tag `v1.3`, runs 51 and 52)
+the own checks run every bench of both levels in four-state simulation,
+the hand-off checks its SDC and timing views at SS, TT and FF, and every
+own check, the four-state probe included, is seen to fail on its fault;
+the layouts, every sign-off figure, the RTL and the constraints are those
+of 1.3.
 
 ## Targets and results
 
 The next table compares each target with the figures of the sign-off runs
-named in its last column (run numbers are those of the run table in
-runs/README.rst: runs 51 and 52 at commit b85cbb8, the release runs of 1.3). Timing is
-at SS with 5% OCV and the specified uncertainty, hold at FF; the layouts are
+named in its last column (run numbers are those of the run table: runs 55
+and 56 at commit 00c9053, the release runs of 1.4). Timing is at SS with 5% OCV and the specified uncertainty, hold at FF; the layouts are
 those after Vt recovery.
 
 | Target | Specification | srf_tile | srf_top | Run |
 |---|---|---|---|---|
-| Core clock, setup | 943 ps, no negative slack | +5.0 ps | +5.3 ps | 51, 52 |
-| Hold (SS, TT, FF) | no negative slack | +8.7 ps | +10.6 ps | 51, 52 |
-| Fabric clock | 1,886 ps | - | met, within the worst slack above | 52 |
-| Scan shift, 10 ns | met | +7.71 ns | +0.70 ns | 51, 52 |
-| Throughput | 8 pairs per cycle | - | 8.00 | 52 |
-| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 51, own check |
+| Core clock, setup | 943 ps, no negative slack | +5.0 ps | +5.3 ps | 55, 56 |
+| Hold (SS, TT, FF) | no negative slack | +8.7 ps | +10.6 ps | 55, 56 |
+| Fabric clock | 1,886 ps | - | met, within the worst slack above | 56 |
+| Scan shift, 10 ns | met | +7.71 ns | +0.70 ns | 55, 56 |
+| Throughput | 8 pairs per cycle | - | 8.00 | 56 |
+| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 55, own check |
 | Vt mix by cells | SLVT at most 25%, RVT at least 35% | 2.2% / 73.5% | 0.8% / 93.2% | own check |
-| Leakage of own cells, before and after Vt recovery | recorded | TT 47.4 to 21.4 uW, SS 353.9 to 188.4 uW | TT 28.9 to 16.1 uW, SS 237.0 to 155.9 uW | Vt stage of 51, 52 |
-| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.59% | 1.68% (sum of both levels on the worst rail 2.23%) | 51, 52, own check |
-| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2, 58% start | 97.69 x 97.74 um, 57.9% | 514.08 x 257.04 um, channels 5.6 um | 51, 52, own check |
-| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 51, 52 |
-| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 51, 52 |
+| Leakage of own cells, before and after Vt recovery | recorded | TT 47.4 to 21.4 uW, SS 353.9 to 188.4 uW | TT 28.9 to 16.1 uW, SS 237.0 to 155.9 uW | Vt stage of 55, 56 |
+| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.59% | 1.68% (sum of both levels on the worst rail 2.23%) | 55, 56, own check |
+| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2, 58% start | 97.69 x 97.74 um, 57.9% | 514.08 x 257.04 um, channels 5.6 um | 55, 56, own check |
+| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 55, 56 |
+| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 55, 56 |
 | Flat timing of the top with all tiles | no negative slack | - | setup +5.0 ps, hold +9.9 ps | own check |
-| Cells | about 232,000 placed (estimate) | 34,218 synthesized, 36,887 placed | 24,737 synthesized, 35,155 placed | 51, 52 |
-| Power (TT, workload) | recorded | 23.8 mW | 231.2 mW with tiles and SRAMs | 51, 52 |
+| Cells | about 232,000 placed (estimate) | 34,218 synthesized, 36,887 placed | 24,737 synthesized, 35,155 placed | 55, 56 |
+| Power (TT, workload) | recorded | 23.8 mW | 231.2 mW with tiles and SRAMs | 55, 56 |
 
 The customer's estimate was 27,000 cells a tile and 16,000 for the top's own
 logic, about 232,000 in all. The tile is about 34,000 cells even at the
 smallest SLOTS (4), the top's own logic about 24,700, and the whole engine
-298,460 synthesized and 330,251 placed cells (runs 51 and 52, as in runs 32
+298,460 synthesized and 330,251 placed cells (runs 55 and 56, as in runs 32
 and 34; 346,201 placed
 in release 1.0, whose top carried the layout tool's crosstalk buffers). The
 planned sizes in the specification (section 12) are corrected to those
@@ -73,15 +72,12 @@ counts; the design was neither padded nor cut to meet the estimate.
 
 Both levels are signed off on their Vt-recovered layouts: one `make
 signoff` on a fresh clone ended in SIGNOFF PASS for srf_tile and srf_top in
-the release run of 1.3 (runs 51 and 52 at commit b85cbb8), and every own
-check passed on the same build (run record 48, section 4). After the
-release the own checks gained the benches in four-state simulation, and
-the hand-off checks the SS, TT and FF corners throughout; the same single
-run, then `make handoff`, passed on a fresh clone of commit aa775ef with
-every check and every fault as it must (runs 53 and 54, section 8). The
-same layouts passed the same single run at the commits of releases 1.1 and
-1.2 and at three commits between (runs 35 to 49, run records 35 and 48).
-The pending list is empty.
+the release run of 1.4 (runs 55 and 56 at commit 00c9053), every own check
+passed on the same build, every fault of the own checks and of the
+hand-off failed as it must, and the sign-off command's release run passed
+at both levels (run record 55). The same layouts passed the same single
+run at the commits of releases 1.1, 1.2 and 1.3 and at four commits
+between (runs 35 to 54, run records 35 and 48). The pending list is empty.
 
 RTL freeze is declared at commit 771feb4. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit; the one since
@@ -92,7 +88,7 @@ Closed:
 - The specification, the bit-exact model and both testbenches. Every run
   passes on the RTL, on the synthesized netlist and on the final netlist from
   random and all-ones starts. Coverage is 100% of lines and branches in the
-  tile and 99.8% and 99.3% in the top. The mutants check of runs 51 and 52
+  tile and 99.8% and 99.3% in the top. The mutants check of runs 55 and 56
   catches 29 of 30 drawn mutants and 19 of 20 in control logic at the tile,
   and 30 of 30 and 18 of 20 at the top (17 of 20 in run 34, whose draw had
   a third survivor, srf_tile.sv:372); each survivor's reason is in run
@@ -139,10 +135,13 @@ Closed:
   simulation from power-up, with registers and SRAM words unknown, so the
   first run's records are checked in four states (`make check-four-state`,
   in `make checks` and in CI since commit 6bde406; design review, R5; run
-  record 48, section 6).
+  record 48, section 6). The check fails on a design whose first pass adds
+  unknown SRAM words (`make fault-four-state`), and its probe fails under a
+  two-state simulator, which starts every variable known
+  (`make fault-four-state-probe`, commit 00c9053; run record 55).
 - The hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at
   SS, TT and FF, netlists with and without physical-only cells, SPEF and
-  stand-alone SDC by mode and corner, described in doc/integration.rst.
+  stand-alone SDC by mode and corner, described in the integration notes.
   Each level's SS, TT and FF Liberty views, each written in a session of
   its own corner, are held to full timing at every data port within 2.5 ps
   (tile within 0.8 ps, top within 2.0 ps optimistic), and the check fails
@@ -180,19 +179,15 @@ Open:
 - The ECO stage's guard, which stops the flow if a repair makes setup, hold,
   the limits or the router's check worse, is seen to fail only on figures
   fed to it by `make fault-eco-guard`; no layout has yet made it trip.
-- The four-state bench check is seen to fail on its fault (the first-pass
-  flag held off), but its probe, which guards it against a simulator that
-  starts variables known, has not been seen to fail: no such simulator was
-  run under it (run record 48, section 6).
 - The model's check of the latency rule at SLOTS = 12 fails and stays as a
   strict expected failure: the 27-stage pipeline that SLOTS = 4 allows leaves
   no room for SLOTS = 12.
 - Paths that touch the SRAMs are estimates, because the macro has a typical
   timing view only (derated by 10%). The top's Liberty views are optimistic
   at the reset pins, by about 130 ps at SS, 96 ps at TT and 77 ps at FF,
-  and the check of the views leaves the resets out (doc/integration.rst,
+  and the check of the views leaves the resets out (integration notes,
   section 8).
-- Two mutant survivors of the tile and two of the top stay in runs 51 and 52
+- Two mutant survivors of the tile and two of the top stay in runs 55 and 56
   (three of the top in run 34), each with its reason in run record 17. The
   tile's beat-gate survivor is caught by an assertion in the bench on the
   RTL, which the mutants check, simulating an elaborated netlist without the
@@ -225,9 +220,7 @@ of these checks, and the guards of the ECO stage and of the Vt stage's
 hold, a bad input on which it must fail, and `make LEVEL=...
 fault-handoff-sdc` and `make LEVEL=... fault-view-corner` do the same for
 the checks of the hand-off SDC and of the timing views; on the build of
-runs 51 and 52 every one failed as it must (the four-state bench's fault
-and the hand-off SDC's fault at FF, added after, on the same build: run
-record 48, sections 6 and 7). `make handoff` checks each level's
+runs 55 and 56 every one failed as it must (run record 55). `make handoff` checks each level's
 stand-alone SDC against the design's constraints and its timing views
 against full timing, each at SS, TT and FF, then gathers the hand-off views
 (GDS, LEF, Liberty by corner, netlists, SPEF and stand-alone SDC by mode
@@ -242,7 +235,7 @@ The project needs these installed tools:
 
 - the sign-off command `signoff`, which is the project's sign-off;
 - the synthesis, layout, simulation and equivalence tools listed with their
-  versions and steps in [tools/README.rst](tools/README.rst);
+  versions and steps in [tools/](tools/README.rst);
 - OpenROAD (pictures and timing sessions), KLayout (GDS merge), Verilator,
   Python 3 with NumPy and pytest, Tcl 8.6 and GNU make;
 - the ASAP7 kit and its platform files under `$FLOW_HOME/platforms/asap7`.
