@@ -285,7 +285,7 @@ cells at each level.
 
 The figures of one engine and of the 32 on the chip are compared in the next
 table. Cell counts are from the synthesis of the signed-off layouts (runs
-51 and 52, the release run of 1.3, with the netlists of runs 32 to 49),
+55 and 56, the release run of 1.4, with the netlists of runs 32 to 54),
 before scan, buffering and clock trees, and
 the throughput is at 1.06 GHz.
 
