@@ -22,9 +22,10 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift holds scan enable high for the whole mode, which selects every scan
-# input and opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free with the mode's budget, so that its tree is timed
+# to the shift period at SS and to hold at FF as it switches between shift
+# and capture. The functional paths and clock-gate enables are then timed
+# at the shift period too.
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads
@@ -40,7 +41,7 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set inputs [get_ports {bc_* rst_n scan_in}]
+set inputs [get_ports {bc_* rst_n scan_en scan_in}]
 set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0    $inputs
 
