@@ -273,12 +273,34 @@ to 3% on each rail, shared as 1% in a tile and 2% in the top.
    :end-before: .. end power
 
 The Vt mix and the leakage of each level's own cells are taken from its Vt
-recovery report. The targets are at most 25% SLVT and at least 35% RVT by
-cells at each level.
+recovery report, and the Vt mix check (``make check-vt-tile`` and
+``make check-vt-top``) prints the same figures from the same netlists. The
+targets are at most 25% SLVT and at least 35% RVT by cells at each level.
 
 .. include:: integration_tables.rst
    :start-after: .. begin vt
    :end-before: .. end vt
+
+The own cells of a level are all its cells with a Liberty view except the
+SRAMs and the tiles. Fillers and taps have no view and leak nothing. The
+leakage is that of the timer at TT and SS with every input at a duty of
+0.5, and it is the level's leakage figure.
+
+The power table gives sign-off's leakage, which differs in two ways.
+Sign-off weights the leakage states of the same cells by the activity of the
+level's workload simulation, so it gives the tile 21.04 uW at TT (run 55)
+against 21.42 uW. At the top its 0.53 mW (run 56) also holds the four SRAMs
+at 515.6 uW, an estimate from the one view that serves every corner, and
+nothing for the tiles, whose views carry no leakage. The own cells of one
+engine leak 187.5 uW at TT, 16.13 uW in the top and 21.42 uW in each of the
+eight tiles.
+
+Up to release 1.4 the Vt mix check took each cell's leakage as the mean of
+its Liberty states, and gave the tile 32.2 uW at TT and the top 20.5 uW (run
+48). The timer weights a state by the duties of the pins in its condition as
+if they were independent, so a state that names the cell's own output weighs
+less (the weights of an inverter's two states add to 0.5), and its figures
+are lower.
 
 11 The engine in the chip
 =========================

@@ -1040,10 +1040,12 @@ At each level at most 25% of the cells may be SLVT and at least 35% must be
 RVT. Synthesis mixes all three flavours. Timing is closed first, and a Vt
 recovery stage then brings each level into the mix with no setup or hold
 violation left. Leakage and the mix are recorded for each level before and
-after that stage. Synthesis at SLOTS = 4 gives the tile 14.6% SLVT, 26.8% LVT
-and 58.7% RVT cells, and the top's own logic 1.6%, 3.7% and 94.7%. The first
-synthesis at SLOTS = 8 gave 17.6%, 25.0% and 57.4% for the tile and 1.0%,
-3.8% and 95.1% for the top.
+after that stage. The leakage of a level is that of its own cells, every
+cell with a Liberty view except the SRAMs and the tiles, as the timer gives
+it at TT and SS with every input at a duty of 0.5. Synthesis at SLOTS = 4
+gives the tile 14.6% SLVT, 26.8% LVT and 58.7% RVT cells, and the top's own
+logic 1.6%, 3.7% and 94.7%. The first synthesis at SLOTS = 8 gave 17.6%,
+25.0% and 57.4% for the tile and 1.0%, 3.8% and 95.1% for the top.
 
 12 Size
 =======

@@ -7,17 +7,21 @@ TILE_DIR    := $(dir $(BUILD_DIR))srf_tile
 TOP_DIR     := $(dir $(BUILD_DIR))srf_top
 SIGNOFF_DIR := $(dir $(BUILD_DIR))signoff
 
+# The top's sign-off run and design description; the ECO's checks name its own
+TOP_RUN    ?= srf_top
+TOP_DESIGN ?= designs/srf_top.json
+
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SEQ_MODEL   := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SRAM_MODEL  := tb/models/fakeram_256x128.sv
 
-# Last netlist of a level with its chains stitched: Vt-recovered, else routed,
-# else placed, else globally placed
-latest_netlist = $(lastword $(wildcard $(1)/5_1_gplace.v $(1)/5_place.v $(1)/6_final.v $(1)/7_vt.v))
+# Last netlist of a level with its chains stitched: after the functional ECO,
+# else Vt-recovered, else routed, else placed, else globally placed
+latest_netlist = $(lastword $(wildcard $(1)/5_1_gplace.v $(1)/5_place.v $(1)/6_final.v $(1)/7_vt.v $(1)/8_eco.v))
 
 .PHONY: checks faults
 .PHONY: check-scan check-scan-tile check-scan-top check-reset check-vt check-vt-tile check-vt-top
-.PHONY: check-ir check-latency check-flat-timing
+.PHONY: check-ir check-latency check-flat-timing check-four-state-tile check-four-state-top
 .PHONY: fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan fault-eco-guard \
     fault-vt-hold-guard fault-four-state fault-four-state-probe check-four-state
 
@@ -47,7 +51,7 @@ RESET_KNOWN = python3 scripts/reset_known.py --simulator "$(SIMULATE)" \
     --clocks clk=0.943 aclk=1.886 --resets rst_n aresetn --cycles 16 8
 
 check-reset:
-	$(RESET_KNOWN) --top srf_top --design designs/srf_top.json --models $(SRAM_MODEL) $(SEQ_MODEL) \
+	$(RESET_KNOWN) --top srf_top --design $(TOP_DESIGN) --models $(SRAM_MODEL) $(SEQ_MODEL) \
 	    --work $(CHECK_DIR)/reset/srf_top
 
 # ----------------------------------------------------------------------------
@@ -60,27 +64,41 @@ check-reset:
 BENCH_FOUR_STATE = python3 scripts/bench_four_state.py --simulator "$(SIMULATE)" --period-ns 0.943 \
     --models $(SRAM_MODEL) $(SEQ_MODEL)
 
-check-four-state:
+check-four-state: check-four-state-tile check-four-state-top
+
+check-four-state-tile:
 	$(BENCH_FOUR_STATE) --design designs/srf_tile.json --work $(CHECK_DIR)/four_state/srf_tile
-	$(BENCH_FOUR_STATE) --design designs/srf_top.json --work $(CHECK_DIR)/four_state/srf_top
+
+check-four-state-top:
+	$(BENCH_FOUR_STATE) --design $(TOP_DESIGN) --work $(CHECK_DIR)/four_state/srf_top
 
 # ----------------------------------------------------------------------------
 # Vt mix and leakage of each level
 # ----------------------------------------------------------------------------
 
-# By cells: SLVT at most 25%, RVT at least 35%. Leakage at the typical and
-# slow corners.
-VT_MIX = python3 scripts/vt_mix.py --slvt-max 25 --rvt-min 35 \
-    --corner TT $(call corner_libs,TT) $(LIB_DIR)/fakeram_256x128.lib \
-    --corner SS $(call corner_libs,SS) $(LIB_DIR)/fakeram_256x128.lib
+# By cells: SLVT at most 25%, RVT at least 35%. Leakage of the level's own
+# cells at TT and SS as the timer gives it with every input at duty 0.5, the
+# Vt stage's method, so that both report one figure.
+VT_MIX = python3 scripts/vt_mix.py --timer "$(LAYOUT)" --threads 4 --slvt-max 25 --rvt-min 35
+
+# Libraries of corner $(1), with the top's SRAM and tile views for level $(2)
+vt_libs = $(call corner_libs,$(1)) \
+    $(if $(filter srf_top,$(2)),$(LIB_DIR)/fakeram_256x128.lib $(TILE_DIR)/views/srf_tile_$(1).lib)
+
+# Level $(1) in folder $(2), with the Vt stage's input recorded beside its
+# output where that stage has run
+vt_mix = $(VT_MIX) --top $(1) --layout "$(call latest_netlist,$(2))" \
+    $(if $(wildcard $(2)/7_vt.v),--before $(2)/6_6_eco.v) \
+    --sdc constraints/$(1).func.sdc $(if $($(1)_BOXES),--blocks $($(1)_BOXES)) --work $(CHECK_DIR)/vt/$(1) \
+    --corner TT $(call vt_libs,TT,$(1)) --corner SS $(call vt_libs,SS,$(1))
 
 check-vt: check-vt-tile check-vt-top
 
 check-vt-tile:
-	$(VT_MIX) --top srf_tile --layout "$(call latest_netlist,$(TILE_DIR))"
+	$(call vt_mix,srf_tile,$(TILE_DIR))
 
 check-vt-top:
-	$(VT_MIX) --top srf_top --layout "$(call latest_netlist,$(TOP_DIR))"
+	$(call vt_mix,srf_top,$(TOP_DIR))
 
 # ----------------------------------------------------------------------------
 # Static IR drop of both levels by rail
@@ -91,7 +109,7 @@ IR_SUM = python3 scripts/ir_sum.py --total 3.0 \
     --tile-limits signoff/srf_tile.limits.toml --top-limits signoff/srf_top.limits.toml
 
 check-ir:
-	$(IR_SUM) --tile-report $(SIGNOFF_DIR)/srf_tile/report.json --top-report $(SIGNOFF_DIR)/srf_top/report.json
+	$(IR_SUM) --tile-report $(SIGNOFF_DIR)/srf_tile/report.json --top-report $(SIGNOFF_DIR)/$(TOP_RUN)/report.json
 
 # ----------------------------------------------------------------------------
 # Equal pair latency of the tiles
@@ -125,13 +143,16 @@ flat_timing = FLAT_TOP_DIR=$(3) FLAT_TILE_DIR=$(4) FLAT_MODE=$(1) FLAT_CORNER=$(
 # $(1) mode, $(2) corner; a session counts as passed only by its PASS line
 define flat_step
 log=$(CHECK_DIR)/flat/$(1)_$(2).log; \
-$(call flat_timing,$(1),$(2),$(SIGNOFF_DIR)/srf_top,$(SIGNOFF_DIR)/srf_tile) > $$log 2>&1; \
+$(call flat_timing,$(1),$(2),$(SIGNOFF_DIR)/$(TOP_RUN),$(SIGNOFF_DIR)/srf_tile) > $$log 2>&1; \
 grep -E '^(PASS|FAIL) flat timing' $$log || echo "FAIL flat timing $(1) $(2): no result line, see $$log"; \
 grep -q '^PASS flat timing' $$log || failed=$$((failed + 1));
 endef
 
+# The stand-alone SDC of the top's layout, the ECO's for its run
+top_make = $(if $(filter srf_top_eco,$(TOP_RUN)),$(eco_make),$(call level_make,srf_top))
+
 check-flat-timing:
-	$(call level_make,srf_top) handoff-sdc
+	$(top_make) handoff-sdc
 	@mkdir -p $(CHECK_DIR)/flat; \
 	failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_step,$(mode),$(corner)))) \
@@ -180,7 +201,8 @@ fault-reset:
 	    --work $(CHECK_DIR)/faults/reset)
 
 fault-vt:
-	$(call expect_fail,vt,$(VT_MIX) --top vt_mix_slvt --layout tests/faults/vt_mix_slvt.v)
+	$(call expect_fail,vt,$(VT_MIX) --top vt_mix_slvt --layout tests/faults/vt_mix_slvt.v \
+	    --work $(CHECK_DIR)/faults/vt --corner TT $(call vt_libs,TT) --corner SS $(call vt_libs,SS))
 
 fault-ir:
 	$(call expect_fail,ir,$(IR_SUM) --tile-report tests/faults/ir_tile.json --top-report tests/faults/ir_top.json)
@@ -240,7 +262,7 @@ fault-vt-hold-guard:
 # All
 # ----------------------------------------------------------------------------
 
-CHECKS := check-scan check-reset check-four-state check-vt check-ir check-latency check-flat-timing
+CHECKS := check-scan check-reset check-four-state check-vt check-ir check-latency check-flat-timing checks-eco
 FAULTS := fault-scan fault-reset fault-four-state fault-four-state-probe fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan \
     fault-eco-guard fault-vt-hold-guard
 
