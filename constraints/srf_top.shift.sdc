@@ -28,10 +28,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan enable is left free with the mode's budget, so that its tree is timed
-# to the shift period at SS and to hold at FF as it switches between shift
-# and capture. The functional paths and clock-gate enables are then timed
-# at the shift period too.
+# Shift holds scan enable high for the whole mode, which selects every scan
+# input and opens every clock gate through its test enable. Scan enable
+# reaches registers of both clocks, and sign-off would take its arrival
+# against one clock into the other's registers as a crossing under the
+# 943 ps bound, which a 2 ns budget cannot meet. Its switch between shift
+# and capture is timed by the project's own check instead, into each
+# clock's registers against that clock (srf_top.scan_enable.sdc).
+set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and aclk
@@ -83,9 +87,3 @@ set_input_delay  {*}$core -max 2000 $core_in
 set_input_delay  {*}$core -min 0    $core_in
 set_output_delay {*}$core -max 2000 $core_out
 set_output_delay {*}$core -min 0    $core_out
-
-# Scan enable reaches registers of both clocks
-set_input_delay  {*}$core -max 2000 [get_ports scan_en]
-set_input_delay  {*}$core -min 0    [get_ports scan_en]
-set_input_delay  {*}$fabric -max 2000 -add_delay [get_ports scan_en]
-set_input_delay  {*}$fabric -min 0    -add_delay [get_ports scan_en]

@@ -43,6 +43,39 @@ check-scan-top:
 	    --clocks clk aclk --work $(CHECK_DIR)/scan/srf_top
 
 # ----------------------------------------------------------------------------
+# Scan enable timed in shift
+# ----------------------------------------------------------------------------
+
+# Final database and parasitics of a level: after the functional ECO, else
+# Vt-recovered
+latest_stage = $(basename $(lastword $(wildcard $(1)/7_vt.odb $(1)/8_eco.odb)))
+
+# Setup at SS and hold at FF from scan_en into each clock's registers, in the
+# shift mode with scan enable free. The tile's shift constraints leave it
+# free; the top's hold it, and sign-off would take its arrival against one
+# clock as a crossing into the other's, so its own check frees it.
+# $(1) level, $(2) folder, $(3) corner, $(4) constraints
+scan_enable_step = SCAN_ENABLE_LEVEL=$(1) SCAN_ENABLE_CORNER=$(3) SCAN_ENABLE_WORK=$(CHECK_DIR)/scan_enable/$(1) \
+    SCAN_ENABLE_DB=$(call latest_stage,$(2)).odb SCAN_ENABLE_SPEF=$(call latest_stage,$(2)).spef \
+    SCAN_ENABLE_SDC="$(4)" SCAN_ENABLE_LIBS="$(call vt_libs,$(3),$(1))" THREADS=4 \
+    $(LAYOUT) scripts/scan_enable_timing.tcl
+
+SCAN_ENABLE_TILE_SDC := constraints/srf_tile.shift.sdc
+SCAN_ENABLE_TOP_SDC  := constraints/srf_top.shift.sdc constraints/srf_top.scan_enable.sdc
+
+.PHONY: check-scan-enable check-scan-enable-tile check-scan-enable-top fault-scan-enable
+
+check-scan-enable: check-scan-enable-tile check-scan-enable-top
+
+check-scan-enable-tile:
+	$(call scan_enable_step,srf_tile,$(TILE_DIR),SS,$(SCAN_ENABLE_TILE_SDC))
+	$(call scan_enable_step,srf_tile,$(TILE_DIR),FF,$(SCAN_ENABLE_TILE_SDC))
+
+check-scan-enable-top:
+	$(call scan_enable_step,srf_top,$(TOP_DIR),SS,$(SCAN_ENABLE_TOP_SDC))
+	$(call scan_enable_step,srf_top,$(TOP_DIR),FF,$(SCAN_ENABLE_TOP_SDC))
+
+# ----------------------------------------------------------------------------
 # Control outputs known after reset
 # ----------------------------------------------------------------------------
 
@@ -252,6 +285,11 @@ fault-four-state-probe:
 	    --period-ns 0.943 --models $(SRAM_MODEL) $(SEQ_MODEL) --design designs/srf_tile.json \
 	    --work $(CHECK_DIR)/faults/four_state_probe)
 
+# The top's shift constraints alone hold scan enable constant, so the check
+# finds no path and must fail.
+fault-scan-enable:
+	$(call expect_fail,scan-enable,$(call scan_enable_step,srf_top,$(TOP_DIR),SS,constraints/srf_top.shift.sdc))
+
 # The Vt stage's hold guard passes endpoints over its floor and fails two
 # under it.
 fault-vt-hold-guard:
@@ -262,8 +300,8 @@ fault-vt-hold-guard:
 # All
 # ----------------------------------------------------------------------------
 
-CHECKS := check-scan check-reset check-four-state check-vt check-ir check-latency check-flat-timing checks-eco
-FAULTS := fault-scan fault-reset fault-four-state fault-four-state-probe fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan \
+CHECKS := check-scan check-scan-enable check-reset check-four-state check-vt check-ir check-latency check-flat-timing checks-eco
+FAULTS := fault-scan fault-scan-enable fault-reset fault-four-state fault-four-state-probe fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan \
     fault-eco-guard fault-vt-hold-guard
 
 # With -k, every check or fault runs, whatever fails before it.
