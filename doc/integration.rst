@@ -233,14 +233,33 @@ tables.
    :start-after: .. begin views
    :end-before: .. end views
 
-At the resets the view is optimistic, because the constraints bound the
-reset paths with ``set_max_delay -ignore_clock_latency``, and the view's
-arcs hold the clock insertion delay, which the bound can then no longer
-leave out. The resets' rows are therefore given but not held to the
-tolerance (the top's view reads them about 130 ps better than full timing at
-SS, 96 ps at TT and 77 ps at FF). The resets must be timed against the
-engine's netlist, or held
-to the bound with the insertion delay of section 5 subtracted.
+Both resets are bounded with ``set_max_delay -ignore_clock_latency``
+(section 6), which counts the delay from the pin to the first register of
+each synchronizer and its setup time, and no clock latency. The timing
+model that the layout tool writes subtracts the capturing clock's insertion
+delay from each setup check, and read alone it would give the top's resets
+about 130 ps more slack than full timing at SS, 96 ps at TT and 77 ps at
+FF. The top's view is therefore that model with every setup check of
+``rst_n`` and ``aresetn`` measured again as the bound counts it, in a
+timing session set up as the model's and at each transition of its table
+(flow/view_resets.tcl). The resets are held to the tolerance with every
+other port, and the view reads them 0.1 to 2.4 ps worse than full timing at
+each corner. ``make LEVEL=... fault-view-resets`` lowers the reset checks
+of a copy of the SS view by 10 ps, which the check must fail.
+
+Liberty cannot state that a check leaves the clock latency out, so the
+view's reset checks hold only where the resets are timed as the stand-alone
+SDC times them::
+
+    set resets [get_ports {rst_n aresetn}]
+    set_max_delay 943 -ignore_clock_latency -from $resets
+    set_false_path -hold -from $resets
+
+In the chip the same two exceptions go on the reset paths that end at the
+engine's ``rst_n`` and ``aresetn`` pins, and the bound then also covers the
+path up to those pins. Timed against the clocks with their latency, the
+view's reset checks read worse than the engine is, by its insertion delay
+(section 5).
 
 9 Scan
 ======

@@ -34,12 +34,6 @@ INTERFACES = {
     ],
 }
 
-# The constraints bound the reset paths with set_max_delay
-# -ignore_clock_latency, and a view's arcs hold the clock insertion delay,
-# which that bound can then no longer leave out; the resets' rows are given
-# but not held to the tolerance (integration notes, section 8).
-UNBOUNDED = {"Resets"}
-
 
 def fail(text):
     print(f"FAIL liberty against full timing: {text}")
@@ -135,8 +129,6 @@ def compare(full_path, view_path, level, corner, tolerance, output):
                     if full[port][index] is not None and view[port][index] is not None]
             row += [cell(full_worst), cell(view_worst),
                     "-" if not gaps else f"{min(gaps):+.1f} to {max(gaps):+.1f}"]
-            if interface in UNBOUNDED:
-                continue
             for port in ports:
                 timed = (full[port][index] is not None, view[port][index] is not None)
                 if timed[0] != timed[1]:
@@ -174,14 +166,13 @@ def compare(full_path, view_path, level, corner, tolerance, output):
     print(f"table: {output}")
 
     label = f"liberty against full timing, {level} at {corner}"
-    exempt = ", ".join(sorted(UNBOUNDED))
     if misses:
         for miss in misses[:20]:
             print(f"  {miss}")
         fail(f"{level} at {corner}: {len(misses)} port slacks read more than {tolerance} ps better "
-             f"in the view than in full, or timed on one side only (rows not bound: {exempt})")
+             f"in the view than in full, or timed on one side only")
     print(f"PASS {label}: every port's setup and hold within {tolerance} ps of full timing or worse "
-          f"in the view (rows not bound: {exempt})")
+          f"in the view")
 
 
 def main():
