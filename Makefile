@@ -13,6 +13,11 @@ LEVEL   ?= srf_tile
 THREADS ?= 8
 
 BUILD_DIR ?= build/$(LEVEL)
+
+# Last stage of the layout, which GDS, views and hand-off read, and its
+# make target
+FINAL        ?= 7_vt
+FINAL_TARGET ?= vt
 STAMPS    := $(BUILD_DIR)/stamps
 LOGS      := $(BUILD_DIR)/logs
 
@@ -64,7 +69,10 @@ srf_top_BOXES    := srf_tile
 srf_top_KEEP     :=
 srf_top_SCAN_OUT := scan_out
 
-SOURCES  := $($(LEVEL)_SOURCES)
+# A design description other than the level's own, such as the ECO's with
+# the patched RTL
+DESIGN   ?= $(LEVEL)
+SOURCES  := $(if $(filter $(LEVEL),$(DESIGN)),$($(LEVEL)_SOURCES),$(call design_files,$(DESIGN)))
 
 SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
@@ -151,14 +159,14 @@ pictures: place
 
 # The routed level, small enough for the documents
 pictures-final:
-	$(call stage,pictures_final,$(BUILD_DIR)/7_vt.def flow/picture.tcl,PICTURE_STAGE=7_vt PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
+	$(call stage,pictures_final,$(BUILD_DIR)/$(FINAL).def flow/picture.tcl,PICTURE_STAGE=$(FINAL) PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
 
 # The top's IR-drop sources from its bumps, M9 mesh and placed outline;
 # BUMP_MODE=--check compares them with the configuration
 BUMP_MODE ?=
 
 bump-points:
-	python3 scripts/bump_points.py $(BUMP_MODE) --config signoff/srf_top.toml \
+	python3 scripts/bump_points.py $(BUMP_MODE) --config signoff/srf_top.common.toml \
 	    --pdn flow/srf_top/pdn.tcl --def $(dir $(BUILD_DIR))srf_top/5_place.def
 
 .PHONY: bump-points

@@ -242,7 +242,7 @@ writes.
    0x3C    COEF5      RW      23:0 signed, 31:24 ignored and read 0
    0x40    CYCLES     RO      clk cycles of the last run
    0x44    RECORDS    RO      force records of the last run
-   0x48    ID         RO      0x5352 in 31:16, SLOTS in 7:0 (reads 0x53520004)
+   0x48    ID         RO      0x5352 in 31:16, revision 15:8, SLOTS 7:0 (reads 0x53520104)
    ======  =========  ======  ==========================================================
 
 Every register resets to 0 except ID. The configuration registers (0x08 to
@@ -263,7 +263,8 @@ The response to each kind of access is given in the next table.
    =======================================================  ========  =========================
    read of a register in the map                            OKAY      its value
    read of an address outside the map or not word-aligned   SLVERR    data 0
-   write of CTRL or STATUS                                  OKAY      as the fields say
+   write of CTRL with START set while BUSY reads 1          SLVERR    none
+   any other write of CTRL, or a write of STATUS            OKAY      as the fields say
    write of a configuration register while BUSY reads 0     OKAY      written by byte lane
    write of a configuration register while BUSY reads 1     SLVERR    none
    write of CYCLES, RECORDS or ID                           OKAY      none
@@ -271,8 +272,40 @@ The response to each kind of access is given in the next table.
    =======================================================  ========  =========================
 
 CTRL acts only with wstrb bit 0 set. A write of CTRL with START set while BUSY
-reads 1 answers OKAY, starts nothing and still writes IRQ_EN. STATUS acts
-only with wstrb bit 0 set, and writing 1 to DONE or PROTO_ERR clears it.
+reads 1 is refused: it answers SLVERR, starts no run, queues none and leaves
+IRQ_EN as it was. A write of CTRL with START clear writes IRQ_EN whatever
+BUSY reads. STATUS acts only with wstrb bit 0 set, and writing 1 to DONE or
+PROTO_ERR clears it.
+
+BUSY is taken in the cycle in which the write acts, as for a configuration
+write. A read of STATUS whose address is taken in that same cycle returns
+the BUSY that the write saw. The cases at the edges of a run are given in
+the next table.
+
+.. table:: START at the edges of BUSY
+
+   ==========================================================  ========  =======================================
+   The write of START acts                                     Response  Effect
+   ==========================================================  ========  =======================================
+   in the cycle after an accepted START, when BUSY rises       (none)    cannot happen, the first write's
+                                                                         response is still waiting
+   two cycles after an accepted START, the earliest next write  SLVERR    none, the first run goes on
+   in the cycle in which DONE is set                           SLVERR    none
+   in the first cycle after DONE is set                        SLVERR    none
+   after BUSY has fallen                                       OKAY      a run starts
+   while rst_n is in effect and BUSY still reads 1             SLVERR    none
+   while rst_n is in effect and BUSY reads 0                   (waits)   acts when the core reset ends, OKAY,
+                                                                         and a run starts
+   ==========================================================  ========  =======================================
+
+At the specified clocks, BUSY still reads 1 in the two aclk cycles after
+DONE is set and 0 from the third, since the run state returns through the
+crossing (specification, section 7.5). After rst_n asserts during a run,
+BUSY reads 0 from the fourth or fifth aclk cycle on.
+
+Release 1.4 (ID 0x53520004) answered a write of START while BUSY with OKAY,
+started nothing and still wrote IRQ_EN. Software that must run on both
+releases reads ID and, on release 1.4, reads BUSY before it writes START.
 
 6 Run control
 =============
@@ -316,8 +349,8 @@ result.
    AXI read and write of different registers       independent, order free
    AXI write address and write data                taken in either order, the write acts when both are present
    configuration write while BUSY                  SLVERR, the register is unchanged, the run is unaffected
-   START while BUSY                                ignored (OKAY), the run in progress is unaffected, no second
-                                                   run is queued
+   START while BUSY                                refused (SLVERR), IRQ_EN unchanged, the run in progress is
+                                                   unaffected, no second run is queued (section 5.3)
    START written while rst_n is in effect          the write waits (no response) until the core reset ends,
                                                    then acts and starts a run with the kept configuration
    START pending when rst_n asserts                dropped, no run starts

@@ -1495,3 +1495,94 @@ placement, structure, design, grid, equivalence, parasitics, electrical,
 corners, slack, LVS and DRC checks (run 37: setup +5.0 ps at SS, hold
 +14.8 ps at FF, no DRC violation), and the top's the same checks and the
 routing check (run 38: setup +5.3 ps, hold +19.4 ps, no DRC violation).
+14 Functional ECO of release 1.5
+================================
+
+14.1 Change
+-----------
+
+Release 1.5 changes the register file alone. A write of CTRL with START set
+in byte lane 0 that acts while BUSY reads 1 is refused with SLVERR, leaves
+IRQ_EN as it was and starts or queues no run, and ID carries the revision 1
+in bits 15:8 (interface, sections 5.2, 5.3 and 7). The tiles, the core, the
+crossings and every other register are unchanged.
+
+The change is made as an ECO on release 1.4's signed-off layouts. rtl/,
+tb/, the constraints and the flow's scripts and settings stay as released,
+so that make rebuilds both levels as they were. The RTL and bench changes
+are patches in eco/, which make applies to a copy, and the reference model
+needs none, since it holds no register behaviour. The patched RTL is
+synthesized on its own for the equivalence checks, and its netlist is
+never placed.
+
+14.2 Logic of the change
+------------------------
+
+Three registers change their next state. With R, a write of CTRL with
+START in lane 0 that acts while BUSY reads 1 and the fabric end is out of
+reset, the next states are given in the next table.
+
+.. table:: Changed registers
+
+   ====================  ==========================================
+   Register              Next state after the change
+   ====================  ==========================================
+   bresp bit 1           the released next state, or 1 under R
+   IRQ_EN                its own value under R, else the released
+   read data bit 8       the released next state, or 1 on a read of
+                         ID with the fabric end out of reset
+   ====================  ==========================================
+
+R is built from the registers and ports that the write decode reads: the
+held or presented write address (zero for CTRL), the held or presented
+strobe and START bit, the address and data present with a free response
+channel, and BUSY, which is the OR of the three synchronized run-state
+registers. Each term is taken at its source, a register's output or a
+port's input buffer, because the released netlist names no internal net of
+the decode. The registers keep only their inverted output, so most terms
+enter inverted.
+
+14.3 Size of the change
+-----------------------
+
+The change needs the gates of the next table, counted from the logic
+above with the kit's cells that the flow may use. These are the bounds of
+the ECO's goals: 24 cells added, and 65 nets routed again, the 24 new nets
+and the 41 released nets that gain a pin (18 register outputs, 20 port
+buffer outputs, and the 3 nets that fed the changed D pins). No released
+cell may be removed, resized or moved.
+
+.. table:: Cells of the change
+
+   ================================================  =====  ==============================
+   Function                                          Cells  Cells used
+   ================================================  =====  ==============================
+   write address is CTRL, held or presented          7      2 OR4, NOR2, 2 AND4, INV, AO32
+   START bit in lane 0, held or presented            3      NOR2, INV, AO32
+   address and data present, response free           3      INV, 2 AO31
+   BUSY with the fabric end out of reset             2      AND3, NOR2
+   refusal R                                         1      AND5
+   bresp bit 1                                       1      OR2
+   IRQ_EN kept                                       3      2 INV, AO22
+   ID read, read data bit 8                          4      2 NOR3, AND5, OR2
+   Total                                             24
+   ================================================  =====  ==============================
+
+The layouts carry no spare cells, so a metal-only change is not possible.
+The ECO is therefore an all-layer change with the placement frozen: every
+released cell keeps its master, place and orientation, fill is taken out of
+a box of 6 x 1.2 um around each new cell's start (the mean place of the
+cells it connects to) and put back after the new cells are legalized, and
+only the nets above are routed again. The ECO's run gave exactly these
+figures (run record 57).
+
+14.4 Timing of the change
+-------------------------
+
+The changed registers are on aclk, whose period is twice the core clock's,
+and their D paths gain at most five gates. The ECO stage times every path
+through a new cell and into a changed register, and would size or buffer
+the new cells alone, with every released cell and net held, where one
+missed the 5 ps floors of section 13.5. On the ECO's layout those paths
+had 234.2 ps of setup slack at SS and 42.6 ps of hold slack at FF, so
+nothing was repaired.

@@ -255,7 +255,7 @@ def differences(expected, found, layer, tolerance):
 
 def main():
     parser = argparse.ArgumentParser(description="IR-drop sources of the top's bumps")
-    parser.add_argument("--config",   default="signoff/srf_top.toml")
+    parser.add_argument("--config",   default="signoff/srf_top.common.toml")
     parser.add_argument("--pdn",      default="flow/srf_top/pdn.tcl")
     parser.add_argument("--def",      dest="def_file", default="build/srf_top/5_place.def")
     parser.add_argument("--layer",    default="M9")

@@ -18,6 +18,12 @@ import netlist
 import scan_shift
 
 LEVELS = ["srf_top", "srf_tile"]
+
+# Build folder, last layout stage and sign-off run of each level; the top's
+# may be those of its functional ECO (--top-folder, --top-stage, --top-run)
+FOLDER = {"srf_top": "srf_top", "srf_tile": "srf_tile"}
+STAGE = {"srf_top": "7_vt", "srf_tile": "7_vt"}
+RUN = {"srf_top": "srf_top", "srf_tile": "srf_tile"}
 MODES = ["func", "shift"]
 CORNERS = ["SS", "TT", "FF"]
 SHIFT_PERIOD_NS = 10.0
@@ -412,7 +418,7 @@ def sdc_check_section(build):
     for level in LEVELS:
         for mode in MODES:
             for corner, suffix in (("SS", ""), ("TT", "_tt"), ("FF", "_ff")):
-                log = Path(build) / level / "logs" / f"handoff_check_{mode}{suffix}.log"
+                log = Path(build) / FOLDER[level] / "logs" / f"handoff_check_{mode}{suffix}.log"
                 rows.append([level, MODE_NAMES[mode], corner, pass_line(log)])
     return table("The stand-alone constraints were checked against the design's at SS, TT and FF on the "
                  "final layouts, with the result in the next table.",
@@ -441,7 +447,7 @@ def power_section(signoff):
     power_rows = []
     drop_rows = []
     for level in LEVELS:
-        path = Path(signoff) / level / "report.json"
+        path = Path(signoff) / RUN[level] / "report.json"
         report, checks, figures = read_report(path)
         total = item_text(checks, "power", "total", path)
         found = re.match(r"([\d.]+) mW on the run (\S+), mode (\w+), corner (\w+)", total)
@@ -520,14 +526,14 @@ def files_section(handoff):
 def sources_section(build, signoff):
     rows = []
     for level in LEVELS:
-        report, _, _ = read_report(Path(signoff) / level / "report.json")
+        report, _, _ = read_report(Path(signoff) / RUN[level] / "report.json")
         signed = report.get("inputs", {})
-        for name in ("7_vt.def", "7_vt.gds"):
-            path = Path(build) / level / name
+        for name in (f"{STAGE[level]}.def", f"{STAGE[level]}.gds"):
+            path = Path(build) / FOLDER[level] / name
             if not path.is_file():
                 raise TableError(f"{path} is missing")
             value = digest(path)
-            key = f"build/{level}/{name}"
+            key = f"build/{FOLDER[level]}/{name}"
             same = "yes" if signed.get(key) == value else "no"
             rows.append([f"``{key}``", value[:16], same])
     return table("The tables were written from the layouts in the next table. The last column tells whether "
@@ -545,12 +551,18 @@ def main():
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--handoff", default="build/handoff", help="folder of the hand-off files")
     parser.add_argument("--constraints", default="constraints")
-    parser.add_argument("--config", default="signoff/srf_top.toml")
+    parser.add_argument("--config", default="signoff/srf_top.common.toml")
     parser.add_argument("--output", default="doc/integration_tables.rst")
+    parser.add_argument("--top-folder", default="srf_top", help="build folder of the top")
+    parser.add_argument("--top-stage", default="7_vt", help="last layout stage of the top")
+    parser.add_argument("--top-run", default="srf_top", help="sign-off run of the top")
     args = parser.parse_args()
+    FOLDER["srf_top"] = args.top_folder
+    STAGE["srf_top"] = args.top_stage
+    RUN["srf_top"] = args.top_run
 
     try:
-        layouts = {level: read_def(Path(args.build) / level / "7_vt.def") for level in LEVELS}
+        layouts = {level: read_def(Path(args.build) / FOLDER[level] / f"{STAGE[level]}.def") for level in LEVELS}
         pins = {}
         for level in LEVELS:
             width, height, lef_pins, obstructed = read_lef(Path(args.handoff) / level / f"{level}.lef", level)
@@ -587,7 +599,7 @@ def main():
         views = []
         for level in LEVELS:
             for corner in ("SS", "TT", "FF"):
-                view_table = Path(args.build) / level / "handoff" / f"liberty_vs_timing.{corner}.rst"
+                view_table = Path(args.build) / FOLDER[level] / "handoff" / f"liberty_vs_timing.{corner}.rst"
                 views += [line for line in read_text(view_table).splitlines() if not line.startswith("..")] + [""]
         sections["views"] = views
         sections["scan"] = scan_section(args.handoff)

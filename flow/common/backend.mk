@@ -37,18 +37,18 @@ extract: finish
 # the kit's cell layouts. The technology file names the LEFs relative to the
 # DEF's folder; with any other base the vias are lost, with warnings only.
 # The layout is the Vt stage's, the last of the flow.
-GDS_LYT   := $(BUILD_DIR)/7_vt.lyt
+GDS_LYT   := $(BUILD_DIR)/$(FINAL).lyt
 CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 GDS_COMMAND = { python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
         --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(GDS_LYT) \
         --lef-files $(LEFS) --reference-dir $(BUILD_DIR) \
     && klayout -zz -rd design_name=$(LEVEL) -rd tech_file=$(GDS_LYT) -rd layer_map= \
-        -rd in_def=$(BUILD_DIR)/7_vt.def -rd "in_files=$(CELL_GDS)" -rd seal_file= \
-        -rd out_file=$(BUILD_DIR)/7_vt.gds -r $(FLOW_HOME)/util/def2stream.py; }
+        -rd in_def=$(BUILD_DIR)/$(FINAL).def -rd "in_files=$(CELL_GDS)" -rd seal_file= \
+        -rd out_file=$(BUILD_DIR)/$(FINAL).gds -r $(FLOW_HOME)/util/def2stream.py; }
 
-gds: vt
-	$(call stage,gds,$(BUILD_DIR)/7_vt.def $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt,$(GDS_COMMAND))
+gds: $(FINAL_TARGET)
+	$(call stage,gds,$(BUILD_DIR)/$(FINAL).def $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt,$(GDS_COMMAND))
 
 # ----------------------------------------------------------------------------
 # Views of a hardened level
@@ -57,9 +57,9 @@ gds: vt
 # LEF and one Liberty file a corner from the routed database and its
 # extracted parasitics, each corner in a session of its own
 BLOCK_VIEWS := $(BUILD_DIR)/views
-VIEW_INPUTS := $(BUILD_DIR)/7_vt.odb $(BUILD_DIR)/7_vt.spef $(FUNC_SDC) flow/abstract.tcl
-VIEW_COMMON := VIEW_LEVEL=$(LEVEL) VIEW_DIR=$(BLOCK_VIEWS) VIEW_DB=$(BUILD_DIR)/7_vt.odb \
-    VIEW_SPEF=$(BUILD_DIR)/7_vt.spef VIEW_SDC=$(FUNC_SDC)
+VIEW_INPUTS := $(BUILD_DIR)/$(FINAL).odb $(BUILD_DIR)/$(FINAL).spef $(FUNC_SDC) flow/abstract.tcl
+VIEW_COMMON := VIEW_LEVEL=$(LEVEL) VIEW_DIR=$(BLOCK_VIEWS) VIEW_DB=$(BUILD_DIR)/$(FINAL).odb \
+    VIEW_SPEF=$(BUILD_DIR)/$(FINAL).spef VIEW_SDC=$(FUNC_SDC)
 
 block-views: vt
 	$(call stage,views_ss,$(VIEW_INPUTS),$(VIEW_COMMON) VIEW_CORNER=SS VIEW_LIBS="$(call corner_libs,SS)" VIEW_LEF=$(BLOCK_VIEWS)/$(LEVEL).lef $(LAYOUT) flow/abstract.tcl)

@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: handoff handoff-level handoff-sdc handoff-files top-views integration-tables signoff fault-handoff-sdc \
-    fault-view-corner
+    fault-view-corner fault-view-resets
 
 # ----------------------------------------------------------------------------
 # Make of another level
@@ -28,15 +28,28 @@ handoff_libs = $(call corner_libs,$(1)) \
 # Views of the top
 # ----------------------------------------------------------------------------
 
-# The top's own views also need the timing views of its macros.
-TOP_VIEW_INPUTS := $(BUILD_DIR)/7_vt.odb $(BUILD_DIR)/7_vt.spef $(FUNC_SDC) flow/abstract.tcl
-TOP_VIEW_COMMON  = VIEW_LEVEL=srf_top VIEW_DIR=$(BUILD_DIR)/views VIEW_DB=$(BUILD_DIR)/7_vt.odb \
-    VIEW_SPEF=$(BUILD_DIR)/7_vt.spef VIEW_SDC=$(FUNC_SDC)
+# The top's own views also need the timing views of its macros. Each
+# corner's timing model goes to a folder of its own, and its view is that
+# model with the resets' setup checks measured as their bound counts them.
+TOP_MODELS      := $(BUILD_DIR)/views/model
+TOP_VIEW_INPUTS := $(BUILD_DIR)/$(FINAL).odb $(BUILD_DIR)/$(FINAL).spef $(FUNC_SDC) flow/abstract.tcl
+TOP_VIEW_COMMON  = VIEW_LEVEL=srf_top VIEW_DIR=$(TOP_MODELS) VIEW_DB=$(BUILD_DIR)/$(FINAL).odb \
+    VIEW_SPEF=$(BUILD_DIR)/$(FINAL).spef VIEW_SDC=$(FUNC_SDC)
 
-top-views: vt
+# $(1) corner
+view_resets_inputs = $(BUILD_DIR)/$(FINAL).odb $(BUILD_DIR)/$(FINAL).spef $(call handoff_libs,$(1)) \
+    $(TOP_MODELS)/srf_top_$(1).lib $(TOP_MODELS)/srf_top_$(1).sdc flow/view_resets.tcl
+view_resets_env = RESET_PORTS="$(srf_top_RESETS)" VIEW_CORNER=$(1) VIEW_LIBS="$(call handoff_libs,$(1))" \
+    VIEW_DB=$(BUILD_DIR)/$(FINAL).odb VIEW_SPEF=$(BUILD_DIR)/$(FINAL).spef VIEW_SDC=$(TOP_MODELS)/srf_top_$(1).sdc \
+    VIEW_MODEL=$(TOP_MODELS)/srf_top_$(1).lib VIEW_LIB=$(BUILD_DIR)/views/srf_top_$(1).lib
+
+top-views: $(FINAL_TARGET)
 	$(call stage,views_ss,$(TOP_VIEW_INPUTS) $(TILE_VIEWS)/srf_tile_SS.lib,$(TOP_VIEW_COMMON) VIEW_CORNER=SS VIEW_LIBS="$(call handoff_libs,SS)" VIEW_LEF=$(BUILD_DIR)/views/srf_top.lef $(LAYOUT) flow/abstract.tcl)
 	$(call stage,views_tt,$(TOP_VIEW_INPUTS) $(TILE_VIEWS)/srf_tile_TT.lib,$(TOP_VIEW_COMMON) VIEW_CORNER=TT VIEW_LIBS="$(call handoff_libs,TT)" VIEW_LEF= $(LAYOUT) flow/abstract.tcl)
 	$(call stage,views_ff,$(TOP_VIEW_INPUTS) $(TILE_VIEWS)/srf_tile_FF.lib,$(TOP_VIEW_COMMON) VIEW_CORNER=FF VIEW_LIBS="$(call handoff_libs,FF)" VIEW_LEF= $(LAYOUT) flow/abstract.tcl)
+	$(call stage,view_resets_ss,$(call view_resets_inputs,SS),$(call view_resets_env,SS) $(LAYOUT) flow/view_resets.tcl)
+	$(call stage,view_resets_tt,$(call view_resets_inputs,TT),$(call view_resets_env,TT) $(LAYOUT) flow/view_resets.tcl)
+	$(call stage,view_resets_ff,$(call view_resets_inputs,FF),$(call view_resets_env,FF) $(LAYOUT) flow/view_resets.tcl)
 
 # ----------------------------------------------------------------------------
 # Stand-alone constraints
@@ -49,13 +62,13 @@ top-views: vt
 HANDOFF_WORK := $(BUILD_DIR)/handoff
 
 # $(1) corner
-handoff_sdc_inputs = $(BUILD_DIR)/7_vt.odb $(BUILD_DIR)/7_vt.spef $(call handoff_libs,$(1)) \
+handoff_sdc_inputs = $(BUILD_DIR)/$(FINAL).odb $(BUILD_DIR)/$(FINAL).spef $(call handoff_libs,$(1)) \
     flow/handoff_timing.tcl flow/handoff_sdc.tcl /opt/signoff/sdc.tcl
 
 # $(1) mode, $(2) corner
 handoff_sdc_env = HANDOFF_DESIGN_SDC=constraints/$(LEVEL).$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
     HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_WORK=$(HANDOFF_WORK)/$(2) \
-    HANDOFF_DB=$(BUILD_DIR)/7_vt.odb HANDOFF_SPEF=$(BUILD_DIR)/7_vt.spef \
+    HANDOFF_DB=$(BUILD_DIR)/$(FINAL).odb HANDOFF_SPEF=$(BUILD_DIR)/$(FINAL).spef \
     HANDOFF_SDC=$(HANDOFF_WORK)/$(LEVEL).$(1).$(2).sdc HANDOFF_CLOCKS=$(HANDOFF_WORK)/clocks.$(1).$(2).tsv
 
 # The check times the final database at SS with the design's SDC and with
@@ -65,7 +78,7 @@ PORT_SLACK_INPUTS = $(call handoff_sdc_inputs,SS) flow/port_slack.tcl scripts/co
 
 # $(1) SDC, $(2) slack list
 port_slack = PORT_LIBS="$(call handoff_libs,SS)" PORT_WORK=$(HANDOFF_WORK)/SS \
-    PORT_DB=$(BUILD_DIR)/7_vt.odb PORT_SPEF=$(BUILD_DIR)/7_vt.spef \
+    PORT_DB=$(BUILD_DIR)/$(FINAL).odb PORT_SPEF=$(BUILD_DIR)/$(FINAL).spef \
     PORT_SDC=$(1) PORT_SLACK=$(2) $(LAYOUT) flow/port_slack.tcl
 
 # $(1) mode
@@ -102,29 +115,31 @@ VIEW_TOLERANCE := 2.5
 
 # $(1) corner, $(2) SDC of the corner, $(3) slack list
 port_slack_at = PORT_LIBS="$(call handoff_libs,$(1))" PORT_WORK=$(HANDOFF_WORK)/$(1) \
-    PORT_DB=$(BUILD_DIR)/7_vt.odb PORT_SPEF=$(BUILD_DIR)/7_vt.spef \
+    PORT_DB=$(BUILD_DIR)/$(FINAL).odb PORT_SPEF=$(BUILD_DIR)/$(FINAL).spef \
     PORT_SDC=$(2) PORT_SLACK=$(3) $(LAYOUT) flow/port_slack.tcl
 
-# $(1) corner, $(2) the level's view of that corner
+# $(1) corner, $(2) the level's view of that corner, $(3) slack list if not
+# the hand-off's
 view_slack = PORT_NETLIST=$(HANDOFF_WORK)/$(LEVEL)_view.v PORT_TOP=$(LEVEL)_view \
-    PORT_SDC=$(HANDOFF_WORK)/$(LEVEL).func.$(1).sdc PORT_SLACK=$(HANDOFF_WORK)/slack.func.view.$(1).tsv \
+    PORT_SDC=$(HANDOFF_WORK)/$(LEVEL).func.$(1).sdc PORT_SLACK=$(or $(3),$(HANDOFF_WORK)/slack.func.view.$(1).tsv) \
     PORT_LIBS="$(call handoff_libs,$(1)) $(2)" PORT_WORK=$(HANDOFF_WORK)/$(1) \
     $(LAYOUT) flow/port_slack.tcl
 
-# $(1) corner, $(2) output table
+# $(1) corner, $(2) output table, $(3) slack list of the view if not the
+# hand-off's
 view_table = python3 scripts/liberty_vs_timing.py table --level $(LEVEL) --corner $(1) \
     --tolerance $(VIEW_TOLERANCE) --full $(HANDOFF_WORK)/slack.func.full.$(1).tsv \
-    --view $(HANDOFF_WORK)/slack.func.view.$(1).tsv --output $(2)
+    --view $(or $(3),$(HANDOFF_WORK)/slack.func.view.$(1).tsv) --output $(2)
 
 # $(1) corner
-view_check = { python3 scripts/liberty_vs_timing.py wrapper --netlist $(BUILD_DIR)/7_vt.v --top $(LEVEL) \
+view_check = { python3 scripts/liberty_vs_timing.py wrapper --netlist $(BUILD_DIR)/$(FINAL).v --top $(LEVEL) \
         --output $(HANDOFF_WORK)/$(LEVEL)_view.v \
     && $(call port_slack_at,$(1),$(HANDOFF_WORK)/$(LEVEL).func.$(1).sdc,$(HANDOFF_WORK)/slack.func.full.$(1).tsv) \
     && $(call view_slack,$(1),$(BUILD_DIR)/views/$(LEVEL)_$(1).lib) \
     && $(call view_table,$(1),$(HANDOFF_WORK)/liberty_vs_timing.$(1).rst); }
 
 # $(1) corner
-view_check_inputs = $(call handoff_sdc_inputs,$(1)) flow/port_slack.tcl $(BUILD_DIR)/7_vt.v \
+view_check_inputs = $(call handoff_sdc_inputs,$(1)) flow/port_slack.tcl $(BUILD_DIR)/$(FINAL).v \
     $(BUILD_DIR)/views/$(LEVEL)_$(1).lib $(HANDOFF_WORK)/$(LEVEL).func.$(1).sdc scripts/liberty_vs_timing.py
 
 # ----------------------------------------------------------------------------
@@ -152,7 +167,7 @@ handoff-sdc:
 
 # Reads only the final files of the level, so it builds no layout.
 handoff-files: handoff-sdc
-	$(call stage,handoff_netlist,$(BUILD_DIR)/7_vt.odb flow/handoff_netlist.tcl,NETLIST_DB=$(BUILD_DIR)/7_vt.odb NETLIST_OUT=$(HANDOFF_WORK)/$(LEVEL).v $(LAYOUT) flow/handoff_netlist.tcl)
+	$(call stage,handoff_netlist,$(BUILD_DIR)/$(FINAL).odb flow/handoff_netlist.tcl,NETLIST_DB=$(BUILD_DIR)/$(FINAL).odb NETLIST_OUT=$(HANDOFF_WORK)/$(LEVEL).v $(LAYOUT) flow/handoff_netlist.tcl)
 	$(call stage,handoff_check_func,$(PORT_SLACK_INPUTS) $(HANDOFF_WORK)/$(LEVEL).func.SS.sdc constraints/$(LEVEL).func.sdc,$(call handoff_check,func))
 	$(call stage,handoff_check_shift,$(PORT_SLACK_INPUTS) $(HANDOFF_WORK)/$(LEVEL).shift.SS.sdc constraints/$(LEVEL).shift.sdc,$(call handoff_check,shift))
 	$(call stage,handoff_check_func_tt,$(call handoff_check_inputs,func,TT),$(call handoff_check_at,func,TT))
@@ -165,19 +180,21 @@ handoff-files: handoff-sdc
 	$(call stage,handoff_view_check_ff,$(call view_check_inputs,FF),$(call view_check,FF))
 	@grep -h '^PASS' $(LOGS)/handoff_view_check_ss.log $(LOGS)/handoff_view_check_tt.log $(LOGS)/handoff_view_check_ff.log
 	mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/7_vt.gds $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(BUILD_DIR)/$(FINAL).gds $(HANDOFF_DIR)/$(LEVEL).gds
 	cp $(BUILD_DIR)/views/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).lef
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/views/$(LEVEL)_$(corner).lib) $(HANDOFF_DIR)/
 	cp $(HANDOFF_WORK)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL).v
-	cp $(BUILD_DIR)/7_vt.v $(HANDOFF_DIR)/$(LEVEL).physical.v
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD_DIR)/7_vt.spef $(HANDOFF_DIR)/$(LEVEL).$(corner).spef &&) true
+	cp $(BUILD_DIR)/$(FINAL).v $(HANDOFF_DIR)/$(LEVEL).physical.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD_DIR)/$(FINAL).spef $(HANDOFF_DIR)/$(LEVEL).$(corner).spef &&) true
 	cp $(HANDOFF_WORK)/$(LEVEL).*.*.sdc $(HANDOFF_DIR)/
 	cat $(HANDOFF_WORK)/clocks.func.SS.tsv > $(HANDOFF_DIR)/$(LEVEL).clocks.tsv
 	$(foreach step,func.TT func.FF shift.SS shift.TT shift.FF,tail -n +2 $(HANDOFF_WORK)/clocks.$(step).tsv >> $(HANDOFF_DIR)/$(LEVEL).clocks.tsv &&) true
 
+# The tile as released and the top after the functional ECO
 handoff:
 	$(call level_make,srf_tile) handoff-level
-	$(call level_make,srf_top) handoff-level
+	$(call level_make,srf_top) vt
+	$(eco_make) handoff-level
 
 # The figure tables of the integration notes, from the final build, its
 # hand-off files and both levels' sign-off reports
@@ -209,15 +226,40 @@ fault-view-corner:
 	$(call expect_fail,view-corner,{ $(call view_slack,FF,$(BUILD_DIR)/views/$(LEVEL)_SS.lib) \
 	    && $(call view_table,FF,$(CHECK_DIR)/faults/liberty_vs_timing.FF.altered.rst); })
 
+# The view check must fail at SS on a copy of the level's SS view whose
+# reset checks are all 10 ps smaller, so that each reset reads 10 ps better
+# than in full timing.
+VIEW_RESETS_FAULT = $(CHECK_DIR)/faults/view_resets/$(LEVEL)_SS.lib
+
+fault-view-resets:
+	@mkdir -p $(dir $(VIEW_RESETS_FAULT))
+	awk -v pins="$($(LEVEL)_RESETS)" \
+	    'BEGIN { count = split(pins, names, " "); for (k = 1; k <= count; k++) resets["pin(\"" names[k] "\")"] = 1 } \
+	     /^ *(pin|bus|bundle)\(/ { inside = ($$1 in resets) } \
+	     inside && match($$0, /"[-0-9.,]+"/) { \
+	         count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); text = ""; \
+	         for (k = 1; k <= count; k++) text = text (k > 1 ? "," : "") sprintf("%.2f", values[k] - 10); \
+	         $$0 = substr($$0, 1, RSTART) text substr($$0, RSTART + RLENGTH - 1) } \
+	     { print }' \
+	    $(BUILD_DIR)/views/$(LEVEL)_SS.lib > $(VIEW_RESETS_FAULT)
+	! cmp -s $(VIEW_RESETS_FAULT) $(BUILD_DIR)/views/$(LEVEL)_SS.lib
+	$(call expect_fail,view-resets,{ $(call view_slack,SS,$(VIEW_RESETS_FAULT),$(dir $(VIEW_RESETS_FAULT))slack.func.view.SS.tsv) \
+	    && $(call view_table,SS,$(dir $(VIEW_RESETS_FAULT))liberty_vs_timing.SS.rst,$(dir $(VIEW_RESETS_FAULT))slack.func.view.SS.tsv); })
+	$(foreach pin,$($(LEVEL)_RESETS),grep -q '^  $(pin) setup' $(CHECK_DIR)/faults/view-resets.log &&) true
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
 # Both levels from their RTL to GDS, the tile first since the top is laid out
-# against its views, each signed off whole, then the project's own checks.
+# against its views, each signed off whole, then the functional ECO on the
+# top's database, signed off by its own configuration, then the project's
+# own checks on both the released top and the ECO'd one.
 signoff:
 	$(call level_make,srf_tile) gds block-views
 	signoff run signoff/srf_tile.toml
 	$(call level_make,srf_top) gds
 	signoff run signoff/srf_top.toml
+	$(eco_make) gds
+	signoff run signoff/srf_top_eco.toml
 	$(MAKE) -k checks

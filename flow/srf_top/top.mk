@@ -69,7 +69,7 @@ export GDS_ALLOW_EMPTY := fakeram_256x128
 
 .PHONY: routed-picture
 
-routed-picture: vt
-	$(call stage,routed_picture,$(BUILD_DIR)/7_vt.def flow/srf_top/picture.tcl,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/srf_top/picture.tcl)
+routed-picture: $(FINAL_TARGET)
+	$(call stage,routed_picture,$(BUILD_DIR)/$(FINAL).def flow/srf_top/picture.tcl,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/srf_top/picture.tcl)
 
 endif

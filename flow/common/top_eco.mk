@@ -1,0 +1,84 @@
+# ============================================================================
+# top_eco.mk    Functional ECO of the top on the released database
+# ============================================================================
+
+.PHONY: eco-sources eco-layout top-eco top-eco-signoff top-eco-handoff checks-eco
+
+# ----------------------------------------------------------------------------
+# Folders
+# ----------------------------------------------------------------------------
+
+# The frozen top stays in its own folder. The ECO builds beside it: the
+# patched sources, their synthesis, the changed layout, its GDS and views.
+ECO_DIR     := $(dir $(BUILD_DIR))srf_top_eco
+FROZEN_TOP  := $(dir $(BUILD_DIR))srf_top
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+# Make of the ECO's folder, with the patched design description and the ECO
+# stage as the last stage of the layout
+eco_make = $(MAKE) LEVEL=srf_top DESIGN=srf_top_eco BUILD_DIR=$(ECO_DIR) FINAL=8_eco FINAL_TARGET=eco-layout
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# rtl/ and tb/ stay as released. The patches apply, in name order, to a copy
+# of both in the ECO's folder.
+ECO_SOURCES_COMMAND = { rm -rf $(BUILD_DIR)/src && mkdir -p $(BUILD_DIR)/src && cp -r rtl tb $(BUILD_DIR)/src/ \
+    $(foreach patch,$(ECO_PATCHES),&& patch -p1 -d $(BUILD_DIR)/src --no-backup-if-mismatch -i $(CURDIR)/$(patch)); }
+
+eco-sources:
+	$(call stage,0_sources,$(sort $(shell find rtl tb -type f)) $(ECO_PATCHES),$(ECO_SOURCES_COMMAND))
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+
+# Release 1.4's final top database, after the Vt stage, with its parasitics
+FROZEN_FILES = $(foreach suffix,odb def v sdc spef,$(FROZEN_TOP)/7_vt.$(suffix))
+
+CHANGE_INPUTS = $(FROZEN_FILES) $(BUILD_DIR)/1_synth.v $(FUNC_SDC) $(SETTINGS) $(LEFS) \
+    $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules flow/common.tcl flow/checks.tcl \
+    flow/backend.tcl flow/routed.tcl flow/extract.tcl flow/correlate.tcl flow/eco/change.tcl flow/8_eco.tcl
+
+# The new cells of the change on the placed and routed top: database, DEF,
+# netlists, parasitics and the ECO's figures (reports/eco_change/eco.rpt)
+# The stage reads the top's layout libraries and LEFs, the tile's views
+# among them, as the top's layout stages do.
+eco-layout: private export SLOW_LIBS = $(LAYOUT_SLOW_LIBS)
+eco-layout: private export FAST_LIBS = $(LAYOUT_FAST_LIBS)
+eco-layout: private export LEFS = $(LAYOUT_LEFS)
+eco-layout: eco-sources synth
+	$(call stage,8_eco,$(CHANGE_INPUTS),ECO_START=$(FROZEN_TOP)/7_vt $(ROUTED_TIMING) $(VT_ENV) $(LAYOUT) flow/8_eco.tcl)
+
+# ----------------------------------------------------------------------------
+# From the frozen levels to the ECO's sign-off
+# ----------------------------------------------------------------------------
+
+# Release 1.4's top, then the ECO on its database and the GDS with the tile
+# merged
+top-eco:
+	$(call level_make,srf_top) vt
+	$(eco_make) gds
+
+top-eco-signoff: top-eco
+	signoff run signoff/srf_top_eco.toml
+
+# The ECO'd top's hand-off files beside the tile's
+top-eco-handoff: top-eco
+	$(eco_make) handoff-level
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO'd top
+# ----------------------------------------------------------------------------
+
+# The top's checks with the ECO's netlist, patched design, sign-off run and
+# placed DEF; the tile's stay as they are.
+ECO_CHECK_VARS = TOP_DIR=$(ECO_DIR) TOP_RUN=srf_top_eco TOP_DESIGN=designs/srf_top_eco.json \
+    FLOORPLAN_STAGE=8_eco CHECK_DIR=$(dir $(BUILD_DIR))checks/eco
+
+ECO_CHECKS := check-scan-top check-scan-enable-top check-reset check-four-state-top check-vt-top check-ir check-latency \
+    check-flat-timing check-floorplan-top
+
+checks-eco:
+	$(MAKE) -k $(ECO_CHECK_VARS) $(ECO_CHECKS)
