@@ -42,8 +42,9 @@ face the logic that uses it.
 ================
 
 ``make handoff`` writes the files of each level into
-``build/handoff/LEVEL/`` from the last stage of the layout, the Vt
-recovery. Chip integration needs the top's files. The tile's files are
+``build/handoff/LEVEL/`` from the last stage of its layout: the tile's Vt
+recovery, and for the top the functional ECO of release 1.5 on its
+Vt-recovered layout (section 12). Chip integration needs the top's files. The tile's files are
 delivered as well, since the top's GDS and netlist hold the tile as a block.
 
 .. include:: integration_tables.rst
@@ -152,9 +153,10 @@ They may be asserted and released in any order.
 
 rst_n alone resets the core and aborts a run, and keeps the configuration
 registers. The register interface stays open, and a write of START waits
-until the reset ends. aresetn alone resets the register file and closes the
-register interface, while a run in progress continues and the particle and
-force ports keep working. The effect of each reset is given in the
+until the reset ends, or is refused with SLVERR while BUSY still reads 1
+from a run that the reset cut (interface, section 5.3). aresetn alone
+resets the register file and closes the register interface, while a run
+in progress continues and the particle and force ports keep working. The effect of each reset is given in the
 specification, section 7.2, and the ports during reset in the interface
 specification, section 8.1.
 
@@ -356,3 +358,26 @@ cell of 32 particles runs only one such pass against about 300 answer beats,
 and needs answers within about 20 clk cycles. These are estimates, and the
 top testbench's workload run, whose i-cells hold 32 particles, measures the
 throughput against its own memory model.
+
+12 Changes in release 1.5
+=========================
+
+Release 1.5 changes the top by a functional ECO on release 1.4's signed-off
+layout. A write of START while BUSY reads 1 is refused with SLVERR and
+leaves IRQ_EN as it was, where release 1.4 answered OKAY and wrote IRQ_EN,
+and ID reads 0x53520104 instead of 0x53520004 (interface, sections 5.2,
+5.3 and 7). Software that must run on both releases reads ID first.
+
+The layouts carry no spare cells, so the ECO is an all-layer change with
+the placement frozen. It adds 24 cells beside the register file in sites
+freed from fill, and routes 65 nets again (specification, section 14). No
+released cell is moved, resized or removed, and the pins, their order, the
+outline, the LEF abstract's pins and the clock tree are those of release
+1.4, so a chip floorplan made for release 1.4 takes the new top unchanged.
+The GDS, the netlists, the SPEF, the timing views and the stand-alone SDC
+of the top are new files, and the tile's files are those of release 1.4.
+
+The top's timing views now also carry the resets' checks as the
+constraints bound them (section 8), and the Vt mix check gives the same
+leakage as the Vt stage's report (section 10).
+

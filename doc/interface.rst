@@ -289,7 +289,7 @@ the next table.
    ==========================================================  ========  =======================================
    in the cycle after an accepted START, when BUSY rises       (none)    cannot happen, the first write's
                                                                          response is still waiting
-   two cycles after an accepted START, the earliest next write  SLVERR    none, the first run goes on
+   two cycles after an accepted START, the earliest write      SLVERR    none, the first run goes on
    in the cycle in which DONE is set                           SLVERR    none
    in the first cycle after DONE is set                        SLVERR    none
    after BUSY has fallen                                       OKAY      a run starts
