@@ -71,6 +71,13 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    54   srf_top   aa775ef  sign-off   +5.3      0          +10.6      0         0      6,173       48_vt_hold_and_views.rst
    55   srf_tile  00c9053  sign-off   +5.0      0          +8.7       0         0      5,787       55_probe_fault_and_release_bars.rst
    56   srf_top   00c9053  sign-off   +5.3      0          +10.6      0         0      6,173       55_probe_fault_and_release_bars.rst
+   57   srf_tile  7e963a5  timing     +5.0      0          +8.7       -         -      5,787       57_functional_eco.rst
+   58   srf_top   7e963a5  timing     -4014.0   -          +10.6      -         -      6,173       57_functional_eco.rst
+   59   srf_top   7e963a5  timing     +5.3      0          +10.6      -         -      6,173       57_functional_eco.rst
+   60   top ECO   468549e  sign-off   +5.2      0          +10.6      0         0      6,175       57_functional_eco.rst
+   61   srf_tile  5e437f3  sign-off   +5.0      0          +8.7       0         0      5,787       57_functional_eco.rst
+   62   srf_top   5e437f3  sign-off   +5.3      0          +10.6      0         0      6,173       57_functional_eco.rst
+   63   top ECO   5e437f3  sign-off   +5.2      0          +10.6      0         0      6,175       57_functional_eco.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -130,3 +137,315 @@ Runs 55 and 56 are one ``make signoff`` on a fresh clone of commit
 00c9053, which adds the four-state probe's fault, the release runs of 1.4;
 the sign-off command's release run (``--release``) passed on the same
 build. They have the layouts of runs 35 to 54, byte for byte.
+
+Runs 57 to 59 are partial sign-off runs (timing and crossings) on the
+working tree of commit 7e963a5, with scan enable free in both levels'
+shift mode: the tile passed, the top missed by 4.014 ns in shift (run 58)
+and, with false paths from one clock through scan enable to the other, met
+timing but failed the constrained and exceptions checks (run 59). The
+top's shift constraints went back to release 1.4's, and an own check times
+scan enable in shift (run record 57, section 1). Run 60 is the first whole
+sign-off of the functional ECO (``top ECO``, configuration srf_top_eco),
+with ``--record``. Runs 61 to 63 are one ``make signoff`` on a fresh clone
+of commit 5e437f3, the release runs of 1.5. The tile's and the released
+top's layouts are those of runs 35 to 56, byte for byte, and the ECO's
+layout is the released top's with 24 cells added.
+
+2 Releases
+==========
+
+Each release is named by its commit in the next table. A release's runs
+are the sign-off runs that made its figures.
+
+.. table:: Releases
+
+   =======  ==============  ============  =====================================================================
+   Release  Commit          Runs          What changed
+   =======  ==============  ============  =====================================================================
+   1.0      65e2170         21, 22        First release. Both levels signed off on their Vt-recovered layouts
+                                          by one ``make signoff`` on a fresh clone, with the own checks and the
+                                          hand-off views.
+   1.1      77d1c3c         32 to 34      Crosstalk buffering of the layout tool off, global routes priced by
+                                          the extraction rules, setup margins derived from the correlation of
+                                          global route with the routed layout (specification, section 13.2),
+                                          scan enable tree repaired against the slew limit (section 13.6).
+   1.2      6ec0b29         39, 40        ECO stage on the routed database (specification, section 13.7).
+                                          It found nothing to repair, so the layouts equal those of 1.1.
+   1.3      75ef2ee         51, 52        Vt stage judges hold at FF one corner a session (specification,
+                                          section 13.5). Hand-off holds the SS and FF timing views to full
+                                          timing (integration notes, section 8). Layouts as in 1.2.
+   1.4      dca0625         55, 56        Every bench of both levels also in four-state simulation, hand-off
+                                          SDC and timing views checked at SS, TT and FF, a fault for the
+                                          four-state probe, and the sign-off command's release run. Layouts
+                                          as in 1.2.
+   1.5      (this release)  57 and later  Functional ECO of the top on the frozen top layout of release 1.4,
+                                          signed off by its own configuration. A write of START while BUSY
+                                          is refused with SLVERR, and ID reads 0x53520104 with revision 1
+                                          (interface, sections 5.2, 5.3 and 7).
+   =======  ==============  ============  =====================================================================
+
+The runs of releases 1.0 to 1.4 were made on the commits that the run
+table gives for them. Each release commit follows the commit of its last
+run and adds the runs' record and figures, with no change to the design,
+the flow or the checks. For release 1.4 the runs were made on 00c9053,
+commit 227ff21 adds their record and figures, and commit dca0625 writes
+the integration notes' tables from their build. Those tables differ from
+the ones committed before only in the two GDS digests, and the notes' cell
+counts now name runs 55 and 56.
+
+2.1 Release 1.0
+---------------
+
+Runs 21 and 22 (run record 21) were made on a fresh clone of commit 3010527
+with an empty build folder and ``THREADS=8``. ``make signoff`` ended in
+SIGNOFF PASS at srf_tile and srf_top with every own check passing (87 min),
+and ``make handoff`` wrote and checked the hand-off views of both levels
+(3 min).
+
+2.2 Release 1.1
+---------------
+
+The runs were made in a fresh clone with an empty build folder and
+``THREADS=8`` (run record 23, section 5). ``make signoff`` at commit fec2d8c
+ended in SIGNOFF PASS at srf_tile (run 32) and in SIGNOFF FAIL at srf_top
+(run 33), whose only failed check was the slew of 32 pins of the scan
+enable's tree. Commit f37d971 repairs that tree at global route. In the
+same clone, pulled to f37d971, the tile's stages gave the same files. The
+top was laid out again and signed off whole with ``--record`` (run 34,
+SIGNOFF PASS), and the sign-off command wrote its figures to
+``signoff.csv`` in this folder. ``make -k checks`` and ``make handoff``
+then ran on that build.
+
+Against release 1.0 the flow turns off the layout tool's crosstalk
+buffering and prices the global routes by the extraction rules. It repairs
+setup to margins derived from the correlation of global route with the
+routed layout (specification, section 13.2), and it repairs the scan
+enable's tree against the slew limit (specification, section 13.6). The RTL
+and the constraints are those of 1.0.
+
+2.3 Release 1.2
+---------------
+
+One ``make signoff THREADS=8`` on a fresh clone of commit 3943916, with an
+empty build folder, built both levels from their RTL to GDS, signed each
+off whole and ran the project's own checks. It gave SIGNOFF PASS at
+srf_tile (run 39) and at srf_top (run 40), every own check passed, and the
+pending list was empty (run record 35, section 3). ``make handoff`` and
+``make integration-tables`` then ran on that build. Release 1.1 had reached
+SIGNOFF PASS at the top only after a second layout in the same clone. The
+same single run at the commit of release 1.1 (77d1c3c) also passed at both
+levels (runs 35 and 36).
+
+Against release 1.1 the flow has an ECO stage on the routed database
+(specification, section 13.7). It found nothing to repair, so the layouts
+and every figure equal those of 1.1. The RTL and the constraints are those
+of 1.0.
+
+2.4 Release 1.3
+---------------
+
+One ``make signoff THREADS=8`` on a fresh clone of commit b85cbb8, with an
+empty build folder, built both levels from their RTL to GDS, signed each
+off whole and ran the project's own checks. It gave SIGNOFF PASS at
+srf_tile (run 51) and at srf_top (run 52), every own check passed, and the
+pending list was empty. ``make handoff`` and ``make integration-tables``
+then ran on that build (run record 48, section 4). The same single run at
+the commit before these changes (41958ed) also passed at both levels on
+this machine (runs 48 and 49).
+
+Against release 1.2 the Vt stage judges hold at FF one corner a session, as
+sign-off does (specification, section 13.5). The hand-off check holds each
+level's SS and FF timing views to full timing at every port (integration
+notes, section 8). The layouts and every sign-off figure equal those of
+1.2, and the RTL and the constraints are those of 1.0.
+
+2.5 Release 1.4
+---------------
+
+One ``make signoff THREADS=8`` on a fresh clone of commit 00c9053, with an
+empty build folder, built both levels from their RTL to GDS, signed each
+off whole and ran the project's own checks. It gave SIGNOFF PASS at
+srf_tile (run 55) and at srf_top (run 56), every own check passed, and the
+pending list was empty. ``make handoff``, ``make integration-tables``,
+``make faults`` and the hand-off faults then ran on that build. The sign-off
+command's release run (``--release``, which admits no open item) passed at
+both levels on the same build (run record 55).
+
+Against release 1.3 the own checks run every bench of both levels in
+four-state simulation, and the hand-off checks its SDC and timing views at
+SS, TT and FF. Every own check, the four-state probe included, is seen to
+fail on its fault. The layouts, every sign-off figure, the RTL and the
+constraints are those of 1.3.
+
+2.6 Release 1.5
+---------------
+
+Runs 61 to 63 (run record 57) were made on a fresh clone of commit
+5e437f3. Release 1.5 is a functional ECO of the top on release 1.4's final
+top layout, signed off by its own configuration with a [frozen] table and
+goals on the ECO's size: 24 cells added, 65 nets routed again, no released
+cell removed, resized or moved. A write of START while BUSY reads 1 is
+refused with SLVERR, and ID reads 0x53520104. The same release frees scan
+enable in the tile's shift mode and times the top's in an own check, writes
+the top's reset checks into its views as the constraints bound them, and
+gives one leakage figure for the Vt stage, the check and the documents.
+The tile's and the released top's layouts are those of 1.4.
+
+3 History of the closed and open items
+======================================
+
+The items below stood as listed here at release 1.4 (runs 55 and 56).
+
+3.1 Status
+----------
+
+Both levels are signed off on their Vt-recovered layouts. One ``make
+signoff`` on a fresh clone ended in SIGNOFF PASS for srf_tile and srf_top
+in the release run of 1.4 (runs 55 and 56 at commit 00c9053), and every own
+check passed on the same build. Every fault of the own checks and of the
+hand-off failed as it must, and the sign-off command's release run passed
+at both levels (run record 55). The same layouts passed the same single run
+at the commits of releases 1.1, 1.2 and 1.3 and at four commits between
+(runs 35 to 54, run records 35 and 48). The pending list is empty.
+
+RTL freeze is declared at commit 771feb4. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The one
+change since is the tile's beat-register assertion (commit 910b637), which
+adds no logic.
+
+3.2 Closed
+----------
+
+The closed items are the following:
+
+- The specification, the bit-exact model and both testbenches. Every run
+  passes on the RTL, on the synthesized netlist and on the final netlist
+  from random and all-ones starts. Coverage is 100% of lines and branches
+  in the tile, and 99.8% and 99.3% in the top. The mutants check of runs 55
+  and 56 catches 29 of 30 drawn mutants and 19 of 20 in control logic at
+  the tile, and 30 of 30 and 18 of 20 at the top. Run 34 gave 17 of 20 at
+  the top, because its draw had a third survivor (srf_tile.sv:372). Each
+  survivor's reason is in run record 17.
+- An ECO stage on the routed database (specification, section 13.7; run
+  record 35, section 2). It repairs any setup endpoint at SS or hold
+  endpoint at FF under the Vt stage's 5 ps floors and any pin over a limit,
+  with the scan enable freed for that count, and routes the touched nets
+  again. On the release layouts it found nothing. With its floors raised
+  for a trial it closed 889 endpoints of the tile and 385 of the top in one
+  round each, with no router violation. It judges hold at FF one corner a
+  session, as sign-off times it.
+- The Vt recovery stage ends each level's flow, on parasitics extracted as
+  sign-off extracts them (stage 6_5_extract, equal to sign-off's byte for
+  byte). The flow's slack on its own parasitics therefore equals its slack
+  on sign-off's, one corner a session, on the worst paths of both levels at
+  SS and FF (specification, section 13.1, and section 13.5 on sessions of
+  both corners). After its swaps the stage times hold at FF one corner a
+  session, as sign-off does, and takes back swaps on or beside the paths to
+  endpoints under its floor. On the release layouts it took back none. With
+  the tile's hold margin raised for a trial it took back 15 cells around a
+  reference register whose clock pin had moved the input budgets
+  (specification, section 13.5; run record 48, section 2).
+- Global route forecasts the routed layout, and the setup margins are
+  derived from that correlation (specification, section 13.2; run record
+  23). The layout tool's crosstalk buffering, which put 13,410 buffers into
+  the top at global route, is off. The global routes are priced by the
+  extraction rules, and the correlation times global route on the stage's
+  own estimate. On the layout of run 34 global route reads setup 10.1 ps
+  worse than routed (+60.9 against +71.1 ps before the Vt stage), and its
+  20 worst routed endpoints 6.8 ps worse on average (from 14.4 ps worse to
+  7.4 ps better). The margins are 21 ps at the top and 5 ps at the tile, in
+  place of 25 and 10 ps chosen from trials.
+- Both levels routed with no router violation, no DRC marker beyond the
+  rules that stock blocks break, and clean LVS, timed in both modes at SS,
+  TT and FF with extracted parasitics.
+- The project's own checks on the signed-off layouts (``make checks``).
+  They cover scan shift through every chain of both levels (61,980 flops on
+  four chains at the top), the four-state reset simulation, the Vt mix, the
+  latency equality of the eight tiles (32 cycles, one master), the IR sum
+  of both levels, flat timing of the top with all eight tiles' netlists and
+  parasitics in both modes at SS and FF, and the floorplan and scan check
+  of both placed levels.
+- Every bench run of both levels also passes on the RTL in four-state
+  simulation from power-up, with registers and SRAM words unknown, so the
+  first run's records are checked in four states (``make
+  check-four-state``, in ``make checks`` and in CI since commit 6bde406;
+  design review, R5; run record 48, section 6). The check fails on a design
+  whose first pass adds unknown SRAM words (``make fault-four-state``). Its
+  probe fails under a two-state simulator, which starts every variable
+  known (``make fault-four-state-probe``, commit 00c9053; run record 55).
+- The hand-off views of both levels (``make handoff``): GDS, LEF, Liberty
+  at SS, TT and FF, netlists with and without physical-only cells, SPEF and
+  stand-alone SDC by mode and corner, described in the integration notes.
+  Each level's SS, TT and FF Liberty views, each written in a session of
+  its own corner, are held to full timing at every data port within 2.5 ps
+  (tile within 0.8 ps, top within 2.0 ps optimistic). The check fails on a
+  slow view put in the fast one's place (integration notes, section 8; run
+  record 48, sections 3 and 5).
+
+3.3 Open
+--------
+
+The open items are the following:
+
+- The setup margin at global route rests on the few layouts that were
+  measured. At the top one endpoint, the scan input of tile 0 from the port
+  scan_in[2], reads up to 16.1 ps better at global route than routed,
+  because its budget counts from the mean clock arrival, which global route
+  puts about 21 ps early. The margin of 21 ps was derived from 15.8 ps
+  (runs 28 to 30), and the first layout made with it reads 16.1 ps there,
+  0.3 ps beyond (run 33, where that endpoint has +63.1 ps, and 7.4 ps in
+  run 34). Global route still reads the top's other near-critical
+  endpoints up to 38 ps worse than routed (run 34), since it prices more
+  wire at the pins than is drawn. A layout that falls short of the margin
+  is now repaired by the ECO stage to the 5 ps floor on sign-off's
+  extraction. That has not yet happened on a product layout.
+- The hold margin at global route (10 ps at FF) is not derived by the same
+  rule, which on the present layouts would ask for 12 ps at the top and
+  9 ps at the tile. A trial with those margins (runs 43 and 44) gave routed
+  hold of +10.65 and +8.75 ps, against +10.58 and +9.60 ps with 10 ps, and
+  no gain elsewhere (run record 35, section 5). The flow therefore keeps
+  10 ps, and the ECO stage holds the routed layout to the Vt stage's 5 ps
+  floor.
+- Repair up to global route, and the Vt stage's choice of each swap, time
+  both corners in one session. That puts the launch of paths from input
+  ports later at FF and so reads their hold up to 0.9 ps better than
+  sign-off (tile 9.60 against 8.74 ps; specification, section 13.5). The
+  ECO stage and the Vt stage's hold guard judge hold one corner a session
+  (about 1 ps worse than sign-off), so the routed and the final layout are
+  held to the 5 ps floor as sign-off reads them. The Vt stage's hold guard
+  has taken back swaps only in a trial (run 50).
+- The ECO stage's guard, which stops the flow if a repair makes setup,
+  hold, the limits or the router's check worse, is seen to fail only on
+  figures fed to it by ``make fault-eco-guard``. No layout has yet made it
+  trip.
+- The model's check of the latency rule at SLOTS = 12 fails and stays as a
+  strict expected failure, because the 27-stage pipeline that SLOTS = 4
+  allows leaves no room for SLOTS = 12.
+- Paths that touch the SRAMs are estimates, because the macro has a typical
+  timing view only (derated by 10%). Up to release 1.4 the top's Liberty
+  views were also optimistic at the reset pins, by about 130 ps at SS, and
+  the check of the views left the resets out; release 1.5 closes that
+  (integration notes, section 8; run record 57, section 2).
+- The top's shift mode in sign-off holds scan enable constant, since
+  sign-off takes its arrival against one clock into the other's registers
+  as a crossing under the 943 ps bound. The own check ``make
+  check-scan-enable`` times the switch between shift and capture at both
+  levels (run record 57, section 1). The tile's shift mode in sign-off
+  leaves scan enable free.
+- Two mutant survivors of the tile and two of the top stay in runs 55 and
+  56 (three of the top in run 34), each with its reason in run record 17.
+  The tile's beat-gate survivor is caught by an assertion in the bench on
+  the RTL. The mutants check simulates an elaborated netlist without the
+  RTL's assertions, so it cannot use that assertion.
+
+3.4 Cells against the estimate
+------------------------------
+
+The estimate was 27,000 cells a tile and 16,000 for the top's own logic,
+about 232,000 in all. The tile is about 34,000 cells even at the smallest
+SLOTS (4), and the top's own logic about 24,700. The whole engine has
+298,460 synthesized and 330,251 placed cells in runs 55 and 56, as in runs
+32 and 34. Release 1.0, whose top carried the layout tool's crosstalk
+buffers, had 346,201 placed cells. The planned sizes in the specification
+(section 12) are corrected to those counts, and the design was neither
+padded nor cut to meet the estimate.

@@ -200,7 +200,8 @@ handoff:
 # hand-off files and both levels' sign-off reports
 integration-tables:
 	python3 scripts/integration_tables.py --build $(dir $(BUILD_DIR)) --signoff $(dir $(BUILD_DIR))signoff \
-	    --handoff $(dir $(BUILD_DIR))handoff --output doc/integration_tables.rst
+	    --handoff $(dir $(BUILD_DIR))handoff --output doc/integration_tables.rst \
+	    --top-folder srf_top_eco --top-stage 8_eco --top-run srf_top_eco
 
 # The check must fail on a stand-alone SDC whose first input budget is
 # 10 ps larger than the design's: at SS on the -max budget (setup), and at
