@@ -178,14 +178,15 @@ are the sign-off runs that made its figures.
                                           SDC and timing views checked at SS, TT and FF, a fault for the
                                           four-state probe, and the sign-off command's release run. Layouts
                                           as in 1.2.
-   1.5      (this release)  57 and later  Functional ECO of the top on the frozen top layout of release 1.4,
+   1.5      2ad28d1         57 to 63      Functional ECO of the top on the frozen top layout of release 1.4,
                                           signed off by its own configuration. A write of START while BUSY
                                           is refused with SLVERR, and ID reads 0x53520104 with revision 1
                                           (interface, sections 5.2, 5.3 and 7).
    =======  ==============  ============  =====================================================================
 
-The runs of releases 1.0 to 1.4 were made on the commits that the run
-table gives for them. Each release commit follows the commit of its last
+The runs of releases 1.0 to 1.5 were made on the commits that the run
+table gives for them. For release 1.5 the runs were made on 5e437f3, and
+commit 2ad28d1 adds their record and figures. Each release commit follows the commit of its last
 run and adds the runs' record and figures, with no change to the design,
 the flow or the checks. For release 1.4 the runs were made on 00c9053,
 commit 227ff21 adds their record and figures, and commit dca0625 writes

@@ -18,8 +18,7 @@ are in [tools/](tools/README.rst).
 
 ## Release
 
-The current release is 1.5, at the commit that the run table gives for it
-(section 2). It changes the top by a functional ECO on release 1.4's
+The current release is 1.5, at commit 2ad28d1 (run table, section 2). It changes the top by a functional ECO on release 1.4's
 signed-off layout: a write of START while BUSY reads 1 is refused with
 SLVERR, and ID reads 0x53520104 (interface, sections 5.2, 5.3 and 7). One
 `make signoff` on a fresh clone of commit 5e437f3 gave SIGNOFF PASS at
