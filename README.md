@@ -18,8 +18,8 @@ are in [tools/](tools/README.rst).
 
 ## Release
 
-The current release is 1.5, at commit 2ad28d1 (run table, section 2). It changes the top by a functional ECO on release 1.4's
-signed-off layout: a write of START while BUSY reads 1 is refused with
+The current release is 1.5, at commit 2ad28d1 (run table, section 2). It
+changes the top by a functional ECO on release 1.4's signed-off layout: a write of START while BUSY reads 1 is refused with
 SLVERR, and ID reads 0x53520104 (interface, sections 5.2, 5.3 and 7). One
 `make signoff` on a fresh clone of commit 5e437f3 gave SIGNOFF PASS at
 srf_tile (run 61), at the released srf_top (run 62) and at the ECO's own
@@ -151,6 +151,7 @@ The folders of the repository are listed in the next table.
 | `tb/` | tile and top testbenches, the SRAM's simulation model |
 | `tests/cases/` | generated test vectors (from `model/make_cases.py`) |
 | `constraints/` | SDC by level and mode |
+| `eco/` | the functional ECO's RTL and bench patches, which make applies to a copy |
 | `flow/` | layout stages and each level's floorplan, pins, grid and settings |
 | `tools/` | the design tools' make include, synthesis script and notes |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
