@@ -218,20 +218,13 @@ bench-tile:
 bench-top:
 	signoff run signoff/srf_top.toml --only $(FUNCTION_CHECKS) -j 4
 
-# The functional ECO's patched RTL and bench, in the folder that its design
-# description names
-bench-eco:
-	$(MAKE) LEVEL=srf_top DESIGN=srf_top_eco BUILD_DIR=build/srf_top_eco eco-sources
-	signoff run signoff/srf_top_eco.toml --only $(FUNCTION_CHECKS) -j 4
+.PHONY: model-test bench-tile bench-top
 
-.PHONY: model-test bench-tile bench-top bench-eco
-
-# Continuous integration: the model tests, the benches of both levels and of
-# the functional ECO with their mutants, the levels' benches in four-state
-# simulation, the tile through global
-# placement with its checks,
-# equivalence, the floorplan check and the early sign-off of each level
-CI_STEPS := model-test bench-tile bench-top bench-eco check-four-state gplace equiv check-floorplan early $(if $(wildcard signoff/srf_top.toml),early-top)
+# Continuous integration: the model tests, the benches of both levels with
+# their mutants, the levels' benches in four-state simulation, the tile
+# through global placement with its checks, equivalence, the floorplan check
+# and the early sign-off of each level
+CI_STEPS := model-test bench-tile bench-top check-four-state gplace equiv check-floorplan early $(if $(wildcard signoff/srf_top.toml),early-top)
 
 # The benches and the tile's flow have nothing in common, so they run side by
 # side, each with the threads it sets itself.

@@ -2,7 +2,7 @@
 # 8_eco.tcl    Functional ECO on the released, routed database
 # ============================================================================
 
-# The change (flow/eco/change.tcl) adds new cells in front of the D pins of
+# The change (the script that ECO_CHANGE names) adds new cells in front of the D pins of
 # the registers it changes. The released layout carries no spare cells, so
 # this is an all-layer ECO with the placement frozen: every released cell
 # keeps its master and place, the new cells go into free sites (made by
@@ -15,7 +15,7 @@ source flow/checks.tcl
 source flow/backend.tcl
 source flow/routed.tcl
 source flow/$level/vt.tcl
-source flow/eco/change.tcl
+source $::env(ECO_CHANGE)
 
 set start   $::env(ECO_START)
 set reports $build/reports/eco_change

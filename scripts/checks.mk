@@ -300,7 +300,7 @@ fault-vt-hold-guard:
 # All
 # ----------------------------------------------------------------------------
 
-CHECKS := check-scan check-scan-enable check-reset check-four-state check-vt check-ir check-latency check-flat-timing checks-eco
+CHECKS := check-scan check-scan-enable check-reset check-four-state check-vt check-ir check-latency check-flat-timing
 FAULTS := fault-scan fault-scan-enable fault-reset fault-four-state fault-four-state-probe fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan \
     fault-eco-guard fault-vt-hold-guard
 

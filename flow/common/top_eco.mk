@@ -2,7 +2,7 @@
 # top_eco.mk    Functional ECO of the top on the released database
 # ============================================================================
 
-.PHONY: eco-sources eco-layout top-eco top-eco-signoff top-eco-handoff checks-eco
+.PHONY: eco-change eco-sources eco-layout top-eco top-eco-signoff top-eco-handoff checks-eco
 
 # ----------------------------------------------------------------------------
 # Folders
@@ -10,9 +10,14 @@
 
 # The frozen top stays in its own folder. The ECO builds beside it: the
 # patched sources, their synthesis, the changed layout, its GDS and views.
+# An ECO brings its patches (eco/*.patch), its change script, its design
+# description (designs/srf_top_eco.json) and its sign-off configuration
+# (signoff/srf_top_eco.toml). Release 1.6 has no ECO, so none of them
+# stands in the repository and the ECO stage stops at once.
 ECO_DIR     := $(dir $(BUILD_DIR))srf_top_eco
 FROZEN_TOP  := $(dir $(BUILD_DIR))srf_top
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CHANGE  ?= flow/eco/change.tcl
 
 # Make of the ECO's folder, with the patched design description and the ECO
 # stage as the last stage of the layout
@@ -34,12 +39,12 @@ eco-sources:
 # ECO stage
 # ----------------------------------------------------------------------------
 
-# Release 1.4's final top database, after the Vt stage, with its parasitics
+# The released top database, after the Vt stage, with its parasitics
 FROZEN_FILES = $(foreach suffix,odb def v sdc spef,$(FROZEN_TOP)/7_vt.$(suffix))
 
 CHANGE_INPUTS = $(FROZEN_FILES) $(BUILD_DIR)/1_synth.v $(FUNC_SDC) $(SETTINGS) $(LEFS) \
     $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules flow/common.tcl flow/checks.tcl \
-    flow/backend.tcl flow/routed.tcl flow/extract.tcl flow/correlate.tcl flow/eco/change.tcl flow/8_eco.tcl
+    flow/backend.tcl flow/routed.tcl flow/extract.tcl flow/correlate.tcl $(ECO_CHANGE) flow/8_eco.tcl
 
 # The new cells of the change on the placed and routed top: database, DEF,
 # netlists, parasitics and the ECO's figures (reports/eco_change/eco.rpt)
@@ -48,14 +53,18 @@ CHANGE_INPUTS = $(FROZEN_FILES) $(BUILD_DIR)/1_synth.v $(FUNC_SDC) $(SETTINGS) $
 eco-layout: private export SLOW_LIBS = $(LAYOUT_SLOW_LIBS)
 eco-layout: private export FAST_LIBS = $(LAYOUT_FAST_LIBS)
 eco-layout: private export LEFS = $(LAYOUT_LEFS)
-eco-layout: eco-sources synth
-	$(call stage,8_eco,$(CHANGE_INPUTS),ECO_START=$(FROZEN_TOP)/7_vt $(ROUTED_TIMING) $(VT_ENV) $(LAYOUT) flow/8_eco.tcl)
+eco-layout: eco-change eco-sources synth
+	$(call stage,8_eco,$(CHANGE_INPUTS),ECO_START=$(FROZEN_TOP)/7_vt ECO_CHANGE=$(ECO_CHANGE) $(ROUTED_TIMING) $(VT_ENV) $(LAYOUT) flow/8_eco.tcl)
+
+eco-change:
+	@test -f $(ECO_CHANGE) && test -f designs/srf_top_eco.json || \
+	    { echo "eco: no change to apply ($(ECO_CHANGE), designs/srf_top_eco.json)"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # From the frozen levels to the ECO's sign-off
 # ----------------------------------------------------------------------------
 
-# Release 1.4's top, then the ECO on its database and the GDS with the tile
+# The released top, then the ECO on its database and the GDS with the tile
 # merged
 top-eco:
 	$(call level_make,srf_top) vt
