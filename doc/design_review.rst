@@ -183,3 +183,156 @@ reset_both. Model tests are in ``model/``.
        ``test_isolated_in_cell_pairs_sum_to_zero``,
        ``test_pair_reversed_gives_negated_contribution``,
        ``test_floor_narrowing_breaks_symmetry``.
+
+2 Review of the pair gating
+===========================
+
+The plan of the pair gating of release 1.6 (specification, section 3.3) was
+reviewed before the RTL by one reviewer who had only the requirements, the
+specification and the plan. The review worked each case below through the
+plan cycle by cycle. It simulated, synthesized and timed nothing. Findings
+G1 to G20 follow, with the change they caused and the test or run that
+covers them. The gating cases are the tile bench's runs random and edges on
+the cases in ``tests/cases/gating`` (``gating random``, ``gating edges``),
+and ``make check-gating`` runs the tile bench with assertions bound into the
+tile's gated stages.
+
+.. list-table:: Findings on the pair gating and their cover
+   :header-rows: 1
+   :widths: 5 30 10 27 28
+
+   * - No.
+     - Case
+     - Verdict
+     - Change or reason for none
+     - Test or run
+   * - G1
+     - An out pair in slot 0 after in pairs: the reaction's gate opens on
+       slot 0 and loads 0 + 0.
+     - holds
+     - None.
+     - gating edges (slot 0 out after all-in beats). Assertion that an out
+       pair in slot 0 leaves the reaction at 0 (check-gating).
+   * - G2
+     - Every pair of a j beat out, every pair of a group out. Stage 25 would
+       still hold the last in pair's value, so the zero must be made
+       somewhere, or a test without an in pair before it sees nothing.
+     - holds
+     - None to the cases. See G10 for where the zero is made.
+     - gating edges (all-out beats and groups after in groups with large
+       contributions, their drains zero).
+   * - G3
+     - The drain after a group whose last pairs are out: the drain load
+       follows the flag line, not live.
+     - holds
+     - None.
+     - gating edges (a group whose last three beats are out). Top drain.
+   * - G4
+     - A core reset while gated stages hold old values, mid-group, and the
+       first pairs after it.
+     - holds
+     - None. Both chains clear on the tile's reset register.
+     - Tile random and gating random with a reset part-way. Assertions that
+       live implies valid and is never unknown after reset (check-gating).
+   * - G5
+     - Reset terms in the replaced enables: a gate closed in reset would stop
+       a synchronous reset.
+     - holds
+     - The reaction register and the stage registers have no reset. The
+       reaction ready flag keeps its own reset and no gate.
+     - Tile edges with a reset. Interface, section 9.4 runs of the tile bench.
+   * - G6
+     - Whether the reaction register shares a gate with the reaction ready
+       flag or the drain load: a shared gate would lose the result of a beat
+       whose slot 3 pair is out.
+     - holds
+     - The reaction register has a gate of its own; every other stage-26
+       register stays on valid.
+     - gating edges (beats with slot 3 out). The top's per-cycle result kind
+       assertion under the workload.
+   * - G7
+     - Power-up in four states, until and after the first in pair.
+     - holds
+     - None. An empty slot's unknown position gives ``in = 0``.
+     - ``make check-four-state`` (the tile bench runs from power-up in four
+       states, the gating cases among them).
+   * - G8
+     - Scan shift through the gated registers, and the 21 new flops in the
+       chains.
+     - holds
+     - None. The chains are stitched by the flow after placement.
+     - ``make check-scan`` on the routed tile and top.
+   * - G9
+     - The cutoff compare now ends at clock gates' enables, whose required
+       time comes earlier by the insertion delay of the gated branch.
+     - gap
+     - Timed at SS with the gating checks as every other path. Fallback, not
+       needed: start the gating at stage 6.
+     - Sign-off's setup and hold of the tile (run record 64).
+   * - G10
+     - A mask of the contributions at stage 26 would hang 123 AND gates on
+       one flop, whose buffer tree lands ahead of both 40-bit adders.
+     - defect
+     - The zero is made at stage 25 instead: the value registers load every
+       live pair and the first out pair after one, with zero, through the
+       select and flip terms, which arrive early. Stage 26 is as before.
+     - Assertion that an out pair at stage 26 finds zero contributions
+       (check-gating). Sign-off setup of the tile.
+   * - G11
+     - Arithmetic, wrapping and the (j, i) symmetry: an out pair adds exactly
+       0 to the ring and to the reaction.
+     - holds
+     - None.
+     - gating edges (each out reason at its bound). Top symmetry.
+   * - G12
+     - The in flags inside the softened term and the kernel are 1 on every
+       load once those stages load only live pairs. A mutant there could not
+       be caught.
+     - defect
+     - The flags are removed, 17 flops.
+     - Sign-off's mutants and equivalence of the tile.
+   * - G13
+     - Results alone cannot see the gating: putting any enable back to valid
+       gives release 1.5 and the same results.
+     - gap
+     - Assertions bound into the tile check that every gated group holds on
+       a valid pair that is out, with cover points for each case.
+     - ``make check-gating`` and ``make fault-gating``, which must fail on
+       RTL with one enable put back to valid.
+   * - G14
+     - Latency and the result's timing.
+     - holds
+     - None.
+     - Tile latency; ``make check-latency``.
+   * - G15
+     - The i sum ring turns on every valid pair, whatever the pair.
+     - holds
+     - None.
+     - gating random.
+   * - G16
+     - Configuration changes between groups.
+     - holds
+     - None. A run loads its configuration before any pair.
+     - gating edges (EPS2, RC2 changed between groups).
+   * - G17
+     - Reaction suppression by the no-reaction flag.
+     - holds
+     - None. The flag line is unchanged.
+     - Top workload and groups.
+   * - G18
+     - Slots with no particle.
+     - holds
+     - None.
+     - gating random (a tenth of the slots empty).
+   * - G19
+     - The expected saving was not quantified in the plan.
+     - gap
+     - The specification, section 15, derives it from the pair census and
+       the power by stage group.
+     - ``make engine-power`` on releases 1.5 and 1.6 (run record 64).
+   * - G20
+     - The plan named no rebuild, cost or document change.
+     - gap
+     - Both levels are rebuilt from the RTL to GDS and signed off whole. The
+       specification, sections 3.3, 7.1 and 15, is updated.
+     - Run record 64.

@@ -273,6 +273,52 @@ read ahead of the next group's copy.
 The tile's ports, beats and timing rules are given in the interface
 specification, section 9.
 
+3.3 Pair gating
+---------------
+
+A pair that is not in contributes nothing, so the stages from the cutoff
+compare on load only for pairs that are in. The pipeline carries two bits a
+stage, each in a reset shift register that is not gated.
+
+* ``valid[n]``: stage n holds a pair. It starts at the slot select.
+* ``live[n]``: stage n holds a pair that is in, for n from 5 to 26. The
+  cutoff compare of stage 5 forms ``live[5] = valid[5] & in``, and the chain
+  shifts it on.
+
+The register groups that load at stage n take their clock gate's enable as
+given in the next table.
+
+.. table:: Enables of the stage registers
+
+   =========================================  ======================================
+   Registers                                  Enable
+   =========================================  ======================================
+   stages 1 to 4, difference line stages 3    ``valid[n]``
+   and 4, pair flags (stages 2 to 26)
+   softened term, correction argument,        ``live[n]``
+   correction, kernel, difference line
+   stages 5 to 21, force stages 22 to 24
+   force values (stage 25)                    ``valid[25]`` and (``live[25]`` or a
+                                              live value held)
+   i sum ring (stage 26)                      ``valid[26]``
+   j reaction (stage 26)                      ``valid[26]`` and (``live[26]`` or
+                                              slot 0)
+   =========================================  ======================================
+
+An out pair leaves every stage register from 5 to 24 holding the last live
+pair's values. The stage-25 value registers load every live pair and the
+first out pair after one, which loads zero, so between live pairs they hold
+zero and the stage-26 adders take them as they are. A flag beside them, set
+by the reset, records whether they hold a live pair's value. The i sum ring
+still turns on every pair, and an out pair in slot 0 still clears the j
+reaction. An out pair in a later slot would load the reaction with its own
+value, so its gate stays shut.
+
+Nothing else changes: the arithmetic, D, ``TILE_LATENCY``, the flags, the
+drains and every result are those of sections 2, 3.1 and 3.2. The kernel's
+zero flag no longer needs the in bit, since only pairs that are in reach it.
+In scan shift every gate opens on its test enable, whatever the enables.
+
 4 Top
 =====
 
@@ -665,7 +711,7 @@ the fabric clock.
 Both resets are asynchronous at the pins. Each is synchronized into both clock
 domains by a plain two-flop synchronizer, which gives the four internal resets
 in the next table. Every other flip-flop has a synchronous reset, or has none
-where its contents are qualified by a valid bit that is reset.
+where its contents are qualified by a valid or live bit that is reset.
 
 .. table:: Internal resets
 
@@ -689,8 +735,9 @@ registers are kept apart so that each drives its own partition's tree.
 Inside the tile only the beat kind register takes rst_n at the pin, so that a
 beat in the first cycle after rst_n rises is accepted. Every other register
 with a reset takes it through the tile's own reset register. rst_n empties the
-shadow and active slots, clears the pair valid chain, the drain line and the
-pending reaction, and so discards every pair and result in flight. The tile's
+shadow and active slots, clears the pair valid and live chains, the drain
+line and the pending reaction, and sets the flag of the force values, and so
+discards every pair and result in flight. The tile's
 configuration registers have no reset and keep their values through rst_n.
 They hold data only, and every run loads them again with its CONFIG beats
 before any pair is evaluated. The tile's results during and after a reset are

@@ -32,6 +32,7 @@ module srf_tile
   localparam int STAGES          = 27;
   localparam int STAGE_SQUARE    = 3;
   localparam int STAGE_NORMALIZE = 5;
+  localparam int STAGE_CUTOFF    = 5;
   localparam int STAGE_CORRECT   = 10;
   localparam int STAGE_MAGNITUDE = 22;
   localparam int STAGE_VALUE     = STAGES - 1;
@@ -73,6 +74,8 @@ module srf_tile
 
   logic [STAGE_VALUE:1] valid;
   logic [STAGE_VALUE:2] valid_chain;
+  logic [STAGE_VALUE:STAGE_CUTOFF] live;
+  logic [STAGE_VALUE:STAGE_CUTOFF+1] live_chain;
 
   logic                 select_valid;
   logic [SLOT_BITS-1:0] select_slot;
@@ -99,7 +102,6 @@ module srf_tile
 
   logic [4:0]           half_exponent;
   logic signed [27:0]   softened;
-  logic                 softened_in;
   logic signed [31:0]   correction;
 
   logic                 kernel_zero;
@@ -218,6 +220,20 @@ module srf_tile
 
   assign valid = {valid_chain, select_valid};
 
+  // Live pair chain, from the cutoff stage
+  // A pair that is out leaves every stage register from the cutoff stage on
+  // holding its previous value, so these stages load only on live pairs.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      live_chain <= '0;
+    end
+    else begin
+      live_chain <= live[STAGE_VALUE-1:STAGE_CUTOFF];
+    end
+  end
+
+  assign live = {live_chain, valid[STAGE_CUTOFF] & pair_in};
+
   // Slots and difference, stages 1 and 2
   srf_tile_slots u_slots (
     .clk                 (clk),
@@ -281,7 +297,7 @@ module srf_tile
   ) u_difference_delay (
     .clk      (clk),
     .scan_en  (scan_en),
-    .enable   (valid[STAGE_MAGNITUDE-1:STAGE_SQUARE]),
+    .enable   ({live[STAGE_MAGNITUDE-1:STAGE_CUTOFF], valid[STAGE_CUTOFF-1:STAGE_SQUARE]}),
     .data_in  ({narrowed_z, narrowed_y, narrowed_x}),
     .data_out ({product_difference_z, product_difference_y, product_difference_x})
   );
@@ -290,12 +306,10 @@ module srf_tile
   srf_tile_soft u_soft (
     .clk             (clk),
     .scan_en         (scan_en),
-    .valid           (valid[19:5]),
+    .live            (live[19:5]),
     .softened_sum    (softened_sum),
-    .pair_in          (pair_in),
     .half_exponent   (half_exponent),
-    .softened        (softened),
-    .softened_in (softened_in)
+    .softened        (softened)
   );
 
   // Correction argument, held until the polynomial starts
@@ -307,7 +321,7 @@ module srf_tile
   ) u_argument_delay (
     .clk      (clk),
     .scan_en  (scan_en),
-    .enable   (valid[STAGE_CORRECT-1:STAGE_NORMALIZE]),
+    .enable   (live[STAGE_CORRECT-1:STAGE_NORMALIZE]),
     .data_in  (fraction_r2),
     .data_out (correction_argument)
   );
@@ -316,7 +330,7 @@ module srf_tile
   srf_tile_correct u_correct (
     .clk         (clk),
     .scan_en     (scan_en),
-    .valid       (valid[19:10]),
+    .live        (live[19:10]),
     .coef0       (coef0),
     .coef1       (coef1),
     .coef2       (coef2),
@@ -331,11 +345,10 @@ module srf_tile
   srf_tile_kernel u_kernel (
     .clk                (clk),
     .scan_en            (scan_en),
-    .valid              (valid[22:19]),
+    .live               (live[22:19]),
     .pexp               (pexp),
     .half_exponent      (half_exponent),
     .softened           (softened),
-    .softened_in    (softened_in),
     .correction         (correction),
     .kernel_zero        (kernel_zero),
     .kernel_sign        (kernel_sign),
@@ -346,8 +359,10 @@ module srf_tile
   // Force contribution, stages 22 to 25
   srf_tile_force u_force (
     .clk                (clk),
+    .reset_n            (reset_n),
     .scan_en            (scan_en),
-    .valid              (valid[25:22]),
+    .live               (live[25:22]),
+    .value_valid        (valid[25]),
     .fscale             (fscale),
     .kernel_zero        (kernel_zero),
     .kernel_sign        (kernel_sign),
@@ -388,6 +403,7 @@ module srf_tile
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .pair_valid      (valid[STAGE_VALUE]),
+    .pair_live       (live[STAGE_VALUE]),
     .pair_slot       (pair_slot),
     .pair_slot_first (pair_slot_first),
     .pair_first      (pair_first),

@@ -10,6 +10,7 @@ module srf_tile_accumulate
   input  logic                     scan_en,
 
   input  logic                     pair_valid,
+  input  logic                     pair_live,
   input  logic [$clog2(SLOTS)-1:0] pair_slot,
   input  logic                     pair_slot_first,
   input  logic                     pair_first,
@@ -36,6 +37,7 @@ module srf_tile_accumulate
 
   logic [39:0]           contribution [3];
   logic                  carry [3];
+  logic                  reaction_load;
   logic [119:0]          ring [SLOTS];
   logic [119:0]          drain [SLOTS];
   logic [119:0]          force_sum;
@@ -117,9 +119,13 @@ module srf_tile_accumulate
   assign drained = drain[drain_slot];
 
   // j reaction
+  // An out pair after slot 0 would load the same value, so it leaves the
+  // register closed.
+  assign reaction_load = pair_valid & (pair_live | pair_slot_first);
+
   srf_icg u_reaction_gate (
     .clk         (clk),
-    .enable      (pair_valid),
+    .enable      (reaction_load),
     .test_enable (scan_en),
     .gclk        (reaction_clock)
   );

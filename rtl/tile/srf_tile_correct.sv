@@ -5,7 +5,7 @@
 module srf_tile_correct (
   input  logic               clk,
   input  logic               scan_en,
-  input  logic [19:10]       valid,
+  input  logic [19:10]       live,
 
   input  logic signed [23:0] coef0,
   input  logic signed [23:0] coef1,
@@ -67,7 +67,7 @@ module srf_tile_correct (
 
     srf_icg u_low_gate (
       .clk         (clk),
-      .enable      (valid[STAGE_LOW]),
+      .enable      (live[STAGE_LOW]),
       .test_enable (scan_en),
       .gclk        (low_clock)
     );
@@ -86,7 +86,7 @@ module srf_tile_correct (
 
     srf_icg u_high_gate (
       .clk         (clk),
-      .enable      (valid[STAGE_HIGH]),
+      .enable      (live[STAGE_HIGH]),
       .test_enable (scan_en),
       .gclk        (high_clock)
     );

@@ -4,8 +4,10 @@
 
 module srf_tile_force (
   input  logic              clk,
+  input  logic              reset_n,
   input  logic              scan_en,
-  input  logic [25:22]      valid,
+  input  logic [25:22]      live,
+  input  logic              value_valid,
 
   input  logic signed [7:0] fscale,
 
@@ -72,11 +74,14 @@ module srf_tile_force (
   logic [39:0]       magnitude_value_x;
   logic [39:0]       magnitude_value_y;
   logic [39:0]       magnitude_value_z;
+  logic              value_zero;
+  logic              value_live;
+  logic              value_load;
 
   // Magnitudes and signs, stage 22
   srf_icg u_magnitude_gate (
     .clk         (clk),
-    .enable      (valid[22]),
+    .enable      (live[22]),
     .test_enable (scan_en),
     .gclk        (magnitude_clock)
   );
@@ -98,7 +103,7 @@ module srf_tile_force (
 
   srf_icg u_half_gate (
     .clk         (clk),
-    .enable      (valid[23]),
+    .enable      (live[23]),
     .test_enable (scan_en),
     .gclk        (half_clock)
   );
@@ -122,7 +127,7 @@ module srf_tile_force (
   // Products, stage 24
   srf_icg u_product_gate (
     .clk         (clk),
-    .enable      (valid[24]),
+    .enable      (live[24]),
     .test_enable (scan_en),
     .gclk        (product_clock)
   );
@@ -167,24 +172,38 @@ module srf_tile_force (
     .value        (aligned_z)
   );
 
+  // The value registers load every live pair and the first out pair after
+  // one, which loads zero, so the accumulators add what they hold.
+  assign value_load = value_valid & (live[25] | value_live);
+  assign value_zero = zero | ~live[25];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      value_live <= 1'b1;
+    end
+    else if (value_load) begin
+      value_live <= live[25];
+    end
+  end
+
   srf_icg u_value_gate (
     .clk         (clk),
-    .enable      (valid[25]),
+    .enable      (value_load),
     .test_enable (scan_en),
     .gclk        (value_clock)
   );
 
-  assign magnitude_value_x = zero ? 40'd0 : {1'b0, aligned_x};
-  assign magnitude_value_y = zero ? 40'd0 : {1'b0, aligned_y};
-  assign magnitude_value_z = zero ? 40'd0 : {1'b0, aligned_z};
+  assign magnitude_value_x = value_zero ? 40'd0 : {1'b0, aligned_x};
+  assign magnitude_value_y = value_zero ? 40'd0 : {1'b0, aligned_y};
+  assign magnitude_value_z = value_zero ? 40'd0 : {1'b0, aligned_z};
 
   always_ff @(posedge value_clock) begin
-    contribution_x <= magnitude_value_x ^ {40{flip_x_25}};
-    contribution_y <= magnitude_value_y ^ {40{flip_y_25}};
-    contribution_z <= magnitude_value_z ^ {40{flip_z_25}};
-    carry_x <= flip_x_25;
-    carry_y <= flip_y_25;
-    carry_z <= flip_z_25;
+    contribution_x <= magnitude_value_x ^ {40{flip_x_25 & live[25]}};
+    contribution_y <= magnitude_value_y ^ {40{flip_y_25 & live[25]}};
+    contribution_z <= magnitude_value_z ^ {40{flip_z_25 & live[25]}};
+    carry_x <= flip_x_25 & live[25];
+    carry_y <= flip_y_25 & live[25];
+    carry_z <= flip_z_25 & live[25];
   end
 
 endmodule

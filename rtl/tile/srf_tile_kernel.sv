@@ -5,13 +5,12 @@
 module srf_tile_kernel (
   input  logic               clk,
   input  logic               scan_en,
-  input  logic [22:19]       valid,
+  input  logic [22:19]       live,
 
   input  logic [5:0]         pexp,
 
   input  logic [4:0]         half_exponent,
   input  logic signed [27:0] softened,
-  input  logic               softened_in,
   input  logic signed [31:0] correction,
 
   output logic               kernel_zero,
@@ -40,7 +39,6 @@ module srf_tile_kernel (
 
   logic signed [33:0] difference;
   logic [5:0]         reference_21;
-  logic               in_21;
 
   logic               negative;
   logic [33:0]        magnitude_in;
@@ -72,7 +70,7 @@ module srf_tile_kernel (
 
   srf_icg u_align_gate (
     .clk         (clk),
-    .enable      (valid[19]),
+    .enable      (live[19]),
     .test_enable (scan_en),
     .gclk        (align_clock)
   );
@@ -89,7 +87,7 @@ module srf_tile_kernel (
 
   srf_icg u_difference_gate (
     .clk         (clk),
-    .enable      (valid[20]),
+    .enable      (live[20]),
     .test_enable (scan_en),
     .gclk        (difference_clock)
   );
@@ -97,7 +95,6 @@ module srf_tile_kernel (
   always_ff @(posedge difference_clock) begin
     difference <= aligned_soft - aligned_correction;
     reference_21 <= reference_20;
-    in_21 <= softened_in;
   end
 
   // Sign, magnitude and leading one, stage 21
@@ -115,7 +112,7 @@ module srf_tile_kernel (
 
   srf_icg u_magnitude_gate (
     .clk         (clk),
-    .enable      (valid[21]),
+    .enable      (live[21]),
     .test_enable (scan_en),
     .gclk        (magnitude_clock)
   );
@@ -124,7 +121,7 @@ module srf_tile_kernel (
     magnitude <= magnitude_in;
     leading_zeros <= leading_zeros_in;
     sign_22 <= negative;
-    zero_22 <= ~in_21 | (difference == 34'd0);
+    zero_22 <= (difference == 34'd0);
     exponent_base <= 8'd33 - 8'(reference_21);
   end
 
@@ -142,7 +139,7 @@ module srf_tile_kernel (
 
   srf_icg u_round_gate (
     .clk         (clk),
-    .enable      (valid[22]),
+    .enable      (live[22]),
     .test_enable (scan_en),
     .gclk        (round_clock)
   );

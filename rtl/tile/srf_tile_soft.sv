@@ -7,14 +7,12 @@ module srf_tile_soft
 (
   input  logic               clk,
   input  logic               scan_en,
-  input  logic [19:5]        valid,
+  input  logic [19:5]        live,
 
   input  logic [40:0]        softened_sum,
-  input  logic               pair_in,
 
   output logic [4:0]         half_exponent,
-  output logic signed [27:0] softened,
-  output logic               softened_in
+  output logic signed [27:0] softened
 );
 
   // Each Horner step takes two stages, so step n runs in stages
@@ -30,14 +28,12 @@ module srf_tile_soft
   logic [19:0]        normalized_fraction;
   logic               normalized_parity;
   logic [4:0]         normalized_half;
-  logic               normalized_in;
 
   // Step inputs, indexed by step
   logic [19:0]        fraction [DEGREE];
   logic               parity [DEGREE];
   logic [4:0]         half [DEGREE];
   logic [4:0]         half_product [DEGREE];
-  logic               in_step [DEGREE+1];
   logic signed [27:0] term [1:DEGREE];
 
   // Leading one of s, stage 5
@@ -56,7 +52,7 @@ module srf_tile_soft
   // Normalized fraction, parity and half exponent
   srf_icg u_normalize_gate (
     .clk         (clk),
-    .enable      (valid[FIRST-1]),
+    .enable      (live[FIRST-1]),
     .test_enable (scan_en),
     .gclk        (normalize_clock)
   );
@@ -65,13 +61,11 @@ module srf_tile_soft
     normalized_fraction <= 20'(normalized >> 20);
     normalized_parity <= exponent[0];
     normalized_half <= exponent[5:1];
-    normalized_in <= pair_in;
   end
 
   assign fraction[0] = normalized_fraction;
   assign parity[0] = normalized_parity;
   assign half[0] = normalized_half;
-  assign in_step[0] = normalized_in;
 
   // Horner steps, stages 6 to 19
   for (genvar step = 0; step < DEGREE; step++) begin : gen_horner
@@ -93,11 +87,9 @@ module srf_tile_soft
     logic               carry_register;
     logic               parity_register;
     logic [4:0]         half_register;
-    logic               in_register;
     logic signed [27:0] coefficient;
     logic signed [27:0] sum;
     logic signed [27:0] term_register;
-    logic               in_sum_register;
 
     if (step == 0) begin : gen_leading
       assign previous = SOFT_COEF[parity[step]][DEGREE];
@@ -120,7 +112,7 @@ module srf_tile_soft
 
     srf_icg u_product_gate (
       .clk         (clk),
-      .enable      (valid[STAGE_PRODUCT]),
+      .enable      (live[STAGE_PRODUCT]),
       .test_enable (scan_en),
       .gclk        (product_clock)
     );
@@ -131,7 +123,6 @@ module srf_tile_soft
       carry_register <= low_bits[10];
       parity_register <= parity[step];
       half_register <= half[step];
-      in_register <= in_step[step];
     end
 
     // Sum with the coefficient, c + floor(a * t / 2^20) modulo 2^28
@@ -140,18 +131,16 @@ module srf_tile_soft
 
     srf_icg u_sum_gate (
       .clk         (clk),
-      .enable      (valid[STAGE_SUM]),
+      .enable      (live[STAGE_SUM]),
       .test_enable (scan_en),
       .gclk        (sum_clock)
     );
 
     always_ff @(posedge sum_clock) begin
       term_register <= sum;
-      in_sum_register <= in_register;
     end
 
     assign term[step+1] = term_register;
-    assign in_step[step+1] = in_sum_register;
     assign half_product[step] = half_register;
 
     // Fraction, parity and half exponent for the next step
@@ -180,6 +169,5 @@ module srf_tile_soft
   // The kernel aligns the exponents beside the last sum stage.
   assign half_exponent = half_product[DEGREE-1];
   assign softened = term[DEGREE];
-  assign softened_in = in_step[DEGREE];
 
 endmodule
