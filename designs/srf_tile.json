@@ -34,7 +34,7 @@
       "+test=latency",
       "+test=directed",
       "+test=random +reset_at=1500",
-      "+test=edges +reset_at=400"
+      "+test=edges +reset_at=400", "+test=random +cases=tests/cases/gating", "+test=edges +cases=tests/cases/gating", "+test=random +cases=tests/cases/gating +reset_at=3000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,11 +4,14 @@
 # ============================================================================
 
 import argparse
+import dataclasses
 import math
 import pathlib
+import textwrap
 
 import numpy as np
 
+import pair_census as census
 import srf_model as model
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -103,17 +106,20 @@ def tile_results(stream):
     return [model.result_word(*tile.beat(beat)) for beat in stream.beats]
 
 
-def write_tile_case(name, stream):
+def write_tile_case(name, stream, folder=None):
+    folder = CASES if folder is None else folder
+    folder.mkdir(parents=True, exist_ok=True)
     results = tile_results(stream)
-    write_hex(CASES / f"tile_{name}.beats", [beat.word() for beat in stream.beats], 36)
-    write_hex(CASES / f"tile_{name}.results", results, 32)
+    write_hex(folder / f"tile_{name}.beats", [beat.word() for beat in stream.beats], 36)
+    write_hex(folder / f"tile_{name}.results", results, 32)
     kinds = [beat.kind for beat in stream.beats]
     reacts = sum(1 for word in results if (word >> 120) == model.RES_REACT)
     forces = sum(1 for word in results if (word >> 120) == model.RES_IFORCE)
     nonzero = sum(1 for word in results if word & ((1 << 120) - 1))
     print(f"tile_{name}: {len(stream.beats)} cycles, {kinds.count(model.BC_JPART)} j beats,"
           f" {reacts} reactions, {forces} drains, {nonzero} nonzero results")
-    return {"name": f"tile_{name}", "cycles": len(stream.beats), "jbeats": kinds.count(model.BC_JPART)}
+    return {"name": f"tile_{name}", "cycles": len(stream.beats), "jbeats": kinds.count(model.BC_JPART),
+            "reactions": reacts, "drains": forces, "nonzero": nonzero}
 
 
 def offset(position, delta):
@@ -152,7 +158,11 @@ def tile_random():
                 position = offset(centre, rng.integers(-cell * 7 // 10, cell * 7 // 10, 3))
             jbeats.append((position, int(rng.random() < 0.2)))
         groups.append((slots, jbeats))
+    return write_tile_case("random", interleave(rng, config, groups))
 
+
+def interleave(rng, config, groups, drain_every_slot=False):
+    """Groups played cycle by cycle in the scheduler's priority, with random holes."""
     stream = TileStream()
     stream.config(config)
     loads = []
@@ -163,7 +173,6 @@ def tile_random():
     previous_drains_done = True
     first_issued = [False] * len(groups)
 
-    # Cycle by cycle, in the scheduler's priority with random holes
     while running < len(groups) or drains:
         if loaded < len(groups) and not loads and (loaded == 0 or first_issued[loaded - 1]):
             loads = [(slot, position) for slot, position in groups[loaded][0].items()]
@@ -183,7 +192,7 @@ def tile_random():
             first_issued[running] = True
             jnext += 1
             if last:
-                drains = sorted(slots)
+                drains = list(range(SLOTS)) if drain_every_slot else sorted(slots)
                 previous_drains_done = not drains
                 running += 1
                 jnext = 0
@@ -200,7 +209,7 @@ def tile_random():
         else:
             stream.emit(model.Beat())
     stream.finish()
-    return write_tile_case("random", stream)
+    return stream
 
 
 # ----------------------------------------------------------------------------
@@ -374,6 +383,224 @@ def tile_latency():
 
 
 # ----------------------------------------------------------------------------
+# Gating cases: pairs that are out
+# ----------------------------------------------------------------------------
+
+PATTERN_CODES = {
+    "I": {census.IN},
+    "O": {census.OVERFLOW, census.CUTOFF, census.ZERO},
+    "C": {census.CUTOFF},
+    "V": {census.OVERFLOW},
+    "Z": {census.ZERO},
+    "U": {census.UNOCCUPIED},
+}
+
+
+def gating_folder():
+    return CASES / "gating"
+
+
+def find_j(rng, slots, config, pattern, centre, reach):
+    """A j position whose pair with slot s has a reason of pattern[s]."""
+    positions_i = np.array([slots.get(slot, centre) for slot in range(SLOTS)], dtype=np.int64)
+    wanted = [np.isin(np.arange(len(census.REASONS)), sorted(PATTERN_CODES[code])) for code in pattern]
+    for _ in range(64):
+        candidates = (np.array(centre, dtype=np.int64) + rng.integers(-reach, reach, (4096, 3))) % (1 << 32)
+        codes = census.reasons(positions_i[None, :, :], candidates[:, None, :], config)
+        codes[:, [slot not in slots for slot in range(SLOTS)]] = census.UNOCCUPIED
+        match = np.all(np.stack([wanted[slot][codes[:, slot]] for slot in range(SLOTS)], axis=1), axis=1)
+        if match.any():
+            return tuple(int(value) for value in candidates[int(np.argmax(match))])
+    raise ValueError(f"no j position gives the pattern {pattern}")
+
+
+def gating_random():
+    rng = np.random.default_rng(404)
+    config = model.physical_config(8)
+    cell = (1 << 32) // 8
+    corner = random_position(rng)
+
+    # j from the i-cell and its half shell, weighted like the top workload's
+    # lists: the i-cell and the +x cell 32 entries each, the other twelve 9.5
+    neighbours = [(0, 0, 0)] + model.HALF_SHELL
+    weights = np.array([32.0, 32.0] + [9.5] * (len(neighbours) - 2))
+    weights /= weights.sum()
+    groups = []
+    for _ in range(24):
+        slots = {}
+        for slot in range(SLOTS):
+            if rng.random() >= 0.1:
+                slots[slot] = offset(corner, rng.integers(0, cell, 3))
+        jbeats = []
+        for _ in range(int(rng.integers(1, 120))):
+            choice = rng.random()
+            if choice < 0.03:
+                position, noreact = random_position(rng), 0
+            elif choice < 0.05 and slots:
+                position, noreact = slots[list(slots)[int(rng.integers(0, len(slots)))]], 1
+            else:
+                number = int(rng.choice(len(neighbours), p=weights))
+                origin = offset(corner, [value * cell for value in neighbours[number]])
+                position, noreact = offset(origin, rng.integers(0, cell, 3)), int(number == 0)
+            jbeats.append((position, noreact))
+        groups.append((slots, jbeats))
+    return write_tile_case("random", interleave(rng, config, groups, drain_every_slot=True), gating_folder())
+
+
+def gating_edges():
+    rng = np.random.default_rng(505)
+    stream = TileStream()
+    base = random_position(rng)
+    everything = list(range(SLOTS))
+    checks = []
+
+    def group(slots, patterns, config=None, noreact=()):
+        """A group of j beats, given or found for per-slot patterns, drained in every slot."""
+        config = stream_config if config is None else config
+        width = math.isqrt(config.rc2) << config.shift
+        jbeats = []
+        for number, pattern in enumerate(patterns):
+            if isinstance(pattern, str):
+                position = find_j(rng, slots, config, pattern, base, 3 * width if "V" in pattern else 2 * width)
+            else:
+                position = pattern
+            jbeats.append((position, int(number in noreact)))
+        start = len(stream.beats)
+        stream.group(slots, jbeats, drains=everything, config=config if config is not stream_config else None)
+        return (start, len(stream.beats)), [position for position, _ in jbeats]
+
+    def expect_drains(span, pattern):
+        checks.append((span, pattern))
+
+    # Four slots around base, about half a cutoff from it
+    stream_config = model.physical_config(64)
+    stream.config(stream_config)
+    width = math.isqrt(stream_config.rc2) << stream_config.shift
+    corners = [(1, 1, 1), (1, -1, -1), (-1, 1, -1), (-1, -1, 1)]
+    cluster = {slot: offset(base, [value * width * 3 // 10 for value in corners[slot]]) for slot in everything}
+
+    # Reaction clear with slot 0 out after in pairs, and beats with every pair out
+    span, first_beats = group(cluster, ["IIII", "OIII", "IIII", "OIII", "OOII", "OIOI", "OOOI", "OOOO",
+                                        "IIII", "OOOO", "OOOO", "IOOO", "IIII", "CIII", "IIIO", "IIII"],
+                              noreact=(2, 9))
+    expect_drains(span, "NNNN")
+
+    # Alternating in and out per slot, from a first beat that is all out
+    span, _ = group(cluster, ["OOOO"] + ["IOIO", "OIOI"] * 8 + ["IOOI", "OIIO", "IIOO", "OOII"])
+    expect_drains(span, "NNNN")
+
+    # A whole group out
+    span, _ = group(cluster, ["OOOO", "CCCC", "VVVV", "OOOO", "CVCV", "OOOO"])
+    expect_drains(span, "ZZZZ")
+
+    # Long runs of out pairs with in pairs between, the last beats all out
+    patterns = ["OOOO"] * 64 + ["IIII"] + ["OOOO"] * 40 + ["IOOO", "OOOI"] + ["OOOO"] * 100 + ["IIII"]
+    span, _ = group(cluster, patterns + ["OOOO"] * 3)
+    expect_drains(span, "NNNN")
+
+    # Single-beat groups, all out and then all in
+    span, _ = group(cluster, ["OOOO"])
+    expect_drains(span, "ZZZZ")
+    span, _ = group(cluster, ["IIII"])
+    expect_drains(span, "NNNN")
+
+    # Empty slots, slot 0 among them, after a group of four
+    partial = {slot: cluster[slot] for slot in (1, 2, 3)}
+    span, _ = group(partial, ["UIII", "UIII", "UOOO", "UIII", "UIOI", "UOIO"])
+    expect_drains(span, "ZNNN")
+    sparse = {slot: cluster[slot] for slot in (1, 3)}
+    span, _ = group(sparse, ["UIUI", "UOUI", "UIUO", "UOUO", "UIUI"])
+    expect_drains(span, "ZNZN")
+
+    # Overflow at +-2^19 on each axis, k = 0, slots 1 and 3 one unit off
+    config = model.Config(rc2=(1 << 40) - 1, eps2=1 << 20, shift=0, ushift=24, pexp=63, fscale=60)
+    limit = 1 << 19
+    pairs_of = {slot: offset(base, (1, 1, 1) if slot % 2 else (0, 0, 0)) for slot in everything}
+    jbeats = [offset(base, (1 - limit, 1, 1)), offset(base, (limit, 0, 0)), offset(base, (0, limit, 0)),
+              offset(base, (1, 1 - limit, 1)), offset(base, (0, 0, limit)), offset(base, (1, 1, 1 - limit)),
+              offset(base, (limit - 1, 1 - limit, limit - 1)), random_position(rng)]
+    group(pairs_of, jbeats, config=config)
+
+    # Half the box on each axis, k = 13
+    config = model.Config(rc2=(1 << 40) - 1, eps2=1 << 10, shift=13, ushift=24, pexp=63, fscale=40)
+    step = 1 << 13
+    pairs_of = {slot: offset(base, (step, step, step) if slot % 2 else (0, 0, 0)) for slot in everything}
+    jbeats = [offset(base, (1 << 31, 0, 0)), offset(base, (step + (1 << 31), step, step)),
+              offset(base, (0, 1 << 31, 0)), offset(base, (step, step + (1 << 31), step)),
+              offset(base, (0, 0, 1 << 31)), offset(base, (step, step, step + (1 << 31)))]
+    group(pairs_of, jbeats, config=config)
+
+    # r2 at RC2 - 1 and at RC2, k = 13
+    rc2 = 14_000_001
+    inner = sum_of_squares(rc2 - 1)
+    outer = sum_of_squares(rc2)
+    config = model.Config(rc2=rc2, eps2=5000, shift=13, ushift=8, pexp=40, fscale=50,
+                          coef=(4000, -3000, 2000, -1000, 500, -250))
+    apart = tuple((a - b) << 13 for a, b in zip(outer, inner))
+    pairs_of = {slot: offset(base, apart if slot % 2 else (0, 0, 0)) for slot in everything}
+    jbeats = [offset(base, tuple(value << 13 for value in outer)),
+              offset(base, tuple(value << 13 for value in inner)),
+              offset(pairs_of[1], tuple(value << 13 for value in outer)),
+              offset(pairs_of[1], tuple(-(value << 13) for value in inner)),
+              offset(base, tuple(-(value << 13) for value in outer))]
+    group(pairs_of, jbeats, config=config)
+
+    # s = 0 with EPS2 = 0 at n = 0, k = 4, then the same beats with EPS2 = 1
+    config = model.Config(rc2=1 << 36, eps2=0, shift=4, ushift=20, pexp=63, fscale=40)
+    pairs_of = {slot: offset(base, (9, 0, 0) if slot % 2 else (0, 0, 0)) for slot in everything}
+    jbeats = [base, offset(base, (9, 0, 0)), offset(base, (8, 0, 0)), offset(base, (-8, 8, 7)),
+              offset(base, (9, -8, -7)), base]
+    group(pairs_of, jbeats, config=config)
+    config = dataclasses.replace(config, eps2=1)
+    group(pairs_of, jbeats, config=config)
+
+    # The first group's beats again under half the cutoff, then RC2 = 0
+    stream_config = model.physical_config(64)
+    stream_config.rc2 //= 4
+    stream.config(stream_config)
+    group(cluster, first_beats)
+    config = dataclasses.replace(stream_config, rc2=0)
+    span, _ = group(cluster, [cluster[0], cluster[1], base], config=config)
+    expect_drains(span, "ZZZZ")
+
+    # Next group loaded during the drains, its first beats out before the
+    # previous group's last drain
+    stream_config = model.physical_config(64)
+    stream.config(stream_config)
+    stream.group(cluster, [(find_j(rng, cluster, stream_config, "IIII", base, 2 * width), 0),
+                           (find_j(rng, cluster, stream_config, "IIOO", base, 2 * width), 0)], drains=[])
+    stream.load(0, cluster[1])
+    stream.load(2, cluster[3])
+    stream.drain(0)
+    stream.jpart(find_j(rng, {0: cluster[1], 2: cluster[3]}, stream_config, "OUOU", base, 3 * width), 1, 0)
+    stream.drain(1)
+    stream.jpart(find_j(rng, {0: cluster[1], 2: cluster[3]}, stream_config, "OUOU", base, 3 * width), 0, 0)
+    stream.drain(2)
+    stream.drain(3)
+    stream.jpart(find_j(rng, {0: cluster[1], 2: cluster[3]}, stream_config, "OUIU", base, 2 * width), 0, 1)
+    for slot in everything:
+        stream.drain(slot)
+    stream.finish()
+
+    faults = drain_faults(stream, checks)
+    assert not faults, "; ".join(faults)
+    return write_tile_case("edges", stream, gating_folder())
+
+
+def drain_faults(stream, checks):
+    """Drains of each marked span against its pattern, zero (Z) or not (N) by slot."""
+    results = tile_results(stream)
+    faults = []
+    for (start, stop), pattern in checks:
+        drained = [results[cycle] & ((1 << 120) - 1) for cycle in range(start, stop)
+                   if stream.beats[cycle].kind == model.BC_IDRAIN]
+        found = "".join("N" if value else "Z" for value in drained)
+        if found != pattern:
+            faults.append(f"drains from cycle {start}: {found}, not {pattern}")
+    return faults
+
+
+# ----------------------------------------------------------------------------
 # Top cases
 # ----------------------------------------------------------------------------
 
@@ -489,15 +716,23 @@ def check_totals(result, cells):
     return result
 
 
+def check_workload(plans):
+    """Every walked i-cell is one full group against one resident list."""
+    faults = []
+    for plan in plans:
+        if plan.count != GROUP:
+            faults.append(f"i-cell {plan.cell} holds {plan.count} particles, not {GROUP}")
+        if plan.total > LIST:
+            faults.append(f"i-cell {plan.cell} has T = {plan.total}, above {LIST}")
+    return faults
+
+
 def top_workload():
-    for seed in range(7, 1000):
-        case = TopCase("workload", 8, seed)
-        columns = case.rng.integers(30, 43, 8)
-        tail = int(case.rng.integers(30, 64))
-        totals = [128 + columns[(x - 1) % 8] + columns[x] + columns[x + 1] for x in range(5)]
-        totals.append(64 + tail + columns[4] + columns[5] + columns[6])
-        if all(224 <= value <= 256 for value in totals):
-            break
+    # i-cells (0..5, 0, 0) of one group each, the tail cell (6, 0, 0) and
+    # four cells of each column (x, *, *) that the half shells reach
+    case = TopCase("workload", 8, 10)
+    columns = case.rng.integers(30, 43, 8)
+    tail = int(case.rng.integers(30, 64))
     for x in range(6):
         case.fill((x, 0, 0), GROUP)
     case.fill((6, 0, 0), tail)
@@ -506,7 +741,11 @@ def top_workload():
         spread(case, cells, int(columns[column]))
     case.start = (0, 0, 0)
     case.count = 6
-    return case.write()
+    result = case.write()
+    faults = check_workload(model.plan_cell(case.mesh, case.memory, cell, GROUP)
+                            for cell in model.walk(case.mesh, case.start, case.count))
+    assert not faults, "; ".join(faults)
+    return result
 
 
 def top_groups():
@@ -721,7 +960,28 @@ def compare_with_reference(case):
 # Case list
 # ----------------------------------------------------------------------------
 
-def readme(tile_cases, top_cases, workload):
+def paragraph(text):
+    return textwrap.wrap(text, 78) + [""]
+
+
+def case_table(rows, sizes):
+    name_width = max(len(name) for name, _ in rows)
+    use_width = max(len(use) for _, use in rows)
+    size_width = max(len(sizes[name]) for name, _ in rows)
+    rule = f"{'=' * name_width}  {'=' * use_width}  {'=' * size_width}"
+    lines = [rule, f"{'Case':<{name_width}}  {'Covers':<{use_width}}  Size", rule]
+    for name, use in rows:
+        lines.append(f"{name:<{name_width}}  {use:<{use_width}}  {sizes[name]:<{size_width}}".rstrip())
+    return lines + [rule, ""]
+
+
+def census_rows():
+    rows = census.census(CASES)
+    rows += [(f"gating/{name}", counts) for name, counts in census.census(gating_folder())]
+    return rows
+
+
+def readme(tile_cases, top_cases, gating_cases, workload):
     rows = [
         ("tile_random", "random groups, interleaved loads and drains, empty slots"),
         ("tile_edges", "cutoff, narrowing, ties, eps2 = 0, cancellation, saturation, partial groups"),
@@ -735,9 +995,15 @@ def readme(tile_cases, top_cases, workload):
         ("top_replay", "resident lists with one and two reaction entries, short lists fetched per group"),
         ("top_symmetry", "isolated pairs whose forces sum to zero"),
         ("top_kernel", "EPS2 = 0, exponent gaps at both clamps, an own list of 256"),
+        ("gating/tile_random", "random groups whose pairs are mostly out, empty slots"),
+        ("gating/tile_edges", "out pairs by reason and by slot, groups that are all out"),
     ]
     sizes = {case["name"]: f"{case['cycles']} beats" for case in tile_cases}
     sizes.update({case["name"]: f"{case['particles']} particles, {case['records']} records" for case in top_cases})
+    sizes.update({f"gating/{case['name']}": f"{case['cycles']} beats" for case in gating_cases})
+    counts = dict(census_rows())
+    workload_counts = counts["top_workload"]
+    totals = [plan.total for plan in workload["plans"]]
     lines = [
         "=" * 78,
         "README.rst    Generated test cases",
@@ -747,33 +1013,28 @@ def readme(tile_cases, top_cases, workload):
         "reference model with fixed seeds, so ``python3 model/make_cases.py`` rebuilds",
         "them identically. The formats are those of the testbenches.",
         "",
-        "Cases",
-        "=====",
+        "1 Cases",
+        "=======",
         "",
         "The cases and what each covers are listed in the next table.",
         "",
     ]
-    name_width = max(len(name) for name, _ in rows)
-    use_width = max(len(use) for _, use in rows)
-    size_width = max(len(value) for value in sizes.values())
-    rule = f"{'=' * name_width}  {'=' * use_width}  {'=' * size_width}"
-    header = f"{'Case':<{name_width}}  {'Covers':<{use_width}}  Size"
-    lines += [rule, header, rule]
-    for name, use in rows:
-        lines.append(f"{name:<{name_width}}  {use:<{use_width}}  {sizes[name]:<{size_width}}".rstrip())
-    lines += [rule, ""]
+    lines += case_table(rows, sizes)
+    lines += paragraph(
+        "The folder ``gating`` holds tile cases for pairs that are out, in the format"
+        " of the tile cases here. The tile testbench reads them with"
+        " ``+cases=tests/cases/gating``, and their own README describes them.")
 
+    lines += ["2 Workload", "==========", ""]
+    lines += paragraph(
+        f"``top_workload`` walks {len(workload['plans'])} i-cells of exactly {GROUP} particles,"
+        f" so every pass is full. Their neighbourhood totals T lie between {min(totals)} and"
+        f" {max(totals)}, at most LIST = {LIST}, so each list is resident."
+        f" The passes hold {workload['passes'] * GROUP} pairs in {workload['passes']} j beats,"
+        f" which take {workload['passes'] * SLOTS} cycles at {model.TILES} pairs per cycle."
+        f" {workload_counts['in']} of these pairs are in, an in-fraction of"
+        f" {census.in_fraction(workload_counts):.4f} (section 3).")
     lines += [
-        "Workload",
-        "========",
-        "",
-        f"``top_workload`` walks {len(workload['plans'])} i-cells of exactly {GROUP} particles."
-        " Each neighbourhood",
-        "total T lies between 224 and 256, so every pass is full and its list is",
-        f"resident. The passes hold {workload['passes'] * GROUP} pairs in {workload['passes']} j beats,"
-        f" which take {workload['passes'] * SLOTS}",
-        f"cycles at {model.TILES} pairs per cycle.",
-        "",
         "The neighbourhood totals of the i-cells are given in the next table.",
         "",
         "=========  ===",
@@ -784,7 +1045,85 @@ def readme(tile_cases, top_cases, workload):
         label = f"{plan.cell[0]},{plan.cell[1]},{plan.cell[2]}"
         lines.append(f"{label:<9}  {plan.total}")
     lines += ["=========  ===", ""]
+
+    lines += ["3 Pair census", "=============", ""]
+    lines += paragraph(
+        f"A j beat enters the pair pipeline of every tile and is paired with each of its"
+        f" {SLOTS} slots, occupied or not. These are the valid pairs, {SLOTS} per j beat"
+        f" in a tile case and {GROUP} per j beat in a top case. Each is counted under the"
+        f" first reason in this order for which it is out: the i slot is unoccupied, an"
+        f" axis overflowed or has the half-box difference, r2 >= RC2, s = 0. The rest are"
+        f" in (specification, section 2.3), a particle paired with itself among them"
+        f" unless s = 0.")
+    lines += paragraph(
+        "``model/pair_census.py`` counts a tile case by playing its beats into the"
+        " model's tile, and a top case by the passes that the model plans. The counts"
+        " of every case are given in the next table.")
+    lines += census.table(census_rows()) + [""]
     (CASES / "README.rst").write_text("\n".join(lines))
+
+
+def gating_readme(gating_cases):
+    sizes = {case["name"]: case for case in gating_cases}
+    counts = dict(census.census(gating_folder()))
+    random_case = sizes["tile_random"]
+    edges_case = sizes["tile_edges"]
+    lines = [
+        "=" * 78,
+        "README.rst    Tile cases for pairs that are out",
+        "=" * 78,
+        "",
+    ]
+    lines += paragraph(
+        "These tile cases are generated by ``model/make_cases.py`` with fixed seeds,"
+        " in the format of the tile cases one folder up. The tile testbench runs them"
+        " when ``+cases=tests/cases/gating`` is added to ``+test=random`` or"
+        " ``+test=edges``.")
+    lines += ["1 Random groups", "===============", ""]
+    lines += paragraph(
+        f"``tile_random`` plays 24 groups in {random_case['cycles']} beats, with"
+        f" {random_case['jbeats']} j beats, interleaved loads and drains and a tenth of the"
+        " slots empty. Its i particles lie in one cell of an 8-cell mesh and its j"
+        " particles in that cell and its half shell, weighted like the lists of"
+        " ``top_workload``, with a few self pairs and positions anywhere in the box."
+        f" Its in-fraction is {census.in_fraction(counts['tile_random']):.4f}, against"
+        f" {census.in_fraction(census_top('workload')):.4f} for ``top_workload``."
+        " Every slot is drained, empty ones too.")
+    lines += ["2 Directed sequences", "====================", ""]
+    lines += paragraph(
+        f"``tile_edges`` takes {edges_case['cycles']} beats with {edges_case['jbeats']} j beats."
+        " Its sequences are listed in the next table in the order in which they run."
+        " Every group is drained in every slot.")
+    sequences = [
+        ("Reaction clear", "slot 0 out after beats whose pairs are all in, beats whose pairs are all out"),
+        ("Alternation", "in and out alternating by slot, from a first beat that is all out"),
+        ("Group out", "a group whose pairs are all out after one with sums, zero drains"),
+        ("Long runs", "runs of 64, 40 and 100 beats all out, in pairs after each, last 3 beats out"),
+        ("Single beats", "a one-beat group all out, then one all in"),
+        ("Empty slots", "slot 0 empty, then slots 0 and 2 empty, zero drains in them"),
+        ("Overflow", "n = +-(2^19 - 1) in and +-2^19 out on each axis, k = 0"),
+        ("Half box", "d = -2^31 out and d = 2^31 - 2^13 in on each axis, k = 13"),
+        ("Cutoff", "r2 = RC2 out and RC2 - 1 in, k = 13"),
+        ("s = 0", "EPS2 = 0 with n = 0 by equal positions and by rounding, then EPS2 = 1"),
+        ("Configuration", "the first group's beats again with RC2 / 4, then RC2 = 0"),
+        ("Overlap", "the next group loaded and its first beats out during the drains"),
+    ]
+    name_width = max(len(name) for name, _ in sequences)
+    use_width = max(len(use) for _, use in sequences)
+    rule = f"{'=' * name_width}  {'=' * use_width}"
+    lines += [rule, f"{'Sequence':<{name_width}}  Pairs", rule]
+    lines += [f"{name:<{name_width}}  {use}" for name, use in sequences]
+    lines += [rule, ""]
+    lines += ["3 Pair census", "=============", ""]
+    lines += paragraph(
+        "The valid pairs of each case, counted by reason as in Generated test cases,"
+        " section 3, are listed in the next table.")
+    lines += census.table(sorted(counts.items())) + [""]
+    (gating_folder() / "README.rst").write_text("\n".join(lines))
+
+
+def census_top(name):
+    return dict(census.census(CASES))[f"top_{name}"]
 
 
 def main(arguments=None):
@@ -797,7 +1136,9 @@ def main(arguments=None):
     tile_cases = [tile_random(), tile_edges(), tile_latency()]
     top_cases = [top_workload(), top_groups(), top_mesh3(), top_mesh1024(), top_lists(),
                  top_drain(), top_replay(), top_symmetry(), top_kernel()]
-    readme(tile_cases, top_cases, top_cases[0])
+    gating_cases = [gating_random(), gating_edges()]
+    readme(tile_cases, top_cases, gating_cases, top_cases[0])
+    gating_readme(gating_cases)
 
 
 if __name__ == "__main__":

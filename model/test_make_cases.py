@@ -5,12 +5,18 @@
 import filecmp
 import pathlib
 
+import pytest
+
 import make_cases
 import srf_model as model
 
 SLOTS = make_cases.SLOTS
+GROUP = make_cases.GROUP
 LATENCY = make_cases.TILE_LATENCY
 CASES = make_cases.ROOT / "tests" / "cases"
+
+# The tile testbench takes a case of fewer than half its program of 65536
+BENCH_PROGRAM_MAX = 65536
 
 
 def read_words(path):
@@ -67,20 +73,27 @@ def rule_violations(beats):
 
 def test_cases_rebuild_identically(tmp_path):
     make_cases.main(["--output", str(tmp_path)])
-    names = sorted(path.name for path in tmp_path.iterdir())
-    assert names == sorted(path.name for path in CASES.iterdir())
-    _, mismatch, errors = filecmp.cmpfiles(tmp_path, CASES, names, shallow=False)
+    names = sorted(str(path.relative_to(tmp_path)) for path in tmp_path.rglob("*"))
+    assert names == sorted(str(path.relative_to(CASES)) for path in CASES.rglob("*"))
+    files = [name for name in names if (tmp_path / name).is_file()]
+    _, mismatch, errors = filecmp.cmpfiles(tmp_path, CASES, files, shallow=False)
     assert not mismatch and not errors
 
 
-def test_tile_cases_keep_the_beat_rules():
-    for name in ("random", "edges", "latency"):
-        beats = [decode(word) for word in read_words(CASES / f"tile_{name}.beats")]
-        results = read_words(CASES / f"tile_{name}.results")
-        assert len(beats) == len(results)
-        assert all(word >> 139 == 0 for word in read_words(CASES / f"tile_{name}.beats"))
-        assert all(word >> 122 == 0 for word in results)
-        assert rule_violations(beats) == []
+TILE_CASES = [CASES / f"tile_{name}" for name in ("random", "edges", "latency")]
+TILE_CASES += [CASES / "gating" / f"tile_{name}" for name in ("random", "edges")]
+
+
+@pytest.mark.parametrize("case", TILE_CASES, ids=lambda path: f"{path.parent.name}/{path.name}")
+def test_tile_cases_keep_the_beat_rules(case):
+    words = read_words(case.with_suffix(".beats"))
+    beats = [decode(word) for word in words]
+    results = read_words(case.with_suffix(".results"))
+    assert len(beats) == len(results)
+    assert len(beats) < BENCH_PROGRAM_MAX // 2
+    assert all(word >> 139 == 0 for word in words)
+    assert all(word >> 122 == 0 for word in results)
+    assert rule_violations(beats) == []
 
 
 def test_rule_check_sees_a_broken_stream():
@@ -93,3 +106,24 @@ def test_rule_check_sees_a_broken_stream():
     faults = rule_violations(stream.beats)
     assert any("apart" in fault for fault in faults)
     assert any("in flight" in fault for fault in faults)
+
+
+def test_workload_check_sees_a_short_group_and_a_long_list():
+    case = make_cases.TopCase("check", 8, 1)
+    case.fill((0, 0, 0), GROUP - 1)
+    case.fill((1, 0, 0), make_cases.LIST)
+    faults = make_cases.check_workload([model.plan_cell(case.mesh, case.memory, (0, 0, 0), GROUP)])
+    assert any("holds 31 particles" in fault for fault in faults)
+    assert any("T = 287, above 256" in fault for fault in faults)
+
+
+def test_drain_check_sees_a_wrong_pattern():
+    stream = make_cases.TileStream()
+    config = model.physical_config(64)
+    stream.config(config)
+    start = stream.cycle
+    stream.group({0: (0, 0, 0), 1: (1 << 24, 0, 0)}, [((1 << 20, 0, 0), 0), ((1 << 31, 0, 0), 0)],
+                 drains=list(range(SLOTS)))
+    span = (start, stream.cycle)
+    assert make_cases.drain_faults(stream, [(span, "NNZZ")]) == []
+    assert make_cases.drain_faults(stream, [(span, "ZZZZ")]) == [f"drains from cycle {start}: NNZZ, not ZZZZ"]
