@@ -221,10 +221,10 @@ bench-top:
 .PHONY: model-test bench-tile bench-top
 
 # Continuous integration: the model tests, the benches of both levels with
-# their mutants, the levels' benches in four-state simulation, the tile
-# through global placement with its checks, equivalence, the floorplan check
+# their mutants, the levels' benches in four-state simulation, the gating
+# assertions in the tile's bench, the tile through global placement with its checks, equivalence, the floorplan check
 # and the early sign-off of each level
-CI_STEPS := model-test bench-tile bench-top check-four-state gplace equiv check-floorplan early $(if $(wildcard signoff/srf_top.toml),early-top)
+CI_STEPS := model-test bench-tile bench-top check-four-state check-gating gplace equiv check-floorplan early $(if $(wildcard signoff/srf_top.toml),early-top)
 
 # The benches and the tile's flow have nothing in common, so they run side by
 # side, each with the threads it sets itself.

@@ -21,9 +21,9 @@ latest_netlist = $(lastword $(wildcard $(1)/5_1_gplace.v $(1)/5_place.v $(1)/6_f
 
 .PHONY: checks faults
 .PHONY: check-scan check-scan-tile check-scan-top check-reset check-vt check-vt-tile check-vt-top
-.PHONY: check-ir check-latency check-flat-timing check-four-state-tile check-four-state-top
+.PHONY: check-ir check-latency check-flat-timing check-four-state-tile check-four-state-top check-gating
 .PHONY: fault-scan fault-reset fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan fault-eco-guard \
-    fault-vt-hold-guard fault-four-state fault-four-state-probe check-four-state
+    fault-vt-hold-guard fault-four-state fault-four-state-probe check-four-state fault-gating
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -104,6 +104,22 @@ check-four-state-tile:
 
 check-four-state-top:
 	$(BENCH_FOUR_STATE) --design $(TOP_DESIGN) --work $(CHECK_DIR)/four_state/srf_top
+
+# ----------------------------------------------------------------------------
+# Pair gating in the tile
+# ----------------------------------------------------------------------------
+
+# The tile's bench runs with the gating assertions bound into the tile. Every
+# run must pass with no assertion failed, and every cover must be hit.
+GATING_CHECK = python3 scripts/gating_check.py --simulator "$(SIMULATE)" --period-ns 0.943 \
+    --design designs/srf_tile.json --bind tb/srf_tile_gating.sv --models $(SEQ_MODEL)
+
+GATING_RUNS := "+test=random" "+test=edges" "+test=directed" "+test=edges +reset_at=400" \
+    "+test=random +cases=tests/cases/gating" "+test=edges +cases=tests/cases/gating" \
+    "+test=random +cases=tests/cases/gating +reset_at=3000"
+
+check-gating:
+	$(GATING_CHECK) --runs $(GATING_RUNS) --work $(CHECK_DIR)/gating
 
 # ----------------------------------------------------------------------------
 # Vt mix and leakage of each level
@@ -285,6 +301,28 @@ fault-four-state-probe:
 	    --period-ns 0.943 --models $(SRAM_MODEL) $(SEQ_MODEL) --design designs/srf_tile.json \
 	    --work $(CHECK_DIR)/faults/four_state_probe)
 
+# Three copies of the tile's RTL: the softened term's normalization gate on
+# valid, the force values loaded on every valid pair without the clear, and
+# the kernel's rounding gate on valid. The last reloads the value it holds,
+# so only the assertion on its gated clock sees it.
+GATING_FAULT_DIR := $(CHECK_DIR)/faults/gating
+
+fault-gating:
+	@mkdir -p $(GATING_FAULT_DIR)/normalize $(GATING_FAULT_DIR)/values $(GATING_FAULT_DIR)/round
+	sed -e 's/(live\[19:5\])/({live[19:6], valid[5]})/' rtl/tile/srf_tile.sv > $(GATING_FAULT_DIR)/normalize/srf_tile.sv
+	! cmp -s $(GATING_FAULT_DIR)/normalize/srf_tile.sv rtl/tile/srf_tile.sv
+	sed -e 's/assign value_load = .*;/assign value_load = value_valid;/' -e 's/assign value_zero = .*;/assign value_zero = zero;/' \
+	    rtl/tile/srf_tile_force.sv > $(GATING_FAULT_DIR)/values/srf_tile_force.sv
+	[ $$(diff rtl/tile/srf_tile_force.sv $(GATING_FAULT_DIR)/values/srf_tile_force.sv | grep -c '^>') -eq 2 ]
+	sed -e 's/(live\[22:19\])/({valid[22], live[21:19]})/' rtl/tile/srf_tile.sv > $(GATING_FAULT_DIR)/round/srf_tile.sv
+	! cmp -s $(GATING_FAULT_DIR)/round/srf_tile.sv rtl/tile/srf_tile.sv
+	$(call expect_fail,gating-normalize,$(GATING_CHECK) --runs $(GATING_RUNS) \
+	    --replace rtl/tile/srf_tile.sv=$(GATING_FAULT_DIR)/normalize/srf_tile.sv --work $(GATING_FAULT_DIR)/normalize)
+	$(call expect_fail,gating-values,$(GATING_CHECK) --runs $(GATING_RUNS) \
+	    --replace rtl/tile/srf_tile_force.sv=$(GATING_FAULT_DIR)/values/srf_tile_force.sv --work $(GATING_FAULT_DIR)/values)
+	$(call expect_fail,gating-round,$(GATING_CHECK) --runs $(GATING_RUNS) \
+	    --replace rtl/tile/srf_tile.sv=$(GATING_FAULT_DIR)/round/srf_tile.sv --work $(GATING_FAULT_DIR)/round)
+
 # The top's shift constraints alone hold scan enable constant, so the check
 # finds no path and must fail.
 fault-scan-enable:
@@ -300,9 +338,9 @@ fault-vt-hold-guard:
 # All
 # ----------------------------------------------------------------------------
 
-CHECKS := check-scan check-scan-enable check-reset check-four-state check-vt check-ir check-latency check-flat-timing
-FAULTS := fault-scan fault-scan-enable fault-reset fault-four-state fault-four-state-probe fault-vt fault-ir fault-latency fault-flat-timing fault-floorplan \
-    fault-eco-guard fault-vt-hold-guard
+CHECKS := check-scan check-scan-enable check-reset check-four-state check-gating check-vt check-ir check-latency check-flat-timing
+FAULTS := fault-scan fault-scan-enable fault-reset fault-four-state fault-four-state-probe fault-gating fault-vt fault-ir fault-latency \
+    fault-flat-timing fault-floorplan fault-eco-guard fault-vt-hold-guard
 
 # With -k, every check or fault runs, whatever fails before it.
 checks: $(CHECKS)
