@@ -12,9 +12,10 @@ set aspect_ratio    1.0
 set core_margin     2.16
 
 # Core in whole sites and rows once the outline is frozen for the top; empty
-# while it follows the synthesized area
-set core_sites      {}
-set core_rows       {}
+# while it follows the synthesized area. Frozen at release 1.5's outline,
+# 97.686 x 97.740 um, which the top's floorplan and grid are built around.
+set core_sites      1729
+set core_rows       346
 
 # The tile holds no macros.
 set macro_orientations {}
