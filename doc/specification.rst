@@ -1548,6 +1548,10 @@ routing check (run 38: setup +5.3 ps, hold +19.4 ps, no DRC violation).
 14.1 Change
 -----------
 
+Release 1.6 carries this change in its RTL and bench and builds the top
+from them, so the ECO's layout is release 1.5's alone. The ECO stage's
+steps stay in the flow for the next change (integration notes, section 12).
+
 Release 1.5 changes the register file alone. A write of CTRL with START set
 in byte lane 0 that acts while BUSY reads 1 is refused with SLVERR, leaves
 IRQ_EN as it was and starts or queues no run, and ID carries the revision 1
@@ -1633,3 +1637,91 @@ the new cells alone, with every released cell and net held, where one
 missed the 5 ps floors of section 13.5. On the ECO's layout those paths
 had 234.2 ps of setup slack at SS and 42.6 ps of hold slack at FF, so
 nothing was repaired.
+
+15 Power at the top's workload
+==============================
+
+15.1 Measure
+------------
+
+The engine's power at the top's workload is the top's own logic and SRAMs
+as sign-off's power check gives them, plus each tile at its power under that
+workload. One simulation of the top bench's run ``workload`` on the top's
+final netlist, with the tile's final netlist in all eight instances, gives
+the activity of every pin of each tile over the bench's steady window
+(1472 to 4871 ns). A timer session at TT a tile then reads the tile's
+netlist, its extracted parasitics, its functional constraints and that
+activity. ``make engine-power`` measures it so on any pair of layouts. On
+the tile's own bench run ``random`` the same steps give 23.99 mW, against
+sign-off's 23.77 mW for release 1.5 (0.9% more).
+
+15.2 Release 1.5
+----------------
+
+Release 1.5's engine draws 229.2 mW at TT under the workload: 12.8 mW in
+the top's logic, 24.2 mW in the four SRAMs (their Liberty power and the
+configured 3 mW each) and 192.2 mW in the tiles, 24.0 mW each. A tile draws
+the same under the top's workload as on its own bench (23.8 mW), although
+only 29.4% of the workload's valid pairs are in, against 59.2% on the bench
+(pair census, in the cases README, section 3): every stage loads on every
+pair. The power of a tile by stage group under the workload is given in the
+next table, from the same run.
+
+.. table:: Tile power by stage group, release 1.5, mW at TT
+
+   ==========================================  ======  ========
+   Group                                       Bench   Workload
+   ==========================================  ======  ========
+   stages 0 to 4 and their decode              2.37    2.48
+   stage 5, cutoff, leading one, fraction      0.15    0.16
+   stages 6 to 19, softened term               6.23    6.70
+   stages 10 to 19, correction                 3.81    3.13
+   stages 19 to 22, kernel                     0.48    0.48
+   stages 22 to 25, force products             2.78    2.82
+   stage 26, accumulators                      1.59    1.58
+   difference line (stages 3 to 21)            2.27    2.48
+   argument line (stages 5 to 9)               0.16    0.15
+   flags, slots, drains, configuration,        1.03    0.99
+   result, reset
+   clock tree (buffers, inverters, gates)      2.89    3.04
+   total                                       23.77   24.02
+   ==========================================  ======  ========
+
+The groups from the cutoff on (the softened term, the correction, the
+kernel, the force products, the argument line, 17 of the difference line's
+19 stages and half of stage 5) hold 15.6 mW of a tile's 24.0 mW under the
+workload, 65%. The top's largest parts are its SRAMs (24.2 mW), its clock
+tree (4.1 mW), the reduction chains (2.9 mW) and the broadcast trunks
+(2.0 mW); the register file, crossings and scheduler together draw under
+1 mW.
+
+15.3 Expected saving and bound
+------------------------------
+
+With the pair gating of section 3.3, the groups from the cutoff on load only
+on pairs that are in, so their power falls with the in-fraction. The other
+groups and the clock tree's trunk are unchanged, and the ring still turns
+on every pair. A tile then draws::
+
+    P = 24.02 - 15.59 * (1 - 0.294) = 13.02 mW   under the workload
+    P = 23.77 - 15.58 * (1 - 0.592) = 17.42 mW   on its own bench
+
+and the engine 12.8 + 24.2 + 8 * 13.02 = 141.2 mW, 38.4% under release
+1.5. The saving that the gating predicts is larger than the 20% that the
+release needs, so the bound on the engine's power is that prediction with a
+margin of 5%: at most 148.2 mW at TT under the workload. The margin covers
+the top's own logic laid out anew and the activity of stages 0 to 4, which
+the gating leaves as they are.
+
+No other change was taken. Stages 0 to 4 draw 2.5 mW a tile and cannot
+know the cutoff before stage 5; the workload has no empty slot and no
+overflow (pair census), so gating them on those earlier reasons saves
+nothing there. The ring's turn, the top's broadcast, reduction and
+write-back draw 1.6, 2.0, 2.9 and 0.9 mW, and the SRAMs' power is set by
+their accesses, which the schedule fixes. Each of these is under 2% of the
+engine after the gating.
+
+The tile's sign-off power (its bench) stays the figure that the top's IR
+analysis counts for each tile, since the tile draws less under the top's
+workload.
+

@@ -225,6 +225,45 @@ check-floorplan-top:
 checks: check-floorplan-tile check-floorplan-top
 
 # ----------------------------------------------------------------------------
+# Engine power under the top's workload
+# ----------------------------------------------------------------------------
+
+.PHONY: engine-power power-groups fault-engine-power
+
+# The top's workload on its final netlist with the tile's netlist in every
+# instance, one timer session at TT a tile with its own activity and
+# parasitics, and the top's own logic and SRAMs from its sign-off run.
+# POWER_ROOT is the checkout that the layouts were built from, whose bench,
+# constraints and sign-off configuration the check reads.
+POWER_ROOT   ?= .
+POWER_CONFIG  = $(POWER_ROOT)/signoff/srf_top.common.toml $(POWER_ROOT)/signoff/srf_top.limits.toml
+POWER_DIR    ?= $(CHECK_DIR)/engine_power
+
+ENGINE_POWER = python3 scripts/engine_power.py --simulator "$(SIMULATE_VERILATOR)" --timer "$(LAYOUT)" --threads 4 \
+    --cells $(CELL_MODELS) --sram-model $(POWER_ROOT)/$(SRAM_MODEL) --libs $(call corner_libs,TT) \
+    --design $(POWER_ROOT)/$(TOP_DESIGN) --tile-design $(POWER_ROOT)/designs/srf_tile.json \
+    --tile-sdc $(POWER_ROOT)/constraints/srf_tile.func.sdc --config $(POWER_CONFIG) \
+    --top-netlist "$(call latest_netlist,$(TOP_DIR))" --tile-netlist "$(call latest_netlist,$(TILE_DIR))" \
+    --tile-spef "$(call latest_stage,$(TILE_DIR)).spef" --tile-report $(SIGNOFF_DIR)/srf_tile/report.json \
+    --top-report $(SIGNOFF_DIR)/$(TOP_RUN)/report.json --top-instances $(SIGNOFF_DIR)/$(TOP_RUN)/power/instances.tsv
+
+# The bound of release 1.6: the gating's predicted 141.2 mW with a margin of
+# 5% (specification, section 15.3)
+ENGINE_POWER_MAX_MW ?= 148.2
+
+engine-power:
+	$(ENGINE_POWER) $(if $(ENGINE_POWER_MAX_MW),--max-mw $(ENGINE_POWER_MAX_MW)) --work $(POWER_DIR)
+
+# The tile by stage group on both workloads and the top by unit, from the
+# engine power run and the sign-off runs
+power-groups:
+	python3 scripts/power_groups.py --cells $(CELL_MODELS) --sram-model $(POWER_ROOT)/$(SRAM_MODEL) \
+	    --config $(POWER_CONFIG) --engine $(POWER_DIR) \
+	    --tile-netlist "$(call latest_netlist,$(TILE_DIR))" --tile-bench $(SIGNOFF_DIR)/srf_tile/power/instances.tsv \
+	    --top-netlist "$(call latest_netlist,$(TOP_DIR))" --top-instances $(SIGNOFF_DIR)/$(TOP_RUN)/power/instances.tsv \
+	    --work $(CHECK_DIR)/power_groups
+
+# ----------------------------------------------------------------------------
 # Fault demonstrations
 # ----------------------------------------------------------------------------
 
@@ -334,11 +373,21 @@ fault-vt-hold-guard:
 	tclsh tests/faults/vt_hold_guard.tcl kept
 	$(call expect_fail,vt-hold-guard,tclsh tests/faults/vt_hold_guard.tcl under)
 
+# Release 1.5's layouts against the goal of the next release, 20% under
+# their own 229.2 mW. POWER_ROOT, TILE_DIR, TOP_DIR, SIGNOFF_DIR, TOP_RUN and
+# TOP_DESIGN must name release 1.5's checkout and folders.
+ENGINE_POWER_FAULT_MW ?= 183.4
+
+fault-engine-power:
+	$(call expect_fail,engine-power,$(ENGINE_POWER) --max-mw $(ENGINE_POWER_FAULT_MW) \
+	    --work $(CHECK_DIR)/faults/engine_power)
+
 # ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
-CHECKS := check-scan check-scan-enable check-reset check-four-state check-gating check-vt check-ir check-latency check-flat-timing
+CHECKS := check-scan check-scan-enable check-reset check-four-state check-gating check-vt check-ir check-latency check-flat-timing \
+    engine-power power-groups
 FAULTS := fault-scan fault-scan-enable fault-reset fault-four-state fault-four-state-probe fault-gating fault-vt fault-ir fault-latency \
     fault-flat-timing fault-floorplan fault-eco-guard fault-vt-hold-guard
 
