@@ -340,14 +340,16 @@ fault-four-state-probe:
 	    --period-ns 0.943 --models $(SRAM_MODEL) $(SEQ_MODEL) --design designs/srf_tile.json \
 	    --work $(CHECK_DIR)/faults/four_state_probe)
 
-# Three copies of the tile's RTL: the softened term's normalization gate on
-# valid, the force values loaded on every valid pair without the clear, and
-# the kernel's rounding gate on valid. The last reloads the value it holds,
-# so only the assertion on its gated clock sees it.
+# Four copies of the tile's RTL: the softened term's normalization gate on
+# valid, the force values loaded on every valid pair without the clear, the
+# kernel's rounding gate on valid, and the cutoff's s = 0 test held false.
+# The third reloads the value it holds, so only the assertion on its gated
+# clock sees it. The last makes a pair with n = 0 on every axis live under
+# EPS2 = 0, which adds zero either way, so only the cutoff reference sees it.
 GATING_FAULT_DIR := $(CHECK_DIR)/faults/gating
 
 fault-gating:
-	@mkdir -p $(GATING_FAULT_DIR)/normalize $(GATING_FAULT_DIR)/values $(GATING_FAULT_DIR)/round
+	@mkdir -p $(GATING_FAULT_DIR)/normalize $(GATING_FAULT_DIR)/values $(GATING_FAULT_DIR)/round $(GATING_FAULT_DIR)/zero
 	sed -e 's/(live\[19:5\])/({live[19:6], valid[5]})/' rtl/tile/srf_tile.sv > $(GATING_FAULT_DIR)/normalize/srf_tile.sv
 	! cmp -s $(GATING_FAULT_DIR)/normalize/srf_tile.sv rtl/tile/srf_tile.sv
 	sed -e 's/assign value_load = .*;/assign value_load = value_valid;/' -e 's/assign value_zero = .*;/assign value_zero = zero;/' \
@@ -355,12 +357,17 @@ fault-gating:
 	[ $$(diff rtl/tile/srf_tile_force.sv $(GATING_FAULT_DIR)/values/srf_tile_force.sv | grep -c '^>') -eq 2 ]
 	sed -e 's/(live\[22:19\])/({valid[22], live[21:19]})/' rtl/tile/srf_tile.sv > $(GATING_FAULT_DIR)/round/srf_tile.sv
 	! cmp -s $(GATING_FAULT_DIR)/round/srf_tile.sv rtl/tile/srf_tile.sv
+	sed -e 's/square_zero <= (pair_x == 20'"'"'sd0) &/square_zero <= 1'"'"'b0 \&/' \
+	    rtl/tile/srf_tile_geometry.sv > $(GATING_FAULT_DIR)/zero/srf_tile_geometry.sv
+	! cmp -s $(GATING_FAULT_DIR)/zero/srf_tile_geometry.sv rtl/tile/srf_tile_geometry.sv
 	$(call expect_fail,gating-normalize,$(GATING_CHECK) --runs $(GATING_RUNS) \
 	    --replace rtl/tile/srf_tile.sv=$(GATING_FAULT_DIR)/normalize/srf_tile.sv --work $(GATING_FAULT_DIR)/normalize)
 	$(call expect_fail,gating-values,$(GATING_CHECK) --runs $(GATING_RUNS) \
 	    --replace rtl/tile/srf_tile_force.sv=$(GATING_FAULT_DIR)/values/srf_tile_force.sv --work $(GATING_FAULT_DIR)/values)
 	$(call expect_fail,gating-round,$(GATING_CHECK) --runs $(GATING_RUNS) \
 	    --replace rtl/tile/srf_tile.sv=$(GATING_FAULT_DIR)/round/srf_tile.sv --work $(GATING_FAULT_DIR)/round)
+	$(call expect_fail,gating-zero,$(GATING_CHECK) --runs $(GATING_RUNS) \
+	    --replace rtl/tile/srf_tile_geometry.sv=$(GATING_FAULT_DIR)/zero/srf_tile_geometry.sv --work $(GATING_FAULT_DIR)/zero)
 
 # The top's shift constraints alone hold scan enable constant, so the check
 # finds no path and must fail.

@@ -10,6 +10,13 @@ module srf_tile_gating
   input logic                     scan_en,
   input logic [26:1]              valid,
   input logic [26:5]              live,
+  input logic [31:0]              difference_x,
+  input logic [31:0]              difference_y,
+  input logic [31:0]              difference_z,
+  input logic                     difference_occupied,
+  input logic [3:0]               shift,
+  input logic [39:0]              rc2,
+  input logic [39:0]              eps2,
   input logic [$clog2(SLOTS)-1:0] pair_slot,
   input logic                     pair_slot_first,
   input logic                     pair_last,
@@ -22,7 +29,9 @@ module srf_tile_gating
   input logic [119:0]             reaction
 );
 
-  localparam int COVERS = 6;
+  localparam int COVERS = 8;
+
+  localparam logic signed [63:0] NARROWED_MAX = 64'sd524287;
 
   int unsigned cycle_count = 0;
   int unsigned failures    = 0;
@@ -35,6 +44,9 @@ module srf_tile_gating
   logic seen_live = 1'b0;
   logic beat_out;
 
+  logic [5:3] reference_in   = '0;
+  logic [5:3] reference_zero = '0;
+
   initial begin
     cover_name[0] = "out_after_live";
     cover_name[1] = "live_after_out";
@@ -42,6 +54,8 @@ module srf_tile_gating
     cover_name[3] = "slot0_out_clears_reaction";
     cover_name[4] = "drain_after_last_out";
     cover_name[5] = "reset_with_out_pairs_held";
+    cover_name[6] = "zero_pair_eps2_zero";
+    cover_name[7] = "zero_pair_eps2_set";
     for (int index = 0; index < COVERS; index++) begin
       hits[index] = 0;
     end
@@ -302,6 +316,86 @@ module srf_tile_gating
     else fail($sformatf("j reaction %h, not 0, after an out pair in slot 0", reaction));
 
   // ==========================================================================
+  // Cutoff reference, stages 2 to 5
+  // ==========================================================================
+
+  // Narrowed difference
+  // Rounds on the remainder as the specification writes it, not on the
+  // round and sticky bits of the tile's narrowing.
+  function automatic logic signed [63:0] narrowed(input logic [31:0] difference, input logic [3:0] k);
+    logic signed [63:0] quotient;
+    logic signed [63:0] remainder;
+    logic signed [63:0] half;
+
+    quotient = 64'($signed(difference)) >>> k;
+    remainder = 64'(difference) & ((64'sd1 << k) - 64'sd1);
+    half = (64'sd1 << k) >>> 1;
+    if (k != 4'd0 && (remainder > half || (remainder == half && quotient[0]))) begin
+      quotient = quotient + 64'sd1;
+    end
+    return quotient;
+  endfunction
+
+  // Pair in and r2 = 0, in that order
+  // An empty slot holds unknown positions, and the configuration may be
+  // unknown until a pair needs it. Any other unknown input gives an unknown
+  // answer, which the assertion fails.
+  function automatic logic [1:0] cutoff(input logic [31:0] difference [3], input logic occupied);
+    logic signed [63:0] value;
+    logic signed [63:0] r2;
+    logic               overflow;
+
+    if ($isunknown(occupied)) begin
+      return 2'bxx;
+    end
+    if (!occupied) begin
+      return 2'b00;
+    end
+    if ($isunknown({difference[0], difference[1], difference[2], shift})) begin
+      return 2'bxx;
+    end
+
+    r2 = 64'sd0;
+    overflow = 1'b0;
+    for (int axis = 0; axis < 3; axis++) begin
+      value = narrowed(difference[axis], shift);
+      if (difference[axis] == 32'h8000_0000 || value > NARROWED_MAX || value < -NARROWED_MAX) begin
+        overflow = 1'b1;
+      end
+      r2 = r2 + value * value;
+    end
+
+    if (overflow) begin
+      return 2'b00;
+    end
+    if ($isunknown({rc2, eps2})) begin
+      return 2'bxx;
+    end
+    return {r2 < 64'(rc2) && r2 + 64'(eps2) != 64'sd0, r2 == 64'sd0};
+  endfunction
+
+  // Reference line
+  // The stage-1 difference registers hold the pair of stage 2, and the
+  // configuration stays fixed while pairs are in flight.
+  always @(posedge clk) begin
+    if (valid[2] === 1'b1) begin
+      {reference_in[3], reference_zero[3]} <= cutoff('{difference_x, difference_y, difference_z},
+                                                     difference_occupied);
+    end
+    else begin
+      {reference_in[3], reference_zero[3]} <= 2'b00;
+    end
+    reference_in[5:4] <= reference_in[4:3];
+    reference_zero[5:4] <= reference_zero[4:3];
+  end
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
+      live[5] === (valid[5] && reference_in[5]))
+    else fail($sformatf("cutoff (stage 5) live %b against the reference's in %b, valid %b, r2 = 0 %b",
+                        $sampled(live[5]), $sampled(reference_in[5]), $sampled(valid[5]),
+                        $sampled(reference_zero[5])));
+
+  // ==========================================================================
   // Live chain
   // ==========================================================================
 
@@ -344,6 +438,16 @@ module srf_tile_gating
   cover property (@(posedge clk)
       reset_n === 1'b0 && $past(reset_n) === 1'b1 && seen_live && |(valid[25:5] & ~live[25:5]))
     hits[5]++;
+
+  // Pairs of n = 0 on every axis, out with EPS2 = 0 and in otherwise. Their
+  // result is zero either way, so only the cutoff reference tells them apart.
+  cover property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      valid[5] && reference_zero[5] && eps2 == '0)
+    hits[6]++;
+
+  cover property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      valid[5] && reference_zero[5] && eps2 != '0)
+    hits[7]++;
 
   // Summary
   final begin
