@@ -43,8 +43,8 @@ face the logic that uses it.
 
 ``make handoff`` writes the files of each level into
 ``build/handoff/LEVEL/`` from the last stage of its layout: the tile's Vt
-recovery, and for the top the functional ECO of release 1.5 on its
-Vt-recovered layout (section 12). Chip integration needs the top's files. The tile's files are
+recovery, for both levels (section 13). Chip integration needs the top's
+files. The tile's files are
 delivered as well, since the top's GDS and netlist hold the tile as a block.
 
 .. include:: integration_tables.rst
@@ -380,4 +380,27 @@ of the top are new files, and the tile's files are those of release 1.4.
 The top's timing views now also carry the resets' checks as the
 constraints bound them (section 8), and the Vt mix check gives the same
 leakage as the Vt stage's report (section 10).
+
+13 Changes in release 1.6
+=========================
+
+Release 1.6 gates the tile's pipeline stages from the cutoff compare on
+pairs that are out (specification, section 3.3), which takes the engine
+from 229.2 to 137.2 mW at TT under the top's workload (specification,
+section 15). The ports, the pins and their order, the outline, the grid,
+the clock structure, the modes and every budget are those of release 1.5,
+and the register file behaves as in release 1.5, whose change now stands in
+the RTL. Both levels are new layouts, so every hand-off file is new; a chip
+floorplan made for release 1.5 takes the new top unchanged. Each tile now
+counts 17.40 mW in the top's power and IR analysis (23.77 mW before), the
+power of its own bench, which is higher than its 12.2 to 12.8 mW under the
+top's workload. The top's ECO stage stays in the flow for a next change and
+applies none.
+
+The top's timing views of release 1.6 read the hold of scan_in[0] 3.9 to
+4.9 ps better than full timing, and its setup as much worse, because that
+port drives 108 um of wire before its first buffer. ``make handoff``
+therefore fails at the top, and the figure tables of these notes are still
+those of release 1.5. Until a layout buffers that port at its pin, time
+scan_in[0] with the top's netlist and SPEF, or allow 5 ps on its hold.
 

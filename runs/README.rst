@@ -78,6 +78,13 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    61   srf_tile  5e437f3  sign-off   +5.0      0          +8.7       0         0      5,787       57_functional_eco.rst
    62   srf_top   5e437f3  sign-off   +5.3      0          +10.6      0         0      6,173       57_functional_eco.rst
    63   top ECO   5e437f3  sign-off   +5.2      0          +10.6      0         0      6,175       57_functional_eco.rst
+   64   srf_tile  904a5f6  sign-off   +5.0      0          +9.3       0         0      5,808       64_power_recovery.rst
+   65   srf_top   904a5f6  sign-off   +5.1      0          +7.7       0         0      6,214       64_power_recovery.rst
+   66   srf_tile  fbb1a1a  sign-off   +5.1      0          +9.4       0         0      5,803       64_power_recovery.rst
+   67   srf_top   fbb1a1a  sign-off   +5.1      0          +9.4       0         0      6,260       64_power_recovery.rst
+   68   srf_tile  adedfb9  sign-off   +5.1      0          +9.4       0         0      5,803       64_power_recovery.rst
+   69   srf_top   adedfb9  sign-off   +5.1      0          +9.4       0         0      6,260       64_power_recovery.rst
+   70   srf_top   059c0d9  Vt stage   +5.1      0          +8.9       -         -      -           64_power_recovery.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -151,6 +158,20 @@ of commit 5e437f3, the release runs of 1.5. The tile's and the released
 top's layouts are those of runs 35 to 56, byte for byte, and the ECO's
 layout is the released top's with 24 cells added.
 
+Runs 64 to 67 are whole sign-off runs of release 1.6's layouts on the
+working tree (run record 64). Runs 64 and 65 are on a tree whose RTL,
+cases and flow are those of commit 904a5f6, before the tile's outline was
+frozen, with each tile counted at 17.32 mW at the top: the tile passed on an outline that had shrunk with its synthesized area,
+and the top failed only its IR check, because a bump point no longer lay
+on its shrunk mesh. Runs 66 and 67 are on the frozen outline with
+``--record``, and both passed. Runs 68 and 69 are one ``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of commit adedfb9, the release
+runs of 1.6, with the layouts of runs 66 and 67.
+Run 70 is a trial of the top's layout on the working tree of commit
+059c0d9 with the nets of the input ports held from repair, not committed:
+the port buffer of scan_in[0] did not come back and 232 pins were left over
+a limit, so it was dropped (run record 64, section 5).
+
 2 Releases
 ==========
 
@@ -184,7 +205,7 @@ are the sign-off runs that made its figures.
                                           (interface, sections 5.2, 5.3 and 7).
    =======  ==============  ============  =====================================================================
 
-The runs of releases 1.0 to 1.5 were made on the commits that the run
+The runs of releases 1.0 to 1.6 were made on the commits that the run
 table gives for them. For release 1.5 the runs were made on 5e437f3, and
 commit 2ad28d1 adds their record and figures. Each release commit follows the commit of its last
 run and adds the runs' record and figures, with no change to the design,
@@ -291,6 +312,28 @@ enable in the tile's shift mode and times the top's in an own check, writes
 the top's reset checks into its views as the constraints bound them, and
 gives one leakage figure for the Vt stage, the check and the documents.
 The tile's and the released top's layouts are those of 1.4.
+
+2.7 Release 1.6
+---------------
+
+Runs 68 and 69 (run record 64) were made on a fresh clone of commit adedfb9
+by ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, so both sign-off runs
+judged the release bars; the own checks ran on the same build. Release 1.6
+gates the tile's pipeline stages from the cutoff on pairs that are out
+(specification, section 3.3), and both levels are new layouts at release
+1.5's outline. The engine draws 137.2 mW at TT under the top's workload,
+against 229.2 mW for release 1.5's layouts by the same script (40.2% less;
+bound 148.2 mW). Release 1.5's register-file change and bench stand in
+``rtl/`` and ``tb/``, and main applies no ECO. ``make handoff`` passed at the tile
+and failed at the top, whose timing view reads scan_in[0]'s hold up to 4.9
+ps better than full timing; the top's hand-off views of this release were
+not gathered.
+
+Release 1.5 stays buildable from its commit: ``git checkout 2ad28d1`` and
+``make signoff`` rebuild its tile and top and apply its ECO. Its lock is
+the one that release signed off, whose ``tb/srf_top_tb.sv`` is release
+1.4's; the present lock holds the ECO's bench, so sign-off's lock check
+fails on that commit against it, and only there.
 
 3 History of the closed and open items
 ======================================
@@ -446,7 +489,8 @@ The estimate was 27,000 cells a tile and 16,000 for the top's own logic,
 about 232,000 in all. The tile is about 34,000 cells even at the smallest
 SLOTS (4), and the top's own logic about 24,700. The whole engine has
 298,460 synthesized and 330,251 placed cells in runs 55 and 56, as in runs
-32 and 34. Release 1.0, whose top carried the layout tool's crosstalk
+32 and 34; release 1.6 has 294,711 synthesized and 331,109 placed cells
+(runs 68 and 69). Release 1.0, whose top carried the layout tool's crosstalk
 buffers, had 346,201 placed cells. The planned sizes in the specification
 (section 12) are corrected to those counts, and the design was neither
 padded nor cut to meet the estimate.

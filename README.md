@@ -9,96 +9,105 @@ The top (`srf_top`) holds the tiles, four 256x128 SRAMs that ping-pong the j
 lists and their reaction sums, the cell-pair scheduler and an AXI4-Lite
 register file on a 530 MHz fabric clock.
 
-![Routed top after Vt recovery, run 40; the ECO of release 1.5 adds 24 cells to it](runs/pictures/srf_top_routed.png)
+![Routed top of release 1.6 after Vt recovery, run 67](runs/pictures/srf_top_routed.png)
 
 The specification, the interface, the integration notes and the design
 review are in `doc/`. The run table, the releases and the run records are
-in `runs/`. The design tools, their versions and the steps each one runs
-are in [tools/](tools/README.rst).
+in `runs/`, with the routed tile's picture beside the top's. The design
+tools, their versions and the steps each one runs are in
+[tools/](tools/README.rst).
 
 ## Release
 
-The current release is 1.5, at commit 2ad28d1 (run table, section 2). It
-changes the top by a functional ECO on release 1.4's signed-off layout: a write of START while BUSY reads 1 is refused with
-SLVERR, and ID reads 0x53520104 (interface, sections 5.2, 5.3 and 7). One
-`make signoff` on a fresh clone of commit 5e437f3 gave SIGNOFF PASS at
-srf_tile (run 61), at the released srf_top (run 62) and at the ECO's own
-configuration, srf_top_eco (run 63), and every own check passed on the same
-build, the ECO'd top included (run record 57). The pending list is empty.
+The current release is 1.6, named by its commit in the run table's release
+table (section 2). It recovers power at the same clock, outline, ports and
+limits: the tile's pipeline stages from the cutoff compare on load only on
+pairs that are in (specification, section 3.3), and both levels are built
+anew from the RTL. Release 1.5's functional change now stands in the RTL
+and bench. One `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+commit adedfb9 gave SIGNOFF PASS at srf_tile and srf_top with the release
+bars (runs 68 and 69), and every own check passed on the same build (run
+record 64). The pending list is empty. `make handoff` passed at the tile
+and failed at the top: the top's timing view reads the hold of one port,
+scan_in[0], 3.9 to 4.9 ps better than full timing, over the check's 2.5 ps
+(run record 64, section 5), so the top's hand-off views of this release
+were not gathered.
 
 ## Targets and results
 
-The next table compares each target with the figures of release 1.5, from
-runs 61 to 63 on commit 5e437f3 and the own checks on the same build.
+The next table compares each target with the figures of release 1.6, from
+runs 68 and 69 on commit adedfb9 and the own checks on the same build.
 Timing is at SS with 5% OCV and the specified uncertainty, and hold is at
-FF. The tile is release 1.4's layout after Vt recovery; the top is the
-ECO's layout.
+FF.
 
-| Target | Specification | srf_tile | srf_top (ECO) | Run |
+| Target | Specification | srf_tile | srf_top | Run |
 |---|---|---|---|---|
-| Core clock, setup | 943 ps, no negative slack | +5.0 ps | +5.2 ps | 61, 63 |
-| Hold (SS, TT, FF) | no negative slack | +8.7 ps | +10.6 ps | 61, 63 |
-| Fabric clock | 1,886 ps | - | met, within the worst slack above | 63 |
-| Scan shift, 10 ns | met | +7.47 ns (scan enable free) | +0.70 ns | 61, 63 |
-| Scan enable in shift, worst endpoint | no negative slack | setup +7.47 ns, hold +22.0 ps | setup +5.08 ns, hold +33.7 ps (own check) | 61, own check |
-| Throughput | 8 pairs per cycle | - | 8.00 | 63 |
-| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 61, own check |
-| Vt mix by cells | SLVT at most 25%, RVT at least 35% | 2.2% / 73.5% | 0.8% / 93.3% | own check |
-| Leakage of own cells, before and after Vt recovery | recorded | TT 47.38 to 21.42 uW, SS 353.85 to 188.35 uW | TT 28.90 to 16.13 uW, SS 236.95 to 155.85 uW by the Vt stage; 16.13 and 155.88 uW after the ECO | Vt stage, own check |
-| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.59% | 1.68% (sum of both levels on the worst rail 2.23%) | 61, 63, own check |
-| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2, 58% start | 97.69 x 97.74 um, 57.9% | 514.08 x 257.04 um, channels 5.6 um | 61, 63, own check |
-| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 61, 63 |
-| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 61, 63 |
-| Flat timing of the top with all tiles | no negative slack | - | setup +5.0 ps, hold +9.9 ps | own check |
-| Cells | about 232,000 placed (estimate) | 34,218 synthesized, 36,887 placed | 24,620 synthesized, 35,179 placed | 61, 63 |
-| Power (TT, workload) | recorded | 23.8 mW | 231.2 mW with tiles and SRAMs | 61, 63 |
+| Core clock, setup | 943 ps, no negative slack | +5.1 ps | +5.1 ps | 68, 69 |
+| Hold (SS, TT, FF) | no negative slack | +9.4 ps | +9.4 ps | 68, 69 |
+| Fabric clock | 1,886 ps | - | met, within the worst slack above | 69 |
+| Scan shift, 10 ns | met | met (scan enable free) | met | 68, 69 |
+| Scan enable in shift, worst endpoint | no negative slack | setup +7.50 ns, hold +27.5 ps | setup +5.40 ns, hold +10.7 ps (own check) | 68, own check |
+| Throughput | 8 pairs per cycle | - | 8.00 | 69 |
+| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 68, own check |
+| Vt mix by cells | SLVT at most 25%, RVT at least 35% | 2.4% / 72.8% | 1.0% / 92.5% | own check |
+| Leakage of own cells, before and after Vt recovery | recorded | TT 50.81 to 20.89 uW, SS 376.74 to 186.85 uW | TT 45.23 to 18.72 uW, SS 336.52 to 173.29 uW | own check |
+| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.25% | 1.20% (sum of both levels on the worst rail 1.46%) | 68, 69, own check |
+| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2 | 97.69 x 97.74 um, as released | 514.08 x 257.04 um, as released | 68, 69 |
+| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 68, 69 |
+| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 68, 69 |
+| Flat timing of the top with all tiles | no negative slack | - | setup +5.1 ps, hold +9.3 ps | own check |
+| Cells | about 232,000 placed (estimate) | 33,764 synthesized, 36,909 placed | 24,620 synthesized, 35,837 placed | 68, 69 |
+| Engine power under the top's workload, TT | at least 20% under release 1.5; bound 148.2 mW (specification, section 15.3) | 12.2 to 12.8 mW a tile | 137.2 mW, 40.2% under release 1.5's 229.2 mW | own check |
+| Sign-off power (TT, each level's bench) | recorded | 17.40 mW (23.77 in 1.5) | 177.0 mW with each tile at 17.40 mW (231.2 in 1.5) | 68, 69 |
 
-The ECO's own targets are goals of its configuration, derived in the
-specification, section 14, and the next table gives them with run 63.
+The engine's power is the top's own logic and SRAMs as sign-off gives them
+(13.6 and 24.3 mW) plus each tile at its power under the top's workload
+(`make engine-power`, specification, section 15). The same script gives
+release 1.5's layouts 229.2 mW (run record 64, section 1).
 
-| ECO figure | Bound | Run 63 |
-|---|---|---|
-| Cells added | at most 24 | 24 |
-| Nets routed again | at most 65 | 65 |
-| Cells removed, resized, moved | 0 | 0, 0, 0 |
-| Ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged |
-
-The whole engine has 298,343 synthesized cells (sign-off's count of both
-levels at run 63). The tile and the top's own logic are larger than the
-estimate of 27,000 and 16,000 cells, so the specification, section 12,
+The whole engine has 294,711 synthesized cells (sign-off's count of both
+levels, runs 68 and 69). The tile and the top's own logic are larger than
+the estimate of 27,000 and 16,000 cells, so the specification, section 12,
 gives the planned sizes corrected to these counts (run table, section 3.4).
 
 ## Closed and open
 
-Closed (run table, section 3.2, and run record 57):
+Closed (run table, section 3.2, and run record 64):
 
 - The specification, the bit-exact model and both testbenches, which pass
-  on the RTL and both netlists and in four-state simulation from power-up.
-  Release 1.5's RTL and bench changes are patches in `eco/` on the RTL of
-  release 1.4.
-- The ECO stage, the Vt recovery stage and the functional ECO, which hold
-  the layouts to 5 ps floors on sign-off's extraction, one corner a session
-  (specification, sections 13.5, 13.7 and 14).
+  on the RTL and both netlists and in four-state simulation from power-up,
+  and the pair gating with its own assertions (`make check-gating`) and
+  gating cases, reviewed before the RTL (design review, section 2).
+- The ECO stage and the Vt recovery stage, which hold the layouts to 5 ps
+  floors on sign-off's extraction, one corner a session (specification,
+  sections 13.5 and 13.7). The functional ECO stage stays for a next change
+  and applies none.
 - The own checks and the hand-off views, each check seen to fail on its
-  fault. The top's views now hold the resets to full timing as well
-  (integration notes, section 8), and one leakage figure serves the Vt
-  stage, the check and the documents (integration notes, section 10).
+  fault; the engine's power check failed on release 1.5's layouts against
+  the bound of 80% of their own figure.
 
-Open (run table, section 3.3, and run record 57, section 5):
+Open (run table, section 3.3, and run record 64, section 6):
+
+- The top's timing view at scan_in[0] (above): its port drives 108 um of
+  wire before its first buffer. A layout with that port buffered at its
+  pin is the fix, not built in this release; until then `make handoff`
+  fails at the top, and the integration notes' tables are release 1.5's.
 
 - The top's shift mode in sign-off holds scan enable constant. Freed, its
   arrival against one clock into the other's registers falls under the
   crossings' 943 ps bound, which its 2 ns budget cannot meet, so the own
   check `make check-scan-enable` times its switch (run record 57,
   section 1).
+- The engine's power rests on a zero-delay simulation (no glitch power),
+  and its fault needs release 1.5's build, so it is not in `make faults`.
 - The margins at global route rest on few layouts (run record 23), and the
   ECO stage's guard and the Vt stage's hold guard have acted only on faults
   or in trials (run records 35 and 48).
 - The model's latency check at SLOTS = 12 stays a strict expected failure.
 - Paths that touch the SRAMs are estimates, because the macro has a typical
   timing view only.
-- Two mutant survivors at each level (run record 17), the same with the
-  ECO's patches.
+- Mutant survivors: three at each level in runs 66 and 67 (run record 64,
+  section 2).
 
 ## Building and testing
 
@@ -108,8 +117,9 @@ The test command, which `.ci/run` calls, is
 
 It runs the model's tests, the benches of both levels with their mutants on
 the sign-off command (`--only lock,design,bench,coverage,mutants`), the same
-bench runs in four-state simulation (`make check-four-state`), the tile's
-flow through global placement with its constraint, macro and supply checks,
+bench runs in four-state simulation (`make check-four-state`), the gating
+assertions in the tile's bench (`make check-gating`), the tile's flow
+through global placement with its constraint, macro and supply checks,
 the equivalence of that netlist with the RTL, the floorplan and scan check,
 and the early sign-off of both levels.
 
@@ -118,11 +128,11 @@ The other targets that a user needs are given in the next table.
 | Command | What it does |
 |---|---|
 | `make LEVEL=srf_tile gds`, then `make LEVEL=srf_top gds` | builds a level from its RTL to GDS, one stage at a time with a database after each. After routing, fill and extraction come the ECO stage (`make LEVEL=... eco`) and the Vt recovery stage, whose files the GDS, the views, sign-off and the hand-off read |
-| `make signoff` | builds both levels and runs the sign-off command on each, applies the functional ECO to the top's database and signs it off (`signoff/srf_top_eco.toml`), then `make checks` |
-| `make checks` | the project's own checks: scan shift, scan enable in shift, four-state reset, the benches in four states, Vt mix and leakage, IR sum, tile latency, flat timing, floorplan and scan; then the top's checks again on the ECO's layout (`make checks-eco`) |
-| `make faults` | feeds each own check and the guards of the ECO stage and of the Vt stage's hold a bad input on which it must fail |
+| `make signoff` | builds both levels and runs the sign-off command on each, then `make checks`; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make checks` | the project's own checks: scan shift, scan enable in shift, four-state reset, the benches in four states, the gating assertions, Vt mix and leakage, IR sum, tile latency, flat timing, floorplan and scan, the engine's power under the top's workload against its bound (`make engine-power`, about 25 minutes) and the power by group (`make power-groups`) |
+| `make faults` | feeds each own check and the guards of the ECO stage and of the Vt stage's hold a bad input on which it must fail; `make fault-engine-power`, given release 1.5's checkout and build folders (POWER_ROOT, TILE_DIR, TOP_DIR, SIGNOFF_DIR, TOP_RUN, TOP_DESIGN), does so for the engine's power |
 | `make LEVEL=... fault-handoff-sdc`, `make LEVEL=... fault-view-corner`, `make LEVEL=... fault-view-resets` | the same for the checks of the hand-off SDC and of the timing views (the last on the reset checks) |
-| `make handoff` | checks each level's stand-alone SDC and timing views at SS, TT and FF, then gathers the hand-off views of the tile and of the ECO'd top (GDS, LEF, Liberty by corner, netlists, SPEF and stand-alone SDC by mode and corner) in `build/handoff` |
+| `make handoff` | checks each level's stand-alone SDC and timing views at SS, TT and FF, then gathers the hand-off views of both levels (GDS, LEF, Liberty by corner, netlists, SPEF and stand-alone SDC by mode and corner) in `build/handoff` |
 | `make integration-tables` | writes the figure tables of the integration notes from that build |
 | `make LEVEL=... correlation` | compares the flow's, the router's and sign-off's parasitics and the global-route estimate on the worst endpoints of a routed level |
 
@@ -151,7 +161,6 @@ The folders of the repository are listed in the next table.
 | `tb/` | tile and top testbenches, the SRAM's simulation model |
 | `tests/cases/` | generated test vectors (from `model/make_cases.py`) |
 | `constraints/` | SDC by level and mode |
-| `eco/` | the functional ECO's RTL and bench patches, which make applies to a copy |
 | `flow/` | layout stages and each level's floorplan, pins, grid and settings |
 | `tools/` | the design tools' make include, synthesis script and notes |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
