@@ -203,11 +203,18 @@ are the sign-off runs that made its figures.
                                           signed off by its own configuration. A write of START while BUSY
                                           is refused with SLVERR, and ID reads 0x53520104 with revision 1
                                           (interface, sections 5.2, 5.3 and 7).
+   1.6      7532a43         64 to 70      Pair gating of the tile's stages from the cutoff (specification,
+                                          section 3.3); both levels laid out anew at the same outline; the
+                                          engine's power under the top's workload 137.2 mW against 229.2 mW.
+                                          Release 1.5's change stands in the RTL. The top's hand-off fails
+                                          on one port's timing view (run record 64, section 5).
    =======  ==============  ============  =====================================================================
 
 The runs of releases 1.0 to 1.6 were made on the commits that the run
 table gives for them. For release 1.5 the runs were made on 5e437f3, and
-commit 2ad28d1 adds their record and figures. Each release commit follows the commit of its last
+commit 2ad28d1 adds their record and figures. For release 1.6 the runs were
+made on adedfb9, and commit 7532a43 adds their record and figures after the
+gating check's reference (2ed1a4e) and the tools' notes (059c0d9). Each release commit follows the commit of its last
 run and adds the runs' record and figures, with no change to the design,
 the flow or the checks. For release 1.4 the runs were made on 00c9053,
 commit 227ff21 adds their record and figures, and commit dca0625 writes
