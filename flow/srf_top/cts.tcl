@@ -21,6 +21,30 @@ set block [ord::get_db_block]
 # so that the chip's drivers and loads see one known cell; the clock ports
 # are left to the trees.
 buffer_ports -inputs -outputs
+
+# An input port whose one load lies far from its pin, as placement's repair
+# can leave it, gets a buffer at the pin, and that short net is held from
+# repair. The clocks and scan enable have trees of their own. Otherwise the chip's driver sees the whole wire, which the top's
+# timing view cannot model as full timing does (scan_in[0] once drove
+# 108 um of wire and read 4.9 ps apart).
+set port_reach 10.0
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in [list clk aclk $scan_enable]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set load [lindex [$net getITerms] 0]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    lassign [[$load getInst] getLocation] load_x load_y
+    set reach [expr {(abs($pin_x - $load_x) + abs($pin_y - $load_y)) / double($dbu)}]
+    if {$reach <= $port_reach} continue
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu + 1.0}]] \
+        -buffer_name port_buffer -net_name port_net]
+    set_dont_touch [get_nets [$net getName]]
+    puts [format "Port %s: its load lay %.1f um from the pin, buffered at the pin" $name $reach]
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------
