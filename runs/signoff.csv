@@ -15,19 +15,19 @@ srf_tile,wire_length_um,142165
 srf_top,bench_pairs_per_cycle,8
 srf_top,bench_steady_from_ns,1472
 srf_top,bench_steady_to_ns,4870.6
-srf_top,cell_area_um2,6260.45
+srf_top,cell_area_um2,6243.32
 srf_top,core_area_um2,128827
 srf_top,die_area_um2,132139
 srf_top,excepted_endpoints,1648
 srf_top,exceptions,14
-srf_top,hold_slack_ns,0.00936
+srf_top,hold_slack_ns,0.009427
 srf_top,max_delays_ns,0.943
 srf_top,period_ns,0.943
-srf_top,power_mw,177.045
-srf_top,setup_slack_ns,0.00512
+srf_top,power_mw,177.03
+srf_top,setup_slack_ns,0.005006
 srf_top,synth_cells,24620
 srf_top,timed_endpoints,45920
-srf_top,wire_length_um,601895
+srf_top,wire_length_um,602027
 srf_top_eco,bench_pairs_per_cycle,8
 srf_top_eco,bench_steady_from_ns,1472
 srf_top_eco,bench_steady_to_ns,4870.6
