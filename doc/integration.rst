@@ -398,9 +398,9 @@ top's workload. The top's ECO stage stays in the flow for a next change and
 applies none.
 
 The top's timing views of release 1.6 read the hold of scan_in[0] 3.9 to
-4.9 ps better than full timing, and its setup as much worse, because that
-port drives 108 um of wire before its first buffer. ``make handoff``
-therefore fails at the top, and the figure tables of these notes are still
-those of release 1.5. Until a layout buffers that port at its pin, time
-scan_in[0] with the top's netlist and SPEF, or allow 5 ps on its hold.
+4.9 ps better than full timing, because that port drove 108 um of wire
+before its first buffer. Release 1.6.1 buffers each input port whose one
+load lies far from its pin (scan_in[0] and rst_n) at the pin, so every port
+of its views lies within 2.5 ps of full timing, and the tables of these
+notes are written from its build (runs 72 and 73).
 

@@ -2,7 +2,7 @@
 64_power_recovery.rst    Release 1.6: power recovery by pair gating
 ==============================================================================
 
-Runs 64 to 69 (run table) take the engine from release 1.5 to release 1.6 at
+Runs 64 to 73 (run table) take the engine from release 1.5 to release 1.6 at
 the same clock, outline, ports and limits: an analysis of release 1.5's
 power, the pair gating of the tile (specification, section 3.3), both
 levels rebuilt from the RTL to GDS and signed off, and the engine's power
@@ -225,7 +225,43 @@ buffered; it was dropped. The hand-off views of the top were therefore not
 gathered, and the integration notes' tables are still those of release
 1.5.
 
-6 Not done, unchecked or weak
+6 Port buffers and release 1.6.1
+================================
+
+The top's flow now buffers at its pin each input port, clocks and scan
+enable aside, whose one load lies over 10 um away, and holds that short net
+from repair (commit a2ab1a5): scan_in[0] (118 um) and rst_n (58 um). On the
+rebuilt top every view check passes at SS, TT and FF, the scan inputs
+within -0.5 to +0.4 ps of full timing and the resets within 0.1 ps. Run 71
+signed the new top off with ``--record`` (setup +5.0 ps, hold +9.4 ps,
+177.0 mW, cell area 6,243 um2, every recorded figure within 0.3% of run
+67's). Its Vt stage went from 8.5% SLVT and 83.0% RVT to 1.1% and 92.5%,
+leakage TT 44.96 to 19.01 uW and SS 334.11 to 174.77 uW; it has 35,507
+placed cells and 746 clock gates. The tile is unchanged.
+
+Runs 72 and 73 are one ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+on a fresh clone of commit a2ab1a5 with an empty build folder and the lock
+beside it: 87 min 13 s, peak 16.6 GB. Both levels passed with the release
+bars, every own check passed on that build, and ``make handoff`` passed and
+delivered both levels' views:
+
+.. code-block:: text
+
+    SIGNOFF PASS srf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS gating srf_tile: 7 of 7 runs passed with no assertion failed, 8 of 8 covers hit
+    PASS engine power: 137.16 mW from 1472.2 to 4870.7 ns (top 13.57, SRAMs 24.26, tiles 99.33), within 148.20
+    PASS liberty against full timing, srf_top at SS: every port's setup and hold within 2.5 ps of full timing or worse in the view
+
+The DEFs equal runs 66 (tile, 3c66cf80) and 71 (top, 39355e82) byte for
+byte. The engine draws 137.16 mW, 40.2% under release 1.5's 229.23 mW.
+``make -k faults`` failed all 16 own checks on their faults (22 s), and the
+hand-off faults of both levels failed as they must. The worst scan-enable
+hold into clk in shift is +2.24 ps at the top (own check). The integration
+notes' tables are written from this build. CI passed on a fresh clone of
+commit 1cd280e in 15 min 2 s.
+
+7 Not done, unchecked or weak
 =============================
 
 - The engine's power rests on a zero-delay simulation, so glitch power is
@@ -239,9 +275,6 @@ gathered, and the integration notes' tables are still those of release
   holds scan_en at 0, so shift through the gated registers is covered by
   ``make check-scan`` alone.
 - No other cause of power was changed (specification, section 15.3).
-- ``make handoff`` fails at the top's timing view on scan_in[0] (section
-  5): the view reads its hold 3.9 to 4.9 ps better than full timing, with
-  35.5 ps of hold slack at FF. A layout that buffers the port at its pin is
-  the fix; it was not built in this release.
-- The integration notes' figure tables were not written from release 1.6's
-  build, since ``make integration-tables`` reads the top's hand-off files.
+- Release 1.6 (commit 7532a43) failed ``make handoff`` at the top's timing
+  view on scan_in[0] (section 5); release 1.6.1 buffers the port at its pin
+  (section 6).

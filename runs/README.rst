@@ -85,6 +85,9 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    68   srf_tile  adedfb9  sign-off   +5.1      0          +9.4       0         0      5,803       64_power_recovery.rst
    69   srf_top   adedfb9  sign-off   +5.1      0          +9.4       0         0      6,260       64_power_recovery.rst
    70   srf_top   059c0d9  Vt stage   +5.1      0          +8.9       -         -      -           64_power_recovery.rst
+   71   srf_top   a2ab1a5  sign-off   +5.0      0          +9.4       0         0      6,243       64_power_recovery.rst
+   72   srf_tile  a2ab1a5  sign-off   +5.1      0          +9.4       0         0      5,803       64_power_recovery.rst
+   73   srf_top   a2ab1a5  sign-off   +5.0      0          +9.4       0         0      6,243       64_power_recovery.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -171,6 +174,10 @@ Run 70 is a trial of the top's layout on the working tree of commit
 059c0d9 with the nets of the input ports held from repair, not committed:
 the port buffer of scan_in[0] did not come back and 232 pins were left over
 a limit, so it was dropped (run record 64, section 5).
+Run 71 signs off the top with its input ports buffered at their pins
+(commit a2ab1a5) with ``--record``. Runs 72 and 73 are one ``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of commit a2ab1a5, the release
+runs of 1.6.1, with the layouts of runs 66 and 71.
 
 2 Releases
 ==========
@@ -208,13 +215,19 @@ are the sign-off runs that made its figures.
                                           engine's power under the top's workload 137.2 mW against 229.2 mW.
                                           Release 1.5's change stands in the RTL. The top's hand-off fails
                                           on one port's timing view (run record 64, section 5).
+   1.6.1    RELEASE161      71 to 73      Release 1.6 with the top's input ports buffered at their pins, so
+                                          its timing views hold every port within 2.5 ps and the hand-off
+                                          passes; the engine draws 137.2 mW.
    =======  ==============  ============  =====================================================================
 
 The runs of releases 1.0 to 1.6 were made on the commits that the run
 table gives for them. For release 1.5 the runs were made on 5e437f3, and
 commit 2ad28d1 adds their record and figures. For release 1.6 the runs were
 made on adedfb9, and commit 7532a43 adds their record and figures after the
-gating check's reference (2ed1a4e) and the tools' notes (059c0d9). Each release commit follows the commit of its last
+gating check's reference (2ed1a4e) and the tools' notes (059c0d9). For
+release 1.6.1 the runs were made on a2ab1a5, and the release commit adds
+their record, the top's new picture and the integration notes' tables after
+the top's sign-off record (1cd280e). Each release commit follows the commit of its last
 run and adds the runs' record and figures, with no change to the design,
 the flow or the checks. For release 1.4 the runs were made on 00c9053,
 commit 227ff21 adds their record and figures, and commit dca0625 writes
@@ -341,6 +354,16 @@ Release 1.5 stays buildable from its commit: ``git checkout 2ad28d1`` and
 the one that release signed off, whose ``tb/srf_top_tb.sv`` is release
 1.4's; the present lock holds the ECO's bench, so sign-off's lock check
 fails on that commit against it, and only there.
+
+2.8 Release 1.6.1
+-----------------
+
+Runs 72 and 73 (run record 64, section 6) were made on a fresh clone of
+commit a2ab1a5 with the release bars. The top's flow buffers each input
+port whose one load lies far from its pin, so the top's timing views hold
+every port within 2.5 ps of full timing, and ``make handoff`` passes at both
+levels. The tile's layout is release 1.6's; the top is laid out again with
+two more buffers.
 
 3 History of the closed and open items
 ======================================

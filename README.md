@@ -9,7 +9,7 @@ The top (`srf_top`) holds the tiles, four 256x128 SRAMs that ping-pong the j
 lists and their reaction sums, the cell-pair scheduler and an AXI4-Lite
 register file on a 530 MHz fabric clock.
 
-![Routed top of release 1.6 after Vt recovery, run 67](runs/pictures/srf_top_routed.png)
+![Routed top of release 1.6.1 after Vt recovery, run 71](runs/pictures/srf_top_routed.png)
 
 The specification, the interface, the integration notes and the design
 review are in `doc/`. The run table, the releases and the run records are
@@ -19,46 +19,45 @@ tools, their versions and the steps each one runs are in
 
 ## Release
 
-The current release is 1.6, at commit 7532a43 (run table's release table,
-section 2). It recovers power at the same clock, outline, ports and
+The current release is 1.6.1, named by its commit in the run table's
+release table (section 2). It recovers power at the same clock, outline, ports and
 limits: the tile's pipeline stages from the cutoff compare on load only on
 pairs that are in (specification, section 3.3), and both levels are built
 anew from the RTL. Release 1.5's functional change now stands in the RTL
 and bench. One `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
-commit adedfb9 gave SIGNOFF PASS at srf_tile and srf_top with the release
-bars (runs 68 and 69), and every own check passed on the same build (run
-record 64). The pending list is empty. `make handoff` passed at the tile
-and failed at the top: the top's timing view reads the hold of one port,
-scan_in[0], 3.9 to 4.9 ps better than full timing, over the check's 2.5 ps
-(run record 64, section 5), so the top's hand-off views of this release
-were not gathered.
+commit a2ab1a5 gave SIGNOFF PASS at srf_tile and srf_top with the release
+bars (runs 72 and 73), every own check passed on the same build, and `make
+handoff` passed and delivered both levels' views (run record 64, section
+6). The pending list is empty. Release 1.6 (runs 68 and 69) failed the
+hand-off at one port of the top's timing view; 1.6.1 buffers that port at
+its pin.
 
 ## Targets and results
 
 The next table compares each target with the figures of release 1.6, from
-runs 68 and 69 on commit adedfb9 and the own checks on the same build.
+runs 72 and 73 on commit a2ab1a5 and the own checks on the same build.
 Timing is at SS with 5% OCV and the specified uncertainty, and hold is at
 FF.
 
 | Target | Specification | srf_tile | srf_top | Run |
 |---|---|---|---|---|
-| Core clock, setup | 943 ps, no negative slack | +5.1 ps | +5.1 ps | 68, 69 |
-| Hold (SS, TT, FF) | no negative slack | +9.4 ps | +9.4 ps | 68, 69 |
-| Fabric clock | 1,886 ps | - | met, within the worst slack above | 69 |
-| Scan shift, 10 ns | met | met (scan enable free) | met | 68, 69 |
-| Scan enable in shift, worst endpoint | no negative slack | setup +7.50 ns, hold +27.5 ps | setup +5.40 ns, hold +10.7 ps (own check) | 68, own check |
-| Throughput | 8 pairs per cycle | - | 8.00 | 69 |
-| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 68, own check |
-| Vt mix by cells | SLVT at most 25%, RVT at least 35% | 2.4% / 72.8% | 1.0% / 92.5% | own check |
-| Leakage of own cells, before and after Vt recovery | recorded | TT 50.81 to 20.89 uW, SS 376.74 to 186.85 uW | TT 45.23 to 18.72 uW, SS 336.52 to 173.29 uW | own check |
-| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.25% | 1.20% (sum of both levels on the worst rail 1.46%) | 68, 69, own check |
-| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2 | 97.69 x 97.74 um, as released | 514.08 x 257.04 um, as released | 68, 69 |
-| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 68, 69 |
-| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 68, 69 |
-| Flat timing of the top with all tiles | no negative slack | - | setup +5.1 ps, hold +9.3 ps | own check |
-| Cells | about 232,000 placed (estimate) | 33,764 synthesized, 36,909 placed | 24,620 synthesized, 35,837 placed | 68, 69 |
+| Core clock, setup | 943 ps, no negative slack | +5.1 ps | +5.0 ps | 72, 73 |
+| Hold (SS, TT, FF) | no negative slack | +9.4 ps | +9.4 ps | 72, 73 |
+| Fabric clock | 1,886 ps | - | met, within the worst slack above | 73 |
+| Scan shift, 10 ns | met | met (scan enable free) | met | 72, 73 |
+| Scan enable in shift, worst endpoint | no negative slack | setup +7.50 ns, hold +27.5 ps | setup +5.40 ns, hold +2.24 ps (own check) | 72, own check |
+| Throughput | 8 pairs per cycle | - | 8.00 | 73 |
+| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 72, own check |
+| Vt mix by cells | SLVT at most 25%, RVT at least 35% | 2.4% / 72.8% | 1.1% / 92.5% | own check |
+| Leakage of own cells, before and after Vt recovery | recorded | TT 50.81 to 20.89 uW, SS 376.74 to 186.85 uW | TT 44.96 to 19.01 uW, SS 334.11 to 174.77 uW | own check |
+| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.25% | 1.20% (sum of both levels on the worst rail 1.46%) | 72, 73, own check |
+| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2 | 97.69 x 97.74 um, as released | 514.08 x 257.04 um, as released | 72, 73 |
+| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 72, 73 |
+| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 72, 73 |
+| Flat timing of the top with all tiles | no negative slack | - | setup +5.1 ps, hold +9.4 ps | own check |
+| Cells | about 232,000 placed (estimate) | 33,764 synthesized, 36,909 placed | 24,620 synthesized, 35,507 placed | 72, 73 |
 | Engine power under the top's workload, TT | at least 20% under release 1.5; bound 148.2 mW (specification, section 15.3) | 12.2 to 12.8 mW a tile | 137.2 mW, 40.2% under release 1.5's 229.2 mW | own check |
-| Sign-off power (TT, each level's bench) | recorded | 17.40 mW (23.77 in 1.5) | 177.0 mW with each tile at 17.40 mW (231.2 in 1.5) | 68, 69 |
+| Sign-off power (TT, each level's bench) | recorded | 17.40 mW (23.77 in 1.5) | 177.0 mW with each tile at 17.40 mW (231.2 in 1.5) | 72, 73 |
 
 The engine's power is the top's own logic and SRAMs as sign-off gives them
 (13.6 and 24.3 mW) plus each tile at its power under the top's workload
@@ -66,7 +65,7 @@ The engine's power is the top's own logic and SRAMs as sign-off gives them
 release 1.5's layouts 229.2 mW (run record 64, section 1).
 
 The whole engine has 294,711 synthesized cells (sign-off's count of both
-levels, runs 68 and 69). The tile and the top's own logic are larger than
+levels, runs 72 and 73). The tile and the top's own logic are larger than
 the estimate of 27,000 and 16,000 cells, so the specification, section 12,
 gives the planned sizes corrected to these counts (run table, section 3.4).
 
@@ -88,10 +87,6 @@ Closed (run table, section 3.2, and run record 64):
 
 Open (run table, section 3.3, and run record 64, section 6):
 
-- The top's timing view at scan_in[0] (above): its port drives 108 um of
-  wire before its first buffer. A layout with that port buffered at its
-  pin is the fix, not built in this release; until then `make handoff`
-  fails at the top, and the integration notes' tables are release 1.5's.
 
 - The top's shift mode in sign-off holds scan enable constant. Freed, its
   arrival against one clock into the other's registers falls under the
