@@ -215,7 +215,7 @@ are the sign-off runs that made its figures.
                                           engine's power under the top's workload 137.2 mW against 229.2 mW.
                                           Release 1.5's change stands in the RTL. The top's hand-off fails
                                           on one port's timing view (run record 64, section 5).
-   1.6.1    RELEASE161      71 to 73      Release 1.6 with the top's input ports buffered at their pins, so
+   1.6.1    5ca994d         71 to 73      Release 1.6 with the top's input ports buffered at their pins, so
                                           its timing views hold every port within 2.5 ps and the hand-off
                                           passes; the engine draws 137.2 mW.
    =======  ==============  ============  =====================================================================
@@ -225,7 +225,7 @@ table gives for them. For release 1.5 the runs were made on 5e437f3, and
 commit 2ad28d1 adds their record and figures. For release 1.6 the runs were
 made on adedfb9, and commit 7532a43 adds their record and figures after the
 gating check's reference (2ed1a4e) and the tools' notes (059c0d9). For
-release 1.6.1 the runs were made on a2ab1a5, and the release commit adds
+release 1.6.1 the runs were made on a2ab1a5, and commit 5ca994d adds
 their record, the top's new picture and the integration notes' tables after
 the top's sign-off record (1cd280e). Each release commit follows the commit of its last
 run and adds the runs' record and figures, with no change to the design,

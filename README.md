@@ -19,8 +19,8 @@ tools, their versions and the steps each one runs are in
 
 ## Release
 
-The current release is 1.6.1, named by its commit in the run table's
-release table (section 2). It recovers power at the same clock, outline, ports and
+The current release is 1.6.1, at commit 5ca994d (run table's release
+table, section 2). It recovers power at the same clock, outline, ports and
 limits: the tile's pipeline stages from the cutoff compare on load only on
 pairs that are in (specification, section 3.3), and both levels are built
 anew from the RTL. Release 1.5's functional change now stands in the RTL
