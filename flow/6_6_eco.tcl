@@ -7,8 +7,10 @@
 # stage's setup margin, every hold endpoint at FF, timed one corner a
 # session as sign-off times it, its hold margin, and no
 # pin may break a slew, capacitance or fanout limit, so that the Vt stage
-# has these floors to keep. Where all of that holds, as on a layout that
-# closed at global route, the stage passes the routed files on unchanged.
+# has these floors to keep. A level that names its shift constraints with
+# scan enable free has hold at FF in that mode held to the same floor. Where
+# all of that holds, as on a layout that closed at global route, the stage
+# passes the routed files on unchanged.
 # Otherwise it repairs the misses on the routed database in rounds that
 # size cells and add buffers, place the new cells with every other cell
 # held, route the touched nets again, fill, and extract as sign-off does,
@@ -63,8 +65,10 @@ proc endpoints_under {side corner floor} {
     return [llength $paths]
 }
 
-# Hold at FF one corner a session, as sign-off times it (hold_one_corner)
+# Hold at FF one corner a session, as sign-off times it (hold_one_corner),
+# in the functional mode and, where the level names it, in shift
 set hold_count 5000
+set shift_sdc  [shift_constraints $reports]
 
 # Worst hold slack at FF and the endpoints under the floor, one corner a
 # session. A count of the whole list means at least that many.
@@ -74,8 +78,15 @@ proc hold_figures {endpoints} {
 }
 
 proc eco_figures {db spef tag} {
-    global setup_floor reports hold_count
+    global setup_floor reports hold_count shift_sdc
     lassign [hold_figures [hold_one_corner $db $spef $reports/hold_ff_$tag.tsv $hold_count]] hold under
+    if {$shift_sdc ne ""} {
+        lassign [hold_figures [hold_one_corner $db $spef $reports/shift_hold_ff_$tag.tsv $hold_count "" $shift_sdc]] \
+            shift_hold shift_under
+        dict set figures shift_hold_ff $shift_hold
+        dict set figures shift_under   [llength $shift_under]
+        dict set figures shift_pins    $shift_under
+    }
     dict set figures setup_ss     [worst_slack -max -corner slow]
     dict set figures tns_ss       [total_negative_slack -max -corner slow]
     dict set figures hold_ff      $hold
@@ -108,13 +119,22 @@ proc hold_offset {under} {
 }
 
 proc misses {figures} {
-    return [expr {[dict get $figures setup_under] + [dict get $figures hold_under] + [dict get $figures limits]}]
+    set count [expr {[dict get $figures setup_under] + [dict get $figures hold_under] + [dict get $figures limits]}]
+    if {[dict exists $figures shift_under]} {
+        incr count [dict get $figures shift_under]
+    }
+    return $count
 }
 
 proc figures_line {label figures} {
-    return [format "%-8s setup SS %8.2f ps (%d under %s), hold FF one corner %8.2f ps (%d under %s), %d pins over a limit, %d instances with fillers" \
+    set line [format "%-8s setup SS %8.2f ps (%d under %s), hold FF one corner %8.2f ps (%d under %s)" \
         $label [dict get $figures setup_ss] [dict get $figures setup_under] $::setup_floor \
-        [dict get $figures hold_ff] [dict get $figures hold_under] $::hold_floor \
+        [dict get $figures hold_ff] [dict get $figures hold_under] $::hold_floor]
+    if {[dict exists $figures shift_hold_ff]} {
+        append line [format ", in shift %8.2f ps (%d under %s)" \
+            [dict get $figures shift_hold_ff] [dict get $figures shift_under] $::hold_floor]
+    }
+    return [format "%s, %d pins over a limit, %d instances with fillers" $line \
         [dict get $figures limits] [dict get $figures cells]]
 }
 
@@ -242,6 +262,28 @@ if {[misses $before] == 0} {
             set offset [hold_offset [dict get $last hold_pins]]
             puts "ECO round $round: hold repair aims [format %.2f $offset] ps further for the session of both corners"
             repair_timing -hold -hold_margin [expr {$hold_floor + $round + $offset}]
+        }
+
+        # Hold in shift: scan enable freed, its tree let go, and the hold of
+        # every other start set aside, since the functional mode times and
+        # repairs those paths. The repair pads every end near its margin: on
+        # the top of release 1.6.1 it put 802 hold buffers on those paths for
+        # one scan enable end 3.34 ps under the floor, against 41 with them
+        # set aside. The constraints must end as they were.
+        if {[dict exists $last shift_under] && [dict get $last shift_under]} {
+            set held_text [constraints_text $reports/constraints_round_$round.sdc]
+            set let_go [scan_enable_freed $scan_enable]
+            set offset [hold_offset [dict get $last shift_pins]]
+            puts "ECO round $round: hold repair in shift aims [format %.2f $offset] ps further for the session of both corners"
+            set others [hold_starts_except $scan_enable]
+            set_false_path -hold -from $others
+            repair_timing -hold -hold_margin [expr {$hold_floor + $round + $offset}]
+            unset_path_exceptions -hold -from $others
+            puts "ECO round $round: [scan_enable_held $scan_enable $let_go] nets and cells of the scan enable tree kept"
+            if {[constraints_text $reports/constraints_round_${round}_after.sdc] ne $held_text} {
+                error "ECO round $round: the repair in shift left the constraints changed\
+                    (constraints_round_$round.sdc, constraints_round_${round}_after.sdc)"
+            }
         }
 
         # Only the new and resized cells move: every other placed cell is held

@@ -342,11 +342,20 @@ puts "Vt recovery guard: passed, $restored cells restored"
 # margin, or the figure from before where that was already under it. A
 # swapped cell on the path to an endpoint under that floor as that session
 # times it, or on a net of a cell of that path, goes back to its first
-# flavour, until no endpoint is left under it.
+# flavour, until no endpoint is left under it. A level that names its shift
+# constraints with scan enable free has that mode timed the same way, against
+# its own figure from before.
 set hold_count 5000
 set hold_one_before [lindex [hold_one_corner $build/6_6_eco.odb $build/6_6_eco.spef \
     $reports/hold_ff_before.tsv $hold_count] 0 1]
 set hold_one_floor [expr {min($hold_one_before, $vt_hold_margin) - $tolerance}]
+
+set shift_sdc [shift_constraints $reports]
+if {$shift_sdc ne ""} {
+    set shift_one_before [lindex [hold_one_corner $build/6_6_eco.odb $build/6_6_eco.spef \
+        $reports/shift_hold_ff_before.tsv $hold_count "" $shift_sdc] 0 1]
+    set shift_one_floor [expr {min($shift_one_before, $vt_hold_margin) - $tolerance}]
+}
 
 # Cells of the paths in a file that the session of the fast corner alone
 # wrote, clock paths included. A swapped register on a leaf of the clock
@@ -387,11 +396,25 @@ while 1 {
     set endpoints [hold_one_corner $reports/vt_trial.odb $build/6_6_eco.spef $tsv $hold_count $hold_one_floor]
     set hold_one_after [lindex $endpoints 0 1]
     set failures [vt_hold_failures $endpoints $hold_one_floor]
+    set on_paths {}
+    if {[llength $failures]} {
+        set on_paths [path_cells [file rootname $tsv].paths]
+    }
+    if {$shift_sdc ne ""} {
+        set tsv $reports/shift_hold_ff_round_$hold_round.tsv
+        set endpoints [hold_one_corner $reports/vt_trial.odb $build/6_6_eco.spef $tsv $hold_count $shift_one_floor \
+            $shift_sdc]
+        set shift_one_after [lindex $endpoints 0 1]
+        set shift_failures [vt_hold_failures $endpoints $shift_one_floor]
+        if {[llength $shift_failures]} {
+            lappend failures "in shift: [join $shift_failures {, }]"
+            set on_paths [dict merge $on_paths [path_cells [file rootname $tsv].paths]]
+        }
+    }
     if {![llength $failures]} {
         break
     }
     puts "Vt recovery hold guard, round $hold_round: [join $failures {, }]"
-    set on_paths [path_cells [file rootname $tsv].paths]
     set back {}
     dict for {cell master} $original {
         foreach neighbour [neighbours $cell] {
@@ -417,6 +440,10 @@ if {$hold_round > 1 && [llength [set failures [guard_failures]]]} {
 }
 puts "Vt recovery hold guard, one corner a session: passed, hold at FF [format %.2f $hold_one_after] ps\
     (floor [format %.2f $hold_one_floor] ps), $restored cells restored in all"
+if {$shift_sdc ne ""} {
+    puts "Vt recovery hold guard in shift, one corner a session: passed, hold at FF [format %.2f $shift_one_after] ps\
+        (floor [format %.2f $shift_one_floor] ps)"
+}
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -482,6 +509,9 @@ foreach {label key} {
     puts $table [format "%-26s %16.2f %16.2f" $label [dict get $before $key] [dict get $after $key]]
 }
 puts $table [format "%-26s %16.2f %16.2f" "hold FF, one corner (ps)" $hold_one_before $hold_one_after]
+if {$shift_sdc ne ""} {
+    puts $table [format "%-26s %16.2f %16.2f" "hold FF shift, one corner" $shift_one_before $shift_one_after]
+}
 dict for {move count} $moves {
     puts $table [format "%-26s %16s %16d" "swaps [join $move { to }]" "" $count]
 }

@@ -12,17 +12,29 @@ set table     $::env(CORRELATE_TABLE)
 # Layout, one corner and its parasitics
 # ----------------------------------------------------------------------------
 
-# One corner a session, as sign-off times it
-foreach library $::env(CORRELATE_LIBS) {
-    read_liberty $library
+# One corner a session, as sign-off times it. A session of the shift mode
+# with scan enable free (CORRELATE_LIBRARY_COPIES, a folder) reads the layout
+# as the own check of scan enable does: the clock gate's mended copy, and the
+# parasitics before the constraints, from which the input budgets take their
+# reference register. Read after the constraints, as below, they give that
+# mode's scan enable another reference and 6.65 ps less hold (the top of
+# release 1.6.1).
+if {[info exists ::env(CORRELATE_LIBRARY_COPIES)] && $::env(CORRELATE_LIBRARY_COPIES) ne ""} {
+    source flow/handoff_timing.tcl
+    read_corner_libraries $::env(CORRELATE_LIBS) $::env(CORRELATE_LIBRARY_COPIES)
+    read_final_timing $::env(CORRELATE_DB) $::env(CORRELATE_SPEF) $::env(SDC)
+} else {
+    foreach library $::env(CORRELATE_LIBS) {
+        read_liberty $library
+    }
+    read_db $::env(CORRELATE_DB)
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    # A globally routed database is timed on the estimate that its stage
+    # wrote, so that its slack is the stage's own.
+    read_spef $::env(CORRELATE_SPEF)
 }
-read_db $::env(CORRELATE_DB)
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-# A globally routed database is timed on the estimate that its stage wrote,
-# so that its slack is the stage's own.
-read_spef $::env(CORRELATE_SPEF)
 report_parasitic_annotation
 
 # ----------------------------------------------------------------------------

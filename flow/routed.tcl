@@ -45,7 +45,8 @@ proc route_violations {report} {
 # it. Setup and hold may stay under their floors, but must not end under
 # zero and under their figure from before; the pins over a limit and the
 # router's violations must not grow. Each argument is a dict of figures
-# (setup_ss, hold_ff, limits, route) in ps or counts.
+# (setup_ss, hold_ff, limits, route, and shift_hold_ff where the level times
+# its shift mode) in ps or counts.
 proc eco_guard_failures {before after} {
     set failures {}
     if {[dict get $after setup_ss] < min([dict get $before setup_ss], 0.0)} {
@@ -53,6 +54,10 @@ proc eco_guard_failures {before after} {
     }
     if {[dict get $after hold_ff] < min([dict get $before hold_ff], 0.0)} {
         lappend failures "hold [dict get $after hold_ff] ps, against [dict get $before hold_ff] ps before"
+    }
+    if {[dict exists $before shift_hold_ff] && [dict exists $after shift_hold_ff]
+        && [dict get $after shift_hold_ff] < min([dict get $before shift_hold_ff], 0.0)} {
+        lappend failures "hold in shift [dict get $after shift_hold_ff] ps, against [dict get $before shift_hold_ff] ps before"
     }
     if {[dict get $after limits] > [dict get $before limits]} {
         lappend failures "[dict get $after limits] pins over a limit, against [dict get $before limits] before"
@@ -72,13 +77,19 @@ proc eco_guard_failures {before after} {
 # the result is a list of {pin slack} pairs, worst first. Given a floor, it
 # also writes the full paths to the endpoints under it, clock paths
 # included, beside the list (.paths).
-proc hold_one_corner {db spef tsv count {paths_floor ""}} {
+# Given constraints of another mode (shift_constraints), the session times
+# that mode in place of the functional one.
+proc hold_one_corner {db spef tsv count {paths_floor ""} {sdc ""}} {
     set log [file rootname $tsv].log
     set paths {}
     if {$paths_floor ne ""} {
         set paths [list CORRELATE_PATHS=[file rootname $tsv].paths CORRELATE_PATHS_FLOOR=$paths_floor]
     }
-    exec env CORRELATE_CORNER=FF CORRELATE_TABLE=$tsv CORRELATE_COUNT=$count {*}$paths \
+    set mode {}
+    if {$sdc ne ""} {
+        set mode [list SDC=$sdc CORRELATE_LIBRARY_COPIES=[file dirname $tsv]/shift_libraries]
+    }
+    exec env CORRELATE_CORNER=FF CORRELATE_TABLE=$tsv CORRELATE_COUNT=$count {*}$paths {*}$mode \
         CORRELATE_LIBS=$::env(FAST_LIBS) CORRELATE_DB=$db CORRELATE_SPEF=$spef \
         {*}$::env(ROUTED_TIMING) flow/correlate.tcl >& $log
     set stream [open $tsv]
@@ -95,7 +106,126 @@ proc hold_one_corner {db spef tsv count {paths_floor ""}} {
         }
         lappend endpoints [list $pin $slack]
     }
-    return $endpoints
+    # The session lists each path group's endpoints in turn.
+    return [lsort -real -index 1 $endpoints]
+}
+
+# ----------------------------------------------------------------------------
+# Shift mode with scan enable free
+# ----------------------------------------------------------------------------
+
+# The functional constraints hold scan enable at 0, so the stages' timing
+# does not see its tree switch between shift and capture. A level that names
+# its shift constraints with scan enable free (shift_hold_sdc, read in that
+# order) has hold at FF in that mode timed one corner a session beside the
+# functional mode, against the same floor. The result is one file that
+# reads them in order, or empty where the level names none.
+proc shift_constraints {reports} {
+    global shift_hold_sdc
+    if {![info exists shift_hold_sdc] || ![llength $shift_hold_sdc]} {
+        return ""
+    }
+    set sdc $reports/shift_hold.sdc
+    set stream [open $sdc w]
+    foreach file $shift_hold_sdc {
+        if {![file readable $file]} {
+            error "shift constraints: $file cannot be read"
+        }
+        puts $stream "source [file normalize $file]"
+    }
+    close $stream
+    return $sdc
+}
+
+# Cells of the scan enable's tree whose master matches a pattern, walked
+# from its port through them, and the nets that they drive. The clock tree
+# stage keeps the buffers that it walks so, and their nets, from repair
+# (set_dont_touch).
+proc scan_enable_cells {port pattern} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $port] getNet]]
+    set cells {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp $pattern [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend cells $inst
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return [list $nets $cells]
+}
+
+# Scan enable freed for a repair of its hold in shift, where the functional
+# constraints hold it at 0, and the kept objects of its tree let go; the
+# result lists them for scan_enable_held. Hold from scan enable freed so is
+# its hold in shift but for the input budget's reference register, which a
+# session that reads the constraints before the parasitics chooses
+# otherwise: the ECO session read the worst end of the release 1.6.1 top
+# 3.39 ps worse than the own check, so its repair goes that much further.
+proc scan_enable_freed {port} {
+    unset_case_analysis [get_ports $port]
+    lassign [scan_enable_cells $port {^(BUF|INV)}] nets cells
+    set kept {}
+    foreach object [concat $nets $cells] {
+        if {[$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend kept $object
+        }
+    }
+    return $kept
+}
+
+# Scan enable held at 0 again, and its tree kept as the clock tree stage
+# keeps it, with the buffers that the repair put on the kept part
+proc scan_enable_held {port kept} {
+    set_case_analysis 0 [get_ports $port]
+    lassign [scan_enable_cells $port {^BUF}] nets cells
+    set held [lsort -unique [concat $kept $nets $cells]]
+    foreach object $held {
+        $object setDoNotTouch 1
+    }
+    return [llength $held]
+}
+
+# Starts of the hold paths other than one input port's, to set them aside:
+# the clock pins of registers and blocks, and the other data inputs that
+# start hold paths. An input whose hold paths are all false (the resets)
+# stays out, since taking the aside back would cut it out of its own
+# exception too.
+proc hold_starts_except {port} {
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set sources [get_full_name $source] 1
+        }
+    }
+    set starts [all_registers -clock_pins]
+    foreach input [all_inputs] {
+        set name [get_full_name $input]
+        if {$name eq $port || [dict exists $sources $name]} {
+            continue
+        }
+        if {[llength [find_timing_paths -from $input -path_delay min]]} {
+            lappend starts $input
+        }
+    }
+    return $starts
+}
+
+# The session's constraints as write_sdc gives them, to show that a step
+# left them as it found them
+proc constraints_text {file} {
+    write_sdc $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    return $text
 }
 
 # The endpoints of such a list under a floor

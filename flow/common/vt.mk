@@ -16,13 +16,18 @@ VT_SETTINGS := $(wildcard flow/$(LEVEL)/vt.tcl)
 SETTINGS       := $(filter-out $(VT_SETTINGS),$(SETTINGS))
 BACKEND_INPUTS := $(filter-out $(VT_SETTINGS),$(BACKEND_INPUTS))
 
-ECO_INPUTS = $(foreach suffix,odb def v sdc spef,$(BUILD_DIR)/6_final.$(suffix)) $(FUNC_SDC) $(SETTINGS) \
-    $(VT_SETTINGS) $(LEFS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
-    flow/common.tcl flow/checks.tcl flow/backend.tcl flow/routed.tcl flow/extract.tcl flow/correlate.tcl \
-    flow/6_6_eco.tcl
+# The level's other constraint files, since its Vt settings may name its
+# shift constraints (shift_hold_sdc), whose hold at FF both stages time
+SHIFT_HOLD_SDC := $(filter-out $(FUNC_SDC),$(wildcard constraints/$(LEVEL).*.sdc))
 
-VT_INPUTS = $(BUILD_DIR)/6_6_eco.odb $(BUILD_DIR)/6_6_eco.spef $(FUNC_SDC) $(SETTINGS) $(VT_SETTINGS) \
-    flow/common.tcl flow/checks.tcl flow/backend.tcl flow/routed.tcl flow/correlate.tcl flow/7_vt.tcl
+ECO_INPUTS = $(foreach suffix,odb def v sdc spef,$(BUILD_DIR)/6_final.$(suffix)) $(FUNC_SDC) $(SETTINGS) \
+    $(VT_SETTINGS) $(SHIFT_HOLD_SDC) $(LEFS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+    flow/common.tcl flow/checks.tcl flow/backend.tcl flow/routed.tcl flow/extract.tcl flow/correlate.tcl \
+    flow/handoff_timing.tcl flow/6_6_eco.tcl
+
+VT_INPUTS = $(BUILD_DIR)/6_6_eco.odb $(BUILD_DIR)/6_6_eco.spef $(FUNC_SDC) $(SHIFT_HOLD_SDC) $(SETTINGS) \
+    $(VT_SETTINGS) flow/common.tcl flow/checks.tcl flow/backend.tcl flow/routed.tcl flow/correlate.tcl \
+    flow/handoff_timing.tcl flow/7_vt.tcl
 
 # The layout's libraries of each corner (the top's include its macros and
 # the tile's views). The typical corner's files are the slow corner's with

@@ -11,6 +11,8 @@
 #           changed: the guard must pass it
 #   worse   setup pushed under zero, two more pins over a limit and one
 #           more router violation: the guard must fail it
+#   shift   hold in shift with scan enable free pushed under zero, all
+#           else kept: the guard must fail it
 
 source [file join [file dirname [info script]] .. .. flow routed.tcl]
 
@@ -22,6 +24,10 @@ set cases {
     worse {
         before {setup_ss 3.20 hold_ff 4.10 limits 0 route 0}
         after  {setup_ss -1.50 hold_ff 4.60 limits 2 route 1}
+    }
+    shift {
+        before {setup_ss 3.20 hold_ff 4.10 shift_hold_ff 1.66 limits 0 route 0}
+        after  {setup_ss 3.20 hold_ff 4.10 shift_hold_ff -0.40 limits 0 route 0}
     }
 }
 
