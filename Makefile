@@ -149,17 +149,21 @@ scan: pdn
 	$(call stage,4_scan,$(BUILD_DIR)/3_pdn.odb $(SETTINGS) flow/common.tcl flow/scan.tcl flow/4_scan.tcl,$(LAYOUT) flow/4_scan.tcl)
 
 gplace: scan
-	$(call stage,5_1_gplace,$(BUILD_DIR)/4_scan.odb $(FUNC_SDC) $(SETTINGS) flow/common.tcl flow/scan.tcl flow/checks.tcl flow/5_1_gplace.tcl,$(LAYOUT) flow/5_1_gplace.tcl)
+	$(call stage,5_1_gplace,$(BUILD_DIR)/4_scan.odb $(FUNC_SDC) $(SETTINGS) flow/common.tcl flow/scan.tcl flow/checks.tcl flow/spares.tcl flow/5_1_gplace.tcl,$(LAYOUT) flow/5_1_gplace.tcl)
 
 place: gplace
 	$(call stage,5_place,$(BUILD_DIR)/5_1_gplace.odb $(FUNC_SDC) $(SETTINGS) flow/common.tcl flow/checks.tcl flow/5_place.tcl,$(LAYOUT) flow/5_place.tcl)
 
+# Spare clusters outlined on a picture drawn over the die; $(1) picture
+# without its suffix
+mark_spares = python3 scripts/mark_spares.py --png $(1).png --boxes $(1)_spares.txt --out $(1).png
+
 pictures: place
-	$(call stage,pictures,$(BUILD_DIR)/5_place.def flow/picture.tcl,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
+	$(call stage,pictures,$(BUILD_DIR)/5_place.def flow/picture.tcl flow/picture_spares.tcl scripts/mark_spares.py,{ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl && $(call mark_spares,$(BUILD_DIR)/pictures/$(LEVEL)_5_place); })
 
 # The routed level, small enough for the documents
 pictures-final:
-	$(call stage,pictures_final,$(BUILD_DIR)/$(FINAL).def flow/picture.tcl,PICTURE_STAGE=$(FINAL) PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
+	$(call stage,pictures_final,$(BUILD_DIR)/$(FINAL).def flow/picture.tcl flow/picture_spares.tcl scripts/mark_spares.py,{ PICTURE_STAGE=$(FINAL) PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl && $(call mark_spares,$(BUILD_DIR)/pictures/$(LEVEL)_$(FINAL)); })
 
 # The top's IR-drop sources from its bumps, M9 mesh and placed outline;
 # BUMP_MODE=--check compares them with the configuration
@@ -218,13 +222,21 @@ bench-tile:
 bench-top:
 	signoff run signoff/srf_top.toml --only $(FUNCTION_CHECKS) -j 4
 
-.PHONY: model-test bench-tile bench-top
+# A release's ECO: its patched RTL and bench, in the folder that its design
+# description names
+bench-eco:
+	$(MAKE) LEVEL=srf_top DESIGN=srf_top_eco BUILD_DIR=build/srf_top_eco eco-sources
+	signoff run signoff/srf_top_eco.toml --only $(FUNCTION_CHECKS) -j 4
 
-# Continuous integration: the model tests, the benches of both levels with
-# their mutants, the levels' benches in four-state simulation, the gating
+.PHONY: model-test bench-tile bench-top bench-eco
+
+# Continuous integration: the model tests, the benches of both levels and of
+# a release's ECO with their mutants, the levels' benches in four-state
+# simulation, the gating
 # assertions in the tile's bench, the tile through global placement with its checks, equivalence, the floorplan check
 # and the early sign-off of each level
-CI_STEPS := model-test bench-tile bench-top check-four-state check-gating gplace equiv check-floorplan early $(if $(wildcard signoff/srf_top.toml),early-top)
+CI_STEPS := model-test bench-tile bench-top $(if $(wildcard signoff/srf_top_eco.toml),bench-eco) check-four-state check-gating \
+    gplace equiv check-floorplan early $(if $(wildcard signoff/srf_top.toml),early-top)
 
 # The benches and the tile's flow have nothing in common, so they run side by
 # side, each with the threads it sets itself.

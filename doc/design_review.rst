@@ -336,3 +336,165 @@ tile's gated stages.
      - Both levels are rebuilt from the RTL to GDS and signed off whole. The
        specification, sections 3.3, 7.1 and 15, is updated.
      - Run record 64.
+
+3 Review of the spares and of release 1.7.1's change
+=====================================================
+
+The plan of the spare cells and of the metal-only change of release 1.7.1
+(specification, sections 16 and 17, as first written) was reviewed before
+the ECO's flow was settled by one reviewer who had only the requirements,
+the specification (the interface included) and the plan. The review worked
+each case through the plan by reasoning; it simulated and laid out
+nothing. Findings R1 to R20 follow, with the change they caused and the
+test or run that covers them. Runs 74 to 76 are release 1.7's and the
+ECO's (run record 74). The ECO's bench cases are the top bench's runs
+``kcfg_shift``, ``kcfg_busy``, ``kcfg_reset`` and ``id`` of the bench patch.
+
+.. list-table:: Findings on the spares and the change, and their cover
+   :header-rows: 1
+   :widths: 5 30 10 27 28
+
+   * - No.
+     - Case
+     - Verdict
+     - Change or reason for none
+     - Test or run
+   * - R1
+     - The refusal for the four orders of address and data (together,
+       address held, data held, both held), if the held-data select is the
+       one that KCFG's data path uses and each enable is KCFG's alone.
+     - holds
+     - None. Both conditions are checked: the change's terms are found by
+       query on the released netlist, and the ECO'd netlist is proved
+       equivalent to the patched RTL.
+     - kcfg_shift (each SHIFT 13, 14, 15 with strobes 1111, 0001, 1110,
+       together, address held, data held). Sign-off equiv of the ECO.
+   * - R2
+     - A register stored inverted would turn D OR T into OKAY.
+     - defect (medium)
+     - Section 17.2 states that every register takes its true next state
+       at D (the flip-flops give only QN, so leaves taken at registers come
+       inverted).
+     - Sign-off equiv of the ECO against the patched RTL. kcfg_shift
+       checks every response.
+   * - R3
+     - Enough spares of the needed kinds within reach of the register
+       file; the register file's place given three ways; no fallback for
+       NOR3; no failure beyond the reach.
+     - defect (high)
+     - Three control clusters added at the register file and its pins
+       ((28, 228), (46, 214) and (62, 241.92)); its place stated once
+       (section 16.3); the ID decode on NOR2s; the stage fails where a used
+       spare lies beyond the reach of a pin it joins, and searches for a
+       mapping within it.
+     - ECO stage report (run 76): longest link 21.8 um, spares by cluster
+       in run record 74.
+   * - R4
+     - A half-done tie cut: a floating input, a live net on the tie, two
+       ties joined, a pin moved to a spare whose inputs are still tied.
+     - defect (medium)
+     - Section 17.4: each input is cut and joined in one edit, outputs get
+       their nets before any released pin moves, and the stage checks the
+       connectivity before it routes (one driver a new net, no used input
+       on a tie, a tie net only on its tie and unused inputs).
+     - ECO stage (run 76). Sign-off lvs of the ECO.
+   * - R5
+     - The spare check would fail on the ECO's layout by design.
+     - defect (medium)
+     - ``check-spares`` takes the ECO's list of used spares, whose pins are
+       the change's; every other spare is held to section 16.6.
+     - ``make checks-eco`` (check-spares-top on the ECO's layout).
+   * - R6
+     - Hold at FF on the new paths with spares alone; the modes not named.
+     - holds
+     - Section 17.5 names the functional mode and scan shift.
+     - ECO stage report (run 76): hold of the change's paths at FF. Sign-off
+       slack of the ECO in both modes.
+   * - R7
+     - The ECO stage's repair or the Vt stage after the change would change
+       cells.
+     - defect (high)
+     - Section 17.3: the change runs on release 1.7's signed-off database;
+       after it only routing, extraction, GDS and sign-off run.
+     - Sign-off frozen of the ECO (placement, base layers, cells).
+   * - R8
+     - A refused write in the cycle in which START acts or DONE is set.
+     - holds
+     - None: BUSY reads 1 then, and the released logic answers SLVERR.
+     - kcfg_busy.
+   * - R9
+     - Partial-lane writes.
+     - holds
+     - None.
+     - kcfg_shift (strobes 0001 and 1110, a sweep of every SHIFT against
+       every strobe).
+   * - R10
+     - The fabric reset in the middle of a write.
+     - holds
+     - None; the rst term keeps the clear.
+     - kcfg_reset (a write in the first cycle after aresetn and after
+       both resets, at four clock phases).
+   * - R11
+     - The core reset in the middle of a write.
+     - holds
+     - None.
+     - kcfg_reset (after rst_n, and mid-run).
+   * - R12
+     - The ID term has no handshake term; it is right only if read data
+       loads in the cycle a read is taken.
+     - question
+     - Section 17.2: the read data register loads only through its clock
+       gate, opened by an accepted read.
+     - id; sign-off equiv of the ECO.
+   * - R13
+     - Scan shift with the new enable logic and the spares off the chains.
+     - holds
+     - None; the chains use scan flip-flops, and the new terms go to
+       functional pins.
+     - ``make check-scan`` on the ECO's netlist (checks-eco).
+   * - R14
+     - Room below M6 for the change's nets at the strip's west end.
+     - holds
+     - None.
+     - ECO route (run 76): 0 violations on M2 to M5.
+   * - R15
+     - Released nets routed anew lose their wires above M5.
+     - defect (high)
+     - Section 17.4: a released net that only gains a pin keeps its wires;
+       the stage fails if a released net that it touches has a wire above
+       M5; the change's terms were moved to nets under M6 (the write
+       enable ahead of the lane enables' drivers, the read address at its
+       port); the router holds every other net as fixed wiring.
+     - Sign-off frozen of the ECO (layers V5 to Pad unchanged).
+   * - R16
+     - The cluster mix against release 1.5's change, which would need five
+       clusters.
+     - defect (medium)
+     - Section 16.2 states it; the register file and its pins have seven
+       clusters within the reach. The mix is unchanged.
+     - Spare check (reach) and run record 74.
+   * - R17
+     - The gaps between the SRAMs at x 10.5 and 503.5 reach 26.3 um; the
+       row channel's bound is wrong at its east end.
+     - defect (medium)
+     - Three clusters in each gap, and the derivation corrected (section
+       16.3); the check measures to the placed clusters.
+     - ``make check-spares`` (top reach 24.4 um, run 75).
+   * - R18
+     - The top's spare share against which area.
+     - question
+     - Section 16.5: the final layout's standard cells, spares included,
+       without fill, taps and end caps.
+     - ``make check-spares`` prints the area it divides by.
+   * - R19
+     - The reset of a spare flip-flop at the top, its scan, the order of
+       the flow's steps.
+     - question
+     - Section 16.4: the reset of its clock's domain, a used spare
+       flip-flop listed as a register off the chains, the order stated.
+     - None until a change uses a spare flip-flop; release 1.7.1 uses none.
+   * - R20
+     - The frozen layers.
+     - holds
+     - None.
+     - Sign-off frozen of the ECO.

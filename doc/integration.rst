@@ -368,8 +368,8 @@ leaves IRQ_EN as it was, where release 1.4 answered OKAY and wrote IRQ_EN,
 and ID reads 0x53520104 instead of 0x53520004 (interface, sections 5.2,
 5.3 and 7). Software that must run on both releases reads ID first.
 
-The layouts carry no spare cells, so the ECO is an all-layer change with
-the placement frozen. It adds 24 cells beside the register file in sites
+Release 1.4's layouts carried no spare cells, so the ECO is an all-layer
+change with the placement frozen. It adds 24 cells beside the register file in sites
 freed from fill, and routes 65 nets again (specification, section 14). No
 released cell is moved, resized or removed, and the pins, their order, the
 outline, the LEF abstract's pins and the clock tree are those of release
@@ -403,4 +403,20 @@ before its first buffer. Release 1.6.1 buffers each input port whose one
 load lies far from its pin (scan_in[0] and rst_n) at the pin, so every port
 of its views lies within 2.5 ps of full timing, and the tables of these
 notes are written from its build (runs 72 and 73).
+
+14 Changes in release 1.7
+=========================
+
+Release 1.7 builds release 1.6.1's RTL and behaves as release 1.6.1 at
+every port; its outline, pins, pin order and supply grid are those of
+release 1.6.1. The flow adds spare cells to both levels, so that a small
+logic fix after tape-out can be made on M1 to M5 and their vias alone
+(specification, section 16). Each cluster holds 24 RVT cells (inverters,
+a buffer, NAND, NOR, AND, OR, AND-OR and OR-AND gates, AO22s for a mux, an
+XOR and two flip-flops), its inputs tied low and its outputs open. The tile
+carries 29 clusters (696 cells) and the top 65 (1,560 cells), fixed, with
+every register within 25 um of one. The spares are in the netlists, the
+GDS, the parasitics and the power figures that these notes give. Their
+flip-flops clock every cycle and sit on no scan chain; a chain-level test
+sees no change.
 

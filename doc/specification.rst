@@ -1619,12 +1619,13 @@ cell may be removed, resized or moved.
    Total                                             24
    ================================================  =====  ==============================
 
-The layouts carry no spare cells, so a metal-only change is not possible.
-The ECO is therefore an all-layer change with the placement frozen: every
+Release 1.4's layouts carried no spare cells, so a metal-only change was
+not possible (releases 1.5 to 1.6.1 carry none either; release 1.7 adds them,
+section 16). The ECO was therefore an all-layer change with the placement frozen: every
 released cell keeps its master, place and orientation, fill is taken out of
 a box of 6 x 1.2 um around each new cell's start (the mean place of the
 cells it connects to) and put back after the new cells are legalized, and
-only the nets above are routed again. The ECO's run gave exactly these
+only the nets above were routed again. The ECO's run gave exactly these
 figures (run record 57).
 
 14.4 Timing of the change
@@ -1725,3 +1726,308 @@ The tile's sign-off power (its bench) stays the figure that the top's IR
 analysis counts for each tile, since the tile draws less under the top's
 workload.
 
+
+16 Spare cells
+==============
+
+16.1 Purpose
+------------
+
+Release 1.7 carries spare cells in both levels, so that a small logic fix
+after tape-out can be made in metal alone: on M1 to M5 and their vias, with
+every cell, the fill and every layer from V5 up as they were. Releases 1.0
+to 1.6.1 carry none (section 14.3). The spares are the flow's: the RTL and
+the benches of release 1.6.1 stand unchanged, and the flow adds the spares
+after global placement.
+
+16.2 Cluster
+------------
+
+One cluster repeats over both levels. Its mix follows the gates that this
+design's changes have needed: release 1.5's change used OR4, NOR2, AND4,
+AND5, INV, AO32, AO31, AO22, NOR3, OR2 and AND3 (section 14.3), and a fix
+in the scheduler, the readout or the tile's slot and drain control is
+decode, enable and hold logic of the same kind, with now and then a new
+register. The kit has no 2:1 mux, so a mux is an AO22 with an inverter for
+its select. Gates that the cluster leaves out are made from it with a tie:
+an AND3 is an AND4 with one input moved to the high tie, an AO31 an AO32
+with B2 moved there, an AND5 an AND4 into an AND2, and a NOR3 an OR4 with
+one input left on the low tie, into an inverter. A change of release 1.5's
+size (24 gates, of which five of the AND4 kind and four of the AO32 kind)
+takes five clusters; the register file and its pins have seven within the
+reach (section 16.3). The next table gives the cluster, in RVT.
+
+.. table:: Spare cluster
+
+   ===========================  =======  ==============================
+   Cell                         Count    Serves as
+   ===========================  =======  ==============================
+   INVx2                        2        inverter, mux select
+   BUFx2                        1        buffer, delay on a hold path
+   NAND2x1, NOR2x1              2, 2     two-input decode
+   NAND3x1, NOR3x1              1, 1     three-input decode
+   AND2x2, OR2x2                1, 1     enable, flag
+   AND4x1, OR4x1                1, 1     address and field compare
+   AO21x1, AO32x1, OA21x2       1, 1, 1  AND-OR and OR-AND
+   AO22x1                       2        2:1 mux, AND-OR
+   XOR2x1                       1        compare, parity
+   DFFHQNx1                     2        register
+   TIELOx1                      2        ties of each row's inputs
+   TIEHIx1                      1        constant 1 for a fix
+   Total                        24       2.697 um^2
+   ===========================  =======  ==============================
+
+The cluster is two abutting rows, 4.86 and 5.13 um long, each starting with
+its low tie. It fits between the taps, which stand 25 um apart.
+
+16.3 Where the clusters stand
+-----------------------------
+
+Every register of a level is to have a cluster within 25 um (the reach),
+so that a fix wires a few um of M2 to M5 and no repeater. The clusters
+stand on a plan in the level's settings, given in the next table, and are
+placed at the free two-row spot nearest each planned centre.
+
+.. table:: Cluster plan
+
+   ==========  ========  ========  ============================================================
+   Level       Region    Clusters  Centres (um)
+   ==========  ========  ========  ============================================================
+   srf_tile    grid      25        5 x 5 at a pitch of 18.673 from (11.497, 11.497)
+   srf_tile    control   4         x 20.8 to 76.9, y 76.9: over the slots and drains
+   srf_top     north     12        x 40 to 480 every 40, y 241.92 (strip middle)
+   srf_top     south     12        x 40 to 480 every 40, y 15.12
+   srf_top     channel   10        x 64 to 424 every 40, y 128.52 (row channel)
+   srf_top     west      9         x 31.7, y 46 to 216 every 34; x 10.5, y 100, 128.5, 157
+                                   (between the SRAMs)
+   srf_top     east      15        x 466 and 488, y 46 to 216 every 34; x 503.5, y 100, 128.5,
+                                   157
+   srf_top     control   7         register file and crossings (45, 232), (38, 200), (28, 228),
+                                   (46, 214) and under the register interface's pins (62,
+                                   241.92) on aclk; scheduler (20, 165); readout (38, 136)
+   ==========  ========  ========  ============================================================
+
+The tile is placed densely everywhere, so a grid serves it, with four more
+clusters between the grid's two north rows, where the slots and the drains
+lie. At the top, cells stand in the strips, the row channel, and the west
+and east regions beside and between the SRAMs; the control logic is denser
+still. The register file and the crossings stand at the west end of the
+north strip and in the north of the west region beside the north-west SRAM
+(their registers at x 30 to 49 um and y 198 to 246 um in release 1.6.1's
+layout), the scheduler and the readout along the west region's middle.
+
+The reach follows from the plan. In the tile a point lies at most half a
+grid diagonal from a centre, 18.673 / sqrt(2) = 13.2 um, the core's edge
+included, since the outer centres stand half a pitch inside it. In a strip
+a point lies at most sqrt(20^2 + 12.96^2) = 23.8 um from a centre; at the
+strips' west ends, where the cells start at the SRAMs' edge (18.88 um),
+sqrt(21.1^2 + 12.96^2) = 24.8 um. In the row channel the bound is
+sqrt(20^2 + 2.7^2) = 20.2 um between its centres; its ends, beyond the
+first and last centre, lie within 20.2 um of the west and east columns.
+Beside the SRAMs, at half the region's width and half the pitch of 34, it
+is 21.3 um in the west and 22.1 um in the east. Between the SRAMs (x 2.16
+to 18.88 um in the west, y 86.16 to 170.88 um), three clusters at a pitch
+of 28.5 um leave at most sqrt(8.34^2 + 14.25^2) = 16.5 um. Each is at most
+25 um. These bounds are to the planned centres; a cluster stands at the
+free spot nearest its centre, within 12 um. The layout's figure is
+therefore measured, register by register, to the placed clusters' centres
+by the floorplan and scan check (section 16.6).
+
+Spare area is 78.22 um^2 in the tile (29 clusters, 696 cells) and 175.33
+um^2 at the top (65 clusters, 1,560 cells), between 1% and 3% of each
+level's standard-cell area: the area of the final layout's standard cells,
+spares included, without fill, taps and end caps (section 16.5).
+
+16.4 How a spare is made ready
+------------------------------
+
+- Inputs are tied: each row's inputs are one net driven by the row's low
+  tie, so a metal change cuts an input free and joins it to its new net.
+  The high tie's output is open, a constant 1 for a fix.
+- Outputs are open; the clusters add no load to any net of the design.
+- Placement is fixed (FIRM, FIXED in the DEF). Gates, ties and the tie nets
+  are marked dont-touch, so no repair resizes, buffers or removes them. A
+  dont-touch flip-flop stops the tree builder, so the spare flip-flops are
+  left unmarked: fixed, with their D tied and QN open, they are on no timed
+  path, and no repair reaches them. The Vt stage swaps only SLVT and LVT
+  cells, and every spare is RVT.
+- The spares go in after the scan chains are stitched, and they are plain
+  DFFHQNx1, which the chains never take: none is on a chain.
+- Clock: each spare flip-flop's clock pin joins its clock's root net from
+  the start (clk in the tile; at the top clk, and aclk in the two clusters
+  of the register file and crossings), so the tree gives it a leaf and a
+  fix that uses it adds no clock-tree cell.
+- Reset: the kit's flip-flops that the flow uses have no reset pin, and the
+  design resets its registers synchronously. A spare flip-flop that a fix
+  uses takes its reset as an AND2 (or an AO21) in front of D, from a spare
+  beside it, of the reset of its clock's domain: in the tile the tile's
+  reset register; at the top the fabric reset on aclk and the core's
+  distributed reset on clk, so that no reset crosses a domain.
+- Scan: a spare flip-flop that a fix uses is a register on no chain. The
+  fix lists it as such, and the scan shift and four-state checks run
+  again on the changed netlist.
+- Order: the flow inserts the clusters in its global placement stage, once
+  the chains are stitched and before legalization.
+
+The clock pins cost clock power, which the figures of section 16.5 give.
+
+16.5 Figures
+------------
+
+Spares count in every figure: cells, Vt mix, leakage, power and IR drop.
+The area share divides the spare area by the final layout's standard-cell
+area, spares included, without fill, taps and end caps. The figures of
+release 1.7 with and without the spares are in run record 74.
+
+16.6 Check
+----------
+
+The floorplan and scan check holds the spares to the plan on each level's
+final layout (``make check-spares``): the count of complete clusters in each
+region, each cell's master, place and fixed status, each input on its row's
+low tie, each output open but the ties', each spare flip-flop's clock on its
+planned clock and off every chain, the reach from every register, and the
+spare area between 1% and 3% of the standard-cell area. It fails on the
+top's layout with one cluster taken out (``make fault-spares``).
+
+17 Metal-only ECO of release 1.7.1
+==================================
+
+17.1 Change
+-----------
+
+From release 1.7.1 a write of KCFG with wstrb bit 0 set whose SHIFT field
+(bits 3:0) holds 14 or 15 is refused: it answers SLVERR and leaves every
+field of KCFG as it was (interface, section 5). SHIFT 14 and 15 are
+reserved (section 2.2). A write with wstrb bit 0 clear is unaffected, and a
+configuration write while BUSY reads 1 is refused as before. ID reads
+0x53520204 (revision 2).
+
+The change is made as an ECO on release 1.7's signed-off top, in metal
+alone. rtl/ and tb/ stay as released in 1.6.1, so make rebuilds release
+1.7's database first. The RTL and bench changes are patches in eco/, which
+make applies to a copy; the reference model holds no register behaviour and
+needs none. The patched RTL is synthesized on its own for the equivalence
+checks, and its netlist is never placed.
+
+17.2 Logic of the change
+------------------------
+
+The terms of the change are taken at released registers, ports and clock
+gates' enables, with these names:
+
+- rst, the fabric reset synchronizer's output (fabric_rst_n);
+- wf, the register file's write-data-held flag (w_full);
+- h1 to h3, the held write data bits 1 to 3; p1 to p3, write data bits 1 to
+  3 as presented;
+- a0 to a7, the read address as presented;
+- ENA0 to ENA3, the enables of KCFG's four lane clock gates, which the
+  released logic computes as the lane's write enable OR NOT rst.
+
+With S = wf ? (h1 AND h2 AND h3) : (p1 AND p2 AND p3), the SHIFT test on the
+held or presented data, T = ENA0 AND rst AND S, a refused KCFG write that
+acts, and ID = (a = 0x48), the changed next states are given in the next
+table.
+
+.. table:: Changed next states
+
+   ============================  ===============  ======================
+   Register                      Released         Release 1.7.1
+   ============================  ===============  ======================
+   KCFG lane k clock gates       ENAk             ENAk AND NOT T
+   bresp bit 1                   D                D OR T
+   read data bit 8               D                D AND NOT ID
+   read data bit 9               D                D OR (ID AND rst)
+   ============================  ===============  ======================
+
+Every register takes its true next state at D (the kit's flip-flops give
+only QN, so the leaves taken at registers come inverted, and the table's D
+is the true next state). The read data register loads only through its
+clock gate, whose enable is a read address accepted OR NOT rst, so its D
+matters only in the cycle in which a read is taken, and ID needs no
+handshake term. Lane 0's enable holds the held or presented address decode
+and strobe bit 0, and NOT busy, so T needs no address logic of its own. A write while BUSY
+reads 1 opens no lane and was already answered SLVERR. rst keeps T and the
+new ID term at 0 in the fabric reset, in which every lane's gate is open
+for the synchronous clear and the port data may hold anything. The clock
+tree may give a lane several copies of its gate: the cut is made between
+the enable's driver and all of them, and T reads ENA0 from before the cut.
+
+17.3 Spares used
+----------------
+
+The change runs on release 1.7's signed-off top database, after the Vt
+stage. After it only routing, extraction, the GDS and sign-off run: no
+repair, no ECO stage and no Vt stage. The change's gates are mapped onto
+the spares beside the register file, each onto the free spare of a fitting
+cell nearest in sum to the pins it joins, in the order of the logic. Unused
+inputs stay on their low tie, or move to the high tie where the function
+needs a 1. The stage fails where a used spare lies more than the reach of
+25 um from the nearest pin of a net that it reads or from any pin that it
+drives. The gates are given in the next table; the spares that serve them,
+with their clusters, are in run record 74.
+
+.. table:: Gates of the change on spares
+
+   ==================================  =====  ==================================
+   Function                            Cells  Spares used
+   ==================================  =====  ==================================
+   held SHIFT bits all 1 (from QN)     1      NOR3
+   presented SHIFT bits all 1          1      AND4 with D on the high tie, or
+                                              AO32
+   held or presented (mux)             2      INV (select), AO22
+   R and its complement                2      NAND2, INV
+   KCFG's write kept                   1      AND2 or an AND-OR with the rest
+                                              on the low tie
+   fabric reset, true sense            1      INV
+   refusal for bresp, E AND rst AND R  1      AND4 with D on the high tie, or
+                                              AO32
+   bresp bit 1                         1      OR2 or OR4
+   ID address decode                   5      3 NOR2, AND4, AND2
+   read data bit 8                     2      INV, AND2 kind
+   read data bit 9                     1      AO21 or AO22
+   Total                               18
+   ==================================  =====  ==================================
+
+The change's terms follow the released netlist: E is the one net that the
+four lane enables' drivers read beside the inverted fabric reset, and
+strobe 0 the input that only lane 0's driver reads, so that the gate is put
+in front of E's four loads and no enable net is touched. The ID decode uses
+NOR2s, of which a cluster has two, in place of NOR3s, of which it has one.
+
+17.4 Routing and frozen layers
+------------------------------
+
+No cell is added, removed, resized or moved, and fill stays. The edits go
+in this order: each used spare's inputs are cut from their row's low tie
+and joined to their signals in one edit a pin, every used spare's output
+gets its new net, and only then do the changed register pins and clock
+gate enables move to the spares' outputs. Before routing, the stage checks
+that each new net has one driver, that every used input is on its signal
+and none on a tie, and that each tie net reaches only its tie and unused
+spare inputs.
+
+Only the nets whose pins change are routed: the change's new nets, the
+released nets that gain or lose a pin, and the low tie nets of the rows
+whose inputs are cut. The stage fails if a released net among them has a
+wire above M5. A released net that only gains a pin keeps its wires, and
+the router extends it; a net that loses a pin, and every new net, is
+routed anew. The router works in a session of its own on the patched
+layout, in which every other net's wires are turned into fixed special
+wiring, so that it neither moves nor routes them, and it routes the changed
+nets on M2 to M5 alone. Only the changed nets' wiring is then spliced into
+the patched layout, whose every other line stays as released. Every layer from V5 up, the
+placement, the ports, the pins and their order, the outline and the clock
+tree are held, and the ECO's sign-off configuration checks each of them
+against release 1.7's layout, so that the change needs only the masks of
+M1 to M5 and V1 to V4.
+
+17.5 Timing of the change
+-------------------------
+
+The changed registers and gates are on aclk, whose period is twice the core
+clock's. The change's paths are timed at SS for setup and at FF for hold,
+in the functional mode and in scan shift, against the 5 ps floors of
+section 13.5. A path that
+misses hold is lengthened only with a spare buffer or by moving its tap to a
+later point of the released path, never with a new delay cell.

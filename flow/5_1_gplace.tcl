@@ -1,5 +1,5 @@
 # ============================================================================
-# 5_1_gplace.tcl    Global placement and scan stitching by location
+# 5_1_gplace.tcl    Global placement, scan stitching and spare cells
 # ============================================================================
 
 source flow/common.tcl
@@ -8,6 +8,7 @@ if {[file exists flow/$level/scan.tcl]} {
     source flow/$level/scan.tcl
 }
 source flow/checks.tcl
+source flow/spares.tcl
 
 read_db $build/4_scan.odb
 read_libraries
@@ -25,6 +26,14 @@ global_placement -timing_driven -density $place_density
 
 stitch_scan_chains 1
 global_connect
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The clusters go in after the chains are stitched, so that no spare joins
+# one, and before legalization, which moves the placed cells off them.
+insert_spares
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -17,7 +17,10 @@ foreach lef $::env(LEFS) {
 }
 read_def $build/$stage.def
 
-# Cells and pins, without the supply grid over them
+# Cells and pins over the die, without the supply grid over them, and the
+# spare clusters' boxes, which the picture's next step outlines
+source flow/picture_spares.tcl
 file mkdir $build/pictures
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set die [write_spare_boxes $build/pictures/$::env(LEVEL)_${stage}_spares.txt u_spare]
+save_image -width $width -area $die -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $build/pictures/$::env(LEVEL)_$stage.png

@@ -294,6 +294,9 @@ def check(args):
     sizes, blocks = library["sizes"], library["blocks"]
     found = Findings()
     dbu = design["dbu"]
+    if args.spares_only:
+        check_spares(design, settings, library, found, read_used(args.used))
+        return report(found)
 
     # Placed footprint of each component in um
     footprint = {}
@@ -420,8 +423,24 @@ def check(args):
     # Scan
     # ------------------------------------------------------------------------
 
-    check_scan(design, settings, library, args, found)
+    if not args.spares_only:
+        check_scan(design, settings, library, args, found)
+    check_spares(design, settings, library, found, read_used(args.used), final=False)
+    return report(found)
 
+
+def read_used(path):
+    """Spares that a change has taken, one name a line; their pins are the
+    change's, so their ties and outputs are not judged."""
+    if not path:
+        return set()
+    names = {line.split()[0] for line in open(path) if line.strip()}
+    if not names:
+        raise ParseError(f"{path} names no spare")
+    return names
+
+
+def report(found):
     for line in found.passes:
         print(f"pass: {line}")
     for line in found.faults:
@@ -596,7 +615,9 @@ def check_scan(design, settings, library, args, found):
         return master.split("_ASAP7")[0]
 
     flops = {name for name, (master, _) in components.items() if kind(master) in scan}
-    left = [name for name, (master, _) in components.items() if kind(master) in plain]
+    spare = settings.get("spare_prefix")
+    left = [name for name, (master, _) in components.items() if kind(master) in plain
+            and not (spare and name.startswith(spare))]
     found.expect(not left, "scan swap", f"{len(left)} plain flip-flops left" + such_as(left))
 
     # Hardened blocks: their chain ports and enable from their own settings
@@ -749,6 +770,166 @@ def check_scan(design, settings, library, args, found):
                      + (f", {len(inverted)} inverted" + such_as(inverted) if inverted else ""))
 
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+def check_spares(design, settings, library, found, used=(), final=True):
+    """Spare clusters against the plan of the level's settings: complete,
+    fixed, tied, in place by region, within reach of every register, out
+    of the scan chains, and their share of the standard-cell area."""
+    if "spare_prefix" not in settings:
+        found.expect(False, "spares", "no spare plan in the settings")
+        return
+    prefix, flavour = settings["spare_prefix"], settings["spare_flavour"]
+    rows = [row.split() for row in tcl_list(settings["spare_rows"])]
+    sites = [site.split() for site in tcl_list(settings["spare_sites"])]
+    reach = float(settings["spare_reach"])
+    components, dbu, sizes = design["components"], design["dbu"], library["sizes"]
+    twins = tcl_list(settings["scan_twins"])
+    scan_masters = {twin + "_ASAP7_75t_" + suffix for twin in twins[1::2] for suffix in ("R", "L", "SL")}
+
+    # Pins by net, drivers and the clock port behind a net
+    net_of, driver, pins_of = {}, {}, {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+            if inst.startswith(settings.get("spare_prefix", "\0")):
+                pins_of.setdefault(inst, {})[pin] = net
+            master = components.get(inst, ("",))[0]
+            if inst == "PIN":
+                port = design["pins"].get(pin)
+                if port and port["direction"] == "INPUT":
+                    driver[net] = ("PIN", pin)
+            elif pin in library["outputs"].get(master, ()):
+                driver[net] = (inst, pin)
+
+    def clock_port(net):
+        for _ in range(64):
+            source = driver.get(net)
+            if source is None:
+                return None
+            inst, pin = source
+            if inst == "PIN":
+                return pin
+            master = components[inst][0]
+            if master.startswith("ICG"):
+                net = net_of.get((inst, "CLK"))
+            elif master.startswith(("BUF", "INV", "CKINV", "HB")):
+                net = net_of.get((inst, "A"))
+            else:
+                return None
+        return None
+
+    spares = {name for name in components if name.startswith(prefix)}
+    expected, complete, problems, centres = {}, {}, [], {}
+    for number, (region, clock, x, y) in enumerate(sites, start=1):
+        expected[region] = expected.get(region, 0) + 1
+        cluster = f"{prefix}{number:02d}"
+        boxes, ok = [], True
+        for row_index, row in enumerate(rows):
+            letter = "abcd"[row_index]
+            tie = f"{cluster}_{letter}00"
+            tie_net = net_of.get((tie, "L"))
+            for index, short in enumerate(row):
+                name = f"{cluster}_{letter}{index:02d}"
+                master = f"{short}_ASAP7_75t_{flavour}"
+                entry = components.get(name)
+                if entry is None or entry[0] != master:
+                    problems.append(f"{name} is {entry[0] if entry else 'missing'}, plan {master}")
+                    ok = False
+                    continue
+                place = entry[1]
+                if not place or place[0] not in ("FIXED", "COVER"):
+                    problems.append(f"{name} not fixed")
+                    ok = False
+                    continue
+                width, height = sizes[master]
+                boxes.append((place[1] / dbu, place[2] / dbu, place[1] / dbu + width, place[2] / dbu + height))
+                if name in used:
+                    continue
+                outputs = library["outputs"].get(master, set())
+                for pin, net in pins_of.get(name, {}).items():
+                    if pin in outputs:
+                        if not (index == 0 and net == tie_net):
+                            problems.append(f"{name}/{pin} drives {net}")
+                            ok = False
+                    elif pin == "CLK":
+                        if clock_port(net) != clock:
+                            problems.append(f"{name}/CLK on {net}, not on {clock}")
+                            ok = False
+                    elif tie_net is None or net != tie_net:
+                        problems.append(f"{name}/{pin} on {net}, not on its row's tie")
+                        ok = False
+                inputs = set(pins_of.get(name, {})) - outputs
+                if not short.startswith("TIE") and not inputs:
+                    problems.append(f"{name} has no tied input")
+                    ok = False
+            if tie_net is not None:
+                strays = [f"{inst}/{pin}" for inst, pin in design["nets"].get(tie_net, [])
+                          if not inst.startswith(f"{cluster}_{letter}")]
+                if strays:
+                    problems.append(f"{tie_net} reaches {', '.join(strays[:3])}")
+                    ok = False
+        if boxes:
+            x0, y0 = min(b[0] for b in boxes), min(b[1] for b in boxes)
+            x1, y1 = max(b[2] for b in boxes), max(b[3] for b in boxes)
+            centres[cluster] = ((x0 + x1) / 2, (y0 + y1) / 2)
+            off = ((x0 + x1) / 2 - float(x), (y0 + y1) / 2 - float(y))
+            if (off[0] ** 2 + off[1] ** 2) ** 0.5 > 12.0 + 1e-6:
+                problems.append(f"{cluster} stands {(off[0] ** 2 + off[1] ** 2) ** 0.5:.1f} um from its planned centre")
+                ok = False
+        if ok:
+            complete[region] = complete.get(region, 0) + 1
+    unknown = sorted(set(used) - spares)
+    found.expect(not unknown, "spares", f"{len(used)} spares used by a change, {len(unknown)} of them not spares" + such_as(unknown))
+    known = {f"{prefix}{number:02d}_" for number in range(1, len(sites) + 1)}
+    strays = sorted(name for name in spares if name[:len(prefix) + 3] not in known)
+    found.expect(not strays, "spares", f"{len(strays)} spare cells outside the plan" + such_as(strays))
+    for region in sorted(expected):
+        found.expect(complete.get(region, 0) == expected[region], "spares",
+                     f"{complete.get(region, 0)} of {expected[region]} clusters complete, fixed and tied in the {region} region")
+    found.expect(not problems, "spares", f"{len(problems)} faults in the clusters" + such_as(problems))
+
+    # None in a chain: no spare is a scan flip-flop or is reached by a chain
+    scanned = [name for name in spares if components[name][0] in scan_masters
+               or any(pin in ("SI", "SE") for pin in pins_of.get(name, {}))]
+    spare_flops = [name for name in spares if "DFF" in components[name][0]]
+    found.expect(not scanned, "spares", f"{len(spare_flops)} spare flip-flops, {len(scanned)} of them scan cells or on a chain"
+                 + such_as(scanned))
+
+    # Reach from every register of the level to the nearest cluster centre,
+    # and the area share, on the final layout only: before legalization
+    # registers may stand over the macros, and the back end adds cells
+    if not final:
+        print("info: spares: reach and area share are judged on the final layout (check-spares)")
+    registers = [name for name, (master, place) in components.items()
+                 if place and name not in spares and re.match(r"(SDF|DFF|DHL|DLL)", master)]
+    worst, worst_name = 0.0, None
+    points = list(centres.values())
+    for name in registers:
+        master, place = components[name]
+        width, height = sizes[master]
+        x, y = place[1] / dbu + width / 2, place[2] / dbu + height / 2
+        distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in points) if points else float("inf")
+        if distance > worst:
+            worst, worst_name = distance, name
+    if final:
+        found.expect(registers and worst <= reach, "spares",
+                     f"every one of {len(registers)} registers within {worst:.1f} um of a cluster centre ({worst_name}), reach {reach:g} um")
+
+    # Share of the standard-cell area
+    cell_area = sum(sizes[master][0] * sizes[master][1] for name, (master, _) in components.items()
+                    if master in sizes and master not in library["blocks"] and not master.startswith(("FILLER", "TAPCELL", "DECAP")))
+    spare_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in spares)
+    share = spare_area / cell_area if cell_area else 0.0
+    if not final:
+        print(f"info: spares: {spare_area:.2f} um2, {share:.2%} of {cell_area:,.1f} um2 of standard cells before the back end")
+        return
+    found.expect(0.01 <= share <= 0.03, "spares",
+                 f"{len(spares)} spare cells, {spare_area:.2f} um2, {share:.2%} of {cell_area:,.1f} um2 of standard cells, plan 1% to 3%")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed design to its floorplan and scan targets.")
     parser.add_argument("--settings", required=True)
@@ -759,6 +940,8 @@ def main():
     parser.add_argument("--rtl", nargs="*", help="RTL of the level, for the chains through hardened blocks")
     parser.add_argument("--blocks", nargs="*", help="settings of the hardened blocks, for their scan ports")
     parser.add_argument("--max-channel", type=float, help="widest channel between tiles in um")
+    parser.add_argument("--spares-only", action="store_true", help="the spare clusters alone, as on the final layout")
+    parser.add_argument("--used", help="spares taken by a change, one name a line")
     args = parser.parse_args()
     try:
         return check(args)

@@ -225,6 +225,29 @@ check-floorplan-top:
 checks: check-floorplan-tile check-floorplan-top
 
 # ----------------------------------------------------------------------------
+# Spare cells of each final level
+# ----------------------------------------------------------------------------
+
+# The clusters of the final layout against the plan in the level's settings:
+# count by region, complete and fixed, tied, out of the chains, reach and
+# area (specification, section 16)
+.PHONY: check-spares check-spares-tile check-spares-top fault-spares
+
+SPARES_STAGE := 7_vt
+TOP_LEFS := $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram_256x128.lef $(TILE_DIR)/views/srf_tile.lef
+
+check-spares: check-spares-tile check-spares-top
+
+check-spares-tile:
+	$(call check_floorplan,srf_tile,$(TILE_DIR),7_vt,$(TECH_LEF) $(CELL_LEFS)) --spares-only
+
+# SPARES_USED lists the spares that an ECO took.
+SPARES_USED ?=
+
+check-spares-top:
+	$(call check_floorplan,srf_top,$(TOP_DIR),$(SPARES_STAGE),$(TOP_LEFS)) --spares-only $(if $(SPARES_USED),--used $(SPARES_USED))
+
+# ----------------------------------------------------------------------------
 # Engine power under the top's workload
 # ----------------------------------------------------------------------------
 
@@ -311,15 +334,27 @@ fault-floorplan:
 	$(call expect_fail,floorplan,$(call check_floorplan,srf_top,$(TOP_DIR),$(FLOORPLAN_STAGE),$(TECH_LEF) $(CELL_LEFS) \
 	    $(LEF_DIR)/fakeram_256x128.lef $(TILE_DIR)/views/srf_tile.lef) --def $(FLOORPLAN_FAULT_DEF))
 
+# The top's final DEF with one cluster of spares taken out
+SPARES_FAULT_DEF := $(CHECK_DIR)/faults/spares/srf_top_one_cluster_out.def
+
+fault-spares:
+	@mkdir -p $(dir $(SPARES_FAULT_DEF))
+	sed -e '/^ *- u_spare07_[ab][0-9]* /d' $(TOP_DIR)/$(SPARES_STAGE).def > $(SPARES_FAULT_DEF)
+	! cmp -s $(SPARES_FAULT_DEF) $(TOP_DIR)/$(SPARES_STAGE).def
+	$(call expect_fail,spares,$(call check_floorplan,srf_top,$(TOP_DIR),$(SPARES_STAGE),$(TOP_LEFS)) \
+	    --spares-only --def $(SPARES_FAULT_DEF))
+
 # Run folders without the final netlists and parasitics
 fault-flat-timing:
 	$(call expect_fail,flat-timing,$(call flat_timing,func,SS,tests/faults,tests/faults))
 
 # The ECO stage's guard passes figures that kept their level and fails a
-# repair that pushed setup under zero and added limit and router violations.
+# repair that pushed setup under zero and added limit and router violations,
+# and one that pushed hold in shift under zero.
 fault-eco-guard:
 	tclsh tests/faults/eco_guard.tcl kept
 	$(call expect_fail,eco-guard,tclsh tests/faults/eco_guard.tcl worse)
+	$(call expect_fail,eco-guard-shift,tclsh tests/faults/eco_guard.tcl shift)
 
 # The top's workload run with the read-modify-write's first-pass flag held
 # off, so that the first pass adds the unknown words of the SRAM: its
@@ -394,9 +429,9 @@ fault-engine-power:
 # ----------------------------------------------------------------------------
 
 CHECKS := check-scan check-scan-enable check-reset check-four-state check-gating check-vt check-ir check-latency check-flat-timing \
-    engine-power power-groups
+    check-spares engine-power power-groups $(if $(wildcard signoff/srf_top_eco.toml),checks-eco)
 FAULTS := fault-scan fault-scan-enable fault-reset fault-four-state fault-four-state-probe fault-gating fault-vt fault-ir fault-latency \
-    fault-flat-timing fault-floorplan fault-eco-guard fault-vt-hold-guard
+    fault-flat-timing fault-floorplan fault-spares fault-eco-guard fault-vt-hold-guard
 
 # With -k, every check or fault runs, whatever fails before it.
 checks: $(CHECKS)

@@ -190,17 +190,25 @@ handoff-files: handoff-sdc
 	cat $(HANDOFF_WORK)/clocks.func.SS.tsv > $(HANDOFF_DIR)/$(LEVEL).clocks.tsv
 	$(foreach step,func.TT func.FF shift.SS shift.TT shift.FF,tail -n +2 $(HANDOFF_WORK)/clocks.$(step).tsv >> $(HANDOFF_DIR)/$(LEVEL).clocks.tsv &&) true
 
-# Both levels as signed off
+# Both levels as signed off: the tile as built, and the top as built or,
+# where a release carries an ECO (signoff/srf_top_eco.toml), after it
+ECO_RELEASE := $(wildcard signoff/srf_top_eco.toml)
+
 handoff:
 	$(call level_make,srf_tile) handoff-level
+ifeq ($(ECO_RELEASE),)
 	$(call level_make,srf_top) handoff-level
+else
+	$(call level_make,srf_top) vt
+	$(eco_make) handoff-level
+endif
 
 # The figure tables of the integration notes, from the final build, its
 # hand-off files and both levels' sign-off reports
 integration-tables:
 	python3 scripts/integration_tables.py --build $(dir $(BUILD_DIR)) --signoff $(dir $(BUILD_DIR))signoff \
 	    --handoff $(dir $(BUILD_DIR))handoff --output doc/integration_tables.rst \
-	    --top-folder srf_top --top-stage 7_vt --top-run srf_top
+	    $(if $(ECO_RELEASE),--top-folder srf_top_eco --top-stage 8_eco --top-run srf_top_eco,--top-folder srf_top --top-stage 7_vt --top-run srf_top)
 
 # The check must fail on a stand-alone SDC whose first input budget is
 # 10 ps larger than the design's: at SS on the -max budget (setup), and at
@@ -252,8 +260,9 @@ fault-view-resets:
 # ----------------------------------------------------------------------------
 
 # Both levels from their RTL to GDS, the tile first since the top is laid out
-# against its views, each signed off whole, then the project's own checks.
-# SIGNOFF_FLAGS = --release adds the release bars to both runs.
+# against its views, each signed off whole, then a release's ECO on the top's
+# database, signed off by its own configuration, then the project's own
+# checks. SIGNOFF_FLAGS = --release adds the release bars to every run.
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -261,4 +270,8 @@ signoff:
 	signoff run signoff/srf_tile.toml $(SIGNOFF_FLAGS)
 	$(call level_make,srf_top) gds
 	signoff run signoff/srf_top.toml $(SIGNOFF_FLAGS)
+ifneq ($(ECO_RELEASE),)
+	$(eco_make) gds
+	signoff run signoff/srf_top_eco.toml $(SIGNOFF_FLAGS)
+endif
 	$(MAKE) -k checks

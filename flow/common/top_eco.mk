@@ -12,8 +12,8 @@
 # patched sources, their synthesis, the changed layout, its GDS and views.
 # An ECO brings its patches (eco/*.patch), its change script, its design
 # description (designs/srf_top_eco.json) and its sign-off configuration
-# (signoff/srf_top_eco.toml). Release 1.6 has no ECO, so none of them
-# stands in the repository and the ECO stage stops at once.
+# (signoff/srf_top_eco.toml). A release without an ECO has none of them,
+# and the ECO stage stops at once.
 ECO_DIR     := $(dir $(BUILD_DIR))srf_top_eco
 FROZEN_TOP  := $(dir $(BUILD_DIR))srf_top
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -44,7 +44,8 @@ FROZEN_FILES = $(foreach suffix,odb def v sdc spef,$(FROZEN_TOP)/7_vt.$(suffix))
 
 CHANGE_INPUTS = $(FROZEN_FILES) $(BUILD_DIR)/1_synth.v $(FUNC_SDC) $(SETTINGS) $(LEFS) \
     $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules flow/common.tcl flow/checks.tcl \
-    flow/backend.tcl flow/routed.tcl flow/extract.tcl flow/correlate.tcl $(ECO_CHANGE) flow/8_eco.tcl
+    flow/backend.tcl flow/routed.tcl flow/extract.tcl flow/correlate.tcl $(ECO_CHANGE) flow/8_eco.tcl \
+    flow/8_eco_route.tcl flow/8_eco_finish.tcl scripts/eco_splice.py
 
 # The new cells of the change on the placed and routed top: database, DEF,
 # netlists, parasitics and the ECO's figures (reports/eco_change/eco.rpt)
@@ -54,7 +55,11 @@ eco-layout: private export SLOW_LIBS = $(LAYOUT_SLOW_LIBS)
 eco-layout: private export FAST_LIBS = $(LAYOUT_FAST_LIBS)
 eco-layout: private export LEFS = $(LAYOUT_LEFS)
 eco-layout: eco-change eco-sources synth
-	$(call stage,8_eco,$(CHANGE_INPUTS),ECO_START=$(FROZEN_TOP)/7_vt ECO_CHANGE=$(ECO_CHANGE) $(ROUTED_TIMING) $(VT_ENV) $(LAYOUT) flow/8_eco.tcl)
+	$(call stage,8_eco,$(CHANGE_INPUTS),{ export ECO_START=$(FROZEN_TOP)/7_vt ECO_CHANGE=$(ECO_CHANGE) $(ROUTED_TIMING) $(VT_ENV); \
+	    $(LAYOUT) flow/8_eco.tcl && $(LAYOUT) flow/8_eco_route.tcl && \
+	    python3 scripts/eco_splice.py --patched $(BUILD_DIR)/8_eco_patched.def --routed $(BUILD_DIR)/8_eco_routed.def \
+	        --nets $(BUILD_DIR)/reports/eco_change/touched.txt --out $(BUILD_DIR)/8_eco_spliced.def && \
+	    $(LAYOUT) flow/8_eco_finish.tcl; })
 
 eco-change:
 	@test -f $(ECO_CHANGE) && test -f designs/srf_top_eco.json || \
@@ -86,8 +91,10 @@ top-eco-handoff: top-eco
 ECO_CHECK_VARS = TOP_DIR=$(ECO_DIR) TOP_RUN=srf_top_eco TOP_DESIGN=designs/srf_top_eco.json \
     FLOORPLAN_STAGE=8_eco CHECK_DIR=$(dir $(BUILD_DIR))checks/eco
 
+ECO_CHECK_VARS += SPARES_STAGE=8_eco SPARES_USED=$(ECO_DIR)/reports/eco_change/spares_used.txt
+
 ECO_CHECKS := check-scan-top check-scan-enable-top check-reset check-four-state-top check-vt-top check-ir check-latency \
-    check-flat-timing check-floorplan-top
+    check-flat-timing check-floorplan-top check-spares-top
 
 checks-eco:
 	$(MAKE) -k $(ECO_CHECK_VARS) $(ECO_CHECKS)

@@ -71,6 +71,38 @@ set place_density   0.65
 set setup_margin    5
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare cells (specification, section 16). One cluster is two abutting rows
+# of RVT cells, each row's inputs held by the low tie at its start; the high
+# tie is a constant for a fix. The kit has no 2:1 mux, so a mux is an AO22
+# with an inverter.
+set spare_prefix    u_spare
+set spare_flavour   R
+set spare_rows {
+    {TIELOx1 DFFHQNx1 INVx2 INVx2 NAND2x1 NAND2x1 NAND3x1 AND2x2 AND4x1 AO21x1 AO22x1 AO32x1}
+    {TIELOx1 TIEHIx1 DFFHQNx1 BUFx2 NOR2x1 NOR2x1 NOR3x1 OR2x2 OR4x1 AO22x1 OA21x2 XOR2x1}
+}
+
+# Cluster centres in um, each with its region and the clock of its
+# flip-flops: a 5 x 5 grid over the core at a pitch of 18.673 um, and four
+# more on the line between the two north rows of the grid, over the slots
+# and the drains.
+set spare_sites {}
+foreach y {11.497 30.170 48.843 67.516 86.190} {
+    foreach x {11.497 30.170 48.843 67.516 86.190} {
+        lappend spare_sites [list grid clk $x $y]
+    }
+}
+foreach x {20.833 39.506 58.180 76.853} {
+    lappend spare_sites [list control clk $x 76.853]
+}
+
+# Largest distance from a register to the nearest cluster centre, in um
+set spare_reach     25
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

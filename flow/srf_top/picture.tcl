@@ -13,7 +13,10 @@ foreach lef $::env(LEFS) {
 }
 read_def $build/6_final.def
 
-# Cells, macros and signal wires, without the supply mesh over them
+# Cells, macros and signal wires over the die, without the supply mesh over
+# them, and the spare clusters' boxes, which the picture's next step outlines
+source flow/picture_spares.tcl
 file mkdir $build/pictures
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set die [write_spare_boxes $build/pictures/srf_top_routed_spares.txt u_spare]
+save_image -width $width -area $die -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $build/pictures/srf_top_routed.png

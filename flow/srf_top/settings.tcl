@@ -118,6 +118,51 @@ set setup_margin    21
 set limit_repair_ports {scan_en}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare cells (specification, section 16). One cluster is two abutting rows
+# of RVT cells, each row's inputs held by the low tie at its start; the high
+# tie is a constant for a fix. The kit has no 2:1 mux, so a mux is an AO22
+# with an inverter.
+set spare_prefix    u_spare
+set spare_flavour   R
+set spare_rows {
+    {TIELOx1 DFFHQNx1 INVx2 INVx2 NAND2x1 NAND2x1 NAND3x1 AND2x2 AND4x1 AO21x1 AO22x1 AO32x1}
+    {TIELOx1 TIEHIx1 DFFHQNx1 BUFx2 NOR2x1 NOR2x1 NOR3x1 OR2x2 OR4x1 AO22x1 OA21x2 XOR2x1}
+}
+
+# Cluster centres in um, each with its region and the clock of its
+# flip-flops. Strips: every 40 um along the middle of each strip. Row
+# channel: every 40 um along it. West and east regions: every 34 um beside
+# the SRAMs, in one column west and two east, and three between each pair of
+# SRAMs. Control: four at the register file and the crossings and one under
+# the register interface's pins (on aclk), the scheduler and the readout.
+set spare_sites {}
+foreach x {40 80 120 160 200 240 280 320 360 400 440 480} {
+    lappend spare_sites [list north clk $x 241.92]
+    lappend spare_sites [list south clk $x 15.12]
+}
+foreach x {64 104 144 184 224 264 304 344 384 424} {
+    lappend spare_sites [list channel clk $x 128.52]
+}
+foreach y {46 80 114 148 182 216} {
+    lappend spare_sites [list west clk 31.7 $y]
+    lappend spare_sites [list east clk 466 $y]
+    lappend spare_sites [list east clk 488 $y]
+}
+foreach y {100 128.5 157} {
+    lappend spare_sites [list west clk 10.5 $y]
+    lappend spare_sites [list east clk 503.5 $y]
+}
+lappend spare_sites {control aclk 45 232} {control aclk 38 200} {control aclk 28 228} {control aclk 46 214} \
+    {control aclk 62 241.92} \
+    {control clk 20 165} {control clk 38 136}
+
+# Largest distance from a register to the nearest cluster centre, in um
+set spare_reach     25
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
