@@ -1462,6 +1462,17 @@ the session of the fast corner alone, 15 swapped
 cells on or beside that path and its clock paths went back in one round,
 and the endpoint ended at 7.86 ps, its figure from before (run record 48).
 
+From release 1.7 the top's Vt stage keeps 8 ps of setup. With the spares
+in place, sign-off read the integrator's force_ready paths 2.8 ps worse
+than the stage (+2.2 ps against +5.05 ps, run 76): sign-off's input budgets
+count from the register of mean clock arrival, found with one corner
+loaded, and the stage, with three corners loaded, found another. The ECO
+and Vt stages of the top also read the constraints again once the routed
+parasitics are loaded, and the scan inputs' cells keep their back-end
+flavours, since the stage had read scan_in[2] into tile 0 9 ps better than
+sign-off (run 75, -4.2 ps in sign-off). The tile keeps 5 ps; sign-off read
+its worst path at +4.97 ps against the stage's 5.00 ps (run 74).
+
 13.6 Slew of constant nets
 --------------------------
 

@@ -54,6 +54,13 @@ proc read_parasitics {spef} {
 }
 read_parasitics $build/6_final.spef
 
+# A level whose port budgets count from the clock arrival of the routed
+# tree reads its constraints again with the parasitics loaded, as sign-off
+# orders them, so that the budgets' reference register is sign-off's.
+if {[info exists budgets_after_parasitics] && $budgets_after_parasitics} {
+    read_tree_constraints
+}
+
 # ----------------------------------------------------------------------------
 # Misses
 # ----------------------------------------------------------------------------

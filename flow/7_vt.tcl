@@ -32,6 +32,13 @@ read_tree_constraints
 foreach corner {slow fast typical} {
     read_spef -corner $corner $build/6_6_eco.spef
 }
+
+# A level whose port budgets count from the clock arrival of the routed
+# tree reads its constraints again with the parasitics loaded, as sign-off
+# orders them, so that the budgets' reference register is sign-off's.
+if {[info exists budgets_after_parasitics] && $budgets_after_parasitics} {
+    read_tree_constraints
+}
 report_parasitic_annotation
 
 # ----------------------------------------------------------------------------

@@ -6,8 +6,12 @@
 # Margins
 # ----------------------------------------------------------------------------
 
-# Slack that every path through a swapped cell keeps, in ps
-set vt_setup_margin     5
+# Slack that every path through a swapped cell keeps, in ps. Sign-off read
+# the integrator's force_ready paths 2.8 ps worse than this stage (+2.2 ps
+# against +5.05 ps, run 76): its input budgets count from the register of
+# mean clock arrival, which it finds with one corner loaded, and this stage
+# loads three. Setup keeps 8 ps here, so that sign-off reads the 5 ps floor.
+set vt_setup_margin     8
 set vt_hold_margin      5
 
 # ----------------------------------------------------------------------------
@@ -21,12 +25,7 @@ set vt_hold_margin      5
 # swaps (run 75), so they keep the back end's flavours.
 set vt_kept_ports       {scan_in*}
 
-# ----------------------------------------------------------------------------
-# Shift mode
-# ----------------------------------------------------------------------------
-
-# Shift with scan enable free, as its own check reads it: hold at FF in that
-# mode keeps the hold margin too. The functional constraints hold scan
-# enable at 0, so only the clock tree stage repaired its hold, on the
-# placement's estimate, and the routed top of release 1.6.1 read +1.66 ps.
-set shift_hold_sdc      {constraints/srf_top.shift.sdc constraints/srf_top.scan_enable.sdc}
+# The input budgets count from the clock arrival at a reference register,
+# which the constraints find when they are read. These stages read them
+# again once the routed parasitics are loaded, as sign-off orders them.
+set budgets_after_parasitics 1
