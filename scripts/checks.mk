@@ -425,13 +425,52 @@ fault-engine-power:
 	    --work $(CHECK_DIR)/faults/engine_power)
 
 # ----------------------------------------------------------------------------
+# Proofs of the top's two surviving mutants
+# ----------------------------------------------------------------------------
+
+.PHONY: check-mutant-proofs fault-mutant-proofs
+
+# An induction miter of the core against each mutant, at most four solver
+# processes at a time. A time-out or an unknown result fails.
+MUTANT_PROOF  = python3 scripts/mutant_proof.py --design designs/srf_top.json --threads 4 --timeout 300
+MUTANT_PROOFS := readout_settled pass_start
+
+check-mutant-proofs:
+	@mkdir -p $(CHECK_DIR)/mutant_proofs; \
+	failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	    $(MUTANT_PROOF) --proof tests/formal/$$proof.toml --work $(CHECK_DIR)/mutant_proofs/$$proof || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Two mutants that the top's bench catches (the readout pointer reset to 1,
+# and the pass's READY test with bit 0 of the state held at 1) must fail
+# the proofs, and so must the settled-pair proof with scan enable left free.
+MUTANT_PROOF_FAULT_DIR := $(CHECK_DIR)/faults/mutant_proofs
+
+fault-mutant-proofs:
+	@mkdir -p $(MUTANT_PROOF_FAULT_DIR)
+	sed -e '/if (!rst_n) begin/,/end/ s/pointer   <= 1'"'"'b0;/pointer   <= 1'"'"'b1;/' \
+	    rtl/top/srf_readout.sv > $(MUTANT_PROOF_FAULT_DIR)/srf_readout.sv
+	[ $$(diff rtl/top/srf_readout.sv $(MUTANT_PROOF_FAULT_DIR)/srf_readout.sv | grep -c '^>') -eq 1 ]
+	sed -e 's/(pair_state\[pointer\] == PAIR_READY)/((pair_state[pointer] | 3'"'"'b001) == PAIR_READY)/' \
+	    rtl/top/srf_pass.sv > $(MUTANT_PROOF_FAULT_DIR)/srf_pass.sv
+	[ $$(diff rtl/top/srf_pass.sv $(MUTANT_PROOF_FAULT_DIR)/srf_pass.sv | grep -c '^>') -eq 1 ]
+	$(call expect_fail,mutant-proof-pointer,$(MUTANT_PROOF) --proof tests/formal/readout_settled.toml \
+	    --replace rtl/top/srf_readout.sv=$(MUTANT_PROOF_FAULT_DIR)/srf_readout.sv --work $(MUTANT_PROOF_FAULT_DIR)/pointer)
+	$(call expect_fail,mutant-proof-ready,$(MUTANT_PROOF) --proof tests/formal/pass_start.toml \
+	    --replace rtl/top/srf_pass.sv=$(MUTANT_PROOF_FAULT_DIR)/srf_pass.sv --work $(MUTANT_PROOF_FAULT_DIR)/ready)
+	$(call expect_fail,mutant-proof-scan,$(MUTANT_PROOF) --proof tests/formal/readout_settled.toml --free-scan-enable \
+	    --work $(MUTANT_PROOF_FAULT_DIR)/scan)
+
+# ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
 CHECKS := check-scan check-scan-enable check-reset check-four-state check-gating check-vt check-ir check-latency check-flat-timing \
-    check-spares engine-power power-groups $(if $(wildcard signoff/srf_top_eco.toml),checks-eco)
+    check-spares check-mutant-proofs engine-power power-groups $(if $(wildcard signoff/srf_top_eco.toml),checks-eco)
 FAULTS := fault-scan fault-scan-enable fault-reset fault-four-state fault-four-state-probe fault-gating fault-vt fault-ir fault-latency \
-    fault-flat-timing fault-floorplan fault-spares fault-eco-guard fault-vt-hold-guard
+    fault-flat-timing fault-floorplan fault-spares fault-eco-guard fault-vt-hold-guard fault-mutant-proofs
 
 # With -k, every check or fault runs, whatever fails before it.
 checks: $(CHECKS)
