@@ -420,3 +420,34 @@ GDS, the parasitics and the power figures that these notes give. Their
 flip-flops clock every cycle and sit on no scan chain; a chain-level test
 sees no change.
 
+15 Changes in release 1.7.1
+===========================
+
+Release 1.7.1 changes the
+register file alone. A write of KCFG with wstrb bit 0 set whose SHIFT field
+holds the reserved value 14 or 15 is refused with SLVERR and leaves KCFG as
+it was, and ID reads 0x53520204 (interface, sections 5.2 and 5.3). The
+register behaviour of each release is given in the next table, for a write
+of KCFG while BUSY reads 0.
+
+.. table:: Register behaviour by release
+
+   ============  ==========  ==================================  ==========================
+   Release       ID          Write of SHIFT 14 or 15 in KCFG     Write of START while BUSY
+   ============  ==========  ==================================  ==========================
+   1.4           0x53520004  OKAY, written                       OKAY, IRQ_EN written
+   1.5 to 1.7    0x53520104  OKAY, written                       SLVERR, IRQ_EN kept
+   1.7.1         0x53520204  SLVERR, KCFG unchanged              SLVERR, IRQ_EN kept
+   ============  ==========  ==================================  ==========================
+
+Software that must run on releases 1.6.1, 1.7 and 1.7.1 writes SHIFT from 0
+to 13 only, and reads ID where it must know which behaviour it meets
+(interface, section 5.3).
+
+The change is a metal-only ECO on release 1.7's top (specification, section
+17): 18 of the top's spare cells beside the register file take the new
+logic, 49 nets are routed on M2 to M5, and every cell, the fill, the clock
+tree, the pins and every layer from V5 up are those of release 1.7. A chip
+that holds release 1.7 takes release 1.7.1 with new masks of M1 to M5 and
+V1 to V4 alone. The tile's files are those of release 1.7; the top's GDS,
+netlists, SPEF, timing views and stand-alone SDC are new files.

@@ -228,8 +228,8 @@ writes.
    0x08    MESH       RW      NX-1 9:0, NY-1 19:10, NZ-1 29:20 (each 2 to 1023)
    0x0C    ISTART     RW      first i-cell x 9:0, y 19:10, z 29:20
    0x10    ICOUNT     RW      i-cells to walk 29:0
-   0x14    KCFG       RW      SHIFT 3:0 (14 and 15 reserved), USHIFT 13:8, PEXP 21:16,
-                              FSCALE 31:24 (signed)
+   0x14    KCFG       RW      SHIFT 3:0 (0 to 13, 14 and 15 refused), USHIFT 13:8,
+                              PEXP 21:16, FSCALE 31:24 (signed)
    0x18    RC2_LO     RW      RC2 31:0
    0x1C    RC2_HI     RW      RC2 39:32 in 7:0
    0x20    EPS2_LO    RW      EPS2 31:0
@@ -242,14 +242,15 @@ writes.
    0x3C    COEF5      RW      23:0 signed, 31:24 ignored and read 0
    0x40    CYCLES     RO      clk cycles of the last run
    0x44    RECORDS    RO      force records of the last run
-   0x48    ID         RO      0x5352 in 31:16, revision 15:8, SLOTS 7:0 (reads 0x53520104)
+   0x48    ID         RO      0x5352 in 31:16, revision 15:8, SLOTS 7:0 (reads 0x53520204)
    ======  =========  ======  ==========================================================
 
 Every register resets to 0 except ID. The configuration registers (0x08 to
 0x3C) are captured by the core when a run starts, so a run uses the values
 written before its START. ISTART must lie inside the mesh. ICOUNT of 0 gives
 a run with no records. SHIFT follows the smallest of the three axis counts
-(specification, section 2.2).
+(specification, section 2.2). Its values 14 and 15 are reserved, and a write
+that sets either is refused (section 5.3).
 
 5.3 Responses
 -------------
@@ -258,18 +259,19 @@ The response to each kind of access is given in the next table.
 
 .. table:: Responses
 
-   =======================================================  ========  =========================
-   Access                                                   Response  Effect
-   =======================================================  ========  =========================
-   read of a register in the map                            OKAY      its value
-   read of an address outside the map or not word-aligned   SLVERR    data 0
-   write of CTRL with START set while BUSY reads 1          SLVERR    none
-   any other write of CTRL, or a write of STATUS            OKAY      as the fields say
-   write of a configuration register while BUSY reads 0     OKAY      written by byte lane
-   write of a configuration register while BUSY reads 1     SLVERR    none
-   write of CYCLES, RECORDS or ID                           OKAY      none
-   write of an address outside the map or not word-aligned  SLVERR    none
-   =======================================================  ========  =========================
+   ==============================================================  ========  =========================
+   Access                                                          Response  Effect
+   ==============================================================  ========  =========================
+   read of a register in the map                                   OKAY      its value
+   read of an address outside the map or not word-aligned          SLVERR    data 0
+   write of CTRL with START set while BUSY reads 1                 SLVERR    none
+   any other write of CTRL, or a write of STATUS                   OKAY      as the fields say
+   write of KCFG with wstrb bit 0 set and SHIFT 14 or 15           SLVERR    none
+   any other write of a configuration register while BUSY reads 0  OKAY      written by byte lane
+   write of a configuration register while BUSY reads 1            SLVERR    none
+   write of CYCLES, RECORDS or ID                                  OKAY      none
+   write of an address outside the map or not word-aligned         SLVERR    none
+   ==============================================================  ========  =========================
 
 CTRL acts only with wstrb bit 0 set. A write of CTRL with START set while BUSY
 reads 1 is refused: it answers SLVERR, starts no run, queues none and leaves
@@ -303,9 +305,27 @@ DONE is set and 0 from the third, since the run state returns through the
 crossing (specification, section 7.5). After rst_n asserts during a run,
 BUSY reads 0 from the fourth or fifth aclk cycle on.
 
+A write of KCFG with wstrb bit 0 set whose SHIFT field (bits 3:0) holds 14 or
+15 is refused. It answers SLVERR and leaves every field of KCFG as it was,
+whatever the other strobe bits, so software learns of the reserved value at
+the write. A write of KCFG with wstrb bit 0 clear writes its other lanes
+whatever bits 3:0 hold. A configuration write while BUSY reads 1 is refused
+with any SHIFT.
+
 Release 1.4 (ID 0x53520004) answered a write of START while BUSY with OKAY,
 started nothing and still wrote IRQ_EN. Software that must run on both
 releases reads ID and, on release 1.4, reads BUSY before it writes START.
+
+Releases 1.6.1 and 1.7 (ID 0x53520104) write SHIFT 14 or 15 like any other
+value and answer OKAY, and the tiles then narrow by that shift (specification,
+section 2.2). From release 1.7.1 (ID 0x53520204) the same write is refused as
+given above. Software that must run
+on releases 1.6.1, 1.7 and 1.7.1 writes SHIFT from 0 to 13 only, as the
+narrowing rule gives for every mesh, so that the three releases behave alike.
+Where it cannot rule out a reserved value, it reads ID. On revision 1 it
+checks SHIFT before it writes KCFG, because the write is not refused. On
+revision 2 an SLVERR answer to a write of KCFG while BUSY reads 0 means that
+SHIFT was reserved and KCFG still holds its earlier value.
 
 6 Run control
 =============

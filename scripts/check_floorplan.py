@@ -851,7 +851,11 @@ def check_spares(design, settings, library, found, used=(), final=True):
                 outputs = library["outputs"].get(master, set())
                 for pin, net in pins_of.get(name, {}).items():
                     if pin in outputs:
-                        if not (index == 0 and net == tie_net):
+                        # A high tie may feed the inputs of its cluster's
+                        # spares that a change took
+                        high_used = (short.startswith("TIEHI") and net == f"{cluster}_hi"
+                                     and all(inst in used for inst, _ in design["nets"].get(net, []) if inst != name))
+                        if not (index == 0 and net == tie_net) and not high_used:
                             problems.append(f"{name}/{pin} drives {net}")
                             ok = False
                     elif pin == "CLK":
@@ -924,7 +928,7 @@ def check_spares(design, settings, library, found, used=(), final=True):
     spare_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in spares)
     share = spare_area / cell_area if cell_area else 0.0
     if not final:
-        print(f"info: spares: {spare_area:.2f} um2, {share:.2%} of {cell_area:,.1f} um2 of standard cells before the back end")
+        print(f"info: spares: {spare_area:.2f} um2, {share:.2%} of {cell_area:,.1f} um2 of standard cells in this layout")
         return
     found.expect(0.01 <= share <= 0.03, "spares",
                  f"{len(spares)} spare cells, {spare_area:.2f} um2, {share:.2%} of {cell_area:,.1f} um2 of standard cells, plan 1% to 3%")

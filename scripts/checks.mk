@@ -220,7 +220,7 @@ check-floorplan-tile:
 
 check-floorplan-top:
 	$(call check_floorplan,srf_top,$(TOP_DIR),$(FLOORPLAN_STAGE),$(TECH_LEF) $(CELL_LEFS) \
-	    $(LEF_DIR)/fakeram_256x128.lef $(TILE_DIR)/views/srf_tile.lef)
+	    $(LEF_DIR)/fakeram_256x128.lef $(TILE_DIR)/views/srf_tile.lef) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 checks: check-floorplan-tile check-floorplan-top
 
