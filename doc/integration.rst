@@ -446,7 +446,7 @@ to 13 only, and reads ID where it must know which behaviour it meets
 
 The change is a metal-only ECO on release 1.7's top (specification, section
 17): 18 of the top's spare cells beside the register file take the new
-logic, 49 nets are routed on M2 to M5, and every cell, the fill, the clock
+logic, 47 nets are routed on M2 to M5, and every cell, the fill, the clock
 tree, the pins and every layer from V5 up are those of release 1.7. A chip
 that holds release 1.7 takes release 1.7.1 with new masks of M1 to M5 and
 V1 to V4 alone. The tile's files are those of release 1.7; the top's GDS,

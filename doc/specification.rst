@@ -2003,7 +2003,9 @@ with their clusters, are in run record 74.
 The change's terms follow the released netlist: E is the one net that the
 four lane enables' drivers read beside the inverted fabric reset, and
 strobe 0 the input that only lane 0's driver reads, so that the gate is put
-in front of E's four loads and no enable net is touched. The ID decode uses
+in front of E's four loads and no enable net is touched. The read address
+is taken after its input buffer (a port may feed only a buffer), on a copy
+in the buffer's tree with no wire above M5 where there is one. The ID decode uses
 NOR2s, of which a cluster has two, in place of NOR3s, of which it has one.
 
 17.4 Routing and frozen layers
@@ -2020,13 +2022,17 @@ spare inputs.
 
 Only the nets whose pins change are routed: the change's new nets, the
 released nets that gain or lose a pin, and the low tie nets of the rows
-whose inputs are cut. The stage fails if a released net among them has a
-wire above M5. A released net that only gains a pin keeps its wires, and
-the router extends it; a net that loses a pin, and every new net, is
-routed anew. The router works in a session of its own on the patched
+whose inputs are cut. A released net that only gains a pin keeps its
+wires, and the router extends it; a net that loses a pin, and every new
+net, is routed anew, and the stage fails if a net that loses a pin has a
+wire above M5. The router works in a session of its own on the patched
 layout, in which every other net's wires are turned into fixed special
-wiring, so that it neither moves nor routes them, and it routes the changed
-nets on M2 to M5 alone. Only the changed nets' wiring is then spliced into
+wiring, so that it neither moves nor routes them. The changed nets' global
+routes stay on M2 to M5. Where a released net that gains a pin has wires
+above M5 (five of the read address's buffered nets), the router keeps the
+level's layers, so that those wires stand; any other changed net that it
+takes above M5 is then routed once more on M2 to M5 alone, with every
+other net held. Only the changed nets' wiring is then spliced into
 the patched layout, whose every other line stays as released. Every layer from V5 up, the
 placement, the ports, the pins and their order, the outline and the clock
 tree are held, and the ECO's sign-off configuration checks each of them

@@ -138,12 +138,73 @@ proc leaf_net {kind reference} {
             }
             return [$bterm getNet]
         }
+        buffered {
+            return [buffered_net $reference]
+        }
         shared -
         own {
             return [driver_input $kind $reference]
         }
     }
     error "ECO: unknown leaf kind $kind"
+}
+
+# Highest routing level of a net's wire
+proc wire_level {net} {
+    set level 0
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set level [expr {max($level, [[$via getTopLayer] getRoutingLevel])}]
+        } else {
+            set level [expr {max($level, [[$shape getTechLayer] getRoutingLevel])}]
+        }
+    }
+    return $level
+}
+
+# An input port's signal after its input buffer: the buffer's output net,
+# or a copy of it through further buffers with no wire above the change's
+# top layer
+proc buffered_net {port} {
+    global eco_top_layer
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "ECO: no port $port"
+    }
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        error "ECO: port $port has no single input buffer"
+    }
+    set first [[[lindex $loads 0] getInst] findITerm Y]
+    set first [$first getNet]
+    set top [[[[ord::get_db] getTech] findLayer $eco_top_layer] getRoutingLevel]
+    set frontier [list $first]
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        if {[wire_level $net] <= $top} {
+            return $net
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend frontier [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $first
 }
 
 # The cell that drives a net
@@ -897,9 +958,17 @@ dict for {name net} $touched {
         }
     }
 }
-if {[llength $high]} {
-    error "ECO: [llength $high] released nets that the change joins run above $eco_top_layer: [join $high {, }]"
+# Such a net that only gains a pin keeps its wires, which the router's
+# session loads as they stand and extends. A net that loses a pin must have
+# none.
+set held_high {}
+foreach name $high {
+    if {[dict exists $rerouted $name]} {
+        error "ECO: released net $name loses a pin and runs above $eco_top_layer"
+    }
+    lappend held_high $name
 }
+puts "ECO: [llength $held_high] released nets that the change joins run above $eco_top_layer and keep those wires: [join $held_high {, }]"
 foreach net [dict values $rerouted] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -924,6 +993,7 @@ proc write_lines {path lines} {
     close $stream
 }
 write_lines $reports/touched.txt [lsort [dict keys $touched]]
+write_lines $reports/held_high.txt $held_high
 write_lines $reports/spares_used.txt [lsort [dict keys $used]]
 write_lines $reports/mapping.txt $table
 set pins {}

@@ -23,6 +23,10 @@ set touched {}
 foreach line [split [string trim [read [open $reports/touched.txt]]] "\n"] {
     dict set touched $line 1
 }
+set held_high {}
+foreach line [split [string trim [read [open $reports/held_high.txt]]] "\n"] {
+    dict set held_high $line 1
+}
 
 # ----------------------------------------------------------------------------
 # Held nets
@@ -79,8 +83,71 @@ puts "ECO route: $held nets held as fixed wiring, $shapes shapes"
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
 
+# The global routes stay on the layers up to the change's top layer. Where
+# a touched net keeps wires above it (held_high.txt), the router keeps the
+# level's layers, so that those wires are loaded as they stand and not laid
+# anew.
 set_routing_layers -signal $bottom_layer-$eco_top_layer
 global_route -verbose
+set router_top $eco_top_layer
+if {[dict size $held_high]} {
+    set router_top $top_layer
+    set_routing_layers -signal $bottom_layer-$top_layer
+}
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $eco_top_layer -verbose 1
+    -top_routing_layer $router_top -verbose 1
 write_def $build/8_eco_routed.def
+
+# A touched net other than those that went above the top layer is routed
+# once more, with every other net held, on the layers up to the top layer
+set top_level [[[[ord::get_db] getTech] findLayer $eco_top_layer] getRoutingLevel]
+proc wire_level {net} {
+    set level 0
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set level [expr {max($level, [[$via getTopLayer] getRoutingLevel])}]
+        } else {
+            set level [expr {max($level, [[$shape getTechLayer] getRoutingLevel])}]
+        }
+    }
+    return $level
+}
+set again {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $held_high [$net getName]]} {
+        continue
+    }
+    if {[wire_level $net] > $top_level} {
+        lappend again [$net getName]
+    }
+}
+set stream [open $reports/routed_again.txt w]
+foreach name $again {
+    puts $stream $name
+}
+close $stream
+if {[llength $again]} {
+    puts "ECO route: [llength $again] nets routed above $eco_top_layer, routed again: [join $again {, }]"
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[$net getName] in $again} {
+            odb::dbWire_destroy [$net getWire]
+        } else {
+            hold_net $net
+        }
+    }
+    set_routing_layers -signal $bottom_layer-$eco_top_layer
+    global_route -verbose
+    detailed_route -output_drc $reports/route_drc_again.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $eco_top_layer -verbose 1
+    write_def $build/8_eco_routed_again.def
+}

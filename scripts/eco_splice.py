@@ -40,6 +40,8 @@ def main():
     parser.add_argument("--patched", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--nets", required=True, help="touched nets, one name a line")
+    parser.add_argument("--again", help="nets routed once more, one a line, taken from --routed-again")
+    parser.add_argument("--routed-again", help="DEF of the second routing")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
@@ -52,6 +54,16 @@ def main():
         # Touched nets' statements from the router's DEF
         header, end = section(routed, "NETS")
         routed_nets = statements(routed[header.end():end.start()])
+        again = [line.strip() for line in open(args.again) if line.strip()] if args.again else []
+        if again:
+            second = open(args.routed_again).read()
+            second_header, second_end = section(second, "NETS")
+            second_nets = statements(second[second_header.end():second_end.start()])
+            for name in again:
+                if name not in second_nets:
+                    raise SpliceError(f"net {name} is not in the second routing's DEF")
+                routed_nets[name] = second_nets[name]
+            routed = routed + second
         header, end = section(patched, "NETS")
         body = patched[header.end():end.start()]
         patched_nets = statements(body)
@@ -63,7 +75,8 @@ def main():
                 raise SpliceError(f"net {name} is not in both DEFs")
             if "ROUTED" not in routed_nets[key]:
                 raise SpliceError(f"net {name} has no routing in the router's DEF")
-            body = body.replace(patched_nets[key], routed_nets[key], 1)
+            statement = routed_nets[key]
+            body = body.replace(patched_nets[key], statement, 1)
             replaced += 1
         patched = patched[:header.end()] + body + patched[end.start():]
 

@@ -58,7 +58,8 @@ eco-layout: eco-change eco-sources synth
 	$(call stage,8_eco,$(CHANGE_INPUTS),{ export ECO_START=$(FROZEN_TOP)/7_vt ECO_CHANGE=$(ECO_CHANGE) $(ROUTED_TIMING) $(VT_ENV); \
 	    $(LAYOUT) flow/8_eco.tcl && $(LAYOUT) flow/8_eco_route.tcl && \
 	    python3 scripts/eco_splice.py --patched $(BUILD_DIR)/8_eco_patched.def --routed $(BUILD_DIR)/8_eco_routed.def \
-	        --nets $(BUILD_DIR)/reports/eco_change/touched.txt --out $(BUILD_DIR)/8_eco_spliced.def && \
+	        --nets $(BUILD_DIR)/reports/eco_change/touched.txt --again $(BUILD_DIR)/reports/eco_change/routed_again.txt \
+	        --routed-again $(BUILD_DIR)/8_eco_routed_again.def --out $(BUILD_DIR)/8_eco_spliced.def && \
 	    $(LAYOUT) flow/8_eco_finish.tcl; })
 
 eco-change:

@@ -30,7 +30,9 @@ set eco_top_layer M5
 # suffix after a $. Kinds: qn, a register's inverted output (the registers
 # keep only QN); d, the net at a register's D pin before the change;
 # enable, the net at a clock gate's enable pin; port, an input port's own
-# net; shared, the one input net that the drivers of the named enables all
+# net; buffered, an input port's signal after its input buffer, on a copy
+# in the buffer's tree that has no wire above the change's top layer where
+# there is one; shared, the one input net that the drivers of the named enables all
 # read, other than the inverted fabric reset (rst_n through buffers and
 # inverters); own, the input net of the first named enable's driver that no
 # other of them reads.
@@ -52,14 +54,14 @@ set eco_leaves {
     d_bresp  d       {u_regfile.s_axi_bresp[1]}
     d8       d       {u_regfile.u_read_data.q[8]}
     d9       d       {u_regfile.u_read_data.q[9]}
-    a0       port    {s_axi_araddr[0]}
-    a1       port    {s_axi_araddr[1]}
-    a2       port    {s_axi_araddr[2]}
-    a3       port    {s_axi_araddr[3]}
-    a4       port    {s_axi_araddr[4]}
-    a5       port    {s_axi_araddr[5]}
-    a6       port    {s_axi_araddr[6]}
-    a7       port    {s_axi_araddr[7]}
+    a0       buffered {s_axi_araddr[0]}
+    a1       buffered {s_axi_araddr[1]}
+    a2       buffered {s_axi_araddr[2]}
+    a3       buffered {s_axi_araddr[3]}
+    a4       buffered {s_axi_araddr[4]}
+    a5       buffered {s_axi_araddr[5]}
+    a6       buffered {s_axi_araddr[6]}
+    a7       buffered {s_axi_araddr[7]}
 }
 
 # ----------------------------------------------------------------------------
