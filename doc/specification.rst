@@ -1972,8 +1972,9 @@ stage. After it only routing, extraction, the GDS and sign-off run: no
 repair, no ECO stage and no Vt stage. The change's gates are mapped onto
 the spares beside the register file, each onto the free spare of a fitting
 cell nearest in sum to the pins it joins, in the order of the logic. Unused
-inputs stay on their low tie, or move to the high tie where the function
-needs a 1. The stage fails where a used spare lies more than the reach of
+inputs stay on their low tie. The change takes no high tie: sign-off's
+frozen check counts a high tie whose output comes to drive a net as an
+added cell. The stage fails where a used spare lies more than the reach of
 25 um from the nearest pin of a net that it reads or from any pin that it
 drives. The gates are given in the next table; the spares that serve them,
 with their clusters, are in run record 74.
@@ -1984,19 +1985,17 @@ with their clusters, are in run record 74.
    Function                            Cells  Spares used
    ==================================  =====  ==================================
    held SHIFT bits all 1 (from QN)     1      NOR3
-   presented SHIFT bits all 1          1      AND4 with D on the high tie, or
-                                              AO32
+   presented SHIFT bits all 1          1      AO32, B on the low tie
    held or presented (mux)             2      INV (select), AO22
    R and its complement                2      NAND2, INV
    KCFG's write kept                   1      AND2 or an AND-OR with the rest
                                               on the low tie
    fabric reset, true sense            1      INV
-   refusal for bresp, E AND rst AND R  1      AND4 with D on the high tie, or
-                                              AO32
+   refusal for bresp, E AND rst AND R  1      AO32, B on the low tie
    bresp bit 1                         1      OR2 or OR4
    ID address decode                   5      3 NOR2, AND4, AND2
    read data bit 8                     2      INV, AND2 kind
-   read data bit 9                     1      AO21 or AO22
+   read data bit 9                     1      AO21
    Total                               18
    ==================================  =====  ==================================
 

@@ -299,7 +299,9 @@ foreach {signal kind reference} $eco_leaves {
 
 # Function: alternatives in order of preference, each a spare master, its
 # input pins in the order of the gate's inputs, and the pins that move to
-# the high tie. Pins not named stay on the low tie.
+# the high tie. Pins not named stay on the low tie. No alternative takes the
+# high tie: sign-off's frozen check counts a high tie whose output comes to
+# drive a net as an added cell (2 in run 78's first try).
 set functions {
     INV   {{INVx2 {A} {}}}
     NOR3  {{NOR3x1 {A B C} {}}}
@@ -307,11 +309,11 @@ set functions {
     NAND2 {{NAND2x1 {A B} {}}}
     NOR2  {{NOR2x1 {A B} {}}}
     AND4  {{AND4x1 {A B C D} {}}}
-    AND3  {{AND4x1 {A B C} {D}} {AO32x1 {A1 A2 A3} {}}}
+    AND3  {{AO32x1 {A1 A2 A3} {}}}
     MUX   {{AO22x1 {A1 A2 B1 B2} {}}}
-    AND2  {{AND2x2 {A B} {}} {AO21x1 {A1 A2} {}} {OA21x2 {A1 B} {}} {AO22x1 {A1 A2} {}} {AO32x1 {A1 A2} {A3}} {AND4x1 {A B} {C D}}}
+    AND2  {{AND2x2 {A B} {}} {AO21x1 {A1 A2} {}} {OA21x2 {A1 B} {}} {AO22x1 {A1 A2} {}}}
     OR2   {{OR2x2 {A B} {}} {OR4x1 {A B} {}}}
-    AO21  {{AO21x1 {A1 A2 B} {}} {AO22x1 {A1 A2 B1} {B2}}}
+    AO21  {{AO21x1 {A1 A2 B} {}}}
 }
 
 # Free spares by master, with their centres

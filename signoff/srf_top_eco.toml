@@ -49,4 +49,4 @@ max    = 0
 # rows whose inputs are cut.
 [[goal]]
 figure = "nets_rerouted"
-max    = 47
+max    = 45
