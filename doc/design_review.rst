@@ -346,8 +346,8 @@ the ECO's flow was settled by one reviewer who had only the requirements,
 the specification (the interface included) and the plan. The review worked
 each case through the plan by reasoning; it simulated and laid out
 nothing. Findings R1 to R20 follow, with the change they caused and the
-test or run that covers them. Runs 74 to 76 are release 1.7's and the
-ECO's (run record 74). The ECO's bench cases are the top bench's runs
+test or run that covers them. Runs 74 to 78 are release 1.7's layouts and
+the ECO's (run record 74). The ECO's bench cases are the top bench's runs
 ``kcfg_shift``, ``kcfg_busy``, ``kcfg_reset`` and ``id`` of the bench patch.
 
 .. list-table:: Findings on the spares and the change, and their cover
@@ -387,7 +387,7 @@ ECO's (run record 74). The ECO's bench cases are the top bench's runs
        (section 16.3); the ID decode on NOR2s; the stage fails where a used
        spare lies beyond the reach of a pin it joins, and searches for a
        mapping within it.
-     - ECO stage report (run 76): longest link 21.8 um, spares by cluster
+     - ECO stage report (run 78): longest link 23.4 um, spares by cluster
        in run record 74.
    * - R4
      - A half-done tie cut: a floating input, a live net on the tie, two
@@ -397,7 +397,7 @@ ECO's (run record 74). The ECO's bench cases are the top bench's runs
        their nets before any released pin moves, and the stage checks the
        connectivity before it routes (one driver a new net, no used input
        on a tie, a tie net only on its tie and unused inputs).
-     - ECO stage (run 76). Sign-off lvs of the ECO.
+     - ECO stage (run 78). Sign-off lvs of the ECO.
    * - R5
      - The spare check would fail on the ECO's layout by design.
      - defect (medium)
@@ -408,7 +408,7 @@ ECO's (run record 74). The ECO's bench cases are the top bench's runs
      - Hold at FF on the new paths with spares alone; the modes not named.
      - holds
      - Section 17.5 names the functional mode and scan shift.
-     - ECO stage report (run 76): hold of the change's paths at FF. Sign-off
+     - ECO stage report (run 78): hold of the change's paths at FF. Sign-off
        slack of the ECO in both modes.
    * - R7
      - The ECO stage's repair or the Vt stage after the change would change
@@ -456,15 +456,16 @@ ECO's (run record 74). The ECO's bench cases are the top bench's runs
      - Room below M6 for the change's nets at the strip's west end.
      - holds
      - None.
-     - ECO route (run 76): 0 violations on M2 to M5.
+     - ECO route (run 78): 0 violations on M2 to M5.
    * - R15
      - Released nets routed anew lose their wires above M5.
      - defect (high)
      - Section 17.4: a released net that only gains a pin keeps its wires;
        the stage fails if a released net that it touches has a wire above
-       M5; the change's terms were moved to nets under M6 (the write
-       enable ahead of the lane enables' drivers, the read address at its
-       port); the router holds every other net as fixed wiring.
+       M5 and loses a pin; the write enable is taken ahead of the lane
+       enables' drivers, so no enable net moves; the router holds every
+       other net as fixed wiring, and the read address's nets that run on
+       M6 and M7 keep those wires.
      - Sign-off frozen of the ECO (layers V5 to Pad unchanged).
    * - R16
      - The cluster mix against release 1.5's change, which would need five
@@ -479,7 +480,7 @@ ECO's (run record 74). The ECO's bench cases are the top bench's runs
      - defect (medium)
      - Three clusters in each gap, and the derivation corrected (section
        16.3); the check measures to the placed clusters.
-     - ``make check-spares`` (top reach 24.4 um, run 75).
+     - ``make check-spares`` (top reach 24.4 um, run 77).
    * - R18
      - The top's spare share against which area.
      - question

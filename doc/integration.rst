@@ -418,7 +418,8 @@ carries 29 clusters (696 cells) and the top 65 (1,560 cells), fixed, with
 every register within 25 um of one. The spares are in the netlists, the
 GDS, the parasitics and the power figures that these notes give. Their
 flip-flops clock every cycle and sit on no scan chain; a chain-level test
-sees no change.
+sees no change. The tables of these notes are written from release 1.7's
+build (runs 79 and 80).
 
 15 Changes in release 1.7.1
 ===========================
@@ -446,7 +447,7 @@ to 13 only, and reads ID where it must know which behaviour it meets
 
 The change is a metal-only ECO on release 1.7's top (specification, section
 17): 18 of the top's spare cells beside the register file take the new
-logic, 47 nets are routed on M2 to M5, and every cell, the fill, the clock
+logic, 45 nets are routed on M2 to M5, and every cell, the fill, the clock
 tree, the pins and every layer from V5 up are those of release 1.7. A chip
 that holds release 1.7 takes release 1.7.1 with new masks of M1 to M5 and
 V1 to V4 alone. The tile's files are those of release 1.7; the top's GDS,

@@ -88,6 +88,13 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    71   srf_top   a2ab1a5  sign-off   +5.0      0          +9.4       0         0      6,243       64_power_recovery.rst
    72   srf_tile  a2ab1a5  sign-off   +5.1      0          +9.4       0         0      5,803       64_power_recovery.rst
    73   srf_top   a2ab1a5  sign-off   +5.0      0          +9.4       0         0      6,243       64_power_recovery.rst
+   74   srf_tile  b658268  sign-off   +5.0      0          +10.0      0         0      5,872       74_spares_and_metal_eco.rst
+   75   srf_top   b658268  sign-off   -4.2      -4.2       +10.2      0         0      6,372       74_spares_and_metal_eco.rst
+   76   srf_top   b658268  sign-off   +2.2      0          +10.2      0         0      6,372       74_spares_and_metal_eco.rst
+   77   srf_top   b687f91  sign-off   +8.1      0          +10.2      0         0      6,372       74_spares_and_metal_eco.rst
+   78   top ECO   b8757f5  sign-off   ECO_WNS   0          ECO_HOLD   0         0      ECO_AREA    74_spares_and_metal_eco.rst
+   79   srf_tile  1f926da  sign-off   +5.0      0          +10.0      0         0      5,872       74_spares_and_metal_eco.rst
+   80   srf_top   1f926da  sign-off   +8.1      0          +10.2      0         0      6,372       74_spares_and_metal_eco.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -179,6 +186,21 @@ Run 71 signs off the top with its input ports buffered at their pins
 SIGNOFF_FLAGS=--release`` on a fresh clone of commit a2ab1a5, the release
 runs of 1.6.1, with the layouts of runs 66 and 71.
 
+Runs 74 to 78 are whole sign-off runs of release 1.7's layouts and of
+release 1.7.1's ECO on the working tree, with the flow of the commit given
+(run record 74). Run 74 is the tile with its spares, with ``--record``.
+Run 75 is the top with its spares on a tree of commit b658268 whose Vt
+stage still swapped the scan inputs' cells, not committed, which failed
+setup by 4.2 ps at scan_in[2] into tile 0; run 76 is the top with the scan inputs' cells kept
+at their back-end flavours, which passed with +2.2 ps on force_ready, under
+the 5 ps floor; run 77 is the top with the Vt stage's setup margin of 8 ps,
+with ``--record``. Run 78 is the ECO's first whole sign-off, with
+``--record``. Runs 79 and 80 are one ``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of commit 1f926da, the release
+runs of 1.7, with the layouts of runs 74 and 77. Release 1.7.1's own
+release run on a fresh clone has not been made yet (run record 74,
+section 6).
+
 2 Releases
 ==========
 
@@ -218,6 +240,10 @@ are the sign-off runs that made its figures.
    1.6.1    5ca994d         71 to 73      Release 1.6 with the top's input ports buffered at their pins, so
                                           its timing views hold every port within 2.5 ps and the hand-off
                                           passes; the engine draws 137.2 mW.
+   1.7      1f926da         74 to 80      Spare cells in both levels (specification, section 16): 29 clusters
+                                          in the tile, 65 at the top; scan enable's hold in shift in the
+                                          flow's repair and guard; the top's Vt stage keeps 8 ps of setup.
+                                          The engine draws 140.3 mW.
    =======  ==============  ============  =====================================================================
 
 The runs of releases 1.0 to 1.6 were made on the commits that the run
@@ -227,7 +253,9 @@ made on adedfb9, and commit 7532a43 adds their record and figures after the
 gating check's reference (2ed1a4e) and the tools' notes (059c0d9). For
 release 1.6.1 the runs were made on a2ab1a5, and commit 5ca994d adds
 their record, the top's new picture and the integration notes' tables after
-the top's sign-off record (1cd280e). Each release commit follows the commit of its last
+the top's sign-off record (1cd280e). For release 1.7 the runs were made on
+1f926da, and a later commit adds their record and figures; release 1.7.1's
+change follows it (run record 74, section 6). Each release commit follows the commit of its last
 run and adds the runs' record and figures, with no change to the design,
 the flow or the checks. For release 1.4 the runs were made on 00c9053,
 commit 227ff21 adds their record and figures, and commit dca0625 writes

@@ -9,7 +9,7 @@ The top (`srf_top`) holds the tiles, four 256x128 SRAMs that ping-pong the j
 lists and their reaction sums, the cell-pair scheduler and an AXI4-Lite
 register file on a 530 MHz fabric clock.
 
-![Routed top of release 1.6.1 after Vt recovery, run 71](runs/pictures/srf_top_routed.png)
+![Routed top of release 1.7 after Vt recovery, spare clusters outlined, run 77](runs/pictures/srf_top_routed.png)
 
 The specification, the interface, the integration notes and the design
 review are in `doc/`. The run table, the releases and the run records are
@@ -19,75 +19,111 @@ tools, their versions and the steps each one runs are in
 
 ## Release
 
-The current release is 1.6.1, at commit 5ca994d (run table's release
-table, section 2). It recovers power at the same clock, outline, ports and
-limits: the tile's pipeline stages from the cutoff compare on load only on
-pairs that are in (specification, section 3.3), and both levels are built
-anew from the RTL. Release 1.5's functional change now stands in the RTL
-and bench. One `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
-commit a2ab1a5 gave SIGNOFF PASS at srf_tile and srf_top with the release
-bars (runs 72 and 73), every own check passed on the same build, and `make
-handoff` passed and delivered both levels' views (run record 64, section
-6). The pending list is empty. Release 1.6 (runs 68 and 69) failed the
-hand-off at one port of the top's timing view; 1.6.1 buffers that port at
-its pin.
+The current release is 1.7, at commit 1f926da (run table's release table,
+section 2; run record 74). Release 1.7.1's change stands from commit
+d67b47f and is signed off on the working tree; its own release run on a
+fresh clone is still to be made.
+
+- Release 1.7 builds release 1.6.1's RTL with spare cells designed into
+  both levels (specification, section 16): 29 clusters of 24 RVT cells in
+  the tile and 65 at the top, fixed, tied off, outside the scan chains, with
+  every register within 25 um of a cluster.
+- Release 1.7.1 refuses a write of KCFG whose SHIFT field holds the
+  reserved 14 or 15 (SLVERR, KCFG unchanged) and reads ID 0x53520204
+  (interface, section 5.3). It is a metal-only ECO on release 1.7's top:
+  18 spares take the change, no cell is added, removed, resized or moved,
+  and only M1 to M5 and V1 to V4 change (specification, section 17).
+
+One `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit
+1f926da gave SIGNOFF PASS at srf_tile and srf_top with the release bars
+(runs 79 and 80), every own check passed on the same build, and `make
+handoff` passed and delivered both levels' views (run record 74, section
+6.1). The ECO of release 1.7.1 was signed off whole on the working tree of
+commit d67b47f (run 78). The pending list is empty.
 
 ## Targets and results
 
-The next table compares each target with the figures of release 1.6, from
-runs 72 and 73 on commit a2ab1a5 and the own checks on the same build.
-Timing is at SS with 5% OCV and the specified uncertainty, and hold is at
-FF.
+The next table compares each target with the figures of release 1.7.1,
+whose tile and released top are release 1.7's layouts and whose top is the
+ECO'd one: runs 79 and 80 on commit 1f926da and run 78 for the ECO'd top,
+and the own checks of the release 1.7 build. Timing is at SS with 5% OCV and the specified
+uncertainty, and hold is at FF.
 
-| Target | Specification | srf_tile | srf_top | Run |
+| Target | Specification | srf_tile | srf_top (ECO'd in 1.7.1) | Run |
 |---|---|---|---|---|
-| Core clock, setup | 943 ps, no negative slack | +5.1 ps | +5.0 ps | 72, 73 |
-| Hold (SS, TT, FF) | no negative slack | +9.4 ps | +9.4 ps | 72, 73 |
-| Fabric clock | 1,886 ps | - | met, within the worst slack above | 73 |
-| Scan shift, 10 ns | met | met (scan enable free) | met | 72, 73 |
-| Scan enable in shift, worst endpoint | no negative slack | setup +7.50 ns, hold +27.5 ps | setup +5.40 ns, hold +2.24 ps (own check) | 72, own check |
-| Throughput | 8 pairs per cycle | - | 8.00 | 73 |
-| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 72, own check |
-| Vt mix by cells | SLVT at most 25%, RVT at least 35% | 2.4% / 72.8% | 1.1% / 92.5% | own check |
-| Leakage of own cells, before and after Vt recovery | recorded | TT 50.81 to 20.89 uW, SS 376.74 to 186.85 uW | TT 44.96 to 19.01 uW, SS 334.11 to 174.77 uW | own check |
-| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.25% | 1.20% (sum of both levels on the worst rail 1.46%) | 72, 73, own check |
-| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2 | 97.69 x 97.74 um, as released | 514.08 x 257.04 um, as released | 72, 73 |
-| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 72, 73 |
-| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0 | 72, 73 |
-| Flat timing of the top with all tiles | no negative slack | - | setup +5.1 ps, hold +9.4 ps | own check |
-| Cells | about 232,000 placed (estimate) | 33,764 synthesized, 36,909 placed | 24,620 synthesized, 35,507 placed | 72, 73 |
-| Engine power under the top's workload, TT | at least 20% under release 1.5; bound 148.2 mW (specification, section 15.3) | 12.2 to 12.8 mW a tile | 137.2 mW, 40.2% under release 1.5's 229.2 mW | own check |
-| Sign-off power (TT, each level's bench) | recorded | 17.40 mW (23.77 in 1.5) | 177.0 mW with each tile at 17.40 mW (231.2 in 1.5) | 72, 73 |
+| Core clock, setup | 943 ps, no negative slack, 5 ps floor of the Vt stage | +5.0 ps (+4.97) | +8.1 ps; ECO'd R83_SETUP | 79, 80, 78 |
+| Hold (SS, TT, FF) | no negative slack | +10.0 ps | +10.2 ps; ECO'd R83_HOLD | 79, 80, 78 |
+| Fabric clock | 1,886 ps | - | met, within the worst slack above | 80, 78 |
+| Scan shift, 10 ns | met | met (scan enable free) | met | 79, 80, 78 |
+| Scan enable in shift, worst endpoint | no negative slack, 5 ps floor | setup +7.46 ns, hold +37.6 ps | setup +5.59 ns, hold +6.78 ps (own check) | own check |
+| Throughput | 8 pairs per cycle | - | 8.00 | 80, 78 |
+| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 79, own check |
+| Vt mix by cells | SLVT at most 25%, RVT at least 35% | 3.0% / 72.0% | 1.2% / 92.5% | own check |
+| Leakage of own cells, before and after Vt recovery | recorded | TT 52.52 to 22.66 uW, SS 387.26 to 198.93 uW | TT 34.81 to 20.19 uW, SS 273.17 to 181.53 uW | own check |
+| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.27% | 1.23% (sum of both levels on the worst rail 1.47%) | 79, 80, own check |
+| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2 | 97.69 x 97.74 um, as released | 514.08 x 257.04 um, as released | 79, 80 |
+| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 79, 80, 78 |
+| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0; ECO'd the same | 79, 80, 78 |
+| Frozen layout of the ECO | no cell added, removed, resized or moved; V5 to M9 unchanged | - | 0, 0, 0, 0; 45 nets rerouted; frozen passes | 78 |
+| Flat timing of the top with all tiles | no negative slack | - | setup +5.0 ps, hold +10.0 ps | own check |
+| Cells | about 232,000 placed (estimate) | 33,764 synthesized, 37,562 placed | 24,620 synthesized, 37,080 placed | 79, 80 |
+| Engine power under the top's workload, TT | bound 148.2 mW (specification, section 15.3) | 12.56 to 13.13 mW a tile under the workload (102.35 mW for eight) | 140.33 mW (top 13.72, SRAMs 24.27); 137.16 mW in 1.6.1, the spares add 3.17 mW | own check |
+| Sign-off power (TT, each level's bench) | recorded | 17.74 mW (17.40 without spares) | 179.9 mW with each tile at 17.74 mW (177.0 in 1.6.1) | 79, 80 |
 
 The engine's power is the top's own logic and SRAMs as sign-off gives them
-(13.6 and 24.3 mW) plus each tile at its power under the top's workload
-(`make engine-power`, specification, section 15). The same script gives
-release 1.5's layouts 229.2 mW (run record 64, section 1).
+plus each tile at its power under the top's workload (`make engine-power`,
+specification, section 15).
 
 The whole engine has 294,711 synthesized cells (sign-off's count of both
-levels, runs 72 and 73). The tile and the top's own logic are larger than
-the estimate of 27,000 and 16,000 cells, so the specification, section 12,
-gives the planned sizes corrected to these counts (run table, section 3.4).
+levels); the spares add 696 cells a tile and 1,560 at the top after
+synthesis. The tile and the top's own logic are larger than the estimate
+of 27,000 and 16,000 cells, so the specification, section 12, gives the
+planned sizes corrected to these counts (run table, section 3.4).
+
+## Spares and the ECO
+
+The spares' and the ECO's figures are given in the next table (run record
+74, sections 2 and 4).
+
+| Figure | srf_tile | srf_top |
+|---|---|---|
+| Clusters, cells | 29, 696 | 65, 1,560 |
+| Spare area, share of the standard-cell area | 78.22 um2, 1.33% | 175.32 um2, 2.75% |
+| Reach, farthest register from a cluster | 13.2 um (at most 25) | 24.4 um (at most 25) |
+| Spare flip-flops, on a chain | 58, none | 130, none |
+| Spares used by release 1.7.1 | - | 18, in four clusters beside the register file |
+| Nets rerouted by release 1.7.1 | - | 45 (10 laid anew), on M2 to M5 |
+| Cells added, removed, resized, moved | - | 0, 0, 0, 0 |
+| Masks changed | - | M1 to M5 and V1 to V4; V5 to M9 as in release 1.7 |
 
 ## Closed and open
 
-Closed (run table, section 3.2, and run record 64):
+Closed (run table, section 3.2, and run records 64 and 74):
 
 - The specification, the bit-exact model and both testbenches, which pass
   on the RTL and both netlists and in four-state simulation from power-up,
-  and the pair gating with its own assertions (`make check-gating`) and
-  gating cases, reviewed before the RTL (design review, section 2).
+  and the pair gating with its own assertions (`make check-gating`),
+  reviewed before the RTL (design review, section 2).
+- Spare cells in both levels to a reviewed plan (design review, section
+  3), held to it by `make check-spares`, and the first metal-only ECO on
+  them, signed off by its own configuration with the frozen layers.
 - The ECO stage and the Vt recovery stage, which hold the layouts to 5 ps
-  floors on sign-off's extraction, one corner a session (specification,
-  sections 13.5 and 13.7). The functional ECO stage stays for a next change
-  and applies none.
+  floors (the top's Vt stage to 8 ps of setup), with scan enable's hold in
+  shift now in the ECO stage's repair and the Vt stage's guard
+  (specification, sections 13.5 and 13.7).
+- The top's two long-standing mutant survivors, proved equivalent by an
+  induction miter with stated assumptions (`make check-mutant-proofs`).
 - The own checks and the hand-off views, each check seen to fail on its
-  fault; the engine's power check failed on release 1.5's layouts against
-  the bound of 80% of their own figure.
+  fault.
 
-Open (run table, section 3.3, and run record 64, section 6):
+Open (run table, section 3.3, and run record 74):
 
-
+- Release 1.7.1's own release run: one `make signoff
+  SIGNOFF_FLAGS=--release` on a fresh clone of its commit (both levels and
+  the ECO's configuration) with every own check, and `make handoff`
+  delivering the ECO'd top, has not been made yet. Its ECO passed whole
+  sign-off on the working tree (run 78), and its layouts of both levels are
+  release 1.7's.
 - The top's shift mode in sign-off holds scan enable constant. Freed, its
   arrival against one clock into the other's registers falls under the
   crossings' 943 ps bound, which its 2 ns budget cannot meet, so the own
@@ -95,14 +131,18 @@ Open (run table, section 3.3, and run record 64, section 6):
   section 1).
 - The engine's power rests on a zero-delay simulation (no glitch power),
   and its fault needs release 1.5's build, so it is not in `make faults`.
-- The margins at global route rest on few layouts (run record 23), and the
-  ECO stage's guard and the Vt stage's hold guard have acted only on faults
-  or in trials (run records 35 and 48).
+- The tile's sign-off setup is +4.97 ps against the Vt stage's 5.00 ps
+  floor (within the 0.25 ps that section 13.5 gives between the two).
+- The proofs of the top's mutants are of the RTL; the ECO's change paths
+  are timed with both corners in one session (the level's hold one corner
+  a session).
+- The margins at global route rest on few layouts (run record 23).
 - The model's latency check at SLOTS = 12 stays a strict expected failure.
 - Paths that touch the SRAMs are estimates, because the macro has a typical
   timing view only.
-- Mutant survivors: three at each level in runs 66 and 67 (run record 64,
-  section 2).
+- Mutant survivors of sign-off's draw: three at the tile (two caught by
+  `make check-gating`, one proved equivalent), and at the top the two now
+  proved equivalent and one more in the control draw (run record 74).
 
 ## Building and testing
 
@@ -115,19 +155,20 @@ the sign-off command (`--only lock,design,bench,coverage,mutants`), the same
 bench runs in four-state simulation (`make check-four-state`), the gating
 assertions in the tile's bench (`make check-gating`), the tile's flow
 through global placement with its constraint, macro and supply checks,
-the equivalence of that netlist with the RTL, the floorplan and scan check,
-and the early sign-off of both levels.
+the equivalence of that netlist with the RTL, the floorplan and scan check
+(the spares' plan included), the bench of the release's ECO on its patched
+RTL, and the early sign-off of both levels.
 
 The other targets that a user needs are given in the next table.
 
 | Command | What it does |
 |---|---|
 | `make LEVEL=srf_tile gds`, then `make LEVEL=srf_top gds` | builds a level from its RTL to GDS, one stage at a time with a database after each. After routing, fill and extraction come the ECO stage (`make LEVEL=... eco`) and the Vt recovery stage, whose files the GDS, the views, sign-off and the hand-off read |
-| `make signoff` | builds both levels and runs the sign-off command on each, then `make checks`; `SIGNOFF_FLAGS=--release` adds the release bars |
-| `make checks` | the project's own checks: scan shift, scan enable in shift, four-state reset, the benches in four states, the gating assertions, Vt mix and leakage, IR sum, tile latency, flat timing, floorplan and scan, the engine's power under the top's workload against its bound (`make engine-power`, about 25 minutes) and the power by group (`make power-groups`) |
+| `make signoff` | builds both levels and runs the sign-off command on each, then the release's ECO on the top with its own configuration, then `make checks`; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make checks` | the project's own checks: scan shift, scan enable in shift, four-state reset, the benches in four states, the gating assertions, Vt mix and leakage, IR sum, tile latency, flat timing, floorplan and scan, the spares against their plan (`make check-spares`), the proofs of the top's mutant survivors (`make check-mutant-proofs`), the engine's power under the top's workload against its bound (`make engine-power`, about 25 minutes), the power by group (`make power-groups`), and for a release with an ECO the top's checks on the ECO'd layout (`make checks-eco`) |
 | `make faults` | feeds each own check and the guards of the ECO stage and of the Vt stage's hold a bad input on which it must fail; `make fault-engine-power`, given release 1.5's checkout and build folders (POWER_ROOT, TILE_DIR, TOP_DIR, SIGNOFF_DIR, TOP_RUN, TOP_DESIGN), does so for the engine's power |
 | `make LEVEL=... fault-handoff-sdc`, `make LEVEL=... fault-view-corner`, `make LEVEL=... fault-view-resets` | the same for the checks of the hand-off SDC and of the timing views (the last on the reset checks) |
-| `make handoff` | checks each level's stand-alone SDC and timing views at SS, TT and FF, then gathers the hand-off views of both levels (GDS, LEF, Liberty by corner, netlists, SPEF and stand-alone SDC by mode and corner) in `build/handoff` |
+| `make handoff` | checks each level's stand-alone SDC and timing views at SS, TT and FF, then gathers the hand-off views of the tile and of the top (the ECO'd top where the release has an ECO): GDS, LEF, Liberty by corner, netlists, SPEF and stand-alone SDC by mode and corner, in `build/handoff` |
 | `make integration-tables` | writes the figure tables of the integration notes from that build |
 | `make LEVEL=... correlation` | compares the flow's, the router's and sign-off's parasitics and the global-route estimate on the worst endpoints of a routed level |
 
@@ -142,7 +183,8 @@ The project needs these installed tools:
 - the synthesis, layout, simulation and equivalence tools listed with their
   versions and steps in [tools/](tools/README.rst)
 - OpenROAD (pictures and timing sessions), KLayout (GDS merge), Verilator,
-  Python 3 with NumPy and pytest, Tcl 8.6 and GNU make
+  Yosys with read_slang, SymbiYosys and Yices (the mutant proofs), Python 3
+  with NumPy and pytest, Tcl 8.6 and GNU make
 - the ASAP7 kit and its platform files under `$FLOW_HOME/platforms/asap7`
 
 ## Layout of the repository
@@ -154,6 +196,8 @@ The folders of the repository are listed in the next table.
 | `rtl/` | SystemVerilog: package, wrappers (`lib/`), tile, top |
 | `model/` | bit-exact Python model, kernel coefficients, case generator and tests |
 | `tb/` | tile and top testbenches, the SRAM's simulation model |
+| `eco/` | the release's ECO: patches of the RTL and bench, applied to a copy |
+| `tests/formal/` | the mutant proofs' invariants |
 | `tests/cases/` | generated test vectors (from `model/make_cases.py`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages and each level's floorplan, pins, grid and settings |
