@@ -221,7 +221,19 @@ port of both levels' views within 0.010 ps of full timing, every view within
 6.2 Release 1.7.1
 -----------------
 
-The ECO's whole sign-off on the working tree is run 78. Release 1.7.1's own
+The ECO's whole sign-off on the working tree of commit d67b47f is run 78,
+with ``--record``:
+
+.. code-block:: text
+
+    SIGNOFF PASS srf_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    frozen 17 of 17 items passed: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 45
+    setup +8.1 ps at SS, hold +10.1 ps at FF, IR 1.23%, 179.9 mW
+
+Its mutants check drew the same three control survivors as the released
+top (the two proved equivalent in section 5, and the tile's geometry
+mutant in u_tile7). CI passed on a fresh clone of d67b47f with an empty
+HOME in 16 min 19 s (11 steps, the ECO's bench among them). Release 1.7.1's own
 ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone, with its ECO,
 has not been made: it takes about two hours, and it stays open for the
 next run (README, Open).

@@ -92,7 +92,7 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    75   srf_top   b658268  sign-off   -4.2      -4.2       +10.2      0         0      6,372       74_spares_and_metal_eco.rst
    76   srf_top   b658268  sign-off   +2.2      0          +10.2      0         0      6,372       74_spares_and_metal_eco.rst
    77   srf_top   b687f91  sign-off   +8.1      0          +10.2      0         0      6,372       74_spares_and_metal_eco.rst
-   78   top ECO   b8757f5  sign-off   ECO_WNS   0          ECO_HOLD   0         0      ECO_AREA    74_spares_and_metal_eco.rst
+   78   top ECO   d67b47f  sign-off   +8.1      0          +10.1      0         0      6,372       74_spares_and_metal_eco.rst
    79   srf_tile  1f926da  sign-off   +5.0      0          +10.0      0         0      5,872       74_spares_and_metal_eco.rst
    80   srf_top   1f926da  sign-off   +8.1      0          +10.2      0         0      6,372       74_spares_and_metal_eco.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===================================

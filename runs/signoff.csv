@@ -31,16 +31,16 @@ srf_top,wire_length_um,607921
 srf_top_eco,bench_pairs_per_cycle,8
 srf_top_eco,bench_steady_from_ns,1472
 srf_top_eco,bench_steady_to_ns,4870.6
-srf_top_eco,cell_area_um2,6175.17
+srf_top_eco,cell_area_um2,6371.91
 srf_top_eco,core_area_um2,128827
 srf_top_eco,die_area_um2,132139
 srf_top_eco,excepted_endpoints,1648
 srf_top_eco,exceptions,14
-srf_top_eco,hold_slack_ns,0.0106
+srf_top_eco,hold_slack_ns,0.010076
 srf_top_eco,max_delays_ns,0.943
 srf_top_eco,period_ns,0.943
-srf_top_eco,power_mw,231.208
-srf_top_eco,setup_slack_ns,0.005204
-srf_top_eco,synth_cells,24620
-srf_top_eco,timed_endpoints,45930
-srf_top_eco,wire_length_um,607949
+srf_top_eco,power_mw,179.908
+srf_top_eco,setup_slack_ns,0.008062
+srf_top_eco,synth_cells,24804
+srf_top_eco,timed_endpoints,45908
+srf_top_eco,wire_length_um,608336

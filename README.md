@@ -51,8 +51,8 @@ uncertainty, and hold is at FF.
 
 | Target | Specification | srf_tile | srf_top (ECO'd in 1.7.1) | Run |
 |---|---|---|---|---|
-| Core clock, setup | 943 ps, no negative slack, 5 ps floor of the Vt stage | +5.0 ps (+4.97) | +8.1 ps; ECO'd R83_SETUP | 79, 80, 78 |
-| Hold (SS, TT, FF) | no negative slack | +10.0 ps | +10.2 ps; ECO'd R83_HOLD | 79, 80, 78 |
+| Core clock, setup | 943 ps, no negative slack, 5 ps floor of the Vt stage | +5.0 ps (+4.97) | +8.1 ps; ECO'd +8.1 ps | 79, 80, 78 |
+| Hold (SS, TT, FF) | no negative slack | +10.0 ps | +10.2 ps; ECO'd +10.1 ps | 79, 80, 78 |
 | Fabric clock | 1,886 ps | - | met, within the worst slack above | 80, 78 |
 | Scan shift, 10 ns | met | met (scan enable free) | met | 79, 80, 78 |
 | Scan enable in shift, worst endpoint | no negative slack, 5 ps floor | setup +7.46 ns, hold +37.6 ps | setup +5.59 ns, hold +6.78 ps (own check) | own check |
