@@ -233,7 +233,12 @@ with ``--record``:
 Its mutants check drew the same three control survivors as the released
 top (the two proved equivalent in section 5, and the tile's geometry
 mutant in u_tile7). CI passed on a fresh clone of d67b47f with an empty
-HOME in 16 min 19 s (11 steps, the ECO's bench among them). Release 1.7.1's own
+HOME in 16 min 19 s (11 steps, the ECO's bench among them). ``make -k
+checks-eco`` passed on the same working tree: scan shift on the ECO'd
+netlist (62028 flops on 4 chains), scan enable in shift (hold +6.78 ps into
+clk), resets, the benches in four states, Vt mix, IR sum 1.470%, tile
+latency, flat timing (setup +5.0 ps, hold +10.0 ps), the floorplan check and
+the spare check with the ECO's 18 used spares. Release 1.7.1's own
 ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone, with its ECO,
 has not been made: it takes about two hours, and it stays open for the
 next run (README, Open).
