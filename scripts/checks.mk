@@ -470,7 +470,8 @@ fault-mutant-proofs:
 CHECKS := check-scan check-scan-enable check-reset check-four-state check-gating check-vt check-ir check-latency check-flat-timing \
     check-spares check-mutant-proofs engine-power power-groups $(if $(wildcard signoff/srf_top_eco.toml),checks-eco)
 FAULTS := fault-scan fault-scan-enable fault-reset fault-four-state fault-four-state-probe fault-gating fault-vt fault-ir fault-latency \
-    fault-flat-timing fault-floorplan fault-spares fault-eco-guard fault-vt-hold-guard fault-mutant-proofs
+    fault-flat-timing fault-floorplan fault-spares fault-eco-guard fault-vt-hold-guard fault-mutant-proofs \
+    $(if $(wildcard signoff/srf_top_eco.toml),fault-eco-change)
 
 # With -k, every check or fault runs, whatever fails before it.
 checks: $(CHECKS)

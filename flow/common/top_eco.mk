@@ -2,7 +2,8 @@
 # top_eco.mk    Functional ECO of the top on the released database
 # ============================================================================
 
-.PHONY: eco-change eco-sources eco-layout top-eco top-eco-signoff top-eco-handoff checks-eco
+.PHONY: eco-change eco-sources eco-layout top-eco top-eco-signoff top-eco-handoff checks-eco \
+    check-eco-change fault-eco-change
 
 # ----------------------------------------------------------------------------
 # Folders
@@ -95,7 +96,39 @@ ECO_CHECK_VARS = TOP_DIR=$(ECO_DIR) TOP_RUN=srf_top_eco TOP_DESIGN=designs/srf_t
 ECO_CHECK_VARS += SPARES_STAGE=8_eco SPARES_USED=$(ECO_DIR)/reports/eco_change/spares_used.txt
 
 ECO_CHECKS := check-scan-top check-scan-enable-top check-reset check-four-state-top check-vt-top check-ir check-latency \
-    check-flat-timing check-floorplan-top check-spares-top
+    check-flat-timing check-floorplan-top check-spares-top check-eco-change
 
 checks-eco:
 	$(MAKE) -k $(ECO_CHECK_VARS) $(ECO_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Paths of the change, one corner a session
+# ----------------------------------------------------------------------------
+
+# The ECO stage times the change's paths with both corners in one session;
+# this check times every path through the change's pins at SS alone and at
+# FF alone, in the functional mode, against the stage's floors (the top's
+# Vt margins). $(1) corner, $(2) folder of the layout, $(3) constraints,
+# $(4) work folder
+ECO_CHANGE_PINS := $(ECO_DIR)/reports/eco_change/change_pins.txt
+ECO_TIMING_TOP_SDC := constraints/srf_top.func.sdc
+
+eco_change_step = ECO_TIMING_LEVEL=srf_top ECO_TIMING_CORNER=$(1) ECO_TIMING_DB=$(2)/$(notdir $(call latest_stage,$(2))).odb \
+    ECO_TIMING_SPEF=$(2)/$(notdir $(call latest_stage,$(2))).spef ECO_TIMING_SDC="$(3)" \
+    ECO_TIMING_LIBS="$(call vt_libs,$(1),srf_top)" ECO_TIMING_PINS=$(ECO_CHANGE_PINS) ECO_TIMING_WORK=$(4) THREADS=4 \
+    $(LAYOUT) scripts/eco_change_timing.tcl
+
+ECO_CHANGE_CHECK_DIR := $(dir $(BUILD_DIR))checks/eco/change
+
+check-eco-change:
+	$(call eco_change_step,SS,$(ECO_DIR),$(ECO_TIMING_TOP_SDC),$(ECO_CHANGE_CHECK_DIR))
+	$(call eco_change_step,FF,$(ECO_DIR),$(ECO_TIMING_TOP_SDC),$(ECO_CHANGE_CHECK_DIR))
+
+# Bad inputs: release 1.7's top, on which the spares that the change uses
+# drive nothing, so that their pins have no path; and the ECO'd top with a
+# hold uncertainty that takes its change's hold at FF under the floor.
+ECO_CHANGE_FAULT_DIR := $(dir $(BUILD_DIR))checks/faults/eco_change
+
+fault-eco-change:
+	$(call expect_fail,eco-change-unwired,$(call eco_change_step,FF,$(FROZEN_TOP),$(ECO_TIMING_TOP_SDC),$(ECO_CHANGE_FAULT_DIR)/unwired))
+	$(call expect_fail,eco-change-hold,$(call eco_change_step,FF,$(ECO_DIR),$(ECO_TIMING_TOP_SDC) tests/faults/eco_change_hold.sdc,$(ECO_CHANGE_FAULT_DIR)/hold))
