@@ -4,11 +4,12 @@
 
 # The ECO stage times the change's paths with the slow and the fast corner
 # loaded in one session. This check times them again as sign-off does, one
-# corner a session (setup at SS, hold at FF), in the functional mode: the
-# worst path through every pin that the change drives or moved (the stage's
-# list) must be timed and keep the floor that the stage holds them to, the
-# level's Vt margins.
+# corner a session (setup at SS, hold at FF), in the functional mode and in
+# scan shift: the worst path through every pin that the change drives or
+# moved (the stage's list) must keep the floor that the stage holds them to,
+# the level's Vt margins. Every pin must be timed in both modes.
 #
+#   ECO_TIMING_MODE    func or shift
 #   ECO_TIMING_LEVEL   level, whose Vt settings give the floors
 #   ECO_TIMING_CORNER  SS or FF
 #   ECO_TIMING_DB      final database of the ECO'd level, with
@@ -21,11 +22,15 @@
 source flow/handoff_timing.tcl
 
 set level  $::env(ECO_TIMING_LEVEL)
+set mode   $::env(ECO_TIMING_MODE)
 set corner $::env(ECO_TIMING_CORNER)
 set work   $::env(ECO_TIMING_WORK)
 file mkdir $work
 set_thread_count $::env(THREADS)
 
+if {$mode ni {func shift}} {
+    error "ECO change timing: mode $mode is neither func nor shift"
+}
 if {$corner ni {SS FF}} {
     error "ECO change timing: corner $corner is neither SS nor FF"
 }
@@ -40,7 +45,7 @@ if {![string is double -strict $floor]} {
 }
 
 # The constraints in order, as one file that sources each
-set sdc $work/constraints_$corner.sdc
+set sdc $work/constraints_${mode}_$corner.sdc
 set stream [open $sdc w]
 foreach file $::env(ECO_TIMING_SDC) {
     if {![file readable $file]} {
@@ -70,7 +75,7 @@ if {![llength $names] || [lindex $names 0] eq ""} {
 # Worst path through each pin
 # ----------------------------------------------------------------------------
 
-set report [open $work/change_$corner.rpt w]
+set report [open $work/change_${mode}_$corner.rpt w]
 puts $report "pin\t${check}_slack_ps"
 set worst 1e9
 set worst_pin ""
@@ -100,16 +105,16 @@ foreach name $names {
 close $report
 if {$worst_pin ne ""} {
     report_checks -path_delay $side -through [get_pins [string map {\\ {} [ \\[ ] \\]} $worst_pin]] \
-        -format full_clock_expanded -fields {slew cap fanout} > $work/change_path_$corner.rpt
+        -format full_clock_expanded -fields {slew cap fanout} > $work/change_path_${mode}_$corner.rpt
 }
 
 # A pin of the change that no path reaches has no timing to judge, and fails.
 set verdict [expr {[llength $under] || [llength $untimed] || $worst_pin eq "" ? "FAIL" : "PASS"}]
-set line [format "%s ECO change of %s, %s at %s, one corner: worst %s at %s over %d pins, floor %s ps, %d under, %d untimed" \
-    $verdict $level $check $corner [expr {$worst_pin eq "" ? "none" : [format %+.2f $worst]}] \
+set line [format "%s ECO change of %s, %s %s at %s, one corner: worst %s at %s over %d pins, floor %s ps, %d under, %d untimed" \
+    $verdict $level $mode $check $corner [expr {$worst_pin eq "" ? "none" : [format %+.2f $worst]}] \
     [expr {$worst_pin eq "" ? "-" : $worst_pin}] [llength $names] $floor [llength $under] [llength $untimed]]
 puts $line
-set stream [open $work/change_$corner.txt w]
+set stream [open $work/change_${mode}_$corner.txt w]
 puts $stream $line
 close $stream
 if {$verdict eq "FAIL"} {

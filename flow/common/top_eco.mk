@@ -107,22 +107,23 @@ checks-eco:
 
 # The ECO stage times the change's paths with both corners in one session;
 # this check times every path through the change's pins at SS alone and at
-# FF alone, in the functional mode, against the stage's floors (the top's
-# Vt margins). $(1) corner, $(2) folder of the layout, $(3) constraints,
-# $(4) work folder
+# FF alone, in the functional mode and in scan shift with sign-off's
+# constraints, against the stage's floors (the top's Vt margins). $(1)
+# mode, $(2) corner, $(3) folder of the layout, $(4) constraints, $(5) work
+# folder
 ECO_CHANGE_PINS := $(ECO_DIR)/reports/eco_change/change_pins.txt
-ECO_TIMING_TOP_SDC := constraints/srf_top.func.sdc
-
-eco_change_step = ECO_TIMING_LEVEL=srf_top ECO_TIMING_CORNER=$(1) ECO_TIMING_DB=$(2)/$(notdir $(call latest_stage,$(2))).odb \
-    ECO_TIMING_SPEF=$(2)/$(notdir $(call latest_stage,$(2))).spef ECO_TIMING_SDC="$(3)" \
-    ECO_TIMING_LIBS="$(call vt_libs,$(1),srf_top)" ECO_TIMING_PINS=$(ECO_CHANGE_PINS) ECO_TIMING_WORK=$(4) THREADS=4 \
-    $(LAYOUT) scripts/eco_change_timing.tcl
+eco_change_step = ECO_TIMING_LEVEL=srf_top ECO_TIMING_MODE=$(1) ECO_TIMING_CORNER=$(2) \
+    ECO_TIMING_DB=$(3)/$(notdir $(call latest_stage,$(3))).odb ECO_TIMING_SPEF=$(3)/$(notdir $(call latest_stage,$(3))).spef \
+    ECO_TIMING_SDC="$(4)" ECO_TIMING_LIBS="$(call vt_libs,$(2),srf_top)" ECO_TIMING_PINS=$(ECO_CHANGE_PINS) \
+    ECO_TIMING_WORK=$(5) THREADS=4 $(LAYOUT) scripts/eco_change_timing.tcl
 
 ECO_CHANGE_CHECK_DIR := $(dir $(BUILD_DIR))checks/eco/change
 
 check-eco-change:
-	$(call eco_change_step,SS,$(ECO_DIR),$(ECO_TIMING_TOP_SDC),$(ECO_CHANGE_CHECK_DIR))
-	$(call eco_change_step,FF,$(ECO_DIR),$(ECO_TIMING_TOP_SDC),$(ECO_CHANGE_CHECK_DIR))
+	$(call eco_change_step,func,SS,$(ECO_DIR),constraints/srf_top.func.sdc,$(ECO_CHANGE_CHECK_DIR))
+	$(call eco_change_step,func,FF,$(ECO_DIR),constraints/srf_top.func.sdc,$(ECO_CHANGE_CHECK_DIR))
+	$(call eco_change_step,shift,SS,$(ECO_DIR),constraints/srf_top.shift.sdc,$(ECO_CHANGE_CHECK_DIR))
+	$(call eco_change_step,shift,FF,$(ECO_DIR),constraints/srf_top.shift.sdc,$(ECO_CHANGE_CHECK_DIR))
 
 # Bad inputs: release 1.7's top, on which the spares that the change uses
 # drive nothing, so that their pins have no path; and the ECO'd top with a
@@ -130,5 +131,5 @@ check-eco-change:
 ECO_CHANGE_FAULT_DIR := $(dir $(BUILD_DIR))checks/faults/eco_change
 
 fault-eco-change:
-	$(call expect_fail,eco-change-unwired,$(call eco_change_step,FF,$(FROZEN_TOP),$(ECO_TIMING_TOP_SDC),$(ECO_CHANGE_FAULT_DIR)/unwired))
-	$(call expect_fail,eco-change-hold,$(call eco_change_step,FF,$(ECO_DIR),$(ECO_TIMING_TOP_SDC) tests/faults/eco_change_hold.sdc,$(ECO_CHANGE_FAULT_DIR)/hold))
+	$(call expect_fail,eco-change-unwired,$(call eco_change_step,func,FF,$(FROZEN_TOP),constraints/srf_top.func.sdc,$(ECO_CHANGE_FAULT_DIR)/unwired))
+	$(call expect_fail,eco-change-hold,$(call eco_change_step,func,FF,$(ECO_DIR),constraints/srf_top.func.sdc tests/faults/eco_change_hold.sdc,$(ECO_CHANGE_FAULT_DIR)/hold))
