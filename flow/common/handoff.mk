@@ -210,11 +210,30 @@ integration-tables:
 	    --handoff $(dir $(BUILD_DIR))handoff --output doc/integration_tables.rst \
 	    $(if $(ECO_RELEASE),--top-folder srf_top_eco --top-stage 8_eco --top-run srf_top_eco,--top-folder srf_top --top-stage 7_vt --top-run srf_top)
 
+# The hand-off faults of both levels as delivered: the tile, and the top's
+# folder that make handoff gathers (the ECO'd top where the release has an
+# ECO)
+.PHONY: fault-handoff
+HANDOFF_FAULTS := fault-handoff-sdc fault-view-corner fault-view-resets
+
+fault-handoff:
+	$(call level_make,srf_tile) $(HANDOFF_FAULTS)
+ifeq ($(ECO_RELEASE),)
+	$(call level_make,srf_top) $(HANDOFF_FAULTS)
+else
+	$(eco_make) $(HANDOFF_FAULTS)
+endif
+
 # The check must fail on a stand-alone SDC whose first input budget is
 # 10 ps larger than the design's: at SS on the -max budget (setup), and at
-# FF on the -min budget (hold).
+# FF on the -min budget (hold). The design's own slack lists, which make
+# handoff writes, must be there first, so that the fault cannot pass on a
+# missing reference.
 fault-handoff-sdc:
 	@mkdir -p $(CHECK_DIR)/faults
+	@for file in $(HANDOFF_WORK)/slack.func.design.tsv $(HANDOFF_WORK)/slack.func.design.FF.tsv; do \
+	    test -r $$file || { echo "fault handoff-sdc: no reference $$file; run make handoff first"; exit 1; }; \
+	done
 	awk '!done && /^set_input_delay / { for (i = 1; i < NF; i++) if ($$i == "-max") { $$(i + 1) += 10; done = 1; break } } { print }' \
 	    $(HANDOFF_WORK)/$(LEVEL).func.SS.sdc > $(CHECK_DIR)/faults/$(LEVEL).func.SS.sdc
 	$(call expect_fail,handoff-sdc,{ $(call port_slack,$(CHECK_DIR)/faults/$(LEVEL).func.SS.sdc,$(CHECK_DIR)/faults/slack.func.altered.tsv) \
