@@ -80,6 +80,21 @@ top-eco:
 top-eco-signoff: top-eco
 	signoff run signoff/srf_top_eco.toml
 
+# The region of the change: the routed nets and the spares used over the
+# layout (runs/pictures)
+.PHONY: eco-picture
+ECO_PICTURE_INPUTS = $(ECO_DIR)/8_eco.def $(ECO_DIR)/reports/eco_change/touched.txt \
+    $(ECO_DIR)/reports/eco_change/spares_used.txt flow/eco/picture.tcl
+
+eco-picture:
+	$(eco_make) -o eco-layout eco-picture-level
+
+eco-picture-level: private export LEFS = $(LAYOUT_LEFS)
+eco-picture-level:
+	$(call stage,eco_picture,$(ECO_PICTURE_INPUTS),{ PICTURE_STAGE=8_eco ECO_PICTURE_NETS=$(BUILD_DIR)/reports/eco_change/touched.txt \
+	    ECO_PICTURE_SPARES=$(BUILD_DIR)/reports/eco_change/spares_used.txt QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init flow/eco/picture.tcl; })
+
 # The ECO'd top's hand-off files beside the tile's
 top-eco-handoff: top-eco
 	$(eco_make) handoff-level

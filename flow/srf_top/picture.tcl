@@ -3,6 +3,7 @@
 # ============================================================================
 
 set build $::env(BUILD_DIR)
+set stage $::env(PICTURE_STAGE)
 set width 1600
 if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)
@@ -11,7 +12,7 @@ if {[info exists ::env(PICTURE_WIDTH)]} {
 foreach lef $::env(LEFS) {
     read_lef $lef
 }
-read_def $build/6_final.def
+read_def $build/$stage.def
 
 # Cells, macros and signal wires over the die, without the supply mesh over
 # them, and the spare clusters' boxes, which the picture's next step outlines

@@ -70,6 +70,6 @@ export GDS_ALLOW_EMPTY := fakeram_256x128
 .PHONY: routed-picture
 
 routed-picture: $(FINAL_TARGET)
-	$(call stage,routed_picture,$(BUILD_DIR)/$(FINAL).def flow/srf_top/picture.tcl flow/picture_spares.tcl scripts/mark_spares.py,{ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/srf_top/picture.tcl && $(call mark_spares,$(BUILD_DIR)/pictures/srf_top_routed); })
+	$(call stage,routed_picture,$(BUILD_DIR)/$(FINAL).def flow/srf_top/picture.tcl flow/picture_spares.tcl scripts/mark_spares.py,{ PICTURE_STAGE=$(FINAL) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/srf_top/picture.tcl && $(call mark_spares,$(BUILD_DIR)/pictures/srf_top_routed); })
 
 endif
