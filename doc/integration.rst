@@ -418,8 +418,7 @@ carries 29 clusters (696 cells) and the top 65 (1,560 cells), fixed, with
 every register within 25 um of one. The spares are in the netlists, the
 GDS, the parasitics and the power figures that these notes give. Their
 flip-flops clock every cycle and sit on no scan chain; a chain-level test
-sees no change. The tables of these notes are written from release 1.7's
-build (runs 79 and 80).
+sees no change.
 
 15 Changes in release 1.7.1
 ===========================
@@ -452,3 +451,11 @@ tree, the pins and every layer from V5 up are those of release 1.7. A chip
 that holds release 1.7 takes release 1.7.1 with new masks of M1 to M5 and
 V1 to V4 alone. The tile's files are those of release 1.7; the top's GDS,
 netlists, SPEF, timing views and stand-alone SDC are new files.
+
+The tables of these notes are written from release 1.7.1's build (runs 81
+to 83): the tile's from its layout, which is release 1.7's, and the top's
+from the ECO'd layout. The ECO moves no clock pin, so the top's clock
+insertion delays are those of release 1.7 to within 0.1 ps. The register
+interface's inputs keep +242.0 ps of setup at SS against +347.2 ps in
+release 1.7, since the read address now also feeds the change's gates,
+and its outputs +654.8 ps against +662.5 ps.

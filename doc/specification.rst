@@ -2044,6 +2044,14 @@ M1 to M5 and V1 to V4.
 The changed registers and gates are on aclk, whose period is twice the core
 clock's. The change's paths are timed at SS for setup and at FF for hold,
 in the functional mode and in scan shift, against the 5 ps floors of
-section 13.5. A path that
+section 13.5 (the top's Vt stage keeps 8 ps of setup, and the ECO stage
+holds the change to the same 8 ps). A path that
 misses hold is lengthened only with a spare buffer or by moving its tap to a
 later point of the released path, never with a new delay cell.
+
+The ECO stage judges the change's paths in a session of both corners, which
+reads hold at FF up to about 1 ps better than sign-off (section 13.5). The
+own check ``make check-eco-change`` (in ``make checks-eco``) times the worst
+path through every pin that the change drives or moved again, one corner a
+session as sign-off does, in both modes, and fails where a pin misses its
+floor or has no timed path.

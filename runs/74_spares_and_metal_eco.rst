@@ -145,8 +145,26 @@ The spares used are in clusters 1 and 3 (north strip at x 40 and 80 um), 59
 
 The mapping's greedy passes first left one link 29.9 um long on an earlier
 layout (the read data gates); the stage's search then found every link
-within the reach. The change's paths are timed with both corners in one
-session; the level's hold is timed one corner a session.
+within the reach. The stage times the change's paths with both corners in
+one session. After release 1.7.1's run, ``make check-eco-change`` (in
+``make checks-eco``) times them one corner a session, as sign-off does, in
+both modes; on run 83's build:
+
+.. code-block:: text
+
+    PASS ECO change of srf_top, func setup at SS, one corner: worst 241.99 at u_spare01_a09/Y over 25 pins, floor 8 ps, 0 under, 0 untimed
+    PASS ECO change of srf_top, func hold at FF, one corner: worst 60.04 at u_spare63_a07/Y over 25 pins, floor 5 ps, 0 under, 0 untimed
+    PASS ECO change of srf_top, shift setup at SS, one corner: worst 7205.99 at u_spare01_a09/Y over 25 pins, floor 8 ps, 0 under, 0 untimed
+    PASS ECO change of srf_top, shift hold at FF, one corner: worst 60.04 at u_spare63_a07/Y over 25 pins, floor 5 ps, 0 under, 0 untimed
+
+Hold at FF reads 0.64 ps worse than the stage's session of both corners
+(60.68 ps). The worst hold path runs from s_axi_araddr[3] through the
+spares u_spare63_a07 and u_spare01_a09 into read data bit 9. ``make
+fault-eco-change`` fails on release 1.7's top, where the 18 spares drive
+nothing and their pins have no path, and on the ECO'd top with a hold
+uncertainty of 80 ps, where 9 pins fall under the floor. The change's
+region is drawn in runs/pictures/srf_top_eco_change.png (``make
+eco-picture``).
 
 The bench patch adds the runs kcfg_shift, kcfg_busy, kcfg_reset and id
 (one sign-off run); on the patched RTL they pass with sign-off's lock,
@@ -233,12 +251,64 @@ with ``--record``:
 Its mutants check drew the same three control survivors as the released
 top (the two proved equivalent in section 5, and the tile's geometry
 mutant in u_tile7). CI passed on a fresh clone of d67b47f with an empty
-HOME in 16 min 19 s (11 steps, the ECO's bench among them). ``make -k
-checks-eco`` passed on the same working tree: scan shift on the ECO'd
-netlist (62028 flops on 4 chains), scan enable in shift (hold +6.78 ps into
-clk), resets, the benches in four states, Vt mix, IR sum 1.470%, tile
-latency, flat timing (setup +5.0 ps, hold +10.0 ps), the floorplan check and
-the spare check with the ECO's 18 used spares. Release 1.7.1's own
-``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone, with its ECO,
-has not been made: it takes about two hours, and it stays open for the
-next run (README, Open).
+HOME in 16 min 19 s (11 steps, the ECO's bench among them).
+
+Release 1.7.1's run is one ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` on a fresh clone of commit 7e3b1c5, with an
+empty build folder and the lock folder beside it. It rebuilt the tile and
+release 1.7's top, then the ECO on that top, and took 88 minutes (peak
+18.0 GB):
+
+.. code-block:: text
+
+    SIGNOFF PASS srf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS srf_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  frozen       17 of 17 items passed, 260 s
+
+These are runs 81 (tile), 82 (top) and 83 (ECO'd top). All three reports
+have ``release: true``. Their figures equal runs 79, 80 and 78: tile setup
++4.97 ps, hold +10.0 ps, 17.74 mW; top setup +8.1 ps, hold +10.2 ps,
+179.9 mW, IR 1.23%; ECO'd top setup +8.1 ps, hold +10.1 ps, 179.9 mW,
+cells added, removed, resized and moved 0, nets rerouted 45, 24,804 cells
+after the patched RTL's synthesis. The ECO stage's report and DEF equal
+those of run 78 byte for byte. Every own check passed on the same build,
+the ECO'd top's among them (``make checks-eco``); excerpts:
+
+.. code-block:: text
+
+    PASS engine power: 140.33 mW from 1472.2 to 4870.7 ns (top 13.72, SRAMs 24.27, tiles 102.35), within 148.20
+    PASS ir sum: worst rail 1.470% of 3% (tile share 1%, top share 2%)
+    PASS vt mix srf_top: SLVT 1.2% (at most 25%), RVT 92.5% (at least 35%), leakage TT 20.19 uW, leakage SS 181.53 uW
+    PASS scan shift srf_top: 62028 flops on 4 chains, each pattern out after exactly its length
+    PASS scan enable srf_top hold at FF into clk: +6.78 ps at u_core.gen_row[1].u_trunk.gen_stage[0].data[18]$_DFF_P_/SE, 10271 endpoints
+    PASS flat timing func SS: setup 5.0 ps (TNS 0.0), hold 29.3 ps (TNS 0.0), 8 tiles, 0 drivers without parasitics (6883 on no net or no load left out), reports in build/checks/eco/flat/func_SS
+    PASS flat timing func FF: setup 226.5 ps (TNS 0.0), hold 10.0 ps (TNS 0.0), 8 tiles, 0 drivers without parasitics (6883 on no net or no load left out), reports in build/checks/eco/flat/func_FF
+
+``make handoff`` passed in 79 s and delivered the tile's views and the
+ECO'd top's: the top's GDS in the hand-off is the ECO stage's (same
+SHA-256), every port of the ECO'd top's stand-alone SDC within 0.010 ps of
+the design's at SS, TT and FF in both modes, and every port of its Liberty
+views within 2.5 ps of full timing at SS, TT and FF. ``make -k faults``
+failed all 21 faults as it must, and the tile's hand-off faults failed as
+they must. The run's script then ran the top's hand-off faults on release
+1.7's folder, which ``make handoff`` of a release with an ECO no longer
+fills: the SDC fault failed on a missing reference list, which counted as
+the check failing, and the view fault stopped without a verdict. Run again
+on the ECO'd top's folder, all four failed as they must, on their bad
+inputs. Commit 8f322b6's ``make fault-handoff`` now runs the hand-off
+faults of both levels as delivered, and the SDC fault stops first where
+the design's slack lists are missing; on this build all eight failed as
+they must.
+
+Two checks were added after the run and run on its build: the change's
+paths one corner a session (``make check-eco-change``, section 4; the
+fault ``make fault-eco-change`` failed on both bad inputs as it must), and
+the pictures of the ECO'd top and of the change's region (``make
+eco-picture``).
+
+Release 1.6.1 stays buildable from commit 5ca994d with the present lock:
+on a fresh clone of it, ``signoff lock`` passed (0 of 45 locked files
+missing or changed, no pending row off the locked list), and its CI
+passed with an empty HOME (10 steps, 722 s). Its layouts were not built
+again.

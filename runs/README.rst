@@ -95,6 +95,9 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    78   top ECO   d67b47f  sign-off   +8.1      0          +10.1      0         0      6,372       74_spares_and_metal_eco.rst
    79   srf_tile  1f926da  sign-off   +5.0      0          +10.0      0         0      5,872       74_spares_and_metal_eco.rst
    80   srf_top   1f926da  sign-off   +8.1      0          +10.2      0         0      6,372       74_spares_and_metal_eco.rst
+   81   srf_tile  7e3b1c5  sign-off   +5.0      0          +10.0      0         0      5,872       74_spares_and_metal_eco.rst
+   82   srf_top   7e3b1c5  sign-off   +8.1      0          +10.2      0         0      6,372       74_spares_and_metal_eco.rst
+   83   top ECO   7e3b1c5  sign-off   +8.1      0          +10.1      0         0      6,372       74_spares_and_metal_eco.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -197,9 +200,11 @@ the 5 ps floor; run 77 is the top with the Vt stage's setup margin of 8 ps,
 with ``--record``. Run 78 is the ECO's first whole sign-off, with
 ``--record``. Runs 79 and 80 are one ``make signoff
 SIGNOFF_FLAGS=--release`` on a fresh clone of commit 1f926da, the release
-runs of 1.7, with the layouts of runs 74 and 77. Release 1.7.1's own
-release run on a fresh clone has not been made yet (run record 74,
-section 6).
+runs of 1.7, with the layouts of runs 74 and 77. Runs 81 to 83 are one
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
+7e3b1c5, the release runs of 1.7.1: the tile and release 1.7's top as in
+runs 79 and 80, and the ECO'd top of run 78 with its own configuration
+(run record 74, section 6.2).
 
 2 Releases
 ==========
@@ -244,6 +249,11 @@ are the sign-off runs that made its figures.
                                           in the tile, 65 at the top; scan enable's hold in shift in the
                                           flow's repair and guard; the top's Vt stage keeps 8 ps of setup.
                                           The engine draws 140.3 mW.
+   1.7.1    7e3b1c5         78, 81 to 83  Metal-only ECO of release 1.7's top: a write of KCFG whose SHIFT
+                                          holds 14 or 15 is refused with SLVERR, and ID reads 0x53520204
+                                          (interface, sections 5.2 and 5.3). 18 spares take the change, 45
+                                          nets are routed on M2 to M5, no cell is added, removed, resized or
+                                          moved, and V5 to M9 are as in 1.7 (specification, section 17).
    =======  ==============  ============  =====================================================================
 
 The runs of releases 1.0 to 1.6 were made on the commits that the run
@@ -253,11 +263,14 @@ made on adedfb9, and commit 7532a43 adds their record and figures after the
 gating check's reference (2ed1a4e) and the tools' notes (059c0d9). For
 release 1.6.1 the runs were made on a2ab1a5, and commit 5ca994d adds
 their record, the top's new picture and the integration notes' tables after
-the top's sign-off record (1cd280e). For release 1.7 the runs were made on
-1f926da, and a later commit adds their record and figures; release 1.7.1's
-change follows it (run record 74, section 6). Each release commit follows the commit of its last
-run and adds the runs' record and figures, with no change to the design,
-the flow or the checks. For release 1.4 the runs were made on 00c9053,
+the top's sign-off record (1cd280e). Up to release 1.6.1 each release
+commit follows the commit of its last run and adds the runs' record and
+figures, with no change to the design, the flow or the checks. From
+release 1.7 the release is the commit of its runs: 1f926da for 1.7, whose
+record 79a29b0 adds, and 7e3b1c5 for 1.7.1, whose record the commits after
+it add, with the check of the change's paths one corner a session, the
+hand-off faults of both levels as delivered and the pictures of the ECO'd
+top, each run on the release's build (run record 74, section 6.2). For release 1.4 the runs were made on 00c9053,
 commit 227ff21 adds their record and figures, and commit dca0625 writes
 the integration notes' tables from their build. Those tables differ from
 the ones committed before only in the two GDS digests, and the notes' cell
@@ -392,6 +405,24 @@ port whose one load lies far from its pin, so the top's timing views hold
 every port within 2.5 ps of full timing, and ``make handoff`` passes at both
 levels. The tile's layout is release 1.6's; the top is laid out again with
 two more buffers.
+
+2.9 Release 1.7
+---------------
+
+Runs 79 and 80 (run record 74, section 6.1) were made on a fresh clone of
+commit 1f926da with the release bars. Both levels carry spare cells
+(specification, section 16), the scan enable's hold in shift is in the
+flow's repair and guard, and the top's Vt stage keeps 8 ps of setup.
+
+2.10 Release 1.7.1
+------------------
+
+Runs 81 to 83 (run record 74, section 6.2) were made on a fresh clone of
+commit 7e3b1c5 with the release bars: the tile and release 1.7's top, then
+the metal-only ECO on that top, signed off by its own configuration with
+the frozen layers (run 83). ``make handoff`` delivers the ECO'd top's
+views beside the tile's. Release 1.6.1 stays buildable from 5ca994d with
+the present lock (its CI passes on a fresh clone).
 
 3 History of the closed and open items
 ======================================

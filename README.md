@@ -9,20 +9,20 @@ The top (`srf_top`) holds the tiles, four 256x128 SRAMs that ping-pong the j
 lists and their reaction sums, the cell-pair scheduler and an AXI4-Lite
 register file on a 530 MHz fabric clock.
 
-![Routed top of release 1.7 after Vt recovery, spare clusters outlined, run 77](runs/pictures/srf_top_routed.png)
+![Routed top of release 1.7.1 after its metal-only ECO, spare clusters outlined, run 83](runs/pictures/srf_top_eco_routed.png)
 
 The specification, the interface, the integration notes and the design
 review are in `doc/`. The run table, the releases and the run records are
-in `runs/`, with the routed tile's picture beside the top's. The design
+in `runs/`, with the routed tile's picture beside the top's and the
+region of release 1.7.1's change (`runs/pictures/srf_top_eco_change.png`).
+The design
 tools, their versions and the steps each one runs are in
 [tools/](tools/README.rst).
 
 ## Release
 
-The current release is 1.7, at commit 1f926da (run table's release table,
-section 2; run record 74). Release 1.7.1's change stands from commit
-d67b47f and is signed off on the working tree; its own release run on a
-fresh clone is still to be made.
+The current release is 1.7.1, at commit 7e3b1c5; release 1.7 is at
+commit 1f926da (run table's release table, section 2; run record 74).
 
 - Release 1.7 builds release 1.6.1's RTL with spare cells designed into
   both levels (specification, section 16): 29 clusters of 24 RVT cells in
@@ -35,40 +35,42 @@ fresh clone is still to be made.
   and only M1 to M5 and V1 to V4 change (specification, section 17).
 
 One `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit
-1f926da gave SIGNOFF PASS at srf_tile and srf_top with the release bars
-(runs 79 and 80), every own check passed on the same build, and `make
-handoff` passed and delivered both levels' views (run record 74, section
-6.1). The ECO of release 1.7.1 was signed off whole on the working tree of
-commit d67b47f (run 78). The pending list is empty.
+7e3b1c5 gave SIGNOFF PASS at srf_tile, srf_top and the ECO's configuration
+srf_top_eco with the release bars (runs 81 to 83), every own check passed
+on the same build, the ECO'd top's among them, and `make handoff` passed
+and delivered the tile's and the ECO'd top's views (run record 74, section
+6.2). Release 1.7 passed the same on a fresh clone of 1f926da (runs 79 and
+80, section 6.1). The pending list is empty.
 
 ## Targets and results
 
 The next table compares each target with the figures of release 1.7.1,
 whose tile and released top are release 1.7's layouts and whose top is the
-ECO'd one: runs 79 and 80 on commit 1f926da and run 78 for the ECO'd top,
-and the own checks of the release 1.7 build. Timing is at SS with 5% OCV and the specified
-uncertainty, and hold is at FF.
+ECO'd one: runs 81 (tile), 82 (release 1.7's top) and 83 (ECO'd top), one
+release run on commit 7e3b1c5, and the own checks of that build. Timing is
+at SS with 5% OCV and the specified uncertainty, and hold is at FF.
 
 | Target | Specification | srf_tile | srf_top (ECO'd in 1.7.1) | Run |
 |---|---|---|---|---|
-| Core clock, setup | 943 ps, no negative slack, 5 ps floor of the Vt stage | +5.0 ps (+4.97) | +8.1 ps; ECO'd +8.1 ps | 79, 80, 78 |
-| Hold (SS, TT, FF) | no negative slack | +10.0 ps | +10.2 ps; ECO'd +10.1 ps | 79, 80, 78 |
-| Fabric clock | 1,886 ps | - | met, within the worst slack above | 80, 78 |
-| Scan shift, 10 ns | met | met (scan enable free) | met | 79, 80, 78 |
+| Core clock, setup | 943 ps, no negative slack, 5 ps floor of the Vt stage | +5.0 ps (+4.97) | +8.1 ps; ECO'd +8.1 ps | 81, 82, 83 |
+| Hold (SS, TT, FF) | no negative slack | +10.0 ps | +10.2 ps; ECO'd +10.1 ps | 81, 82, 83 |
+| Fabric clock | 1,886 ps | - | met, within the worst slack above | 82, 83 |
+| Scan shift, 10 ns | met | met (scan enable free) | met | 81, 82, 83 |
 | Scan enable in shift, worst endpoint | no negative slack, 5 ps floor | setup +7.46 ns, hold +37.6 ps | setup +5.59 ns, hold +6.78 ps (own check) | own check |
-| Throughput | 8 pairs per cycle | - | 8.00 | 80, 78 |
-| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 79, own check |
+| Throughput | 8 pairs per cycle | - | 8.00 | 82, 83 |
+| Tile pair latency | equal in all eight, at most 32 cycles | 32 | one master, 32 by gate simulation | 81, own check |
 | Vt mix by cells | SLVT at most 25%, RVT at least 35% | 3.0% / 72.0% | 1.2% / 92.5% | own check |
 | Leakage of own cells, before and after Vt recovery | recorded | TT 52.52 to 22.66 uW, SS 387.26 to 198.93 uW | TT 34.81 to 20.19 uW, SS 273.17 to 181.53 uW | own check |
-| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.27% | 1.23% (sum of both levels on the worst rail 1.47%) | 79, 80, own check |
-| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2 | 97.69 x 97.74 um, as released | 514.08 x 257.04 um, as released | 79, 80 |
-| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 79, 80, 78 |
-| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0; ECO'd the same | 79, 80, 78 |
-| Frozen layout of the ECO | no cell added, removed, resized or moved; V5 to M9 unchanged | - | 0, 0, 0, 0; 45 nets rerouted; frozen passes | 78 |
+| Static IR drop per rail | 3% in all (1% tile, 2% top) | 0.27% | 1.23% (sum of both levels on the worst rail 1.47%) | 81, 82, own check |
+| Outline | top 2:1 within 132,200 um2, channels at most 12 um; tile near-square within 9,550 um2 | 97.69 x 97.74 um, as released | 514.08 x 257.04 um, as released | 81, 82 |
+| Layers | tile M1-M6, top M7, power M8-M9 | met | met | 81, 82, 83 |
+| DRC, LVS, routing | clean | 0, clean, 0 | 0, clean, 0; ECO'd the same | 81, 82, 83 |
+| Frozen layout of the ECO | no cell added, removed, resized or moved; V5 to M9 unchanged | - | 0, 0, 0, 0; 45 nets rerouted; frozen passes | 83 |
+| Paths of the ECO's change, one corner a session | 5 ps floors (8 ps setup at the top), spares alone | - | setup +241.99 ps, hold +60.04 ps (functional); shift +7205.99 / +60.04 ps | own check |
 | Flat timing of the top with all tiles | no negative slack | - | setup +5.0 ps, hold +10.0 ps | own check |
-| Cells | about 232,000 placed (estimate) | 33,764 synthesized, 37,562 placed | 24,620 synthesized, 37,080 placed | 79, 80 |
+| Cells | about 232,000 placed (estimate) | 33,764 synthesized, 37,562 placed | 24,620 synthesized, 37,080 placed; ECO'd 24,804 synthesized from the patched RTL, 37,080 placed | 81, 82, 83 |
 | Engine power under the top's workload, TT | bound 148.2 mW (specification, section 15.3) | 12.56 to 13.13 mW a tile under the workload (102.35 mW for eight) | 140.33 mW (top 13.72, SRAMs 24.27); 137.16 mW in 1.6.1, the spares add 3.17 mW | own check |
-| Sign-off power (TT, each level's bench) | recorded | 17.74 mW (17.40 without spares) | 179.9 mW with each tile at 17.74 mW (177.0 in 1.6.1) | 79, 80 |
+| Sign-off power (TT, each level's bench) | recorded | 17.74 mW (17.40 without spares) | 179.9 mW with each tile at 17.74 mW (177.0 in 1.6.1) | 81, 82 |
 
 The engine's power is the top's own logic and SRAMs as sign-off gives them
 plus each tile at its power under the top's workload (`make engine-power`,
@@ -83,7 +85,7 @@ planned sizes corrected to these counts (run table, section 3.4).
 ## Spares and the ECO
 
 The spares' and the ECO's figures are given in the next table (run record
-74, sections 2 and 4).
+74, sections 2 and 4; runs 81 to 83).
 
 | Figure | srf_tile | srf_top |
 |---|---|---|
@@ -94,6 +96,7 @@ The spares' and the ECO's figures are given in the next table (run record
 | Spares used by release 1.7.1 | - | 18, in four clusters beside the register file |
 | Nets rerouted by release 1.7.1 | - | 45 (10 laid anew), on M2 to M5 |
 | Cells added, removed, resized, moved | - | 0, 0, 0, 0 |
+| Change's paths at SS and FF, one corner a session | - | +241.99 ps and +60.04 ps, floors 8 and 5 ps |
 | Masks changed | - | M1 to M5 and V1 to V4; V5 to M9 as in release 1.7 |
 
 ## Closed and open
@@ -118,12 +121,6 @@ Closed (run table, section 3.2, and run records 64 and 74):
 
 Open (run table, section 3.3, and run record 74):
 
-- Release 1.7.1's own release run: one `make signoff
-  SIGNOFF_FLAGS=--release` on a fresh clone of its commit (both levels and
-  the ECO's configuration) with every own check, and `make handoff`
-  delivering the ECO'd top, has not been made yet. Its ECO passed whole
-  sign-off on the working tree (run 78), and its layouts of both levels are
-  release 1.7's.
 - The top's shift mode in sign-off holds scan enable constant. Freed, its
   arrival against one clock into the other's registers falls under the
   crossings' 943 ps bound, which its 2 ns budget cannot meet, so the own
@@ -133,16 +130,20 @@ Open (run table, section 3.3, and run record 74):
   and its fault needs release 1.5's build, so it is not in `make faults`.
 - The tile's sign-off setup is +4.97 ps against the Vt stage's 5.00 ps
   floor (within the 0.25 ps that section 13.5 gives between the two).
-- The proofs of the top's mutants are of the RTL; the ECO's change paths
-  are timed with both corners in one session (the level's hold one corner
-  a session).
+- The proofs of the top's mutants are of the RTL.
+- The check of the ECO's change paths one corner a session (`make
+  check-eco-change`) came after release 1.7.1's run and was run on its
+  build; the ECO stage itself still judges them with both corners in one
+  session (0.64 ps more hold than the check reads).
 - The margins at global route rest on few layouts (run record 23).
 - The model's latency check at SLOTS = 12 stays a strict expected failure.
 - Paths that touch the SRAMs are estimates, because the macro has a typical
   timing view only.
 - Mutant survivors of sign-off's draw: three at the tile (two caught by
   `make check-gating`, one proved equivalent), and at the top the two now
-  proved equivalent and one more in the control draw (run record 74).
+  proved equivalent and a third, `pair_x == 0` stuck at 1 in tile 7's
+  geometry stage, which no test catches in the top's bench (runs 80 and
+  83; run record 74).
 
 ## Building and testing
 
@@ -165,9 +166,10 @@ The other targets that a user needs are given in the next table.
 |---|---|
 | `make LEVEL=srf_tile gds`, then `make LEVEL=srf_top gds` | builds a level from its RTL to GDS, one stage at a time with a database after each. After routing, fill and extraction come the ECO stage (`make LEVEL=... eco`) and the Vt recovery stage, whose files the GDS, the views, sign-off and the hand-off read |
 | `make signoff` | builds both levels and runs the sign-off command on each, then the release's ECO on the top with its own configuration, then `make checks`; `SIGNOFF_FLAGS=--release` adds the release bars |
-| `make checks` | the project's own checks: scan shift, scan enable in shift, four-state reset, the benches in four states, the gating assertions, Vt mix and leakage, IR sum, tile latency, flat timing, floorplan and scan, the spares against their plan (`make check-spares`), the proofs of the top's mutant survivors (`make check-mutant-proofs`), the engine's power under the top's workload against its bound (`make engine-power`, about 25 minutes), the power by group (`make power-groups`), and for a release with an ECO the top's checks on the ECO'd layout (`make checks-eco`) |
-| `make faults` | feeds each own check and the guards of the ECO stage and of the Vt stage's hold a bad input on which it must fail; `make fault-engine-power`, given release 1.5's checkout and build folders (POWER_ROOT, TILE_DIR, TOP_DIR, SIGNOFF_DIR, TOP_RUN, TOP_DESIGN), does so for the engine's power |
-| `make LEVEL=... fault-handoff-sdc`, `make LEVEL=... fault-view-corner`, `make LEVEL=... fault-view-resets` | the same for the checks of the hand-off SDC and of the timing views (the last on the reset checks) |
+| `make checks` | the project's own checks: scan shift, scan enable in shift, four-state reset, the benches in four states, the gating assertions, Vt mix and leakage, IR sum, tile latency, flat timing, floorplan and scan, the spares against their plan (`make check-spares`), the proofs of the top's mutant survivors (`make check-mutant-proofs`), the engine's power under the top's workload against its bound (`make engine-power`, about 25 minutes), the power by group (`make power-groups`), and for a release with an ECO the top's checks on the ECO'd layout and the change's paths one corner a session (`make checks-eco`, `make check-eco-change`) |
+| `make faults` | feeds each own check and the guards of the ECO stage and of the Vt stage's hold a bad input on which it must fail (with an ECO, the check of the change's paths too); `make fault-engine-power`, given release 1.5's checkout and build folders (POWER_ROOT, TILE_DIR, TOP_DIR, SIGNOFF_DIR, TOP_RUN, TOP_DESIGN), does so for the engine's power |
+| `make fault-handoff` (after `make handoff`) | the same for the checks of the hand-off SDC and of the timing views (`fault-handoff-sdc`, `fault-view-corner`, `fault-view-resets`, the last on the reset checks), at the tile and at the top as delivered (the ECO'd top where the release has an ECO) |
+| `make eco-picture` | draws the region of the release's ECO with its routed nets and spares highlighted |
 | `make handoff` | checks each level's stand-alone SDC and timing views at SS, TT and FF, then gathers the hand-off views of the tile and of the top (the ECO'd top where the release has an ECO): GDS, LEF, Liberty by corner, netlists, SPEF and stand-alone SDC by mode and corner, in `build/handoff` |
 | `make integration-tables` | writes the figure tables of the integration notes from that build |
 | `make LEVEL=... correlation` | compares the flow's, the router's and sign-off's parasitics and the global-route estimate on the worst endpoints of a routed level |
