@@ -82,10 +82,10 @@
       "+test=groups",
       "+test=mesh",
       "+test=lists",
-      "+test=drain",
-      "+test=replay",
+      "+test=drain,replay",
       "+test=symmetry",
       "+test=stall",
+      "+test=stall +case=lattice",
       "+test=regs",
       "+test=reset_core +aclk_ns=1.897",
       "+test=reset_fabric +aclk_ns=1.897",

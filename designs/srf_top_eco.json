@@ -79,12 +79,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=groups",
-      "+test=mesh",
+      "+test=groups,mesh",
       "+test=lists",
       "+test=drain,replay",
       "+test=symmetry",
       "+test=stall",
+      "+test=stall +case=lattice",
       "+test=regs",
       "+test=kcfg_shift,kcfg_busy,kcfg_reset,id",
       "+test=reset_core +aclk_ns=1.897",

@@ -864,6 +864,54 @@ def top_symmetry():
     return result
 
 
+def top_lattice():
+    """A displaced lattice, as in a simulation's initial conditions.
+
+    Two grid points a cell along each axis of a 3-cell mesh, 8 particles a
+    cell, so that particle p of every i-cell goes to tile p. Each layer of
+    cells moves its particles along one axis alone, by a random amount:
+    along x in the cells at z = 0, y at z = 1 and z at z = 2. Rows along the
+    axis of motion keep the other two coordinates, so every tile sees pairs
+    whose difference is zero on two axes and not on the third, for each
+    axis, at distances that differ from pair to pair. EPS2 is 0, so the
+    tile must tell such a pair from a particle's pair with itself by all
+    three differences; the force scale puts the nearest pair, 0.6 of the
+    spacing, near 2^36.
+    """
+    case = TopCase("lattice", 3, 91)
+    points = 6
+    spacing = (1 << 32) / points
+    physical = case.config
+    nearest = 0.6 * spacing / 2.0 ** physical.shift
+    fscale = int(round(36 - math.log2(1.0 / nearest ** 2)))
+    case.config = model.Config(rc2=physical.rc2, eps2=0, shift=physical.shift, ushift=physical.ushift,
+                               pexp=physical.pexp, fscale=fscale, coef=physical.coef)
+    for k in range(points):
+        for j in range(points):
+            for i in range(points):
+                grid = np.array([(i + 0.5) * spacing, (j + 0.5) * spacing, (k + 0.5) * spacing])
+                axis = k // 2
+                grid[axis] += (case.rng.random() - 0.5) * 0.4 * spacing
+                case.add(grid)
+    case.start = (0, 0, 0)
+    case.count = 27
+    result = case.write_checked()
+
+    # Pairs in reach with exactly two coordinates equal, by axis of the third
+    particles = [position for cell in case.memory for position, _ in case.memory[cell]]
+    aligned = [0, 0, 0]
+    for first in range(len(particles)):
+        for second in range(first + 1, len(particles)):
+            gaps = [model.difference(particles[first][axis], particles[second][axis]) for axis in range(3)]
+            zero = [gap == 0 for gap in gaps]
+            if sum(zero) == 2 and max(abs(gap) for gap in gaps) < case.width():
+                aligned[zero.index(False)] += 1
+    assert all(count > 0 for count in aligned), "lattice has no aligned pair on some axis"
+    assert all(len(members) == 8 for members in case.memory.values()), "lattice cell without 8 particles"
+    print(f"    pairs aligned on x, y and z within a cell width: {aligned[0]}, {aligned[1]}, {aligned[2]}")
+    return result
+
+
 def exponent_gaps(case, cell):
     """Gaps 3h - PEXP of the pairs inside one cell."""
     particles = case.memory[cell]
@@ -995,6 +1043,7 @@ def readme(tile_cases, top_cases, gating_cases, workload):
         ("top_replay", "resident lists with one and two reaction entries, short lists fetched per group"),
         ("top_symmetry", "isolated pairs whose forces sum to zero"),
         ("top_kernel", "EPS2 = 0, exponent gaps at both clamps, an own list of 256"),
+        ("top_lattice", "EPS2 = 0, a lattice moved along one axis a layer: pairs equal on two axes"),
         ("gating/tile_random", "random groups whose pairs are mostly out, empty slots"),
         ("gating/tile_edges", "out pairs by reason and by slot, groups that are all out"),
     ]
@@ -1135,7 +1184,7 @@ def main(arguments=None):
     print(f"SLOTS {SLOTS}, PIPE_DEPTH {PIPE_DEPTH}, TILE_LATENCY {TILE_LATENCY}")
     tile_cases = [tile_random(), tile_edges(), tile_latency()]
     top_cases = [top_workload(), top_groups(), top_mesh3(), top_mesh1024(), top_lists(),
-                 top_drain(), top_replay(), top_symmetry(), top_kernel()]
+                 top_drain(), top_replay(), top_symmetry(), top_kernel(), top_lattice()]
     gating_cases = [gating_random(), gating_edges()]
     readme(tile_cases, top_cases, gating_cases, top_cases[0])
     gating_readme(gating_cases)

@@ -121,7 +121,7 @@ def simulate(mesh, start, count, config, memory):
     return records
 
 
-@pytest.mark.parametrize("name", ["workload", "groups", "mesh3", "mesh1024", "lists", "drain", "replay", "symmetry"])
+@pytest.mark.parametrize("name", ["workload", "groups", "mesh3", "mesh1024", "lists", "drain", "replay", "symmetry", "lattice"])
 def test_top_case_matches_record_simulation(name):
     mesh, start, count, config, memory, record_count, totals = read_case(name)
     records = simulate(mesh, start, count, config, memory)
