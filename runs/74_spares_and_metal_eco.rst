@@ -312,3 +312,63 @@ on a fresh clone of it, ``signoff lock`` passed (0 of 45 locked files
 missing or changed, no pending row off the locked list), and its CI
 passed with an empty HOME (10 steps, 722 s). Its layouts were not built
 again.
+
+7 After release 1.7.1: the top's geometry survivor
+==================================================
+
+Sign-off's mutant draw of the top has kept one survivor that no test
+caught since run 34: ``pair_x == 20'sd0`` stuck at 1 in tile 7's geometry
+stage (srf_tile_geometry.sv:111). The flag that it feeds marks a pair whose
+three differences are all zero, which the tile leaves out when EPS2 is 0.
+The mutant leaves out every pair whose y and z differences are zero. Run on
+the RTL with the same mutation in all eight tiles (a replaced file), the
+tile's bench failed two of its nine runs (directed, and edges with the
+gating cases), but all twelve runs of the top's bench passed: no top case
+held such a pair with EPS2 = 0.
+
+The case top_lattice (model/make_cases.py) puts 216 particles on a lattice
+of two points a cell per axis in a mesh of 3, 8 particles a cell, so that
+particle p of each i-cell goes to tile p (specification, section 5). Each
+layer of cells moves its particles along one axis alone by a random
+amount, so that rows along that axis keep the other two coordinates: 112,
+110 and 36 pairs within a cell width are equal on two axes, with the odd
+axis x, y and z. EPS2 is 0, and the force scale puts the nearest pair near
+2^36. The bench runs it as ``+test=stall +case=lattice`` (the stall test
+takes any case by name), so the bench's files are unchanged. On the RTL it
+passes; with the mutation it fails on the first x-aligned pair:
+
+.. code-block:: text
+
+    BENCH ERROR 21072.646 ns integrator: lattice: index 1527758058 sums (00d0d41928 00139425c7 ffaa2327f8), expected (fef5f9566d 00139425c7 ffaa2327f8)
+
+Sign-off's design check allows 12 bench runs, so the top's drain and
+replay tests share one run, and the ECO's groups and mesh, as the ECO's
+drain and replay already did; every test still runs, and every run passes
+in four-state simulation too (``make check-four-state-top``, on the top's
+and on the ECO's design). Sign-off's function checks (``--only
+lock,design,bench,coverage,mutants``) then drew the same mutants and
+caught 18 of 20 in control logic at the top and at the ECO'd top; the two
+survivors left are those proved equivalent (section 5). Coverage stays at
+99.8% of lines and 98.8% of branches.
+
+The top's whole sign-off on commit a2f275f is run 84, with ``--record`` on
+the layouts of the release (the record's figures did not change):
+
+.. code-block:: text
+
+    SIGNOFF PASS srf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  mutants      2 of 2 items passed, 709 s
+
+The ECO's whole sign-off on the same commit is run 85, with ``--record``
+(figures unchanged):
+
+.. code-block:: text
+
+    SIGNOFF PASS srf_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    PASS  frozen       17 of 17 items passed, 363 s
+    setup +8.1 ps at SS, hold +10.1 ps at FF, nets_rerouted 45, cells added and moved 0, 179.9 mW
+
+Both runs drew two control survivors, the two of section 5. CI passed on
+a fresh clone of a2f275f with an empty HOME in 906 s (11 steps). Runs 84
+and 85 are on the working build, whose layouts equal release 1.7.1's; the
+next release run signs the new bench off on a fresh clone.

@@ -42,6 +42,14 @@ and delivered the tile's and the ECO'd top's views (run record 74, section
 6.2). Release 1.7 passed the same on a fresh clone of 1f926da (runs 79 and
 80, section 6.1). The pending list is empty.
 
+After the release, with its layouts unchanged: the check of the ECO's
+change paths one corner a session, the hand-off faults of both levels as
+delivered (`make fault-handoff`), the pictures of the ECO'd top, and a top
+bench case on a displaced lattice that catches the top's last unexplained
+mutant survivor; the top and the ECO'd top passed whole sign-off again with
+it (runs 84 and 85 on commit a2f275f; run record 74, sections 6.2 and 7).
+The next release run signs these off on a fresh clone.
+
 ## Targets and results
 
 The next table compares each target with the figures of release 1.7.1,
@@ -115,7 +123,10 @@ Closed (run table, section 3.2, and run records 64 and 74):
   shift now in the ECO stage's repair and the Vt stage's guard
   (specification, sections 13.5 and 13.7).
 - The top's two long-standing mutant survivors, proved equivalent by an
-  induction miter with stated assumptions (`make check-mutant-proofs`).
+  induction miter with stated assumptions (`make check-mutant-proofs`),
+  and its third, `pair_x == 0` stuck at 1 in tile 7's geometry stage,
+  caught since commit a2f275f by a bench run on a displaced lattice with
+  EPS2 = 0 (case top_lattice; run record 74, section 7).
 - The own checks and the hand-off views, each check seen to fail on its
   fault.
 
@@ -130,7 +141,6 @@ Open (run table, section 3.3, and run record 74):
   and its fault needs release 1.5's build, so it is not in `make faults`.
 - The tile's sign-off setup is +4.97 ps against the Vt stage's 5.00 ps
   floor (within the 0.25 ps that section 13.5 gives between the two).
-- The proofs of the top's mutants are of the RTL.
 - The check of the ECO's change paths one corner a session (`make
   check-eco-change`) came after release 1.7.1's run and was run on its
   build; the ECO stage itself still judges them with both corners in one
@@ -140,10 +150,8 @@ Open (run table, section 3.3, and run record 74):
 - Paths that touch the SRAMs are estimates, because the macro has a typical
   timing view only.
 - Mutant survivors of sign-off's draw: three at the tile (two caught by
-  `make check-gating`, one proved equivalent), and at the top the two now
-  proved equivalent and a third, `pair_x == 0` stuck at 1 in tile 7's
-  geometry stage, which no test catches in the top's bench (runs 80 and
-  83; run record 74).
+  `make check-gating`, one proved equivalent), and at the top the two
+  proved equivalent (runs 84 and 85). The proofs are of the RTL.
 
 ## Building and testing
 
