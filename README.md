@@ -15,8 +15,7 @@ The specification, the interface, the integration notes and the design
 review are in `doc/`. The run table, the releases and the run records are
 in `runs/`, with the routed tile's picture beside the top's and the
 region of release 1.7.1's change (`runs/pictures/srf_top_eco_change.png`).
-The design
-tools, their versions and the steps each one runs are in
+The design tools, their versions and the steps each one runs are in
 [tools/](tools/README.rst).
 
 ## Release
