@@ -372,3 +372,22 @@ Both runs drew two control survivors, the two of section 5. CI passed on
 a fresh clone of a2f275f with an empty HOME in 906 s (11 steps). Runs 84
 and 85 are on the working build, whose layouts equal release 1.7.1's; the
 next release run signs the new bench off on a fresh clone.
+
+One ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a fresh clone of
+commit 7ffb5ab, with the lattice case and the checks added after the
+release, took 111 minutes (peak 18.2 GB) and gave runs 86 to 88:
+
+.. code-block:: text
+
+    SIGNOFF PASS srf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS srf_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The figures equal runs 81 to 83. The top's and the ECO'd top's mutant
+draws left only the two survivors proved equivalent. Every own check
+passed, make check-eco-change among them, with the figures of section 4.
+``make handoff`` passed. ``make -k faults`` failed all 23 faults as it
+must, the two of the change-path check among them, and so did the eight
+faults of ``make fault-handoff``. A first attempt at this run stopped when
+the build disk filled with earlier clones; it was run again from an empty
+build folder.

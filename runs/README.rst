@@ -100,6 +100,9 @@ the standard-cell area. A dash marks a figure that the stage does not give.
    83   top ECO   7e3b1c5  sign-off   +8.1      0          +10.1      0         0      6,372       74_spares_and_metal_eco.rst
    84   srf_top   a2f275f  sign-off   +8.1      0          +10.2      0         0      6,372       74_spares_and_metal_eco.rst
    85   top ECO   a2f275f  sign-off   +8.1      0          +10.1      0         0      6,372       74_spares_and_metal_eco.rst
+   86   srf_tile  7ffb5ab  sign-off   +5.0      0          +10.0      0         0      5,872       74_spares_and_metal_eco.rst
+   87   srf_top   7ffb5ab  sign-off   +8.1      0          +10.2      0         0      6,372       74_spares_and_metal_eco.rst
+   88   top ECO   7ffb5ab  sign-off   +8.1      0          +10.1      0         0      6,372       74_spares_and_metal_eco.rst
    ===  ========  =======  =========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Runs 17, 18, 21 and 22 are on the Vt-recovered layouts; runs 21 and 22 are
@@ -209,7 +212,9 @@ runs 79 and 80, and the ECO'd top of run 78 with its own configuration
 (run record 74, section 6.2). Runs 84 and 85 are whole sign-off runs,
 with ``--record``, of release 1.7.1's top and ECO'd top on commit a2f275f,
 whose top bench adds the lattice case that catches the top's geometry
-survivor (run record 74, section 7).
+survivor (run record 74, section 7). Runs 86 to 88 are one ``make
+signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 7ffb5ab,
+which signs that work off on a fresh build; no release is named for it.
 
 2 Releases
 ==========

@@ -47,7 +47,10 @@ delivered (`make fault-handoff`), the pictures of the ECO'd top, and a top
 bench case on a displaced lattice that catches the top's last unexplained
 mutant survivor; the top and the ECO'd top passed whole sign-off again with
 it (runs 84 and 85 on commit a2f275f; run record 74, sections 6.2 and 7).
-The next release run signs these off on a fresh clone.
+One `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit
+7ffb5ab then passed at all three configurations with every own check,
+`make handoff`, `make faults` and `make fault-handoff` (runs 86 to 88); no
+release is named for it.
 
 ## Targets and results
 
