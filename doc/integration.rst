@@ -350,14 +350,19 @@ Each engine decodes 8 bits of AXI4-Lite address, so the fabric gives each
 engine its own 256-byte window and its own ``aclk`` and ``aresetn``.
 
 The engine keeps one cell request outstanding, so particle memory's latency
-sets how well list fetches hide behind passes. A cell of 64 particles with a
-resident list of about 240 entries takes about 30 requests and 330 answer
-beats, and runs two passes of about 960 cycles each. Full throughput then
-needs each request answered within about 50 clk cycles of being taken. A
-cell of 32 particles runs only one such pass against about 300 answer beats,
-and needs answers within about 20 clk cycles. These are estimates, and the
-top testbench's workload run, whose i-cells hold 32 particles, measures the
-throughput against its own memory model.
+sets how well list fetches hide behind passes. A request counts as answered
+when the answer's header is presented. A cell of 64 particles with a resident
+list of about 240 entries takes about 30 requests and 330 answer beats, and
+runs two passes of about 960 cycles each. Full throughput then needs each
+request answered within about 25 clk cycles of being taken. A cell of 32
+particles runs only one such pass against about 300 answer beats, and needs
+answers within about 15 clk cycles. The next cell's group request waits for
+the shadow slots, so its requests (14 probes, the group and about 14 list
+requests) hide only behind the last pass of the cell before, not the whole
+cell. These figures are from rows of ten i-cells with answers free of gaps
+and the integrator always ready, and the top testbench's workload run, whose
+i-cells hold 32 particles, measures the throughput against its own memory
+model.
 
 12 Changes in release 1.5
 =========================

@@ -141,7 +141,8 @@ probe, an answer with more particle beats than planned and an answer whose
 part_last comes before the planned number of beats each set PROTO_ERR for the
 run. The engine takes such an answer up to its part_last and drops the beats
 beyond the planned number, so the run still ends. Its force records are then
-not valid. A probe's answer is never an error by its count.
+not valid. A probe's answer is never an error by its count. The error changes
+no later request, and every request of the plan is still issued in order.
 
 4 Force stream
 ==============
@@ -203,12 +204,13 @@ channels are independent.
 A write takes its address and its data in either order or together. It acts
 at the end of the first cycle in which both have been taken, and its response
 is valid from the next cycle. awready and wready are low while a response is
-waiting for bready, so the next write starts only after it. Byte lanes follow
-wstrb, and a write with no strobe changes nothing.
+waiting for bready, so the next write starts only after it. Otherwise each is
+high while its channel holds no address or data of the current write. Byte
+lanes follow wstrb, and a write with no strobe changes nothing.
 
 A read takes the registers as they stand in the cycle in which its address is
 taken, and its data is valid from the next cycle. arready is low while read
-data is waiting for rready.
+data is waiting for rready, and high while no read data waits.
 
 The slave answers OKAY or SLVERR, never EXOKAY or DECERR.
 
@@ -300,10 +302,13 @@ the next table.
                                                                          and a run starts
    ==========================================================  ========  =======================================
 
-At the specified clocks, BUSY still reads 1 in the two aclk cycles after
-DONE is set and 0 from the third, since the run state returns through the
-crossing (specification, section 7.5). After rst_n asserts during a run,
-BUSY reads 0 from the fourth or fifth aclk cycle on.
+DONE is set at the end of its cycle, as a write acts, so a read whose address
+is taken in the cycle in which DONE is set still returns DONE 0. BUSY still
+reads 1 in the two aclk cycles after DONE is set, and reads 0 from the third
+or the fourth, depending on the phase of the clocks, since the run state
+returns through the crossing (specification, section 7.5). After rst_n asserts
+during a run, BUSY reads 0 from the fourth or fifth aclk cycle on, counting
+the aclk cycle in which rst_n falls as the first.
 
 A write of KCFG with wstrb bit 0 set whose SHIFT field (bits 3:0) holds 14 or
 15 is refused. It answers SLVERR and leaves every field of KCFG as it was,
@@ -336,18 +341,27 @@ A run is programmed and started as follows.
 2. It writes CTRL with START set, and with IRQ_EN as wanted.
 3. BUSY reads 1 from the cycle after the START write acts until the run has
    ended and DONE has been set.
-4. When the run ends, CYCLES, RECORDS and PROTO_ERR take the run's values,
-   DONE is set, and irq rises one aclk cycle later if IRQ_EN is set.
+4. When the run ends, CYCLES and RECORDS take the run's values. One aclk
+   cycle later DONE is set, and PROTO_ERR is set if the run had a protocol
+   error. PROTO_ERR otherwise keeps its value until it is cleared. irq rises
+   one aclk cycle after DONE if IRQ_EN is set.
 5. Software reads CYCLES and RECORDS and writes 1 to DONE (and PROTO_ERR) to
    clear them. irq falls one aclk cycle after DONE or IRQ_EN is cleared.
+
+irq is DONE and IRQ_EN registered, so it follows each of them one aclk cycle
+later, also when IRQ_EN is written while DONE is set.
 
 CYCLES counts the clk cycles in which the core's run state is busy. That state
 is set at the end of the cycle in which the run starts and cleared at the end
 of the cycle in which it ends, so the count includes the cycle of the end (the
-DONE cycle) and not the cycle of the start. RECORDS counts the records that
-left on the force stream. Both hold until the next run ends or either reset. A
-core reset alone clears them, together with DONE and PROTO_ERR, and keeps the
-configuration registers and IRQ_EN.
+DONE cycle) and not the cycle of the start. At the ports, CYCLES is 5 for
+ICOUNT 0. Otherwise it is the number of clk edges after the first clk edge
+that follows the START write's action, up to and including the edge that takes
+the run's last beat, plus four when that beat is a particle beat. It is one
+fewer when the START synchronizer resolves a cycle late. RECORDS counts the
+records that left on the force stream. Both hold until the next run ends or
+either reset. A core reset alone clears them, together with DONE and
+PROTO_ERR, and keeps the configuration registers and IRQ_EN.
 
 When BUSY reads 0, DONE has been set for every run that ended without a
 reset, so a poll of STATUS may read BUSY and DONE together.
@@ -378,8 +392,10 @@ result.
                                                    else the START is dropped
    W1C of DONE in the cycle of a DONE event        DONE stays set, and likewise for PROTO_ERR
    a run that ends while aresetn is in effect      no DONE, CYCLES and RECORDS not captured, BUSY falls
-   a run that ends within about three clk cycles   DONE may or may not be raised
-   of the release of aresetn
+   a run that ends at or before the second clk     no DONE
+   edge after aresetn rises
+   a run that ends at the third clk edge after     DONE may or may not be raised, and a run that ends later
+   aresetn rises                                   raises it
    drain and load in one broadcast cycle           the drain goes first, they use different registers, order free
    last j beat of a group and the drains before    the j beat waits SLOTS + 1 cycles after the last drain
    two updates of one reaction entry               both are added, order free, the second reads after the first
@@ -408,7 +424,8 @@ result.
 The effect of each reset on the engine's state is given in the specification,
 section 7.2, and the minimum length of each reset in section 7.3. Both clocks
 must run during a reset. No port accepts a transfer while the logic behind it
-is in reset, as the next table gives for each port.
+is in reset, as the next table gives for each port. A count of N cycles ends
+at the Nth rising edge of the port's clock after the reset falls.
 
 .. table:: Ports during reset
 

@@ -497,6 +497,8 @@ i-cell's own count, the cell is planned as follows.
   passes. Otherwise every list is fetched once per group.
 * Requests are issued in this order: probes, group 0, the lists of group 0,
   group 1, the lists of group 1 (non-resident only), and so on.
+* The probes, and the requests of each list, name their cells in the order of
+  section 5, the i-cell first.
 * Lists take the two bank pairs in strict alternation, starting with pair 0
   at the start of each run.
 
@@ -779,10 +781,10 @@ core end has seen its request before the reset reaches the fabric end, and is
 dropped otherwise.
 
 A run that ends while aresetn is in effect raises no DONE, and its CYCLES and
-RECORDS are not captured. BUSY falls when it ends. A run that ends within
-about three clk cycles of the release of aresetn may or may not raise DONE,
-depending on when the released reset reaches the core end of the DONE
-handshake.
+RECORDS are not captured. BUSY falls when it ends. A run that ends at or
+before the second clk edge after aresetn rises raises no DONE. One that ends
+at the third may or may not raise it, depending on when the released reset
+reaches the core end of the DONE handshake, and a later one raises it.
 
 7.3 Minimum reset length
 ------------------------
@@ -831,11 +833,12 @@ bits cross as a bus qualified by the synchronized request. They are stable
 then, because BUSY reads 1 from the cycle after the START write and
 configuration writes are refused while BUSY.
 
-When a run ends the core raises its DONE request and holds CYCLES, RECORDS
-and PROTO_ERR until the next START. The fabric end captures them in the cycle
-in which it first sees the synchronized request, sets DONE and raises its
-acknowledge. The core drops the request when it sees the acknowledge, and the
-fabric end drops the acknowledge when it sees the request low.
+When a run ends the core raises its DONE request and holds CYCLES, RECORDS and
+PROTO_ERR until the next START. The fabric end captures them and raises its
+acknowledge in the cycle in which it first sees the synchronized request, and
+sets DONE in the next cycle. The core drops the request when it sees the
+acknowledge, and the fabric end drops the acknowledge when it sees the request
+low.
 
 BUSY is the synchronized level of the core's run state, which covers the
 START acknowledge, the run itself and the DONE request, together with the
