@@ -303,12 +303,17 @@ the next table.
    ==========================================================  ========  =======================================
 
 DONE is set at the end of its cycle, as a write acts, so a read whose address
-is taken in the cycle in which DONE is set still returns DONE 0. BUSY still
-reads 1 in the two aclk cycles after DONE is set, and reads 0 from the third
-or the fourth, depending on the phase of the clocks, since the run state
-returns through the crossing (specification, section 7.5). After rst_n asserts
-during a run, BUSY reads 0 from the fourth or fifth aclk cycle on, counting
-the aclk cycle in which rst_n falls as the first.
+is taken in the cycle in which DONE is set still returns DONE 0. At the
+functional clocks (specification, section 8.1), BUSY still reads 1 in the two
+aclk cycles after DONE is set, and reads 0 from the third or the fourth,
+depending on the phase of the clocks, since the run state returns through the
+crossing (specification, section 7.5). At the functional clocks, after rst_n
+asserts during a run, BUSY reads 0 from the fourth or fifth aclk cycle on,
+counting the aclk cycle in which rst_n falls as the first. At other clock
+periods, scan shift included, both counts change with the ratio of the
+periods, since each is set by an event in the clk domain that returns to aclk
+through the crossing. At any periods, BUSY falls at the end of a run only
+after DONE is set.
 
 A write of KCFG with wstrb bit 0 set whose SHIFT field (bits 3:0) holds 14 or
 15 is refused. It answers SLVERR and leaves every field of KCFG as it was,
